@@ -1,0 +1,173 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Ankobra-HAU design review findings and their cover
+.. ----------------------------------------------------------------------------
+
+==========================
+Ankobra-HAU design review
+==========================
+
+1 Findings
+==========
+
+The plan of Ankobra-HAU was reviewed before design work by working concrete
+cases through it step by step. Findings R1 to R11 come from the first review
+and C1 to C6 from a second one. Every finding held for the plan, and each was
+fixed there and in the Ankobra-HAU specification. A change of the
+architecture is reviewed the same way before it is built.
+
+A finding that breaks function makes the block lose, repeat, reorder, corrupt
+or hang a line. One that blocks a target makes a locked limit unreachable as planned,
+and a risk is a likely miss or an unstated rule. Testbench scenarios carry the
+finding's name and sit in the testbench's runs. A section named in the fix
+column is one of the Ankobra-HAU specification unless another document is
+named. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - A context holds one done line when a new line is appended behind it.
+       The delivery read of the link table overtakes the queued append, so
+       the new line is never delivered and its slot leaks.
+     - Breaks function
+     - Head and tail change at allocation, and every delivery or walker read
+       takes the newest next slot from the queued appends and the write in
+       progress (sections 5.2 and 8).
+     - model/response_pipeline.m, testbench scenario R1
+   * - R2
+     - One context fills all 256 slots and its first line faults. The resume,
+       sent as a command, waits behind a read that needs a slot, and the
+       block deadlocks.
+     - Breaks function
+     - Resumes have their own channel, which never waits for free slots
+       (section 5.4).
+     - model/line_protocol.m, testbench scenario R2
+   * - R3
+     - A resume requeues lines that are still queued, sent or waiting for
+       retry. They go out twice, and a late answer lands in a reused slot.
+     - Breaks function
+     - Each line has one owner, kept as its slot state. The walk requeues only
+       held and faulted lines, and an answer is accepted only for a slot sent
+       on that port (sections 5.1, 5.3 and 5.4).
+     - model/line_protocol.m, testbench scenario R3
+   * - R4
+     - With the TX CRC after the FIFO, a core reset alone in mid-packet lets
+       the TX side join two packets under a good CRC, and the host takes
+       corrupt data.
+     - Breaks function
+     - The CRC is made in clk_core before the TX FIFO, a reset of either side
+       of a FIFO resets both, and the port restarts at a packet boundary by
+       replay (sections 2.2 and 7.4).
+     - Testbench scenario R4
+   * - R5
+     - Acks and retry credits ride only in trailers. On an otherwise idle
+       port a retried line never gets its credit.
+     - Breaks function
+     - Either side sends a link packet when an ack, NAK or credit change has
+       waited too long for another packet (section 7.7).
+     - model/line_protocol.m, testbench scenario R5
+   * - R6
+     - Two writes of one context are pulled in reverse order on two ports,
+       and the engine gives each pull the other's data.
+     - Breaks function
+     - The engine's command identifier is returned with every pull request
+       and return transfer (section 3.1).
+     - Testbench scenario R6
+   * - R7
+     - eng_cmd_ready is computed from eng_cmd_lines in the same cycle, which
+       leaves 63 ps at SS for the compare and its buffers.
+     - Blocks a target
+     - A one-entry command register, with ready driven from a flop
+       (section 5.2).
+     - Placed and signed-off north-edge timing at SS, testbench scenario R7
+   * - R8
+     - Read against the pin edge, the north and west budgets fail with a
+       470 to 570 ps clock tree, since an output arrives near 700 ps against
+       513 ps.
+     - Blocks a target
+     - The budgets count from the mean clk_core arrival at the block's
+       registers, and every port register sits within 30 ps of it (Ankobra-HAU
+       integration notes, section 4).
+     - Placed and signed-off north-edge timing at SS
+   * - R9
+     - The planned clk_core insertion exceeds 595 ps once the late derate is
+       applied, and a clock mux in each partition adds more.
+     - Risk
+     - No clk_core mux inside the partitions, clock gates sized by fanout,
+       and insertion measured with the derate.
+     - Clock-tree insertion and skew script at SS after the clock trees (not
+       yet run)
+   * - R10
+     - A 380 by 190 um outline cannot reach 52% utilization with a realistic
+       top, since partitions and SRAMs already fill half of it.
+     - Risk
+     - The core is derived at the first synthesis from the measured areas at
+       52% and 2:1.
+     - CI floorplan check of utilization on the placed top
+   * - R11
+     - Two writes to one address on one context are sent. The first is
+       answered retry and lands at the host after the second.
+     - Risk
+     - The order at the host between outstanding lines to one address is
+       stated as free, and an engine that needs it waits for the first
+       completion (Ankobra-HAU interface, section 6).
+     - Testbench scenario R11
+   * - C1
+     - A credit grant travels in a link packet that is corrupted or cut by an
+       RX reset. It is never sent again, so a retried line waits forever and
+       request credits drain one per error.
+     - Breaks function
+     - Every link field carries cumulative credit counts, and the host repeats
+       its field while its counts are unseen (sections 7.6
+       and 7.7).
+     - model/line_protocol.m, testbench scenario C1
+   * - C2
+     - A core reset alone restarts the block's sequence numbers while the
+       host keeps its old ones. The port hangs, or an old response completes
+       a new line in a reused slot.
+     - Breaks function
+     - An init exchange restarts both sequence numbers and credit counts,
+       and the host drops its old responses first (section
+       7.9).
+     - Testbench scenario C2
+   * - C3
+     - A line of a resumed context is delivered and freed while the walk
+       waits, and its slot is reused by another context. The walk follows it
+       into the wrong chain and never requeues the faulted line.
+     - Breaks function
+     - No line of a context is delivered or freed during its walk
+       (section 5.4).
+     - model/response_pipeline.m, testbench scenario C3
+   * - C4
+     - A replay pull for a write waits while the write completes and its
+       slot is freed. The pull then reaches an engine that holds no data for
+       it.
+     - Breaks function
+     - A port holds a commit while a pull for that slot is presented or
+       outstanding, and drops unpresented pulls once the replay entry is
+       acknowledged (section 6.2).
+     - Testbench scenario C4
+   * - C5
+     - A retried line becomes held before its retry credit comes. After the
+       resume it is sent as an ordinary request, and the credit later granted
+       for it is left over.
+     - Breaks function
+     - A retry-pending bit is kept through the held state, and after the
+       resume the line waits for a retry credit (sections 5.1,
+       5.3 and 5.4).
+     - model/line_protocol.m, testbench scenario C5
+   * - C6
+     - A resume arrives while a younger line of the context is still queued.
+       The context is unparked at once, so the younger line goes out before
+       the faulted and held lines.
+     - Breaks function
+     - The context stays parked until its queues are drained, and lines
+       allocated while it is parked or walked are held for the walk
+       (sections 5.2 and 5.4).
+     - model/line_protocol.m, testbench scenario C6
