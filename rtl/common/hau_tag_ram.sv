@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// hau_tag_ram.sv  Tag table half, 128 rows of 64 bits
+// ----------------------------------------------------------------------------
+
+module hau_tag_ram (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  // Whole rows are written, so every mask bit is set.
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wmask_in  ({64{1'b1}}),
+    .wdata_in  (write_data),
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule
