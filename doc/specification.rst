@@ -461,11 +461,13 @@ order, four beats for each, and beats for one port never interleave with
 beats of another request of that port. A port has at most two pull
 requests outstanding.
 
-A port holds a commit for a slot while a pull for that slot is presented on
-wdp_req or outstanding, and sends it when the pull's four beats have
-arrived. A pull that is waiting inside the port and not yet presented is
-dropped when its replay entry is acknowledged. So the top never sees a
-write completed while its data may still be pulled.
+A done commit of a read line goes to the top at once. Every other commit is
+held in a four-entry queue until the port has applied the ack carried in the
+commit's own packet, and while a pull for that slot is waiting, presented on
+wdp_req or outstanding. It is sent when the pull's four beats have arrived.
+A pull that is waiting inside the port and not yet presented is dropped when
+its replay entry is acknowledged. So the top never sees a write completed
+while its data may still be pulled.
 
 7 Link protocol
 ===============
