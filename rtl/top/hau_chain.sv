@@ -1,0 +1,241 @@
+// ----------------------------------------------------------------------------
+// hau_chain.sv  Context chains, link table port and append queue
+// ----------------------------------------------------------------------------
+
+module hau_chain (
+  input  logic       clk,
+  input  logic       reset,
+
+  // Allocation
+  input  logic       alloc_valid,
+  input  logic [7:0] alloc_slot,
+  input  logic [4:0] alloc_context,
+  output logic       alloc_chain_empty,
+  output logic       append_room,
+
+  // Delivery head advance
+  input  logic       deliver_read,
+  input  logic [7:0] deliver_slot,
+  input  logic       deliver_resolve,
+  input  logic [4:0] deliver_context,
+  output logic       head_set_valid,
+  output logic [7:0] head_set_slot,
+
+  // Resume walker
+  input  logic [4:0] walk_context,
+  output logic       walk_head_valid,
+  output logic [7:0] walk_head_slot,
+  input  logic       walk_read,
+  input  logic [7:0] walk_slot,
+  output logic       walk_read_grant,
+  output logic       walk_result_valid,
+  output logic       walk_result_last,
+  output logic [7:0] walk_result_next,
+
+  // Link table
+  output logic       link_enable,
+  output logic       link_write,
+  output logic [7:0] link_address,
+  output logic [7:0] link_write_data,
+  input  logic [7:0] link_read_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+
+  logic [31:0][7:0] head;
+  logic [31:0][7:0] tail;
+  logic [31:0]      nonempty;
+
+  logic             append_request;
+  logic [7:0]       append_key;
+  logic [1:0]       queue_count;
+  logic [1:0][7:0]  queue_key;
+  logic [1:0][7:0]  queue_value;
+  logic             queue_pop;
+  logic             queue_push;
+  logic             direct_write;
+  logic             write_now;
+  logic [7:0]       write_key;
+  logic [7:0]       write_value;
+
+  logic             recent_valid;
+  logic [7:0]       recent_key;
+  logic [7:0]       recent_value;
+
+  logic             first_valid;
+  logic             first_walk;
+  logic [7:0]       first_slot;
+  logic             second_valid;
+  logic             second_walk;
+  logic [7:0]       second_slot;
+  logic [4:0]       second_context;
+  logic [7:0]       second_data;
+
+  logic             at_tail;
+  logic             same_alloc;
+  logic             last;
+  logic [7:0]       next;
+
+  // ---------------------------------------------------------------------------
+  // Append at allocation
+  // ---------------------------------------------------------------------------
+
+  // A line joins its chain in the cycle of allocation. An empty chain takes
+  // it as head at once, so only a non-empty chain needs a link table write.
+  assign alloc_chain_empty = ~nonempty[alloc_context];
+  assign append_request    = alloc_valid & nonempty[alloc_context];
+  assign append_key        = tail[alloc_context];
+
+  // Delivery reads go first, then queued appends, then the walker.
+  assign queue_pop       = (queue_count != 2'd0) & ~deliver_read;
+  assign direct_write    = append_request & (queue_count == 2'd0) & ~deliver_read;
+  assign queue_push      = append_request & ~direct_write;
+  assign write_now       = queue_pop | direct_write;
+  assign write_key       = queue_pop ? queue_key[0] : append_key;
+  assign write_value     = queue_pop ? queue_value[0] : alloc_slot;
+  assign walk_read_grant = walk_read & ~deliver_read & ~write_now & ~append_request;
+
+  // An allocation is taken only while the queue can hold the line in
+  // progress and this one.
+  assign append_room = ({1'b0, queue_count} + {2'd0, alloc_valid}) <= 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_key[0]   <= queue_key[1];
+      queue_value[0] <= queue_value[1];
+    end
+    if (queue_push && ((queue_count == 2'd0) || ((queue_count == 2'd1) && queue_pop))) begin
+      queue_key[0]   <= append_key;
+      queue_value[0] <= alloc_slot;
+    end else if (queue_push) begin
+      queue_key[1]   <= append_key;
+      queue_value[1] <= alloc_slot;
+    end
+  end
+
+  // Write of the previous cycle, which a read issued before it missed
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      recent_valid <= 1'b0;
+    end else begin
+      recent_valid <= write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_key   <= write_key;
+    recent_value <= write_value;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Link table port
+  // ---------------------------------------------------------------------------
+
+  assign link_enable     = deliver_read | write_now | walk_read_grant;
+  assign link_write      = ~deliver_read & write_now;
+  assign link_address    = deliver_read ? deliver_slot : (write_now ? write_key : walk_slot);
+  assign link_write_data = write_value;
+
+  // ---------------------------------------------------------------------------
+  // Read pipeline
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_valid  <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      first_valid  <= deliver_read | walk_read_grant;
+      second_valid <= first_valid & (first_walk | deliver_resolve);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_walk     <= ~deliver_read;
+    first_slot     <= deliver_read ? deliver_slot : walk_slot;
+    second_walk    <= first_walk;
+    second_slot    <= first_slot;
+    second_context <= first_walk ? walk_context : deliver_context;
+    second_data    <= link_read_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resolve, two cycles after the read
+  // ---------------------------------------------------------------------------
+
+  // The read missed appends still queued, the write of the previous cycle and
+  // an allocation in this cycle. The newest of them wins.
+  assign at_tail    = tail[second_context] == second_slot;
+  assign same_alloc = alloc_valid & (alloc_context == second_context);
+  assign last       = at_tail & ~same_alloc;
+
+  always_comb begin
+    next = second_data;
+    if (recent_valid && (recent_key == second_slot)) begin
+      next = recent_value;
+    end
+    if ((queue_count != 2'd0) && (queue_key[0] == second_slot)) begin
+      next = queue_value[0];
+    end
+    if ((queue_count == 2'd2) && (queue_key[1] == second_slot)) begin
+      next = queue_value[1];
+    end
+    if (at_tail && same_alloc) begin
+      next = alloc_slot;
+    end
+  end
+
+  assign head_set_valid    = second_valid & ~second_walk & ~last;
+  assign head_set_slot     = next;
+  assign walk_result_valid = second_valid & second_walk;
+  assign walk_result_last  = last;
+  assign walk_result_next  = next;
+
+  // ---------------------------------------------------------------------------
+  // Head and tail registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      nonempty <= '0;
+    end else begin
+      if (alloc_valid) begin
+        nonempty[alloc_context] <= 1'b1;
+      end
+      if (second_valid && !second_walk && last) begin
+        nonempty[second_context] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (alloc_valid) begin
+        tail[alloc_context] <= alloc_slot;
+      end
+      if (alloc_valid && alloc_chain_empty) begin
+        head[alloc_context] <= alloc_slot;
+      end
+      if (head_set_valid) begin
+        head[second_context] <= next;
+      end
+    end
+  end
+
+  assign walk_head_valid = nonempty[walk_context];
+  assign walk_head_slot  = head[walk_context];
+
+endmodule

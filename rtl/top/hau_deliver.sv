@@ -1,0 +1,388 @@
+// ----------------------------------------------------------------------------
+// hau_deliver.sv  Per-context delivery, read return and fault notices
+// ----------------------------------------------------------------------------
+
+module hau_deliver
+  import hau_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+
+  // Slot table
+  input  logic [255:0]      ready_vector,
+  output logic              take_valid,
+  output logic [7:0]        take_slot,
+  input  logic              take_notice,
+  output logic              restore_valid,
+  output logic [7:0]        restore_slot,
+  output logic              free_valid,
+  output logic [7:0]        free_slot,
+
+  // Park state
+  input  logic              walk_active,
+  input  logic [4:0]        walk_context,
+  output logic              notice_valid,
+  output logic [4:0]        notice_context,
+  output logic [1:0]        busy,
+  output logic [1:0][4:0]   busy_context,
+
+  // Context chains
+  output logic              chain_read,
+  output logic [7:0]        chain_slot,
+  output logic              chain_resolve,
+  output logic [4:0]        chain_context,
+
+  // Tag table read port
+  input  logic              sender_read_valid,
+  input  logic [7:0]        sender_read_slot,
+  output logic              sender_read_grant,
+  output logic [1:0]        tag_read_enable,
+  output logic [6:0]        tag_read_address,
+  input  logic [1:0][63:0]  tag_read_data,
+  output logic [59:0]       tag_data,
+
+  // Response buffer
+  output logic              bank_read_valid,
+  output logic [1:0]        bank_read_pair,
+  output logic [7:0]        bank_read_slot,
+  input  logic              bank_read_grant,
+  input  logic [7:0][127:0] bank_read_data,
+
+  // Engine read return
+  output logic              eng_rdr_valid,
+  input  logic              eng_rdr_ready,
+  output logic [1:0]        eng_rdr_kind,
+  output logic [4:0]        eng_rdr_context,
+  output logic [7:0]        eng_rdr_id,
+  output logic [1:0]        eng_rdr_fragment,
+  output logic              eng_rdr_last,
+  output logic [255:0]      eng_rdr_data,
+  output logic              line_done
+);
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+
+  // Line kinds inside the unit match the read return kinds.
+  localparam logic [1:0] READ   = KIND_DATA;
+  localparam logic [1:0] WRITE  = KIND_WRITE_DONE;
+  localparam logic [1:0] NOTICE = KIND_FAULT;
+
+  // Two lines are in delivery at most: line 0 is the older.
+  logic [1:0]           line_valid;
+  logic [1:0]           line_fresh;
+  logic [1:0]           line_ident;
+  logic [1:0][7:0]      line_slot;
+  logic [1:0][1:0]      line_kind;
+  logic [1:0][4:0]      line_context;
+  logic [1:0][7:0]      line_id;
+  logic [1:0][1:0]      line_fragment;
+  logic [1:0]           line_last;
+  logic [1:0][2:0]      line_issued;
+  logic [1:0][2:0]      line_loaded;
+  logic [40:0]          notice_address;
+  logic                 take_ident;
+
+  logic                 pick_valid;
+  logic [7:0]           pick_slot;
+  logic                 tag_macro;
+  logic [40:0]          tag_address;
+  logic [4:0]           tag_context;
+  logic [7:0]           tag_id;
+  logic [1:0]           tag_fragment;
+  logic                 tag_last;
+  logic                 tag_write;
+
+  logic [1:0][1:0]      kind_now;
+  logic [1:0][4:0]      context_now;
+  logic [1:0][7:0]      id_now;
+  logic [1:0][1:0]      fragment_now;
+  logic [1:0]           last_now;
+  logic [1:0]           abort;
+  logic [1:0]           wants_beat;
+  logic                 notice_busy;
+  logic                 can_take;
+  logic                 new_position;
+  logic [1:0]           issue_line;
+  logic                 issue_new;
+
+  logic                 arrival_valid;
+  logic                 arrival_ident;
+  logic [1:0]           arrival_beat;
+  logic                 output_free;
+  logic                 arrival_first;
+  logic                 arrival_second;
+  logic                 load_beat;
+  logic                 load_single;
+  logic                 load;
+  logic                 complete;
+  logic [1:0]           rewind;
+  logic                 line_end;
+  logic                 output_line_end;
+
+  // ---------------------------------------------------------------------------
+  // Pick, round robin over slots that head their context and are done, or
+  // that hold a fault notice
+  // ---------------------------------------------------------------------------
+
+  // Each context has one head slot, so rotating over slots rotates over
+  // contexts.
+  hau_slot_pick #(
+    .ROUND_ROBIN (1'b1)
+  ) u_pick (
+    .clk        (clk),
+    .reset      (reset),
+    .request    (ready_vector),
+    .take       (take_valid),
+    .pick_valid (pick_valid),
+    .pick_slot  (pick_slot)
+  );
+
+  assign notice_busy = (line_valid[0] & (line_kind[0] == NOTICE))
+                     | (line_valid[1] & (line_kind[1] == NOTICE));
+
+  // A second line is taken once the first has sent all its bank reads.
+  assign can_take = ~line_valid[0]
+                  | (~line_fresh[0] & ~line_valid[1] & ~wants_beat[0]);
+
+  assign take_valid = pick_valid & can_take & ~(take_notice & notice_busy);
+  assign take_slot  = pick_slot;
+
+  assign chain_read = take_valid & ~take_notice;
+  assign chain_slot = pick_slot;
+
+  // ---------------------------------------------------------------------------
+  // Tag table read port, delivery first
+  // ---------------------------------------------------------------------------
+
+  assign sender_read_grant  = ~take_valid;
+  assign tag_read_enable[0] = take_valid ? ~pick_slot[7] : (sender_read_valid & ~sender_read_slot[7]);
+  assign tag_read_enable[1] = take_valid ? pick_slot[7] : (sender_read_valid & sender_read_slot[7]);
+  assign tag_read_address   = take_valid ? pick_slot[6:0] : sender_read_slot[6:0];
+
+  always_ff @(posedge clk) begin
+    tag_macro <= take_valid ? pick_slot[7] : sender_read_slot[7];
+  end
+
+  assign tag_data     = tag_read_data[tag_macro][59:0];
+  assign tag_address  = tag_data[40:0];
+  assign tag_context  = tag_data[45:41];
+  assign tag_id       = tag_data[53:46];
+  assign tag_fragment = tag_data[55:54];
+  assign tag_last     = tag_data[56];
+  assign tag_write    = tag_data[59];
+
+  // ---------------------------------------------------------------------------
+  // Line fields, from the tag table in the cycle after the take
+  // ---------------------------------------------------------------------------
+
+  for (genvar i = 0; i < 2; i++) begin : g_fields
+    assign kind_now[i]     = (line_fresh[i] && (line_kind[i] != NOTICE)) ? (tag_write ? WRITE : READ)
+                                                                          : line_kind[i];
+    assign context_now[i]  = line_fresh[i] ? tag_context : line_context[i];
+    assign id_now[i]       = line_fresh[i] ? tag_id : line_id[i];
+    assign fragment_now[i] = line_fresh[i] ? tag_fragment : line_fragment[i];
+    assign last_now[i]     = line_fresh[i] ? tag_last : line_last[i];
+
+    // The walk of a context starts with its delivery stopped. A line taken
+    // just before is put back at the head of its chain.
+    assign abort[i] = line_valid[i] & line_fresh[i] & (line_kind[i] != NOTICE)
+                    & walk_active & (tag_context == walk_context);
+
+    assign wants_beat[i] = line_valid[i] & ~abort[i] & (kind_now[i] == READ) & (line_issued[i] != 3'd4);
+
+    assign busy[i]         = line_valid[i] & ~line_fresh[i] & (line_kind[i] != NOTICE);
+    assign busy_context[i] = line_context[i];
+  end
+
+  assign restore_valid = abort[0] | abort[1];
+  assign restore_slot  = abort[1] ? line_slot[1] : line_slot[0];
+
+  assign chain_resolve = |(line_valid & line_fresh) & ~restore_valid & ~notice_valid;
+  assign chain_context = tag_context;
+
+  assign notice_valid   = |(line_valid & line_fresh & {line_kind[1] == NOTICE, line_kind[0] == NOTICE});
+  assign notice_context = tag_context;
+
+  // ---------------------------------------------------------------------------
+  // Bank reads, older line first, then a new line's first pair
+  // ---------------------------------------------------------------------------
+
+  assign issue_line[0] = wants_beat[0];
+  assign issue_line[1] = ~wants_beat[0] & wants_beat[1];
+  assign issue_new     = ~wants_beat[0] & ~wants_beat[1] & take_valid & ~take_notice;
+
+  assign bank_read_valid = |issue_line | issue_new;
+  assign bank_read_pair  = issue_line[0] ? line_issued[0][1:0]
+                         : (issue_line[1] ? line_issued[1][1:0] : 2'd0);
+  assign bank_read_slot  = issue_line[0] ? line_slot[0]
+                         : (issue_line[1] ? line_slot[1] : pick_slot);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= bank_read_valid & bank_read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_beat  <= bank_read_pair;
+    arrival_ident <= issue_line[0] ? line_ident[0]
+                   : (issue_line[1] ? line_ident[1] : take_ident);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output register
+  // ---------------------------------------------------------------------------
+
+  // A beat that finds the output register full is dropped and read again,
+  // so the banks need no skid buffer in front of the north edge.
+  assign output_free    = ~eng_rdr_valid | eng_rdr_ready;
+  assign arrival_first  = arrival_valid & line_valid[0] & (arrival_ident == line_ident[0])
+                        & (arrival_beat == line_loaded[0][1:0]) & ~line_loaded[0][2]
+                        & (kind_now[0] == READ) & ~abort[0];
+  assign arrival_second = arrival_valid & line_valid[1] & (arrival_ident == line_ident[1])
+                        & (arrival_beat == line_loaded[1][1:0]);
+  assign load_beat      = arrival_first & output_free;
+  assign load_single    = line_valid[0] & ~abort[0] & (kind_now[0] != READ) & output_free;
+  assign load           = load_beat | load_single;
+  assign line_end       = load_single ? (kind_now[0] == WRITE) : (arrival_beat == 2'd3);
+  assign complete       = load_single | (load_beat & (arrival_beat == 2'd3));
+  assign rewind[0]      = arrival_first & ~output_free;
+  assign rewind[1]      = arrival_second;
+
+  assign free_valid = complete & (kind_now[0] != NOTICE);
+  assign free_slot  = line_slot[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      eng_rdr_valid <= 1'b0;
+    end else if (output_free) begin
+      eng_rdr_valid <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free && load) begin
+      eng_rdr_kind     <= kind_now[0];
+      eng_rdr_context  <= context_now[0];
+      eng_rdr_id       <= id_now[0];
+      eng_rdr_fragment <= fragment_now[0];
+      eng_rdr_last     <= last_now[0] & line_end;
+      if (load_beat) begin
+        eng_rdr_data <= {bank_read_data[{arrival_beat, 1'b1}], bank_read_data[{arrival_beat, 1'b0}]};
+      end else if (kind_now[0] == NOTICE) begin
+        eng_rdr_data <= {215'd0, line_fresh[0] ? tag_address : notice_address};
+      end else begin
+        eng_rdr_data <= '0;
+      end
+    end
+  end
+
+  // Lines are counted at their final transfer.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_line_end <= 1'b0;
+    end else if (output_free) begin
+      output_line_end <= load & line_end;
+    end
+  end
+
+  assign line_done = eng_rdr_valid & eng_rdr_ready & output_line_end;
+
+  // ---------------------------------------------------------------------------
+  // Line registers
+  // ---------------------------------------------------------------------------
+
+  assign new_position = line_valid[0] & ~complete & ~abort[0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_valid <= '0;
+      line_fresh <= '0;
+      take_ident <= 1'b0;
+    end else begin
+      logic [1:0] valid_next;
+      logic [1:0] fresh_next;
+
+      valid_next = line_valid & ~abort;
+      fresh_next = '0;
+      if (complete) begin
+        valid_next[0] = 1'b0;
+      end
+
+      // Line 1 moves up when line 0 leaves
+      if (!valid_next[0] && valid_next[1]) begin
+        valid_next = 2'b01;
+      end
+
+      if (take_valid) begin
+        valid_next[new_position] = 1'b1;
+        fresh_next[new_position] = 1'b1;
+        take_ident               <= ~take_ident;
+      end
+
+      line_valid <= valid_next;
+      line_fresh <= fresh_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic            shift;
+    logic [1:0][2:0] issued_next;
+    logic [1:0][2:0] loaded_next;
+
+    shift = (~line_valid[0] | complete | abort[0]) & line_valid[1];
+
+    for (int i = 0; i < 2; i++) begin
+      issued_next[i] = line_issued[i] + 3'(issue_line[i] & bank_read_grant);
+      loaded_next[i] = line_loaded[i];
+      if (rewind[i]) begin
+        issued_next[i] = line_loaded[i];
+      end
+    end
+    if (load_beat) begin
+      loaded_next[0] = line_loaded[0] + 3'd1;
+    end
+
+    // Fields of a fresh line come from the tag table
+    for (int i = 0; i < 2; i++) begin
+      if (line_fresh[i]) begin
+        line_kind[i]     <= kind_now[i];
+        line_context[i]  <= tag_context;
+        line_id[i]       <= tag_id;
+        line_fragment[i] <= tag_fragment;
+        line_last[i]     <= tag_last;
+      end
+      line_issued[i] <= issued_next[i];
+      line_loaded[i] <= loaded_next[i];
+    end
+
+    if (shift) begin
+      line_slot[0]     <= line_slot[1];
+      line_ident[0]    <= line_ident[1];
+      line_kind[0]     <= line_fresh[1] ? kind_now[1] : line_kind[1];
+      line_context[0]  <= context_now[1];
+      line_id[0]       <= id_now[1];
+      line_fragment[0] <= fragment_now[1];
+      line_last[0]     <= last_now[1];
+      line_issued[0]   <= issued_next[1];
+      line_loaded[0]   <= loaded_next[1];
+    end
+
+    if (take_valid) begin
+      line_slot[new_position]   <= pick_slot;
+      line_ident[new_position]  <= take_ident;
+      line_kind[new_position]   <= take_notice ? NOTICE : READ;
+      line_issued[new_position] <= 3'(issue_new & bank_read_grant);
+      line_loaded[new_position] <= '0;
+    end
+
+    if (notice_valid) begin
+      notice_address <= tag_address;
+    end
+  end
+
+endmodule

@@ -1,0 +1,339 @@
+// ----------------------------------------------------------------------------
+// hau_issue.sv  Issue queues, line sender and partition line requests
+// ----------------------------------------------------------------------------
+
+module hau_issue (
+  input  logic             clk,
+  input  logic             reset,
+
+  // Allocation
+  input  logic             alloc_valid,
+  input  logic [7:0]       alloc_slot,
+  input  logic [1:0]       alloc_port,
+  input  logic             alloc_write,
+  input  logic [4:0]       alloc_context,
+  input  logic [7:0]       alloc_id,
+  input  logic [1:0]       alloc_fragment,
+  input  logic [40:0]      alloc_address,
+  input  logic             alloc_held,
+  output logic             alloc_bypass,
+  output logic [3:0]       issue_room,
+
+  // Walker requeue
+  input  logic             walk_push,
+  input  logic [7:0]       walk_push_slot,
+  input  logic [1:0]       walk_push_port,
+  output logic [3:0]       walk_room,
+
+  // Retry queue
+  input  logic             retry_pick_valid,
+  input  logic [7:0]       retry_pick_slot,
+  output logic             retry_take,
+  output logic             retry_credit,
+  input  logic [3:0]       retry_grant,
+  output logic [3:0][7:0]  retry_credits,
+
+  // Tag table read
+  output logic             tag_read_valid,
+  output logic [7:0]       tag_read_slot,
+  input  logic             tag_read_grant,
+  input  logic [59:0]      tag_read_data,
+
+  // Park state
+  input  logic [31:0]      parked,
+  input  logic             walk_requeue,
+  input  logic [4:0]       walk_context,
+
+  // Departures
+  output logic             depart_valid,
+  output logic [7:0]       depart_slot,
+  output logic             depart_sent,
+
+  // Line requests toward the partitions
+  output logic [3:0]       lreq_valid,
+  input  logic [3:0]       lreq_ready,
+  output logic [3:0][7:0]  lreq_slot,
+  output logic [3:0]       lreq_write,
+  output logic [3:0][4:0]  lreq_context,
+  output logic [3:0][7:0]  lreq_id,
+  output logic [3:0][1:0]  lreq_fragment,
+  output logic [3:0][40:0] lreq_address
+);
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+
+  localparam int DEPTH = 8;
+
+  logic [3:0][DEPTH-1:0][7:0] queue;
+  logic [3:0][2:0]            write_pointer;
+  logic [3:0][2:0]            read_pointer;
+  logic [3:0][3:0]            count;
+  logic [3:0]                 alloc_push;
+  logic [3:0]                 pop;
+
+  logic                       s0_valid;
+  logic [7:0]                 s0_slot;
+  logic                       s0_retry;
+  logic [1:0]                 s0_port;
+  logic                       s1_valid;
+  logic [7:0]                 s1_slot;
+  logic                       s1_retry;
+  logic [1:0]                 s1_port;
+  logic                       s2_valid;
+  logic [7:0]                 s2_slot;
+  logic                       s2_retry;
+  logic [1:0]                 s2_port;
+
+  logic [3:0]                 reserved;
+  logic [3:0]                 reserved_early;
+  logic [3:0]                 port_free;
+  logic                       s0_advance;
+  logic                       select_open;
+  logic [4:0]                 candidate;
+  logic [2:0]                 select_pointer;
+  logic                       select_valid;
+  logic [2:0]                 select_source;
+  logic                       retry_in_flight;
+  logic [1:0]                 quiet;
+
+  logic [40:0]                tag_address;
+  logic [4:0]                 tag_context;
+  logic [7:0]                 tag_id;
+  logic [1:0]                 tag_fragment;
+  logic [1:0]                 tag_port;
+  logic                       tag_write;
+  logic                       s2_held;
+  logic [1:0]                 send_port;
+  logic                       send;
+  logic [3:0]                 credit_use;
+  logic [3:0]                 load_from_alloc;
+  logic [3:0]                 load_from_tag;
+
+  // ---------------------------------------------------------------------------
+  // Port reservation
+  // ---------------------------------------------------------------------------
+
+  // A queued line reserves its port's request register from selection on,
+  // so the register is free when the tag table data comes back.
+  for (genvar p = 0; p < 4; p++) begin : g_reserve
+    assign reserved_early[p] = (s0_valid & ~s0_retry & (s0_port == 2'(p)))
+                             | (s1_valid & ~s1_retry & (s1_port == 2'(p)));
+    assign reserved[p]       = reserved_early[p]
+                             | (s2_valid & ~s2_retry & (s2_port == 2'(p)));
+    assign port_free[p]      = ~lreq_valid[p] & ~reserved[p];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Issue queues
+  // ---------------------------------------------------------------------------
+
+  // A new line goes straight to an idle port and skips the tag table read.
+  assign alloc_bypass = alloc_valid & ~alloc_held & (count[alloc_port] == 4'd0) & port_free[alloc_port];
+
+  for (genvar p = 0; p < 4; p++) begin : g_queue
+    logic [1:0] pushes;
+
+    assign alloc_push[p] = alloc_valid & ~alloc_held & ~alloc_bypass & (alloc_port == 2'(p));
+    assign pushes        = {1'b0, alloc_push[p]} + {1'b0, walk_push & (walk_push_port == 2'(p))};
+    assign issue_room[p] = count[p] <= 4'(DEPTH - 2);
+    assign walk_room[p]  = count[p] <= 4'(DEPTH - 3);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_pointer[p] <= '0;
+        read_pointer[p]  <= '0;
+        count[p]         <= '0;
+      end else begin
+        write_pointer[p] <= write_pointer[p] + 3'(pushes);
+        read_pointer[p]  <= read_pointer[p] + 3'(pop[p]);
+        count[p]         <= count[p] + 4'(pushes) - 4'(pop[p]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_push[p]) begin
+        queue[p][write_pointer[p]] <= alloc_slot;
+      end
+      if (walk_push && (walk_push_port == 2'(p))) begin
+        queue[p][write_pointer[p] + 3'(alloc_push[p])] <= walk_push_slot;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sender selection
+  // ---------------------------------------------------------------------------
+
+  // Sources 0 to 3 are the issue queues, source 4 the retry queue. A retried
+  // line goes one at a time, and the retry pick waits two cycles after it so
+  // that the slot table has caught up.
+  assign retry_in_flight = (s0_valid & s0_retry) | (s1_valid & s1_retry) | (s2_valid & s2_retry);
+  assign s0_advance      = s0_valid & tag_read_grant;
+  assign select_open     = ~s0_valid | s0_advance;
+
+  for (genvar p = 0; p < 4; p++) begin : g_candidate
+    assign candidate[p] = (count[p] != 4'd0) & port_free[p];
+  end
+  assign candidate[4] = retry_pick_valid & ~retry_in_flight & (quiet == 2'd0);
+
+  always_comb begin
+    select_valid  = 1'b0;
+    select_source = '0;
+    for (int i = 4; i >= 0; i--) begin
+      logic [3:0] source;
+      source = {1'b0, select_pointer} + 4'(i);
+      if (source > 4'd4) begin
+        source = source - 4'd5;
+      end
+      if (candidate[source[2:0]]) begin
+        select_valid  = 1'b1;
+        select_source = source[2:0];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_pop
+    assign pop[p] = select_open & select_valid & (select_source == 3'(p));
+  end
+  assign retry_take = select_open & select_valid & (select_source == 3'd4);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_pointer <= '0;
+      s0_valid       <= 1'b0;
+    end else if (select_open) begin
+      s0_valid <= select_valid;
+      if (select_valid) begin
+        select_pointer <= (select_source == 3'd4) ? 3'd0 : select_source + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_open && select_valid) begin
+      s0_retry <= select_source == 3'd4;
+      s0_port  <= select_source[1:0];
+      s0_slot  <= (select_source == 3'd4) ? retry_pick_slot : queue[select_source[1:0]][read_pointer[select_source[1:0]]];
+    end
+  end
+
+  assign tag_read_valid = s0_valid;
+  assign tag_read_slot  = s0_slot;
+
+  // ---------------------------------------------------------------------------
+  // Tag table read
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+    end else begin
+      s1_valid <= s0_advance;
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_slot  <= s0_slot;
+    s1_retry <= s0_retry;
+    s1_port  <= s0_port;
+    s2_slot  <= s1_slot;
+    s2_retry <= s1_retry;
+    s2_port  <= s1_port;
+    tag_address  <= tag_read_data[40:0];
+    tag_context  <= tag_read_data[45:41];
+    tag_id       <= tag_read_data[53:46];
+    tag_fragment <= tag_read_data[55:54];
+    tag_port     <= tag_read_data[58:57];
+    tag_write    <= tag_read_data[59];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Departure
+  // ---------------------------------------------------------------------------
+
+  // A line of a parked context leaves as held, unless its context is in the
+  // requeue pass of its walk. A retried line that finds no credit or a busy
+  // port stays in the retry queue.
+  assign s2_held   = parked[tag_context] & ~(walk_requeue & (walk_context == tag_context));
+  assign send_port = s2_retry ? tag_port : s2_port;
+  assign send      = s2_valid & ~s2_held
+                   & (~s2_retry
+                      | ((retry_credits[tag_port] != 8'd0)
+                         & ~lreq_valid[tag_port]
+                         & ~reserved_early[tag_port]
+                         & ~(alloc_bypass & (alloc_port == tag_port))));
+
+  assign depart_valid = s2_valid & (s2_held | send);
+  assign depart_slot  = s2_slot;
+  assign depart_sent  = ~s2_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      quiet <= '0;
+    end else if (s2_valid && s2_retry) begin
+      quiet <= 2'd2;
+    end else if (quiet != 2'd0) begin
+      quiet <= quiet - 2'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Retry credits
+  // ---------------------------------------------------------------------------
+
+  for (genvar p = 0; p < 4; p++) begin : g_credit
+    assign credit_use[p] = send & s2_retry & (tag_port == 2'(p));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        retry_credits[p] <= '0;
+      end else begin
+        retry_credits[p] <= retry_credits[p] + 8'(retry_grant[p]) - 8'(credit_use[p]);
+      end
+    end
+  end
+
+  assign retry_credit = |retry_credits;
+
+  // ---------------------------------------------------------------------------
+  // Line request registers
+  // ---------------------------------------------------------------------------
+
+  for (genvar p = 0; p < 4; p++) begin : g_request
+    assign load_from_alloc[p] = alloc_bypass & (alloc_port == 2'(p));
+    assign load_from_tag[p]   = send & (send_port == 2'(p));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lreq_valid[p] <= 1'b0;
+      end else if (load_from_alloc[p] || load_from_tag[p]) begin
+        lreq_valid[p] <= 1'b1;
+      end else if (lreq_ready[p]) begin
+        lreq_valid[p] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_from_alloc[p]) begin
+        lreq_slot[p]     <= alloc_slot;
+        lreq_write[p]    <= alloc_write;
+        lreq_context[p]  <= alloc_context;
+        lreq_id[p]       <= alloc_id;
+        lreq_fragment[p] <= alloc_fragment;
+        lreq_address[p]  <= alloc_address;
+      end else if (load_from_tag[p]) begin
+        lreq_slot[p]     <= s2_slot;
+        lreq_write[p]    <= tag_write;
+        lreq_context[p]  <= tag_context;
+        lreq_id[p]       <= tag_id;
+        lreq_fragment[p] <= tag_fragment;
+        lreq_address[p]  <= tag_address;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,179 @@
+// ----------------------------------------------------------------------------
+// hau_regs.sv  Four-phase register port, status and counters
+// ----------------------------------------------------------------------------
+
+module hau_regs (
+  input  logic            clk,
+  input  logic            reset,
+
+  // Register port
+  input  logic            reg_req,
+  output logic            reg_ack,
+  input  logic            reg_write,
+  input  logic [15:0]     reg_address,
+  input  logic [31:0]     reg_wdata,
+  output logic [31:0]     reg_rdata,
+
+  // Status
+  input  logic [3:0]      link_up,
+  input  logic [8:0]      free_slots,
+  input  logic [31:0]     parked,
+  input  logic [3:0][7:0] request_credits,
+  input  logic [3:0][7:0] retry_credits,
+
+  // Events
+  input  logic            line_done,
+  input  logic [3:0]      retry_accepted,
+  input  logic            fault_accepted,
+  input  logic            resume_counted,
+  input  logic [3:0]      crc_error,
+  input  logic [3:0]      replay
+);
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] HAU_ID = 32'h4841_5501;
+
+  logic             request;
+  logic             write;
+  logic [13:0]      word;
+  logic [31:0]      write_data;
+  logic             access;
+  logic [31:0]      read_value;
+
+  logic [31:0]      scratch;
+  logic [31:0]      lines_done;
+  logic [31:0]      retries;
+  logic [31:0]      faults;
+  logic [31:0]      resumes;
+  logic [3:0][15:0] crc_errors;
+  logic [3:0][15:0] replays;
+  logic [2:0]       retry_count;
+  logic             line_event;
+  logic [3:0]       retry_event;
+  logic             fault_event;
+  logic             resume_event;
+  logic [3:0]       crc_event;
+  logic [3:0]       replay_event;
+
+  // ---------------------------------------------------------------------------
+  // Handshake
+  // ---------------------------------------------------------------------------
+
+  // The request is registered at the pins and served in the next cycle, so
+  // the acknowledge rises two cycles after the request and one or two after
+  // the request falls.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request <= 1'b0;
+    end else begin
+      request <= reg_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write      <= reg_write;
+    word       <= reg_address[15:2];
+    write_data <= reg_wdata;
+  end
+
+  assign access = request & ~reg_ack;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+    end else if (!request) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= '0;
+    end else if (access) begin
+      reg_ack   <= 1'b1;
+      reg_rdata <= write ? 32'd0 : read_value;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    read_value = '0;
+    case (word)
+      14'h0000: read_value = HAU_ID;
+      14'h0001: read_value = {7'd0, free_slots, 12'd0, link_up};
+      14'h0002: read_value = parked;
+      14'h0003: read_value = scratch;
+      14'h0004: read_value = lines_done;
+      14'h0005: read_value = retries;
+      14'h0006: read_value = faults;
+      14'h0007: read_value = resumes;
+      14'h0008: read_value = {replays[0], crc_errors[0]};
+      14'h0009: read_value = {replays[1], crc_errors[1]};
+      14'h000A: read_value = {replays[2], crc_errors[2]};
+      14'h000B: read_value = {replays[3], crc_errors[3]};
+      14'h000C: read_value = {16'd0, retry_credits[0], request_credits[0]};
+      14'h000D: read_value = {16'd0, retry_credits[1], request_credits[1]};
+      14'h000E: read_value = {16'd0, retry_credits[2], request_credits[2]};
+      14'h000F: read_value = {16'd0, retry_credits[3], request_credits[3]};
+      default:  read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scratch <= '0;
+    end else if (access && write && (word == 14'h0003)) begin
+      scratch <= write_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+
+  // Events are registered first, since some come straight from the slot
+  // table's lookups.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_event   <= 1'b0;
+      retry_event  <= '0;
+      fault_event  <= 1'b0;
+      resume_event <= 1'b0;
+      crc_event    <= '0;
+      replay_event <= '0;
+    end else begin
+      line_event   <= line_done;
+      retry_event  <= retry_accepted;
+      fault_event  <= fault_accepted;
+      resume_event <= resume_counted;
+      crc_event    <= crc_error;
+      replay_event <= replay;
+    end
+  end
+
+  assign retry_count = 3'(retry_event[0]) + 3'(retry_event[1])
+                     + 3'(retry_event[2]) + 3'(retry_event[3]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lines_done <= '0;
+      retries    <= '0;
+      faults     <= '0;
+      resumes    <= '0;
+      crc_errors <= '0;
+      replays    <= '0;
+    end else begin
+      lines_done <= lines_done + 32'(line_event);
+      retries    <= retries + 32'(retry_count);
+      faults     <= faults + 32'(fault_event);
+      resumes    <= resumes + 32'(resume_event);
+      for (int p = 0; p < 4; p++) begin
+        crc_errors[p] <= crc_errors[p] + 16'(crc_event[p]);
+        replays[p]    <= replays[p] + 16'(replay_event[p]);
+      end
+    end
+  end
+
+endmodule
