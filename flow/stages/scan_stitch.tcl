@@ -1,0 +1,206 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl  Scan chains by clock domain and location
+# ----------------------------------------------------------------------------
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Scan flops of one clock domain, by the clock that reaches their clock pin
+proc domain_flops {clock} {
+    set flops {}
+    foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[string match $::SCAN_FLOP_PATTERN [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# Chain order inside a stripe: rows of flops two microns high, walked in
+# alternate directions
+proc snake_order {flops} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set rows {}
+    foreach inst $flops {
+        lassign [inst_center $inst] x y
+        dict lappend rows [expr {$y / (2 * $dbu)}] [list $x $inst]
+    }
+    set order {}
+    set forward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+        set sorted [lsort -integer -index 0 [dict get $rows $row]]
+        if {!$forward} {
+            set sorted [lreverse $sorted]
+        }
+        foreach entry $sorted {
+            lappend order [lindex $entry 1]
+        }
+        set forward [expr {!$forward}]
+    }
+    return $order
+}
+
+# A synchronizer's first stage takes its data from another clock domain or
+# from an asynchronous input, here through at most a few gates. No chain may
+# end on one.
+proc crossing_input {inst domain_of} {
+    set domain [dict get $domain_of [$inst getName]]
+    set nets   [list [[$inst findITerm D] getNet]]
+    for {set level 0} {$level < 6 && [llength $nets] > 0} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] in [setting ASYNC_INPUTS]} {
+                    return 1
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set driver [$iterm getInst]
+                set name   [$driver getName]
+                if {[dict exists $domain_of $name]} {
+                    if {[dict get $domain_of $name] ne $domain} {
+                        return 1
+                    }
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+# Remove a net that nothing reads any more, with the cells that only drove it
+proc release_net {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set inputs {}
+                break
+            }
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            release_net $input
+        }
+    }
+}
+
+proc output_net {inst pin name} {
+    set iterm [$inst findITerm $pin]
+    set net   [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc stitch_chain {index flops} {
+    set block   [ord::get_db_block]
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set net     [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $net
+    }
+    set position 0
+    foreach inst $flops {
+        [$inst findITerm $::SCAN_IN_PIN] connect $net
+        set net [output_net $inst $::SCAN_OUT_PIN "scan_chain_${index}_$position"]
+        incr position
+    }
+
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set tied     [$scan_out getNet]
+    if {$tied ne "NULL"} {
+        $scan_out disconnect
+        release_net $tied
+    }
+    $scan_out connect $net
+}
+
+proc stitch_scan_chains {} {
+    set block [ord::get_db_block]
+
+    set domain_of {}
+    set flops_of  {}
+    foreach {clock first last} $::SCAN_CHAINS {
+        set flops [domain_flops $clock]
+        foreach inst $flops {
+            set name [$inst getName]
+            if {[dict exists $domain_of $name]} {
+                error "scan flop $name is clocked by both [dict get $domain_of $name] and $clock"
+            }
+            dict set domain_of $name $clock
+        }
+        dict set flops_of $clock $flops
+    }
+    foreach inst [$block getInsts] {
+        if {[string match $::SCAN_FLOP_PATTERN [[$inst getMaster] getName]]
+            && ![dict exists $domain_of [$inst getName]]} {
+            error "scan flop [$inst getName] belongs to no chain's clock domain"
+        }
+    }
+
+    foreach {clock first last} $::SCAN_CHAINS {
+        set flops  [dict get $flops_of $clock]
+        set count  [expr {$last - $first + 1}]
+        set total  [llength $flops]
+        set length [expr {($total + $count - 1) / $count}]
+        if {$length > $::SCAN_MAX_LENGTH} {
+            error "$clock has $total scan flops, over $count chains of $::SCAN_MAX_LENGTH"
+        }
+
+        # Stripes of equal count from west to east, one chain each
+        set by_x [lsort -integer -index 0 [lmap inst $flops { list [lindex [inst_center $inst] 0] $inst }]]
+        set start 0
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set end    [expr {($total * ($chain + 1)) / $count}]
+            set stripe [lmap entry [lrange $by_x $start $end-1] { lindex $entry 1 }]
+            set order  [snake_order $stripe]
+            set start  $end
+
+            set tail [llength $order]
+            while {$tail > 0 && [crossing_input [lindex $order $tail-1] $domain_of]} {
+                incr tail -1
+            }
+            if {$tail == 0} {
+                error "chain [expr {$first + $chain}] holds only synchronizer first stages"
+            }
+            set order [concat [lreplace $order $tail-1 $tail-1] [list [lindex $order $tail-1]]]
+
+            stitch_chain [expr {$first + $chain}] $order
+            puts "scan chain [expr {$first + $chain}]: $clock, [llength $order] flops"
+        }
+    }
+}
