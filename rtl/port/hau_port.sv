@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module hau_port #(
-  parameter int REPLAY_DEPTH = 16
+  parameter int REPLAY_DEPTH = 20
 ) (
   // Clocks, reset and test
   input  logic         clk_core,
