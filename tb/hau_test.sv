@@ -1,0 +1,1178 @@
+// ----------------------------------------------------------------------------
+// hau_test.sv  Scenarios and runs of the testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+package hau_test_pkg;
+
+  import hau_tb_pkg::*;
+  import hau_ref_pkg::*;
+
+  class hau_test;
+
+    virtual hau_tb_if bus;
+    bit               reg_busy;
+    bit               traffic_stop;
+    bit               background_on;
+
+    function new(virtual hau_tb_if bus);
+      this.bus     = bus;
+      reg_busy     = 0;
+      traffic_stop = 0;
+    endfunction
+
+    task reg_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+      int waited;
+      bit in_reset;
+      while (reg_busy)
+        @(posedge bus.clk_core);
+      reg_busy = 1;
+      @(posedge bus.clk_core);
+      #(core_period_ns * 0.25);
+      bus.reg_write   = write;
+      bus.reg_address = address;
+      bus.reg_wdata   = wdata;
+      bus.reg_req     = 1'b1;
+      waited          = 0;
+      in_reset        = 0;
+
+      // reg_ack rises two to eight cycles after reg_req, counted from the end of a core reset
+      do begin
+        @(posedge bus.clk_core);
+        if (!bus.rst_core_n || !bus.eng_rsm_ready) begin
+          in_reset = 1;
+          waited   = 0;
+        end
+        else
+          waited++;
+        if (waited > 100) begin
+          tb_error($sformatf("no reg_ack for the access to %h", address));
+          break;
+        end
+      end while (!bus.reg_ack);
+      rdata = bus.reg_rdata;
+      if (waited - 1 < (in_reset ? 1 : 2) || waited - 1 > 8)
+        tb_error($sformatf("reg_ack rose %0d cycles after reg_req (address %h)", waited - 1, address));
+
+      // and falls one or two cycles after reg_req
+      #(core_period_ns * 0.25);
+      bus.reg_req = 1'b0;
+      waited      = 0;
+      do begin
+        @(posedge bus.clk_core);
+        waited++;
+        if (waited > 100) begin
+          tb_error("reg_ack stays high after reg_req fell");
+          break;
+        end
+      end while (bus.reg_ack);
+      if (waited - 1 < 1 || waited - 1 > 2)
+        tb_error($sformatf("reg_ack fell %0d cycles after reg_req (address %h)", waited - 1, address));
+      reg_busy = 0;
+    endtask
+
+    task reg_read(logic [15:0] address, output logic [31:0] value);
+      reg_access(1'b0, address, 32'h0, value);
+    endtask
+
+    task reg_write_word(logic [15:0] address, logic [31:0] value);
+      logic [31:0] ignored;
+      reg_access(1'b1, address, value, ignored);
+    endtask
+
+    task reg_expect(logic [15:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+      logic [31:0] value;
+      reg_read(address, value);
+      if ((value & mask) != (expected & mask))
+        tb_error($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Common steps
+    // ---------------------------------------------------------------------------
+
+    task cycles(int count);
+      repeat (count) @(posedge bus.clk_core);
+    endtask
+
+    task fatal(string text);
+      tb_error(text);
+      $display("BENCH FAIL %s", text);
+      $finish;
+    endtask
+
+    task scenario(string name);
+      note($sformatf("SCENARIO %s", name));
+      foreach (host_config[p])
+        host_config[p] = default_host_config();
+      answer_script.delete();
+      hold_address.delete();
+      rdr_ready_percent = 100;
+      wdp_ready_percent = 100;
+      wdp_gap_percent   = 0;
+      rdr_stop          = 0;
+      wdp_stop          = 0;
+      auto_resume       = 1;
+      resume_delay_min  = 4;
+      resume_delay_max  = 30;
+      request_log.delete();
+      pull_log.delete();
+    endtask
+
+    function line_address_t address_for_ports(int first_port, int second_port);
+      line_address_t address;
+      for (int tries = 0; tries < 1000; tries++) begin
+        address = {$urandom, $urandom};
+        if (port_of(address) == first_port && port_of(address + 1) == second_port)
+          return address;
+      end
+      return address;
+    endfunction
+
+    task wait_quiet(int limit);
+      int waited;
+      waited = 0;
+      while (command_queue.size() > 0 || engine_presenting || scoreboard.outstanding() > 0) begin
+        @(posedge bus.clk_core);
+        waited++;
+        if (waited > limit) begin
+          note($sformatf("%0d lines outstanding, %0d commands waiting", scoreboard.outstanding(), command_queue.size()));
+          scoreboard.report_outstanding(8);
+          foreach (host_status[p])
+            note($sformatf("  host %0d: up %0d held %0d pending %0d unacked %0d credits %0d/%0d retry %0d/%0d",
+                           p, host_status[p].link_up, host_status[p].held_requests, host_status[p].pending_responses,
+                           host_status[p].unacked_responses, host_status[p].requests_accepted,
+                           host_status[p].credits_granted, host_status[p].retry_used, host_status[p].retry_granted));
+          fatal($sformatf("lines not returned within %0d cycles", limit));
+        end
+      end
+    endtask
+
+    task wait_hosts_settled(int limit);
+      int  waited;
+      bit  settled;
+      waited = 0;
+      do begin
+        settled = 1;
+        foreach (host_status[p])
+          settled &= host_status[p].settled;
+        @(posedge bus.clk_core);
+        waited++;
+        if (waited > limit) begin
+          tb_error("host links do not settle");
+          break;
+        end
+      end while (!settled);
+      cycles(60);
+    endtask
+
+    // Every issued line returned once, every slot free, counters agree
+    task drain(int limit = 6000);
+      logic [31:0] value;
+      wait_quiet(limit);
+      wait_hosts_settled(limit);
+      for (int i = 0; i < 8; i++) begin
+        reg_read(REG_STATUS, value);
+        if (value[24:16] == 9'd256)
+          break;
+      end
+      if (value[24:16] != 9'd256 || value[3:0] != 4'hF)
+        tb_error($sformatf("HAU_STATUS %h after the drain, expected 256 free slots and every link up", value));
+      reg_expect(REG_PARKED, 32'hFFFF_FFFF, 32'h0, "no context parked after the drain");
+      check_counters();
+      note($sformatf("drained: %0d lines delivered since reset, %0d reads checked, %0d writes performed",
+                     scoreboard.delivered_since_reset, scoreboard.reads_checked, scoreboard.writes_performed));
+    endtask
+
+    task check_counters();
+      logic [31:0] value;
+      int          retries;
+      int          faults;
+      retries = 0;
+      faults  = 0;
+      foreach (host_status[p]) begin
+        retries += host_status[p].retries_answered;
+        faults  += host_status[p].faults_answered;
+      end
+      reg_expect(REG_LINES, 32'hFFFF_FFFF, 32'(scoreboard.delivered_since_reset), "LINES_DONE");
+      reg_expect(REG_RETRIES, 32'hFFFF_FFFF, 32'(retries), "RETRIES");
+      reg_expect(REG_FAULTS, 32'hFFFF_FFFF, 32'(faults), "FAULTS");
+      reg_read(REG_RESUMES, value);
+      if (value > 32'(resumes_sent))
+        tb_error($sformatf("RESUMES reads %0d, more than the %0d resumes sent", value, resumes_sent));
+      for (int p = 0; p < PORTS; p++) begin
+        host_status_t status;
+        status = host_status[p];
+        reg_read(REG_ERRORS + 16'(4 * p), value);
+        if (!status.crc_uncertain) begin
+          if (value[15:0] < 16'(status.flips_out - status.length_flips)
+              || value[15:0] > 16'(status.flips_out + status.truncates_out))
+            tb_error($sformatf("PORT_ERRORS_%0d counts %0d CRC drops, the host corrupted %0d packets (%0d cut short)",
+                               p, value[15:0], status.flips_out, status.truncates_out));
+          // A replay may resend nothing, so only a clean link gives an exact count
+          if (value[31:16] < 16'(status.replays_seen) || (!status.disturbed && value[31:16] != 16'h0))
+            tb_error($sformatf("PORT_ERRORS_%0d counts %0d replays, %0d were seen on the link",
+                               p, value[31:16], status.replays_seen));
+        end
+        reg_read(REG_CREDITS + 16'(4 * p), value);
+        if (value[7:0] != 8'(status.credits_granted - status.requests_accepted)
+            || value[15:8] != 8'(status.retry_granted - status.retry_used))
+          tb_error($sformatf("PORT_CREDITS_%0d reads %h, expected %0d request and %0d retry credits", p, value,
+                             status.credits_granted - status.requests_accepted, status.retry_granted - status.retry_used));
+      end
+    endtask
+
+    // Random commands until lines_total lines are issued or traffic_stop is set
+    task random_traffic(int lines_total, int write_percent, int context_count, int pool_bits, int max_lines = 4);
+      int issued;
+      issued = 0;
+      while (issued < lines_total && !traffic_stop) begin
+        int lines;
+        lines = $urandom_range(max_lines, 1);
+        if (lines > lines_total - issued)
+          lines = lines_total - issued;
+        while (command_queue.size() >= 4 && !traffic_stop)
+          @(posedge bus.clk_core);
+        if (traffic_stop)
+          break;
+        issue(chance(write_percent), $urandom_range(context_count - 1), address_on_port($urandom_range(3), pool_bits), lines);
+        issued += lines;
+      end
+    endtask
+
+    task wait_fault_notices(int count, int limit);
+      int waited;
+      waited = 0;
+      while (fault_notices < count) begin
+        @(posedge bus.clk_core);
+        waited++;
+        if (waited > limit)
+          fatal("fault notice not returned");
+      end
+    endtask
+
+    task wait_context_empty(int context_number, int limit);
+      int waited;
+      bit waiting;
+      waited = 0;
+      do begin
+        waiting = scoreboard.context_lines[context_number].size() > 0;
+        foreach (command_queue[i])
+          waiting |= command_queue[i].context_number == context_number;
+        @(posedge bus.clk_core);
+        waited++;
+        if (waited > limit) begin
+          scoreboard.report_outstanding(6);
+          fatal($sformatf("lines of context %0d not returned within %0d cycles", context_number, limit));
+        end
+      end while (waiting);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Reset and link start
+    // ---------------------------------------------------------------------------
+
+    task start_up();
+      bus.rst_core_n = 1'b0;
+      repeat (20) @(posedge bus.clk_core);
+      foreach (bus.rx_rst_n[p]) begin
+        bus.rx_rst_n[p] = 1'b1;
+        bus.tx_rst_n[p] = 1'b1;
+      end
+      repeat (10) @(posedge bus.clk_core);
+      #(core_period_ns * 0.25);
+      bus.rst_core_n = 1'b1;
+      wait_links_up(3000);
+      reg_expect(REG_ID, 32'hFFFF_FFFF, HAU_ID_VALUE, "HAU_ID after reset");
+    endtask
+
+    task wait_links_up(int limit);
+      logic [31:0] value;
+      int          waited;
+      waited = 0;
+      do begin
+        cycles(20);
+        waited += 20;
+        reg_read(REG_STATUS, value);
+        if (waited > limit)
+          fatal($sformatf("links not up within %0d cycles, HAU_STATUS %h", limit, value));
+      end while (value[3:0] != 4'hF);
+      foreach (host_status[p])
+        if (!host_status[p].link_up)
+          tb_error($sformatf("HAU_STATUS shows link %0d up before its init acknowledge", p));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: workload
+    // ---------------------------------------------------------------------------
+
+    function real rate_of(const ref realtime times[$], input int skip, input int count);
+      if (times.size() < skip + count + 1)
+        return 1.0e9;
+      return (times[skip + count] - times[skip]) / count;
+    endfunction
+
+    task run_workload();
+      real link_worst;
+      real return_rate;
+      real rate;
+
+      scenario("mixed_traffic");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 4;
+        host_config[p].latency_max = 80;
+      end
+      rdr_ready_percent = 92;
+      wdp_ready_percent = 92;
+      wdp_gap_percent   = 5;
+      random_traffic(300, 50, 32, 0);
+      drain();
+
+      // Write stream: every port sends write lines back to back
+      scenario("write_stream");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 6;
+        host_config[p].latency_max = 24;
+        write_header_times[p].delete();
+      end
+      sample_throughput = 1;
+      link_worst = 0.0;
+      traffic_stop = 0;
+      fork
+        random_traffic(2000, 100, 32, 0);
+        begin
+          wait_samples(write_header_times, "writes");
+          traffic_stop = 1;
+        end
+      join
+      traffic_stop = 0;
+      drain();
+      for (int p = 0; p < PORTS; p++) begin
+        rate = rate_of(write_header_times[p], 15, 55);
+        note($sformatf("port %0d: %.2f link cycles per written line", p, rate));
+        if (rate > link_worst)
+          link_worst = rate;
+      end
+
+      // Read stream: every port receives read data back to back
+      scenario("read_stream");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 6;
+        host_config[p].latency_max = 24;
+        read_response_times[p].delete();
+      end
+      traffic_stop = 0;
+      fork
+        random_traffic(2000, 0, 32, 0);
+        begin
+          wait_samples(read_response_times, "reads");
+          traffic_stop = 1;
+        end
+      join
+      traffic_stop = 0;
+      drain();
+      sample_throughput = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        rate = rate_of(read_response_times[p], 15, 55);
+        note($sformatf("port %0d: %.2f link cycles per read line", p, rate));
+        if (rate > link_worst)
+          link_worst = rate;
+      end
+
+      // Read return: lines collect behind a stopped return, then stream out
+      scenario("return_stream");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 2;
+        host_config[p].latency_max = 30;
+      end
+      rdr_stop = 1;
+      random_traffic(200, 0, 32, 0);
+      wait_quiet_issue(20000);
+      begin
+        int waited;
+        bit answered;
+        waited = 0;
+        do begin
+          answered = 1;
+          foreach (host_status[p])
+            answered &= host_status[p].held_requests == 0 && host_status[p].pending_responses == 0
+                        && host_status[p].unacked_responses == 0;
+          cycles(10);
+          waited += 10;
+          if (waited > 20000)
+            fatal("reads not answered behind the stopped return");
+        end while (!answered);
+      end
+      cycles(100);
+      return_line_times.delete();
+      sample_returns = 1;
+      rdr_stop       = 0;
+      drain();
+      sample_returns = 0;
+      return_rate = rate_of(return_line_times, 10, 160) / core_period_ns;
+      note($sformatf("read return: %.2f core cycles per line over %0d lines", return_rate, return_line_times.size()));
+
+      $display("FIGURE link_cycles_per_line %.2f", link_worst);
+      $display("FIGURE return_cycles_per_line %.2f", return_rate);
+    endtask
+
+    task wait_samples(const ref realtime times[PORTS][$], input string what);
+      for (int p = 0; p < PORTS; p++) begin
+        int waited;
+        waited = 0;
+        while (times[p].size() < 72) begin
+          cycles(10);
+          waited += 10;
+          if (waited > 20000)
+            fatal($sformatf("port %0d moved only %0d %s", p, times[p].size(), what));
+        end
+      end
+    endtask
+
+    task wait_quiet_issue(int limit);
+      int waited;
+      waited = 0;
+      while (command_queue.size() > 0 || engine_presenting) begin
+        @(posedge bus.clk_core);
+        waited++;
+        if (waited > limit)
+          fatal("commands not accepted");
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: latency
+    // ---------------------------------------------------------------------------
+
+    task run_latency();
+      int rx_worst;
+      int tx_worst;
+      scenario("latency");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 0;
+        host_config[p].latency_max = 0;
+      end
+      rx_worst = 0;
+      tx_worst = 0;
+      for (int i = 0; i < 32; i++) begin
+        hau_line line;
+        int      rx_cycles;
+        int      tx_cycles;
+        cycles($urandom_range(40, 8));
+        issue(0, $urandom_range(31), address_on_port(i % PORTS, 0), 1);
+        wait_quiet(2000);
+        line = scoreboard.last_delivered;
+        if (line == null || line.trailer_time < 0.0 || line.header_time < 0.0) begin
+          tb_error("latency sample without its link times");
+          continue;
+        end
+        rx_cycles = $ceil((line.return_time - line.trailer_time) / core_period_ns - 1.0e-6);
+        tx_cycles = $ceil((line.header_time - line.accept_time) / core_period_ns - 1.0e-6);
+        trace($sformatf("latency port %0d: rx to engine %0d, accept to tx %0d", i % PORTS, rx_cycles, tx_cycles));
+        if (rx_cycles > rx_worst)
+          rx_worst = rx_cycles;
+        if (tx_cycles > tx_worst)
+          tx_worst = tx_cycles;
+      end
+      drain();
+      $display("FIGURE rx_to_engine_cycles %0d", rx_worst);
+      $display("FIGURE accept_to_tx_cycles %0d", tx_worst);
+      if (rx_worst > 16)
+        tb_error($sformatf("rx_to_engine_cycles %0d exceeds the limit of 16", rx_worst));
+      if (tx_worst > 13)
+        tb_error($sformatf("accept_to_tx_cycles %0d exceeds the limit of 13", tx_worst));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: link errors, credits, faults and registers
+    // ---------------------------------------------------------------------------
+
+    task run_link_errors();
+      logic [31:0]   value;
+      line_address_t address;
+      int            base;
+
+      scenario("random_link_errors");
+      foreach (host_config[p]) begin
+        host_config[p].percent_flip_out      = 3;
+        host_config[p].percent_drop_out      = 2;
+        host_config[p].percent_duplicate_out = 2;
+        host_config[p].percent_truncate_out  = 2;
+        host_config[p].percent_flip_in       = 3;
+        host_config[p].percent_drop_in       = 2;
+        host_config[p].percent_gap_out       = 2;
+        host_config[p].percent_retry         = 6;
+        host_config[p].percent_fault         = 3;
+        host_config[p].ack_timeout           = 400;
+        host_config[p].latency_max           = 60;
+      end
+      rdr_ready_percent = 85;
+      wdp_ready_percent = 85;
+      random_traffic(300, 50, 32, 8);
+      drain(10000);
+      foreach (host_status[p])
+        note($sformatf("port %0d: %0d flips and %0d cuts sent, %0d NAKs received, %0d replays seen",
+                       p, host_status[p].flips_out, host_status[p].truncates_out, host_status[p].naks_received,
+                       host_status[p].replays_seen));
+
+      // Port 0 holds four retry credits, which the first four retries use up
+      scenario("retry_without_credits");
+      host_config[0].retry_grant_delay = -1;
+      for (int i = 0; i < 4; i++) begin
+        address = address_on_port(0, 0);
+        answer_script[address] = '{ANSWER_RETRY};
+        issue(0, 3, address, 1);
+      end
+      wait_quiet(5000);
+      base = host_status[0].retry_used;
+      address = address_on_port(0, 0);
+      answer_script[address] = '{ANSWER_RETRY};
+      issue(0, 3, address, 1);
+      cycles(600);
+      if (scoreboard.outstanding() != 1)
+        tb_error("retried line completed without a retry credit");
+      reg_expect(REG_CREDITS, 32'h0000_FF00, 32'h0, "no retry credit held on port 0");
+      manual_retry_grants[0] = 3;
+      wait_quiet(4000);
+      if (host_status[0].retry_used != base + 1)
+        tb_error("retried line did not use exactly one retry credit");
+      drain();
+      reg_expect(REG_CREDITS, 32'h0000_FF00, 32'h0000_0200, "two retry credits left on port 0");
+
+      scenario("retry_with_credits");
+      foreach (host_config[p]) begin
+        host_config[p].percent_retry     = 40;
+        host_config[p].retry_grant_delay = 20;
+      end
+      random_traffic(150, 50, 16, 0);
+      drain();
+
+      scenario("fault_while_lines_fly_elsewhere");
+      auto_resume = 0;
+      address = address_for_ports(1, 2);
+      answer_script[address + 1] = '{ANSWER_FAULT};
+      for (int p = 0; p < PORTS; p++) begin
+        host_config[p].latency_min = 150;
+        host_config[p].latency_max = 250;
+      end
+      host_config[2].latency_min = 2;
+      host_config[2].latency_max = 2;
+      reg_read(REG_RESUMES, value);
+      base = int'(value);
+      issue(0, 12, address - 1, 4);
+      issue(1, 12, address_on_port(3, 0), 3);
+      wait_fault_notices(fault_notices + 1, 3000);
+      reg_expect(REG_PARKED, 32'hFFFF_FFFF, 32'h0000_1000, "context 12 parked");
+      resume(12);
+      cycles(20);
+      resume(13);
+      cycles(20);
+      reg_expect(REG_RESUMES, 32'hFFFF_FFFF, 32'(base + 1), "one resume of a parked context counted");
+      drain();
+
+      scenario("registers");
+      run_registers();
+    endtask
+
+    task run_registers();
+      logic [31:0] value;
+      logic [31:0] lines_before;
+      bit          reading;
+
+      reg_expect(REG_ID, 32'hFFFF_FFFF, HAU_ID_VALUE, "HAU_ID");
+      reg_write_word(REG_ID, 32'h1234_5678);
+      reg_expect(REG_ID, 32'hFFFF_FFFF, HAU_ID_VALUE, "HAU_ID after a write");
+      reg_expect(REG_STATUS, 32'h01FF_000F, 32'h0100_000F, "HAU_STATUS idle");
+      reg_expect(REG_PARKED, 32'hFFFF_FFFF, 32'h0, "HAU_PARKED idle");
+      reg_write_word(REG_SCRATCH, 32'hA5C3_0F96);
+      reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'hA5C3_0F96, "HAU_SCRATCH");
+      reg_write_word(REG_SCRATCH | 16'h3, 32'h5A3C_F069);
+      reg_expect(REG_SCRATCH | 16'h2, 32'hFFFF_FFFF, 32'h5A3C_F069, "HAU_SCRATCH with address bits 1 and 0 set");
+      reg_write_word(16'h0040, 32'hFFFF_FFFF);
+      reg_expect(16'h0040, 32'hFFFF_FFFF, 32'h0, "unlisted address 0x0040");
+      reg_expect(16'h8000, 32'hFFFF_FFFF, 32'h0, "unlisted address 0x8000");
+      reg_expect(16'hFFFC, 32'hFFFF_FFFF, 32'h0, "unlisted address 0xFFFC");
+      reg_write_word(REG_LINES, 32'h0);
+      reg_write_word(REG_STATUS, 32'h0);
+      reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h5A3C_F069, "HAU_SCRATCH after other writes");
+      check_counters();
+
+      // Accesses during traffic
+      reg_read(REG_LINES, lines_before);
+      reading = 1;
+      fork
+        begin
+          random_traffic(200, 50, 32, 0);
+          wait_quiet(10000);
+          reading = 0;
+        end
+        begin
+          logic [31:0] previous;
+          logic [31:0] pattern;
+          previous = lines_before;
+          while (reading) begin
+            pattern = mix32(32'(scoreboard.delivered_total));
+            reg_write_word(REG_SCRATCH, pattern);
+            reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, pattern, "HAU_SCRATCH during traffic");
+            reg_expect(REG_ID, 32'hFFFF_FFFF, HAU_ID_VALUE, "HAU_ID during traffic");
+            reg_read(REG_LINES, value);
+            if (value < previous || value > 32'(scoreboard.delivered_since_reset))
+              tb_error($sformatf("LINES_DONE reads %0d during traffic, between %0d and %0d expected",
+                                 value, previous, scoreboard.delivered_since_reset));
+            previous = value;
+            reg_read(REG_STATUS, value);
+            if (value[24:16] > 9'd256 || value[3:0] != 4'hF)
+              tb_error($sformatf("HAU_STATUS %h during traffic", value));
+          end
+        end
+      join
+      drain();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: resets
+    // ---------------------------------------------------------------------------
+
+    task wait_write_on_pins(int port, int limit);
+      int waited;
+      waited = 0;
+      while (!(host_status[port].tx_opcode == OP_WRITE && host_status[port].tx_beat_in_packet >= 4
+               && host_status[port].tx_beat_in_packet <= 12)) begin
+        @(posedge bus.tx_clk[port]);
+        waited++;
+        if (waited > limit)
+          fatal($sformatf("no write packet seen on port %0d", port));
+      end
+    endtask
+
+    task run_resets();
+      int inits [PORTS];
+      int accepted;
+
+      // The host idles before the release, so that its first packet starts in
+      // the first cycle out of the reset.
+      scenario("rx_reset_alone");
+      fork
+        random_traffic(300, 50, 32, 0);
+        begin
+          cycles(800);
+          @(posedge bus.rx_clk[1]);
+          #0.3;
+          bus.rx_rst_n[1]      = 1'b0;
+          force_packet_time[1] = $realtime - 0.3 + 20.0;
+          fork
+            reg_expect(REG_STATUS, 32'h0000_000F, 32'h0000_000F, "links stay up through an RX reset");
+          join_none
+          repeat (20) @(posedge bus.rx_clk[1]);
+          #0.3;
+          bus.rx_rst_n[1] = 1'b1;
+        end
+      join
+      drain();
+
+      scenario("tx_reset_in_write_packet");
+      fork
+        random_traffic(300, 70, 32, 0);
+        begin
+          cycles(600);
+          wait_write_on_pins(2, 5000);
+          #0.3;
+          bus.tx_rst_n[2] = 1'b0;
+          fork
+            reg_expect(REG_STATUS, 32'h0000_000F, 32'h0000_000F, "links stay up through a TX reset");
+          join_none
+          repeat (20) @(posedge bus.tx_clk[2]);
+          #0.3;
+          bus.tx_rst_n[2] = 1'b1;
+        end
+      join
+      drain();
+
+      // A command and a register read wait through the reset and are served
+      // from its first cycle
+      scenario("core_reset_in_write_packet");
+      foreach (inits[p])
+        inits[p] = host_status[p].inits;
+      traffic_stop = 0;
+      fork
+        random_traffic(100000, 70, 32, 0);
+        begin
+          cycles(600);
+          wait_write_on_pins(0, 5000);
+          #0.3;
+          bus.rst_core_n = 1'b0;
+          traffic_stop   = 1;
+        end
+      join
+      traffic_stop = 0;
+      cycles(8);
+      command_queue.delete();
+      cycles(4);
+      accepted = commands_accepted;
+      issue(0, 6, address_on_port(3, 0), 2);
+      issue(1, 7, address_on_port(1, 0), 1);
+      fork
+        begin
+          cycles(4);
+          reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "HAU_SCRATCH cleared by the core reset");
+        end
+        begin
+          cycles(12);
+          #(core_period_ns * 0.25);
+          bus.rst_core_n = 1'b1;
+          do
+            @(posedge bus.clk_core);
+          while (!bus.eng_rsm_ready);
+          if (!bus.eng_cmd_ready)
+            tb_error("eng_cmd_ready low in the first cycle out of the core reset");
+        end
+      join
+      wait_links_up(4000);
+      foreach (inits[p])
+        if (host_status[p].inits != inits[p] + 1)
+          tb_error($sformatf("port %0d ran %0d link initializations after the core reset", p,
+                             host_status[p].inits - inits[p]));
+      random_traffic(200, 50, 32, 0);
+      drain();
+      if (commands_accepted < accepted + 2)
+        tb_error("commands presented during the core reset were not accepted after it");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: review_a, findings R1, R2, R3 and R5
+    // ---------------------------------------------------------------------------
+
+    task run_review_a();
+      line_address_t address;
+      line_address_t first;
+      logic [31:0]   value;
+      int            accepted;
+
+      scenario("R1_back_to_back_reads_one_context");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 0;
+        host_config[p].latency_max = 0;
+      end
+      for (int i = 0; i < 100; i++)
+        issue(0, 3, address_on_port($urandom_range(3), 0), 1);
+      drain();
+
+      scenario("R2_every_slot_on_one_context");
+      auto_resume = 0;
+      first = address_on_port(0, 0);
+      answer_script[first] = '{ANSWER_FAULT};
+      for (int i = 0; i < 64; i++)
+        issue($urandom_range(1), 9, i == 0 ? first : address_on_port($urandom_range(3), 0), 4);
+      wait_fault_notices(fault_notices + 1, 5000);
+      wait_quiet_issue(5000);
+      accepted = commands_accepted;
+      issue(0, 9, address_on_port(1, 0), 1);
+      cycles(600);
+      reg_expect(REG_STATUS, 32'h01FF_0000, 32'h0, "no slot free with 256 lines on context 9");
+      reg_expect(REG_PARKED, 32'hFFFF_FFFF, 32'h0000_0200, "context 9 parked");
+      if (commands_accepted != accepted + 1)
+        tb_error("command after the 256 lines did not wait in the command register");
+      resume(9);
+      drain();
+
+      scenario("R3_fault_with_lines_sent_queued_and_retried");
+      auto_resume = 1;
+      resume_delay_min = 10;
+      resume_delay_max = 10;
+      host_config[0].retry_grant_delay = -1;
+      host_config[0].latency_min = 4;
+      host_config[0].latency_max = 4;
+      // use up port 0's retry credits
+      for (int i = 0; i < 4; i++) begin
+        address = address_on_port(0, 0);
+        answer_script[address] = '{ANSWER_RETRY};
+        issue(0, 20, address, 1);
+      end
+      wait_quiet(5000);
+      begin
+        line_address_t lines [6];
+        foreach (lines[i])
+          lines[i] = address_on_port(0, 0);
+        answer_script[lines[0]] = '{ANSWER_FAULT};
+        answer_script[lines[1]] = '{ANSWER_RETRY};
+        hold_address[lines[2]]  = 1;
+        hold_address[lines[3]]  = 1;
+        host_config[0].hold_credits = 1;
+        // 28 credits held by other lines, so A to D are sent and E, F queue
+        for (int i = 0; i < 28; i++) begin
+          address = address_on_port(0, 0);
+          hold_address[address] = 1;
+          issue(0, 21, address, 1);
+        end
+        cycles(200);
+        hold_address[lines[0]] = 1;
+        foreach (lines[i])
+          issue(i % 2, 3, lines[i], 1);
+        cycles(300);
+        hold_address[lines[0]] = 0;
+        wait_fault_notices(fault_notices + 1, 3000);
+        cycles(400);
+        hold_address.delete();
+        host_config[0].hold_credits = 0;
+        cycles(300);
+        manual_retry_grants[0] = 1;
+      end
+      drain();
+
+      scenario("R5_retry_on_idle_port");
+      host_config[2].initial_retry_credits = 0;
+      host_config[2].retry_grant_delay     = 120;
+      address = address_on_port(2, 0);
+      answer_script[address] = '{ANSWER_RETRY};
+      issue(0, 17, address, 1);
+      drain();
+      address = address_on_port(2, 0);
+      answer_script[address] = '{ANSWER_RETRY, ANSWER_RETRY};
+      issue(1, 18, address, 1);
+      drain();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: review_b, findings R6, R7 and R11
+    // ---------------------------------------------------------------------------
+
+    task run_review_b();
+      line_address_t first;
+      line_address_t second;
+      line_address_t address;
+      logic [31:0]   value;
+      int            accepted;
+      realtime       first_pull;
+      realtime       second_pull;
+
+      scenario("R6_pulls_in_reverse_order");
+      host_config[0].hold_all = 1;
+      host_config[1].hold_all = 1;
+      // use up the credits of ports 0 and 1, then leave three lines queued
+      for (int i = 0; i < host_status[0].credits_granted - host_status[0].requests_accepted + 3; i++)
+        issue(0, 24, address_on_port(0, 0), 1);
+      for (int i = 0; i < host_status[1].credits_granted - host_status[1].requests_accepted + 3; i++)
+        issue(0, 25, address_on_port(1, 0), 1);
+      first  = address_for_ports(0, 1);
+      second = address_for_ports(2, 3);
+      issue(1, 7, first, 2);
+      issue(1, 7, second, 2);
+      wait_quiet_issue(4000);
+      cycles(300);
+      host_config[0].hold_all = 0;
+      host_config[1].hold_all = 0;
+      drain();
+      first_pull  = -1.0;
+      second_pull = -1.0;
+      foreach (pull_log[i]) begin
+        if (pull_log[i].context_number == 7 && pull_log[i].fragment == 0 && first_pull < 0.0 && second_pull >= 0.0)
+          first_pull = pull_log[i].time_ns;
+        if (pull_log[i].context_number == 7 && pull_log[i].fragment == 0 && second_pull < 0.0)
+          second_pull = pull_log[i].time_ns;
+      end
+      if (first_pull < 0.0 || first_pull <= second_pull + 100.0)
+        tb_error("the second write's pulls did not come well before the first write's");
+
+      scenario("R7_commands_with_few_free_slots");
+      foreach (host_config[p])
+        host_config[p].hold_all = 1;
+      // 253 lines spread evenly, within each port's credits and issue queue
+      for (int i = 0; i < 253; i++)
+        issue($urandom_range(1), i % 32, address_on_port(i % PORTS, 0), 1);
+      wait_quiet_issue(6000);
+      cycles(100);
+      reg_expect(REG_STATUS, 32'h01FF_0000, 32'h0003_0000, "three slots free");
+      accepted = commands_accepted;
+      issue(0, 5, address_on_port(2, 0), 4);
+      issue(1, 6, address_on_port(1, 0), 1);
+      cycles(300);
+      if (commands_accepted != accepted + 1)
+        tb_error($sformatf("%0d commands accepted with three slots free, one expected", commands_accepted - accepted));
+      reg_expect(REG_STATUS, 32'h01FF_0000, 32'h0003_0000, "no slot taken by a command that does not fit");
+      foreach (host_config[p]) begin
+        host_config[p].hold_all    = 0;
+        host_config[p].latency_min = 150;
+        host_config[p].latency_max = 300;
+      end
+      random_traffic(120, 50, 32, 0);
+      drain();
+
+      scenario("R11_host_reorders_one_address");
+      // No retry credit is held, so the retried first write is sent again
+      // only after the second one is answered
+      for (int round = 0; round < 4; round++) begin
+        hau_line w1;
+        int      count;
+        address = address_on_port(round, 0);
+        answer_script[address] = '{ANSWER_RETRY, ANSWER_DONE, ANSWER_DONE};
+        host_config[round].retry_grant_delay = 150;
+        host_config[round].latency_min       = 2;
+        host_config[round].latency_max       = 2;
+        count = scoreboard.context_lines[4].size();
+        issue(1, 4, address, 1);
+        issue(0, 4, address, 1);
+        issue(1, 4, address, 1);
+        wait_quiet_issue(2000);
+        w1 = scoreboard.context_lines[4][count];
+        wait_quiet(6000);
+        if (scoreboard.history[address].size() < 2
+            || scoreboard.history[address][scoreboard.history[address].size() - 1].serial != w1.serial)
+          tb_error("the host did not perform the first write last");
+        issue(0, 4, address, 1);
+        drain();
+      end
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 0;
+        host_config[p].latency_max = 120;
+        host_config[p].percent_retry = 10;
+      end
+      random_traffic(200, 50, 4, 4);
+      drain();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: cases_a, findings C1, C2 and C3
+    // ---------------------------------------------------------------------------
+
+    task run_cases_a();
+      line_address_t address;
+      line_address_t write_address;
+      line_address_t fault_address;
+      logic [31:0]   value;
+
+      scenario("C1_lost_retry_credit_grant");
+      host_config[3].latency_min = 2;
+      host_config[3].latency_max = 2;
+      host_config[3].retry_grant_delay = 80;
+      for (int i = 0; i < 2; i++) begin
+        address = address_on_port(3, 0);
+        answer_script[address] = '{ANSWER_RETRY};
+        issue(0, 11, address, 1);
+        cycles(40);
+        host_config[3].drop_link_packets = 1;
+        wait_quiet(3000);
+        if (host_config[3].drop_link_packets != 0)
+          tb_error("no link packet carried the retry credit");
+      end
+      drain();
+
+      scenario("C1_lost_request_credits");
+      host_config[1].hold_credits = 1;
+      for (int i = 0; i < 40; i++)
+        issue(0, 14, address_on_port(1, 0), 1);
+      begin
+        int waited;
+        waited = 0;
+        while (host_status[1].requests_accepted < 32 || host_status[1].pending_responses > 0
+               || host_status[1].held_requests > 0) begin
+          cycles(10);
+          waited += 10;
+          if (waited > 5000)
+            fatal("port 1 did not use its credits");
+        end
+      end
+      cycles(200);
+      if (scoreboard.outstanding() != 8)
+        tb_error($sformatf("%0d lines outstanding with credits used up, 8 expected", scoreboard.outstanding()));
+      host_config[1].drop_link_packets = 1;
+      host_config[1].hold_credits      = 0;
+      drain();
+
+      scenario("C2_core_reset_with_reads_outstanding");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 300;
+        host_config[p].latency_max = 300;
+        host_config[p].init_delay  = 120;
+      end
+      for (int i = 0; i < 8; i++)
+        issue(0, i, address_on_port(i % PORTS, 0), 1);
+      wait_quiet_issue(2000);
+      cycles(200);
+      #(core_period_ns * 0.25);
+      bus.rst_core_n = 1'b0;
+      cycles(20);
+      #(core_period_ns * 0.25);
+      bus.rst_core_n = 1'b1;
+      cycles(40);
+      reg_expect(REG_STATUS, 32'h01FF_000F, 32'h0100_0000, "links down and every slot free after the core reset");
+
+      // lines accepted before the links are up wait for them
+      for (int i = 0; i < 8; i++)
+        issue(i % 2, 16 + i, address_on_port(i % PORTS, 0), 1);
+      wait_links_up(4000);
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 0;
+        host_config[p].latency_max = 40;
+      end
+      for (int i = 0; i < 64; i++)
+        issue(0, i % 32, address_on_port(i % PORTS, 0), 1);
+      drain();
+
+      scenario("C3_resume_while_head_write_completes");
+      auto_resume = 0;
+      for (int round = 0; round < 5; round++) begin
+        write_address = address_on_port(round % PORTS, 0);
+        fault_address = address_on_port((round + 1) % PORTS, 0);
+        hold_address[write_address]  = 1;
+        answer_script[fault_address] = '{ANSWER_FAULT};
+        foreach (host_config[p]) begin
+          host_config[p].latency_min = 0;
+          host_config[p].latency_max = 4;
+        end
+        issue(1, 2, write_address, 1);
+        issue(0, 2, fault_address, 1);
+        issue(0, 2, address_on_port(round % PORTS, 0), 2);
+        wait_fault_notices(fault_notices + 1, 3000);
+        background_on = 1;
+        fork
+          while (background_on) begin
+            if (command_queue.size() < 1 && chance(25))
+              issue(chance(30), 3 + $urandom_range(20), address_on_port($urandom_range(3), 0), 1);
+            @(posedge bus.clk_core);
+          end
+        join_none
+        cycles(50);
+        hold_address[write_address] = 0;
+        cycles(8 + round * 4);
+        resume(2);
+        wait_context_empty(2, 6000);
+        background_on = 0;
+        cycles(2);
+      end
+      drain();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run: cases_b, findings C4, C5 and C6
+    // ---------------------------------------------------------------------------
+
+    task run_cases_b();
+      line_address_t address;
+      line_address_t retried;
+      line_address_t faulted;
+      line_address_t lines [3];
+      logic [31:0]   value;
+      int            base;
+      int            first_seen [3];
+
+      scenario("C4_write_done_and_ack_lost");
+      for (int round = 0; round < 2; round++) begin
+        hau_line line;
+        int      pulls;
+        host_config[0].latency_min = 2;
+        host_config[0].latency_max = 2;
+        address = address_on_port(0, 0);
+        pulls = pulls_accepted;
+        issue(1, 6, address, 1);
+        wait_quiet_issue(2000);
+        line = scoreboard.context_lines[6][scoreboard.context_lines[6].size() - 1];
+        for (int waited = 0; line.sends == 0; waited++) begin
+          @(posedge bus.clk_core);
+          if (waited > 3000)
+            fatal("write not sent");
+        end
+        host_config[0].flip_all_out_until = $realtime + 1300.0;
+        if (round == 0)
+          wdp_stop = 1;
+        cycles(1500);
+        wdp_stop = 0;
+        wait_quiet(6000);
+        if (pulls_accepted < pulls + 2)
+          tb_error("the write was not pulled again for its replay");
+      end
+      drain();
+
+      scenario("C5_retried_line_held_by_a_fault");
+      host_config[1].retry_grant_delay = -1;
+      retried = address_on_port(1, 0);
+      faulted = address_on_port(1, 0);
+      answer_script[retried] = '{ANSWER_RETRY};
+      answer_script[faulted] = '{ANSWER_FAULT};
+      host_config[1].latency_min = 10;
+      host_config[1].latency_max = 10;
+      hold_address[faulted] = 1;
+      issue(0, 8, retried, 1);
+      issue(0, 8, faulted, 1);
+      cycles(200);
+      hold_address[faulted] = 0;
+      wait_fault_notices(fault_notices + 1, 3000);
+      cycles(600);
+      if (scoreboard.context_lines[8].size() != 2)
+        tb_error("context 8 completed without the retry credit");
+      reg_expect(REG_CREDITS + 16'h4, 32'h0000_FF00, 32'h0, "no retry credit on port 1");
+      base = host_status[1].retry_used;
+      manual_retry_grants[1] = 1;
+      drain();
+      if (host_status[1].retry_used != base + 1)
+        tb_error("the retried line did not use the granted credit");
+
+      scenario("C6_early_resume_with_line_queued");
+      auto_resume = 0;
+      host_config[2].latency_min  = 4;
+      host_config[2].latency_max  = 4;
+      host_config[2].hold_credits = 1;
+      for (int i = 0; i < 31; i++) begin
+        address = address_on_port(2, 0);
+        hold_address[address] = 1;
+        issue(0, 21, address, 1);
+      end
+      foreach (lines[i])
+        lines[i] = address_on_port(2, 0);
+      answer_script[lines[0]] = '{ANSWER_FAULT};
+      issue(0, 10, lines[0], 1);
+      issue(0, 10, lines[1], 1);
+      for (int i = 0; i < 5; i++)
+        issue(0, 22 + i % 4, address_on_port(2, 0), 1);
+      issue(0, 10, lines[2], 1);
+      wait_fault_notices(fault_notices + 1, 3000);
+      request_log.delete();
+      resume(10);
+      cycles(100);
+      host_config[2].hold_credits = 0;
+      hold_address.delete();
+      drain();
+      foreach (first_seen[i])
+        first_seen[i] = -1;
+      foreach (request_log[i])
+        foreach (lines[k])
+          if (request_log[i].address == lines[k] && request_log[i].context_number == 10 && first_seen[k] < 0)
+            first_seen[k] = i;
+      if (first_seen[0] < 0 || first_seen[1] < first_seen[0] || first_seen[2] < first_seen[1])
+        tb_error($sformatf("after the resume the host saw A, B, C at positions %0d, %0d, %0d",
+                           first_seen[0], first_seen[1], first_seen[2]));
+    endtask
+
+
+    // -------------------------------------------------------------------------
+    // Runs
+    // -------------------------------------------------------------------------
+
+    task run(string name);
+      // retry credits granted at the link initialization
+      if (name == "cases_a")
+        host_config[3].initial_retry_credits = 0;
+      if (name == "cases_b")
+        host_config[1].initial_retry_credits = 0;
+      if (name == "review_b")
+        foreach (host_config[p]) begin
+          host_config[p].initial_credits       = 72;
+          host_config[p].initial_retry_credits = 0;
+        end
+      start_up();
+      case (name)
+        "workload":    run_workload();
+        "latency":     run_latency();
+        "link_errors": run_link_errors();
+        "resets":      run_resets();
+        "review_a":    run_review_a();
+        "review_b":    run_review_b();
+        "cases_a":     run_cases_a();
+        "cases_b":     run_cases_b();
+        default:       tb_error($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage
