@@ -221,6 +221,7 @@ module hau_tx_link #(
   logic [31:0]            link_header_crc;
   logic [31:0]            init_header_crc;
 
+  logic [5:0]             replay_used;
   logic [6:0]             replay_free;
   logic [7:0]             credit_free;
   logic [7:0]             ready_need;
@@ -249,7 +250,8 @@ module hau_tx_link #(
   // The ready flop is set only when the port can take two more lines, or one
   // when it took none last cycle, because a line taken at this edge is seen
   // only at the next.
-  assign replay_free = 7'(REPLAY_DEPTH) - 7'(tail_sequence - ack_sequence) - 7'(in_valid);
+  assign replay_used = tail_sequence - ack_sequence;
+  assign replay_free = 7'(REPLAY_DEPTH) - 7'(replay_used) - 7'(in_valid);
   assign credit_free = credits_available - 8'(in_valid);
   assign ready_need  = lreq_ready ? 8'd2 : 8'd1;
 

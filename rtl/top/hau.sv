@@ -213,6 +213,7 @@ module hau (
   logic                take_valid;
   logic [7:0]          take_slot;
   logic                take_notice;
+  logic                notice_block;
   logic                restore_valid;
   logic [7:0]          restore_slot;
   logic                free_valid;
@@ -407,6 +408,7 @@ module hau (
     .take_valid           (take_valid),
     .take_slot            (take_slot),
     .take_notice          (take_notice),
+    .notice_block         (notice_block),
     .free_valid           (free_valid),
     .free_slot            (free_slot),
     .head_valid           (head_set_valid),
@@ -544,6 +546,7 @@ module hau (
     .take_valid        (take_valid),
     .take_slot         (take_slot),
     .take_notice       (take_notice),
+    .notice_block      (notice_block),
     .restore_valid     (restore_valid),
     .restore_slot      (restore_slot),
     .free_valid        (free_valid),

@@ -13,6 +13,7 @@ module hau_deliver
   output logic              take_valid,
   output logic [7:0]        take_slot,
   input  logic              take_notice,
+  input  logic              notice_block,
   output logic              restore_valid,
   output logic [7:0]        restore_slot,
   output logic              free_valid,
@@ -146,7 +147,7 @@ module hau_deliver
   assign can_take = ~line_valid[0]
                   | (~line_fresh[0] & ~line_valid[1] & ~wants_beat[0]);
 
-  assign take_valid = pick_valid & can_take & ~(take_notice & notice_busy);
+  assign take_valid = pick_valid & can_take & ~(take_notice & notice_busy) & (take_notice | ~notice_block);
   assign take_slot  = pick_slot;
 
   assign chain_read = take_valid & ~take_notice;

@@ -116,13 +116,16 @@ module hau_issue (
   // ---------------------------------------------------------------------------
 
   // A queued line reserves its port's request register from selection on,
-  // so the register is free when the tag table data comes back.
+  // so the register is free when the tag table data comes back. A retried
+  // line reserves it in its last stage, where its port is known. A line is
+  // only started toward a port that is ready, so it never waits in the
+  // request register for a credit while its context may park.
   for (genvar p = 0; p < 4; p++) begin : g_reserve
     assign reserved_early[p] = (s0_valid & ~s0_retry & (s0_port == 2'(p)))
                              | (s1_valid & ~s1_retry & (s1_port == 2'(p)));
     assign reserved[p]       = reserved_early[p]
-                             | (s2_valid & ~s2_retry & (s2_port == 2'(p)));
-    assign port_free[p]      = ~lreq_valid[p] & ~reserved[p];
+                             | (s2_valid & (s2_retry ? (tag_port == 2'(p)) : (s2_port == 2'(p))));
+    assign port_free[p]      = ~lreq_valid[p] & ~reserved[p] & lreq_ready[p];
   end
 
   // ---------------------------------------------------------------------------
@@ -264,6 +267,7 @@ module hau_issue (
                    & (~s2_retry
                       | ((retry_credits[tag_port] != 8'd0)
                          & ~lreq_valid[tag_port]
+                         & lreq_ready[tag_port]
                          & ~reserved_early[tag_port]
                          & ~(alloc_bypass & (alloc_port == tag_port))));
 

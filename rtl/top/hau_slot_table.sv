@@ -46,6 +46,7 @@ module hau_slot_table
   input  logic            take_valid,
   input  logic [7:0]      take_slot,
   output logic            take_notice,
+  output logic            notice_block,
   input  logic            free_valid,
   input  logic [7:0]      free_slot,
   input  logic            head_valid,
@@ -95,6 +96,8 @@ module hau_slot_table
   logic [255:0]      restore_hit;
   logic [3:0][255:0] commit_hit;
   logic [3:0][255:0] commit_retry;
+  logic [3:0]        commit_fault;
+  logic [255:0]      notice_left;
 
   logic [255:0]      in_queue;
   logic [255:0]      requeue;
@@ -131,6 +134,7 @@ module hau_slot_table
     assign slot_hit        = decode(commit_valid[p] & (commit_status[p] != 2'd3), commit_slot[p]);
     assign commit_hit[p]   = slot_hit & sent_on_port[p];
     assign commit_retry[p] = commit_hit[p] & {256{commit_status[p] == STATUS_RETRY}};
+    assign commit_fault[p] = (|commit_hit[p]) & (commit_status[p] == STATUS_FAULT);
   end
 
   // ---------------------------------------------------------------------------
@@ -232,7 +236,7 @@ module hau_slot_table
 
     assign free_vector[s]  = state[s] == FREE;
     assign retry_vector[s] = state[s] == RETRY;
-    assign ready_vector[s] = (head[s] & (state[s] == DONE)) | notice[s];
+    assign ready_vector[s] = (head[s] & (state[s] == DONE) & ~notice_block) | notice[s];
     assign in_queue[s]     = (state[s] == QUEUED) | (state[s] == RETRY);
     assign requeue[s]      = held_or_faulted & ~retry_pending[s];
   end
@@ -250,5 +254,21 @@ module hau_slot_table
   assign walk_to_issue = requeue[walk_slot];
   assign walk_port     = port[walk_slot];
   assign take_notice   = notice[take_slot];
+
+  // ---------------------------------------------------------------------------
+  // Notice first
+  // ---------------------------------------------------------------------------
+
+  // From the edge that takes a page fault until its notice is taken, delivery
+  // picks notices only, so no line of the context starts after the fault.
+  assign notice_left = notice & ~take_hit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      notice_block <= 1'b0;
+    end else begin
+      notice_block <= (|commit_fault) | (|notice_left);
+    end
+  end
 
 endmodule
