@@ -126,3 +126,54 @@ check_floorplan_bad: scripts/check_floorplan.tcl $(wildcard $(CHECK_CASE)/*)
 	for rule in $(CHECK_RULES); do \
 	  grep -q "^FAIL  $$rule:" build/check_floorplan_bad/check_floorplan.rpt || { echo "$$rule did not fail"; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# Placed design check: constraints, macros, supplies
+# ----------------------------------------------------------------------------
+
+.PHONY: check_place
+
+check_place: $(BUILD_DIR)/4_place.odb $(STAGES)/check_place.tcl
+	$(PNR) $(STAGES)/check_place.tcl 2>&1 | tee $(BUILD_DIR)/reports/check_place.rpt
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci_function ci_flow ci_early
+
+SIGNOFF_JOBS  ?= 8
+
+ci: ci_function ci_flow ci_early
+
+ci_function:
+	signoff run signoff/hau_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_port_function
+	signoff run signoff/hau.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_function
+
+ci_flow:
+	$(MAKE) DESIGN=hau_port place
+	$(MAKE) DESIGN=hau_port check_place
+	$(MAKE) DESIGN=hau_port equiv
+	$(MAKE) DESIGN=hau_port check_floorplan
+	$(MAKE) check_floorplan_bad
+	$(MAKE) check_place_bad
+
+ci_early:
+	signoff run signoff/hau_port.toml --early build/hau_port/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_port_early
+	$(MAKE) DESIGN=hau synth
+	signoff run signoff/hau.toml --early build/hau/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_early
+
+# The placed partition read with an SDC that misspells a port and leaves the
+# RX inputs open: the check must fail on both. The first pass leaves the
+# timer's warnings in a log that the second pass reads.
+.PHONY: check_place_bad
+
+check_place_bad: build/hau_port/4_place.odb $(STAGES)/check_place.tcl tests/cases/check_place/bad_func.sdc
+	mkdir -p build/check_place_bad/logs build/check_place_bad/second
+	CHECK_SDC=tests/cases/check_place/bad_func.sdc CHECK_LOGS=build/check_place_bad/second \
+	  $(PNR) $(STAGES)/check_place.tcl > build/check_place_bad/logs/first.log 2>&1; test $$? -eq 1
+	CHECK_SDC=tests/cases/check_place/bad_func.sdc CHECK_LOGS=build/check_place_bad/logs \
+	  $(PNR) $(STAGES)/check_place.tcl > build/check_place_bad/second/second.log 2>&1; test $$? -eq 1
+	grep -E "^(FAIL|CHECK)" build/check_place_bad/second/second.log | head -20
+	grep -q "^FAIL  constrained:" build/check_place_bad/second/second.log
+	grep -q "^FAIL  sdc:" build/check_place_bad/second/second.log
