@@ -44,14 +44,21 @@ RTL_hau       := $(RTL_hau_port) $(sort $(wildcard rtl/top/*.sv))
 
 KEEP_hau_port := hau_rx_capture hau_rx_fifo hau_rx_decode hau_tx_link hau_tx_build hau_tx_fifo hau_tx_launch
 
+# The top reads the partition as a black box timed by its view, and the
+# SRAMs by their Liberty
+PARTITION_VIEWS     ?= build/hau_port/views
+SRAM_LIBS           := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_256x32,$(LIB_DIR)/$(macro).lib)
+BLACKBOXES_hau      := hau_port
+MACRO_LIBS_hau      := $(SRAM_LIBS) $(PARTITION_VIEWS)/hau_port_slow.lib
+
 export DESIGN
 export BUILD_DIR
 export RTL_FILES          ?= $(RTL_$(DESIGN))
 export RTL_INCLUDE        ?= rtl/common
 export SYNTH_KEEP_MODULES ?= $(KEEP_$(DESIGN))
 export SYNTH_DONT_USE     ?=
-export SYNTH_MACRO_LIBS   ?=
-export SYNTH_BLACKBOXES   ?=
+export SYNTH_MACRO_LIBS   ?= $(MACRO_LIBS_$(DESIGN))
+export SYNTH_BLACKBOXES   ?= $(BLACKBOXES_$(DESIGN))
 export SDC_FUNC           := constraints/$(DESIGN)_func.sdc
 export SDC_SHIFT          := constraints/$(DESIGN)_shift.sdc
 
@@ -160,6 +167,7 @@ ci_flow:
 
 ci_early:
 	signoff run signoff/hau_port.toml --early build/hau_port/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_port_early
+	$(MAKE) DESIGN=hau_port views
 	$(MAKE) DESIGN=hau synth
 	signoff run signoff/hau.toml --early build/hau/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_early
 
@@ -177,3 +185,196 @@ check_place_bad: build/hau_port/4_place.odb $(STAGES)/check_place.tcl tests/case
 	grep -E "^(FAIL|CHECK)" build/check_place_bad/second/second.log | head -20
 	grep -q "^FAIL  constrained:" build/check_place_bad/second/second.log
 	grep -q "^FAIL  sdc:" build/check_place_bad/second/second.log
+
+# ----------------------------------------------------------------------------
+# Own checks: scan shift, reset, SLVT share, utilization, clocks and timing
+# ----------------------------------------------------------------------------
+
+include tools/sim.mk
+
+.PHONY: scan_sim scan_sim_bad reset_sim reset_sim_bad slvt slvt_bad utilization utilization_bad
+.PHONY: clock_report clock_report_bad flat_timing flat_timing_bad
+
+REPORTS       := $(BUILD_DIR)/reports
+KIT_MODELS    := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
+                 $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SIM_CELLS     := build/sim/asap7_cells.v
+SRAM_MODELS   := $(sort $(wildcard sim/macros/*.sv))
+
+$(SIM_CELLS): scripts/cell_models.tcl
+	mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $@ $(KIT_MODELS)
+
+# Scan shift ------------------------------------------------------------------
+
+SCAN_NETLIST           ?= $(BUILD_DIR)/4_place.v
+SCAN_DIR               := $(BUILD_DIR)/scan
+PARTITION_NETLIST      ?= build/hau_port/4_place.v
+SCAN_TEST_CLOCKS_hau_port := test_clk clk_core
+SCAN_TEST_CLOCKS_hau   := test_clk
+SCAN_PARTITION_hau     := hau_port=$(SCAN_DIR)/hau_port/chains.txt
+SCAN_MODELS_hau        := $(PARTITION_NETLIST) $(SRAM_MODELS)
+
+#   $(call scan_trace,NETLIST,TOP,SETTINGS,OUT_DIR,TEST_CLOCKS,BLOCK_CHAINS)
+scan_trace = SCAN_NETLIST=$(1) SCAN_TOP=$(2) SCAN_SETTINGS=$(3) SCAN_OUT_DIR=$(4) \
+             SCAN_TEST_CLOCKS="$(5)" SCAN_BLOCK_CHAINS="$(6)" $(OPENROAD) scripts/scan_chains.tcl
+
+# The partition's chains are traced first at the top, where each of its
+# instances is a stretch of four top chains. A broken chain still runs in
+# simulation, so that the shift shows it too.
+scan_sim: $(SIM_CELLS) scripts/scan_chains.tcl tests/scan_sim/scan_shift_tb.sv
+	mkdir -p $(SCAN_DIR) $(REPORTS)
+	rm -f $(SCAN_DIR)/*.svh $(SCAN_DIR)/chains.txt
+	$(if $(SCAN_PARTITION_$(DESIGN)), \
+	  $(call scan_trace,$(PARTITION_NETLIST),hau_port,flow/hau_port/settings.tcl,$(SCAN_DIR)/hau_port,$(SCAN_TEST_CLOCKS_hau_port),) \
+	    > $(SCAN_DIR)/hau_port.log 2>&1 || { tail -5 $(SCAN_DIR)/hau_port.log; exit 1; })
+	printf '%s\n' $(SIM_CELLS) $(SCAN_MODELS_$(DESIGN)) $(SCAN_NETLIST) tests/scan_sim/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call scan_trace,$(SCAN_NETLIST),$(DESIGN),$(DESIGN_FLOW)/settings.tcl,$(SCAN_DIR),$(SCAN_TEST_CLOCKS_$(DESIGN)),$(SCAN_PARTITION_$(DESIGN))) \
+	  > $(SCAN_DIR)/chains.log 2>&1; trace=$$?; \
+	$(call sim_run,$(SCAN_DIR)/files.f,$(SCAN_DIR),scan_shift_tb) > $(SCAN_DIR)/sim.log 2>&1; shifted=$$?; \
+	{ grep -E '^(FAIL|SCAN|scan_chains:)' $(SCAN_DIR)/chains.log; cat $(SCAN_DIR)/chains.txt; \
+	  grep -E '^ +[0-9]+ +[0-9-]|^ +chain|SCAN SHIFT|ERROR' $(SCAN_DIR)/sim.log; } | tee $(REPORTS)/scan_sim.rpt; \
+	test $$trace -eq 0 && test $$shifted -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log
+
+# Two chains, one with a flop whose scan enable is tied low and one with a
+# link cut: the trace must fail on the cut, and the shift on both chains.
+SCAN_CASE     := tests/cases/scan_sim
+SCAN_BAD_DIR  := build/scan_sim_bad
+
+scan_sim_bad: $(SIM_CELLS) scripts/scan_chains.tcl tests/scan_sim/scan_shift_tb.sv $(wildcard $(SCAN_CASE)/*)
+	mkdir -p $(SCAN_BAD_DIR)
+	rm -f $(SCAN_BAD_DIR)/*.svh
+	printf '%s\n' $(SIM_CELLS) $(SCAN_CASE)/broken_chains.v tests/scan_sim/scan_shift_tb.sv > $(SCAN_BAD_DIR)/files.f
+	$(call scan_trace,$(SCAN_CASE)/broken_chains.v,scan_case,$(SCAN_CASE)/settings.tcl,$(SCAN_BAD_DIR),test_clk,) \
+	  > $(SCAN_BAD_DIR)/chains.log 2>&1; test $$? -eq 1
+	$(call sim_run,$(SCAN_BAD_DIR)/files.f,$(SCAN_BAD_DIR),scan_shift_tb) > $(SCAN_BAD_DIR)/sim.log 2>&1; test $$? -ne 0
+	grep -E '^(FAIL|SCAN)' $(SCAN_BAD_DIR)/chains.log
+	grep -E '^ +[0-9]+ +[0-9-]|^ +chain|SCAN SHIFT' $(SCAN_BAD_DIR)/sim.log
+	grep -q 'FAIL  scan_chains: chain 1 breaks' $(SCAN_BAD_DIR)/chains.log
+	awk '$$1 ~ /^[01]$$/ && NF == 6 && $$5 > 0 { bad++ } END { exit bad != 2 }' $(SCAN_BAD_DIR)/sim.log
+
+# Four-state reset ------------------------------------------------------------
+
+RESET_DIR     := build/reset_sim
+RESET_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/hau.json'))['files']))")
+
+$(RESET_DIR)/files.f: designs/hau.json $(SIM_CELLS)
+	mkdir -p $(@D)
+	printf '%s\n' $(RESET_FILES) $(SRAM_MODELS) $(SIM_CELLS) tests/reset_x/hau_reset_tb.sv > $@
+
+reset_sim: $(RESET_DIR)/files.f tests/reset_x/hau_reset_tb.sv
+	mkdir -p build/hau/reports
+	$(call sim_run,$(RESET_DIR)/files.f,tests/reset_x,hau_reset_tb) > $(RESET_DIR)/sim.log 2>&1; status=$$?; \
+	sed -n '/^reset check/,$$p' $(RESET_DIR)/sim.log | tee build/hau/reports/reset_sim.rpt; \
+	test $$status -eq 0 && grep -q '^RESET X PASS' $(RESET_DIR)/sim.log
+
+# The check started before reset has acted, and an engine input left unknown
+# after it: each run must fail, and show eng_cmd_ready unknown.
+reset_sim_bad: $(RESET_DIR)/files.f tests/reset_x/hau_reset_tb.sv
+	for plusarg in +check_before_reset +x_input=eng_cmd_valid; do \
+	  name=$${plusarg#+}; name=$${name%%=*}; \
+	  $(call sim_run,$(RESET_DIR)/files.f,tests/reset_x,hau_reset_tb,$$plusarg) > $(RESET_DIR)/bad_$$name.log 2>&1; \
+	  test $$? -ne 0 || { echo "$$plusarg passed"; exit 1; }; \
+	  grep -E '^reset check|FAIL' $(RESET_DIR)/bad_$$name.log; \
+	  awk '$$1 == "eng_cmd_ready" { exit !($$2 > 0) }' $(RESET_DIR)/bad_$$name.log || { echo "$$plusarg left eng_cmd_ready known"; exit 1; }; \
+	done
+
+# SLVT share and utilization --------------------------------------------------
+
+SLVT_LIMIT    ?= 35
+CHECK_DEF     ?= $(BUILD_DIR)/4_place.def
+PARTITION_DEF ?= build/hau_port/4_place.def
+SLVT_BLOCKS_hau := --block hau_port=$(PARTITION_DEF)
+
+slvt: scripts/slvt_share.tcl
+	mkdir -p $(REPORTS)
+	tclsh scripts/slvt_share.tcl --limit $(SLVT_LIMIT) $(SLVT_BLOCKS_$(DESIGN)) $(CHECK_DEF) | tee $(REPORTS)/slvt.rpt
+
+slvt_bad: scripts/slvt_share.tcl tests/cases/slvt/slvt_heavy.def
+	tclsh scripts/slvt_share.tcl --limit $(SLVT_LIMIT) tests/cases/slvt/slvt_heavy.def; test $$? -eq 1
+
+utilization: scripts/utilization.tcl
+	mkdir -p $(REPORTS)
+	UTIL_DEF=$(CHECK_DEF) UTIL_SETTINGS=$(DESIGN_FLOW)/settings.tcl \
+	  $(OPENROAD) scripts/utilization.tcl 2>&1 | grep -v '^\[INFO' | tee $(REPORTS)/utilization.rpt
+
+utilization_bad: scripts/utilization.tcl $(wildcard tests/cases/utilization/*)
+	UTIL_DEF=tests/cases/utilization/packed.def UTIL_SETTINGS=tests/cases/utilization/settings.tcl \
+	  $(OPENROAD) scripts/utilization.tcl 2>&1 | grep -v '^\[INFO'; test $${PIPESTATUS[0]} -eq 1
+
+# Clock tree, lane groups and flat timing ---------------------------------------
+
+# The partition is read from the router's database after the tree, or from
+# CLOCK_DEF. The top is read flat: its netlist and each partition instance's
+# netlist, each with its own parasitics.
+CLOCK_DB                ?= $(BUILD_DIR)/5_cts.odb
+CLOCK_DEF               ?=
+CLOCK_SPEF              ?=
+FINAL_NETLIST           ?= build/hau/final.v
+FINAL_SPEF              ?= build/hau/final.spef
+PARTITION_FINAL_NETLIST ?= build/hau_port/final.v
+PARTITION_SPEF          ?= build/hau_port/final.spef
+PARTITION_INSTANCES     := u_port0 u_port1 u_port2 u_port3
+
+TIMING_INPUT_hau_port = $(if $(CLOCK_DEF),TIMING_DEF=$(CLOCK_DEF),TIMING_DB=$(CLOCK_DB)) TIMING_SPEF=$(CLOCK_SPEF)
+TIMING_INPUT_hau      = TIMING_NETLIST=$(FINAL_NETLIST) TIMING_TOP=hau TIMING_SPEF=$(FINAL_SPEF) \
+                        TIMING_BLOCK_NETLIST=$(PARTITION_FINAL_NETLIST) TIMING_BLOCK_SPEF=$(PARTITION_SPEF) \
+                        TIMING_BLOCK_INSTANCES="$(PARTITION_INSTANCES)"
+TIMING_NOISE          := '^\[INFO|^read .* generated-by|^generated-by'
+
+#   $(call timing_run,SCRIPT,CORNER,LOG,VARIABLES)
+timing_run = TIMING_CORNER=$(2) TIMING_SETTINGS=$(DESIGN_FLOW)/settings.tcl TIMING_SDC=$(SDC_FUNC) $(4) \
+             $(PNR) $(1) > $(3) 2>&1
+
+# Limits are judged at the slow corner. Both corners fill the hand-off table
+# of RX capture slack and TX pin spread.
+clock_report: scripts/clock_report.tcl scripts/timing_load.tcl scripts/lane_table.tcl
+	mkdir -p $(REPORTS)
+	status=0; \
+	for corner in slow fast; do \
+	  $(call timing_run,scripts/clock_report.tcl,$$corner,$(REPORTS)/clock_$$corner.log, \
+	    $(TIMING_INPUT_$(DESIGN)) TIMING_ROWS=$(REPORTS)/lane_rows_$$corner.txt) || status=1; \
+	  grep -Ev $(TIMING_NOISE) $(REPORTS)/clock_$$corner.log | tee $(REPORTS)/clock_$$corner.rpt; \
+	done; \
+	tclsh scripts/lane_table.tcl $(REPORTS)/lane_rows_slow.txt $(REPORTS)/lane_rows_fast.txt \
+	  | tee $(REPORTS)/lane_groups.rpt || status=1; \
+	exit $$status
+
+# The placed partition has no clock tree yet: its rx_clk insertion and
+# clk_core skew must fail.
+CLOCK_BAD_DIR := build/clock_report_bad
+
+clock_report_bad: scripts/clock_report.tcl scripts/timing_load.tcl build/hau_port/4_place.def
+	mkdir -p $(CLOCK_BAD_DIR)
+	TIMING_CORNER=slow TIMING_SETTINGS=flow/hau_port/settings.tcl TIMING_SDC=constraints/hau_port_func.sdc \
+	  TIMING_DEF=build/hau_port/4_place.def TIMING_TREE_BUILT=0 \
+	  $(PNR) scripts/clock_report.tcl > $(CLOCK_BAD_DIR)/clock.log 2>&1; test $$? -eq 1
+	grep -E '^(PASS|FAIL|CLOCK)' $(CLOCK_BAD_DIR)/clock.log
+	grep -q '^FAIL  rx_clk_insertion:' $(CLOCK_BAD_DIR)/clock.log
+	grep -q '^FAIL  clk_core_skew:' $(CLOCK_BAD_DIR)/clock.log
+
+flat_timing: scripts/flat_timing.tcl scripts/timing_load.tcl
+	mkdir -p build/hau/reports
+	status=0; \
+	for corner in slow fast; do \
+	  TIMING_CORNER=$$corner TIMING_SETTINGS=flow/hau/settings.tcl TIMING_SDC=constraints/hau_func.sdc \
+	    $(TIMING_INPUT_hau) $(PNR) scripts/flat_timing.tcl > build/hau/reports/flat_$$corner.log 2>&1 || status=1; \
+	  grep -Ev $(TIMING_NOISE) build/hau/reports/flat_$$corner.log > build/hau/reports/flat_$$corner.rpt; \
+	  sed -n '/^clock  /,/^$$/p;/^FLAT TIMING\|^FAIL/p' build/hau/reports/flat_$$corner.rpt; \
+	done; \
+	exit $$status
+
+# A partition instance whose path from the top's flop misses a 60 ps clock:
+# the flat read must join both netlists and fail on setup.
+FLAT_CASE     := tests/cases/flat_timing
+FLAT_BAD_DIR  := build/flat_timing_bad
+
+flat_timing_bad: scripts/flat_timing.tcl scripts/timing_load.tcl $(wildcard $(FLAT_CASE)/*)
+	mkdir -p $(FLAT_BAD_DIR)
+	TIMING_CORNER=slow TIMING_SETTINGS=$(FLAT_CASE)/settings.tcl TIMING_SDC=$(FLAT_CASE)/flat.sdc \
+	  TIMING_NETLIST=$(FLAT_CASE)/top.v TIMING_TOP=flat_case TIMING_SPEF=$(FLAT_CASE)/top.spef \
+	  TIMING_BLOCK_NETLIST=$(FLAT_CASE)/block.v TIMING_BLOCK_MASTER=flat_block TIMING_BLOCK_INSTANCES=u_block0 \
+	  TIMING_BLOCK_SPEF=$(FLAT_CASE)/block.spef \
+	  $(PNR) scripts/flat_timing.tcl > $(FLAT_BAD_DIR)/flat.log 2>&1; test $$? -eq 1
+	sed -n '/^clock  /,/^$$/p;/^FLAT TIMING/p' $(FLAT_BAD_DIR)/flat.log
+	grep -Eq '^clk +setup +-[0-9.]+ .* u_block0/u_capture/D' $(FLAT_BAD_DIR)/flat.log

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # hau.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = "signoff/hau.limits.toml"
+include = ["signoff/hau.limits.toml", "flow/hau/bumps.toml"]
 design  = "designs/hau.json"
 
 [files]

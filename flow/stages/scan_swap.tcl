@@ -52,6 +52,9 @@ foreach inst [$block getInsts] {
 set plain 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
     if {[$master isSequential] && ![string match $SCAN_FLOP_PATTERN [$master getName]]
         && ![string match $CLOCK_GATE_PATTERN [$master getName]]} {
         puts "plain register left: [$inst getName] ([$master getName])"

@@ -1,0 +1,269 @@
+.. ----------------------------------------------------------------------------
+.. floorplan.rst  Top level floorplan, pin plan and power grid
+.. ----------------------------------------------------------------------------
+
+=========================
+Top level floorplan
+=========================
+
+The top ``hau`` holds the four hardened ``hau_port`` partitions, the eleven
+SRAMs and its own logic. The partitions stand in one row along the south
+edge, facing the PHYs. The SRAMs stand in one row above them, and the engine
+interface runs along the north edge. The scripts are ``flow/hau/floorplan.tcl``,
+``flow/hau/pins.tcl``, ``flow/hau/pdn.tcl`` and ``flow/hau/bumps.tcl``, with
+their values in ``flow/hau/settings.tcl``. All positions below are die
+coordinates in microns.
+
+1 Outline
+=========
+
+The core is sized from the first synthesis of the top. The placed area of the
+top's own cells, the SRAMs and the partition outlines is divided by the 52%
+utilization target, and the result is drawn at 2:1. The areas are given in
+the following table. Cell areas are LEF sizes.
+
+====================================  =======  ================  ===========
+Item                                  Count    Area each (um2)   Area (um2)
+====================================  =======  ================  ===========
+Own cells, first synthesis            36,287                         4,931
+fakeram_256x128 (16.72 x 84)          8        1,404.5              11,236
+fakeregfile_128x64 (8.36 x 33.6)      2        280.9                   562
+fakeram7_256x32 (8.36 x 42)           1        351.1                   351
+hau_port outline (91.584 x 76.68)     4        7,022.7              28,091
+Total                                                               45,171
+====================================  =======  ================  ===========
+
+At 52% the core needs 86,867 um2, which is 416.8 by 208.4 um at 2:1. The
+width is rounded up to whole steps of 0.432 um and the height to whole steps
+of 2.16 um. The core is then 416.880 by 209.520 um (87,345 um2, 51.7%).
+
+The two steps keep every macro in line with the top's rows and tracks. The
+step of 0.432 um is the least common multiple of the site width (0.054 um)
+and the M1, M3 and M5 track pitches (0.036 and 0.048 um). The step of 2.16 um
+is that of the row height (0.27 um) and the M4 pitch (0.048 um). The macro
+origins lie on these steps, except that the shorter SRAMs of section 3 are
+set in y on the M4 pitch alone. The partition pins and the SRAM pins
+therefore fall on the top's tracks.
+
+The core margin is 2.16 um on every side, and the die is 421.200 by
+213.840 um. The margin holds only the pins and the wires from the south pins
+to the partitions.
+
+Scan flops, the clock tree and repair buffers raise the placed utilization
+above 52% later in the flow. The core is not resized for them.
+
+2 Partition row
+===============
+
+The four partitions stand in one row on the south edge, in orientation R0,
+flush with the core edge. Every port therefore has the same PHY pin order.
+Each end of the row keeps at least 16.416 um of core, the least row width of
+14 um plus the 2.16 um halo rounded up to the 0.432 um step, so that rows
+reach both south corners of the core. A tool that reads the core back from
+the rows then sees the whole core. The channels take the rest of the width,
+at most 12 um each, and the row pitch is rounded down to the 0.432 um step.
+The row is centred in the core. The positions are given in the following table.
+
+==========  ========  =======  ===========
+Instance    x         y        Orientation
+==========  ========  =======  ===========
+u_port0      19.008    2.160   R0
+u_port1     116.208    2.160   R0
+u_port2     213.408    2.160   R0
+u_port3     310.608    2.160   R0
+==========  ========  =======  ===========
+
+The channels between partitions are 5.616 um wide, and 16.848 um is left
+at each end. No placement row fits in a channel, so the channels carry
+routing only (section 4). The rows at the ends are 14.688 um wide and take
+cells and taps.
+
+The partitions are found by their master name, and their outline is read
+from the partition's LEF, so the row follows a new partition outline without
+an edit.
+
+3 Staging band and SRAM row
+===========================
+
+A band above the partitions holds the response crossbar's per-port
+staging, next to each partition's north-edge pins. The SRAM row starts
+15.12 um above the partition tops, rounded up to the 2.16 um step, at
+y = 95.04. The band between the partition tops (78.84) and the SRAMs is
+16.2 um high and holds 11.88 um of rows.
+
+The row is laid out from west to east as follows. The two tag table halves
+stand stacked at the west end. A 21.6 um pin channel follows, then the four
+bank pairs, another 21.6 um channel, and the link table. Each bank pair is
+one bank in MY and one in R0. The fakeram pins lie on the left edge in R0,
+so both banks of a pair face the 21.6 um channel between them, and the
+pairs stand back to back. The pairs are the ones that delivery reads
+together for one beat. The positions are given in the following table.
+
+===========================  ===================  ========  ========  ===========  ==========
+Instance                     Master               x         y         Orientation  Pins face
+===========================  ===================  ========  ========  ===========  ==========
+g_tag[0].u_tag_ram.u_macro   fakeregfile_128x64    69.552    95.040   MY           east
+g_tag[1].u_tag_ram.u_macro   fakeregfile_128x64    69.552   145.440   MY           east
+g_bank[0].u_bank.u_macro     fakeram_256x128       99.792    95.040   MY           east
+g_bank[1].u_bank.u_macro     fakeram_256x128      138.240    95.040   R0           west
+g_bank[2].u_bank.u_macro     fakeram_256x128      155.088    95.040   MY           east
+g_bank[3].u_bank.u_macro     fakeram_256x128      193.536    95.040   R0           west
+g_bank[4].u_bank.u_macro     fakeram_256x128      210.384    95.040   MY           east
+g_bank[5].u_bank.u_macro     fakeram_256x128      248.832    95.040   R0           west
+g_bank[6].u_bank.u_macro     fakeram_256x128      265.680    95.040   MY           east
+g_bank[7].u_bank.u_macro     fakeram_256x128      304.128    95.040   R0           west
+u_link_ram.u_macro           fakeram7_256x32      342.576   137.040   R0           west
+===========================  ===================  ========  ========  ===========  ==========
+
+The upper tag table half and the link table are level with the bank tops
+(179.04), on the 0.048 um M4 pitch on which all SRAM pins lie. The row ends
+about 67 um from each core edge, which leaves room for the register block and the
+line tables' logic at the west end and for delivery logic at the east end.
+Above the row, 32.64 um of core remain for the north-edge registers.
+
+Every macro is found by its master name. The banks are taken in the index
+order of their instance names, so that banks 2k and 2k+1 form pair k.
+
+4 Rows, halos and blockages
+===========================
+
+Rows keep 2.16 um from every macro edge. After the macros are placed, every
+piece of row narrower than 14 um is removed, because such a piece beside a
+macro gets no tap cell and its cells would break the tap distance rule. This
+clears the partition channels. Taps are then placed every 25 um.
+
+Each SRAM input needs hold buffers, about five at every corner, next to its
+pin. A pin channel keeps 17.28 um of rows after the halos, 1,450 um2 for the
+two banks that face it. Their 274 inputs need about 1,370 buffers of
+0.087 um2, or 120 um2, so the channel has room for them and for the bank
+registers.
+
+The channels carry no partial placement blockage. The placement check counts
+the taps that lie under such a blockage as errors, so the channels are held
+to the placement density of the flow instead.
+
+5 Pin plan
+==========
+
+The pins are grouped by edge as given in the following table.
+
+=====  ===================================================  ====================  =======
+Edge   Ports                                                Span (um)             Layer
+=====  ===================================================  ====================  =======
+South  rx_*_P, tx_*_P (548)                                 below each partition  M3
+North  eng_cmd_*, eng_rsm_* (66)                            21.1 to 75.8          M5
+North  eng_wdp_* (282)                                      75.8 to 202.2         M5
+North  clk_core                                             210.6                 M5
+North  eng_rdr_* (276)                                      219.0 to 400.1        M5
+West   test_clk, test_mode, scan_en, rst_core_n,            83.4 to 154.0         M4
+       scan_in, scan_out (156)
+West   reg_* (83)                                           154.0 to 209.6        M4
+=====  ===================================================  ====================  =======
+
+Each south pin stands straight below the partition pin that it connects to,
+on the same layer and at the same x. The pairs are found through their nets
+from the placed partitions, so each wire crosses only the 2.16 um core
+margin. The pin covers the outer half of the margin and does not touch the
+partition pin, because the router's checker reads a pin that touches
+another as not drawn. The partition's own pin plan sets the order: RX lane
+groups in the west half of each partition and TX lane groups in the east
+half.
+
+On the north edge, clk_core is at the middle. Commands, resumes and the
+write-data pull take the west half, since the pull data is steered south to
+every port. The read return takes the east half. Each group is spread evenly
+over its span in index order, so that the 256-bit buses fan out over their
+whole span. On the west edge every pin stands above the partition row, so
+that no wire has to pass the row's end. The register port is at the top,
+beside the register block, and the test, reset and scan ports below it.
+
+6 Power grid
+============
+
+The grid is built from M1 and M2 rails up to M9. M8 and M9 carry power only,
+and the M9 straps are the top's supply pins. The layers are given in the
+following table. Spacing is from a VDD strap to its VSS strap.
+
+=====  ==========  ===========  ============  ==========  ===========  ====================================
+Layer  Direction   Width (um)   Spacing (um)  Pitch (um)  Offset (um)  Use
+=====  ==========  ===========  ============  ==========  ===========  ====================================
+M1     horizontal  0.018        rails         0.54        0            Cell rails
+M2     horizontal  0.018        rails         0.54        0            Cell rails
+M5     vertical    0.120        0.072         5.4         0.300        Rails to M6, not over the partitions
+M5     vertical    0.120        0.072         4.0         1.000        Over each SRAM, to its M4 pins
+M6     horizontal  0.288        0.096         5.4         0.513        Joins the partitions' M5 straps
+M7     vertical    0.544        0.096         10.8        1.000        M6 to M8
+M8     horizontal  1.600        3.800         10.8        2.000        Main grid
+M9     vertical    1.600        3.800         10.8        2.000        Main grid, bumps
+=====  ==========  ===========  ============  ==========  ===========  ====================================
+
+The partitions carry their supply pins on M5 straps at a 5.4 um pitch, under
+an M5 obstruction. The core's M5 straps stop at them, and each M6 strap that
+crosses a partition is joined to its M5 straps by a macro grid of vias alone.
+Over each SRAM a macro grid adds M5 straps across the SRAM's M4 supply pins.
+Their 4.0 um pitch keeps every strap inside the span of the pins on the
+narrow 8.36 um macros.
+
+The vias above M6 are spaced by the cut rules given in the following table.
+
+=========  =========  ================  ================
+Layers     Cut        Cut spacing (um)  Cut pitch (um)
+=========  =========  ================  ================
+M6 to M7   V6 0.032   0.045             0.078
+M7 to M8   V7 0.032   0.046             0.078
+M8 to M9   V8 0.040   0.057             0.114
+=========  =========  ================  ================
+
+The grid is fed at bumps on M9. The bumps form a square array of 25 um pitch,
+centred on the die, with VDD and VSS alternating as on a checkerboard. Each
+rail therefore has a bump every 50 um along both axes. The array is 16 by 8
+bumps, 64 for each rail. Each bump is a 16 um pad, and it feeds every M9
+strap of its rail whose centre line lies under it, at three points 4 um
+apart. This gives 276 points on VDD and 288 on VSS. ``flow/hau/bumps.tcl`` finds the straps on the built grid and writes
+the points as the sign-off ``[power]`` sources, in ``flow/hau/bumps.toml``.
+
+7 IR drop budget
+================
+
+The specification allows a static drop of 3% of the supply on each rail. The
+drops of the two levels add, so the limit is shared as given in the
+following table.
+
+=========  ======  ==================================================
+Level      Share   Path
+=========  ======  ==================================================
+hau        2.0%    Bumps through M9 to M6, M5 and the rails, and to
+                   the partitions' and SRAMs' supply pins
+hau_port   1.0%    Partition M5 straps through M2 and M1 rails
+Total      3.0%
+=========  ======  ==================================================
+
+The top's drop is measured by sign-off on the routed top, with each partition
+drawing its own run's power at its M5 pins and each SRAM the power given in
+the following table.
+
+===================  ======  ===========  ==========
+Macro                Count   Power (mW)   Total (mW)
+===================  ======  ===========  ==========
+fakeram_256x128      8       3.0          24.0
+fakeregfile_128x64   2       1.5          3.0
+fakeram7_256x32      1       1.0          1.0
+===================  ======  ===========  ==========
+
+The SRAM figures rest on a typical-only model and are estimates.
+
+8 Checks in the scripts
+=======================
+
+The scripts stop with an error in the following cases:
+
+- a master has not exactly the expected number of instances (4 partitions,
+  8 banks, 2 tag table halves, 1 link table);
+- the partitions do not fit the core width;
+- the two tag table halves do not stack beside a bank;
+- the SRAM row leaves less than 14 um of rows at either end, or below the
+  north edge;
+- a partition pin on the south edge has no top port of its own on its net,
+  or the number of south pins placed differs from the number of south ports;
+- a port is left without a pin;
+- a bump covers no M9 strap of its rail.

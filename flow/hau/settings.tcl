@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Top level settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The partition's views come from its own build, or from the folder that
+# PARTITION_VIEWS names
+set PARTITION_MASTER  hau_port
+set PARTITION_VIEWS   [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/hau_port/views"}]
+
+set BANK_MASTER       fakeram_256x128
+set TAG_MASTER        fakeregfile_128x64
+set LINK_MASTER       fakeram7_256x32
+set SRAM_MASTERS      [list $BANK_MASTER $TAG_MASTER $LINK_MASTER]
+
+set MACRO_LEFS        [concat [lmap name $SRAM_MASTERS { file join $::env(PLATFORM_DIR) lef $name.lef }] \
+                          [file join $PARTITION_VIEWS $PARTITION_MASTER.lef]]
+set MACRO_LIBS_SLOW   [concat [lmap name $SRAM_MASTERS { file join $::env(PLATFORM_DIR) lib NLDM $name.lib }] \
+                          [file join $PARTITION_VIEWS ${PARTITION_MASTER}_slow.lib]]
+set MACRO_LIBS_FAST   [concat [lmap name $SRAM_MASTERS { file join $::env(PLATFORM_DIR) lib NLDM $name.lib }] \
+                          [file join $PARTITION_VIEWS ${PARTITION_MASTER}_fast.lib]]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core outline from the first synthesis: own cells, SRAMs and partition
+# outlines over 52% utilization at 2:1, on whole site columns of 0.432 um
+# and row pairs of 2.16 um
+set CORE_WIDTH        416.880
+set CORE_HEIGHT       209.520
+set CORE_MARGIN       2.160
+set CORE_UTILIZATION  52
+
+set PLACE_SITE        asap7sc7p5t
+set TAP_CELL_NAME     TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE      25
+
+# Macro positions snap to these steps, so that rows, tracks and the macros'
+# own pins line up
+set GRID_X            0.432
+set GRID_Y            2.160
+
+# Rows keep this far from every macro, and a row piece narrower than the
+# least width is removed, because it would get no tap
+set MACRO_HALO        2.160
+set ROW_MIN_WIDTH     14.0
+
+# Orientations that the macro rows use
+set MACRO_ORIENTATIONS {
+    hau_port           {R0}
+    fakeram_256x128    {R0 MY}
+    fakeregfile_128x64 {MY}
+    fakeram7_256x32    {R0}
+}
+
+# Partition row on the south edge
+set PARTITION_CHANNEL 12.0
+set STAGING_BAND      15.120
+
+# SRAM row above the staging band; each pin channel is shared by the two
+# macros whose pins face into it
+set SRAM_CHANNEL      21.600
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set IO_PLACER_H       M4
+set IO_PLACER_V       M5
+
+# Edge of every port, by pattern
+set PIN_SIDES {
+    bottom {rx_clk_* rx_rst_n_* rx_data_* rx_valid_* rx_start_* tx_clk_* tx_rst_n_* tx_fwd_clk_* tx_data_* tx_valid_* tx_start_*}
+    top    {clk_core eng_*}
+    left   {reg_* test_clk test_mode scan_en scan_in* scan_out* rst_core_n}
+}
+
+# Stretch of the north and west edges for each group, as fractions of the
+# edge from its west or south end. Patterns with the same stretch share it,
+# in this order. The south pins follow the partitions' own pins.
+set PIN_SPANS {
+    eng_cmd_*  top  0.05 0.18
+    eng_rsm_*  top  0.05 0.18
+    eng_wdp_*  top  0.18 0.48
+    clk_core   top  0.49 0.51
+    eng_rdr_*  top  0.52 0.95
+    test_*     left 0.39 0.72
+    rst_core_n left 0.39 0.72
+    scan_*     left 0.39 0.72
+    reg_*      left 0.72 0.98
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Straps by layer: width, spacing from VDD to VSS, pitch and offset. M5
+# feeds the rails and the SRAMs' M4 pins, M6 joins the partitions' M5
+# straps, and M8 and M9 carry the current from the bumps.
+set PDN_STRAPS {
+    M5 {0.120 0.072  5.400 0.300}
+    M6 {0.288 0.096  5.400 0.513}
+    M7 {0.544 0.096 10.800 1.000}
+    M8 {1.600 3.800 10.800 2.000}
+    M9 {1.600 3.800 10.800 2.000}
+}
+
+# M5 straps over the SRAMs, within the span of their M4 supply pins
+set PDN_SRAM_STRAPS   {0.120 0.072 4.000 1.000}
+
+# Via cut pitch by layer pair, for the spacing rules of V6 to V8
+set PDN_CUT_PITCH {
+    {M6 M7} 0.078
+    {M7 M8} 0.078
+    {M8 M9} 0.114
+}
+
+# Bumps on M9: a square array, VDD and VSS alternating like a checkerboard,
+# so that each rail has a bump every 50 um along both axes
+set BUMP_PITCH        25.0
+set BUMP_SIZE         16.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set SCAN_SWAP_PATTERN  {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$}
+set SCAN_SWAP_TARGET   SDFHx%s_ASAP7_75t_%s
+set SCAN_PIN_MAP       {CLK CLK D D QN QN}
+set SCAN_FLOP_PATTERN  SDFH*
+set CLOCK_GATE_PATTERN ICG*
+set SCAN_ENABLE_PORT   scan_en
+set SCAN_ENABLE_PIN    SE
+set SCAN_IN_PIN        SI
+set SCAN_OUT_PIN       QN
+set SCAN_MAX_LENGTH    700
+
+# The top's own chains; scan_in and scan_out 12 to 75 pass through to the
+# partitions
+set SCAN_CHAINS {
+    clk_core 0 11
+}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+set PLACE_DENSITY          0.60
+set MIN_ROUTING_LAYER      M2
+set MAX_ROUTING_LAYER      M7
+set MIN_CLK_ROUTING_LAYER  M4
+
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
