@@ -64,6 +64,8 @@ export SDC_SHIFT          := constraints/$(DESIGN)_shift.sdc
 
 SETTINGS      := $(STAGES)/common.tcl $(DESIGN_FLOW)/settings.tcl
 
+.DEFAULT_GOAL := place
+
 include tools/tools.mk
 
 # ----------------------------------------------------------------------------
@@ -205,7 +207,7 @@ $(SIM_CELLS): scripts/cell_models.tcl
 	mkdir -p $(@D)
 	tclsh scripts/cell_models.tcl $@ $(KIT_MODELS)
 
-# Scan shift ------------------------------------------------------------------
+# Scan shift
 
 SCAN_NETLIST           ?= $(BUILD_DIR)/4_place.v
 SCAN_DIR               := $(BUILD_DIR)/scan
@@ -219,8 +221,8 @@ SCAN_MODELS_hau        := $(PARTITION_NETLIST) $(SRAM_MODELS)
 scan_trace = SCAN_NETLIST=$(1) SCAN_TOP=$(2) SCAN_SETTINGS=$(3) SCAN_OUT_DIR=$(4) \
              SCAN_TEST_CLOCKS="$(5)" SCAN_BLOCK_CHAINS="$(6)" $(OPENROAD) scripts/scan_chains.tcl
 
-# The partition's chains are traced first at the top, where each of its
-# instances is a stretch of four top chains. A broken chain still runs in
+# At the top the partition's chains are traced first, because each of its
+# instances carries sixteen of the top's chains. A broken chain still runs in
 # simulation, so that the shift shows it too.
 scan_sim: $(SIM_CELLS) scripts/scan_chains.tcl tests/scan_sim/scan_shift_tb.sv
 	mkdir -p $(SCAN_DIR) $(REPORTS)
@@ -253,7 +255,7 @@ scan_sim_bad: $(SIM_CELLS) scripts/scan_chains.tcl tests/scan_sim/scan_shift_tb.
 	grep -q 'FAIL  scan_chains: chain 1 breaks' $(SCAN_BAD_DIR)/chains.log
 	awk '$$1 ~ /^[01]$$/ && NF == 6 && $$5 > 0 { bad++ } END { exit bad != 2 }' $(SCAN_BAD_DIR)/sim.log
 
-# Four-state reset ------------------------------------------------------------
+# Four-state reset
 
 RESET_DIR     := build/reset_sim
 RESET_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/hau.json'))['files']))")
@@ -279,7 +281,7 @@ reset_sim_bad: $(RESET_DIR)/files.f tests/reset_x/hau_reset_tb.sv
 	  awk '$$1 == "eng_cmd_ready" { exit !($$2 > 0) }' $(RESET_DIR)/bad_$$name.log || { echo "$$plusarg left eng_cmd_ready known"; exit 1; }; \
 	done
 
-# SLVT share and utilization --------------------------------------------------
+# SLVT share and utilization
 
 SLVT_LIMIT    ?= 35
 CHECK_DEF     ?= $(BUILD_DIR)/4_place.def
@@ -302,7 +304,7 @@ utilization_bad: scripts/utilization.tcl $(wildcard tests/cases/utilization/*)
 	UTIL_DEF=tests/cases/utilization/packed.def UTIL_SETTINGS=tests/cases/utilization/settings.tcl \
 	  $(OPENROAD) scripts/utilization.tcl 2>&1 | grep -v '^\[INFO'; test $${PIPESTATUS[0]} -eq 1
 
-# Clock tree, lane groups and flat timing ---------------------------------------
+# Clock tree, lane groups and flat timing
 
 # The partition is read from the router's database after the tree, or from
 # CLOCK_DEF. The top is read flat: its netlist and each partition instance's
@@ -330,6 +332,7 @@ timing_run = TIMING_CORNER=$(2) TIMING_SETTINGS=$(DESIGN_FLOW)/settings.tcl TIMI
 # of RX capture slack and TX pin spread.
 clock_report: scripts/clock_report.tcl scripts/timing_load.tcl scripts/lane_table.tcl
 	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/lane_rows_slow.txt $(REPORTS)/lane_rows_fast.txt
 	status=0; \
 	for corner in slow fast; do \
 	  $(call timing_run,scripts/clock_report.tcl,$$corner,$(REPORTS)/clock_$$corner.log, \
