@@ -84,6 +84,10 @@ module hau_rx_decode (
   logic         sequenced;
   logic         sequence_good;
   logic         accept;
+  logic         data_response;
+  logic         data_trailer;
+  logic         release_block;
+  logic         hold_room;
   logic         data_commit;
   logic         held_commit;
 
@@ -250,17 +254,21 @@ module hau_rx_decode (
     check_data     <= header_data;
   end
 
+  // A done with data completes a read line, which never has a pull, so its
+  // commit goes out at once. Every other commit waits in the hold entries.
+  // A response that finds them all taken is dropped like one out of
+  // sequence, and the NAK brings it back.
   assign crc_good      = (check_syndrome == '0);
   assign sequenced     = (check_opcode == OPCODE_DONE)
                        | (check_opcode == OPCODE_RETRY)
                        | (check_opcode == OPCODE_FAULT);
-  assign sequence_good = (check_sequence == expected_sequence);
+  assign data_response = (check_opcode == OPCODE_DONE) & check_data;
+  assign hold_room     = ~(&hold_valid);
+  assign sequence_good = (check_sequence == expected_sequence) & (data_response | hold_room);
   assign accept        = check_valid & crc_good & link_up & sequenced & sequence_good;
 
-  // A done with data completes a read line, which never has a pull, so its
-  // commit goes out at once. Every other commit waits in the hold entries.
-  assign data_commit   = accept & (check_opcode == OPCODE_DONE) & check_data;
-  assign held_commit   = accept & ~data_commit;
+  assign data_commit   = accept & data_response;
+  assign held_commit   = accept & ~data_response;
 
   // ---------------------------------------------------------------------------
   // Sequence and link field
@@ -309,12 +317,19 @@ module hau_rx_decode (
     end
   end
 
+  // Commits leave at most every other cycle, which lets two ports share one
+  // commit channel at the top. A release waits for the cycle after a commit
+  // and for the cycle in which a data response's trailer arrives, as that
+  // response's commit follows in the next cycle.
+  assign data_trailer  = trailer_beat & (header_opcode == OPCODE_DONE) & header_data;
+  assign release_block = data_commit | rsp_commit_valid | data_trailer;
+
   always_comb begin
     logic found;
     hold_release   = '0;
     release_slot   = hold_slot[0];
     release_status = hold_status[0];
-    found          = data_commit;
+    found          = release_block;
     for (int i = 0; i < HOLD_ENTRIES; i++) begin
       if (hold_safe[i] & ~found) begin
         hold_release[i] = 1'b1;

@@ -190,6 +190,7 @@ module hau (
   logic                depart_valid;
   logic [7:0]          depart_slot;
   logic                depart_sent;
+  logic                depart_retry;
   logic                sender_read_valid;
   logic [7:0]          sender_read_slot;
   logic                sender_read_grant;
@@ -210,6 +211,7 @@ module hau (
 
   // Delivery
   logic [255:0]        ready_vector;
+  logic [255:0]        early_vector;
   logic                take_valid;
   logic [7:0]          take_slot;
   logic                take_notice;
@@ -394,6 +396,7 @@ module hau (
     .depart_valid         (depart_valid),
     .depart_slot          (depart_slot),
     .depart_sent          (depart_sent),
+    .depart_retry         (depart_retry),
     .commit_valid         (commit_valid),
     .commit_slot          (commit_slot),
     .commit_status        (commit_status),
@@ -405,6 +408,7 @@ module hau (
     .retry_pick_slot      (retry_pick_slot),
     .retry_take           (retry_take),
     .ready_vector         (ready_vector),
+    .early_vector         (early_vector),
     .take_valid           (take_valid),
     .take_slot            (take_slot),
     .take_notice          (take_notice),
@@ -477,6 +481,7 @@ module hau (
     .depart_valid     (depart_valid),
     .depart_slot      (depart_slot),
     .depart_sent      (depart_sent),
+    .depart_retry     (depart_retry),
     .lreq_valid       (lreq_valid),
     .lreq_ready       (lreq_ready),
     .lreq_slot        (lreq_slot),
@@ -543,6 +548,7 @@ module hau (
     .clk               (clk),
     .reset             (unit_reset[7]),
     .ready_vector      (ready_vector),
+    .early_vector      (early_vector),
     .take_valid        (take_valid),
     .take_slot         (take_slot),
     .take_notice       (take_notice),

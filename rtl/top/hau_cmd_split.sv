@@ -83,8 +83,10 @@ module hau_cmd_split (
     end
   end
 
+  // The empty register follows the command pins, so eng_cmd_valid selects
+  // nothing. Ready is high only while the register is empty.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (eng_cmd_ready) begin
       line_address <= eng_cmd_address;
       line_port    <= port_hash(eng_cmd_address[7:0]);
       line_context <= eng_cmd_context;

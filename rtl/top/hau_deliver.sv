@@ -10,6 +10,7 @@ module hau_deliver
 
   // Slot table
   input  logic [255:0]      ready_vector,
+  input  logic [255:0]      early_vector,
   output logic              take_valid,
   output logic [7:0]        take_slot,
   input  logic              take_notice,
@@ -135,6 +136,7 @@ module hau_deliver
     .clk        (clk),
     .reset      (reset),
     .request    (ready_vector),
+    .early      (early_vector),
     .take       (take_valid),
     .pick_valid (pick_valid),
     .pick_slot  (pick_slot)
@@ -254,8 +256,19 @@ module hau_deliver
   assign rewind[0]      = arrival_first & ~output_free;
   assign rewind[1]      = arrival_second;
 
-  assign free_valid = complete & (kind_now[0] != NOTICE);
-  assign free_slot  = line_slot[0];
+  // The slot is freed from a flop, a cycle after its last transfer is
+  // loaded, which keeps eng_rdr_ready out of the slot table's cone.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= complete & (kind_now[0] != NOTICE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_slot <= line_slot[0];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

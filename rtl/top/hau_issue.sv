@@ -48,6 +48,7 @@ module hau_issue (
   output logic             depart_valid,
   output logic [7:0]       depart_slot,
   output logic             depart_sent,
+  output logic             depart_retry,
 
   // Line requests toward the partitions
   output logic [3:0]       lreq_valid,
@@ -274,6 +275,7 @@ module hau_issue (
   assign depart_valid = s2_valid & (s2_held | send);
   assign depart_slot  = s2_slot;
   assign depart_sent  = ~s2_held;
+  assign depart_retry = s2_retry;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -65,6 +65,7 @@ module hau_line_alloc (
     .clk        (clk),
     .reset      (reset),
     .request    (free_vector),
+    .early      ('0),
     .take       (pick_take),
     .pick_valid (pick_valid),
     .pick_slot  (pick_slot)

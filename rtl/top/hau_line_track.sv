@@ -25,6 +25,7 @@ module hau_line_track (
   input  logic            depart_valid,
   input  logic [7:0]      depart_slot,
   input  logic            depart_sent,
+  input  logic            depart_retry,
 
   // Commits and chunks from the partitions
   input  logic [3:0]      commit_valid,
@@ -42,6 +43,7 @@ module hau_line_track (
 
   // Delivery
   output logic [255:0]    ready_vector,
+  output logic [255:0]    early_vector,
   input  logic            take_valid,
   input  logic [7:0]      take_slot,
   output logic            take_notice,
@@ -97,17 +99,12 @@ module hau_line_track (
     WALK_BACKOFF
   } walk_state_t;
 
-  localparam logic [2:0] QUEUED = 3'd1;
-  localparam logic [2:0] SENT   = 3'd2;
-  localparam logic [2:0] HELD   = 3'd4;
-
   walk_state_t  walk_state;
   logic [31:0]  pending;
   logic         refault;
   logic         drain_retry;
   logic         not_drained;
   logic [4:0]   walk_timer;
-  logic [2:0]   alloc_state;
   logic [255:0] retry_vector;
   logic         walk_in_queue;
   logic         walk_to_issue;
@@ -118,6 +115,7 @@ module hau_line_track (
   logic [4:0]   pending_context;
   logic         deliver_holds_context;
   logic         walk_end;
+  logic         walk_looked;
   logic         resume_again;
 
   // ---------------------------------------------------------------------------
@@ -126,15 +124,15 @@ module hau_line_track (
 
   // A line of a parked context is held at once. Parked also covers the
   // context's walk, which ends in the cycle after the walker passes its tail.
-  assign alloc_held  = parked[alloc_context];
-  assign alloc_state = alloc_held ? HELD : (alloc_bypass ? SENT : QUEUED);
+  assign alloc_held = parked[alloc_context];
 
   hau_slot_table u_table (
     .clk            (clk),
     .reset          (reset),
     .alloc_valid    (alloc_valid),
     .alloc_slot     (alloc_slot),
-    .alloc_state    (alloc_state),
+    .alloc_held     (alloc_held),
+    .alloc_bypass   (alloc_bypass),
     .alloc_port     (alloc_port),
     .alloc_write    (alloc_write),
     .alloc_head     (alloc_chain_empty),
@@ -143,6 +141,7 @@ module hau_line_track (
     .depart_valid   (depart_valid),
     .depart_slot    (depart_slot),
     .depart_sent    (depart_sent),
+    .depart_retry   (depart_retry),
     .commit_valid   (commit_valid),
     .commit_slot    (commit_slot),
     .commit_status  (commit_status),
@@ -166,7 +165,8 @@ module hau_line_track (
     .restore_slot   (restore_slot),
     .free_vector    (free_vector),
     .retry_vector   (retry_vector),
-    .ready_vector   (ready_vector)
+    .ready_vector   (ready_vector),
+    .early_vector   (early_vector)
   );
 
   // ---------------------------------------------------------------------------
@@ -176,11 +176,13 @@ module hau_line_track (
   // Without a credit the queue is served only to drain lines of a context
   // whose resume waits, which then leave as held.
   hau_slot_pick #(
-    .ROUND_ROBIN (1'b1)
+    .ROUND_ROBIN  (1'b1),
+    .BACK_TO_BACK (1'b0)
   ) u_retry_pick (
     .clk        (clk),
     .reset      (reset),
     .request    (retry_vector & {256{retry_credit | drain_retry}}),
+    .early      ('0),
     .take       (retry_take),
     .pick_valid (retry_pick_valid),
     .pick_slot  (retry_pick_slot)
@@ -243,7 +245,7 @@ module hau_line_track (
   assign deliver_holds_context = (deliver_busy[0] & (deliver_busy_context[0] == walk_context))
                                | (deliver_busy[1] & (deliver_busy_context[1] == walk_context));
 
-  assign walk_read         = (walk_state == WALK_STEP) & (~walk_requeue | walk_room[walk_port]);
+  assign walk_read         = (walk_state == WALK_STEP) & walk_looked & (~walk_requeue | walk_room[walk_port]);
   assign walk_step         = walk_read & walk_read_grant;
   assign walk_requeue_step = walk_step & walk_requeue;
   assign walk_push         = walk_requeue_step & walk_to_issue;
@@ -252,6 +254,16 @@ module hau_line_track (
   assign walk_end          = walk_requeue
                            & (((walk_state == WALK_WAIT) & walk_result_valid & walk_result_last)
                               | ((walk_state == WALK_START) & ~walk_head_valid));
+
+  // The slot table's lookup of walk_slot is ready one cycle after the walker
+  // reaches the step state on it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_looked <= 1'b0;
+    end else begin
+      walk_looked <= (walk_state == WALK_STEP) & ~walk_step;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

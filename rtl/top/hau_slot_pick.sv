@@ -3,11 +3,13 @@
 // ----------------------------------------------------------------------------
 
 module hau_slot_pick #(
-  parameter bit ROUND_ROBIN = 1'b0
+  parameter bit ROUND_ROBIN = 1'b0,
+  parameter bit BACK_TO_BACK = 1'b1
 ) (
   input  logic         clk,
   input  logic         reset,
   input  logic [255:0] request,
+  input  logic [255:0] early,
   input  logic         take,
   output logic         pick_valid,
   output logic [7:0]   pick_slot
@@ -17,38 +19,28 @@ module hau_slot_pick #(
   // Declarations
   // ---------------------------------------------------------------------------
 
-  logic [255:0]      taken_mask;
-  logic [255:0]      live;
   logic              taken;
-  logic [7:0]        pointer;
+  logic [255:0]      live;
+  logic              last_taken;
+  logic [7:0]        last_slot;
 
   logic [15:0]       any_valid_next;
   logic [15:0][3:0]  any_index_next;
-  logic [15:0]       high_valid_next;
-  logic [15:0][3:0]  high_index_next;
 
   logic [15:0]       any_valid;
   logic [15:0][3:0]  any_index;
-  logic [15:0]       high_valid;
-  logic [15:0][3:0]  high_index;
+  logic              turn_valid;
+  logic [3:0]        turn_index;
+  logic [3:0]        turn_group;
 
   logic [15:0]       any_live;
-  logic [15:0]       high_live;
+  logic              turn_live;
+  logic [15:0]       later_live;
+  logic              later_found;
+  logic [3:0]        later_group;
   logic [3:0]        any_group;
-  logic [3:0]        high_group;
-  logic              choose_high;
   logic [3:0]        chosen_group;
   logic [3:0]        chosen_index;
-
-  function automatic logic [255:0] decode(input logic valid, input logic [7:0] slot);
-    logic [15:0] high;
-    logic [15:0] low;
-    high = {15'd0, valid} << slot[7:4];
-    low  = 16'd1 << slot[3:0];
-    for (int i = 0; i < 256; i++) begin
-      decode[i] = high[i / 16] & low[i % 16];
-    end
-  endfunction
 
   function automatic logic [3:0] first_set(input logic [15:0] bits);
     first_set = 4'd0;
@@ -60,14 +52,52 @@ module hau_slot_pick #(
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Taken slot
+  // Taken slots
   // ---------------------------------------------------------------------------
 
-  // The owner clears a taken slot's request one edge later, so the first
-  // level masks it here and the second level drops it from its stale result.
-  assign taken      = take & pick_valid;
-  assign taken_mask = decode(taken, pick_slot);
-  assign live       = request & ~taken_mask;
+  // The owner clears a taken slot's request one edge later, so a first-level
+  // result may still name the slot taken in this cycle or the one before.
+  // The second level drops such a result. A picker that serves a take in
+  // every cycle also masks the slot taken in this cycle at the first level,
+  // so that its group is not lost for a cycle.
+  assign taken = take & pick_valid;
+
+  if (BACK_TO_BACK) begin : g_mask
+    logic [15:0] taken_group;
+    logic [15:0] taken_index;
+
+    assign taken_group = {15'd0, taken} << pick_slot[7:4];
+    assign taken_index = 16'd1 << pick_slot[3:0];
+
+    for (genvar i = 0; i < 256; i++) begin : g_live
+      assign live[i] = request[i] & ~(taken_group[i / 16] & taken_index[i % 16]);
+    end
+
+    assign last_taken = 1'b0;
+    assign last_slot  = '0;
+  end else begin : g_unmasked
+    assign live = request;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        last_taken <= 1'b0;
+      end else begin
+        last_taken <= taken;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      last_slot <= pick_slot;
+    end
+  end
+
+
+  function automatic logic stale(input logic [3:0] group, input logic [3:0] index,
+                                 input logic now_taken, input logic [7:0] now_slot,
+                                 input logic before_taken, input logic [7:0] before_slot);
+    stale = (now_taken & (now_slot == {group, index}))
+          | (before_taken & (before_slot == {group, index}));
+  endfunction
 
   // ---------------------------------------------------------------------------
   // First level, sixteen groups of sixteen
@@ -75,40 +105,59 @@ module hau_slot_pick #(
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic [15:0] group_bits;
-      logic [15:0] high_bits;
-
-      group_bits = live[16*g +: 16];
-      if (!ROUND_ROBIN) begin
-        high_bits = 16'd0;
-      end else if (4'(g) > pointer[7:4]) begin
-        high_bits = group_bits;
-      end else if (4'(g) == pointer[7:4]) begin
-        high_bits = group_bits & (16'hFFFF << pointer[3:0]);
-      end else begin
-        high_bits = 16'd0;
-      end
-
-      any_valid_next[g]  = |group_bits;
-      any_index_next[g]  = first_set(group_bits);
-      high_valid_next[g] = |high_bits;
-      high_index_next[g] = first_set(high_bits);
+      any_valid_next[g] = |(live[16*g +: 16] | early[16*g +: 16]);
+      any_index_next[g] = first_set(live[16*g +: 16] | early[16*g +: 16]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      any_valid  <= '0;
-      high_valid <= '0;
+      any_valid <= '0;
     end else begin
-      any_valid  <= any_valid_next;
-      high_valid <= high_valid_next;
+      any_valid <= any_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    any_index  <= any_index_next;
-    high_index <= high_index_next;
+    any_index <= any_index_next;
+  end
+
+  // Early requests, known late in the cycle, only join the search from slot
+  // 0. A round-robin picker also searches the pointer's own group from the
+  // pointer up. Groups above it count whole, groups below only when nothing
+  // at or above the pointer asks.
+  if (ROUND_ROBIN) begin : g_turn
+    logic [7:0]  pointer;
+    logic [3:0]  pointer_group;
+    logic [15:0] turn_bits;
+    logic        turn_valid_next;
+    logic [3:0]  turn_index_next;
+
+    assign pointer_group   = pointer[7:4];
+    assign turn_bits       = live[16*pointer_group +: 16] & (16'hFFFF << pointer[3:0]);
+    assign turn_valid_next = |turn_bits;
+    assign turn_index_next = first_set(turn_bits);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        turn_valid <= 1'b0;
+        pointer    <= '0;
+      end else begin
+        turn_valid <= turn_valid_next;
+        if (taken) begin
+          pointer <= pick_slot + 8'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      turn_index <= turn_index_next;
+      turn_group <= pointer_group;
+    end
+  end else begin : g_fixed
+    assign turn_valid = 1'b0;
+    assign turn_index = '0;
+    assign turn_group = '0;
   end
 
   // ---------------------------------------------------------------------------
@@ -117,38 +166,25 @@ module hau_slot_pick #(
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      any_live[g]  = any_valid[g]
-                   & ~(taken & (pick_slot[7:4] == 4'(g)) & (pick_slot[3:0] == any_index[g]));
-      high_live[g] = high_valid[g]
-                   & ~(taken & (pick_slot[7:4] == 4'(g)) & (pick_slot[3:0] == high_index[g]));
+      any_live[g]   = any_valid[g] & ~stale(4'(g), any_index[g], taken, pick_slot, last_taken, last_slot);
+      later_live[g] = ROUND_ROBIN & any_live[g] & (4'(g) > turn_group);
     end
   end
 
+  assign turn_live    = turn_valid & ~stale(turn_group, turn_index, taken, pick_slot, last_taken, last_slot);
+  assign later_found  = |later_live;
+  assign later_group  = first_set(later_live);
   assign any_group    = first_set(any_live);
-  assign high_group   = first_set(high_live);
-  assign choose_high  = |high_live;
-  assign chosen_group = choose_high ? high_group : any_group;
-  assign chosen_index = choose_high ? high_index[high_group] : any_index[any_group];
+  assign chosen_group = turn_live ? turn_group : (later_found ? later_group : any_group);
+  assign chosen_index = turn_live ? turn_index : any_index[chosen_group];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_valid <= 1'b0;
       pick_slot  <= '0;
     end else begin
-      pick_valid <= |any_live;
+      pick_valid <= (|any_live) | turn_live;
       pick_slot  <= {chosen_group, chosen_index};
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Round-robin pointer
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (reset || !ROUND_ROBIN) begin
-      pointer <= '0;
-    end else if (taken) begin
-      pointer <= pick_slot + 8'd1;
     end
   end
 

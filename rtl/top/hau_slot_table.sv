@@ -11,7 +11,8 @@ module hau_slot_table
   // Allocation
   input  logic            alloc_valid,
   input  logic [7:0]      alloc_slot,
-  input  logic [2:0]      alloc_state,
+  input  logic            alloc_held,
+  input  logic            alloc_bypass,
   input  logic [1:0]      alloc_port,
   input  logic            alloc_write,
   input  logic            alloc_head,
@@ -24,14 +25,13 @@ module hau_slot_table
   input  logic            depart_valid,
   input  logic [7:0]      depart_slot,
   input  logic            depart_sent,
+  input  logic            depart_retry,
 
-  // Commits, straight from the partitions
+  // Commits and chunk slots, from the partition pins
   input  logic [3:0]      commit_valid,
   input  logic [3:0][7:0] commit_slot,
   input  logic [3:0][1:0] commit_status,
   output logic [3:0]      retry_accepted,
-
-  // Chunk checks, straight from the partitions
   input  logic [3:0][7:0] chunk_slot,
   output logic [3:0]      chunk_accept,
 
@@ -47,44 +47,61 @@ module hau_slot_table
   input  logic [7:0]      take_slot,
   output logic            take_notice,
   output logic            notice_block,
-  input  logic            free_valid,
-  input  logic [7:0]      free_slot,
   input  logic            head_valid,
   input  logic [7:0]      head_slot,
   input  logic            restore_valid,
   input  logic [7:0]      restore_slot,
+  input  logic            free_valid,
+  input  logic [7:0]      free_slot,
 
   // Slot vectors
   output logic [255:0]    free_vector,
   output logic [255:0]    retry_vector,
-  output logic [255:0]    ready_vector
+  output logic [255:0]    ready_vector,
+  output logic [255:0]    early_vector
 );
 
   // ---------------------------------------------------------------------------
   // State codes
   // ---------------------------------------------------------------------------
 
-  // RESERVED marks a free slot taken into the allocation prefetch. It still
-  // counts as free.
-  localparam logic [2:0] FREE     = 3'd0;
-  localparam logic [2:0] QUEUED   = 3'd1;
-  localparam logic [2:0] SENT     = 3'd2;
-  localparam logic [2:0] RETRY    = 3'd3;
-  localparam logic [2:0] HELD     = 3'd4;
-  localparam logic [2:0] FAULTED  = 3'd5;
-  localparam logic [2:0] DONE     = 3'd6;
-  localparam logic [2:0] RESERVED = 3'd7;
+  // A faulted line is held without retry-pending. RESERVED marks a free slot
+  // taken into the allocation prefetch. The codes make every commit set bit
+  // 0 and put the queue and hold tests on two bits each.
+  localparam logic [2:0] FREE     = 3'b000;
+  localparam logic [2:0] HELD     = 3'b001;
+  localparam logic [2:0] QUEUED   = 3'b010;
+  localparam logic [2:0] RETRY    = 3'b011;
+  localparam logic [2:0] RESERVED = 3'b100;
+  localparam logic [2:0] HELD_RP  = 3'b101;
+  localparam logic [2:0] SENT     = 3'b110;
+  localparam logic [2:0] DONE     = 3'b111;
 
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
 
   logic [255:0][2:0] state;
-  logic [255:0]      retry_pending;
-  logic [255:0]      head;
-  logic [255:0]      notice;
   logic [255:0][1:0] port;
   logic [255:0]      write;
+  logic [255:0]      head;
+  logic [255:0]      notice;
+
+  logic              head_q_valid;
+  logic [7:0]        head_q_slot;
+  logic [3:0][7:0]   commit_q_slot;
+  logic [3:0][1:0]   commit_q_status;
+  logic [3:0]        commit_waiting;
+  logic [1:0]        channel_valid;
+  logic [1:0]        channel_odd;
+  logic [1:0][7:0]   channel_slot;
+  logic [1:0][1:0]   channel_status;
+
+  logic [2:0]        alloc_value;
+  logic [2:0]        depart_value;
+  logic              walk_retry;
+  logic [2:0]        walk_state;
+  logic              walk_held;
 
   logic [255:0]      alloc_hit;
   logic [255:0]      reserve_hit;
@@ -94,15 +111,15 @@ module hau_slot_table
   logic [255:0]      take_hit;
   logic [255:0]      head_hit;
   logic [255:0]      restore_hit;
-  logic [3:0][255:0] commit_hit;
-  logic [3:0][255:0] commit_retry;
-  logic [3:0]        commit_fault;
-  logic [255:0]      notice_left;
-
-  logic [255:0]      in_queue;
-  logic [255:0]      requeue;
+  logic [1:0][255:0] commit_decode;
+  logic [1:0][255:0] commit_hit;
   logic [3:0][255:0] sent_on_port;
   logic [3:0][255:0] read_sent_on_port;
+  logic [1:0]        commit_any;
+  logic [1:0]        commit_done;
+  logic [1:0]        commit_not_fault;
+  logic [1:0]        commit_fault;
+  logic [255:0]      notice_left;
 
   // Predecoded one-hot of a slot number, shared by all slots
   function automatic logic [255:0] decode(input logic valid, input logic [7:0] slot);
@@ -116,113 +133,164 @@ module hau_slot_table
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Partition edge registers and commit channels
+  // ---------------------------------------------------------------------------
+
+  // Commits are registered at the top's edge, so the long wires from the
+  // partitions end at a flop. A chunk is checked as it is staged in the
+  // crossbar, through one lookup.
+  //
+  // Ports 0 and 1 share commit channel 0, ports 2 and 3 channel 1. A port
+  // never sends commits in two cycles in a row, so a commit that loses its
+  // channel waits one cycle in a register of its port, wins the next, and is
+  // gone before the port's next commit arrives. The choice is made from the
+  // pins' valid bits and the waiting flags alone.
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    logic       pick_waiting;
+    logic       pick_odd;
+    logic       load_odd;
+    logic       load_even;
+
+    assign pick_waiting = commit_waiting[2*c] | commit_waiting[2*c+1];
+    assign pick_odd     = pick_waiting ? commit_waiting[2*c+1] : ~commit_valid[2*c];
+    assign load_even    = commit_valid[2*c] & (pick_waiting | pick_odd);
+    assign load_odd     = commit_valid[2*c+1] & (pick_waiting | ~pick_odd);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        channel_valid[c]      <= 1'b0;
+        commit_waiting[2*c]   <= 1'b0;
+        commit_waiting[2*c+1] <= 1'b0;
+      end else begin
+        channel_valid[c]      <= pick_waiting | commit_valid[2*c] | commit_valid[2*c+1];
+        commit_waiting[2*c]   <= load_even;
+        commit_waiting[2*c+1] <= load_odd;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      channel_odd[c] <= pick_odd;
+      if (pick_waiting) begin
+        channel_slot[c]   <= commit_waiting[2*c+1] ? commit_q_slot[2*c+1] : commit_q_slot[2*c];
+        channel_status[c] <= commit_waiting[2*c+1] ? commit_q_status[2*c+1] : commit_q_status[2*c];
+      end else begin
+        channel_slot[c]   <= pick_odd ? commit_slot[2*c+1] : commit_slot[2*c];
+        channel_status[c] <= pick_odd ? commit_status[2*c+1] : commit_status[2*c];
+      end
+      if (load_even) begin
+        commit_q_slot[2*c]   <= commit_slot[2*c];
+        commit_q_status[2*c] <= commit_status[2*c];
+      end
+      if (load_odd) begin
+        commit_q_slot[2*c+1]   <= commit_slot[2*c+1];
+        commit_q_status[2*c+1] <= commit_status[2*c+1];
+      end
+    end
+  end
+
+  // A new head from the chain's resolve is flagged a cycle later, which keeps
+  // the chain's bypass compare out of the slot flags' cone. The slot cannot
+  // be taken before it is flagged.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_q_valid <= 1'b0;
+    end else begin
+      head_q_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_q_slot <= head_slot;
+  end
+
+  // ---------------------------------------------------------------------------
   // Event decoders
   // ---------------------------------------------------------------------------
+
+  assign alloc_value  = alloc_held ? HELD : (alloc_bypass ? SENT : QUEUED);
+  assign depart_value = depart_sent ? SENT : (depart_retry ? HELD_RP : HELD);
+
+  // The walker's slot is looked up into flops, and the walker steps only
+  // from the second cycle on a slot. Only the walker changes a held line, and
+  // the port is fixed from allocation on, so the flops stay current.
+  assign walk_state = state[walk_slot];
+
+  always_ff @(posedge clk) begin
+    walk_held     <= (walk_state == HELD) | (walk_state == HELD_RP);
+    walk_retry    <= walk_state == HELD_RP;
+    walk_in_queue <= (walk_state == QUEUED) | (walk_state == RETRY);
+    walk_to_issue <= walk_state == HELD;
+    walk_port     <= port[walk_slot];
+  end
 
   assign alloc_hit   = decode(alloc_valid, alloc_slot);
   assign reserve_hit = decode(reserve_valid, reserve_slot);
   assign depart_hit  = decode(depart_valid, depart_slot);
-  assign walk_hit    = decode(walk_requeue, walk_slot);
+  assign walk_hit    = decode(walk_requeue & walk_held, walk_slot);
   assign free_hit    = decode(free_valid, free_slot);
   assign take_hit    = decode(take_valid, take_slot);
-  assign head_hit    = decode(head_valid, head_slot);
+  assign head_hit    = decode(head_q_valid, head_q_slot);
   assign restore_hit = decode(restore_valid, restore_slot);
 
-  for (genvar p = 0; p < 4; p++) begin : g_commit
-    logic [255:0] slot_hit;
-
-    assign slot_hit        = decode(commit_valid[p] & (commit_status[p] != 2'd3), commit_slot[p]);
-    assign commit_hit[p]   = slot_hit & sent_on_port[p];
-    assign commit_retry[p] = commit_hit[p] & {256{commit_status[p] == STATUS_RETRY}};
-    assign commit_fault[p] = (|commit_hit[p]) & (commit_status[p] == STATUS_FAULT);
+  // A commit counts only for a slot sent on the committing port
+  for (genvar c = 0; c < 2; c++) begin : g_commit
+    assign commit_decode[c]      = decode(channel_valid[c] & (channel_status[c] != 2'd3), channel_slot[c]);
+    assign commit_hit[c]         = commit_decode[c]
+                                 & (channel_odd[c] ? sent_on_port[2*c+1] : sent_on_port[2*c]);
+    assign commit_any[c]         = |commit_hit[c];
+    assign commit_done[c]        = channel_status[c] == STATUS_DONE;
+    assign commit_not_fault[c]   = channel_status[c] != STATUS_FAULT;
+    assign commit_fault[c]       = commit_any[c] & ~commit_not_fault[c];
+    assign retry_accepted[2*c]   = commit_any[c] & (channel_status[c] == STATUS_RETRY) & ~channel_odd[c];
+    assign retry_accepted[2*c+1] = commit_any[c] & (channel_status[c] == STATUS_RETRY) & channel_odd[c];
   end
 
   // ---------------------------------------------------------------------------
   // Slots
   // ---------------------------------------------------------------------------
 
+  // At most one event names a slot in a cycle, so every state bit is a plain
+  // OR of the events that set it.
   for (genvar s = 0; s < 256; s++) begin : g_slot
-    logic       any_commit;
-    logic [1:0] status;
-    logic       sent;
-    logic       held_or_faulted;
-    logic [2:0] state_next;
+    logic       commit_on_slot;
+    logic       write_enable;
+    logic [2:0] write_value;
+    logic       done_on_slot;
+    logic       fault_on_slot;
 
-    assign sent            = state[s] == SENT;
-    assign held_or_faulted = (state[s] == HELD) | (state[s] == FAULTED);
+    assign commit_on_slot = commit_hit[0][s] | commit_hit[1][s];
+    assign done_on_slot   = (commit_hit[0][s] & commit_done[0]) | (commit_hit[1][s] & commit_done[1]);
+    assign fault_on_slot  = (commit_hit[0][s] & ~commit_not_fault[0]) | (commit_hit[1][s] & ~commit_not_fault[1]);
 
-    // Commit from the port that holds the line, in the sent state
-    for (genvar p = 0; p < 4; p++) begin : g_port
-      assign sent_on_port[p][s]      = sent & (port[s] == 2'(p));
-      assign read_sent_on_port[p][s] = sent_on_port[p][s] & ~write[s];
-    end
+    assign write_enable   = alloc_hit[s] | reserve_hit[s] | depart_hit[s] | walk_hit[s] | free_hit[s]
+                          | commit_on_slot;
 
-    assign any_commit = commit_hit[0][s] | commit_hit[1][s] | commit_hit[2][s] | commit_hit[3][s];
-
-    always_comb begin
-      status = 2'd0;
-      for (int p = 0; p < 4; p++) begin
-        if (commit_hit[p][s]) begin
-          status = commit_status[p];
-        end
-      end
-    end
-
-    // Next state, at most one event names a slot in each cycle
-    always_comb begin
-      state_next = state[s];
-      if (alloc_hit[s]) begin
-        state_next = alloc_state;
-      end
-      if (reserve_hit[s]) begin
-        state_next = RESERVED;
-      end
-      if (depart_hit[s]) begin
-        state_next = depart_sent ? SENT : HELD;
-      end
-      if (any_commit) begin
-        case (status)
-          STATUS_DONE:  state_next = DONE;
-          STATUS_RETRY: state_next = RETRY;
-          default:      state_next = FAULTED;
-        endcase
-      end
-      if (walk_hit[s] && held_or_faulted) begin
-        state_next = retry_pending[s] ? RETRY : QUEUED;
-      end
-      if (free_hit[s]) begin
-        state_next = FREE;
-      end
-    end
+    assign write_value[0] = (alloc_hit[s] & alloc_value[0]) | (depart_hit[s] & depart_value[0])
+                          | (walk_hit[s] & walk_retry) | commit_on_slot;
+    assign write_value[1] = (alloc_hit[s] & alloc_value[1]) | (depart_hit[s] & depart_value[1])
+                          | walk_hit[s]
+                          | (commit_hit[0][s] & commit_not_fault[0]) | (commit_hit[1][s] & commit_not_fault[1]);
+    assign write_value[2] = (alloc_hit[s] & alloc_value[2]) | (depart_hit[s] & depart_value[2])
+                          | reserve_hit[s] | done_on_slot;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        state[s]         <= FREE;
-        retry_pending[s] <= 1'b0;
-        notice[s]        <= 1'b0;
-        head[s]          <= 1'b0;
+        state[s] <= FREE;
+      end else if (write_enable) begin
+        state[s] <= write_value;
+      end
+    end
+
+    // A head loses its flag when delivery takes it as data, and regains it
+    // when the take is undone.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        head[s]   <= 1'b0;
+        notice[s] <= 1'b0;
       end else begin
-        state[s] <= state_next;
-
-        if (alloc_hit[s] || (depart_hit[s] && depart_sent)) begin
-          retry_pending[s] <= 1'b0;
-        end else if (any_commit && (status == STATUS_RETRY)) begin
-          retry_pending[s] <= 1'b1;
-        end
-
-        if (any_commit && (status == STATUS_FAULT)) begin
-          notice[s] <= 1'b1;
-        end else if (take_hit[s] || alloc_hit[s]) begin
-          notice[s] <= 1'b0;
-        end
-
-        if (head_hit[s] || restore_hit[s]) begin
-          head[s] <= 1'b1;
-        end else if (alloc_hit[s]) begin
-          head[s] <= alloc_head;
-        end else if ((take_hit[s] && (state[s] == DONE)) || free_hit[s]) begin
-          head[s] <= 1'b0;
-        end
+        head[s]   <= head_hit[s] | restore_hit[s] | (alloc_hit[s] & alloc_head)
+                   | (head[s] & ~(take_hit[s] & ~take_notice));
+        notice[s] <= fault_on_slot | (notice[s] & ~take_hit[s]);
       end
     end
 
@@ -234,11 +302,17 @@ module hau_slot_table
       end
     end
 
+    for (genvar p = 0; p < 4; p++) begin : g_port
+      assign sent_on_port[p][s]      = (state[s] == SENT) & (port[s] == 2'(p));
+      assign read_sent_on_port[p][s] = sent_on_port[p][s] & ~write[s];
+    end
+
+    // A done commit of a head is offered to delivery in its own cycle, ahead
+    // of the state flop, which saves a cycle of read latency.
+    assign early_vector[s] = done_on_slot & head[s] & ~notice_block;
     assign free_vector[s]  = state[s] == FREE;
     assign retry_vector[s] = state[s] == RETRY;
     assign ready_vector[s] = (head[s] & (state[s] == DONE) & ~notice_block) | notice[s];
-    assign in_queue[s]     = (state[s] == QUEUED) | (state[s] == RETRY);
-    assign requeue[s]      = held_or_faulted & ~retry_pending[s];
   end
 
   // ---------------------------------------------------------------------------
@@ -246,14 +320,10 @@ module hau_slot_table
   // ---------------------------------------------------------------------------
 
   for (genvar p = 0; p < 4; p++) begin : g_lookup
-    assign retry_accepted[p] = |commit_retry[p];
-    assign chunk_accept[p]   = read_sent_on_port[p][chunk_slot[p]];
+    assign chunk_accept[p] = read_sent_on_port[p][chunk_slot[p]];
   end
 
-  assign walk_in_queue = in_queue[walk_slot];
-  assign walk_to_issue = requeue[walk_slot];
-  assign walk_port     = port[walk_slot];
-  assign take_notice   = notice[take_slot];
+  assign take_notice = notice[take_slot];
 
   // ---------------------------------------------------------------------------
   // Notice first

@@ -40,6 +40,8 @@ module hau_wdata_pull (
   logic [1:0]  skid_port;
   logic [1:0]  output_port;
   logic        output_free;
+  logic [22:0] next_fields;
+  logic [1:0]  next_port;
   logic [1:0]  buffered;
   logic        granted;
   logic [3:0]  outstanding;
@@ -114,7 +116,12 @@ module hau_wdata_pull (
   // Engine request register and skid entry
   // ---------------------------------------------------------------------------
 
-  assign output_free = ~eng_wdp_req_valid | transfer;
+  // eng_wdp_req_ready only enables the output register. The skid entry takes
+  // every incoming request, and the output register's source is chosen from
+  // flops, so the input reaches the flops through two gates.
+  assign output_free = ~eng_wdp_req_valid | eng_wdp_req_ready;
+  assign next_fields = skid_valid ? skid_fields : incoming_fields;
+  assign next_port   = skid_valid ? skid_port : grant_source;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -131,14 +138,11 @@ module hau_wdata_pull (
   end
 
   always_ff @(posedge clk) begin
-    if (output_free && skid_valid) begin
-      {eng_wdp_req_slot, eng_wdp_req_context, eng_wdp_req_id, eng_wdp_req_fragment} <= skid_fields;
-      output_port <= skid_port;
-    end else if (output_free && incoming) begin
-      {eng_wdp_req_slot, eng_wdp_req_context, eng_wdp_req_id, eng_wdp_req_fragment} <= incoming_fields;
-      output_port <= grant_source;
+    if (output_free) begin
+      {eng_wdp_req_slot, eng_wdp_req_context, eng_wdp_req_id, eng_wdp_req_fragment} <= next_fields;
+      output_port <= next_port;
     end
-    if (incoming && !(output_free && !skid_valid)) begin
+    if (incoming) begin
       skid_fields <= incoming_fields;
       skid_port   <= grant_source;
     end
