@@ -381,3 +381,15 @@ flat_timing_bad: scripts/flat_timing.tcl scripts/timing_load.tcl $(wildcard $(FL
 	  $(PNR) scripts/flat_timing.tcl > $(FLAT_BAD_DIR)/flat.log 2>&1; test $$? -eq 1
 	sed -n '/^clock  /,/^$$/p;/^FLAT TIMING/p' $(FLAT_BAD_DIR)/flat.log
 	grep -Eq '^clk +setup +-[0-9.]+ .* u_block0/u_capture/D' $(FLAT_BAD_DIR)/flat.log
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+.PHONY: picture
+
+PICTURE_STAGE ?= 4_place
+
+picture: $(BUILD_DIR)/$(PICTURE_STAGE).def scripts/layout_picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(BUILD_DIR)/reports/$(DESIGN)_$(PICTURE_STAGE).png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl

@@ -145,6 +145,9 @@ set SCAN_CHAINS {
     clk_core 0 11
 }
 
+# Inputs with no clock, which only a synchronizer takes
+set ASYNC_INPUTS       {rst_core_n}
+
 # ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
@@ -153,5 +156,7 @@ set PLACE_DENSITY          0.60
 set MIN_ROUTING_LAYER      M2
 set MAX_ROUTING_LAYER      M7
 set MIN_CLK_ROUTING_LAYER  M4
+
+set PORT_BUFFER_CELL       BUFx3_ASAP7_75t_L
 
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
