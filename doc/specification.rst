@@ -450,11 +450,13 @@ tx_start                    out    1        TX packet start
 
 lreq and wdp_req use valid and ready as in section 3.1. rsp_chunk,
 rsp_commit, wdp_data and the lnk pulses have no ready, and the receiver takes
-one in every cycle. A port emits at most one chunk and at most one commit in
-a cycle, and a commit comes at least two cycles after the last chunk of its
-response. The top writes a port's chunks and its commit in the order the
-port sent them, so a commit is seen only after all its chunks are in the
-response buffer.
+one in every cycle. A port emits at most one chunk in a cycle and at most one
+commit in two cycles, and a commit comes at least two cycles after the last
+chunk of its response. The top registers the commits at its edge, and ports
+0 and 1, and ports 2 and 3, share one commit channel into the slot table.
+A delivery read of a slot waits while a staged chunk of that slot has not
+reached its bank, so a line is returned only after all its chunks are in
+the response buffer.
 
 The top returns pull data for a port's requests in that port's request
 order, four beats for each, and beats for one port never interleave with
@@ -462,7 +464,9 @@ beats of another request of that port. A port has at most two pull
 requests outstanding.
 
 A done commit of a read line goes to the top at once. Every other commit is
-held in a four-entry queue until the port has applied the ack carried in the
+held in a four-entry queue. A response that finds the queue full is dropped
+like one with an unexpected sequence number, so the NAK brings it back. A
+held commit waits until the port has applied the ack carried in the
 commit's own packet, and while a pull for that slot is waiting, presented on
 wdp_req or outstanding. It is sent when the pull's four beats have arrived.
 A pull that is waiting inside the port and not yet presented is dropped when
