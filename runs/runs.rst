@@ -1,0 +1,51 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of layout runs
+.. ----------------------------------------------------------------------------
+
+==========
+Run table
+==========
+
+1 Runs
+======
+
+Every layout run that decided something is listed in the following table,
+newest last. Slack figures are in ps at the slow corner with 5% OCV and the
+specification's uncertainty. Before clock-tree synthesis the clocks are
+ideal. Hold is at the fast corner where a tree exists. A record of each run
+stands beside this file under the run's number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 12 12 9 9 9 9 8 12
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 001
+     - hau_port
+     - 1534d18
+     - placement
+     - -58.0 (tx_fwd_clk), +108.0 (clk_core)
+     - -1,331.9
+     - not run
+     - not run
+     - not run
+     - 3,867
+   * - 002
+     - hau
+     - 99477b3
+     - placement
+     - -565.2 (clk_core)
+     - -481,894
+     - not run
+     - not run
+     - not run
+     - 48,821 (with macros)
