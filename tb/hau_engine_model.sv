@@ -94,6 +94,8 @@ module hau_engine_model
     forever begin
       @(posedge clk_core);
       cycle++;
+      if (checks_paused)
+        continue;
 
       // ---------------------------------------------------------------------
       // Reset of the core domain

@@ -328,6 +328,8 @@ module hau_host_link
       distance  = (candidate - advertised_ack) & 63;
       if (distance >= 1 && distance <= WINDOW)
         advertised_ack = candidate;
+      if (config_value.ack_one_per_cycle)
+        break;
     end
 
     // answers
@@ -350,7 +352,7 @@ module hau_host_link
     end
 
     // block's acks
-    if (config_value.check_block_ack && send_position > 0 && !injecting() && !tolerating() && !ack_late_shown
+    if (config_value.check_block_ack && !checks_paused && send_position > 0 && !injecting() && !tolerating() && !ack_late_shown
         && !init_seen && !core_reset_seen && now > quiet_until
         && replay_buffer[0].clean && now - replay_buffer[0].last_sent > BLOCK_ACK_LIMIT) begin
       tb_error($sformatf("port %0d: response %0d not acknowledged %0d cycles after it was sent",
@@ -438,7 +440,7 @@ module hau_host_link
       link_up      = 1;
       return;
     end
-    if (!link_up)
+    if (!link_up || now < silent_until[PORT])
       return;
 
     // hold off before a forced start, so that it begins a packet
@@ -607,6 +609,8 @@ module hau_host_link
   initial begin
     forever begin
       @(posedge tx_fwd_clk);
+      if (checks_paused)
+        continue;
 
       // tx_fwd_clk is tx_clk inverted
       if (tx_clk !== 1'b0 || ($realtime - last_tx_rise) < 0.499 || ($realtime - last_tx_rise) > 0.501)
@@ -785,6 +789,11 @@ module hau_host_link
       return;
     end
 
+    if (opcode == OP_WRITE)
+      scoreboard.check_write_contents(PORT, in_beats);
+    if (opcode == OP_READ || opcode == OP_WRITE)
+      header_log.push_back('{in_launch, PORT, int'(header[59:54]), int'(header[53:46]), opcode == OP_WRITE});
+
     if (opcode == OP_INIT) begin
       if (header[59:0] != '0 || trailer[63:32] != '0)
         tb_error($sformatf("port %0d: init packet with nonzero fields (%h %h)", PORT, header, trailer));
@@ -796,11 +805,8 @@ module hau_host_link
       end
       return;
     end
-    if (core_reset_seen) begin
-      if (opcode == OP_WRITE)
-        scoreboard.check_write_contents(PORT, in_beats);
+    if (core_reset_seen)
       return;
-    end
     if (!link_up || init_seen) begin
       if (!tolerating())
         tb_error($sformatf("port %0d: packet %h from the block while the link is down", PORT, header));

@@ -88,6 +88,7 @@ package hau_ref_pkg;
   class hau_ref_model;
     line_queue_t context_lines [CONTEXTS];
     hau_line     write_lines [int];
+    hau_line     known_writes [int];
     hau_line     slot_lines [int];
     history_t    history [line_address_t];
     int          next_id [CONTEXTS];
@@ -155,8 +156,10 @@ package hau_ref_pkg;
         line.accept_time = $realtime;
         line.generation  = generation;
         context_lines[context_number].push_back(line);
-        if (write)
-          write_lines[line.serial] = line;
+        if (write) begin
+          write_lines[line.serial]  = line;
+          known_writes[line.serial] = line;
+        end
         issued_total++;
       end
     endfunction
@@ -300,22 +303,26 @@ package hau_ref_pkg;
       return line;
     endfunction
 
-    // Around a core reset the host answers nothing new, but a write that
-    // arrives with a good CRC must still carry one line's true contents.
+    // Every write packet with a good CRC carries one line's true contents
+    // under that line's own header, also a replayed one that the host drops
+    // for its sequence number and one that arrives around a core reset.
     function void check_write_contents(int port, const ref packet_t beats);
       line_data_t data;
       int         serial;
+      hau_line    line;
       for (int i = 0; i < 16; i++)
         data[64*i +: 64] = beats[1 + i];
       serial = serial_of(data);
-      if (serial <= 0 || !write_lines.exists(serial)) begin
-        tb_error($sformatf("port %0d: write with a good CRC carries data of no outstanding line (serial %0d)", port, serial));
+      if (serial <= 0 || !known_writes.exists(serial)) begin
+        tb_error($sformatf("port %0d: write with a good CRC carries data of no issued line (serial %0d)", port, serial));
         return;
       end
-      if (write_lines[serial].address != beats[0][40:0] || write_lines[serial].context_number != int'(beats[0][45:41])
-          || data != write_pattern(serial))
-        tb_error($sformatf("port %0d: write with a good CRC does not carry the contents of %s", port,
-                           write_lines[serial].name()));
+      line = known_writes[serial];
+      if (line.address != beats[0][40:0] || line.context_number != int'(beats[0][45:41])
+          || data != write_pattern(serial)
+          || (line.generation == generation && line.slot >= 0 && line.slot != int'(beats[0][53:46])))
+        tb_error($sformatf("port %0d: write with a good CRC (slot %0d address %h) does not carry the contents of %s",
+                           port, beats[0][53:46], beats[0][40:0], line.name()));
     endfunction
 
     function void host_answer(hau_line line, int answer);

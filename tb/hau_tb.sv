@@ -22,8 +22,6 @@ module hau_tb;
   string test_name = "workload";
   int    seed      = 1;
 
-  logic        test_clk  = 1'b0;
-  logic        test_mode = 1'b0;
   logic        scan_en   = 1'b0;
   logic [75:0] scan_in   = '0;
   wire  [75:0] scan_out;
@@ -46,6 +44,17 @@ module hau_tb;
     forever begin
       #(period / 2.0);
       bus.clk_core = ~bus.clk_core;
+    end
+  end
+
+  // test_clk runs in func mode too, where no clock root may pass it
+  initial begin
+    bus.test_clk  = 1'b0;
+    bus.test_mode = 1'b0;
+    #3.7;
+    forever begin
+      #5.0;
+      bus.test_clk = ~bus.test_clk;
     end
   end
 
@@ -145,8 +154,8 @@ module hau_tb;
     .reg_address          (bus.reg_address),
     .reg_wdata            (bus.reg_wdata),
     .reg_rdata            (bus.reg_rdata),
-    .test_clk             (test_clk),
-    .test_mode            (test_mode),
+    .test_clk             (bus.test_clk),
+    .test_mode            (bus.test_mode),
     .scan_en              (scan_en),
     .scan_in              (scan_in),
     .scan_out             (scan_out),
@@ -260,15 +269,17 @@ module hau_tb;
   // reg_rdata is zero while reg_ack is low, and reg_ack rises only on a
   // request, once the first reset has acted
   always @(posedge bus.clk_core) begin
-    if (reset_cycles < 10) begin
+    if (checks_paused) begin
+    end
+    else if (reset_cycles < 10) begin
       if (!bus.rst_core_n)
         reset_cycles++;
     end
     else if (!bus.reg_ack && bus.reg_rdata != '0)
       tb_error($sformatf("reg_rdata %h while reg_ack is low", bus.reg_rdata));
-    if (reset_cycles >= 10 && bus.reg_ack && !reg_ack_before && !bus.reg_req)
+    if (!checks_paused && reset_cycles >= 10 && bus.reg_ack && !reg_ack_before && !bus.reg_req)
       tb_error("reg_ack rises without a request");
-    if (reset_cycles >= 10 && bus.reg_ack && !bus.eng_rsm_ready)
+    if (!checks_paused && reset_cycles >= 10 && bus.reg_ack && !bus.eng_rsm_ready)
       tb_error("reg_ack high during the core reset");
     reg_ack_before = bus.reg_ack;
   end
@@ -290,6 +301,7 @@ module hau_tb;
     foreach (manual_retry_grants[p]) begin
       manual_retry_grants[p] = 0;
       force_packet_time[p]   = 0.0;
+      silent_until[p]        = 0.0;
     end
     foreach (notice_time[c]) begin
       notice_time[c] = 0.0;

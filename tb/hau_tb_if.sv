@@ -20,5 +20,7 @@ interface hau_tb_if;
   logic [15:0] reg_address;
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata;
+  logic        test_clk;
+  logic        test_mode;
 
 endinterface

@@ -52,9 +52,10 @@ package hau_tb_pkg;
   // Errors and notes
   // ---------------------------------------------------------------------------
 
-  int error_count = 0;
-  int error_limit = 12;
-  bit verbose     = 0;
+  int error_count   = 0;
+  int error_limit   = 12;
+  bit verbose       = 0;
+  bit checks_paused = 0;
 
   function automatic void tb_error(string text);
     error_count++;
@@ -156,6 +157,7 @@ package hau_tb_pkg;
     int latency_min;
     int latency_max;
     int ack_delay;
+    bit ack_one_per_cycle;
     int percent_retry;
     int percent_fault;
     int bad_answers_max;
@@ -185,6 +187,7 @@ package hau_tb_pkg;
     config_value.latency_min           = 4;
     config_value.latency_max           = 40;
     config_value.ack_delay             = 0;
+    config_value.ack_one_per_cycle     = 0;
     config_value.percent_retry         = 0;
     config_value.percent_fault         = 0;
     config_value.bad_answers_max       = 3;
@@ -211,6 +214,7 @@ package hau_tb_pkg;
   bit            hold_address  [line_address_t];
   int            manual_retry_grants [PORTS];
   realtime       force_packet_time   [PORTS];
+  realtime       silent_until        [PORTS];
 
   // ---------------------------------------------------------------------------
   // Host state visible to scenarios
@@ -255,6 +259,17 @@ package hau_tb_pkg;
   } request_record_t;
 
   request_record_t request_log[$];
+
+  // every request header with a good CRC, also those dropped for their sequence
+  typedef struct {
+    realtime time_ns;
+    int      port;
+    int      seq;
+    int      slot;
+    bit      write;
+  } header_record_t;
+
+  header_record_t header_log[$];
 
   // throughput samples
   realtime write_header_times  [PORTS][$];

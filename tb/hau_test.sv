@@ -118,6 +118,7 @@ package hau_test_pkg;
       resume_delay_max  = 30;
       request_log.delete();
       pull_log.delete();
+      header_log.delete();
     endtask
 
     function line_address_t address_for_ports(int first_port, int second_port);
@@ -415,6 +416,10 @@ package hau_test_pkg;
 
       $display("FIGURE link_cycles_per_line %.2f", link_worst);
       $display("FIGURE return_cycles_per_line %.2f", return_rate);
+      if (link_worst > 18.05)
+        tb_error($sformatf("link_cycles_per_line %.2f exceeds the 18 of the specification", link_worst));
+      if (return_rate > 4.05)
+        tb_error($sformatf("return_cycles_per_line %.2f exceeds the 4 of the specification", return_rate));
     endtask
 
     task wait_samples(const ref realtime times[PORTS][$], input string what);
@@ -476,12 +481,92 @@ package hau_test_pkg;
           tx_worst = tx_cycles;
       end
       drain();
+      run_ack_timeout();
+      run_test_clock_root();
       $display("FIGURE rx_to_engine_cycles %0d", rx_worst);
       $display("FIGURE accept_to_tx_cycles %0d", tx_worst);
       if (rx_worst > 16)
         tb_error($sformatf("rx_to_engine_cycles %0d exceeds the limit of 16", rx_worst));
       if (tx_worst > 13)
         tb_error($sformatf("accept_to_tx_cycles %0d exceeds the limit of 13", tx_worst));
+    endtask
+
+    // test_mode selects test_clk on every clock root, also with scan_en low,
+    // where every flop works as in func mode. A core reset then acts on
+    // test_clk edges. The pin checks of the models assume the functional
+    // clocks, so they stop here and the run ends in reset.
+    task run_test_clock_root();
+      int waited;
+      scenario("test_clock_root");
+      checks_paused = 1;
+      @(negedge bus.test_clk);
+      bus.test_mode  = 1'b1;
+      bus.rst_core_n = 1'b0;
+      repeat (20) @(posedge bus.test_clk);
+      if (bus.eng_rsm_ready !== 1'b0)
+        tb_error("eng_rsm_ready high 20 test_clk cycles into a core reset with test_mode set");
+      @(negedge bus.test_clk);
+      bus.rst_core_n = 1'b1;
+      waited = 0;
+      while (bus.eng_rsm_ready !== 1'b1) begin
+        @(posedge bus.test_clk);
+        waited++;
+        if (waited > 9) begin
+          tb_error("eng_rsm_ready not high 8 test_clk cycles after a core reset with test_mode set");
+          break;
+        end
+      end
+      @(negedge bus.test_clk);
+      bus.rst_core_n = 1'b0;
+      bus.test_mode  = 1'b0;
+      cycles(20);
+    endtask
+
+    // The host takes a read on port 0 and neither answers nor acknowledges
+    // it, so the port sends it again once it has waited 1024 core cycles
+    task run_ack_timeout();
+      logic [31:0] errors_before;
+      logic [31:0] errors_after;
+      realtime     first_time;
+      realtime     replay_time;
+      int          first_seq;
+      int          waited;
+      real         interval;
+
+      scenario("ack_timeout");
+      reg_read(REG_ERRORS, errors_before);
+      host_config[0].hold_all  = 1;
+      host_config[0].ack_delay = 1000000;
+      issue(0, 1, address_on_port(0, 0), 1);
+      first_time  = -1.0;
+      replay_time = -1.0;
+      first_seq   = -1;
+      waited      = 0;
+      while (replay_time < 0.0) begin
+        @(posedge bus.clk_core);
+        foreach (header_log[i])
+          if (header_log[i].port == 0) begin
+            if (first_seq < 0) begin
+              first_seq  = header_log[i].seq;
+              first_time = header_log[i].time_ns;
+            end
+            else if (header_log[i].seq == first_seq && header_log[i].time_ns > first_time)
+              replay_time = header_log[i].time_ns;
+          end
+        waited++;
+        if (waited > 1400)
+          fatal("no replay within 1400 cycles of an unacknowledged request");
+      end
+      interval = (replay_time - first_time) / core_period_ns;
+      note($sformatf("port 0: request sent again %.1f core cycles after it was first sent", interval));
+      if (interval < 1022.0 || interval > 1088.0)
+        tb_error($sformatf("ack time-out replay %.1f core cycles after the request, 1024 to 1088 expected", interval));
+      host_config[0].ack_delay = 0;
+      host_config[0].hold_all  = 0;
+      drain();
+      reg_read(REG_ERRORS, errors_after);
+      if (errors_after[31:16] == errors_before[31:16])
+        tb_error("PORT_ERRORS_0 does not count the ack time-out replay");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -571,6 +656,15 @@ package hau_test_pkg;
       reg_expect(REG_RESUMES, 32'hFFFF_FFFF, 32'(base + 1), "one resume of a parked context counted");
       drain();
 
+      // The host may leave up to 255 retry credits of one port unused
+      scenario("many_credits_held");
+      manual_retry_grants[3] = 200;
+      cycles(300);
+      reg_expect(REG_CREDITS + 16'hC, 32'h0000_FF00, 32'(host_status[3].retry_granted - host_status[3].retry_used) << 8,
+                 "retry credits of port 3 after a grant of 200");
+      random_traffic(40, 50, 32, 0);
+      drain();
+
       scenario("registers");
       run_registers();
     endtask
@@ -634,11 +728,11 @@ package hau_test_pkg;
     // Run: resets
     // ---------------------------------------------------------------------------
 
-    task wait_write_on_pins(int port, int limit);
+    task wait_write_on_pins(int port, int limit, int first_beat = 4, int last_beat = 12);
       int waited;
       waited = 0;
-      while (!(host_status[port].tx_opcode == OP_WRITE && host_status[port].tx_beat_in_packet >= 4
-               && host_status[port].tx_beat_in_packet <= 12)) begin
+      while (!(host_status[port].tx_opcode == OP_WRITE && host_status[port].tx_beat_in_packet >= first_beat
+               && host_status[port].tx_beat_in_packet <= last_beat)) begin
         @(posedge bus.tx_clk[port]);
         waited++;
         if (waited > limit)
@@ -671,22 +765,152 @@ package hau_test_pkg;
       join
       drain();
 
+      // The host sends nothing from well before the reset to well after it,
+      // so no packet is lost: the block must drop none, request no NAK and
+      // keep its credit count.
+      scenario("rx_reset_on_quiet_link");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 4;
+        host_config[p].latency_max = 4;
+      end
+      for (int round = 0; round < 2; round++) begin
+        logic [31:0] errors_before [PORTS];
+        logic [31:0] errors_after;
+        int          naks_before [PORTS];
+        int          waited;
+        bit          busy;
+
+        // the host's last packets before it goes quiet are answers of two beats
+        foreach (host_config[p])
+          host_config[p].hold_all = 1;
+        for (int p = 0; p < PORTS; p++)
+          for (int i = 0; i < 4 + round + p; i++)
+            issue(1, 3 + p, address_on_port(p, 0), 1);
+        waited = 0;
+        do begin
+          cycles(10);
+          waited += 10;
+          busy = 0;
+          for (int p = 0; p < PORTS; p++)
+            busy |= host_status[p].held_requests < 4 + round + p;
+          if (waited > 3000)
+            fatal("the ports did not send their writes");
+        end while (busy);
+        for (int p = 0; p < PORTS; p++) begin
+          reg_read(REG_ERRORS + 16'(4 * p), errors_before[p]);
+          naks_before[p] = host_status[p].naks_received;
+        end
+        for (int p = 0; p < PORTS; p++)
+          fork
+            automatic int port = p;
+            begin
+              host_config[port].hold_all = 0;
+              do
+                @(posedge bus.rx_clk[port]);
+              while (host_status[port].held_requests > 0 || host_status[port].pending_responses > 0);
+              silent_until[port] = $realtime + 1.0e6;
+              repeat (60) @(posedge bus.rx_clk[port]);
+              #0.3;
+              bus.rx_rst_n[port] = 1'b0;
+              repeat (16 + 24 * round) @(posedge bus.rx_clk[port]);
+              #0.3;
+              bus.rx_rst_n[port] = 1'b1;
+            end
+          join_none
+        wait fork;
+        cycles(40);
+        for (int p = 0; p < PORTS; p++)
+          reg_expect(REG_CREDITS + 16'(4 * p), 32'h0000_00FF,
+                     32'(host_status[p].credits_granted - host_status[p].requests_accepted),
+                     $sformatf("request credits of port %0d kept through an RX reset on a quiet link", p));
+        foreach (silent_until[p])
+          silent_until[p] = 0.0;
+        wait_quiet(2000);
+        cycles(60);
+        for (int p = 0; p < PORTS; p++) begin
+          reg_read(REG_ERRORS + 16'(4 * p), errors_after);
+          if (errors_after[15:0] != errors_before[p][15:0])
+            tb_error($sformatf("PORT_ERRORS_%0d counts %0d CRC drops after an RX reset on a quiet link", p,
+                               errors_after[15:0] - errors_before[p][15:0]));
+          if (host_status[p].naks_received != naks_before[p])
+            tb_error($sformatf("port %0d sent %0d NAKs after an RX reset on a quiet link", p,
+                               host_status[p].naks_received - naks_before[p]));
+        end
+      end
+      drain();
+
+      // Each port is reset while a write packet leaves it in traffic. Then
+      // it is reset while it builds a lone write, which uses its first line
+      // buffer, and while it builds the second of two writes, which uses the
+      // other one. The pulses are the shortest allowed and longer ones. No
+      // line buffer may be lost: the port then streams writes at full rate.
       scenario("tx_reset_in_write_packet");
       fork
         random_traffic(300, 70, 32, 0);
         begin
-          cycles(600);
-          wait_write_on_pins(2, 5000);
-          #0.3;
-          bus.tx_rst_n[2] = 1'b0;
-          fork
-            reg_expect(REG_STATUS, 32'h0000_000F, 32'h0000_000F, "links stay up through a TX reset");
-          join_none
-          repeat (20) @(posedge bus.tx_clk[2]);
-          #0.3;
-          bus.tx_rst_n[2] = 1'b1;
+          cycles(400);
+          for (int p = 0; p < PORTS; p++) begin
+            wait_write_on_pins(p, 5000);
+            #0.3;
+            bus.tx_rst_n[p] = 1'b0;
+            if (p == 2)
+              fork
+                reg_expect(REG_STATUS, 32'h0000_000F, 32'h0000_000F, "links stay up through a TX reset");
+              join_none
+            repeat (20) @(posedge bus.tx_clk[p]);
+            #0.3;
+            bus.tx_rst_n[p] = 1'b1;
+          end
         end
       join
+      wait_quiet(6000);
+      for (int round = 0; round < 2; round++) begin
+        pull_log.delete();
+        for (int p = 0; p < PORTS; p++) begin
+          for (int i = 0; i <= round; i++)
+            issue(1, 20 + p, address_on_port(p, 0), 1);
+          fork
+            automatic int port = p;
+            begin
+              int pulls;
+              int waited;
+              pulls  = 0;
+              waited = 0;
+              while (pulls <= round) begin
+                @(posedge bus.clk_core);
+                pulls = 0;
+                foreach (pull_log[i])
+                  pulls += pull_log[i].context_number == 20 + port;
+                waited++;
+                if (waited > 3000)
+                  fatal($sformatf("the writes on port %0d were not pulled", port));
+              end
+              cycles(6 + 18 * round);
+              #0.3;
+              bus.tx_rst_n[port] = 1'b0;
+              repeat (round == 0 ? 16 : 40) @(posedge bus.tx_clk[port]);
+              #0.3;
+              bus.tx_rst_n[port] = 1'b1;
+            end
+          join_none
+        end
+        wait fork;
+        wait_quiet(3000);
+      end
+      foreach (write_header_times[p])
+        write_header_times[p].delete();
+      sample_throughput = 1;
+      for (int i = 0; i < 12; i++)
+        for (int p = 0; p < PORTS; p++)
+          issue(1, 24 + p, address_on_port(p, 0), 1);
+      wait_quiet(4000);
+      sample_throughput = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        real rate;
+        rate = rate_of(write_header_times[p], 3, 8);
+        if (rate > 18.05)
+          tb_error($sformatf("port %0d sends a write line every %.2f link cycles after its TX resets, 18 expected", p, rate));
+      end
       drain();
 
       // A command and a register read wait through the reset and are served
@@ -1047,6 +1271,63 @@ package hau_test_pkg;
     // Run: cases_b, findings C4, C5 and C6
     // ---------------------------------------------------------------------------
 
+    // A TX reset replays two written lines on each port whose pull data the
+    // engine then holds back, so their done answers wait in the port behind
+    // the pulls. The other answers pass them, while the port streams reads
+    // and the host's ack moves with almost every answer. Writes that follow
+    // need both line buffers again.
+    task run_commits_behind_pulls();
+      int waited;
+      bit busy;
+      scenario("commits_behind_held_pull_data");
+      foreach (host_config[p]) begin
+        host_config[p].hold_all    = 1;
+        host_config[p].ack_delay   = 1000000;
+        host_config[p].latency_min = 4;
+        host_config[p].latency_max = 4;
+      end
+      for (int i = 0; i < 26; i++)
+        for (int p = 0; p < PORTS; p++)
+          issue(i < 8, 8 * p + i % 4 + (i < 8 ? 0 : 4), address_on_port(p, 0), 1);
+      waited = 0;
+      do begin
+        cycles(10);
+        waited += 10;
+        busy = 0;
+        foreach (host_status[p])
+          busy |= host_status[p].held_requests < 20;
+        if (waited > 4000)
+          fatal("the ports did not send 20 requests each without an ack");
+      end while (busy);
+      cycles(20);
+      wdp_gap_percent = 100;
+      for (int p = 0; p < PORTS; p++)
+        fork
+          automatic int port = p;
+          begin
+            @(posedge bus.tx_clk[port]);
+            #0.3;
+            bus.tx_rst_n[port] = 1'b0;
+            repeat (20) @(posedge bus.tx_clk[port]);
+            #0.3;
+            bus.tx_rst_n[port] = 1'b1;
+          end
+        join_none
+      wait fork;
+      cycles(60);
+      foreach (host_config[p]) begin
+        host_config[p].ack_delay         = 0;
+        host_config[p].ack_one_per_cycle = 1;
+        host_config[p].hold_all          = 0;
+      end
+      cycles(120);
+      wdp_gap_percent = 0;
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 3; i++)
+          issue(1, 8 * p + i, address_on_port(p, 0), 1);
+      drain();
+    endtask
+
     task run_cases_b();
       line_address_t address;
       line_address_t retried;
@@ -1100,6 +1381,7 @@ package hau_test_pkg;
       cycles(600);
       if (scoreboard.context_lines[8].size() != 2)
         tb_error("context 8 completed without the retry credit");
+      reg_expect(REG_PARKED, 32'h0000_0100, 32'h0, "context 8 unparked while its retried line waits for a credit");
       reg_expect(REG_CREDITS + 16'h4, 32'h0000_FF00, 32'h0, "no retry credit on port 1");
       base = host_status[1].retry_used;
       manual_retry_grants[1] = 1;
@@ -1160,6 +1442,8 @@ package hau_test_pkg;
           host_config[p].initial_retry_credits = 0;
         end
       start_up();
+      if (name == "cases_b")
+        run_commits_behind_pulls();
       case (name)
         "workload":    run_workload();
         "latency":     run_latency();
