@@ -124,6 +124,7 @@ module hau (
   logic [3:0][7:0]     chunk_slot;
   logic [3:0][2:0]     chunk_index;
   logic [3:0][127:0]   chunk_data;
+  logic [3:0][7:0]     check_slot;
   logic [3:0]          chunk_accept;
   logic [3:0]          commit_valid;
   logic [3:0][7:0]     commit_slot;
@@ -243,7 +244,9 @@ module hau (
   logic                bank_read_valid;
   logic [1:0]          bank_read_pair;
   logic [7:0]          bank_read_slot;
-  logic                bank_read_grant;
+  logic [3:0]          bank_pair_free;
+  logic [2:0][7:0]     bank_candidate_slot;
+  logic [2:0]          bank_candidate_pending;
   logic [7:0]          bank_enable;
   logic [7:0]          bank_write;
   logic [7:0][7:0]     bank_address;
@@ -401,7 +404,7 @@ module hau (
     .commit_slot          (commit_slot),
     .commit_status        (commit_status),
     .retry_accepted       (retry_accepted),
-    .chunk_slot           (chunk_slot),
+    .chunk_slot           (check_slot),
     .chunk_accept         (chunk_accept),
     .retry_credit         (retry_credit),
     .retry_pick_valid     (retry_pick_valid),
@@ -499,6 +502,7 @@ module hau (
   hau_wdata_pull u_wdata_pull (
     .clk                  (clk),
     .reset                (unit_reset[5]),
+    .scan_en              (scan_en),
     .wdp_req_valid        (wdp_req_valid),
     .wdp_req_ready        (wdp_req_ready),
     .wdp_req_slot         (wdp_req_slot),
@@ -522,22 +526,25 @@ module hau (
   // ---------------------------------------------------------------------------
 
   hau_resp_xbar u_resp_xbar (
-    .clk             (clk),
-    .reset           (unit_reset[6]),
-    .scan_en         (scan_en),
-    .chunk_valid     (chunk_valid),
-    .chunk_slot      (chunk_slot),
-    .chunk_index     (chunk_index),
-    .chunk_data      (chunk_data),
-    .chunk_accept    (chunk_accept),
-    .read_valid      (bank_read_valid),
-    .read_pair       (bank_read_pair),
-    .read_slot       (bank_read_slot),
-    .read_grant      (bank_read_grant),
-    .bank_enable     (bank_enable),
-    .bank_write      (bank_write),
-    .bank_address    (bank_address),
-    .bank_write_data (bank_write_data)
+    .clk               (clk),
+    .reset             (unit_reset[6]),
+    .scan_en           (scan_en),
+    .chunk_valid       (chunk_valid),
+    .chunk_slot        (chunk_slot),
+    .chunk_index       (chunk_index),
+    .chunk_data        (chunk_data),
+    .check_slot        (check_slot),
+    .check_accept      (chunk_accept),
+    .pair_free         (bank_pair_free),
+    .candidate_slot    (bank_candidate_slot),
+    .candidate_pending (bank_candidate_pending),
+    .read_valid        (bank_read_valid),
+    .read_pair         (bank_read_pair),
+    .read_slot         (bank_read_slot),
+    .bank_enable       (bank_enable),
+    .bank_write        (bank_write),
+    .bank_address      (bank_address),
+    .bank_write_data   (bank_write_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -545,49 +552,52 @@ module hau (
   // ---------------------------------------------------------------------------
 
   hau_deliver u_deliver (
-    .clk               (clk),
-    .reset             (unit_reset[7]),
-    .ready_vector      (ready_vector),
-    .early_vector      (early_vector),
-    .take_valid        (take_valid),
-    .take_slot         (take_slot),
-    .take_notice       (take_notice),
-    .notice_block      (notice_block),
-    .restore_valid     (restore_valid),
-    .restore_slot      (restore_slot),
-    .free_valid        (free_valid),
-    .free_slot         (free_slot),
-    .walk_active       (walk_active),
-    .walk_context      (walk_context),
-    .notice_valid      (notice_valid),
-    .notice_context    (notice_context),
-    .busy              (deliver_busy),
-    .busy_context      (deliver_busy_context),
-    .chain_read        (chain_read),
-    .chain_slot        (chain_slot),
-    .chain_resolve     (chain_resolve),
-    .chain_context     (chain_context),
-    .sender_read_valid (sender_read_valid),
-    .sender_read_slot  (sender_read_slot),
-    .sender_read_grant (sender_read_grant),
-    .tag_read_enable   (tag_read_enable),
-    .tag_read_address  (tag_read_address),
-    .tag_read_data     (tag_read_data),
-    .tag_data          (tag_data),
-    .bank_read_valid   (bank_read_valid),
-    .bank_read_pair    (bank_read_pair),
-    .bank_read_slot    (bank_read_slot),
-    .bank_read_grant   (bank_read_grant),
-    .bank_read_data    (bank_read_data),
-    .eng_rdr_valid     (eng_rdr_valid),
-    .eng_rdr_ready     (eng_rdr_ready),
-    .eng_rdr_kind      (eng_rdr_kind),
-    .eng_rdr_context   (eng_rdr_context),
-    .eng_rdr_id        (eng_rdr_id),
-    .eng_rdr_fragment  (eng_rdr_fragment),
-    .eng_rdr_last      (eng_rdr_last),
-    .eng_rdr_data      (eng_rdr_data),
-    .line_done         (line_done)
+    .clk                    (clk),
+    .reset                  (unit_reset[7]),
+    .scan_en                (scan_en),
+    .ready_vector           (ready_vector),
+    .early_vector           (early_vector),
+    .take_valid             (take_valid),
+    .take_slot              (take_slot),
+    .take_notice            (take_notice),
+    .notice_block           (notice_block),
+    .restore_valid          (restore_valid),
+    .restore_slot           (restore_slot),
+    .free_valid             (free_valid),
+    .free_slot              (free_slot),
+    .walk_active            (walk_active),
+    .walk_context           (walk_context),
+    .notice_valid           (notice_valid),
+    .notice_context         (notice_context),
+    .busy                   (deliver_busy),
+    .busy_context           (deliver_busy_context),
+    .chain_read             (chain_read),
+    .chain_slot             (chain_slot),
+    .chain_resolve          (chain_resolve),
+    .chain_context          (chain_context),
+    .sender_read_valid      (sender_read_valid),
+    .sender_read_slot       (sender_read_slot),
+    .sender_read_grant      (sender_read_grant),
+    .tag_read_enable        (tag_read_enable),
+    .tag_read_address       (tag_read_address),
+    .tag_read_data          (tag_read_data),
+    .tag_data               (tag_data),
+    .bank_read_valid        (bank_read_valid),
+    .bank_read_pair         (bank_read_pair),
+    .bank_read_slot         (bank_read_slot),
+    .bank_pair_free         (bank_pair_free),
+    .bank_candidate_slot    (bank_candidate_slot),
+    .bank_candidate_pending (bank_candidate_pending),
+    .bank_read_data         (bank_read_data),
+    .eng_rdr_valid          (eng_rdr_valid),
+    .eng_rdr_ready          (eng_rdr_ready),
+    .eng_rdr_kind           (eng_rdr_kind),
+    .eng_rdr_context        (eng_rdr_context),
+    .eng_rdr_id             (eng_rdr_id),
+    .eng_rdr_fragment       (eng_rdr_fragment),
+    .eng_rdr_last           (eng_rdr_last),
+    .eng_rdr_data           (eng_rdr_data),
+    .line_done              (line_done)
   );
 
   // ---------------------------------------------------------------------------

@@ -7,13 +7,14 @@ module hau_deliver
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
 
   // Slot table
   input  logic [255:0]      ready_vector,
   input  logic [255:0]      early_vector,
   output logic              take_valid,
   output logic [7:0]        take_slot,
-  input  logic              take_notice,
+  output logic              take_notice,
   input  logic              notice_block,
   output logic              restore_valid,
   output logic [7:0]        restore_slot,
@@ -47,7 +48,9 @@ module hau_deliver
   output logic              bank_read_valid,
   output logic [1:0]        bank_read_pair,
   output logic [7:0]        bank_read_slot,
-  input  logic              bank_read_grant,
+  input  logic [3:0]        bank_pair_free,
+  output logic [2:0][7:0]   bank_candidate_slot,
+  input  logic [2:0]        bank_candidate_pending,
   input  logic [7:0][127:0] bank_read_data,
 
   // Engine read return
@@ -85,6 +88,9 @@ module hau_deliver
   logic [1:0][2:0]      line_loaded;
   logic [40:0]          notice_address;
   logic                 take_ident;
+  logic [1:0]           notice_history;
+  logic [1:0]           abort_q;
+  logic [7:0]           abort_slot_q;
 
   logic                 pick_valid;
   logic [7:0]           pick_slot;
@@ -112,13 +118,40 @@ module hau_deliver
   logic                 arrival_valid;
   logic                 arrival_ident;
   logic [1:0]           arrival_beat;
+  logic [3:0][1:0]      arrival_select;
   logic                 output_free;
+  logic                 can_load;
+  logic                 skid_valid;
+  logic                 skid_full;
+  logic [1:0]           skid_kind;
+  logic [4:0]           skid_context;
+  logic [7:0]           skid_id;
+  logic [1:0]           skid_fragment;
+  logic                 skid_last;
+  logic                 skid_line_end;
+  logic [255:0]         skid_data;
+  logic [1:0]           beat_kind;
+  logic [4:0]           beat_context;
+  logic [7:0]           beat_id;
+  logic [1:0]           beat_fragment;
+  logic                 beat_last;
+  logic [255:0]         beat_data;
+  logic                 skid_clock;
+  logic                 output_clock;
+  logic                 single;
+  logic                 single_next;
+  logic [3:0]           single_select;
+  logic                 read_request;
+  logic                 bank_read_grant;
+  logic                 read_pending;
   logic                 arrival_first;
   logic                 arrival_second;
   logic                 load_beat;
   logic                 load_single;
   logic                 load;
   logic                 complete;
+  logic                 arrival_settled;
+  logic                 complete_settled;
   logic [1:0]           rewind;
   logic                 line_end;
   logic                 output_line_end;
@@ -131,7 +164,8 @@ module hau_deliver
   // Each context has one head slot, so rotating over slots rotates over
   // contexts.
   hau_slot_pick #(
-    .ROUND_ROBIN (1'b1)
+    .ROUND_ROBIN  (1'b1),
+    .BACK_TO_BACK (1'b0)
   ) u_pick (
     .clk        (clk),
     .reset      (reset),
@@ -145,9 +179,22 @@ module hau_deliver
   assign notice_busy = (line_valid[0] & (line_kind[0] == NOTICE))
                      | (line_valid[1] & (line_kind[1] == NOTICE));
 
+  // A pick comes from the request vector of two cycles before. While
+  // notice_block is set that vector holds notices only, and while it is
+  // clear it holds none, so the delayed flag tells a notice from a line.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      notice_history <= '0;
+    end else begin
+      notice_history <= {notice_history[0], notice_block};
+    end
+  end
+
+  assign take_notice = notice_history[1];
+
   // A second line is taken once the first has sent all its bank reads.
   assign can_take = ~line_valid[0]
-                  | (~line_fresh[0] & ~line_valid[1] & ~wants_beat[0]);
+                  | (~line_fresh[0] & ~line_valid[1] & ~((line_kind[0] == READ) & (line_issued[0] != 3'd4)));
 
   assign take_valid = pick_valid & can_take & ~(take_notice & notice_busy) & (take_notice | ~notice_block);
   assign take_slot  = pick_slot;
@@ -165,7 +212,11 @@ module hau_deliver
   assign tag_read_address   = take_valid ? pick_slot[6:0] : sender_read_slot[6:0];
 
   always_ff @(posedge clk) begin
-    tag_macro <= take_valid ? pick_slot[7] : sender_read_slot[7];
+    if (reset) begin
+      tag_macro <= 1'b0;
+    end else begin
+      tag_macro <= take_valid ? pick_slot[7] : sender_read_slot[7];
+    end
   end
 
   assign tag_data     = tag_read_data[tag_macro][59:0];
@@ -193,16 +244,31 @@ module hau_deliver
     assign abort[i] = line_valid[i] & line_fresh[i] & (line_kind[i] != NOTICE)
                     & walk_active & (tag_context == walk_context);
 
-    assign wants_beat[i] = line_valid[i] & ~abort[i] & (kind_now[i] == READ) & (line_issued[i] != 3'd4);
+    // A fresh line that is not a notice reads its banks before its kind is
+    // known. A read for a write line or an aborted one only wastes a cycle
+    // of the bank pair, and its beat is never loaded.
+    assign wants_beat[i] = line_valid[i] & (line_kind[i] == READ) & (line_issued[i] != 3'd4);
 
     assign busy[i]         = line_valid[i] & ~line_fresh[i] & (line_kind[i] != NOTICE);
     assign busy_context[i] = line_context[i];
   end
 
-  assign restore_valid = abort[0] | abort[1];
-  assign restore_slot  = abort[1] ? line_slot[1] : line_slot[0];
+  // The aborted line regains its head flag a cycle later, while its
+  // context is already being walked and so is not delivered.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      abort_q      <= '0;
+      abort_slot_q <= '0;
+    end else begin
+      abort_q      <= abort;
+      abort_slot_q <= abort[1] ? line_slot[1] : line_slot[0];
+    end
+  end
 
-  assign chain_resolve = |(line_valid & line_fresh) & ~restore_valid & ~notice_valid;
+  assign restore_valid = |abort_q;
+  assign restore_slot  = abort_slot_q;
+
+  assign chain_resolve = |(line_valid & line_fresh) & ~(|abort) & ~notice_valid;
   assign chain_context = tag_context;
 
   assign notice_valid   = |(line_valid & line_fresh & {line_kind[1] == NOTICE, line_kind[0] == NOTICE});
@@ -216,95 +282,188 @@ module hau_deliver
   assign issue_line[1] = ~wants_beat[0] & wants_beat[1];
   assign issue_new     = ~wants_beat[0] & ~wants_beat[1] & take_valid & ~take_notice;
 
-  assign bank_read_valid = |issue_line | issue_new;
+  // A read waits while its bank pair takes a chunk or a chunk of its slot
+  // is still staged
+  assign bank_candidate_slot = {pick_slot, line_slot[1], line_slot[0]};
+
+  assign read_request    = |issue_line | issue_new;
+  assign read_pending    = issue_line[0] ? bank_candidate_pending[0]
+                         : (issue_line[1] ? bank_candidate_pending[1] : bank_candidate_pending[2]);
   assign bank_read_pair  = issue_line[0] ? line_issued[0][1:0]
                          : (issue_line[1] ? line_issued[1][1:0] : 2'd0);
   assign bank_read_slot  = issue_line[0] ? line_slot[0]
                          : (issue_line[1] ? line_slot[1] : pick_slot);
+  assign bank_read_grant = read_request & bank_pair_free[bank_read_pair] & ~read_pending;
+  assign bank_read_valid = bank_read_grant;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       arrival_valid <= 1'b0;
     end else begin
-      arrival_valid <= bank_read_valid & bank_read_grant;
+      arrival_valid <= bank_read_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    arrival_beat  <= bank_read_pair;
-    arrival_ident <= issue_line[0] ? line_ident[0]
-                   : (issue_line[1] ? line_ident[1] : take_ident);
+    if (reset) begin
+      arrival_beat   <= '0;
+      arrival_select <= '0;
+      arrival_ident  <= 1'b0;
+    end else begin
+      arrival_beat   <= bank_read_pair;
+      arrival_select <= {4{bank_read_pair}};
+      arrival_ident  <= issue_line[0] ? line_ident[0]
+                      : (issue_line[1] ? line_ident[1] : take_ident);
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Output register
+  // Output register and skid entry
   // ---------------------------------------------------------------------------
 
-  // A beat that finds the output register full is dropped and read again,
-  // so the banks need no skid buffer in front of the north edge.
+  // The lines load a beat while the skid entry is empty, so eng_rdr_ready
+  // only moves the output register and the skid entry. A beat that arrives
+  // while the skid entry is full is dropped and read again. The lines see a
+  // copy of the skid flag, so that the flag at the output stays by the pins.
+  // Lines are counted a cycle after their final transfer.
+  assign can_load       = ~skid_full;
   assign output_free    = ~eng_rdr_valid | eng_rdr_ready;
   assign arrival_first  = arrival_valid & line_valid[0] & (arrival_ident == line_ident[0])
                         & (arrival_beat == line_loaded[0][1:0]) & ~line_loaded[0][2]
                         & (kind_now[0] == READ) & ~abort[0];
   assign arrival_second = arrival_valid & line_valid[1] & (arrival_ident == line_ident[1])
                         & (arrival_beat == line_loaded[1][1:0]);
-  assign load_beat      = arrival_first & output_free;
-  assign load_single    = line_valid[0] & ~abort[0] & (kind_now[0] != READ) & output_free;
+  assign load_beat      = arrival_first & can_load;
+  assign single         = line_valid[0] & ~line_fresh[0] & (line_kind[0] != READ);
+  assign load_single    = single & can_load;
   assign load           = load_beat | load_single;
-  assign line_end       = load_single ? (kind_now[0] == WRITE) : (arrival_beat == 2'd3);
+  assign line_end       = load_single ? (line_kind[0] == WRITE) : (arrival_beat == 2'd3);
   assign complete       = load_single | (load_beat & (arrival_beat == 2'd3));
-  assign rewind[0]      = arrival_first & ~output_free;
+
+  // Line 1 exists only behind a line 0 that is no longer fresh, so the move
+  // of line 1 is taken from the line registers alone, without the tag table
+  assign arrival_settled  = arrival_valid & line_valid[0] & ~line_fresh[0] & (arrival_ident == line_ident[0])
+                          & (arrival_beat == line_loaded[0][1:0]) & ~line_loaded[0][2] & (line_kind[0] == READ);
+  assign complete_settled = load_single | (arrival_settled & can_load & (arrival_beat == 2'd3));
+  assign rewind[0]      = arrival_first & ~can_load;
   assign rewind[1]      = arrival_second;
 
+  assign beat_kind     = kind_now[0];
+  assign beat_context  = context_now[0];
+  assign beat_id       = id_now[0];
+  assign beat_fragment = fragment_now[0];
+  assign beat_last     = last_now[0] & line_end;
+
+  // The data source is chosen by copies of the single flag, taken from the
+  // line registers' next state, one for each quarter of the beat. A single
+  // transfer never meets a beat.
+  assign single_next = ~(take_valid & ~new_position)
+                     & (new_position | (line_valid[1] & ~abort[1]))
+                     & ((new_position ? kind_now[0] : kind_now[1]) != READ);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      single_select <= '0;
+    end else begin
+      single_select <= {4{single_next}};
+    end
+  end
+
+  // The bank pair of a beat is also kept in one copy for each quarter
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      beat_data[64*q +: 64] = bank_read_data[{arrival_select[q], q[1]}][64*q[0] +: 64];
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (single_select[q]) begin
+        beat_data[64*q +: 64] = '0;
+      end
+    end
+    if (single_select[0] && (line_kind[0] == NOTICE)) begin
+      beat_data[40:0] = notice_address;
+    end
+  end
+
   // The slot is freed from a flop, a cycle after its last transfer is
-  // loaded, which keeps eng_rdr_ready out of the slot table's cone.
+  // loaded, which keeps the bank read data out of the slot table's cone.
   always_ff @(posedge clk) begin
     if (reset) begin
       free_valid <= 1'b0;
+      free_slot  <= '0;
     end else begin
       free_valid <= complete & (kind_now[0] != NOTICE);
+      free_slot  <= line_slot[0];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    free_slot <= line_slot[0];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      eng_rdr_valid <= 1'b0;
-    end else if (output_free) begin
-      eng_rdr_valid <= load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (output_free && load) begin
-      eng_rdr_kind     <= kind_now[0];
-      eng_rdr_context  <= context_now[0];
-      eng_rdr_id       <= id_now[0];
-      eng_rdr_fragment <= fragment_now[0];
-      eng_rdr_last     <= last_now[0] & line_end;
-      if (load_beat) begin
-        eng_rdr_data <= {bank_read_data[{arrival_beat, 1'b1}], bank_read_data[{arrival_beat, 1'b0}]};
-      end else if (kind_now[0] == NOTICE) begin
-        eng_rdr_data <= {215'd0, line_fresh[0] ? tag_address : notice_address};
-      end else begin
-        eng_rdr_data <= '0;
+      eng_rdr_valid   <= 1'b0;
+      skid_valid      <= 1'b0;
+      skid_full       <= 1'b0;
+      line_done       <= 1'b0;
+      skid_kind       <= '0;
+      skid_last       <= 1'b0;
+      skid_line_end   <= 1'b0;
+    end else begin
+      line_done <= eng_rdr_valid & eng_rdr_ready & output_line_end;
+      if (output_free) begin
+        eng_rdr_valid <= skid_valid | load;
+        skid_valid    <= 1'b0;
+        skid_full     <= 1'b0;
+      end else if (load) begin
+        skid_valid <= 1'b1;
+        skid_full  <= 1'b1;
+      end
+      if (load) begin
+        skid_kind     <= beat_kind;
+        skid_last     <= beat_last;
+        skid_line_end <= line_end;
       end
     end
   end
 
-  // Lines are counted at their final transfer.
-  always_ff @(posedge clk) begin
+  // Fields behind clock gates. The output gate also opens in reset, so that
+  // eng_rdr_ready reaches only the gate and the valid and skid flags.
+  hau_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_context  <= beat_context;
+    skid_id       <= beat_id;
+    skid_fragment <= beat_fragment;
+    skid_data     <= beat_data;
+  end
+
+  hau_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (reset | (output_free & (skid_valid | load))),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
     if (reset) begin
+      eng_rdr_kind    <= '0;
+      eng_rdr_last    <= 1'b0;
       output_line_end <= 1'b0;
-    end else if (output_free) begin
-      output_line_end <= load & line_end;
+    end else begin
+      eng_rdr_kind    <= skid_valid ? skid_kind : beat_kind;
+      eng_rdr_last    <= skid_valid ? skid_last : beat_last;
+      output_line_end <= skid_valid ? skid_line_end : line_end;
     end
   end
 
-  assign line_done = eng_rdr_valid & eng_rdr_ready & output_line_end;
+  always_ff @(posedge output_clock) begin
+    eng_rdr_context  <= skid_valid ? skid_context : beat_context;
+    eng_rdr_id       <= skid_valid ? skid_id : beat_id;
+    eng_rdr_fragment <= skid_valid ? skid_fragment : beat_fragment;
+    eng_rdr_data     <= skid_valid ? skid_data : beat_data;
+  end
 
   // ---------------------------------------------------------------------------
   // Line registers
@@ -348,7 +507,7 @@ module hau_deliver
     logic [1:0][2:0] issued_next;
     logic [1:0][2:0] loaded_next;
 
-    shift = (~line_valid[0] | complete | abort[0]) & line_valid[1];
+    shift = (~line_valid[0] | complete_settled) & line_valid[1];
 
     for (int i = 0; i < 2; i++) begin
       issued_next[i] = line_issued[i] + 3'(issue_line[i] & bank_read_grant);
@@ -396,6 +555,14 @@ module hau_deliver
 
     if (notice_valid) begin
       notice_address <= tag_address;
+    end
+
+    // Control fields are cleared last, so that the reset wins
+    if (reset) begin
+      line_kind   <= '0;
+      line_ident  <= '0;
+      line_issued <= '0;
+      line_loaded <= '0;
     end
   end
 

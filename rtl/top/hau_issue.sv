@@ -87,6 +87,10 @@ module hau_issue (
   logic                       s2_retry;
   logic [1:0]                 s2_port;
 
+  logic [3:0]                 ready_q;
+  logic [3:0]                 valid_q;
+  logic [3:0]                 ready_usable;
+  logic [3:0]                 grant_q;
   logic [3:0]                 reserved;
   logic [3:0]                 reserved_early;
   logic [3:0]                 port_free;
@@ -109,12 +113,30 @@ module hau_issue (
   logic [1:0]                 send_port;
   logic                       send;
   logic [3:0]                 credit_use;
+  logic [3:0]                 credit_used;
   logic [3:0]                 load_from_alloc;
   logic [3:0]                 load_from_tag;
+  logic [3:0]                 tag_bound;
 
   // ---------------------------------------------------------------------------
   // Port reservation
   // ---------------------------------------------------------------------------
+
+  // lreq_ready is registered at the top's edge. The flop shows the ready
+  // that the port had a cycle ago, which is stale only in the cycle after a
+  // transfer: ready stays high for a second line only when the port has room
+  // for two.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_q <= '0;
+      valid_q <= '0;
+    end else begin
+      ready_q <= lreq_ready;
+      valid_q <= lreq_valid;
+    end
+  end
+
+  assign ready_usable = ready_q & ~valid_q;
 
   // A queued line reserves its port's request register from selection on,
   // so the register is free when the tag table data comes back. A retried
@@ -126,7 +148,7 @@ module hau_issue (
                              | (s1_valid & ~s1_retry & (s1_port == 2'(p)));
     assign reserved[p]       = reserved_early[p]
                              | (s2_valid & (s2_retry ? (tag_port == 2'(p)) : (s2_port == 2'(p))));
-    assign port_free[p]      = ~lreq_valid[p] & ~reserved[p] & lreq_ready[p];
+    assign port_free[p]      = ~lreq_valid[p] & ~reserved[p] & ready_usable[p];
   end
 
   // ---------------------------------------------------------------------------
@@ -136,23 +158,27 @@ module hau_issue (
   // A new line goes straight to an idle port and skips the tag table read.
   assign alloc_bypass = alloc_valid & ~alloc_held & (count[alloc_port] == 4'd0) & port_free[alloc_port];
 
+  // The walker's room is a flop, taken from the count's next value
   for (genvar p = 0; p < 4; p++) begin : g_queue
     logic [1:0] pushes;
+    logic [3:0] count_next;
 
     assign alloc_push[p] = alloc_valid & ~alloc_held & ~alloc_bypass & (alloc_port == 2'(p));
     assign pushes        = {1'b0, alloc_push[p]} + {1'b0, walk_push & (walk_push_port == 2'(p))};
     assign issue_room[p] = count[p] <= 4'(DEPTH - 2);
-    assign walk_room[p]  = count[p] <= 4'(DEPTH - 3);
+    assign count_next    = count[p] + 4'(pushes) - 4'(pop[p]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         write_pointer[p] <= '0;
         read_pointer[p]  <= '0;
         count[p]         <= '0;
+        walk_room[p]     <= 1'b1;
       end else begin
         write_pointer[p] <= write_pointer[p] + 3'(pushes);
         read_pointer[p]  <= read_pointer[p] + 3'(pop[p]);
-        count[p]         <= count[p] + 4'(pushes) - 4'(pop[p]);
+        count[p]         <= count_next;
+        walk_room[p]     <= count_next <= 4'(DEPTH - 3);
       end
     end
 
@@ -216,10 +242,18 @@ module hau_issue (
   end
 
   always_ff @(posedge clk) begin
-    if (select_open && select_valid) begin
+    if (reset) begin
+      s0_retry <= 1'b0;
+      s0_port  <= '0;
+    end else if (select_open && select_valid) begin
       s0_retry <= select_source == 3'd4;
       s0_port  <= select_source[1:0];
-      s0_slot  <= (select_source == 3'd4) ? retry_pick_slot : queue[select_source[1:0]][read_pointer[select_source[1:0]]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_open && select_valid) begin
+      s0_slot <= (select_source == 3'd4) ? retry_pick_slot : queue[select_source[1:0]][read_pointer[select_source[1:0]]];
     end
   end
 
@@ -241,12 +275,22 @@ module hau_issue (
   end
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      s1_retry <= 1'b0;
+      s1_port  <= '0;
+      s2_retry <= 1'b0;
+      s2_port  <= '0;
+    end else begin
+      s1_retry <= s0_retry;
+      s1_port  <= s0_port;
+      s2_retry <= s1_retry;
+      s2_port  <= s1_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     s1_slot  <= s0_slot;
-    s1_retry <= s0_retry;
-    s1_port  <= s0_port;
     s2_slot  <= s1_slot;
-    s2_retry <= s1_retry;
-    s2_port  <= s1_port;
     tag_address  <= tag_read_data[40:0];
     tag_context  <= tag_read_data[45:41];
     tag_id       <= tag_read_data[53:46];
@@ -268,7 +312,7 @@ module hau_issue (
                    & (~s2_retry
                       | ((retry_credits[tag_port] != 8'd0)
                          & ~lreq_valid[tag_port]
-                         & lreq_ready[tag_port]
+                         & ready_usable[tag_port]
                          & ~reserved_early[tag_port]
                          & ~(alloc_bypass & (alloc_port == tag_port))));
 
@@ -291,27 +335,47 @@ module hau_issue (
   // Retry credits
   // ---------------------------------------------------------------------------
 
+  // Grants are registered at the top's edge, and a use is taken off the
+  // count a cycle late, which is safe because retried lines are sent at
+  // least three cycles apart. The picker's credit flag follows the counts a
+  // cycle later. A retried line picked on a stale flag finds no credit in
+  // the last stage and stays in the retry queue.
   for (genvar p = 0; p < 4; p++) begin : g_credit
     assign credit_use[p] = send & s2_retry & (tag_port == 2'(p));
 
     always_ff @(posedge clk) begin
       if (reset) begin
+        grant_q[p]       <= 1'b0;
+        credit_used[p]   <= 1'b0;
         retry_credits[p] <= '0;
       end else begin
-        retry_credits[p] <= retry_credits[p] + 8'(retry_grant[p]) - 8'(credit_use[p]);
+        grant_q[p]       <= retry_grant[p];
+        credit_used[p]   <= credit_use[p];
+        retry_credits[p] <= retry_credits[p] + 8'(grant_q[p]) - 8'(credit_used[p]);
       end
     end
   end
 
-  assign retry_credit = |retry_credits;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retry_credit <= 1'b0;
+    end else begin
+      retry_credit <= |retry_credits;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Line request registers
   // ---------------------------------------------------------------------------
 
+  // The fields follow their source while the register is empty, chosen
+  // from flops: a line in the last stage holds its port's register, so a
+  // bypassed allocation never meets it. Only the valid flag waits for the
+  // send decision.
   for (genvar p = 0; p < 4; p++) begin : g_request
     assign load_from_alloc[p] = alloc_bypass & (alloc_port == 2'(p));
     assign load_from_tag[p]   = send & (send_port == 2'(p));
+    assign tag_bound[p]       = s2_valid & (send_port == 2'(p));
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -324,20 +388,20 @@ module hau_issue (
     end
 
     always_ff @(posedge clk) begin
-      if (load_from_alloc[p]) begin
-        lreq_slot[p]     <= alloc_slot;
-        lreq_write[p]    <= alloc_write;
-        lreq_context[p]  <= alloc_context;
-        lreq_id[p]       <= alloc_id;
-        lreq_fragment[p] <= alloc_fragment;
-        lreq_address[p]  <= alloc_address;
-      end else if (load_from_tag[p]) begin
+      if (!lreq_valid[p] && tag_bound[p]) begin
         lreq_slot[p]     <= s2_slot;
         lreq_write[p]    <= tag_write;
         lreq_context[p]  <= tag_context;
         lreq_id[p]       <= tag_id;
         lreq_fragment[p] <= tag_fragment;
         lreq_address[p]  <= tag_address;
+      end else if (!lreq_valid[p]) begin
+        lreq_slot[p]     <= alloc_slot;
+        lreq_write[p]    <= alloc_write;
+        lreq_context[p]  <= alloc_context;
+        lreq_id[p]       <= alloc_id;
+        lreq_fragment[p] <= alloc_fragment;
+        lreq_address[p]  <= alloc_address;
       end
     end
   end

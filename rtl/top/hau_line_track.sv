@@ -46,7 +46,7 @@ module hau_line_track (
   output logic [255:0]    early_vector,
   input  logic            take_valid,
   input  logic [7:0]      take_slot,
-  output logic            take_notice,
+  input  logic            take_notice,
   output logic            notice_block,
   input  logic            free_valid,
   input  logic [7:0]      free_slot,
@@ -115,6 +115,7 @@ module hau_line_track (
   logic [4:0]   pending_context;
   logic         deliver_holds_context;
   logic         walk_end;
+  logic         walk_seen;
   logic         walk_looked;
   logic         resume_again;
 
@@ -255,13 +256,15 @@ module hau_line_track (
                            & (((walk_state == WALK_WAIT) & walk_result_valid & walk_result_last)
                               | ((walk_state == WALK_START) & ~walk_head_valid));
 
-  // The slot table's lookup of walk_slot is ready one cycle after the walker
-  // reaches the step state on it.
+  // The slot table's lookup of walk_slot is ready two cycles after the
+  // walker reaches the step state on it.
   always_ff @(posedge clk) begin
     if (reset) begin
+      walk_seen   <= 1'b0;
       walk_looked <= 1'b0;
     end else begin
-      walk_looked <= (walk_state == WALK_STEP) & ~walk_step;
+      walk_seen   <= (walk_state == WALK_STEP) & ~walk_step;
+      walk_looked <= walk_seen & (walk_state == WALK_STEP) & ~walk_step;
     end
   end
 

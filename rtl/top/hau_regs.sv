@@ -41,7 +41,14 @@ module hau_regs (
   logic [13:0]      word;
   logic [31:0]      write_data;
   logic             access;
+  logic             armed;
+  logic             serve;
   logic [31:0]      read_value;
+  logic [31:0]      read_q;
+  logic [3:0]       link_up_edge;
+  logic [3:0][7:0]  request_credits_edge;
+  logic [3:0]       link_up_q;
+  logic [3:0][7:0]  request_credits_q;
 
   logic [31:0]      scratch;
   logic [31:0]      lines_done;
@@ -62,9 +69,9 @@ module hau_regs (
   // Handshake
   // ---------------------------------------------------------------------------
 
-  // The request is registered at the pins and served in the next cycle, so
-  // the acknowledge rises two cycles after the request and one or two after
-  // the request falls.
+  // The request is registered at the pins, the read value a cycle later,
+  // and the access is served from that flop, so the acknowledge rises three
+  // cycles after the request and one or two after the request falls.
   always_ff @(posedge clk) begin
     if (reset) begin
       request <= 1'b0;
@@ -80,6 +87,15 @@ module hau_regs (
   end
 
   assign access = request & ~reg_ack;
+  assign serve  = access & armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed <= 1'b0;
+    end else begin
+      armed <= access & ~armed;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -88,9 +104,9 @@ module hau_regs (
     end else if (!request) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
-    end else if (access) begin
+    end else if (serve) begin
       reg_ack   <= 1'b1;
-      reg_rdata <= write ? 32'd0 : read_value;
+      reg_rdata <= write ? 32'd0 : read_q;
     end
   end
 
@@ -98,11 +114,20 @@ module hau_regs (
   // Register map
   // ---------------------------------------------------------------------------
 
+  // Partition status is registered twice on its way across the die
+  always_ff @(posedge clk) begin
+    link_up_edge         <= link_up;
+    request_credits_edge <= request_credits;
+    link_up_q            <= link_up_edge;
+    request_credits_q    <= request_credits_edge;
+    read_q               <= read_value;
+  end
+
   always_comb begin
     read_value = '0;
     case (word)
       14'h0000: read_value = HAU_ID;
-      14'h0001: read_value = {7'd0, free_slots, 12'd0, link_up};
+      14'h0001: read_value = {7'd0, free_slots, 12'd0, link_up_q};
       14'h0002: read_value = parked;
       14'h0003: read_value = scratch;
       14'h0004: read_value = lines_done;
@@ -113,10 +138,10 @@ module hau_regs (
       14'h0009: read_value = {replays[1], crc_errors[1]};
       14'h000A: read_value = {replays[2], crc_errors[2]};
       14'h000B: read_value = {replays[3], crc_errors[3]};
-      14'h000C: read_value = {16'd0, retry_credits[0], request_credits[0]};
-      14'h000D: read_value = {16'd0, retry_credits[1], request_credits[1]};
-      14'h000E: read_value = {16'd0, retry_credits[2], request_credits[2]};
-      14'h000F: read_value = {16'd0, retry_credits[3], request_credits[3]};
+      14'h000C: read_value = {16'd0, retry_credits[0], request_credits_q[0]};
+      14'h000D: read_value = {16'd0, retry_credits[1], request_credits_q[1]};
+      14'h000E: read_value = {16'd0, retry_credits[2], request_credits_q[2]};
+      14'h000F: read_value = {16'd0, retry_credits[3], request_credits_q[3]};
       default:  read_value = '0;
     endcase
   end
@@ -124,7 +149,7 @@ module hau_regs (
   always_ff @(posedge clk) begin
     if (reset) begin
       scratch <= '0;
-    end else if (access && write && (word == 14'h0003)) begin
+    end else if (serve && write && (word == 14'h0003)) begin
       scratch <= write_data;
     end
   end

@@ -12,13 +12,18 @@ module hau_resp_xbar (
   input  logic [3:0][7:0]   chunk_slot,
   input  logic [3:0][2:0]   chunk_index,
   input  logic [3:0][127:0] chunk_data,
-  input  logic [3:0]        chunk_accept,
+
+  // Chunk check against the slot table
+  output logic [3:0][7:0]   check_slot,
+  input  logic [3:0]        check_accept,
 
   // Delivery reads of a bank pair
+  output logic [3:0]        pair_free,
+  input  logic [2:0][7:0]   candidate_slot,
+  output logic [2:0]        candidate_pending,
   input  logic              read_valid,
   input  logic [1:0]        read_pair,
   input  logic [7:0]        read_slot,
-  output logic              read_grant,
 
   // Response buffer banks
   output logic [7:0]        bank_enable,
@@ -31,37 +36,112 @@ module hau_resp_xbar (
   // Declarations
   // ---------------------------------------------------------------------------
 
+  logic [3:0]             edge_valid;
+  logic [3:0][7:0]        edge_slot;
+  logic [3:0][2:0]        edge_index;
+  logic [3:0][127:0]      edge_data;
+
+  logic [3:0][1:0]        entry_taken;
+  logic [3:0][1:0]        entry_fresh;
   logic [3:0][1:0]        entry_valid;
+  logic [3:0][1:0]        entry_ok;
   logic [3:0][1:0][7:0]   entry_slot;
   logic [3:0][1:0][2:0]   entry_index;
   logic [3:0][1:0][127:0] entry_data;
-  logic [3:0]             write_pointer;
-  logic [3:0]             read_pointer;
 
-  logic [3:0]             head_valid;
-  logic [3:0][7:0]        head_slot;
-  logic [3:0][2:0]        head_index;
-  logic [3:0][127:0]      head_data;
+  logic [3:0][7:0]        head_request;
+  logic [3:0][7:0]        request_next;
   logic [3:0]             head_pop;
 
-  logic [7:0][3:0]        bank_request;
   logic [7:0][3:0]        bank_grant;
   logic [7:0][1:0]        bank_pointer;
   logic [7:0]             bank_busy;
-  logic                   pending_match;
+  logic [7:0]             busy_next;
+  logic [7:0]             bank_store;
+
+  // ---------------------------------------------------------------------------
+  // Edge registers
+  // ---------------------------------------------------------------------------
+
+  // Every chunk is registered once at the top's edge, so the long wires from
+  // the partitions end at a flop. The slot table checks the chunk from this
+  // register's slot.
+  for (genvar p = 0; p < 4; p++) begin : g_edge
+    logic         edge_clock;
+    logic [7:0]   slot;
+    logic [2:0]   index;
+    logic [127:0] data;
+
+    hau_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (chunk_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (edge_clock)
+    );
+
+    always_ff @(posedge edge_clock) begin
+      slot  <= chunk_slot[p];
+      index <= chunk_index[p];
+      data  <= chunk_data[p];
+    end
+
+    assign edge_slot[p]  = slot;
+    assign edge_index[p] = index;
+    assign edge_data[p]  = data;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        edge_valid[p] <= 1'b0;
+      end else begin
+        edge_valid[p] <= chunk_valid[p];
+      end
+    end
+  end
+
+  assign check_slot = edge_slot;
 
   // ---------------------------------------------------------------------------
   // Staging, two entries per port
   // ---------------------------------------------------------------------------
 
   // A port sends at most one chunk every two cycles, so two entries hold
-  // every chunk while four ports meet on one bank. The data of an entry is
-  // captured behind a clock gate whenever a chunk arrives for it, and the
-  // entry becomes valid only if the slot table accepts the chunk.
+  // every chunk while four ports meet on one bank. Entry 0 is the head: it
+  // takes entry 1 when it leaves, so the bank data comes from a flop without
+  // a read pointer. Every chunk takes an entry, captured from the edge
+  // register behind a clock gate into the first one left free, and requests
+  // its bank at once. The slot table's check of a chunk is ready while the
+  // chunk's entry is fresh, and is kept in the entry's valid flag from then
+  // on. A chunk that is not valid leaves without writing. The bank request
+  // of the head is kept in flops, one bit per bank.
   for (genvar p = 0; p < 4; p++) begin : g_stage
-    logic accept;
+    logic       remain_one;
+    logic       remain_two;
+    logic       move;
+    logic [1:0] capture;
+    logic [1:0] taken_next;
+    logic [1:0] fresh_next;
+    logic [1:0] valid_next;
+    logic [2:0] kept_index;
+    logic [7:0] kept_request;
+    logic [7:0] arrival_request;
 
-    assign accept = chunk_valid[p] & chunk_accept[p];
+    assign remain_two = entry_taken[p][1] & ~head_pop[p];
+    assign remain_one = entry_taken[p][1] ^ (entry_taken[p][0] & ~head_pop[p]);
+    assign move       = head_pop[p] & entry_taken[p][1];
+
+    assign capture[0] = move | (edge_valid[p] & ~remain_one & ~remain_two);
+    assign capture[1] = edge_valid[p] & remain_one;
+
+    for (genvar e = 0; e < 2; e++) begin : g_ok
+      assign entry_ok[p][e] = entry_fresh[p][e] ? check_accept[p] : entry_valid[p][e];
+    end
+
+    assign taken_next[0] = remain_one | remain_two | edge_valid[p];
+    assign taken_next[1] = remain_two | (edge_valid[p] & remain_one);
+    assign fresh_next[0] = edge_valid[p] & ~remain_one & ~remain_two;
+    assign fresh_next[1] = edge_valid[p] & remain_one;
+    assign valid_next[0] = (remain_one | remain_two) & (head_pop[p] ? entry_ok[p][1] : entry_ok[p][0]);
+    assign valid_next[1] = remain_two & entry_ok[p][1];
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
       logic         entry_clock;
@@ -71,47 +151,56 @@ module hau_resp_xbar (
 
       hau_clock_gate u_gate (
         .clk         (clk),
-        .enable      (chunk_valid[p] & (write_pointer[p] == 1'(e))),
+        .enable      (capture[e]),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );
 
-      always_ff @(posedge entry_clock) begin
-        slot  <= chunk_slot[p];
-        index <= chunk_index[p];
-        data  <= chunk_data[p];
+      if (e == 0) begin : g_head
+        always_ff @(posedge entry_clock) begin
+          slot  <= move ? entry_slot[p][1] : edge_slot[p];
+          index <= move ? entry_index[p][1] : edge_index[p];
+          data  <= move ? entry_data[p][1] : edge_data[p];
+        end
+      end else begin : g_tail
+        always_ff @(posedge entry_clock) begin
+          slot  <= edge_slot[p];
+          index <= edge_index[p];
+          data  <= edge_data[p];
+        end
       end
 
       assign entry_slot[p][e]  = slot;
       assign entry_index[p][e] = index;
       assign entry_data[p][e]  = data;
-
-      always_ff @(posedge clk) begin
-        if (reset) begin
-          entry_valid[p][e] <= 1'b0;
-        end else if (accept && (write_pointer[p] == 1'(e))) begin
-          entry_valid[p][e] <= 1'b1;
-        end else if (head_pop[p] && (read_pointer[p] == 1'(e))) begin
-          entry_valid[p][e] <= 1'b0;
-        end
-      end
     end
+
+    // The next head's request
+    assign kept_index      = head_pop[p] ? entry_index[p][1] : entry_index[p][0];
+    assign kept_request    = {7'd0, remain_one | remain_two} << kept_index;
+    assign arrival_request = {7'd0, edge_valid[p] & ~remain_one & ~remain_two} << edge_index[p];
+    assign request_next[p] = kept_request | arrival_request;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        write_pointer[p] <= 1'b0;
-        read_pointer[p]  <= 1'b0;
+        entry_taken[p]  <= '0;
+        entry_fresh[p]  <= '0;
+        entry_valid[p]  <= '0;
+        head_request[p] <= '0;
       end else begin
-        write_pointer[p] <= write_pointer[p] ^ accept;
-        read_pointer[p]  <= read_pointer[p] ^ head_pop[p];
+        entry_taken[p]  <= taken_next;
+        entry_fresh[p]  <= fresh_next;
+        entry_valid[p]  <= valid_next;
+        head_request[p] <= request_next[p];
       end
     end
 
-    assign head_valid[p] = entry_valid[p][read_pointer[p]];
-    assign head_slot[p]  = entry_slot[p][read_pointer[p]];
-    assign head_index[p] = entry_index[p][read_pointer[p]];
-    assign head_data[p]  = entry_data[p][read_pointer[p]];
-    assign head_pop[p]   = |(bank_grant[head_index[p]] & (4'd1 << p));
+    always_comb begin
+      head_pop[p] = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        head_pop[p] = head_pop[p] | bank_grant[k][p];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -121,17 +210,11 @@ module hau_resp_xbar (
   // Chunk writes go before delivery reads, since a port cannot be stalled.
   for (genvar k = 0; k < 8; k++) begin : g_bank
     always_comb begin
-      for (int p = 0; p < 4; p++) begin
-        bank_request[k][p] = head_valid[p] & (head_index[p] == 3'(k));
-      end
-    end
-
-    always_comb begin
       bank_grant[k] = '0;
       for (int i = 3; i >= 0; i--) begin
         logic [1:0] port;
         port = bank_pointer[k] + 2'(i);
-        if (bank_request[k][port]) begin
+        if (head_request[port][k]) begin
           bank_grant[k] = 4'd1 << port;
         end
       end
@@ -149,21 +232,35 @@ module hau_resp_xbar (
       end
     end
 
-    assign bank_busy[k] = |bank_request[k];
+    assign bank_busy[k] = head_request[0][k] | head_request[1][k] | head_request[2][k] | head_request[3][k];
+    assign busy_next[k]  = request_next[0][k] | request_next[1][k] | request_next[2][k] | request_next[3][k];
+    assign bank_store[k] = |(bank_grant[k] & {entry_ok[3][0], entry_ok[2][0], entry_ok[1][0], entry_ok[0][0]});
 
     always_comb begin
       bank_write_data[k] = '0;
       bank_address[k]    = read_slot;
       for (int p = 0; p < 4; p++) begin
-        bank_write_data[k] = bank_write_data[k] | ({128{bank_grant[k][p]}} & head_data[p]);
+        bank_write_data[k] = bank_write_data[k] | ({128{bank_grant[k][p]}} & entry_data[p][0]);
         if (bank_grant[k][p]) begin
-          bank_address[k] = head_slot[p];
+          bank_address[k] = entry_slot[p][0];
         end
       end
     end
 
     assign bank_write[k]  = bank_busy[k];
-    assign bank_enable[k] = bank_busy[k] | (read_grant & (read_pair == 2'(k / 2)));
+    assign bank_enable[k] = bank_store[k] | (read_valid & (read_pair == 2'(k / 2)));
+  end
+
+  // A bank pair is free for a delivery read when neither bank is requested.
+  // The flops follow the head requests, so they are exact.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_free <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        pair_free[j] <= ~busy_next[2*j] & ~busy_next[2*j+1];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -171,20 +268,22 @@ module hau_resp_xbar (
   // ---------------------------------------------------------------------------
 
   // A line is read only after every staged chunk of its slot is written.
+  // Each slot that delivery may read next is compared, and delivery chooses
+  // among the results. A chunk that fails its check still counts until it
+  // leaves. An edge register is left out: a commit comes two cycles after
+  // its last chunk and takes two more stages, so no slot is picked while one
+  // of its chunks is still there.
   always_comb begin
-    pending_match = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      for (int e = 0; e < 2; e++) begin
-        if (entry_valid[p][e] && (entry_slot[p][e] == read_slot)) begin
-          pending_match = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      candidate_pending[i] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        for (int e = 0; e < 2; e++) begin
+          if (entry_taken[p][e] && (entry_slot[p][e] == candidate_slot[i])) begin
+            candidate_pending[i] = 1'b1;
+          end
         end
       end
     end
   end
-
-  assign read_grant = read_valid
-                    & ~bank_busy[{read_pair, 1'b0}]
-                    & ~bank_busy[{read_pair, 1'b1}]
-                    & ~pending_match;
 
 endmodule

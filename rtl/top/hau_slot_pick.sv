@@ -57,9 +57,11 @@ module hau_slot_pick #(
 
   // The owner clears a taken slot's request one edge later, so a first-level
   // result may still name the slot taken in this cycle or the one before.
-  // The second level drops such a result. A picker that serves a take in
-  // every cycle also masks the slot taken in this cycle at the first level,
-  // so that its group is not lost for a cycle.
+  // A picker that serves a take in every cycle masks the slot taken in this
+  // cycle at the first level, and its second level drops a result that names
+  // it. Any other picker offers nothing in the cycle after a take, and its
+  // second level drops a result that names the slot taken the cycle before,
+  // which keeps the take out of the search.
   assign taken = take & pick_valid;
 
   if (BACK_TO_BACK) begin : g_mask
@@ -95,8 +97,11 @@ module hau_slot_pick #(
   function automatic logic stale(input logic [3:0] group, input logic [3:0] index,
                                  input logic now_taken, input logic [7:0] now_slot,
                                  input logic before_taken, input logic [7:0] before_slot);
-    stale = (now_taken & (now_slot == {group, index}))
-          | (before_taken & (before_slot == {group, index}));
+    if (BACK_TO_BACK) begin
+      stale = now_taken & (now_slot == {group, index});
+    end else begin
+      stale = before_taken & (before_slot == {group, index});
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -183,7 +188,7 @@ module hau_slot_pick #(
       pick_valid <= 1'b0;
       pick_slot  <= '0;
     end else begin
-      pick_valid <= (|any_live) | turn_live;
+      pick_valid <= ((|any_live) | turn_live) & (BACK_TO_BACK | ~taken);
       pick_slot  <= {chosen_group, chosen_index};
     end
   end

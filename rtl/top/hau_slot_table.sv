@@ -27,7 +27,7 @@ module hau_slot_table
   input  logic            depart_sent,
   input  logic            depart_retry,
 
-  // Commits and chunk slots, from the partition pins
+  // Commits from the partition pins, chunk slots from the edge register
   input  logic [3:0]      commit_valid,
   input  logic [3:0][7:0] commit_slot,
   input  logic [3:0][1:0] commit_status,
@@ -45,7 +45,7 @@ module hau_slot_table
   // Delivery
   input  logic            take_valid,
   input  logic [7:0]      take_slot,
-  output logic            take_notice,
+  input  logic            take_notice,
   output logic            notice_block,
   input  logic            head_valid,
   input  logic [7:0]      head_slot,
@@ -96,12 +96,25 @@ module hau_slot_table
   logic [1:0]        channel_odd;
   logic [1:0][7:0]   channel_slot;
   logic [1:0][1:0]   channel_status;
+  logic [1:0]        accepted_valid;
+  logic [1:0]        accepted_odd;
+  logic [1:0][7:0]   accepted_slot;
+  logic [1:0][1:0]   accepted_status;
+  logic [8:0]        notice_count;
+  logic [8:0]        notice_count_next;
+  logic [3:0]        notice_mask;
 
   logic [2:0]        alloc_value;
   logic [2:0]        depart_value;
   logic              walk_retry;
-  logic [2:0]        walk_state;
   logic              walk_held;
+  logic [15:0][2:0]  walk_group_state;
+  logic [15:0][1:0]  walk_group_port;
+  logic [3:0]        walk_group;
+  logic [2:0]        walk_state;
+  logic              apply_valid;
+  logic [7:0]        apply_slot;
+  logic              apply_retry;
 
   logic [255:0]      alloc_hit;
   logic [255:0]      reserve_hit;
@@ -111,15 +124,13 @@ module hau_slot_table
   logic [255:0]      take_hit;
   logic [255:0]      head_hit;
   logic [255:0]      restore_hit;
-  logic [1:0][255:0] commit_decode;
+  logic [1:0][255:0] live_decode;
   logic [1:0][255:0] commit_hit;
   logic [3:0][255:0] sent_on_port;
   logic [3:0][255:0] read_sent_on_port;
-  logic [1:0]        commit_any;
   logic [1:0]        commit_done;
   logic [1:0]        commit_not_fault;
   logic [1:0]        commit_fault;
-  logic [255:0]      notice_left;
 
   // Predecoded one-hot of a slot number, shared by all slots
   function automatic logic [255:0] decode(input logic valid, input logic [7:0] slot);
@@ -210,39 +221,104 @@ module hau_slot_table
   assign alloc_value  = alloc_held ? HELD : (alloc_bypass ? SENT : QUEUED);
   assign depart_value = depart_sent ? SENT : (depart_retry ? HELD_RP : HELD);
 
-  // The walker's slot is looked up into flops, and the walker steps only
-  // from the second cycle on a slot. Only the walker changes a held line, and
-  // the port is fixed from allocation on, so the flops stay current.
-  assign walk_state = state[walk_slot];
+  // The walker's slot is looked up into flops in two steps, by its low slot
+  // bits in every group of sixteen and then by its group, and the walker
+  // steps only from the third cycle on a slot. Only the walker changes a
+  // held line, and the port is fixed from allocation on, so the flops stay
+  // current. A requeue acts on the slot a cycle after the walker's step, and
+  // the slot leaves its issue queue three cycles after the push at the
+  // earliest.
+  for (genvar g = 0; g < 16; g++) begin : g_walk
+    always_ff @(posedge clk) begin
+      walk_group_state[g] <= state[16*g + walk_slot[3:0]];
+      walk_group_port[g]  <= port[16*g + walk_slot[3:0]];
+    end
+  end
+
+  assign walk_state = walk_group_state[walk_group];
 
   always_ff @(posedge clk) begin
-    walk_held     <= (walk_state == HELD) | (walk_state == HELD_RP);
-    walk_retry    <= walk_state == HELD_RP;
-    walk_in_queue <= (walk_state == QUEUED) | (walk_state == RETRY);
-    walk_to_issue <= walk_state == HELD;
-    walk_port     <= port[walk_slot];
+    if (reset) begin
+      walk_held     <= 1'b0;
+      walk_retry    <= 1'b0;
+      walk_in_queue <= 1'b0;
+      walk_to_issue <= 1'b0;
+      walk_port     <= '0;
+      apply_valid   <= 1'b0;
+      apply_retry   <= 1'b0;
+    end else begin
+      walk_held     <= (walk_state == HELD) | (walk_state == HELD_RP);
+      walk_retry    <= walk_state == HELD_RP;
+      walk_in_queue <= (walk_state == QUEUED) | (walk_state == RETRY);
+      walk_to_issue <= walk_state == HELD;
+      walk_port     <= walk_group_port[walk_group];
+      apply_valid   <= walk_requeue & walk_held;
+      apply_retry   <= walk_retry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_group <= walk_slot[7:4];
+    apply_slot <= walk_slot;
   end
 
   assign alloc_hit   = decode(alloc_valid, alloc_slot);
   assign reserve_hit = decode(reserve_valid, reserve_slot);
   assign depart_hit  = decode(depart_valid, depart_slot);
-  assign walk_hit    = decode(walk_requeue & walk_held, walk_slot);
+  assign walk_hit    = decode(apply_valid, apply_slot);
   assign free_hit    = decode(free_valid, free_slot);
   assign take_hit    = decode(take_valid, take_slot);
   assign head_hit    = decode(head_q_valid, head_q_slot);
   assign restore_hit = decode(restore_valid, restore_slot);
 
-  // A commit counts only for a slot sent on the committing port
+  // A commit counts only for a slot sent on the committing port. The check
+  // is split over the two commit stages: the channel stage looks up, for
+  // each group of sixteen slots, the slot with the commit's low slot bits,
+  // and the commit acts a cycle later on the slot of its group whose flag
+  // is set. Only a commit changes a sent slot, so the check stays true,
+  // except for a second commit of one slot, which the compare with the
+  // commit in the later stage drops, whether that one counts or not.
   for (genvar c = 0; c < 2; c++) begin : g_commit
-    assign commit_decode[c]      = decode(channel_valid[c] & (channel_status[c] != 2'd3), channel_slot[c]);
-    assign commit_hit[c]         = commit_decode[c]
-                                 & (channel_odd[c] ? sent_on_port[2*c+1] : sent_on_port[2*c]);
-    assign commit_any[c]         = |commit_hit[c];
-    assign commit_done[c]        = channel_status[c] == STATUS_DONE;
-    assign commit_not_fault[c]   = channel_status[c] != STATUS_FAULT;
-    assign commit_fault[c]       = commit_any[c] & ~commit_not_fault[c];
-    assign retry_accepted[2*c]   = commit_any[c] & (channel_status[c] == STATUS_RETRY) & ~channel_odd[c];
-    assign retry_accepted[2*c+1] = commit_any[c] & (channel_status[c] == STATUS_RETRY) & channel_odd[c];
+    logic [255:0] sent_vector;
+    logic [15:0]  group_sent;
+    logic [15:0]  group_ok;
+    logic         accepted;
+    logic         repeated;
+
+    assign sent_vector = channel_odd[c] ? sent_on_port[2*c+1] : sent_on_port[2*c];
+    assign repeated    = accepted_valid[c] & (accepted_slot[c] == channel_slot[c]);
+
+    for (genvar g = 0; g < 16; g++) begin : g_group
+      assign group_sent[g] = sent_vector[16*g + channel_slot[c][3:0]];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        accepted_valid[c] <= 1'b0;
+      end else begin
+        accepted_valid[c] <= channel_valid[c] & (channel_status[c] != 2'd3) & ~repeated;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      accepted_odd[c]    <= channel_odd[c];
+      accepted_slot[c]   <= channel_slot[c];
+      accepted_status[c] <= channel_status[c];
+      group_ok           <= group_sent;
+    end
+
+    assign accepted = accepted_valid[c] & group_ok[accepted_slot[c][7:4]];
+
+    for (genvar s = 0; s < 256; s++) begin : g_hit
+      assign commit_hit[c][s] = live_decode[c][s] & group_ok[s / 16];
+    end
+
+    assign live_decode[c]        = decode(accepted_valid[c], accepted_slot[c]);
+    assign commit_done[c]        = accepted_status[c] == STATUS_DONE;
+    assign commit_not_fault[c]   = accepted_status[c] != STATUS_FAULT;
+    assign commit_fault[c]       = accepted & ~commit_not_fault[c];
+    assign retry_accepted[2*c]   = accepted & (accepted_status[c] == STATUS_RETRY) & ~accepted_odd[c];
+    assign retry_accepted[2*c+1] = accepted & (accepted_status[c] == STATUS_RETRY) & accepted_odd[c];
   end
 
   // ---------------------------------------------------------------------------
@@ -266,7 +342,7 @@ module hau_slot_table
                           | commit_on_slot;
 
     assign write_value[0] = (alloc_hit[s] & alloc_value[0]) | (depart_hit[s] & depart_value[0])
-                          | (walk_hit[s] & walk_retry) | commit_on_slot;
+                          | (walk_hit[s] & apply_retry) | commit_on_slot;
     assign write_value[1] = (alloc_hit[s] & alloc_value[1]) | (depart_hit[s] & depart_value[1])
                           | walk_hit[s]
                           | (commit_hit[0][s] & commit_not_fault[0]) | (commit_hit[1][s] & commit_not_fault[1]);
@@ -309,21 +385,38 @@ module hau_slot_table
 
     // A done commit of a head is offered to delivery in its own cycle, ahead
     // of the state flop, which saves a cycle of read latency.
-    assign early_vector[s] = done_on_slot & head[s] & ~notice_block;
+    assign early_vector[s] = done_on_slot & head[s] & ~notice_mask[s / 64];
     assign free_vector[s]  = state[s] == FREE;
     assign retry_vector[s] = state[s] == RETRY;
-    assign ready_vector[s] = (head[s] & (state[s] == DONE) & ~notice_block) | notice[s];
+    assign ready_vector[s] = (head[s] & (state[s] == DONE) & ~notice_mask[s / 64]) | notice[s];
   end
 
   // ---------------------------------------------------------------------------
   // Lookups
   // ---------------------------------------------------------------------------
 
+  // A chunk is checked from the crossbar's edge register over two cycles:
+  // first, for each group of sixteen slots, the slot with the chunk's low
+  // slot bits, then the chunk's group, kept one-hot, while the chunk is
+  // fresh in its staging entry. The check so reads the slot states a cycle
+  // before the chunk is staged. Every chunk of a response comes while its
+  // slot is sent, and the commit that ends that state comes later.
   for (genvar p = 0; p < 4; p++) begin : g_lookup
-    assign chunk_accept[p] = read_sent_on_port[p][chunk_slot[p]];
-  end
+    logic [15:0] group_sent;
+    logic [15:0] group_ok;
+    logic [15:0] group;
 
-  assign take_notice = notice[take_slot];
+    for (genvar g = 0; g < 16; g++) begin : g_group
+      assign group_sent[g] = read_sent_on_port[p][16*g + chunk_slot[p][3:0]];
+    end
+
+    always_ff @(posedge clk) begin
+      group_ok <= group_sent;
+      group    <= 16'd1 << chunk_slot[p][7:4];
+    end
+
+    assign chunk_accept[p] = |(group_ok & group);
+  end
 
   // ---------------------------------------------------------------------------
   // Notice first
@@ -331,13 +424,20 @@ module hau_slot_table
 
   // From the edge that takes a page fault until its notice is taken, delivery
   // picks notices only, so no line of the context starts after the fault.
-  assign notice_left = notice & ~take_hit;
+  // A count of the notice flags stands for their OR. The slots see copies of
+  // the flag, a quarter of them each.
+  assign notice_count_next = notice_count + 9'(commit_fault[0]) + 9'(commit_fault[1])
+                           - 9'(take_valid & take_notice);
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      notice_count <= '0;
       notice_block <= 1'b0;
+      notice_mask  <= '0;
     end else begin
-      notice_block <= (|commit_fault) | (|notice_left);
+      notice_count <= notice_count_next;
+      notice_block <= notice_count_next != 9'd0;
+      notice_mask  <= {4{notice_count_next != 9'd0}};
     end
   end
 

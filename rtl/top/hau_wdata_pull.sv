@@ -5,6 +5,7 @@
 module hau_wdata_pull (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
 
   // Partition pull requests
   input  logic [3:0]      wdp_req_valid,
@@ -42,6 +43,7 @@ module hau_wdata_pull (
   logic        output_free;
   logic [22:0] next_fields;
   logic [1:0]  next_port;
+  logic        output_clock;
   logic [1:0]  buffered;
   logic        granted;
   logic [3:0]  outstanding;
@@ -65,8 +67,11 @@ module hau_wdata_pull (
   // Ready toward a partition is a one-cycle registered grant. It is given
   // only while the output register and its skid entry have room and fewer
   // than eight requests are outstanding at the engine.
+  // A port's ready is granted only while its request is valid, and a valid
+  // request stays until its transfer, so the grant flops alone tell which
+  // port transfers.
   assign transfer = eng_wdp_req_valid & eng_wdp_req_ready;
-  assign taken    = wdp_req_valid & wdp_req_ready;
+  assign taken    = wdp_req_ready;
   assign incoming = |taken;
   assign buffered = {1'b0, eng_wdp_req_valid} + {1'b0, skid_valid};
   assign granted  = |wdp_req_ready;
@@ -137,11 +142,21 @@ module hau_wdata_pull (
     end
   end
 
+  // The output fields sit behind a clock gate, so that eng_wdp_req_ready
+  // reaches only the gate and the two valid flags
+  hau_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_free & (skid_valid | incoming)),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    {eng_wdp_req_slot, eng_wdp_req_context, eng_wdp_req_id, eng_wdp_req_fragment} <= next_fields;
+    output_port <= next_port;
+  end
+
   always_ff @(posedge clk) begin
-    if (output_free) begin
-      {eng_wdp_req_slot, eng_wdp_req_context, eng_wdp_req_id, eng_wdp_req_fragment} <= next_fields;
-      output_port <= next_port;
-    end
     if (incoming) begin
       skid_fields <= incoming_fields;
       skid_port   <= grant_source;
