@@ -452,8 +452,10 @@ lreq and wdp_req use valid and ready as in section 3.1. rsp_chunk,
 rsp_commit, wdp_data and the lnk pulses have no ready, and the receiver takes
 one in every cycle. A port emits at most one chunk in a cycle and at most one
 commit in two cycles, and a commit comes at least two cycles after the last
-chunk of its response. The top registers the commits at its edge, and ports
-0 and 1, and ports 2 and 3, share one commit channel into the slot table.
+chunk of its response. The top registers the chunks and the commits at its
+edge, and ports 0 and 1, and ports 2 and 3, share one commit channel into
+the slot table. A commit then passes two stages before it acts, so no slot
+is picked for delivery while one of its chunks is still on its way.
 A delivery read of a slot waits while a staged chunk of that slot has not
 reached its bank, so a line is returned only after all its chunks are in
 the response buffer.
@@ -693,10 +695,10 @@ Total                                                 about 11.3 core
 Trailer into the RX FIFO                              1 rx
 Gray pointer through two core flops                   up to 3 core
 FIFO read, CRC compare, commit register at the edge   2 core
-Commit at the top, head ready                         1 core
+Commit at the top, head ready                         2 core
 Delivery arbitration, bank read address               2 core
 Bank read, read mux register, north output register   3 core
-Total                                                 about 12.1 core
+Total                                                 about 13.1 core
 ====================================================  ======================================
 
 10 Throughput
