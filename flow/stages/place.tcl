@@ -25,6 +25,10 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
 
+# Setup repair, so that a long wire the placer stretches gets a stronger
+# driver or a buffer before the design is judged at placement
+repair_timing -setup -setup_margin 0
+
 # Detailed placement
 detailed_placement
 optimize_mirroring
