@@ -14,6 +14,7 @@ PNR               = $(PNR_EXE) -exit
 # Open tools
 OPENROAD_EXE     ?= openroad
 OPENROAD          = $(OPENROAD_EXE) -exit -no_init -no_splash
+KLAYOUT          ?= klayout
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist and the RTL
