@@ -28,10 +28,11 @@ lib_files      = $(foreach vt,$(VT_NAMES), \
                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 
 export PLATFORM_DIR
-export LIB_SLOW   := $(strip $(call lib_files,SS))
-export LIB_FAST   := $(strip $(call lib_files,FF))
-export TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export SC_LEF     := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export LIB_SLOW    := $(strip $(call lib_files,SS))
+export LIB_FAST    := $(strip $(call lib_files,FF))
+export LIB_TYPICAL := $(strip $(call lib_files,TT))
+export TECH_LEF    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF      := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # ----------------------------------------------------------------------------
 # Design
@@ -79,7 +80,8 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
 scan:      $(BUILD_DIR)/3_scan.odb
 place:     $(BUILD_DIR)/4_place.odb
-views:     $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN)_slow.lib $(BUILD_DIR)/views/$(DESIGN)_fast.lib
+views:     $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN)_slow.lib \
+           $(BUILD_DIR)/views/$(DESIGN)_typical.lib $(BUILD_DIR)/views/$(DESIGN)_fast.lib
 
 $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/views:
 	mkdir -p $@
@@ -100,14 +102,57 @@ $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_pdn.odb $(STAGES)/scan_swap.tcl $(SETTIN
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_scan.odb $(STAGES)/place.tcl $(STAGES)/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC)
 	$(PNR) $(STAGES)/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_place.log
 
-$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/4_place.odb $(STAGES)/views.tcl $(SETTINGS) | $(BUILD_DIR)/views
+# Views of the routed block, each corner's timing model in a session of its own
+$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/final.odb $(STAGES)/views.tcl $(SETTINGS) | $(BUILD_DIR)/views
 	VIEW=lef $(PNR) $(STAGES)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_lef.log
 
-$(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/4_place.odb $(STAGES)/views.tcl $(SETTINGS) $(SDC_FUNC) | $(BUILD_DIR)/views
+$(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(STAGES)/views.tcl $(SETTINGS) $(SDC_FUNC) | $(BUILD_DIR)/views
 	VIEW=$* $(PNR) $(STAGES)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
 
 clean_$(DESIGN):
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Clock trees, routing and the final database
+# ----------------------------------------------------------------------------
+
+.PHONY: tree cts route finish gds
+
+export FINISH_SOURCE ?= 6_route
+
+PLATFORM_GDS  := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SCENE_STAGES  := $(STAGES)/scenes.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
+
+tree:      $(BUILD_DIR)/5_1_tree.odb
+cts:       $(BUILD_DIR)/5_cts.odb
+route:     $(BUILD_DIR)/6_route.odb
+finish:    $(BUILD_DIR)/final.odb
+gds:       $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/5_1_tree.odb: $(BUILD_DIR)/4_place.odb $(STAGES)/cts.tcl $(SETTINGS) $(SDC_FUNC) \
+                           $(wildcard $(DESIGN_FLOW)/clock_tree.tcl)
+	$(PNR) $(STAGES)/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_1_tree.log
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_1_tree.odb $(STAGES)/hold.tcl $(SCENE_STAGES)
+	$(PNR) $(STAGES)/hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_cts.log
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(STAGES)/route.tcl $(SCENE_STAGES)
+	$(PNR) $(STAGES)/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_route.log
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_SOURCE).odb $(STAGES)/finish.tcl $(SCENE_STAGES)
+	$(PNR) $(STAGES)/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_finish.log
+
+# The layer map and technology LEF come from the platform's KLayout
+# technology, whose LEF paths count from the folder of the DEF
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) --reference-dir $(BUILD_DIR)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt
+	$(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(PLATFORM_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/8_gds.log
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

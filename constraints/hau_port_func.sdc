@@ -134,8 +134,9 @@ set_output_delay {*}$outside -min 0 $core_scan_out
 set_output_delay {*}$outside -max $top_share $core_scan_out
 
 foreach {chain clock} {0 rx_clk 1 tx_clk} {
-    set_input_delay  -clock $clock -min 0 [get_ports "scan_in\[$chain\]"]
-    set_input_delay  -clock $clock -max $top_share [get_ports "scan_in\[$chain\]"]
-    set_output_delay -clock $clock -min 0 [get_ports "scan_out\[$chain\]"]
-    set_output_delay -clock $clock -max $top_share [get_ports "scan_out\[$chain\]"]
+    set link_outside [at_mean_arrival $clock]
+    set_input_delay  {*}$link_outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$link_outside -max $top_share [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$link_outside -min 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$link_outside -max $top_share [get_ports "scan_out\[$chain\]"]
 }

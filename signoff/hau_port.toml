@@ -6,7 +6,8 @@ design  = "designs/hau_port.json"
 
 [files]
 synth = "build/hau_port/1_synth.v"
-def   = "build/hau_port/4_place.def"
+def   = "build/hau_port/final.def"
+gds   = "build/hau_port/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -105,3 +106,52 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# The PHY resets are asynchronous and each reaches only its own three-stage
+# reset synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+to     = ["u_rx_reset_sync.stages"]
+reason = "rx_clk reset from the PHY, taken by its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["tx_rst_n"]
+to     = ["u_tx_reset_sync.stages"]
+reason = "tx_clk reset from the PHY, taken by its reset synchronizer"
+
+# Each FIFO reset bridge passes its request and its echo between the two
+# clocks through three-stage reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+stages = 3
+from   = ["u_rx_reset_bridge.hold_a", "u_rx_reset_bridge.hold_b",
+          "u_rx_reset_bridge.u_seen_in_a.stages[2]", "u_rx_reset_bridge.u_seen_in_b.stages[2]",
+          "u_tx_reset_bridge.hold_a", "u_tx_reset_bridge.hold_b",
+          "u_tx_reset_bridge.u_seen_in_a.stages[2]", "u_tx_reset_bridge.u_seen_in_b.stages[2]"]
+reason = "reset request and echo of the joint FIFO reset, held until echoed back"
+
+# Gray-coded FIFO pointers, one two-flop synchronizer per bit. Its stages
+# are cleared by the joint FIFO reset of their own side.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
+gated_by = ["u_rx_reset_bridge.hold_a", "u_rx_reset_bridge.hold_b",
+            "u_rx_reset_bridge.u_echo_in_a.stages[2]", "u_rx_reset_bridge.u_echo_in_b.stages[2]",
+            "u_rx_reset_bridge.u_seen_in_a.stages[2]", "u_rx_reset_bridge.u_seen_in_b.stages[2]",
+            "u_tx_reset_bridge.hold_a", "u_tx_reset_bridge.hold_b",
+            "u_tx_reset_bridge.u_echo_in_a.stages[2]", "u_tx_reset_bridge.u_echo_in_b.stages[2]",
+            "u_tx_reset_bridge.u_seen_in_a.stages[2]", "u_tx_reset_bridge.u_seen_in_b.stages[2]"]
+reason   = "Gray pointers of the RX and TX FIFOs, one bit changes per step"
+
+# FIFO words are read only at entries that the synchronized write pointer
+# has passed, and stay unchanged until the synchronized read pointer frees them
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_fifo.g_entry[*].stored", "u_tx_fifo.g_entry[*].stored"]
+reason = "FIFO words, selected by the read pointer behind the synchronized write pointer"

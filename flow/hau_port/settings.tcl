@@ -94,8 +94,53 @@ set PORT_BUFFER_CELL       BUFx3_ASAP7_75t_L
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set CLOCK_WIRE_LAYER          M5
+set CTS_BUFFERS               {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set CTS_ROOT_BUFFER           BUFx12_ASAP7_75t_L
+set CLOCK_PIN                 CLK
+
+# Link clocks: one leaf per lane group, straight behind the clock mux
+set RX_CLOCK_MUX              u_rx_clock_mux.u_select
+set TX_CLOCK_MUX              u_tx_clock_mux.u_select
+set CLOCK_OUTPUT_PIN          Y
+set CLOCK_MUX_MASTER          AO22x2_ASAP7_75t_SL
+set LANE_ROOT_BUFFER          BUFx12_ASAP7_75t_SL
+set LANE_LEAF_BUFFER          BUFx4_ASAP7_75t_SL
+set LANE_LEAF_INPUT_PIN       A
+
+# Forwarded clock delay line, ahead of the inverter
+set FORWARD_CLOCK             tx_fwd_clk
+set FORWARD_INVERTER          u_tx_launch/u_forward_inverter.u_inverter
+set FORWARD_INVERTER_INPUT    A
+set FORWARD_DELAY_BUFFER      BUFx2_ASAP7_75t_L
+set FORWARD_DELAY_MAX_STAGES  16
+set FORWARD_BALANCE_TOLERANCE 40
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set SETUP_MARGIN              10
+set HOLD_MARGIN               15
+set ROUTED_HOLD_MARGIN        5
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+# The kit states no antenna rules and has no diode cell, so the route
+# stage only counts violations here
+set ANTENNA_DIODE_CELL        {}
+set ANTENNA_RATIO_MARGIN      20
+set FILL_CELLS                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                               FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
 # Stage from which the top's LEF and timing models are written
-set ABSTRACT_SOURCE 4_place
+set ABSTRACT_SOURCE final

@@ -25,10 +25,10 @@ proc read_lefs {} {
 
 # Cell libraries, then the macros' views of the same corner
 proc read_libraries {{corner slow}} {
-    if {$corner eq "fast"} {
-        set libs [concat $::env(LIB_FAST) [setting MACRO_LIBS_FAST]]
-    } else {
-        set libs [concat $::env(LIB_SLOW) [setting MACRO_LIBS_SLOW]]
+    switch $corner {
+        fast    { set libs [concat $::env(LIB_FAST) [setting MACRO_LIBS_FAST]] }
+        typical { set libs [concat $::env(LIB_TYPICAL) [setting MACRO_LIBS_TYPICAL]] }
+        default { set libs [concat $::env(LIB_SLOW) [setting MACRO_LIBS_SLOW]] }
     }
     foreach lib $libs {
         read_liberty $lib

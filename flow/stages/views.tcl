@@ -25,7 +25,10 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 
-# One corner in each session, so that every arc is that corner's own
+# One corner in each session, so that every arc is that corner's own. The
+# tree is built, so clocks are propagated over the extracted wires.
+set ::clock_tree_built 1
 load_checkpoint $ABSTRACT_SOURCE $view [file join $views_dir ${design}_views.sdc]
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_timing_model -library_name ${design}_$view [file join $views_dir ${design}_$view.lib]

@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock trees, constraints on the built tree, setup repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_checkpoint 4_place
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
+                   -clock  $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# The platform prices clock wires at the lowest layers' resistance. Trees
+# are routed on the top signal layer, so they are priced there.
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+estimate_parasitics -placement
+
+# Branches that the level builds by hand
+set branches [file join $flow_dir $design clock_tree.tcl]
+if {[file exists $branches]} {
+    source $branches
+    build_clock_branches
+}
+
+# Trees
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
+    -no_gate_clones
+detailed_placement
+
+# Port budgets count from the built tree's mean arrival, so the constraints
+# are read again on it
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_slack 5_1_tree_built
+report_clock_latency > [report_file 5_1_tree_latency.rpt]
+
+# Electrical and setup repair at the slow corner
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+detailed_placement
+
+# Forwarded clocks are balanced against the repaired launch paths
+if {[info procs balance_forwarded_clock] ne ""} {
+    estimate_parasitics -placement
+    balance_forwarded_clock
+}
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_clock_slack 5_1_tree
+report_clock_latency >> [report_file 5_1_tree_latency.rpt]
+if {[info procs report_link_clocks] ne ""} {
+    report_link_clocks [report_file 5_1_tree_link_clocks.rpt]
+}
+save_checkpoint 5_1_tree

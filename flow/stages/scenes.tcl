@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# scenes.tcl  Checkpoint timed in every mode at both corners
+# ----------------------------------------------------------------------------
+
+set modes   [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
+set corners {slow fast}
+
+proc corner_libraries {corner} {
+    if {$corner eq "fast"} {
+        return [concat $::env(LIB_FAST) [setting MACRO_LIBS_FAST]]
+    }
+    concat $::env(LIB_SLOW) [setting MACRO_LIBS_SLOW]
+}
+
+# Clocks are propagated from the tree on, and the constraints are read on
+# the built tree so that port budgets follow it
+proc load_scenes {name} {
+    read_db [file join $::build_dir $name.odb]
+    foreach corner $::corners {
+        foreach lib [corner_libraries $corner] {
+            read_liberty $lib
+        }
+    }
+
+    set ::clock_tree_built 1
+    foreach {mode sdc} $::modes {
+        read_sdc -mode $mode $sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    foreach {mode sdc} $::modes {
+        foreach corner $::corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        }
+    }
+    set_mode [lindex $::modes 0]
+
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer $::CLOCK_WIRE_LAYER
+    set_dont_use $::DONT_USE_CELLS
+}
+
+# Worst setup and hold slack of each scene
+proc report_scene_slack {stage} {
+    set report [open [report_file ${stage}_scenes.rpt] w]
+    puts $report [format "%-12s %12s %12s" scene setup_ps hold_ps]
+    foreach {mode sdc} $::modes {
+        foreach corner $::corners {
+            set scene ${mode}_$corner
+            set setup [lindex [find_timing_paths -scenes $scene -path_delay max -sort_by_slack] 0]
+            set hold  [lindex [find_timing_paths -scenes $scene -path_delay min -sort_by_slack] 0]
+            set line  [format "%-12s %12.1f %12.1f" $scene [get_property $setup slack] [get_property $hold slack]]
+            puts "$stage slack $line"
+            puts $report $line
+        }
+    }
+    close $report
+}
+
+# Setup repair only where a scene misses the margin: a repair of a design
+# that meets it resizes cells for area, and moves paths that were balanced
+proc repair_setup_misses {} {
+    set worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+    if {$worst < $::SETUP_MARGIN} {
+        repair_timing -setup -setup_margin $::SETUP_MARGIN
+    } else {
+        puts [format "setup repair skipped: worst slack %.1f ps" $worst]
+    }
+}
