@@ -438,3 +438,9 @@ PICTURE_STAGE ?= 4_place
 picture: $(BUILD_DIR)/$(PICTURE_STAGE).def scripts/layout_picture.tcl
 	PICTURE_DEF=$(BUILD_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(BUILD_DIR)/reports/$(DESIGN)_$(PICTURE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+
+include model/model.mk

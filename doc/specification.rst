@@ -364,8 +364,9 @@ its lines was answered with a page fault during the walk or its
 resume-pending flag is set again. It then stays parked, and a pending resume
 starts another walk. A line allocated in the cycle in which the context is
 unparked, or later, is queued as usual. While a context is being walked,
-none of its lines is delivered or freed. The walker serves one context at a
-time.
+none of its lines is delivered or freed. A walk starts only when no line of
+the context is on the read return, because a line's slot is freed after its
+last beat. The walker serves one context at a time.
 
 5.5 Delivery
 ------------
@@ -375,7 +376,9 @@ head line is done. A read line is returned as four beats from bank pairs
 (0,1), (2,3), (4,5) and (6,7). A write line is returned as one completion
 beat. The slot is then freed, and the link table gives the context's next
 head. The four beats of a read line are never interleaved with other
-transfers.
+transfers. A delivery that takes a context's tail line in the cycle of an
+allocation to that context reads the next head from the link table, and the
+bypass of section 8 returns the new slot.
 
 5.6 Order at one address
 ------------------------
@@ -659,9 +662,11 @@ The SRAMs have a typical-only timing view, so every figure that depends on
 them is an estimate and the 10% derate applies.
 
 The link table serves delivery reads first. Appends wait in a two-entry
-queue, and the walker takes idle cycles. Every delivery or walker read is
-compared with the queued appends and the write in progress, and takes the
-newest matching next slot from them.
+queue, and allocation waits while the queue is full. The walker takes idle
+cycles. Every delivery or walker read is compared, when its data returns,
+with the queued appends, including one queued in the read's own cycle, and
+with the write in progress, and takes the newest matching next slot from
+them.
 
 9 Latency
 =========

@@ -1,0 +1,404 @@
+.. ----------------------------------------------------------------------------
+.. protocol_models.rst  Murphi models of the line protocol and response pipeline
+.. ----------------------------------------------------------------------------
+
+=================================
+Ankobra-HAU protocol models
+=================================
+
+1 Models
+========
+
+The line protocol and the response pipeline of Ankobra-HAU are checked in two
+Murphi models with the explicit-state model checker Rumur. Both models are
+written from the specification, sections 5, 7 and 8, at the smallest size at
+which requests collide.
+
+- ``model/line_protocol.m`` holds the messages between engine, top, port and
+  host. A message that its receiver does not expect in its present state is
+  an error.
+- ``model/response_pipeline.m`` holds the top's response and delivery
+  pipeline cycle by cycle, with its tables and only the stalls and bypasses
+  that the specification states.
+
+``make model`` generates each checker with Rumur, compiles it with
+``cc -O2 -mcx16`` and runs it. The fragment is ``model/model.mk``, and its
+products go to ``build/model/``. A run fails on any error that Rumur reports,
+on a non-zero exit and on a run longer than 300 s. The models do not run in
+CI. Rumur comes from the Debian package ``rumur``.
+
+Deadlock is checked as Rumur's stuttering deadlock. It is a reachable state in
+which every enabled rule leaves the state unchanged. Rumur's ``liveness``
+property was tried first, but its proof step handled about 200 states a
+second and could not finish at these sizes.
+
+2 Line protocol model
+=====================
+
+2.1 Contents
+------------
+
+The model's actors and what each of them does are given in the following
+table.
+
+===========  ===================================================================
+Actor        Rules
+===========  ===================================================================
+Engine       Issues one-line read or write commands into the command register,
+             resumes a parked context, returns pull data in request order
+Top          Allocates the lowest free slot, appends the line to its context
+             chain, issues from the issue queue and the retry queue, spends
+             retry credits, parks, walks and unparks contexts, delivers the
+             head line of a context
+Port         Takes a line when it holds a request credit and replay room,
+             pulls write data before each send and each replay, sends
+             requests and link packets, replays on NAK and on ack timeout,
+             applies the link field of every good packet, holds a commit
+             while a pull for its slot is outstanding, runs the link
+             initialization
+Host         Accepts requests in sequence, answers held requests out of order
+             with done, retry or page fault, returns request credits, grants
+             retry credits, replays responses on NAK and on ack timeout,
+             repeats its link field, answers the init packet
+Link         Delivers, corrupts or loses each packet, within an error budget
+Core reset   Clears the top and the port's clk_core state and takes the link
+             down until the init exchange is complete
+===========  ===================================================================
+
+A packet is received in the step that sends it, or it arrives with a bad
+CRC, or it is lost. The link keeps packets in order and each receiver takes
+one in every cycle, so time in flight has the same effect as a later send.
+Sequence numbers and the cumulative credit counts are kept modulo 4. Each of
+the four counter families is rotated after every step so that the host's own
+counter stays at zero, which folds states that differ only by an offset.
+
+2.2 Sizes
+---------
+
+The sizes that ``make model`` checks are given in the following table. They
+are set as constants at the top of the model.
+
+==============================  =====  ===============================================
+Constant                        Value  Note
+==============================  =====  ===============================================
+SLOTS                           2      Slots in the pool
+CONTEXTS                        1      Contexts
+SEQUENCES                       4      Sequence numbers in each direction
+REPLAY_DEPTH                    2      Replay entries at the port and at the host
+HOST_CREDITS                    2      Request credits granted at initialization
+COUNT_MODULUS                   4      Range of the cumulative credit counts
+PULL_DEPTH                      2      Pull requests outstanding at the engine
+LINK_ERRORS                     1      Packets lost or corrupted in one run
+CORE_RESETS                     0      Core resets in one run
+WRITES                          1      Write commands allowed
+==============================  =====  ===============================================
+
+2.3 Checks
+----------
+
+The properties of the line protocol model are given in the following table.
+
+=================  ==============================================================================
+Property           Check
+=================  ==============================================================================
+Ownership          Every live line sits in its context chain. A line is queued exactly while it
+                   sits in the issue queue, and waits for retry exactly while it sits in the
+                   retry queue. A retry-pending line is only in retry wait or held
+Single request     The host never holds two requests for one slot. A commit is accepted only for
+                   a sent line
+Slot reuse         A slot is allocated only when no host request, unaccepted response, replay
+                   entry, held commit or pull can still complete, resend or pull it. At link up
+                   the host holds nothing of an earlier link
+Data               Every pull is presented and returned for a live write line
+Credits            The host never receives a request beyond its grant. A retried line reaches
+                   the host only after a retry credit was granted for it. The block never counts
+                   more request credits than the host granted
+Order              A line leaves the issue queue only when no older line of its context is held,
+                   or faulted and not yet passed by the walker. A retried line may overtake
+Deadlock           No reachable state in which nothing changes (Rumur's stuttering deadlock)
+=================  ==============================================================================
+
+An ack timeout is taken only when the other side has nothing left to send,
+and again only after an ack has moved or a packet was lost. A recovery that
+needs repeated timeouts without progress then ends in a state that only
+repeats itself, which the deadlock check reports.
+
+2.4 What it leaves out
+----------------------
+
+The model stays under five minutes only at one context, two slots and one
+link error. It leaves out the following.
+
+- A second context, which ``model/response_pipeline.m`` covers in the top's
+  tables.
+- Three slots together with a link error. Three slots without link errors
+  were checked in a hand run of 15 minutes (section 4).
+- Two link errors in one run. Loss of both the ack-carrying link packet and
+  the NAK that follows it is therefore not checked (section 6).
+- The core reset. The initialization exchange is in the model but is checked
+  only in hand runs with ``CORE_RESETS`` set to 1 (section 4).
+- More than one port, lines of several fragments, the command identifier,
+  data values, and cycle timing.
+
+3 Response pipeline model
+=========================
+
+3.1 Contents
+------------
+
+Each rule firing is one cycle of clk_core. A cycle takes at most one outside
+event, and the pipeline's own units act in the same cycle. The units and
+tables of the model are given in the following table.
+
+====================  ============================================================================
+Unit or table         Model
+====================  ============================================================================
+Free list             Per-slot state, lowest free slot first, a slot freed in a cycle is free
+                      from the next
+Tag table             Context and read or write per slot
+Link table            One 1RW RAM. A read returns its data in the next cycle. Delivery reads come
+                      first, then the oldest queued append, then the walker
+Append queue          Two entries. Every read is compared with the queue when its data returns
+                      and takes the newest match, which covers the append being written
+Head and tail         Registers per context, changed in the cycle of allocation. A line
+                      allocated to an empty chain becomes its head at once
+Banks                 One flag per slot for the rows of its line, marking stale data, data of
+                      another line, or the line's own data
+Port chunk stream     One packet at a time. Its chunk, then the commit one cycle later. A chunk
+                      is written only into a read line in the sent state. A packet with a bad CRC
+                      names a read line in flight, writes its chunk and is discarded
+Delivery              Picks any context whose head is done and that is not being walked. A read
+                      line takes two beats and a write line one, and the slot is freed after
+                      the last beat. The next head comes from a link table read
+Park and resume       A fault parks the context. A resume marks it. The walk starts when none of
+                      its lines is queued and no line of it is being delivered
+Walker                Reads the chain from head to tail on idle link table cycles and requeues
+                      held and faulted lines. A line allocated in the cycle that unparks its
+                      context is queued
+====================  ============================================================================
+
+The outside events are a line allocation, a line leaving its issue queue
+(made held if its context is parked and not being walked), a resume, and the
+header of a response (read done, write done, page fault, or a packet with a
+bad CRC).
+
+3.2 Sizes
+---------
+
+The sizes of the response pipeline model are given in the following table.
+
+==============  =====  =====================================================
+Constant        Value  Note
+==============  =====  =====================================================
+SLOTS           3      Slots, link table rows and bank rows
+CONTEXTS        2      Contexts
+CHUNKS          1      Chunk flags per read line, standing for all eight banks
+APPEND_DEPTH    2      Entries of the append queue
+BAD_PACKETS     1      Responses with a bad CRC in one run
+==============  =====  =====================================================
+
+3.3 Checks
+----------
+
+The properties of the response pipeline model are given in the following
+table.
+
+================  ============================================================================
+Property          Check
+================  ============================================================================
+Link pointers     Every link table read, after the bypass, gives the next slot of the chain.
+                  An unwritten RAM row is undefined, so using one is an error
+Order             The delivered line is the head of its chain
+No leak           Every live slot is in exactly one chain or in delivery. The head and tail
+                  registers match the chain
+Walker            The walker never stands on a slot outside the chain it walks
+Data              A read line is delivered only with its own data in every chunk
+Commit            A commit is accepted only for a sent line
+Deadlock          No reachable state in which nothing changes
+================  ============================================================================
+
+3.4 What it leaves out
+----------------------
+
+The model leaves out the retry queue and retry credits, the tag table read
+timing, the crossbar's chunk staging and the delivery's wait for it, the bank
+arbiter and read mux, engine back-pressure on the read return, and more than
+one port. At most one outside event happens in a cycle, so an allocation and
+a commit never fall in the same cycle. A read line takes two beats instead
+of four, and its eight chunks are one flag. A line leaves its issue queue in
+any order. With two chunk flags a line the model ran past five minutes.
+
+4 Runs
+======
+
+The command ``make -f model/model.mk model`` was run from a clean
+``build/model`` on the 15-core build machine, shared with other jobs (load
+about 14), with four checker threads. It took 240 s in all, generation and
+compilation included. The results are given in the following table.
+
+==================  ==========  ===========  ======
+Model               States      Rules fired  Time
+==================  ==========  ===========  ======
+line_protocol       10,368,843  46,813,881   71 s
+response_pipeline    7,602,421  28,060,578   149 s
+==================  ==========  ===========  ======
+
+Larger sizes of the line protocol model were run by hand, with the
+constants changed and the same four threads. They are given in the
+following table.
+
+==============================================  ================================  ======
+Sizes changed                                   Result                            Time
+==============================================  ================================  ======
+CORE_RESETS 1, LINK_ERRORS 0                    958,881 states, no error          7 s
+CORE_RESETS 1                                   20,790,522 states, no error       164 s
+SLOTS 3, LINK_ERRORS 0                          82,195,296 states, no error       912 s
+==============================================  ================================  ======
+
+5 Counterexamples
+=================
+
+The models found the following faults in the rules as first written. The
+specification, section 5.4, holds the fixes of M1 and M2, and section 6 lists
+the rules that it does not yet state.
+
+M1, a fault during the resume walk
+   Context 0 holds lines A and B in two slots. A faults and the context is
+   parked. The resume starts the walk, the walker requeues A, A is sent and
+   faults again before the walker passes the tail. The walker passes the
+   tail and unparks the context while A is faulted. The engine's resume for
+   the second fault finds the context unparked and has no effect, B and the
+   next command wait behind A, and the pool stays full. Fix: a line that
+   faults during the walk, or a resume marked during it, keeps the context
+   parked when the walk ends, and a marked resume starts a new walk. The
+   first version of the line protocol model found this as a deadlock. With
+   the fix removed, the final model reports it after 18,933 states through
+   the order check, when B leaves the issue queue behind the faulted A.
+
+M2, an allocation in the cycle that ends the walk
+   Context 0 holds one faulted line in slot 0 and is resumed. In the cycle
+   in which the walker stands on slot 0, which is the tail, a new line of
+   context 0 takes slot 1. The context is still parked, so slot 1 is made
+   held. The walker compares its position with the tail register, which
+   still names slot 0, ends the walk and unparks the context. Slot 1 stays
+   held with no walk to requeue it. Fix: a line allocated in the cycle in
+   which its context is unparked is queued as usual. The first version of
+   the response pipeline model found this as a deadlock after 3,756,344
+   states, and the final model finds it after 1,169,723 states with the fix
+   removed.
+
+M3, the tail delivered in the cycle of an allocation
+   Context 1 holds one done write line in slot 0. In one cycle the delivery
+   takes slot 0, which is also the tail, and a new line of context 1 takes
+   slot 1. The allocation sees a non-empty chain and queues the append from
+   slot 0 to slot 1. A delivery that empties the chain because its line was
+   the tail loses slot 1, which is then in no chain. Fix: a delivery that
+   takes the tail in the cycle of an allocation to the same context reads
+   the next head like any other delivery, and the append bypass answers
+   with the new slot. This rule was written into the model before its first
+   run, and removing it fails after 2,467 states (section 7).
+
+The order check first failed on a retried line. Context 0 is being walked,
+and an older line is held and not yet reached by the walker, when a younger
+line that was sent before the fault is answered retry and is sent again from
+the retry queue. The specification, section 5.6, lets a retry overtake, so
+the order check was limited to the issue queue.
+
+The testbench scenario for each counterexample, found or shown by a seeded
+fault, is given in the following table.
+
+=============================================================  ========================
+Counterexample                                                 Testbench scenario
+=============================================================  ========================
+Link table read overtakes a queued append                      R1
+Resume behind a full pool with a faulted head                  R2
+Retry credit lost on an otherwise idle port                    R5 and C1
+Old line still held by the host at link up                     C2
+Walker follows a freed slot into another chain                 C3
+Pull after the write completed                                 C4
+Held retried line sent without a retry credit                  C5
+Younger line sent before the faulted line after a resume       C6
+Fault during the resume walk                                   M1
+Allocation in the cycle that ends the walk                     M2
+Tail delivered in the cycle of an allocation                   M3
+=============================================================  ========================
+
+6 Decisions
+===========
+
+The model writer had to decide the following, where the specification does
+not say. Each is a rule of the models.
+
+- A delivery that takes the tail line in the cycle of an allocation to the
+  same context reads the next head through the bypass (M3).
+- Allocation waits while the append queue is full. The specification gives
+  the queue two entries but no stall. The queue is seen full in the model,
+  but a third append while it was full was not reached (section 7).
+- The link table bypass is compared when the read data returns, against the
+  queued appends including the one being written in that cycle. A
+  comparison in the cycle of the read address would miss an append queued
+  in that same cycle.
+- The walk starts only when no line of the context is being returned on the
+  read return, so that the line is not freed during the walk.
+- The port applies the link field of a response before its commit, so the
+  ack frees the replay entry and drops a pull that is not yet presented. The
+  line protocol model holds a commit only while a pull for its slot is
+  presented or outstanding. The specification's four-entry commit queue,
+  which holds every commit but a read's done, is not modelled.
+- The block takes the initial grant of the init acknowledge as available
+  credits and its counts as the base for later differences.
+- The host's link packet every 256 idle cycles is modelled as one repeat
+  after each packet to the block that was lost or corrupted. A repeat of
+  counts that the block has already seen changes nothing.
+
+Two link errors in one run were not checked. With both the block's
+ack-carrying link packet and the NAK that follows lost, the block drops the
+host's replayed duplicates without a new ack, because it sends only one NAK
+until the expected packet arrives. The host's replay buffer then stays full
+unless the block has a request to carry the ack. A receiver that drops a
+duplicate should send its current ack again in a link packet.
+
+7 Seeded faults
+===============
+
+Each model was run with deliberate faults, one at a time, in copies outside
+the repository, to see that its checks fail. The faults, Rumur's reports and
+the states searched up to the report are given in the following table.
+
+==================  ======================================================  =================================================  ==========
+Model               Fault                                                   Rumur report                                       States
+==================  ======================================================  =================================================  ==========
+line_protocol       Retry-pending bit cleared when a line is made held      Assertion failed: retried line sent without a      50,056
+                                                                            retry credit
+line_protocol       Walker queues a retry-pending line on the issue queue   invariant "a retry-pending line waits for a        3,446
+                                                                            retry credit" failed
+line_protocol       No link field repeat after a corrupted packet           deadlock                                           114,463
+line_protocol       Commit not held while a pull is outstanding             Assertion failed: pull data for a line the         42,171
+                                                                            engine has released
+line_protocol       Walk starts while lines of the context are queued       Assertion failed: line sent ahead of an older      2,233
+                                                                            line of its context
+line_protocol       Context unparked at the end of every walk               Assertion failed: line sent ahead of an older      18,933
+                                                                            line of its context
+line_protocol       Lines queued by the walker made held again              Assertion failed: line sent ahead of an older      894
+                                                                            line of its context
+line_protocol       Resume waits behind a pending command                   deadlock                                           2,022
+line_protocol       Host keeps its held requests at an init                 Assertion failed: link up while the host holds     1,934
+                    (CORE_RESETS 1)                                         an old line
+response_pipeline   No append bypass                                        read of undefined value in read.data               4,752
+response_pipeline   Delivery allowed while the context is walked            Assertion failed: walker left its context chain    4,126
+response_pipeline   Tail delivery empties the chain despite an allocation   read of undefined value in context_state[x].head   2,467
+                                                                            within property "head and tail registers match
+                                                                            the chain"
+response_pipeline   Line allocated while unparking is made held             deadlock                                           1,169,723
+response_pipeline   Context unparked at the end of every walk               deadlock                                           240,143
+==================  ======================================================  =================================================  ==========
+
+The traces behind the seeded faults are the cases of section 5. Without the
+commit hold, for example, a write is sent, the host's link packet with its
+ack is corrupted, the port replays on its ack timeout and presents the pull,
+the host answers done, the line is delivered and freed, and the engine is
+then asked for the pull's data. Without the bypass, a delivery takes the
+next head from a link table row whose append is still queued. An invariant
+that the append queue is never full failed after 2,404 states, so the queue
+does fill. Removing the allocation stall gave no error in 290 s at two
+chunk flags a line, so its need is not shown at these sizes.

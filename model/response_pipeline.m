@@ -1,0 +1,540 @@
+-- ----------------------------------------------------------------------------
+-- response_pipeline.m  Response and delivery pipeline of the top, by cycle
+-- ----------------------------------------------------------------------------
+
+-- ============================================================================
+-- Sizes
+-- ============================================================================
+
+const
+  SLOTS        : 3;
+  CONTEXTS     : 2;
+  CHUNKS       : 1;
+  APPEND_DEPTH : 2;
+  BAD_PACKETS  : 1;
+
+type
+  slot_t    : 0..SLOTS-1;
+  context_t : 0..CONTEXTS-1;
+  chunk_t   : 0..CHUNKS-1;
+  length_t  : 0..SLOTS;
+
+  line_state_t : enum { FREE, QUEUED, SENT, HELD, FAULTED, DONE, DELIVERING };
+  chunk_state_t: enum { STALE, FOREIGN, OWN };
+  event_t      : enum { E_IDLE, E_ALLOCATE, E_ISSUE, E_RESUME, E_READ_DONE, E_WRITE_DONE, E_FAULT, E_BAD };
+  owner_t      : enum { DELIVERY, WALKER };
+
+  -- chunk k of slot s stands for row s of bank k
+  line_t: record
+    state   : line_state_t;
+    context : context_t;
+    write   : boolean;
+    chunk   : array [chunk_t] of chunk_state_t;
+  end;
+
+  append_t: record
+    address : slot_t;
+    next    : slot_t;
+  end;
+
+  -- The chain array is the reference order that the head and tail
+  -- registers and the link table must reproduce.
+  context_state_t: record
+    nonempty       : boolean;
+    head           : slot_t;
+    tail           : slot_t;
+    head_pending   : boolean;
+    parked         : boolean;
+    resume_pending : boolean;
+    refaulted      : boolean;
+    length         : length_t;
+    chain          : array [0..SLOTS-1] of slot_t;
+  end;
+
+  walker_t: record
+    active       : boolean;
+    context      : context_t;
+    position     : slot_t;
+    read_pending : boolean;
+  end;
+
+  read_t: record
+    valid   : boolean;
+    owner   : owner_t;
+    context : context_t;
+    address : slot_t;
+    data    : slot_t;
+  end;
+
+  delivery_t: record
+    busy       : boolean;
+    slot       : slot_t;
+    beats_left : 0..2;
+  end;
+
+  stream_t: record
+    active    : boolean;
+    slot      : slot_t;
+    good      : boolean;
+    data      : boolean;
+    fault     : boolean;
+    chunks    : 0..CHUNKS;
+  end;
+
+var
+  line          : array [slot_t] of line_t;
+  link          : array [slot_t] of slot_t;
+  append        : record count: 0..APPEND_DEPTH; entry: array [0..APPEND_DEPTH-1] of append_t; end;
+  context_state : array [context_t] of context_state_t;
+  walker        : walker_t;
+  read          : read_t;
+  delivery      : delivery_t;
+  stream        : stream_t;
+  bad_left      : 0..BAD_PACKETS;
+
+-- ============================================================================
+-- Reference chains
+-- ============================================================================
+
+function chain_successor(c: context_t; s: slot_t): slot_t;
+begin
+  for i: 0..SLOTS-2 do
+    if i + 1 < context_state[c].length then
+      if context_state[c].chain[i] = s then
+        return context_state[c].chain[i + 1];
+      end;
+    end;
+  end;
+  error "no successor in the reference chain";
+end;
+
+function in_chain(c: context_t; s: slot_t): boolean;
+begin
+  return exists i: 0..SLOTS-1 do i < context_state[c].length & context_state[c].chain[i] = s end;
+end;
+
+procedure chain_pop(c: context_t);
+begin
+  for i: 0..SLOTS-2 do
+    if i + 1 < context_state[c].length then
+      context_state[c].chain[i] := context_state[c].chain[i + 1];
+    end;
+  end;
+  context_state[c].length := context_state[c].length - 1;
+  undefine context_state[c].chain[context_state[c].length];
+end;
+
+-- ============================================================================
+-- Link table read with the append bypass
+-- ============================================================================
+
+-- A read returns on the cycle after its address was taken. The queued
+-- appends, the one being written included, are searched newest first, and
+-- the RAM data is used only when none matches.
+function link_read(address: slot_t): slot_t;
+var
+  found: boolean;
+  next: slot_t;
+begin
+  found := false;
+  for i: 0..APPEND_DEPTH-1 do
+    if i < append.count then
+      if append.entry[i].address = address then
+        found := true;
+        next := append.entry[i].next;
+      end;
+    end;
+  end;
+  if found then
+    return next;
+  end;
+  return read.data;
+end;
+
+procedure ram_read(owner: owner_t; c: context_t; address: slot_t);
+begin
+  read.valid := true;
+  read.owner := owner;
+  read.context := c;
+  read.address := address;
+  if isundefined(link[address]) then
+    undefine read.data;
+  else
+    read.data := link[address];
+  end;
+end;
+
+-- ============================================================================
+-- Conditions and slot release
+-- ============================================================================
+
+function deliverable(c: context_t): boolean;
+begin
+  return context_state[c].nonempty & !context_state[c].head_pending &
+         line[context_state[c].head].state = DONE &
+         !(walker.active & walker.context = c);
+end;
+
+function queued_lines(c: context_t): boolean;
+begin
+  return exists s: slot_t do line[s].state = QUEUED & line[s].context = c end;
+end;
+
+function free_slot_exists(): boolean;
+begin
+  return exists s: slot_t do line[s].state = FREE end;
+end;
+
+procedure free_line(s: slot_t);
+begin
+  line[s].state := FREE;
+  undefine line[s].context;
+  undefine line[s].write;
+  undefine line[s].chunk;
+end;
+
+-- ============================================================================
+-- Start
+-- ============================================================================
+
+startstate "reset"
+begin
+  for s: slot_t do
+    free_line(s);
+  end;
+  undefine link;
+  append.count := 0;
+  undefine append.entry;
+  for c: context_t do
+    context_state[c].nonempty := false;
+    undefine context_state[c].head;
+    undefine context_state[c].tail;
+    context_state[c].head_pending := false;
+    context_state[c].parked := false;
+    context_state[c].resume_pending := false;
+    context_state[c].refaulted := false;
+    context_state[c].length := 0;
+    undefine context_state[c].chain;
+  end;
+  walker.active := false;
+  undefine walker.context;
+  undefine walker.position;
+  undefine walker.read_pending;
+  undefine read;
+  read.valid := false;
+  delivery.busy := false;
+  undefine delivery.slot;
+  undefine delivery.beats_left;
+  stream.active := false;
+  undefine stream;
+  stream.active := false;
+  bad_left := BAD_PACKETS;
+end;
+
+-- ============================================================================
+-- One clock cycle
+-- ============================================================================
+
+-- Each rule firing is one cycle of clk_core. The cycle takes at most one
+-- outside event: a line allocation, a line leaving its issue queue, a
+-- resume, or the header of a response on the port. The delivery pick, the
+-- link table port, the walker and the port's chunk stream run on their own
+-- in the same cycle. Decisions use the registers as they stood at the start
+-- of the cycle, except that link table data returning in the cycle is used
+-- by its owner at once.
+ruleset event: event_t; a: slot_t; c: context_t; w: boolean; pick: context_t do
+  rule "cycle"
+    -- canonical parameters for events that do not use them
+    (event = E_IDLE | event = E_RESUME | event = E_ALLOCATE -> a = 0) &
+    (event != E_ALLOCATE & event != E_RESUME -> c = 0) &
+    (event != E_ALLOCATE -> w = false) &
+
+    -- event enables
+    (event = E_ALLOCATE -> free_slot_exists() & append.count < APPEND_DEPTH) &
+    (event = E_ISSUE -> line[a].state = QUEUED) &
+    (event = E_RESUME -> context_state[c].parked & !context_state[c].resume_pending) &
+    (event = E_READ_DONE | event = E_WRITE_DONE | event = E_FAULT | event = E_BAD -> !stream.active) &
+    (event = E_READ_DONE -> line[a].state = SENT & !line[a].write) &
+    (event = E_WRITE_DONE -> line[a].state = SENT & line[a].write) &
+    (event = E_FAULT -> line[a].state = SENT) &
+    (event = E_BAD -> bad_left > 0 & line[a].state = SENT & !line[a].write) &
+
+    -- the delivery picks one of the contexts that can go, if any
+    (delivery.busy | !(exists x: context_t do deliverable(x) end) -> pick = 0) &
+    (!delivery.busy & (exists x: context_t do deliverable(x) end) -> deliverable(pick))
+  ==>
+  var
+    start_delivery       : boolean;
+    delivery_read        : boolean;
+    delivered            : slot_t;
+    allocate_context     : boolean;
+    new_slot             : slot_t;
+    found                : boolean;
+    ram_busy             : boolean;
+    next                 : slot_t;
+    walk_context         : context_t;
+    old_tail             : slot_t;
+    old_nonempty         : boolean;
+    old_parked           : boolean;
+    old_append           : 0..APPEND_DEPTH;
+    stream_was_active    : boolean;
+    commit               : boolean;
+    old_delivery_busy    : boolean;
+    old_delivery_context : context_t;
+    can_deliver          : boolean;
+    unparked_context     : boolean;
+  begin
+    unparked_context := false;
+    can_deliver := !delivery.busy & exists x: context_t do deliverable(x) end;
+    old_append := append.count;
+    old_delivery_busy := delivery.busy;
+    if delivery.busy then
+      old_delivery_context := line[delivery.slot].context;
+    end;
+    stream_was_active := stream.active;
+    allocate_context := event = E_ALLOCATE;
+    if allocate_context then
+      old_nonempty := context_state[c].nonempty;
+      if old_nonempty then
+        old_tail := context_state[c].tail;
+      end;
+      old_parked := context_state[c].parked;
+    end;
+
+    -- read data from last cycle
+    if read.valid then
+      next := link_read(read.address);
+      if read.owner = DELIVERY then
+        assert context_state[read.context].length > 0 &
+               next = context_state[read.context].chain[0] "stale link pointer taken as the next head";
+        context_state[read.context].head := next;
+        context_state[read.context].head_pending := false;
+      else
+        assert next = chain_successor(read.context, read.address) "stale link pointer taken by the walker";
+        walker.position := next;
+        walker.read_pending := false;
+      end;
+      read.valid := false;
+      undefine read.owner;
+      undefine read.context;
+      undefine read.address;
+      undefine read.data;
+    end;
+
+    -- delivery beats, slot freed after the last one
+    start_delivery := false;
+    delivery_read := false;
+    if delivery.busy then
+      delivery.beats_left := delivery.beats_left - 1;
+      if delivery.beats_left = 0 then
+        free_line(delivery.slot);
+        delivery.busy := false;
+        undefine delivery.slot;
+        undefine delivery.beats_left;
+      end;
+    elsif can_deliver then
+      start_delivery := true;
+      delivered := context_state[pick].head;
+      assert context_state[pick].chain[0] = delivered "delivery out of chain order";
+      if !line[delivered].write then
+        assert forall k: chunk_t do line[delivered].chunk[k] = OWN end "read line delivered with data of another line";
+      end;
+      chain_pop(pick);
+
+      -- a delivery that takes the tail in the cycle of an append to the same
+      -- context reads the new head through the bypass
+      if context_state[pick].tail = delivered & !(allocate_context & c = pick) then
+        context_state[pick].nonempty := false;
+        undefine context_state[pick].head;
+        undefine context_state[pick].tail;
+      else
+        delivery_read := true;
+        context_state[pick].head_pending := true;
+        ram_read(DELIVERY, pick, delivered);
+      end;
+
+      if line[delivered].write then
+        free_line(delivered);
+      else
+        line[delivered].state := DELIVERING;
+        undefine line[delivered].chunk;
+        delivery.busy := true;
+        delivery.slot := delivered;
+        delivery.beats_left := 1;
+      end;
+    end;
+
+    -- link table port: delivery read, else the oldest append, else walker
+    ram_busy := delivery_read;
+    if !ram_busy & old_append > 0 then
+      ram_busy := true;
+      link[append.entry[0].address] := append.entry[0].next;
+      for i: 0..APPEND_DEPTH-2 do
+        if i + 1 < append.count then
+          append.entry[i] := append.entry[i + 1];
+        end;
+      end;
+      append.count := append.count - 1;
+      undefine append.entry[append.count];
+    end;
+
+    -- resume walker
+    if walker.active & !walker.read_pending then
+      walk_context := walker.context;
+      assert in_chain(walk_context, walker.position) "walker left its context chain";
+      if line[walker.position].state = HELD | line[walker.position].state = FAULTED then
+        line[walker.position].state := QUEUED;
+      end;
+      if walker.position = context_state[walk_context].tail then
+        walker.active := false;
+        undefine walker.context;
+        undefine walker.position;
+        undefine walker.read_pending;
+        context_state[walk_context].parked := context_state[walk_context].refaulted |
+                                              context_state[walk_context].resume_pending;
+        context_state[walk_context].refaulted := false;
+        unparked_context := !context_state[walk_context].parked;
+      elsif !ram_busy then
+        ram_busy := true;
+        walker.read_pending := true;
+        ram_read(WALKER, walk_context, walker.position);
+      end;
+    elsif !walker.active then
+      found := false;
+      for x: context_t do
+        if !found & context_state[x].parked & context_state[x].resume_pending & !queued_lines(x) &
+           !context_state[x].head_pending & !(start_delivery & pick = x) &
+           !(old_delivery_busy & old_delivery_context = x) then
+          found := true;
+          context_state[x].resume_pending := false;
+          context_state[x].refaulted := false;
+          if context_state[x].nonempty then
+            walker.active := true;
+            walker.context := x;
+            walker.position := context_state[x].head;
+            walker.read_pending := false;
+          else
+            context_state[x].parked := false;
+            unparked_context := true;
+            walk_context := x;
+          end;
+        end;
+      end;
+    end;
+
+    -- port chunk stream: one chunk or the commit per cycle
+    if stream_was_active then
+      commit := false;
+      if stream.data & stream.chunks < CHUNKS then
+        if line[stream.slot].state = SENT & !line[stream.slot].write then
+          if stream.good then
+            line[stream.slot].chunk[stream.chunks] := OWN;
+          else
+            line[stream.slot].chunk[stream.chunks] := FOREIGN;
+          end;
+        end;
+        stream.chunks := stream.chunks + 1;
+      else
+        commit := stream.good;
+        if commit then
+          assert line[stream.slot].state = SENT "commit for a slot that is not sent";
+          if stream.fault then
+            line[stream.slot].state := FAULTED;
+            if walker.active & walker.context = line[stream.slot].context then
+              context_state[line[stream.slot].context].refaulted := true;
+            end;
+            context_state[line[stream.slot].context].parked := true;
+          else
+            line[stream.slot].state := DONE;
+          end;
+        end;
+        undefine stream;
+        stream.active := false;
+      end;
+    end;
+
+    -- outside event
+    switch event
+    case E_ALLOCATE:
+      found := false;
+      for s: slot_t do
+        if !found & line[s].state = FREE then
+          found := true;
+          new_slot := s;
+        end;
+      end;
+      -- the old next pointer of a reused slot is never read again
+      undefine link[new_slot];
+      line[new_slot].context := c;
+      line[new_slot].write := w;
+      if !w then
+        for k: chunk_t do
+          line[new_slot].chunk[k] := STALE;
+        end;
+      end;
+      -- a line allocated in the cycle that unparks its context is queued
+      if old_parked & !(unparked_context & c = walk_context) then
+        line[new_slot].state := HELD;
+      else
+        line[new_slot].state := QUEUED;
+      end;
+      if old_nonempty then
+        append.entry[append.count].address := old_tail;
+        append.entry[append.count].next := new_slot;
+        append.count := append.count + 1;
+        context_state[c].tail := new_slot;
+        context_state[c].nonempty := true;
+      else
+        context_state[c].nonempty := true;
+        context_state[c].head := new_slot;
+        context_state[c].tail := new_slot;
+      end;
+      context_state[c].chain[context_state[c].length] := new_slot;
+      context_state[c].length := context_state[c].length + 1;
+
+    case E_ISSUE:
+      if context_state[line[a].context].parked & !(walker.active & walker.context = line[a].context) then
+        line[a].state := HELD;
+      else
+        line[a].state := SENT;
+      end;
+
+    case E_RESUME:
+      context_state[c].resume_pending := true;
+
+    case E_READ_DONE, E_WRITE_DONE, E_FAULT, E_BAD:
+      stream.active := true;
+      stream.slot := a;
+      stream.good := event != E_BAD;
+      stream.data := event = E_READ_DONE | event = E_BAD;
+      stream.fault := event = E_FAULT;
+      stream.chunks := 0;
+      if event = E_BAD then
+        bad_left := bad_left - 1;
+      end;
+
+    else
+    end;
+  end;
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+invariant "every live slot is in one chain or in delivery"
+  forall s: slot_t do
+    line[s].state = FREE |
+    (line[s].state = DELIVERING & delivery.busy & delivery.slot = s) |
+    (line[s].state != DELIVERING & in_chain(line[s].context, s) &
+     forall x: context_t do x = line[s].context | !in_chain(x, s) end)
+  end;
+
+invariant "head and tail registers match the chain"
+  forall x: context_t do
+    context_state[x].nonempty = (context_state[x].length > 0) &
+    (!context_state[x].nonempty | context_state[x].head_pending |
+       (context_state[x].length > 0 & context_state[x].head = context_state[x].chain[0])) &
+    (!context_state[x].nonempty | context_state[x].length = 0 |
+       context_state[x].tail = context_state[x].chain[context_state[x].length - 1])
+  end;
