@@ -1156,8 +1156,95 @@ package hau_test_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
-    // Run: cases_a, findings C1, C2 and C3
+    // Run: cases_a, findings C1, C2, C3, M1 and M2
     // ---------------------------------------------------------------------------
+
+    // The faulted head is sent again early in the walk and faults once more
+    // while the walker still requeues the held lines behind it
+    task run_fault_during_walk();
+      line_address_t faulted;
+      logic [31:0]   value;
+      int            resumes;
+      int            notices;
+      int            sends;
+      realtime       second_notice;
+      realtime       last_sent;
+
+      scenario("M1_fault_again_during_the_walk");
+      auto_resume = 0;
+      host_config[0].latency_min = 2;
+      host_config[0].latency_max = 2;
+      reg_read(REG_RESUMES, value);
+      resumes = int'(value);
+      faulted = address_on_port(0, 0);
+      answer_script[faulted] = '{ANSWER_FAULT, ANSWER_FAULT};
+      issue(0, 13, faulted, 1);
+      wait_fault_notices(fault_notices + 1, 3000);
+
+      // Lines allocated while the context is parked are held. Writes go to
+      // port 1 only, so that a read is sent as soon as the walker queues it.
+      for (int i = 0; i < 24; i++)
+        issue(i % PORTS == 1, 13, address_on_port(i % PORTS, 0), 1);
+      wait_quiet_issue(2000);
+      cycles(40);
+      request_log.delete();
+      notices = fault_notices;
+      resume(13);
+      wait_fault_notices(notices + 1, 3000);
+      second_notice = $realtime;
+      cycles(300);
+      reg_expect(REG_PARKED, 32'h0000_2000, 32'h0000_2000, "context 13 parked after a fault during its walk");
+      if (scoreboard.context_lines[13].size() != 25)
+        tb_error($sformatf("%0d of 25 lines of context 13 delivered behind a faulted head",
+                           25 - scoreboard.context_lines[13].size()));
+
+      // A line of a parked context leaves its issue queue as held unless the
+      // context is being walked, so a read sent well after the second notice
+      // shows that the walk still ran when the head faulted again.
+      last_sent = -1.0;
+      foreach (request_log[i])
+        if (request_log[i].context_number == 13 && !request_log[i].write && request_log[i].time_ns > last_sent)
+          last_sent = request_log[i].time_ns;
+      if (last_sent < second_notice + 20.0 * core_period_ns)
+        tb_error($sformatf("last held read of context 13 sent at %t, not well after the second fault notice at %t",
+                           last_sent, second_notice));
+
+      resume(13);
+      drain();
+      reg_expect(REG_RESUMES, 32'hFFFF_FFFF, 32'(resumes + 2), "both resumes of context 13 counted");
+      sends = 0;
+      foreach (request_log[i])
+        sends += request_log[i].address == faulted && request_log[i].context_number == 13;
+      if (sends != 2)
+        tb_error($sformatf("the faulted head was sent %0d times after the first resume, 2 expected", sends));
+    endtask
+
+    // Commands of the resumed context are allocated at a sweep of offsets
+    // around the cycle in which the walk of a lone faulted line ends. Offset
+    // 16 allocates in the cycle of the walker's last read result and 17 in
+    // the unpark cycle.
+    task run_command_as_walk_ends();
+      line_address_t faulted;
+
+      scenario("M2_command_as_the_walk_ends");
+      auto_resume = 0;
+      host_config[1].latency_min = 2;
+      host_config[1].latency_max = 2;
+      for (int offset = 12; offset <= 22; offset++) begin
+        faulted = address_on_port(1, 0);
+        answer_script[faulted] = '{ANSWER_FAULT};
+        issue(0, 14, faulted, 1);
+        wait_fault_notices(fault_notices + 1, 3000);
+        cycles(10);
+        resume(14);
+        cycles(offset);
+        issue(offset % 2, 14, address_on_port(offset % PORTS, 0), 1);
+        issue(0, 14, address_on_port((offset + 1) % PORTS, 0), 1);
+        wait_context_empty(14, 3000);
+        cycles(4);
+      end
+      drain();
+    endtask
 
     task run_cases_a();
       line_address_t address;
@@ -1265,11 +1352,32 @@ package hau_test_pkg;
         cycles(2);
       end
       drain();
+
+      run_fault_during_walk();
+      run_command_as_walk_ends();
     endtask
 
     // ---------------------------------------------------------------------------
-    // Run: cases_b, findings C4, C5 and C6
+    // Run: cases_b, findings C4, C5, C6 and M3
     // ---------------------------------------------------------------------------
+
+    // A lone done write is delivered while new commands of its context are
+    // allocated, at a sweep of offsets around the delivery. Offset 61
+    // allocates in the cycle in which the delivery resolves the tail.
+    task run_tail_delivered_at_allocation();
+      scenario("M3_tail_delivered_with_an_allocation");
+      host_config[2].latency_min = 4;
+      host_config[2].latency_max = 4;
+      for (int offset = 54; offset <= 66; offset++) begin
+        issue(1, 15, address_on_port(2, 0), 1);
+        cycles(offset);
+        for (int i = 0; i < 3; i++)
+          issue(i % 2, 15, address_on_port((offset + i) % PORTS, 0), 1);
+        wait_context_empty(15, 3000);
+        cycles(4);
+      end
+      drain();
+    endtask
 
     // A TX reset replays two written lines on each port whose pull data the
     // engine then holds back, so their done answers wait in the port behind
@@ -1423,6 +1531,8 @@ package hau_test_pkg;
       if (first_seen[0] < 0 || first_seen[1] < first_seen[0] || first_seen[2] < first_seen[1])
         tb_error($sformatf("after the resume the host saw A, B, C at positions %0d, %0d, %0d",
                            first_seen[0], first_seen[1], first_seen[2]));
+
+      run_tail_delivered_at_allocation();
     endtask
 
 
