@@ -142,15 +142,23 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(STAGES)/route.tcl $(SCENE_STA
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_SOURCE).odb $(STAGES)/finish.tcl $(SCENE_STAGES)
 	$(PNR) $(STAGES)/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_finish.log
 
+# The top's macros come in as LEF cells: the partition's are replaced by its
+# own GDS, and the SRAMs, which the kit ships without GDS, stay empty
+GDS_LEFS_hau  := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef) \
+                 $(PARTITION_VIEWS)/hau_port.lef
+GDS_FILES_hau := build/hau_port/final.gds
+GDS_EMPTY_hau := fake.*
+
 # The layer map and technology LEF come from the platform's KLayout
 # technology, whose LEF paths count from the folder of the DEF
 $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(TECH_LEF) $(SC_LEF) --reference-dir $(BUILD_DIR)
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(GDS_LEFS_$(DESIGN)) --reference-dir $(BUILD_DIR)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt $(GDS_FILES_$(DESIGN))
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_$(DESIGN))' \
 	$(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
-	  -rd in_files="$(PLATFORM_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd in_files="$(PLATFORM_GDS) $(GDS_FILES_$(DESIGN))" -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/8_gds.log
 
@@ -444,3 +452,27 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).def scripts/layout_picture.tcl
 # ----------------------------------------------------------------------------
 
 include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level, from a clean checkout
+# ----------------------------------------------------------------------------
+
+# The partition's own run stays under build/signoff/hau_port, where the
+# top's check of its levels finds it. Run with make -k to see every miss.
+.PHONY: signoff signoff_hau_port signoff_hau own_checks
+
+signoff: signoff_hau_port signoff_hau own_checks
+
+signoff_hau_port:
+	$(MAKE) DESIGN=hau_port gds views
+	signoff run signoff/hau_port.toml -j $(SIGNOFF_JOBS)
+
+signoff_hau: signoff_hau_port
+	$(MAKE) DESIGN=hau gds
+	signoff run signoff/hau.toml -j $(SIGNOFF_JOBS)
+
+own_checks:
+	$(MAKE) DESIGN=hau_port scan_sim slvt utilization clock_report
+	$(MAKE) DESIGN=hau scan_sim slvt utilization clock_report
+	$(MAKE) reset_sim
+	$(MAKE) flat_timing

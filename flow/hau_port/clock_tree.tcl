@@ -119,6 +119,62 @@ proc build_clock_branches {} {
 }
 
 # ----------------------------------------------------------------------------
+# Capture flops against the rest of the RX tree
+# ----------------------------------------------------------------------------
+
+# Mean clock arrival of all rx_clk registers and of the capture flops alone,
+# midway between early and late, as the port budgets count them
+proc capture_arrivals {} {
+    set found   [::clock_arrival::sinks rx_clk]
+    set times   [dict get $found [lindex [dict keys $found] 0]]
+    set capture [concat {*}[dict values [port_registers {rx_data[*] rx_valid rx_start} rx]]]
+    set picked  {}
+    dict for {pin time} $times {
+        if {[get_full_name [get_cells -of_objects $pin]] in $capture} {
+            lappend picked $time
+        }
+    }
+    list [::clock_arrival::mean $times] [expr {[tcl::mathop::+ {*}$picked] / [llength $picked]}]
+}
+
+# The capture flops are port registers, so they must sit near the mean
+# arrival of the whole RX tree, which the FIFO's gated branches set. Delay
+# buffers go in ahead of the lane root until the capture flops are within
+# the offset of that mean. The insertion limit of the capture flops stays
+# with the lane cells, and the link clock report shows it.
+proc balance_capture_clock {} {
+    set lane_root [get_full_name [lindex [get_cells rx_lane_root_clock*] 0]]
+    set block     [ord::get_db_block]
+    set root_inst [$block findInst $lane_root]
+    set box       [$root_inst getBBox]
+    set dbu       [$block getDbUnitsPerMicron]
+    set location  [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+
+    lassign [capture_arrivals] mean capture
+    puts [format "capture clock: tree mean %.1f ps, capture flops %.1f ps" $mean $capture]
+    set stages 0
+    while {$mean - $capture > $::RX_CAPTURE_OFFSET} {
+        if {$stages == $::RX_CAPTURE_MAX_STAGES} {
+            error "capture flops still [expr {$mean - $capture}] ps before the RX tree mean after $stages stages"
+        }
+        set feed [[$root_inst findITerm $::LANE_LEAF_INPUT_PIN] getNet]
+        unset_dont_touch [list $lane_root [$feed getName]]
+        set stage [insert_buffer -buffer_cell $::RX_CAPTURE_DELAY_BUFFER \
+                       -load_pins [get_pins $lane_root/$::LANE_LEAF_INPUT_PIN] \
+                       -location $location -buffer_name rx_capture_delay -net_name rx_capture_delay]
+        set_dont_touch [list $lane_root [get_full_name $stage] [$feed getName]]
+        incr stages
+        estimate_parasitics -placement
+        lassign [capture_arrivals] mean capture
+        puts [format "capture clock: tree mean %.1f ps, capture flops %.1f ps after %d stages" $mean $capture $stages]
+    }
+    foreach net [get_nets rx_capture_delay*] {
+        set_dont_touch [get_full_name $net]
+    }
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Forwarded clock after the tree
 # ----------------------------------------------------------------------------
 

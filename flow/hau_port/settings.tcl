@@ -111,6 +111,13 @@ set LANE_ROOT_BUFFER          BUFx12_ASAP7_75t_SL
 set LANE_LEAF_BUFFER          BUFx4_ASAP7_75t_SL
 set LANE_LEAF_INPUT_PIN       A
 
+# Capture flops within 40 ps of the RX tree's mean arrival, under the 50 ps
+# that port registers may stand from it. Each delay stage takes about 20 ps
+# of the 120 ps insertion limit.
+set RX_CAPTURE_OFFSET         40
+set RX_CAPTURE_DELAY_BUFFER   BUFx2_ASAP7_75t_L
+set RX_CAPTURE_MAX_STAGES     4
+
 # Forwarded clock delay line, ahead of the inverter
 set FORWARD_CLOCK             tx_fwd_clk
 set FORWARD_INVERTER          u_tx_launch/u_forward_inverter.u_inverter

@@ -21,10 +21,19 @@ if {[file exists $branches]} {
     build_clock_branches
 }
 
-# Trees
+# Trees, with a bound on skew where the level sets one
+set skew_bound {}
+if {[setting CTS_MAX_SKEW] ne ""} {
+    set skew_bound [list -max_skew $CTS_MAX_SKEW]
+}
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
-    -no_gate_clones
+    -no_gate_clones {*}$skew_bound
 detailed_placement
+
+# Loads that the level hangs on the built tree
+if {[info procs finish_clock_branches] ne ""} {
+    finish_clock_branches
+}
 
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again on it
@@ -42,9 +51,11 @@ repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 detailed_placement
 
-# Forwarded clocks are balanced against the repaired launch paths
+# Port registers of a hand-built branch are brought near their tree's mean,
+# and forwarded clocks are balanced against the repaired launch paths
 if {[info procs balance_forwarded_clock] ne ""} {
     estimate_parasitics -placement
+    balance_capture_clock
     balance_forwarded_clock
 }
 check_placement -verbose
