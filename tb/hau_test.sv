@@ -242,6 +242,24 @@ package hau_test_pkg;
       end
     endtask
 
+    // Four-line commands whose first line address ends in two zero bits, so
+    // each command gives every port exactly one line and no port runs dry
+    task balanced_traffic(int lines_total, int write_percent, int context_count);
+      int issued;
+      issued = 0;
+      while (issued < lines_total && !traffic_stop) begin
+        line_address_t address;
+        while (command_queue.size() >= 4 && !traffic_stop)
+          @(posedge bus.clk_core);
+        if (traffic_stop)
+          break;
+        address = address_on_port(0, 0);
+        address[1:0] = 2'b00;
+        issue(chance(write_percent), $urandom_range(context_count - 1), address, 4);
+        issued += 4;
+      end
+    endtask
+
     task wait_fault_notices(int count, int limit);
       int waited;
       waited = 0;
@@ -341,7 +359,7 @@ package hau_test_pkg;
       link_worst = 0.0;
       traffic_stop = 0;
       fork
-        random_traffic(2000, 100, 32, 0);
+        balanced_traffic(2000, 100, 32);
         begin
           wait_samples(write_header_times, "writes");
           traffic_stop = 1;
@@ -365,7 +383,7 @@ package hau_test_pkg;
       end
       traffic_stop = 0;
       fork
-        random_traffic(2000, 0, 32, 0);
+        balanced_traffic(2000, 0, 32);
         begin
           wait_samples(read_response_times, "reads");
           traffic_stop = 1;
