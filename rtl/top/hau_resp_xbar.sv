@@ -105,7 +105,7 @@ module hau_resp_xbar (
   // ---------------------------------------------------------------------------
 
   // A port sends at most one chunk every two cycles, so two entries hold
-  // every chunk while four ports meet on one bank. Entry 0 is the head: it
+  // every chunk while a full port is granted first. Entry 0 is the head: it
   // takes entry 1 when it leaves, so the bank data comes from a flop without
   // a read pointer. Every chunk takes an entry, captured from the edge
   // register behind a clock gate into the first one left free, and requests
@@ -195,6 +195,14 @@ module hau_resp_xbar (
       end
     end
 
+    // A chunk that meets two held entries would be lost: the bank priority
+    // above is argued to prevent it, not proved, so simulation checks it
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (!(edge_valid[p] & remain_two));
+      end
+    end
+
     always_comb begin
       head_pop[p] = 1'b0;
       for (int k = 0; k < 8; k++) begin
@@ -208,13 +216,26 @@ module hau_resp_xbar (
   // ---------------------------------------------------------------------------
 
   // Chunk writes go before delivery reads, since a port cannot be stalled.
+  // A port that holds two chunks goes first. Its next chunk may come two
+  // cycles later, and a head that lost the round robin at every bank of a
+  // line would otherwise be overrun by it.
   for (genvar k = 0; k < 8; k++) begin : g_bank
     always_comb begin
+      logic [3:0] request;
+      logic [3:0] urgent;
+      logic [3:0] eligible;
+
+      for (int p = 0; p < 4; p++) begin
+        request[p] = head_request[p][k];
+        urgent[p]  = head_request[p][k] & entry_taken[p][1];
+      end
+      eligible = (|urgent) ? urgent : request;
+
       bank_grant[k] = '0;
       for (int i = 3; i >= 0; i--) begin
         logic [1:0] port;
         port = bank_pointer[k] + 2'(i);
-        if (head_request[port][k]) begin
+        if (eligible[port]) begin
           bank_grant[k] = 4'd1 << port;
         end
       end
