@@ -49,3 +49,33 @@ stands beside this file under the run's number.
      - not run
      - not run
      - 48,821 (with macros)
+   * - 003
+     - hau_port
+     - c73e32d
+     - GDS, sign-off
+     - +89.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 4,423
+   * - 004
+     - hau_port
+     - 53205bb
+     - GDS, sign-off
+     - +89.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,503
+   * - 005
+     - hau_port
+     - b48aaf3
+     - GDS, sign-off
+     - +79.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,503
