@@ -21,8 +21,9 @@ the Ankobra-HAU specification, section 2.
 2 Hand-off views
 ================
 
-The views of both levels are built by make from a clean checkout of the
-repository and are not kept in it. They are listed in the following table.
+The views of both levels are built by ``make handoff`` from a clean checkout
+of the repository into build/handoff, and are not kept in the repository.
+They are listed in the following table.
 
 ==========  ===============  ================================================================
 View        Levels           Contents
