@@ -7,7 +7,7 @@ SHELL         := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN        ?= hau_port
-BUILD_DIR     ?= build/$(DESIGN)
+BUILD_DIR     := build/$(DESIGN)
 DESIGN_FLOW   := flow/$(DESIGN)
 STAGES        := flow/stages
 
@@ -54,12 +54,12 @@ MACRO_LIBS_hau      := $(SRAM_LIBS) $(PARTITION_VIEWS)/hau_port_slow.lib
 
 export DESIGN
 export BUILD_DIR
-export RTL_FILES          ?= $(RTL_$(DESIGN))
-export RTL_INCLUDE        ?= rtl/common
-export SYNTH_KEEP_MODULES ?= $(KEEP_$(DESIGN))
-export SYNTH_DONT_USE     ?=
-export SYNTH_MACRO_LIBS   ?= $(MACRO_LIBS_$(DESIGN))
-export SYNTH_BLACKBOXES   ?= $(BLACKBOXES_$(DESIGN))
+export RTL_FILES          := $(RTL_$(DESIGN))
+export RTL_INCLUDE        := rtl/common
+export SYNTH_KEEP_MODULES := $(KEEP_$(DESIGN))
+export SYNTH_DONT_USE     :=
+export SYNTH_MACRO_LIBS   := $(MACRO_LIBS_$(DESIGN))
+export SYNTH_BLACKBOXES   := $(BLACKBOXES_$(DESIGN))
 export SDC_FUNC           := constraints/$(DESIGN)_func.sdc
 export SDC_SHIFT          := constraints/$(DESIGN)_shift.sdc
 
@@ -213,11 +213,11 @@ ci_function:
 	signoff run signoff/hau.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_function
 
 ci_flow:
-	$(MAKE) DESIGN=hau_port place
-	$(MAKE) DESIGN=hau_port check_place
-	$(MAKE) DESIGN=hau_port equiv || { grep -q "Verdict: INCONCLUSIVE" build/hau_port/eq/run.log && \
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port place
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port check_place
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port equiv || { grep -q "Verdict: INCONCLUSIVE" build/hau_port/eq/run.log && \
 	  $(MAKE) listed_miss MISS=hau_port_eqcheck; }
-	$(MAKE) DESIGN=hau_port check_floorplan
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port check_floorplan
 	$(MAKE) check_floorplan_bad
 	$(MAKE) check_place_bad
 
@@ -232,8 +232,8 @@ listed_miss:
 
 ci_early:
 	signoff run signoff/hau_port.toml --early build/hau_port/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_port_early
-	$(MAKE) DESIGN=hau_port views
-	$(MAKE) DESIGN=hau synth
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port views
+	$(MAKE) DESIGN=hau BUILD_DIR=build/hau synth
 	signoff run signoff/hau.toml --early build/hau/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_early
 
 # The placed partition read with an SDC that misspells a port and leaves the
@@ -474,15 +474,35 @@ include model/model.mk
 signoff: signoff_hau_port signoff_hau own_checks
 
 signoff_hau_port:
-	$(MAKE) DESIGN=hau_port gds views
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port gds views
 	signoff run signoff/hau_port.toml -j $(SIGNOFF_JOBS)
 
 signoff_hau: signoff_hau_port
-	$(MAKE) DESIGN=hau gds
+	$(MAKE) DESIGN=hau BUILD_DIR=build/hau gds
 	signoff run signoff/hau.toml -j $(SIGNOFF_JOBS)
 
 own_checks:
-	$(MAKE) DESIGN=hau_port scan_sim slvt utilization clock_report
-	$(MAKE) DESIGN=hau scan_sim slvt utilization clock_report
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port scan_sim slvt utilization clock_report
+	$(MAKE) DESIGN=hau BUILD_DIR=build/hau scan_sim slvt utilization clock_report
 	$(MAKE) reset_sim
 	$(MAKE) flat_timing
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff
+
+HANDOFF_DIR   := build/handoff
+
+handoff:
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port gds views
+	$(MAKE) DESIGN=hau BUILD_DIR=build/hau gds views
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port clock_report
+	for level in hau_port hau; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF_DIR)/$$level/; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	cp build/hau_port/reports/lane_groups.rpt $(HANDOFF_DIR)/hau_port/
