@@ -77,6 +77,33 @@ set_max_delay 900 -ignore_clock_latency -from [get_ports {rx_rst_n_* tx_rst_n_*}
 set_false_path -hold -from [get_ports {rx_rst_n_* tx_rst_n_*}]
 
 # ----------------------------------------------------------------------------
+# Crossings inside the partitions
+# ----------------------------------------------------------------------------
+
+# Read flat, with the partitions' own cells in place of their timing models,
+# the link clocks meet clk_core at each partition's FIFOs and reset
+# synchronizers. Those crossings take the partition's own bounds. Read
+# with the models, no path joins the clocks, so the bounds are left out.
+if {[llength [get_cells -quiet {u_port0/*}]] > 0} {
+    foreach port $link_ports {
+        set link_clocks [get_clocks "rx_clk_$port tx_clk_$port"]
+
+        # Link clocks meet clk_core only at the FIFOs and reset synchronizers.
+        # Bound the data delay of each crossing, whatever the clock trees do.
+        set_max_delay 900 -ignore_clock_latency -from $link_clocks -to [get_clocks clk_core]
+
+        # Same bound on the crossings from clk_core into the link domains
+        set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to $link_clocks
+
+        # Asynchronous crossings into clk_core have no hold relation
+        set_false_path -hold -from $link_clocks -to [get_clocks clk_core]
+
+        # Asynchronous crossings into the link domains have no hold relation
+        set_false_path -hold -from [get_clocks clk_core] -to $link_clocks
+    }
+}
+
+# ----------------------------------------------------------------------------
 # South edge, link ports
 # ----------------------------------------------------------------------------
 

@@ -6,7 +6,8 @@ design  = "designs/hau.json"
 
 [files]
 synth = "build/hau/1_synth.v"
-def   = "build/hau/4_place.def"
+def   = "build/hau/final.def"
+gds   = "build/hau/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -51,3 +52,40 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_address[0]", "reg_address[1]"]
+reason = "registers are word wide, and the specification ignores the two low byte address bits"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# The core reset is asynchronous and reaches only the top's reset
+# synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_clock_reset.u_reset_sync.stages"]
+reason = "core reset from the chip, taken by its reset synchronizer"
+
+# The PHY resets pass straight to the partitions, where each reaches only
+# its own reset synchronizer. That is verified in the partition's sign-off.
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n_*", "tx_rst_n_*"]
+to     = ["u_port*.rx_rst_n", "u_port*.tx_rst_n"]
+reason = "PHY resets wired to the partition pins; each partition synchronizes its own"
+
+# Scan inputs reach the partitions' chains, which functional mode holds on
+# their functional inputs by scan_en
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_port*.scan_in"]
+reason = "scan data into the partition chains, held off by scan_en outside shift"

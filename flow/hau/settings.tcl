@@ -160,3 +160,51 @@ set MIN_CLK_ROUTING_LAYER  M4
 set PORT_BUFFER_CELL       BUFx3_ASAP7_75t_L
 
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set CLOCK_WIRE_LAYER          M5
+set CTS_BUFFERS               {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set CTS_ROOT_BUFFER           BUFx12_ASAP7_75t_L
+
+# The tree builder spends skew on timing unless bounded. The bound leaves
+# a reserve for routing under the specification's 100 ps.
+set CTS_MAX_SKEW              60
+
+# Link clock ports, wired straight to the partitions' pins
+set LINK_CLOCK_PORTS          {rx_clk_* tx_clk_*}
+
+# TX outputs, whose port buffers later repairs leave alone
+set LINK_OUTPUT_PORTS         {tx_data_* tx_valid_* tx_start_* tx_fwd_clk_*}
+
+# SRAM clock pins move from the macro tree to the register tree
+set CLOCK_MUX                 u_clock_reset.u_clock_mux.u_select
+set CLOCK_PIN                 CLK
+set CLOCK_OUTPUT_PIN          Y
+set CLOCK_BUFFER_PATTERN      BUF*
+set CLOCK_BUFFER_INPUT_PIN    A
+set SRAM_CLOCK_PINS           {clk wclk rclk}
+set SRAM_CLOCK_BUFFER         BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The SRAMs' inputs want about 50 ps of hold at every corner, which the
+# hold margin does not cover; their Liberty hold arcs drive that repair.
+set SETUP_MARGIN              10
+set HOLD_MARGIN               15
+set ROUTED_HOLD_MARGIN        5
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+# The kit states no antenna rules and has no diode cell, so the route
+# stage only counts violations here
+set ANTENNA_DIODE_CELL        {}
+set ANTENNA_RATIO_MARGIN      20
+set FILL_CELLS                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                               FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -37,6 +37,8 @@ report_checks -scenes func_fast -path_delay min -group_path_count 5 -format full
 set branches [file join $flow_dir $design clock_tree.tcl]
 if {[file exists $branches]} {
     source $branches
+}
+if {[info procs report_link_clocks] ne ""} {
     foreach corner $corners {
         report_link_clocks [report_file 7_final_link_clocks_$corner.rpt] func_$corner
     }

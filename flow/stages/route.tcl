@@ -23,6 +23,8 @@ detailed_placement
 set branches [file join $flow_dir $design clock_tree.tcl]
 if {[file exists $branches]} {
     source $branches
+}
+if {[info procs balance_forwarded_clock] ne ""} {
     balance_forwarded_clock
 }
 check_placement -verbose

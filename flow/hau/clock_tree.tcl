@@ -1,0 +1,262 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl  Top level clk_core branches to the SRAMs
+# ----------------------------------------------------------------------------
+
+proc master_of {inst} {
+    [$inst getMaster] getName
+}
+
+# Clock pins of every SRAM, as instance and pin name pairs
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $::SRAM_MASTERS [master_of $inst]] < 0} {
+            continue
+        }
+        foreach name $::SRAM_CLOCK_PINS {
+            if {[$inst findITerm $name] ne "NULL"} {
+                lappend pins [list [$inst getName] $name]
+            }
+        }
+    }
+    return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Branches before the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on the partitions' macro tree and
+# clock them well ahead of the registers that they talk to. Their clock
+# pins leave the net here and join the register tree once it is built.
+proc build_clock_branches {} {
+    set block [ord::get_db_block]
+
+    # The link clocks run straight from their pins to the partitions, whose
+    # own branches take the whole insertion limit. A buffer here could only
+    # stand outside the partition row, far from both pins.
+    foreach bterm [$block getBTerms] {
+        foreach pattern $::LINK_CLOCK_PORTS {
+            if {[string match $pattern [$bterm getName]]} {
+                set_dont_touch [[$bterm getNet] getName]
+            }
+        }
+    }
+
+    set ::sram_clock_loads {}
+    foreach pair [sram_clock_pins] {
+        lassign $pair inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set net   [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "SRAM clock pin $inst_name/$pin_name is not connected"
+        }
+        lappend ::sram_clock_loads [list $inst_name $pin_name [$net getName]]
+        $iterm disconnect
+    }
+    puts "clock branch sram: [llength $::sram_clock_loads] clock pins off the tree"
+
+    buffer_bare_inputs
+}
+
+# ----------------------------------------------------------------------------
+# Input ports
+# ----------------------------------------------------------------------------
+
+# Placement repair leaves some inputs straight on logic, and test_clk, held
+# by case analysis in the flow's constraints, crosses the die unbuffered to
+# the clock mux and the four partitions. Each such input gets its port
+# buffer back, kept from later repairs, and the held nets are repaired too.
+proc buffer_bare_inputs {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net  [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name eq "clk_core"} {
+            continue
+        }
+        set skip 0
+        foreach pattern $::LINK_CLOCK_PORTS {
+            if {[string match $pattern $name]} {
+                set skip 1
+            }
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] && ![string match $::CLOCK_BUFFER_PATTERN [$master getName]]} {
+                set bare 1
+            }
+        }
+        if {$skip || !$bare} {
+            continue
+        }
+        set box    [[lindex [$bterm getBPins] 0] getBBox]
+        set dbu    [$block getDbUnitsPerMicron]
+        set buffer [insert_buffer -buffer_cell $::PORT_BUFFER_CELL -net [get_nets [$net getName]] \
+                        -buffer_name input_[incr count] -net_name input_[expr {$count}]]
+        set_dont_touch [get_full_name $buffer]
+        puts "input port $name: buffer [get_full_name $buffer]"
+    }
+    repair_design -case_ports
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------------
+
+# Driver of a net, as an instance, or NULL for a port or an open net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# A leaf is a tree buffer that drives the clock pins of scan flops. It is free of clock gates
+# when only buffers and inverters stand between it and the clock mux.
+proc ungated_leaves {} {
+    set block [ord::get_db_block]
+    set mux   [$block findInst $::CLOCK_MUX]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match $::CLOCK_BUFFER_PATTERN [master_of $inst]]} {
+            continue
+        }
+        set output [$inst findITerm $::CLOCK_OUTPUT_PIN]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net  [$output getNet]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[string match $::SCAN_FLOP_PATTERN [master_of [$iterm getInst]]]
+                && [[$iterm getMTerm] getName] eq $::CLOCK_PIN} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
+
+        set driver $inst
+        while {[string match $::CLOCK_BUFFER_PATTERN [master_of $driver]]} {
+            set input [$driver findITerm $::CLOCK_BUFFER_INPUT_PIN]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            set driver [net_driver [$input getNet]]
+            if {$driver eq "NULL"} {
+                break
+            }
+        }
+        if {$driver ne "NULL" && [$driver getName] eq [$mux getName]} {
+            lassign [$inst getLocation] x y
+            lappend leaves [list $net $x $y]
+        }
+    }
+    return $leaves
+}
+
+# Each SRAM gets a clock buffer of its own beside its pins, fed from the
+# net ahead of the nearest ungated leaf. It then stands one buffer from the
+# same point as the registers around it, wherever those leaves are full.
+proc finish_clock_branches {} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set leaves [ungated_leaves]
+    if {[llength $leaves] == 0} {
+        error "no ungated leaf of the clock tree found for the SRAMs"
+    }
+
+    set by_instance {}
+    foreach load $::sram_clock_loads {
+        lassign $load inst_name pin_name
+        dict lappend by_instance $inst_name $pin_name
+    }
+
+    dict for {inst_name pin_names} $by_instance {
+        set inst  [$block findInst $inst_name]
+        set iterm [$inst findITerm [lindex $pin_names 0]]
+        set box   [$iterm getBBox]
+        set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y     [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        set best     ""
+        set distance 0
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $d < $distance} {
+                set best     $net
+                set distance $d
+            }
+        }
+        set leaf_buffer [net_driver $best]
+        set feed        [[$leaf_buffer findITerm $::CLOCK_BUFFER_INPUT_PIN] getNet]
+
+        # The buffer stands outside the halo, on the side of the macro's pins
+        set macro_box [$inst getBBox]
+        set step      [expr {$::MACRO_HALO + 1.0}]
+        if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+            set step [expr {-$step}]
+        }
+        set location [list [expr {$x / double($dbu) + $step}] [expr {$y / double($dbu)}]]
+
+        set pins {}
+        foreach pin_name $pin_names {
+            [$inst findITerm $pin_name] connect $feed
+            lappend pins [get_pins $inst_name/$pin_name]
+        }
+        set name [string map {. _ [ _ ] _ \\ {}} $inst_name]_clock
+        set buffer [insert_buffer -buffer_cell $::SRAM_CLOCK_BUFFER -load_pins $pins -location $location \
+                        -buffer_name $name -net_name $name]
+        puts [format "clock branch sram: %s on %s from %s, leaf %.1f um away" $inst_name \
+                  [get_full_name $buffer] [$feed getName] [expr {$distance / double($dbu)}]]
+    }
+    detailed_placement
+    keep_link_outputs
+}
+
+# ----------------------------------------------------------------------------
+# TX outputs
+# ----------------------------------------------------------------------------
+
+# The partitions centre their TX data on the forwarded clock. With both
+# corners in one session the forwarded clock's latency mixes them, and
+# hold repair pads single TX bits, which spreads the lane groups at the
+# pins. The port buffer and both of its nets are kept for each TX output.
+proc keep_link_outputs {} {
+    set block [ord::get_db_block]
+    set kept  0
+    foreach bterm [$block getBTerms] {
+        set matched 0
+        foreach pattern $::LINK_OUTPUT_PORTS {
+            if {[string match $pattern [$bterm getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            continue
+        }
+        set net    [$bterm getNet]
+        set driver [net_driver $net]
+        set names  [list [$net getName]]
+        if {$driver ne "NULL" && [[$driver getMaster] isBlock] == 0} {
+            lappend names [$driver getName]
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend names [[$iterm getNet] getName]
+                }
+            }
+        }
+        set_dont_touch $names
+        incr kept
+    }
+    puts "link outputs: $kept TX ports kept from repair"
+}
