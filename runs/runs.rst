@@ -79,3 +79,23 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 4,503
+   * - 006
+     - hau
+     - 711ab8a
+     - GDS, sign-off begun
+     - +63.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 48,954 (with macros)
+   * - 007
+     - hau
+     - 711ab8a
+     - GDS
+     - +59.9
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 48,844 (with macros)
