@@ -215,8 +215,8 @@ ci_function:
 ci_flow:
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port place
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port check_place
-	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port equiv || { grep -q "Verdict: INCONCLUSIVE" build/hau_port/eq/run.log && \
-	  $(MAKE) listed_miss MISS=hau_port_eqcheck; }
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port equiv || { grep -q "$(EQUIV_UNDECIDED)" build/hau_port/eq/run.log && \
+	  $(MAKE) listed_miss MISS=hau_port_equivalence; }
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port check_floorplan
 	$(MAKE) check_floorplan_bad
 	$(MAKE) check_place_bad
