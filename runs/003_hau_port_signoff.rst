@@ -56,8 +56,13 @@ could run dry behind the others, so the figure depended on the seed. The
 testbench's stream phases now issue commands that feed every port (commit
 8d752e9). Sign-off was not run again after that change.
 
-4 Not run
+4 Run 008
 =========
 
-The testbench change of commit 8d752e9 and the crossbar fix of commit
-b78252d were not taken through a whole sign-off run of the partition.
+Run 008 rebuilt the partition at commit 5db5bae, which holds the
+testbench change of commit 8d752e9 and the crossbar fix of commit
+b78252d, and ran the whole sign-off command once more. It printed SIGNOFF
+PASS with 26 checks passed (setup +79.3 ps, hold +7.1 ps, 5.49 mW). The
+lock check had nothing to compare in the separate work tree it ran in, and
+passes in the project checkout. An excerpt is in
+signoff/reports/hau_port_run008.txt.

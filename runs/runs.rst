@@ -91,7 +91,7 @@ stands beside this file under the run's number.
      - 48,954 (with macros)
    * - 007
      - hau
-     - 711ab8a
+     - 9ffbc1b
      - GDS
      - +59.9
      - 0
@@ -99,3 +99,13 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 48,844 (with macros)
+   * - 008
+     - hau_port
+     - 5db5bae
+     - GDS, SIGNOFF PASS
+     - +79.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,467

@@ -12,7 +12,9 @@ tables, a 32 KB response buffer and the tag and link tables in eleven SRAMs,
 and the register port. Four copies of the hardened partition `hau_port`
 (rx_clk and tx_clk, 1.0 GHz) hold the link ports along the south edge.
 
-**The design is not signed off.** The table below gives each target of the
+**The design is not signed off.** The partition `hau_port` passed a whole
+sign-off run (SIGNOFF PASS, run 008 at commit 5db5bae); the top's whole run
+has not finished. The table below gives each target of the
 specification against what has been measured, and
 [signoff/pending](signoff/pending) lists every open item with its figure.
 
@@ -30,14 +32,14 @@ The results of the partition are given first, then those of the top.
 
 | Target | Limit | hau_port | hau | Commit, run |
 |---|---|---|---|---|
-| Setup slack, clk_core at SS, 941 ps | >= 0 | +79.3 ps routed | +63.8 ps routed (flow and sign-off slack pass), +59.9 ps flat | b48aaf3 sign-off run 005; 711ab8a run 006, 9ffbc1b run 007 |
-| Hold slack, FF | >= 0 | +7.1 ps | +10.6 ps (run 006), +12.8 ps flat (run 007) | as above |
+| Setup slack, clk_core at SS, 941 ps | >= 0 | +79.3 ps routed (run 008) | +63.8 ps routed (flow and sign-off slack pass), +59.9 ps flat | b48aaf3 sign-off run 005; 711ab8a run 006, 9ffbc1b run 007 |
+| Hold slack, FF | >= 0 | +7.1 ps (run 008) | +10.6 ps (run 006), +12.8 ps flat (run 007) | as above |
 | clk_core insertion, flat with late derate | <= 595 ps | | 476.0 ps | 9ffbc1b, `make clock_report DESIGN=hau`, run 007 |
 | clk_core skew, flat | <= 100 ps | | 95.2 ps | as above |
 | rx_clk insertion, pin to capture flop | <= 120 ps | 101 to 107 ps | 71.5 ps | b48aaf3 run 005 (flow report); 9ffbc1b run 007 |
 | rx_clk skew in a lane group / across a port | <= 20 / 40 ps | 0.4 / 5.4 ps | 0.3 / 4.1 ps | b48aaf3 run 005; 9ffbc1b run 007 |
 | TX pin spread in a lane group / across a port | <= 40 / 100 ps | 3.3 / 20.6 ps | 20.3 / 31.9 ps | b48aaf3 run 005; 9ffbc1b run 007 |
-| Static IR drop per rail | <= 1.0% (partition), 2.0% (top) | 0.28% | not reported | b48aaf3 sign-off run 005; the top's run 006 stopped before its IR check |
+| Static IR drop per rail | <= 1.0% (partition), 2.0% (top) | 0.28% (run 005; passes in run 008) | not reported | b48aaf3 sign-off run 005; the top's run 006 stopped before its IR check |
 | SLVT share of cells | <= 35% | 0.5% | 9.7% | b48aaf3 run 005; 99477b3 run 002 (`make slvt`) |
 | Utilization | 58% / 52% | 58.0% placed, 68% routed | 55.9% placed | 1534d18 run 001; 99477b3 run 002 |
 | Cells | 22,000 / 17,000 planned | 16,134 synthesized, 23,533 placed | 38,806 own logic synthesized | 272bf6a first synthesis; 7d9e3c3 |
@@ -46,7 +48,7 @@ The results of the partition are given first, then those of the top.
 | Link cycles per line on each port | <= 18 | | 18.00 | b78252d, bench run `+test=workload` |
 | Core cycles per line on the read return | <= 4 | | 4.00 | as above |
 | Mutants caught, all / control | >= 85% / 70% | 27 of 30 / 16 of 20 | 26 of 30 / 15 of 20 | 711ab8a, CI run of `make ci` |
-| Sign-off verdict | SIGNOFF PASS | FAIL on gatesim only | not reached: run 006 stopped in DRC, with gatesim and electrical failed | b48aaf3 run 005; 711ab8a run 006 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | not reached: run 006 stopped in DRC, with gatesim and electrical failed | 5db5bae run 008 ([excerpt](signoff/reports/hau_port_run008.txt)); 711ab8a run 006 ([excerpt](signoff/reports/hau_run006.txt)) |
 
 REPLAY_DEPTH is 20, the value within 8 to 20 that brings the partition
 nearest its planned 22,000 cells at the first synthesis (14,708 cells at 8,
