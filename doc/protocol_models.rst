@@ -352,11 +352,13 @@ not say. Each is a rule of the models.
   counts that the block has already seen changes nothing.
 
 Two link errors in one run were not checked. With both the block's
-ack-carrying link packet and the NAK that follows lost, the block drops the
-host's replayed duplicates without a new ack, because it sends only one NAK
-until the expected packet arrives. The host's replay buffer then stays full
-unless the block has a request to carry the ack. A receiver that drops a
-duplicate should send its current ack again in a link packet.
+ack-carrying link packet and the NAK that follows lost, a block that sends
+only one NAK until the expected packet arrives drops the host's replayed
+duplicates without a new ack. The host's replay buffer then stays full
+unless the block has a request to carry the ack. The specification
+(section 7.5) therefore makes a dropped duplicate send the current ack
+again. The models do not hold that rule. The testbench scenario
+lost_ack_and_nak covers it, and fails on the port without it.
 
 7 Seeded faults
 ===============

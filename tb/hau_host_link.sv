@@ -130,7 +130,8 @@ module hau_host_link
     return config_value.percent_flip_out > 0 || config_value.percent_drop_out > 0
         || config_value.percent_duplicate_out > 0 || config_value.percent_truncate_out > 0
         || config_value.percent_flip_in > 0 || config_value.percent_drop_in > 0
-        || config_value.drop_link_packets > 0 || $realtime < config_value.flip_all_out_until + 100.0;
+        || config_value.drop_link_packets > 0 || config_value.drop_block_link_packets > 0
+        || $realtime < config_value.flip_all_out_until + 100.0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -765,6 +766,13 @@ module hau_host_link
 
     // injected loss and corruption
     flipped = 0;
+    if (link_up && !init_seen && opcode == OP_LINK && config_value.drop_block_link_packets > 0) begin
+      host_config[PORT].drop_block_link_packets--;
+      drops_in++;
+      trace($sformatf("host %0d: link packet from the block dropped (ack %0d, nak %0d)",
+                      PORT, in_beats[in_beats.size() - 1][63:58], in_beats[in_beats.size() - 1][57]));
+      return;
+    end
     if (link_up && !init_seen && opcode != OP_INIT) begin
       if (chance(config_value.percent_drop_in)) begin
         drops_in++;

@@ -174,6 +174,7 @@ package hau_tb_pkg;
     bit hold_credits;
     bit check_block_ack;
     int drop_link_packets;
+    int drop_block_link_packets;
     int flip_all_out_until;
   } host_config_t;
 
@@ -204,6 +205,7 @@ package hau_tb_pkg;
     config_value.hold_credits          = 0;
     config_value.check_block_ack       = 1;
     config_value.drop_link_packets     = 0;
+    config_value.drop_block_link_packets = 0;
     config_value.flip_all_out_until    = 0;
     return config_value;
   endfunction

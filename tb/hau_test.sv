@@ -1551,6 +1551,42 @@ package hau_test_pkg;
                            first_seen[0], first_seen[1], first_seen[2]));
 
       run_tail_delivered_at_allocation();
+      run_lost_ack_and_nak();
+    endtask
+
+    // The block's link packet with the ack of a response is lost, and so is
+    // the one with the NAK that the host's replay of that response brings.
+    // The block drops each later replay as a duplicate; it must send its ack
+    // again then, or the host's replay buffer never empties while the port
+    // has no request to carry the ack.
+    task run_lost_ack_and_nak();
+      int waited;
+      scenario("lost_ack_and_nak");
+      host_config[2].latency_min             = 2;
+      host_config[2].latency_max             = 2;
+      host_config[2].ack_timeout             = 300;
+      host_config[2].check_block_ack         = 0;
+      host_config[2].drop_block_link_packets = 2;
+      issue(0, 7, address_on_port(2, 0), 1);
+      waited = 0;
+      while (host_config[2].drop_block_link_packets > 0 || host_status[2].unacked_responses > 0
+             || host_status[2].requests_accepted == 0) begin
+        cycles(10);
+        waited += 10;
+        if (waited > 2000) begin
+          if (host_config[2].drop_block_link_packets > 0)
+            tb_error($sformatf("only %0d of 2 link packets from the block were sent to be lost",
+                               2 - host_config[2].drop_block_link_packets));
+          else
+            tb_error($sformatf("port 2: %0d responses unacknowledged 2000 cycles after the read (ack and NAK lost)",
+                               host_status[2].unacked_responses));
+          break;
+        end
+      end
+      if (waited <= 2000)
+        note($sformatf("port 2: replay buffer empty %0d cycles after the read, with two link packets lost",
+                       waited));
+      drain();
     endtask
 
 

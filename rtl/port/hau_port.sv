@@ -99,6 +99,7 @@ module hau_port #(
   logic [7:0]   link_retry_credits;
   logic         nak_request;
   logic         packet_accepted;
+  logic         duplicate_seen;
   logic [5:0]   expected_sequence;
 
   logic         packet_open;
@@ -237,6 +238,7 @@ module hau_port #(
     .link_retry_credits (link_retry_credits),
     .nak_request        (nak_request),
     .packet_accepted    (packet_accepted),
+    .duplicate_seen     (duplicate_seen),
     .expected_sequence  (expected_sequence)
   );
 
@@ -279,6 +281,7 @@ module hau_port #(
     .link_retry_credits (link_retry_credits),
     .nak_request        (nak_request),
     .packet_accepted    (packet_accepted),
+    .duplicate_seen     (duplicate_seen),
     .expected_sequence  (expected_sequence),
     .ack_sequence       (ack_sequence),
     .pull_busy          (pull_busy),

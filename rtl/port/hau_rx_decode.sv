@@ -38,6 +38,7 @@ module hau_rx_decode (
   output logic [7:0]   link_retry_credits,
   output logic         nak_request,
   output logic         packet_accepted,
+  output logic         duplicate_seen,
   output logic [5:0]   expected_sequence
 );
 
@@ -285,6 +286,7 @@ module hau_rx_decode (
       link_retry_credits <= '0;
       nak_request        <= 1'b0;
       packet_accepted    <= 1'b0;
+      duplicate_seen     <= 1'b0;
       lnk_crc_error      <= 1'b0;
     end else begin
       expected_sequence  <= expected_sequence + SEQUENCE_WIDTH'(accept);
@@ -298,6 +300,8 @@ module hau_rx_decode (
       link_retry_credits <= check_link[LINK_RETRY_CREDITS +: CREDIT_WIDTH];
       nak_request        <= check_valid & link_up & (~crc_good | sequenced & ~sequence_good);
       packet_accepted    <= accept;
+      duplicate_seen     <= check_valid & crc_good & link_up & sequenced
+                          & (check_sequence != expected_sequence);
       lnk_crc_error      <= check_valid & ~crc_good;
     end
   end

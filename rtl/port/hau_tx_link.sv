@@ -45,6 +45,7 @@ module hau_tx_link #(
   input  logic [7:0]   link_retry_credits,
   input  logic         nak_request,
   input  logic         packet_accepted,
+  input  logic         duplicate_seen,
   input  logic [5:0]   expected_sequence,
 
   // Ack and pull state to the decoder's commit hold
@@ -600,6 +601,8 @@ module hau_tx_link #(
   end
 
   // A TX FIFO reset may lose the last trailer, so the link field is sent again.
+  // So does a sequenced packet dropped as a duplicate: the host replays only
+  // what it has not seen acknowledged, so the last ack may have been lost.
   always_ff @(posedge clk) begin
     if (reset) begin
       last_sent_ack <= '0;
@@ -608,7 +611,7 @@ module hau_tx_link #(
       if (trailer_sent) begin
         last_sent_ack <= trailer_ack;
       end
-      link_resend <= tx_fifo_reset | (link_resend & ~trailer_sent);
+      link_resend <= tx_fifo_reset | duplicate_seen | (link_resend & ~trailer_sent);
     end
   end
 
