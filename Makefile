@@ -209,8 +209,8 @@ SIGNOFF_JOBS  ?= 8
 ci: ci_function ci_flow ci_early
 
 ci_function:
-	signoff run signoff/hau_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_port_function
-	signoff run signoff/hau.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_function
+	signoff run signoff/hau_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_port_function
+	signoff run signoff/hau.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_function
 
 ci_flow:
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port place
