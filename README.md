@@ -55,6 +55,15 @@ nearest its planned 22,000 cells at the first synthesis (14,708 cells at 8,
 15,888 at 16 and 16,119 at 20). The top's own logic is more than twice the
 plan's 17,000 cells, mostly in the per-slot state table and its lookups.
 
+## RTL freeze
+
+The RTL is frozen at commit 43a9676, whose last change makes a port send
+its ack again when it drops a duplicate response (specification section
+7.5, testbench scenario lost_ack_and_nak). From then on the sign-off
+command's coverage check runs in CI at both levels, and a later change to
+rtl/ needs a reason from a report, a review finding or a failing test,
+named in its commit message.
+
 ## Build
 
 The project needs these installed tools: the sign-off command `signoff`
