@@ -109,3 +109,13 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 4,467
+   * - 009
+     - hau_port
+     - 82d7600
+     - GDS, SIGNOFF PASS
+     - +95.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 4,461
