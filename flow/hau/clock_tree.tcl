@@ -260,3 +260,118 @@ proc keep_link_outputs {} {
     }
     puts "link outputs: $kept TX ports kept from repair"
 }
+
+# ----------------------------------------------------------------------------
+# Scan clock at the partitions
+# ----------------------------------------------------------------------------
+
+# Worst hold slack in shift mode at one corner: of the paths that a
+# partition's test_clk registers launch, and of those that they capture
+proc test_clock_slacks {inst_name scene} {
+    set out [find_timing_paths -scenes $scene -path_delay min -sort_by_slack -group_path_count 1 \
+                 -from [get_pins $inst_name/test_clk]]
+    set fwd [find_timing_paths -scenes $scene -path_delay min -sort_by_slack -group_path_count 1 \
+                 -through [get_pins $inst_name/tx_fwd_clk]]
+    set out_slack 1e9
+    foreach path [concat $out $fwd] {
+        set out_slack [expr {min($out_slack, [get_property $path slack])}]
+    }
+
+    set in_slack 1e9
+    foreach path [find_timing_paths -scenes $scene -path_delay min -sort_by_slack -group_path_count 10000 \
+                      -endpoint_path_count 1 -to [get_pins $inst_name/*]] {
+        set clock_pin [get_property $path endpoint_clock_pin]
+        if {$clock_pin ne "" && [get_full_name $clock_pin] eq "$inst_name/test_clk"} {
+            set in_slack [expr {min($in_slack, [get_property $path slack])}]
+        }
+    }
+    if {$out_slack == 1e9 || $in_slack == 1e9} {
+        error "test clock balance: no shift-mode path found at $inst_name in $scene"
+    }
+    list $out_slack $in_slack
+}
+
+# Least of the four slacks, launch and capture at both corners, and the four
+proc test_clock_worst {inst_name} {
+    set worst  1e9
+    set slacks {}
+    foreach scene {shift_slow shift_fast} {
+        foreach slack [test_clock_slacks $inst_name $scene] {
+            set worst [expr {min($worst, $slack)}]
+            lappend slacks [format %.1f $slack]
+        }
+    }
+    list $worst $slacks
+}
+
+# Takes out a delay cell that made the balance worse, joining the pin to
+# the cell's input net again
+proc remove_test_clock_cell {inst_name cell} {
+    set block      [ord::get_db_block]
+    set input_net  [[$cell findITerm A] getNet]
+    set output_net [[$cell findITerm Y] getNet]
+    set pin        [[$block findInst $inst_name] findITerm test_clk]
+    $pin disconnect
+    odb::dbInst_destroy $cell
+    $pin connect $input_net
+    odb::dbNet_destroy $output_net
+}
+
+# In shift mode the top's registers take test_clk through the clock mux and
+# the whole clk_core tree, while a partition's link-side registers take it
+# from its test_clk pin through a short branch. Their TX and scan outputs
+# then change long before the top's mean arrival, and the TX data paths may
+# not be padded without spreading the lanes. Buffers at each partition's
+# test_clk pin move that branch towards the top's tree for as long as each
+# one raises the least of the launch and capture hold slacks at both
+# corners. The last buffer, which lowers it, is taken out again. The clock
+# is held low in functional mode, so only shift sees the buffers.
+proc balance_test_clock {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [$inst findITerm test_clk] ne "NULL"} {
+            lappend partitions [$inst getName]
+        }
+    }
+    if {[llength $partitions] == 0} {
+        error "test clock balance: no partition with a test_clk pin"
+    }
+
+    foreach name [lsort $partitions] {
+        set box [[[$block findInst $name] findITerm test_clk] getBBox]
+        set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y   [expr {[$box yMax] / double($dbu) + 2.0}]
+        lassign [test_clock_worst $name] worst slacks
+        set first $worst
+        set cells 0
+        puts "test clock $name: launch and capture hold slack at SS, FF: $slacks"
+
+        while {$cells < $::TEST_CLOCK_MAX_CELLS} {
+            set cell_name test_clock_delay_${name}_[expr {$cells + 1}]
+            set buffer [insert_buffer -buffer_cell $::TEST_CLOCK_DELAY_CELL -load_pins [get_pins $name/test_clk] \
+                            -location [list $x $y] -buffer_name $cell_name -net_name $cell_name]
+            set cell   [$block findInst [get_full_name $buffer]]
+            if {$cell eq "NULL"} {
+                error "test clock balance: inserted cell [get_full_name $buffer] not found"
+            }
+            estimate_parasitics -placement
+            lassign [test_clock_worst $name] next slacks
+            puts [format "test clock %s: buffer %d, least shift hold slack %.1f -> %.1f ps (%s)" \
+                      $name [expr {$cells + 1}] $worst $next $slacks]
+            if {$next <= $worst} {
+                remove_test_clock_cell $name $cell
+                estimate_parasitics -placement
+                break
+            }
+            incr cells
+            set worst $next
+        }
+        lassign [test_clock_worst $name] last slacks
+        puts [format "test clock %s: %d buffers, least shift hold slack %.1f -> %.1f ps (%s)" \
+                  $name $cells $first $last $slacks]
+    }
+    detailed_placement
+}

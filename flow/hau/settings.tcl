@@ -179,6 +179,14 @@ set LINK_CLOCK_PORTS          {rx_clk_* tx_clk_*}
 # TX outputs, whose port buffers later repairs leave alone
 set LINK_OUTPUT_PORTS         {tx_data_* tx_valid_* tx_start_* tx_fwd_clk_*}
 
+# Cells that move each partition's scan clock towards the top's tree. OCV
+# derates take a tenth of every added delay from the hold window, and the
+# window must hold at both corners: a large LVT buffer loses the least of
+# it and slows at SS about as the tree does, where delay cells lose twice
+# as much and RVT cells slow too far at SS.
+set TEST_CLOCK_DELAY_CELL     BUFx12_ASAP7_75t_L
+set TEST_CLOCK_MAX_CELLS      28
+
 # SRAM clock pins move from the macro tree to the register tree
 set CLOCK_MUX                 u_clock_reset.u_clock_mux.u_select
 set CLOCK_PIN                 CLK

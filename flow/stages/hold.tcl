@@ -11,16 +11,23 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
 estimate_parasitics -placement
 report_scene_slack 5_cts_before
 
+# Scan clock branches that the level balances by hand before hold repair
+set branches [file join $flow_dir $design clock_tree.tcl]
+if {[file exists $branches]} {
+    source $branches
+}
+if {[info procs balance_test_clock] ne ""} {
+    balance_test_clock
+    estimate_parasitics -placement
+    report_scene_slack 5_cts_balanced
+}
+
 repair_timing -hold -hold_margin $HOLD_MARGIN
 repair_setup_misses
 detailed_placement
 
 # Hold padding of the launch paths in shift mode moves their data later, so
 # forwarded clocks are balanced again over both corners
-set branches [file join $flow_dir $design clock_tree.tcl]
-if {[file exists $branches]} {
-    source $branches
-}
 if {[info procs balance_forwarded_clock] ne ""} {
     estimate_parasitics -placement
     balance_forwarded_clock
