@@ -30,9 +30,6 @@ EQUIV_CLOCKS_hau_port := clk_core rx_clk tx_clk test_clk
 EQUIV_CLOCKS     ?= $(EQUIV_CLOCKS_$(DESIGN))
 EQUIV_TAPS       ?= TAPCELL_ASAP7_75t_R
 
-# Verdict line of a proof that ended undecided, as the run log prints it
-EQUIV_UNDECIDED  := Verdict: INCONCLUSIVE
-
 comma            := ,
 quoted            = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
 
