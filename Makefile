@@ -215,20 +215,10 @@ ci_function:
 ci_flow:
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port place
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port check_place
-	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port equiv || { grep -q "$(EQUIV_UNDECIDED)" build/hau_port/eq/run.log && \
-	  $(MAKE) listed_miss MISS=hau_port_equivalence; }
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port equiv
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port check_floorplan
 	$(MAKE) check_floorplan_bad
 	$(MAKE) check_place_bad
-
-# An undecided proof lets CI go on only where signoff/pending lists it
-# under its own key, with its figure and reason. A difference always fails.
-.PHONY: listed_miss
-
-listed_miss:
-	@grep -q "^$(MISS) " signoff/pending || { echo "CI: $(MISS) failed and is not listed in signoff/pending"; exit 1; }
-	@echo "CI: $(MISS) failed, listed in signoff/pending:"
-	@grep "^$(MISS) " signoff/pending
 
 ci_early:
 	signoff run signoff/hau_port.toml --early build/hau_port/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_hau_port_early
