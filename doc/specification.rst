@@ -567,7 +567,8 @@ A receiver accepts a sequenced packet only if its CRC is good and its
 sequence number is the one expected. Any other packet is dropped. A dropped
 packet with a bad CRC, or a sequenced packet with an unexpected sequence
 number, makes the receiver request a NAK. One trailer then carries nak set,
-and no further NAK is sent until the expected packet arrives. A sequenced
+and no further NAK is sent until the expected packet arrives, or until a
+reset of the block's TX side, which may have lost that trailer. A sequenced
 packet with a good CRC that is dropped for its sequence number also makes
 the receiver's link field due again, as if its ack had changed, since the
 sender replays only what it has not seen acknowledged. A lost ack and a lost

@@ -173,6 +173,7 @@ module hau_engine_model
             || held_return_fields != {eng_rdr_kind, eng_rdr_context, eng_rdr_id, eng_rdr_fragment, eng_rdr_last, eng_rdr_data}))
           tb_error("eng_rdr changed before its transfer");
       end
+      pull_offered       = eng_wdp_req_valid && eng_rsm_ready;
       held_pull_valid    = eng_wdp_req_valid && !eng_wdp_req_ready && eng_rsm_ready;
       held_pull_fields   = {eng_wdp_req_slot, eng_wdp_req_context, eng_wdp_req_id, eng_wdp_req_fragment};
       held_return_valid  = eng_rdr_valid && !eng_rdr_ready && eng_rsm_ready;

@@ -307,6 +307,7 @@ package hau_tb_pkg;
   int      resumes_sent      = 0;
   int      pulls_accepted    = 0;
   bit      engine_presenting = 0;
+  bit      pull_offered      = 0;
   int      fault_notices     = 0;
   bit      sample_returns    = 0;
   realtime return_line_times[$];

@@ -758,6 +758,128 @@ package hau_test_pkg;
       end
     endtask
 
+    task tx_reset_pulse(int port, int length);
+      @(posedge bus.tx_clk[port]);
+      #0.3;
+      bus.tx_rst_n[port] = 1'b0;
+      repeat (length) @(posedge bus.tx_clk[port]);
+      #0.3;
+      bus.tx_rst_n[port] = 1'b1;
+    endtask
+
+    // The host corrupts a read's done answer on port 0 and then stays silent,
+    // so the block's NAK goes out and stays unanswered. A TX reset may have
+    // lost that trailer, so the block must send the NAK once more after it.
+    task run_nak_through_tx_reset();
+      int naks_before;
+      int waited;
+
+      scenario("tx_reset_with_nak_unanswered");
+      host_config[0].latency_min = 2;
+      host_config[0].latency_max = 2;
+      host_config[0].hold_all    = 1;
+      issue(0, 5, address_on_port(0, 0), 1);
+      waited = 0;
+      while (host_status[0].held_requests == 0) begin
+        @(posedge bus.clk_core);
+        waited++;
+        if (waited > 2000)
+          fatal("the read did not reach the host on port 0");
+      end
+      naks_before = host_status[0].naks_received;
+
+      // A read's answer carries data, so any flipped bit fails its CRC
+      @(posedge bus.rx_clk[0]);
+      host_config[0].flip_all_out_until = $realtime + 3.0;
+      host_config[0].hold_all           = 0;
+      waited = 0;
+      while (host_status[0].pending_responses > 0 || host_status[0].flips_out == 0) begin
+        @(posedge bus.rx_clk[0]);
+        waited++;
+        if (waited > 200)
+          fatal("the corrupted answer was not sent on port 0");
+      end
+      silent_until[0] = $realtime + 1.0e6;
+
+      // first NAK
+      waited = 0;
+      while (host_status[0].naks_received == naks_before) begin
+        @(posedge bus.clk_core);
+        waited++;
+        if (waited > 400)
+          fatal("no NAK for the corrupted answer on port 0");
+      end
+      cycles(40);
+      if (host_status[0].naks_received != naks_before + 1)
+        tb_error($sformatf("port 0 sent %0d NAKs for one corrupted answer", host_status[0].naks_received - naks_before));
+
+      // NAK again after the TX reset
+      tx_reset_pulse(0, 20);
+      waited = 0;
+      while (host_status[0].naks_received == naks_before + 1) begin
+        @(posedge bus.clk_core);
+        waited++;
+        if (waited > 300) begin
+          tb_error("port 0 did not send its unanswered NAK again after a TX reset");
+          break;
+        end
+      end
+      if (waited <= 300)
+        note($sformatf("port 0: NAK sent again %0d core cycles after the TX reset", waited));
+      silent_until[0] = 0.0;
+      drain();
+    endtask
+
+    // Ports 1 and 2 fill the top's pull register and its skid entry while the
+    // engine takes no pull, so port 0 presents its first write's pull and
+    // keeps the second waiting inside. A TX reset then flushes the line
+    // buffers. The waiting pull is dropped and never reaches the engine
+    // twice, and both line buffers serve a stream of writes afterwards.
+    task run_tx_reset_with_pull_waiting();
+      hau_line second;
+      int      pulls;
+      int      count;
+
+      scenario("tx_reset_with_pull_waiting");
+      wdp_stop = 1;
+      issue(1, 9, address_on_port(1, 0), 1);
+      issue(1, 10, address_on_port(2, 0), 1);
+      wait_quiet_issue(2000);
+      cycles(60);
+      count = scoreboard.context_lines[11].size();
+      issue(1, 11, address_on_port(0, 0), 1);
+      issue(1, 11, address_on_port(0, 0), 1);
+      wait_quiet_issue(2000);
+      cycles(60);
+      if (!pull_offered || pull_log.size() != 0)
+        tb_error("pulls not held at the engine before the TX reset");
+      second = scoreboard.context_lines[11][count + 1];
+      tx_reset_pulse(0, 20);
+      cycles(60);
+      wdp_stop = 0;
+      wait_quiet(4000);
+      pulls = 0;
+      foreach (pull_log[i])
+        pulls += pull_log[i].context_number == 11 && pull_log[i].id == second.id;
+      if (pulls != 1)
+        tb_error($sformatf("the write whose pull waited in port 0 at the TX reset was pulled %0d times", pulls));
+
+      foreach (write_header_times[p])
+        write_header_times[p].delete();
+      sample_throughput = 1;
+      for (int i = 0; i < 12; i++)
+        issue(1, 12, address_on_port(0, 0), 1);
+      wait_quiet(4000);
+      sample_throughput = 0;
+      begin
+        real rate;
+        rate = rate_of(write_header_times[0], 3, 8);
+        if (rate > 18.05)
+          tb_error($sformatf("port 0 sends a write line every %.2f link cycles after the TX reset, 18 expected", rate));
+      end
+      drain();
+    endtask
+
     task run_resets();
       int inits [PORTS];
       int accepted;
@@ -930,6 +1052,9 @@ package hau_test_pkg;
           tb_error($sformatf("port %0d sends a write line every %.2f link cycles after its TX resets, 18 expected", p, rate));
       end
       drain();
+
+      run_nak_through_tx_reset();
+      run_tx_reset_with_pull_waiting();
 
       // A command and a register read wait through the reset and are served
       // from its first cycle
@@ -1264,6 +1389,191 @@ package hau_test_pkg;
       drain();
     endtask
 
+    // Write answers of other contexts fill the engine's stopped read return,
+    // its output register and skid entry first, then the lines behind them
+    task fill_stopped_return(int first_context, int count);
+      rdr_stop = 1;
+      for (int i = 0; i < count; i++)
+        issue(1, first_context + i, address_on_port(i % PORTS, 0), 1);
+      wait_quiet_issue(2000);
+      cycles(150);
+    endtask
+
+    // Context 28's head write is answered after its second line faulted and
+    // is taken for delivery behind a stopped read return. The resume that
+    // follows must wait until that line has left delivery, so the faulted
+    // line is not sent again before the return moves.
+    task run_walk_waits_for_delivery();
+      line_address_t write_address;
+      line_address_t fault_address;
+      realtime       released;
+      int            sends;
+
+      scenario("walk_waits_for_a_stalled_delivery");
+      auto_resume = 0;
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 2;
+        host_config[p].latency_max = 2;
+      end
+      write_address = address_on_port(1, 0);
+      fault_address = address_on_port(2, 0);
+      hold_address[write_address]  = 1;
+      answer_script[fault_address] = '{ANSWER_FAULT};
+      issue(1, 28, write_address, 1);
+      issue(0, 28, fault_address, 1);
+      wait_fault_notices(fault_notices + 1, 3000);
+      fill_stopped_return(29, 2);
+      hold_address[write_address] = 0;
+      cycles(100);
+      request_log.delete();
+      resume(28);
+      cycles(200);
+      reg_expect(REG_PARKED, 32'h1000_0000, 32'h1000_0000, "context 28 parked while its line waits in delivery");
+      foreach (request_log[i])
+        if (request_log[i].context_number == 28)
+          tb_error("faulted line of context 28 sent again while its head line waits in delivery");
+      released = $realtime;
+      rdr_stop = 0;
+      wait_context_empty(28, 3000);
+      sends = 0;
+      foreach (request_log[i])
+        sends += request_log[i].context_number == 28 && request_log[i].address == fault_address
+                 && request_log[i].time_ns > released;
+      if (sends != 1)
+        tb_error($sformatf("faulted line of context 28 sent %0d times after the return moved, once expected", sends));
+      drain();
+    endtask
+
+    // Three write answers of other contexts hold the stopped return and the
+    // older delivery line. Context 26's head write is answered while its
+    // resume walks a long chain, so delivery takes it into the second line,
+    // where the walk must put it back. The walk then still runs for a while.
+    task run_walk_with_second_line_taken();
+      line_address_t write_address;
+      line_address_t fault_address;
+      hau_line       head;
+      realtime       answered;
+      realtime       last_sent;
+      int            waited;
+
+      scenario("walk_puts_back_a_second_delivery_line");
+      auto_resume = 0;
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 2;
+        host_config[p].latency_max = 2;
+      end
+      write_address = address_on_port(1, 0);
+      fault_address = address_on_port(2, 0);
+      hold_address[write_address]  = 1;
+      answer_script[fault_address] = '{ANSWER_FAULT};
+      issue(1, 26, write_address, 1);
+      issue(0, 26, fault_address, 1);
+      wait_fault_notices(fault_notices + 1, 3000);
+      for (int i = 0; i < 16; i++)
+        issue(i % 2, 26, address_on_port(i % PORTS, 0), 1);
+      wait_quiet_issue(2000);
+      head = scoreboard.context_lines[26][0];
+      fill_stopped_return(29, 3);
+      request_log.delete();
+      resume(26);
+      cycles(12);
+      hold_address[write_address] = 0;
+      waited = 0;
+      while (!head.done_answered) begin
+        @(posedge bus.clk_core);
+        waited++;
+        if (waited > 500)
+          fatal("head write of context 26 not answered");
+      end
+      answered = $realtime;
+      wait_quiet_issue(2000);
+      cycles(400);
+      last_sent = -1.0;
+      foreach (request_log[i])
+        if (request_log[i].context_number == 26 && request_log[i].time_ns > last_sent)
+          last_sent = request_log[i].time_ns;
+      if (last_sent < answered + 40.0 * core_period_ns)
+        tb_error($sformatf("walk of context 26 ended at %t, not well after its head write was answered at %t",
+                           last_sent, answered));
+      rdr_stop = 0;
+      drain();
+    endtask
+
+    // Context 27 is resumed twice while its walk requeues its faulted head,
+    // so it stays parked with a resume pending. The walker serves context 19
+    // first, whose chain is long, and meanwhile all of context 27's lines are
+    // delivered. Its second walk then finds an empty chain and unparks it.
+    task run_walk_of_empty_chain();
+      line_address_t fault_address;
+      logic [31:0]   value;
+      int            resumes;
+
+      scenario("second_walk_of_an_emptied_chain");
+      auto_resume = 0;
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 2;
+        host_config[p].latency_max = 2;
+      end
+      reg_read(REG_RESUMES, value);
+      resumes = int'(value);
+      fault_address = address_on_port(0, 0);
+      answer_script[fault_address] = '{ANSWER_FAULT};
+      issue(0, 27, fault_address, 4);
+      fault_address = address_on_port(3, 0);
+      answer_script[fault_address] = '{ANSWER_FAULT};
+      issue(0, 19, fault_address, 1);
+      wait_fault_notices(fault_notices + 2, 3000);
+      for (int i = 0; i < 40; i++)
+        issue(i % 2, 19, address_on_port(i % PORTS, 0), 1);
+      wait_quiet_issue(4000);
+      cycles(40);
+      reg_expect(REG_PARKED, 32'h0808_0000, 32'h0808_0000, "contexts 19 and 27 parked");
+      resume(27);
+      cycles(8);
+      resume(27);
+      resume(19);
+      wait_context_empty(27, 3000);
+      reg_expect(REG_PARKED, 32'h0808_0000, 32'h0808_0000,
+                 "context 27 parked with a resume pending while context 19 is walked");
+      wait_context_empty(19, 6000);
+      cycles(20);
+      reg_expect(REG_PARKED, 32'hFFFF_FFFF, 32'h0, "context 27 unparked by the walk of its empty chain");
+      reg_expect(REG_RESUMES, 32'hFFFF_FFFF, 32'(resumes + 3), "three resumes of parked contexts counted");
+      issue(0, 27, address_on_port(1, 0), 2);
+      wait_context_empty(27, 2000);
+      drain();
+    endtask
+
+    // Context 28's head write is answered and taken for delivery behind a
+    // stopped read return, and its second line then faults. The write's
+    // completion has not started, so its fault notice must come first.
+    task run_notice_order();
+      line_address_t write_address;
+      line_address_t fault_address;
+
+      scenario("fault_notice_behind_a_taken_write");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 2;
+        host_config[p].latency_max = 2;
+      end
+      write_address = address_on_port(1, 0);
+      fault_address = address_on_port(2, 0);
+      hold_address[write_address]  = 1;
+      hold_address[fault_address]  = 1;
+      answer_script[fault_address] = '{ANSWER_FAULT};
+      issue(1, 28, write_address, 1);
+      issue(0, 28, fault_address, 1);
+      wait_quiet_issue(2000);
+      cycles(100);
+      fill_stopped_return(29, 2);
+      hold_address[write_address] = 0;
+      cycles(100);
+      hold_address[fault_address] = 0;
+      cycles(300);
+      rdr_stop = 0;
+      drain();
+    endtask
+
     task run_cases_a();
       line_address_t address;
       line_address_t write_address;
@@ -1373,6 +1683,9 @@ package hau_test_pkg;
 
       run_fault_during_walk();
       run_command_as_walk_ends();
+      run_walk_waits_for_delivery();
+      run_walk_with_second_line_taken();
+      run_walk_of_empty_chain();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1609,15 +1922,16 @@ package hau_test_pkg;
       if (name == "cases_b")
         run_commits_behind_pulls();
       case (name)
-        "workload":    run_workload();
-        "latency":     run_latency();
-        "link_errors": run_link_errors();
-        "resets":      run_resets();
-        "review_a":    run_review_a();
-        "review_b":    run_review_b();
-        "cases_a":     run_cases_a();
-        "cases_b":     run_cases_b();
-        default:       tb_error($sformatf("unknown test %s", name));
+        "workload":     run_workload();
+        "latency":      run_latency();
+        "link_errors":  run_link_errors();
+        "resets":       run_resets();
+        "review_a":     run_review_a();
+        "review_b":     run_review_b();
+        "cases_a":      run_cases_a();
+        "cases_b":      run_cases_b();
+        "notice_order": run_notice_order();
+        default:        tb_error($sformatf("unknown test %s", name));
       endcase
     endtask
 
