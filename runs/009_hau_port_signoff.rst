@@ -39,3 +39,10 @@ The views written after the run hold arcs from test_clk and test_mode as
 well as from the functional clocks: 282 arcs relate to test_clk, and
 tx_fwd_clk has arcs from tx_clk, test_clk and test_mode. The excerpt of
 the sign-off log is signoff/reports/hau_port_run009.txt.
+
+The whole sign-off run was repeated on commit 8b1e002, with the
+testbench's new scenarios, on the same layout (25.7 minutes with 8 jobs).
+It ended SIGNOFF PASS with 27 checks passed, among them record against the
+figures of the first run. Line coverage rose to 99.4% and branch coverage
+to 99.5%, and the control mutants to 17 of 20. The excerpt in
+signoff/reports/hau_port_run009.txt is from this run.

@@ -119,3 +119,23 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 4,461
+   * - 010
+     - hau
+     - 82d7600
+     - GDS
+     - +22.4
+     - 0
+     - -178.6 (shift), +13.2 (func)
+     - 0
+     - 0
+     - 49,266 (with macros)
+   * - 011
+     - hau
+     - 5f888a0
+     - GDS, SIGNOFF PASS
+     - +24.4
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 49,161 (with macros)
