@@ -34,20 +34,20 @@ r2     Link clocks kept as plain wires                 +46.4   +11.7  rx inserti
 The clock figures of run 007 (``make clock_report DESIGN=hau``) are given
 in the following table.
 
-=====================================  ========  ========
-Figure                                 Result    Limit
-=====================================  ========  ========
-clk_core insertion, flat               476.0 ps  595 ps
-clk_core skew, flat                    95.2 ps   100 ps
-rx insertion, pin to capture flop      71.5 ps   120 ps
-rx skew in a lane group / a port       0.3 / 4.1 ps  20 / 40 ps
-TX spread in a lane group / a port     20.3 / 31.9 ps  40 / 100 ps
-=====================================  ========  ========
+=====================================  ===============  ============
+Figure                                 Result           Limit
+=====================================  ===============  ============
+clk_core insertion, flat               476.0 ps         595 ps
+clk_core skew, flat                    95.2 ps          100 ps
+rx insertion, pin to capture flop      71.5 ps          120 ps
+rx skew in a lane group / a port       0.3 / 4.1 ps     20 / 40 ps
+TX spread in a lane group / a port     20.3 / 31.9 ps   40 / 100 ps
+=====================================  ===============  ============
 
 3 Sign-off of run 006
 =====================
 
-The whole sign-off run on run 006 did not finish within the session. It
+The whole sign-off run on run 006 was stopped before it finished. It
 had reached DRC (114 of 190 windows) when it was stopped, so routing, IR
 drop, clocks, levels and the verdict were not reported. These checks had
 reported:

@@ -22,18 +22,18 @@ on 4 threads and the sign-off run 17.6 minutes with 8 jobs. The verdict was
 SIGNOFF PASS, with 26 checks passed. The main figures are given in the
 following table and stand in runs/signoff.csv.
 
-======================  ===========  =====================================
-Figure                  Run 009      Limit or note
-======================  ===========  =====================================
-Setup slack, SS         +95.3 ps     >= 0 (run 008: +79.3 ps)
-Hold slack, FF          +11.6 ps     >= 0 (run 008: +7.1 ps)
-IR drop, VDD / VSS      0.21 / 0.21% <= 1.0%
-Power                   5.51 mW      workload run
+======================  =============  =====================================
+Figure                  Run 009        Limit or note
+======================  =============  =====================================
+Setup slack, SS         +95.3 ps       >= 0 (run 008: +79.3 ps)
+Hold slack, FF          +11.6 ps       >= 0 (run 008: +7.1 ps)
+IR drop, VDD / VSS      0.21 / 0.21%   <= 1.0%
+Power                   5.51 mW        workload run
 Cell area               4,461 um2
-Line coverage           98.7%        >= 90%, 7 of 541 lines not reached
-Branch coverage         98.4%        >= 90%, 3 of 193 branches not reached
-Mutants, all / control  27/30, 16/20 >= 85% / 70%
-======================  ===========  =====================================
+Line coverage           98.7%          >= 90%, 7 of 541 lines not reached
+Branch coverage         98.4%          >= 90%, 3 of 193 branches not reached
+Mutants, all / control  27/30, 16/20   >= 85% / 70%
+======================  =============  =====================================
 
 The views written after the run hold arcs from test_clk and test_mode as
 well as from the functional clocks: 282 arcs relate to test_clk, and

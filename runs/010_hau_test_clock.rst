@@ -51,14 +51,14 @@ window at SS before FF was met, at -4.6 ps. BUFx12 in LVT slows at SS
 about as the tree does and met both corners. The buffers and slacks at
 placement are given in the following table (ps).
 
-=========  =======  =============  ======================================
-Partition  Buffers  Least slack    Launch / capture at SS, launch / capture at FF
-=========  =======  =============  ======================================
-u_port0    17       -328.7 → +20.1  +25.1 / +85.3, +20.1 / +24.5
-u_port1    14       -187.3 → +63.7  +104.3 / +138.3, +69.6 / +63.7
-u_port2    9        -89.7 → +63.9   +93.8 / +157.4, +63.9 / +75.0
-u_port3    6        -57.5 → +33.7   +61.5 / +100.7, +33.7 / +35.3
-=========  =======  =============  ======================================
+=========  =======  ================  ==============================================
+Partition  Buffers  Least slack       Launch / capture at SS, launch / capture at FF
+=========  =======  ================  ==============================================
+u_port0    17       -328.7 to +20.1   +25.1 / +85.3, +20.1 / +24.5
+u_port1    14       -187.3 to +63.7   +104.3 / +138.3, +69.6 / +63.7
+u_port2    9        -89.7 to +63.9    +93.8 / +157.4, +63.9 / +75.0
+u_port3    6        -57.5 to +33.7    +61.5 / +100.7, +33.7 / +35.3
+=========  =======  ================  ==============================================
 
 The routed run had no global-route overflow, no router marker and a cell
 area of 49,161 um2 with the macros (56% of the core). Flow scenes at the
