@@ -147,6 +147,21 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(STAGES)/route.tcl $(SCENE_STA
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_SOURCE).odb $(STAGES)/finish.tcl $(SCENE_STAGES)
 	$(PNR) $(STAGES)/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/7_finish.log
 
+# Final slack of each mode and corner, one session each
+.PHONY: final_timing
+
+FINAL_TIMING_SCENES := func_slow func_fast shift_slow shift_fast
+
+final_timing: $(BUILD_DIR)/reports/7_final_timing.rpt
+
+$(BUILD_DIR)/reports/7_final_timing.rpt: $(foreach scene,$(FINAL_TIMING_SCENES),$(BUILD_DIR)/reports/7_final_timing_$(scene).rpt)
+	{ printf '%-12s %12s %12s\n' scene setup_ps hold_ps; cat $^; } | tee $@
+
+$(BUILD_DIR)/reports/7_final_timing_%.rpt: $(BUILD_DIR)/final.odb $(STAGES)/final_timing.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
+	TIMING_SCENE=$* $(PNR) $(STAGES)/final_timing.tcl > $(BUILD_DIR)/logs/7_final_timing_$*.log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(BUILD_DIR)/logs/7_final_timing_$*.log; exit 1; }
+	grep '^final slack' $(BUILD_DIR)/logs/7_final_timing_$*.log
+
 # The top's macros come in as LEF cells: the partition's are replaced by its
 # own GDS, and the SRAMs, which the kit ships without GDS, stay empty
 GDS_LEFS_hau  := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef) \
@@ -259,6 +274,7 @@ ci_flow:
 	$(MAKE) check_place_bad
 	$(MAKE) utilization_bad
 	$(MAKE) cell_classes_bad
+	$(MAKE) view_table_bad
 
 ci_early:
 	signoff run signoff/hau_port.toml --early build/hau_port/4_place.def -j $(CI_JOBS) --out build/signoff/ci_hau_port_early
@@ -518,6 +534,67 @@ flat_timing_bad: scripts/flat_timing.tcl scripts/timing_load.tcl $(wildcard $(FL
 	sed -n '/^clock  /,/^$$/p;/^FLAT TIMING/p' $(FLAT_BAD_DIR)/flat.log
 	grep -Eq '^clk +setup +-[0-9.]+ .* u_block0/u_capture/D' $(FLAT_BAD_DIR)/flat.log
 
+# Accuracy of the partition's views: the top's boundary paths timed with
+# the partitions as their Liberty cells and read flat, in each mode at each
+# corner, one session each
+
+.PHONY: view_accuracy view_accuracy_rows view_accuracy_bad view_table_bad
+
+# A view may read at most the top's routed hold margin more slack than the
+# flat read, so that a path repaired to that margin still holds flat
+VIEW_DIR     ?= build/handoff_work/view_accuracy
+VIEW_BOUND   ?= $(shell sed -n 's/^set ROUTED_HOLD_MARGIN *//p' flow/hau/settings.tcl)
+VIEW_CASES   := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach side,view flat,$(mode)_$(corner)_$(side))))
+VIEW_INPUT_view = TIMING_NETLIST=$(FINAL_NETLIST) TIMING_TOP=hau TIMING_SPEF=$(FINAL_SPEF)
+VIEW_INPUT_flat = $(TIMING_INPUT_hau)
+view_word       = $(word $(1),$(subst _, ,$(2)))
+
+view_accuracy:
+	$(MAKE) -j4 view_accuracy_rows
+	mkdir -p $(HANDOFF_DIR)/hau
+	tclsh scripts/view_table.tcl $(VIEW_BOUND) $(addprefix $(VIEW_DIR)/,$(addsuffix .rows,$(VIEW_CASES))) \
+	  | tee $(HANDOFF_DIR)/hau/view_accuracy.rpt
+
+view_accuracy_rows: $(addprefix $(VIEW_DIR)/,$(addsuffix .rows,$(VIEW_CASES)))
+
+$(VIEW_DIR)/%.rows: scripts/view_accuracy.tcl scripts/timing_load.tcl FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	TIMING_CORNER=$(call view_word,2,$*) TIMING_SETTINGS=flow/hau/settings.tcl \
+	  TIMING_SDC=$(HANDOFF_DIR)/hau/hau_$(call view_word,1,$*)_$(call view_word,2,$*).sdc VIEW_SIDE=$(call view_word,3,$*) \
+	  VIEW_MODE=$(call view_word,1,$*) VIEW_ROWS=$@.part VIEW_INSTANCES="$(PARTITION_INSTANCES)" \
+	  $(VIEW_INPUT_$(call view_word,3,$*)) $(PNR) scripts/view_accuracy.tcl > $(VIEW_DIR)/$*.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(VIEW_DIR)/$*.log; exit 1; }
+	grep -q '^VIEW ACCURACY ROWS' $(VIEW_DIR)/$*.log
+	mv $@.part $@
+
+# The fast corner timed with the partition's slow view, as a view written
+# with both corners loaded would give it: the table must find the view
+# optimistic on hold out of the partitions
+VIEW_BAD_DIR := build/view_accuracy_bad
+
+view_accuracy_bad: scripts/view_accuracy.tcl scripts/view_table.tcl
+	test -s $(VIEW_DIR)/func_fast_flat.rows || { echo "make view_accuracy first"; exit 1; }
+	mkdir -p $(VIEW_BAD_DIR)/views
+	cp $(PARTITION_VIEWS)/hau_port.lef $(VIEW_BAD_DIR)/views/
+	cp $(PARTITION_VIEWS)/hau_port_slow.lib $(VIEW_BAD_DIR)/views/hau_port_fast.lib
+	PARTITION_VIEWS=$(VIEW_BAD_DIR)/views $(MAKE) VIEW_DIR=$(VIEW_BAD_DIR) $(VIEW_BAD_DIR)/func_fast_view.rows
+	tclsh scripts/view_table.tcl $(VIEW_BOUND) $(VIEW_BAD_DIR)/func_fast_view.rows $(VIEW_DIR)/func_fast_flat.rows \
+	  > $(VIEW_BAD_DIR)/table.rpt; test $$? -eq 1
+	grep '^FAIL' $(VIEW_BAD_DIR)/table.rpt
+	grep -q '^FAIL  view_table: func fast u_port[0-3] out hold: .* optimistic' $(VIEW_BAD_DIR)/table.rpt
+
+# The rows of that run for one partition instance, kept as a case: the
+# table alone must fail on them
+view_table_bad: scripts/view_table.tcl $(wildcard tests/cases/view_accuracy/*.rows)
+	mkdir -p build/view_table_bad
+	tclsh scripts/view_table.tcl $(VIEW_BOUND) tests/cases/view_accuracy/func_fast_view.rows \
+	  tests/cases/view_accuracy/func_fast_flat.rows > build/view_table_bad/table.rpt; test $$? -eq 1
+	grep '^FAIL' build/view_table_bad/table.rpt
+	grep -q '^FAIL  view_table: func fast u_port0 out hold: .* optimistic' build/view_table_bad/table.rpt
+
+FORCE:
+
 # ----------------------------------------------------------------------------
 # Synthesis of the top by unit, for the report only
 # ----------------------------------------------------------------------------
@@ -649,7 +726,7 @@ HANDOFF_NETLIST  ?= $(BUILD_DIR)/final.v
 HANDOFF_SPEF     ?= $(BUILD_DIR)/final.spef
 HANDOFF_LEVEL     = $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_WORK     ?= build/handoff_work/$(DESIGN)
-FLOW_SCENES      ?= $(BUILD_DIR)/reports/7_final_scenes.rpt
+FLOW_SCENES      ?= $(BUILD_DIR)/reports/7_final_timing.rpt
 SIGNOFF_REPORT   ?= build/signoff/$(DESIGN)/report.json
 COMPARE_TOLERANCE ?= 1.0
 
@@ -660,6 +737,8 @@ compare_libs     = $(if $(filter fast,$(1)),$(LIB_FAST),$(LIB_SLOW)) $(COMPARE_M
 
 # Both levels, each checked against its source constraints
 handoff_constraints:
+	$(MAKE) -j4 DESIGN=hau_port BUILD_DIR=build/hau_port final_timing
+	$(MAKE) -j4 DESIGN=hau BUILD_DIR=build/hau final_timing
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port handoff_sdc sta_compare
 	$(MAKE) DESIGN=hau BUILD_DIR=build/hau handoff_sdc sta_compare
 
@@ -765,9 +844,9 @@ latency_table_bad: scripts/latency_table.tcl $(wildcard tests/cases/handoff_late
 
 HANDOFF_RUN   ?=
 HANDOFF_SDCS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
-HANDOFF_VIEWS  = final.gds final.v final.spef $(1).lef $(1)_slow.lib $(1)_fast.lib
+HANDOFF_VIEWS  = final.gds final.v final.spef $(1).lef $(1)_slow.lib $(1)_fast.lib final_timing.rpt sta_compare.rpt
 HANDOFF_FILES := $(addprefix hau_port/,$(call HANDOFF_VIEWS,hau_port) hau_port_typical.lib $(call HANDOFF_SDCS,hau_port)) \
-                 $(addprefix hau/,$(call HANDOFF_VIEWS,hau) $(call HANDOFF_SDCS,hau) lane_groups.rpt latency.rpt)
+                 $(addprefix hau/,$(call HANDOFF_VIEWS,hau) $(call HANDOFF_SDCS,hau) lane_groups.rpt latency.rpt view_accuracy.rpt)
 
 # Each file with its level, size and hash, the run that made the layouts
 # and the commit of the checkout
@@ -797,9 +876,10 @@ handoff_manifest_bad: scripts/handoff_manifest.tcl $(MANIFEST_CASE)/files.txt
 
 HANDOFF_DIR   := build/handoff
 
-# Views, netlists and parasitics of both levels, the stand-alone SDC of
-# each mode and corner, the top's lane-group table of all four ports, the
-# bench's latency table and the manifest. HANDOFF_RUN names the layout run.
+# Views, netlists and parasitics of both levels, the flow's final slacks,
+# the stand-alone SDC of each mode and corner with its comparison, the
+# views' accuracy, the top's lane-group table of all four ports, the bench's
+# latency table and the manifest. HANDOFF_RUN names the layout run.
 handoff:
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port gds views
 	$(MAKE) DESIGN=hau BUILD_DIR=build/hau gds views
@@ -809,6 +889,11 @@ handoff:
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
 	done
 	$(MAKE) handoff_constraints
+	for level in hau_port hau; do \
+	  cp build/handoff_work/$$level/sta_compare.rpt $(HANDOFF_DIR)/$$level/; \
+	  cp build/$$level/reports/7_final_timing.rpt $(HANDOFF_DIR)/$$level/final_timing.rpt; \
+	done
+	$(MAKE) view_accuracy
 	$(MAKE) DESIGN=hau BUILD_DIR=build/hau clock_report
 	cp build/hau/reports/lane_groups.rpt $(HANDOFF_DIR)/hau/
 	$(MAKE) latency_table
