@@ -23,31 +23,43 @@ section 2.
 
 Timing is closed at the slow corner (SS, 0.63 V, 100 C), and hold also at
 the fast corner (FF, 0.77 V, 0 C), with 5% OCV derates on cells and wires.
-Every figure below names the run or report that gave it.
+The sign-off of runs 014 and 015 timed the typical corner (TT, 0.70 V,
+25 C) as well, with positive setup and hold slack in both modes. Every
+figure below names the run or report that gave it.
 
 2 Hand-off views
 ================
 
 The views of both levels are built by ``make handoff`` from a clean checkout
 of the repository into build/handoff, and are not kept in the repository.
-They are listed in the following table.
+Each level has a folder of its own, hau/ or hau_port/. The files are listed
+in the following table, where LEVEL is hau or hau_port.
 
-==========  ===============  ================================================================
-View        Levels           Contents
-==========  ===============  ================================================================
-GDS         hau, hau_port    Layout of the level, with the partitions merged into the top
-LEF         hau, hau_port    Abstract of the routed level: outline, pins, supply pins, and
-                             obstructions over every layer that the level uses
-Liberty     hau, hau_port    Timing model of the routed level in func and shift mode, one
-                             file for each of the slow and fast corners, and for the
-                             partition also the typical corner (TT, 0.70 V, 25 C)
-Netlist     hau, hau_port    Verilog netlist of the routed level, with scan chains stitched
-SPEF        hau, hau_port    Parasitics extracted from the routed level
-SDC         hau, hau_port    Stand-alone constraints for each mode at the slow and the fast
-                             corner (section 9.1)
-Tables      hau              RX capture slack and TX pin spread for each port and lane group
-                             at SS and FF, and the testbench's latency measurements
-==========  ===============  ================================================================
+==========  ===============================  ==================================================
+View        Files                            Contents
+==========  ===============================  ==================================================
+GDS         LEVEL/final.gds                  Layout of the level. The partitions are merged
+                                             into the top, and the SRAMs stay empty cells,
+                                             since the kit has no layout of them.
+LEF         LEVEL/LEVEL.lef                  Abstract of the routed level: outline, pins,
+                                             supply pins, and obstructions over every layer
+                                             that the level uses
+Liberty     LEVEL/LEVEL_slow.lib,            Timing model of the routed level in func and
+            LEVEL/LEVEL_fast.lib,            shift mode at the slow and the fast corner, and
+            hau_port/hau_port_typical.lib    for the partition also at the typical corner
+                                             (TT, 0.70 V, 25 C)
+Netlist     LEVEL/final.v                    Verilog netlist of the routed level, with scan
+                                             chains stitched
+SPEF        LEVEL/final.spef                 Parasitics extracted from the routed level
+SDC         LEVEL/LEVEL_MODE_CORNER.sdc      Stand-alone constraints, one file for each of
+                                             the modes func and shift at each of the corners
+                                             slow and fast, four for each level (section 9.1)
+Tables      hau/lane_groups.rpt,             RX capture slack and TX pin spread for each port
+            hau/latency.rpt                  and lane group at SS and FF (section 9.5), and
+                                             the testbench's latency and throughput figures
+Manifest    manifest.txt                     Level, size and SHA-256 of each file, with the
+                                             layout run and the commit (section 9.4)
+==========  ===============================  ==================================================
 
 The LEF and the Liberty views of both levels are written by ``make views``
 (flow/stages/views.tcl) from the level's final database. The LEF is an
@@ -60,8 +72,10 @@ layout and clocks propagated through the built trees. The session reads a
 copy of the level's functional constraints in which set_driving_cell is left
 out, so the clock ports carry no driver delay in their arcs. In the copy,
 test_mode and scan_en are left free and test_clk is a clock of 10 ns. The
-arcs therefore cover both the func and the shift mode, and the chip's timer
-selects a mode by case analysis on test_mode and scan_en.
+top's copy also leaves out the case analysis that holds test_clk low, and
+the partition's copy the input delay on test_clk. The arcs therefore cover
+both the func and the shift mode, and the chip's timer selects a mode by
+case analysis on test_mode and scan_en.
 
 The model is written by OpenROAD's write_timing_model, which leaves out path
 exceptions given with -through or -to. On the paths that such an exception
@@ -71,8 +85,9 @@ the scan outputs. A failure on such a path at the chip is checked against
 the block's own constraints before it is fixed.
 
 There is no stand-alone SDC and no top-level Liberty view for the typical
-corner. The partition's typical view serves the top's sign-off. The SRAMs have a
-typical view only, which the slow and the fast views read with the derates
+corner. The partition's typical view is handed off because the top's
+sign-off times the typical corner too. The SRAMs have a typical view only,
+which the sessions of the top's slow and fast views read with the derates
 of section 8.1.
 
 3 Clocks, resets and modes
@@ -103,7 +118,8 @@ the top, because the partition's own trees take the whole insertion limit.
 
 The clock figures of run 015, the clean-checkout sign-off run, are given in
 the following table. They come from ``make clock_report`` on the routed
-netlists and parasitics read flat, at SS.
+netlists and parasitics read flat, at SS (the top's clock_slow.rpt) and, in
+the last row, at FF (clock_fast.rpt).
 
 =====================================  ===============  =============
 Figure                                 Run 015          Limit
@@ -201,7 +217,9 @@ West    reg_req, reg_write, reg_address,        clk_core, mean      0 / 450
 West    reg_ack, reg_rdata                      clk_core, mean                     0 / 450
 South   rx_data_P, rx_valid_P, rx_start_P       rx_clk_P, pin       150 / 450
 South   tx_data_P, tx_valid_P, tx_start_P       tx_fwd_clk_P, pin                  -350 / 350
-Any     Every non-clock port, shift mode        test_clk, mean      0 / 3000       0 / 3000
+Any     Shift mode: inputs other than the       test_clk, mean      0 / 3000       0 / 3000
+        clocks, test_mode and scan_en, and
+        every output
 ======  ======================================  ==================  =============  ===========
 
 The asynchronous pins have no clock. rst_core_n, rx_rst_n_P and tx_rst_n_P
@@ -322,27 +340,29 @@ Rule                                      Setting                   As placed
 ========================================  ========================  ===========================
 Orientation                               R0                        R0
 Channel between partitions                At most 12 um             5.616 um
-Core left at each end of the row          14 um of rows and halo    16.848 um
-Strip of rows below the row               2.16 um and the halo      Row at y = 6.48 um
+Core left at each end of the row          At least 16.416 um        16.848 um
+Strip of rows below the row               2.16 um and the halo      Partitions at y = 6.48 um
 Halo around each partition                2.16 um                   2.16 um
 Least width of a row piece                14 um                     No rows in the channels
 ========================================  ========================  ===========================
 
-The partitions stand at x = 19.008, 116.208, 213.408 and 310.608 um. Every
-piece of row narrower than 14 um beside a macro is removed, because it would
-get no tap cell. This clears the channels, which carry routing only and no
-placement blockage.
+The least core at each end is the 14 um row width and the 2.16 um halo,
+rounded up to the 0.432 um site step. The partitions stand at x = 19.008,
+116.208, 213.408 and 310.608 um. Every piece of row narrower than 14 um
+beside a macro is removed, because it would get no tap cell. This clears the
+channels, which carry routing only and no placement blockage.
 
 The strip is one row pair of 2.16 um along the south core edge, below the
 2.16 um halo of the partitions. It holds the top's cells on the south nets
 right below their pins, since the sign-off electrical check asks for a
 buffer at every switching port and counts a partition pin as logic. Every
-south data, control and forwarded-clock pin has its own port buffer there.
-rx_clk_P and tx_clk_P stay plain wires. In run 013 the chains between the
-south pins and the partition pins held 1,570 buffers (532 port buffers and
-1,038 hold buffers), all within 5.8 um of their pins. In run 015 the RX
-inputs into the partitions carried 1,122 hold buffers. The TX port buffers
-and their nets are kept from later repair, to hold the lane spread.
+south data, valid, start and forwarded-clock pin, 133 for each port, has its
+own port buffer there. rx_clk_P and tx_clk_P stay plain wires. In run 013
+the chains between the south pins and the partition pins held 1,570 buffers
+(532 port buffers and 1,038 hold buffers), all within 5.8 um of their pins.
+In run 015 the RX data inputs into the partitions carried 1,122 hold buffers
+(the top's cell class report). The TX port buffers and their nets are kept
+from later repair, to hold the lane spread.
 
 5.3 Layers
 ----------
@@ -366,9 +386,11 @@ following table.
 Level      Supply pins                                  Fed from
 =========  ===========================================  =================================
 hau        M9 straps, 1.6 um wide at a 10.8 um pitch,   Bumps on M9 (flow/hau/bumps.toml)
-           3.8 um from VDD to VSS
+           3.8 um from VDD to VSS, 39 on VDD and 40
+           on VSS (run 015)
 hau_port   M5 straps, 0.12 um wide at a 5.4 um pitch,   The top's M6 straps, through a
-           51 shapes on each rail (run 014)             macro grid of vias (flow/hau/pdn.tcl)
+           17 on each rail, drawn as 51 pin shapes      macro grid of vias (flow/hau/pdn.tcl)
+           (run 014)
 =========  ===========================================  =================================
 
 The grid of the top runs from the M1 and M2 rails through M5, M6 and M7 to M8
@@ -392,26 +414,31 @@ supply pins and the top's from the M9 bump points.
 Level      Share   Measured                        Run
 =========  ======  ==============================  ===============
 hau        2.0%    1.63% on VDD, 1.59% on VSS      run 015
-hau_port   1.0%    0.21%                           run 014
+hau_port   1.0%    0.21% on VDD, 0.21% on VSS      run 014
 Total      3.0%
 =========  ======  ==============================  ===============
 
 Any drop in the package and the bumps comes on top of these and is budgeted
 by the chip. In the top's analysis each partition draws its own run's power
-at its M5 pins, and each SRAM the power given in the following table.
+(5.594 mW) at its M5 pins. Each SRAM draws the power that the kit's typical
+Liberty gives at the workload's activity, mostly the internal power of its
+clock pins, and an assumed power on top of it, set in the top's sign-off
+limits (signoff/hau.limits.toml). The SRAM powers of run 015 are given in
+the following table.
 
-===================  =====  ==========  ==========
-Macro                Count  Power (mW)  Total (mW)
-===================  =====  ==========  ==========
-fakeram_256x128      8      3.0         24.0
-fakeregfile_128x64   2      1.5         3.0
-fakeram7_256x32      1      1.0         1.0
-===================  =====  ==========  ==========
+===================  =====  ===============  ==========  ================  ==========
+Macro                Count  Liberty (mW)     Added (mW)  Drawn each (mW)   Total (mW)
+===================  =====  ===============  ==========  ================  ==========
+fakeram_256x128      8      3.00 to 3.02     3.0         6.00 to 6.02      48.1
+fakeregfile_128x64   2      5.85             1.5         7.35              14.7
+fakeram7_256x32      1      2.99             1.0         3.99              4.0
+Total                11     38.8             28.0                          66.8
+===================  =====  ===============  ==========  ================  ==========
 
-The SRAM powers are assumed values, not taken from a model. The switching
-activity of the cells comes from the testbench's workload run. The sign-off
-power check gave 105.5 mW for the top in run 015 and 5.6 mW for the
-partition in run 014.
+The switching activity of the cells comes from the testbench's workload
+run, at TT. The sign-off power check gave 105.5 mW for the top in run 015,
+of which 66.8 mW are the SRAMs and 22.4 mW the four partitions, and
+5.6 mW for the partition in run 014.
 
 7 Scan
 ======
@@ -424,8 +451,9 @@ at the west edge, and 38,035 scan flops. Twelve chains hold the top's own
 logic, and the sixteen chains of each partition are passed through the top
 to scan ports of the top. Each chain stays within one functional clock domain
 and holds at most 700 flops. The chains of runs 014 and 015, the
-clean-checkout sign-off of commit def755f, are given in the following table, from its scan reports of both
-levels. P is the partition, 0 to 3.
+clean-checkout sign-off of commit def755f, are given in the following table,
+from the scan reports of both levels (``make scan_sim``, scan_sim.rpt). P
+is the partition, 0 to 3.
 
 ====================  ================  =====================  ===========================  ===============
 Top chains            Partition chains  Domain                 Length (flops)               Inverting
@@ -457,13 +485,14 @@ count.
 
 Before hold repair the flow therefore adds BUFx12_ASAP7_75t_L buffers in
 series at each partition's test_clk pin, up to 28 (flow/hau/clock_tree.tcl,
-TEST_CLOCK_*). A buffer stays as long as it raises the least of the
-partition's launch and capture hold slacks in shift mode at SS and FF. The
-capture slack counts with the 40 ps of padding that hold repair may add on
-the partition's inputs. The TX outputs are kept from hold repair, so their
-shift hold margin rests on these buffers alone. The buffers of the
-clean-checkout run of commit def755f are given in the following table, from
-the log of its clock-tree stage.
+with TEST_CLOCK_* in flow/hau/settings.tcl). A buffer stays as long as it
+raises the least of the partition's launch and capture hold slacks in shift
+mode at SS and FF. The capture slack counts with the 40 ps of padding that
+hold repair may add on the partition's inputs. The TX outputs are kept from
+hold repair, so their shift hold margin rests on these buffers alone. The
+buffers of run 015 are given in the following table, from the log of its
+hold repair stage (5_cts.log), which places them. The slack runs from that
+before the first buffer to that with the buffers kept.
 
 =========  =======  ===============================
 Partition  Buffers  Least shift hold slack (ps)
@@ -491,9 +520,12 @@ To cover the corners, the constraints derate the SRAMs' cell delays by 10%
 each way, in place of the 5% on other cells. Every figure that depends on
 SRAM timing is therefore an estimate. This covers the top's setup and hold
 slack on SRAM paths, at the level and in the flat timing across the
-hierarchy, and the clk_core figures that include the SRAM clock pins. The worst SRAM paths of
-run 013 were +56.5 ps of setup into bank 6 at SS and +19.4 ps of hold into
-tag table half 1 at FF. The SRAM powers of section 6.2 are estimates too.
+hierarchy, the arcs of the top's Liberty views, and the clk_core figures
+that include the SRAM clock pins. In the sign-off timing of run 015 the
+worst paths into the SRAMs' input pins were +99.6 ps of setup into bank 7
+at SS and +23.8 ps of hold into tag table half 0 at FF. The SRAM powers of
+section 6.2, and the top's IR drop, whose worst point lies at tag table
+half 1, are estimates too.
 
 8.2 Known limits
 ----------------
@@ -513,11 +545,19 @@ Shift-mode hold on the TX outputs      The flow's hold repair leaves the TX outp
 No room in the strip for ECO cells     The strip was sized for the 133 cells of each port and
                                        their hold padding (run 013). A change on the south
                                        nets that needs more cells needs a new floorplan.
-Size of the top's own logic            38,892 cells at synthesis, against the 17,000 first
-                                       planned (Ankobra-HAU specification, section 1.1)
+Size of the top's own logic            38,892 cells at synthesis in run 015 (sign-off size
+                                       check), against the 17,000 first planned
+                                       (Ankobra-HAU specification, section 1.1)
 Views                                  The Liberty models leave out exceptions with -through
                                        or -to (section 2)
 SRAM timing                            Typical-only model, estimates (section 8.1)
+SRAM layout                            The kit has no layout of the SRAMs. They are empty
+                                       cells in the top's GDS, and sign-off took them by
+                                       their LEF pins in DRC and LVS (run 015).
+Physical checks                        The sign-off DRC ran on 190 of the top's 946 windows
+                                       and 36 of the partition's 80. LVS traced metal and
+                                       vias to the pins with no device extraction, since
+                                       the kit has no LVS deck (runs 014 and 015).
 =====================================  ======================================================
 
 8.3 Sign-off status
@@ -561,10 +601,10 @@ read flat, are not in them.
 ----------------------------------------
 
 ``make sta_compare`` reads each level's netlist, SPEF and hand-off SDC into
-the open-source timer, with the kit's Liberty, the SRAMs' Liberty and, at the
-top, the partition's views, and nothing else. It compares the figures in the
-following table with those of the source constraints on the same files, and
-fails on a difference above 1.0 ps.
+the open-source timer, with the kit's Liberty and, at the top, the SRAMs'
+Liberty and the partition's views, and nothing else. It compares the figures
+in the following table with those of the source constraints on the same
+files, and fails on a difference above 1.0 ps.
 
 ====================================  =====================================
 Figures                               Paths
@@ -607,14 +647,15 @@ hau         shift  FF      hold    11.4     13.7      14.67
 ==========  =====  ======  ======  =======  ========  ========
 
 The hand-off SDC reproduces the source constraints on the hand-off netlist
-and SPEF, but not the flow's or the sign-off command's figures to 1 ps. The
-largest differences are the top's functional setup at SS, 7.2 ps below the
-flow and 2.7 ps below sign-off, and the partition's shift-mode hold at FF,
-3.7 ps below sign-off. The flow times every scene in one session with its
-own extraction, and sign-off extracts its own parasitics, whose names do
-not match the netlist, so the hand-off SPEF could not be timed against
-them. An integrator who times the hand-off files sees these slacks, which
-are positive at every corner.
+and SPEF, but not the flow's or the sign-off command's figures to 1 ps. In
+the functional rows the largest difference is the top's setup at SS, 7.2 ps
+below the flow and 2.7 ps below sign-off. In shift mode the partition's hold
+at FF is 5.0 ps below the flow and 3.6 ps below sign-off, and the setup
+slacks, all above 1.5 ns, lie up to 12.3 ps below sign-off. The flow times
+every scene in one session with its own extraction, and sign-off extracts
+its own parasitics, whose names do not match the netlist, so the hand-off
+SPEF could not be timed against them. An integrator who times the hand-off
+files sees these slacks, which are positive at every corner.
 
 9.3 Latency and throughput
 --------------------------

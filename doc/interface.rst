@@ -22,10 +22,12 @@ The block also gives each line a slot. The slot is the line's tag on the link
 and appears on the pull request. The host answers every line with done, retry
 or page fault, in any order.
 
-Every north-edge and west-edge signal is synchronous to clk_core and is
-sampled at its rising edge. The sizes, budgets and internal line flow are
-derived in the Ankobra-HAU specification, and latency and throughput are
-stated in its sections 9 and 10.
+Every north-edge signal and every register port signal on the west edge is
+synchronous to clk_core and is sampled at its rising edge. The west edge
+also carries rst_core_n, which is asynchronous (section 5), and the test
+pins test_clk, test_mode, scan_en, scan_in and scan_out. The sizes, budgets
+and internal line flow are derived in the Ankobra-HAU specification, and
+latency and throughput are stated in its sections 9 and 10.
 
 2 Engine channels
 =================
