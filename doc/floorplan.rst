@@ -257,19 +257,26 @@ hau_port   1.0%    Partition M5 straps through M2 and M1 rails
 Total      3.0%
 =========  ======  ==================================================
 
-The top's drop is measured by sign-off on the routed top, with each partition
-drawing its own run's power at its M5 pins and each SRAM the power given in
-the following table.
+The top's drop is measured by sign-off on the routed top. Each partition
+draws its own run's power at its M5 pins, 5.594 mW from run 014. Each SRAM
+draws the power that the kit's typical Liberty gives at the workload's
+activity, mostly the internal power of its clock pins, and an assumed power
+on top of it. The assumed power is set in the ``[power]`` section of the
+top's sign-off limits (signoff/hau.limits.toml). The SRAM powers of run 015
+are given in the following table.
 
-===================  ======  ===========  ==========
-Macro                Count   Power (mW)   Total (mW)
-===================  ======  ===========  ==========
-fakeram_256x128      8       3.0          24.0
-fakeregfile_128x64   2       1.5          3.0
-fakeram7_256x32      1       1.0          1.0
-===================  ======  ===========  ==========
+===================  =====  ============  ==========  ===============  ==========
+Macro                Count  Liberty (mW)  Added (mW)  Drawn each (mW)  Total (mW)
+===================  =====  ============  ==========  ===============  ==========
+fakeram_256x128      8      3.00 to 3.02  3.0         6.00 to 6.02     48.1
+fakeregfile_128x64   2      5.85          1.5         7.35             14.7
+fakeram7_256x32      1      2.99          1.0         3.99             4.0
+Total                11     38.8          28.0                         66.8
+===================  =====  ============  ==========  ===============  ==========
 
-The SRAM figures rest on a typical-only model and are estimates.
+The SRAMs draw 66.8 mW of the top's 105.5 mW in run 015. Their Liberty power
+rests on a typical-only model and the added power is assumed, so the SRAM
+figures are estimates.
 
 8 Checks in the scripts
 =======================

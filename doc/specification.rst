@@ -32,47 +32,51 @@ response buffer and the link table are all indexed by slot.
 The first plan gave each partition 22,000 cells and the top's own logic
 17,000. Synthesis at the frozen RTL, with REPLAY_DEPTH at 20, gave 16,143
 cells for the partition and 40,185 for the top's own logic, and the plan was
-corrected to these counts. The 104,757 cells of the whole design stay near
-the 105,000 first planned. The sign-off cell ceilings are twice the corrected
-sizes. The sizes are given in the following table.
+corrected to these counts. The sign-off cell ceilings are twice the corrected
+sizes. After the freeze the chain's append queue was cut to one entry. The
+signed-off build of commit def755f gave 16,143 cells for the partition
+(run 014) and 38,892 for the top's own logic (run 015). The 103,464 cells of
+the whole design stay near the 105,000 first planned. The sizes are given in
+the following table.
 
-==========  =========  =====================  =======  =============  ==================
-Level       Instances  Cells at synthesis     Ceiling  Utilization    Die area goal
-==========  =========  =====================  =======  =============  ==================
-hau_port    4          16,143 each            32,000   58%            6,900 to 7,250 um2
-hau         1          40,185 own cells       80,000   52%, 2:1       88,000 to 92,000 um2
-==========  =========  =====================  =======  =============  ==================
+==========  =========  ==================  =====  =======  ===========  ==================
+Level       Instances  Cells at synthesis  Run    Ceiling  Utilization  Die area goal
+==========  =========  ==================  =====  =======  ===========  ==================
+hau_port    4          16,143 each         014    32,000   58%          6,900 to 7,250 um2
+hau         1          38,892 own cells    015    80,000   52%, 2:1     88,000 to 92,000 um2
+==========  =========  ==================  =====  =======  ===========  ==================
 
 The top's own logic is more than twice the first plan, mostly in the per-slot
-state table of the line tracker and its lookups. Its synthesis is flat, so
-the count by unit comes from a second synthesis that keeps each unit as a
-module (``make synth_units``). That run gives 40,643 cells, 1.1% more than
-the flat run, with the same 7,644 registers. The top's units are given in
-the following table.
+state table of the line tracker and its lookups. Its synthesis is flat and
+gave 7,627 registers in run 015. The count by unit therefore comes from a
+second synthesis that keeps each unit as a module (``make synth_units``).
+That run, on commit 2ff443f, whose RTL is that of def755f, gives 40,303 own
+cells, 3.6% more than the flat run, with the same 7,627 registers. The top's
+units are given in the following table.
 
 ==============================  ======  =========  =========
 Unit                            Cells   Area, um2  Registers
 ==============================  ======  =========  =========
-hau_cmd_split                      350       46.4         71
-hau_line_alloc                   1,545      189.3        185
-hau_line_track                   2,307      263.3        206
-hau_slot_table                  17,057    2,210.2      2,423
-hau_issue                        3,062      435.0        713
-hau_wdata_pull                     899      141.1        343
-hau_resp_xbar                    6,951    1,025.1      1,748
-hau_deliver                      3,919      539.6        819
-hau_chain                        2,776      404.2        628
-hau_regs                         1,700      257.6        489
+hau_cmd_split                      343       45.5         71
+hau_line_alloc                   1,538      188.6        185
+hau_line_track                   2,267      262.5        206
+hau_slot_table                  17,219    2,195.5      2,423
+hau_issue                        2,994      427.7        713
+hau_wdata_pull                     908      141.2        343
+hau_resp_xbar                    6,661    1,024.8      1,748
+hau_deliver                      3,929      541.0        819
+hau_chain                        2,757      395.1        611
+hau_regs                         1,614      255.0        489
 hau_clock_reset                     41        6.6         19
-Top glue                            36        2.3          0
-Total                           40,643    5,520.7      7,644
+Top glue                            32        2.0          0
+Total                           40,303    5,485.6      7,627
 ==============================  ======  =========  =========
 
 The line allocator and the delivery unit each hold a ``hau_slot_pick``
-(1,143 and 1,286 cells), counted in their rows. The line tracker's row
-holds its retry pick (1,340 cells) but not the slot table, which has its
-own row. The partition is synthesized with its units kept, and they are
-given in the following table.
+(1,140 and 1,263 cells), counted in their rows. The line tracker's row
+holds its retry pick (1,294 cells) but not the slot table, which has its
+own row. The partition is synthesized with its units kept, and its units
+in run 014 are given in the following table.
 
 ==============================  ======  =========  =========
 Unit                            Cells   Area, um2  Registers
