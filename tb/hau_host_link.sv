@@ -449,6 +449,17 @@ module hau_host_link
       link_up      = 1;
       return;
     end
+
+    // A link packet with its CRC broken goes out even while the host is
+    // silent. It carries the field without sending it, as the block drops it.
+    if (link_up && !init_seen && bad_link_packets[PORT] > 0) begin
+      out_beats.push_back({OP_LINK, 60'h0});
+      seal_packet(out_beats, current_field());
+      out_beats[1][0] = ~out_beats[1][0];
+      bad_link_packets[PORT]--;
+      flips_out++;
+      return;
+    end
     if (!link_up || now < silent_until[PORT])
       return;
 

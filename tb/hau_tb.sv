@@ -304,6 +304,7 @@ module hau_tb;
       manual_retry_grants[p] = 0;
       force_packet_time[p]   = 0.0;
       silent_until[p]        = 0.0;
+      bad_link_packets[p]    = 0;
     end
     foreach (notice_time[c]) begin
       notice_time[c] = 0.0;

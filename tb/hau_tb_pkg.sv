@@ -217,6 +217,7 @@ package hau_tb_pkg;
   int            manual_retry_grants [PORTS];
   realtime       force_packet_time   [PORTS];
   realtime       silent_until        [PORTS];
+  int            bad_link_packets    [PORTS];
 
   // ---------------------------------------------------------------------------
   // Host state visible to scenarios

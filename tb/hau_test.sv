@@ -1726,6 +1726,56 @@ package hau_test_pkg;
       drain();
     endtask
 
+    // A read of context 2 waits in delivery with two beats taken, as the
+    // engine holds its return, and a line of another context is answered
+    // page fault. The return moves again at a sweep of offsets after the
+    // answer, so that at some offset the notice is taken behind the read in
+    // the cycle of its last bank read and moves up while still fresh. The
+    // notice must then carry its own context, not that of line 1 before it.
+    task run_notice_taken_at_last_bank_read();
+      scenario("notice_taken_at_the_last_bank_read");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 2;
+        host_config[p].latency_max = 2;
+      end
+      for (int step = 0; step < 10; step++) begin
+        line_address_t read_address;
+        line_address_t fault_address;
+        int            fault_context;
+        int            waited;
+
+        fault_context = 3 + step;
+        read_address  = address_on_port(0, 0);
+        fault_address = address_on_port(1, 0);
+        hold_address[read_address]   = 1;
+        hold_address[fault_address]  = 1;
+        answer_script[fault_address] = '{ANSWER_FAULT};
+        issue(0, 2, read_address, 1);
+        issue(0, fault_context, fault_address, 1);
+        waited = 0;
+        while (host_status[0].held_requests == 0 || host_status[1].held_requests == 0) begin
+          cycles(10);
+          waited += 10;
+          if (waited > 2000)
+            fatal("the read and the line to fault did not reach the host");
+        end
+        cycles(60);
+
+        // read held at the engine, then the fault answer
+        rdr_stop = 1;
+        hold_address[read_address] = 0;
+        cycles(80);
+        repeat (1 + step % 2) @(posedge bus.rx_clk[1]);
+        #0.1;
+        hold_address[fault_address] = 0;
+        cycles(12 + step / 2);
+        rdr_stop = 0;
+        wait_context_empty(fault_context, 3000);
+        wait_context_empty(2, 3000);
+      end
+      drain();
+    endtask
+
     task run_cases_a();
       line_address_t address;
       line_address_t write_address;
@@ -2017,6 +2067,7 @@ package hau_test_pkg;
 
       run_tail_delivered_at_allocation();
       run_lost_ack_and_nak();
+      run_accept_before_nak_trailer();
     endtask
 
     // The block's link packet with the ack of a response is lost, and so is
@@ -2054,6 +2105,96 @@ package hau_test_pkg;
       drain();
     endtask
 
+    // A broken link packet leaves a NAK pending in the port, and the expected
+    // response follows it after a gap that is swept across the port's link
+    // wait. At some gap the response is taken in the cycle before the trailer
+    // that carries the NAK leaves. The port must then hold no NAK as sent, so
+    // a second broken link packet, with no response after it, gets a NAK.
+    task run_accept_before_nak_trailer();
+      scenario("expected_response_before_a_nak_trailer");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 2;
+        host_config[p].latency_max = 2;
+      end
+      for (int p = 0; p < PORTS; p++)
+        fork
+          automatic int port = p;
+          for (int gap = 29; gap <= 35; gap++)
+            accept_before_nak_trailer(port, gap);
+        join_none
+      wait fork;
+      hold_address.delete();
+      drain();
+    endtask
+
+    task accept_before_nak_trailer(int port, int gap);
+      line_address_t expected;
+      line_address_t after;
+      int            naks_before;
+      int            waited;
+
+      // two writes, answered one at a time
+      expected = address_on_port(port, 0);
+      after    = address_on_port(port, 0);
+      hold_address[expected] = 1;
+      hold_address[after]    = 1;
+      issue(1, 24 + port, expected, 1);
+      issue(1, 24 + port, after, 1);
+      waited = 0;
+      while (host_status[port].held_requests < 2) begin
+        cycles(10);
+        waited += 10;
+        if (waited > 2000)
+          fatal($sformatf("port %0d: the two writes did not reach the host", port));
+      end
+      cycles(100);
+
+      // broken packet, then the expected response after the gap
+      silent_until[port] = $realtime + 1.0e6;
+      @(posedge bus.rx_clk[port]);
+      #0.1;
+      bad_link_packets[port] = 1;
+      repeat (gap) @(posedge bus.rx_clk[port]);
+      #0.1;
+      hold_address[expected] = 0;
+      silent_until[port]     = 0.0;
+      @(posedge bus.rx_clk[port]);
+      #0.1;
+      silent_until[port] = $realtime + 1.0e6;
+      wait_answered(port, 1);
+
+      // second broken packet, which needs a NAK of its own
+      naks_before = host_status[port].naks_received;
+      @(posedge bus.rx_clk[port]);
+      #0.1;
+      bad_link_packets[port] = 1;
+      waited = 0;
+      while (host_status[port].naks_received == naks_before && waited <= 150) begin
+        @(posedge bus.clk_core);
+        waited++;
+      end
+      if (waited > 150)
+        tb_error($sformatf("port %0d: no NAK for a broken link packet, after a response sent %0d link cycles behind another",
+                           port, gap));
+
+      // the next response clears the NAK
+      hold_address[after] = 0;
+      silent_until[port]  = 0.0;
+      wait_answered(port, 0);
+    endtask
+
+    task wait_answered(int port, int held);
+      int waited;
+      waited = 0;
+      do begin
+        cycles(10);
+        waited += 10;
+        if (waited > 1000)
+          fatal($sformatf("port %0d: the response was not acknowledged", port));
+      end while (host_status[port].unacked_responses > 0 || host_status[port].held_requests > held);
+      cycles(40);
+    endtask
+
 
     // -------------------------------------------------------------------------
     // Runs
@@ -2082,7 +2223,10 @@ package hau_test_pkg;
         "review_b":     run_review_b();
         "cases_a":      run_cases_a();
         "cases_b":      run_cases_b();
-        "notice_order": run_notice_order();
+        "notice_order": begin
+          run_notice_order();
+          run_notice_taken_at_last_bank_read();
+        end
         default:        tb_error($sformatf("unknown test %s", name));
       endcase
     endtask
