@@ -87,14 +87,14 @@ commit lane                  wait register for each port. Without the even      
                              if either changed.
 ===========================  ===================================================  ==========================
 
-One further point can be reached but is not reached by the runs. In
+One further point is not reached by the runs of run 015. In
 hau_deliver.sv, line 1 moves up while still fresh only when a fault notice
 is taken behind a read line in the cycle in which that line's last bank
-read is granted, and no run gives a page fault at that cycle. Before commit
-868e482 the runs reached it through a line taken behind a waiting write
-completion, which delivery no longer takes. A mutant that holds such a
-line's context at its old value survives in run 015 for the same
-reason.
+read is granted, and no run of run 015 gives a page fault at that cycle.
+Before commit 868e482 the runs reached it through a line taken behind a
+waiting write completion, which delivery no longer takes. A mutant that
+holds such a line's context at its old value survives in run 015 for the
+same reason. The scenario of section 5 now reaches the point.
 
 3 Points reached by directed scenarios
 ======================================
@@ -113,6 +113,10 @@ when its waiting pull is dropped
 Abort on the second delivery channel   walk_puts_back_a_second_delivery_line      cases_a
 Walk waiting for a stalled delivery    walk_waits_for_a_stalled_delivery          cases_a
 Walk start with no head line           second_walk_of_an_emptied_chain            cases_a
+Expected response taken in the cycle   expected_response_before_a_nak_trailer     cases_b
+before a NAK trailer leaves
+Fault notice taken at a read's last    notice_taken_at_the_last_bank_read         notice_order
+bank read, line 1 moving up fresh
 =====================================  =========================================  ===========
 
 4 Fault notice order
@@ -138,3 +142,56 @@ An assertion in delivery checks that a notice waits only behind a read
 whose beats have started. On a copy of the RTL in which the notice is not
 moved ahead, the run stops on that assertion at 441 ns, in a simulation
 with assertions enabled.
+
+5 Survivors of run 015
+======================
+
+The mutant check of the top in run 015 left two survivors that no
+argument sets aside. Each is now caught by a scenario of its own, as given
+in the following table. The numbers are those of run 015.
+
+======  =======  ==============================================  ========================================  ============
+Mutant  Draw     Change                                          Scenario                                  Run
+======  =======  ==============================================  ========================================  ============
+98      control  hau_tx_link.sv line 596 in port 2, the test     expected_response_before_a_nak_trailer    cases_b
+                 for a pending NAK held true
+12      all      hau_deliver.sv line 245, the fresh flag of      notice_taken_at_the_last_bank_read        notice_order
+                 line 1 held low in the choice of its context
+======  =======  ==============================================  ========================================  ============
+
+In expected_response_before_a_nak_trailer the host sends a link packet with
+a broken CRC on each port, and then the expected response after a gap of
+29 to 35 link cycles. At a gap of 32 the response is taken in the cycle
+before the trailer of the port's link packet leaves with the NAK, on every
+port. The port must then hold no NAK as sent. A second broken link packet
+follows with no response behind it, and it must be answered by a NAK
+within 150 core cycles. Mutant 98 records the NAK of that trailer as sent,
+although the response has cleared it, so the second broken packet finds a
+NAK sent and none goes out. On the mutated design of the mutant check with
+mutant 98 selected, the run failed with the following line.
+
+::
+
+  11924.307 ns ERROR port 2: no NAK for a broken link packet, after a response sent 32 link cycles behind another
+
+A copy of the RTL with the change in every port fails on all four ports.
+
+In notice_taken_at_the_last_bank_read the engine holds the read return
+while a read of context 2 has two beats taken, and a line of another
+context is answered page fault. The return moves again 12 to 16 core
+cycles after the answer, in ten steps. In one step the notice is taken
+behind the read in the cycle of the read's last bank read and moves up
+while still fresh. Mutant 12 then gives the notice the context that line 1
+held before. On the mutated design with mutant 12 selected, and on a copy
+of the RTL with the change, the run failed with the following line.
+
+::
+
+  2402.571 ns ERROR fault notice for context 7 id 0 fragment 0 names no outstanding line
+
+The notice belonged to context 8. On the RTL both runs pass, in the
+sign-off bench and with assertions enabled. The sign-off command's bench
+and mutant checks, run alone on commit 6917a6e and not as a numbered run,
+pass. The mutant check catches both mutants, and the top stands at 27 of
+30 over all modules and 17 of 20 in control logic, against 26 and 15 in
+run 015.
