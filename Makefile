@@ -797,6 +797,7 @@ sta_compare_bad: scripts/sta_compare.tcl $(COMPARE_CASE)/hau_port_func_slow.sdc
 	COMPARE_DESIGN=hau_port COMPARE_MODE=func COMPARE_CORNER=slow COMPARE_LIBS="$(LIB_SLOW)" \
 	  COMPARE_NETLIST=build/hau_port/final.v COMPARE_SPEF=build/hau_port/final.spef \
 	  COMPARE_SDC=$(COMPARE_CASE)/hau_port_func_slow.sdc COMPARE_REFERENCE=$(COMPARE_WORK)/hau_port_func_slow.slack \
+	  COMPARE_FLOW_REPORT=build/hau_port/reports/7_final_timing.rpt \
 	  $(STA) scripts/sta_compare.tcl > $(COMPARE_BAD)/compare.log 2>&1; test $$? -eq 1
 	grep -E '^(ROW|ENDS|FAIL|STA COMPARE)' $(COMPARE_BAD)/compare.log
 	grep -q '^FAIL  sta_compare: hold_from_inputs differs' $(COMPARE_BAD)/compare.log
@@ -851,7 +852,7 @@ HANDOFF_FILES := $(addprefix hau_port/,$(call HANDOFF_VIEWS,hau_port) hau_port_t
 # Each file with its level, size and hash, the run that made the layouts
 # and the commit of the checkout
 handoff_manifest: scripts/handoff_manifest.tcl
-	test -n "$(HANDOFF_RUN)" || { echo "HANDOFF_RUN must name the layout run, as in runs/runs.rst"; exit 1; }
+	test -n "$(HANDOFF_RUN)" || { echo "HANDOFF_RUN must name the layout runs, as in runs/runs.rst"; exit 1; }
 	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR) "$(HANDOFF_RUN)" \
 	  $$(git rev-parse HEAD) $(HANDOFF_FILES)
 	cat $(HANDOFF_DIR)/manifest.txt

@@ -49,7 +49,7 @@ foreach file $files {
 set channel [open $output w]
 puts $channel "Ankobra-HAU hand-off manifest"
 puts $channel ""
-puts $channel "run      $run"
+puts $channel "layout   $run"
 puts $channel "commit   $commit ($tree)"
 puts $channel "written  by scripts/handoff_manifest.tcl"
 puts $channel ""

@@ -54,19 +54,22 @@ set ends     [slack_ends]
 # Flow and sign-off figures, for the table only
 # ----------------------------------------------------------------------------
 
-# The flow's final report times every scene on the same parasitics; sign-off
-# extracts its own. Neither is the bar here, since both time the source
-# constraints in sessions that differ from this one.
+# The router's final timing of this mode and corner and sign-off's figures,
+# for the table. The router's timer reads a port delay from a reference
+# register's late arrival at a hold check with the common path's credit,
+# where this timer takes the early arrival, and sign-off extracts its own
+# parasitics, so neither is the bar here.
 set flow_setup ""
 set flow_hold  ""
-set flow_report [compare_env COMPARE_FLOW_REPORT]
-if {$flow_report ne "" && [file readable $flow_report]} {
-    foreach line [split [read [set channel [open $flow_report]]] \n] {
-        if {[lindex $line 0] eq "${mode}_$corner"} {
-            lassign [lrange $line 1 2] flow_setup flow_hold
-        }
+set flow_report [compare_need [compare_env COMPARE_FLOW_REPORT]]
+foreach line [split [read [set channel [open $flow_report]]] \n] {
+    if {[lindex $line 0] eq "${mode}_$corner"} {
+        lassign [lrange $line 1 2] flow_setup flow_hold
     }
-    close $channel
+}
+close $channel
+if {![string is double -strict $flow_setup] || ![string is double -strict $flow_hold]} {
+    compare_fail "$flow_report gives no setup and hold slack of ${mode}_$corner"
 }
 
 set signoff_setup ""
@@ -106,7 +109,7 @@ proc cell {value} {
     if {$value eq ""} {
         return "-"
     }
-    format %.1f $value
+    format %.2f $value
 }
 
 set failed 0
