@@ -720,6 +720,7 @@ own_checks: signoff_hau_layout
 .PHONY: handoff_constraints handoff_sdc sta_compare sta_compare_bad
 
 STA              ?= sta -no_init -no_splash -threads 4 -exit
+HANDOFF_DIR      := build/handoff
 HANDOFF_MODES    := func shift
 HANDOFF_CORNERS  := slow fast
 HANDOFF_NETLIST  ?= $(BUILD_DIR)/final.v
@@ -739,25 +740,26 @@ compare_libs     = $(if $(filter fast,$(1)),$(LIB_FAST),$(LIB_SLOW)) $(COMPARE_M
 handoff_constraints:
 	$(MAKE) -j4 DESIGN=hau_port BUILD_DIR=build/hau_port final_timing
 	$(MAKE) -j4 DESIGN=hau BUILD_DIR=build/hau final_timing
-	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port handoff_sdc sta_compare
-	$(MAKE) DESIGN=hau BUILD_DIR=build/hau handoff_sdc sta_compare
+	$(MAKE) -j4 DESIGN=hau_port BUILD_DIR=build/hau_port handoff_sdc
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port sta_compare
+	$(MAKE) -j4 DESIGN=hau BUILD_DIR=build/hau handoff_sdc
+	$(MAKE) DESIGN=hau BUILD_DIR=build/hau sta_compare
 
 # One file per mode and corner, since the port offsets are clock arrivals.
 # Each run also keeps the slacks of the source constraints beside its log.
-handoff_sdc: scripts/handoff_sdc.tcl scripts/slack_figures.tcl $(SDC_FUNC) $(SDC_SHIFT)
+HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LEVEL)/$(DESIGN)_$(mode)_$(corner).sdc))
+
+handoff_sdc: $(HANDOFF_SDC_FILES)
+
+$(HANDOFF_LEVEL)/$(DESIGN)_%.sdc: scripts/handoff_sdc.tcl scripts/slack_figures.tcl $(SDC_FUNC) $(SDC_SHIFT) FORCE
 	mkdir -p $(HANDOFF_LEVEL) $(HANDOFF_WORK)
-	for mode in $(HANDOFF_MODES); do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    name=$(DESIGN)_$${mode}_$$corner; \
-	    HANDOFF_DESIGN=$(DESIGN) HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	    HANDOFF_SDC=constraints/$(DESIGN)_$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	    HANDOFF_SETTINGS=$(DESIGN_FLOW)/settings.tcl HANDOFF_OUT=$(HANDOFF_LEVEL)/$$name.sdc \
-	    HANDOFF_SLACK=$(HANDOFF_WORK)/$$name.slack \
-	      $(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$$name.sdc.log 2>&1 \
-	      || { grep -E '^(FAIL|Error)' $(HANDOFF_WORK)/$$name.sdc.log; exit 1; }; \
-	    grep '^handoff_sdc:' $(HANDOFF_WORK)/$$name.sdc.log; \
-	  done; \
-	done
+	HANDOFF_DESIGN=$(DESIGN) HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_SDC=constraints/$(DESIGN)_$(call view_word,1,$*).sdc HANDOFF_MODE=$(call view_word,1,$*) \
+	  HANDOFF_CORNER=$(call view_word,2,$*) HANDOFF_SETTINGS=$(DESIGN_FLOW)/settings.tcl HANDOFF_OUT=$@ \
+	  HANDOFF_SLACK=$(HANDOFF_WORK)/$(DESIGN)_$*.slack \
+	  $(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(DESIGN)_$*.sdc.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(HANDOFF_WORK)/$(DESIGN)_$*.sdc.log; exit 1; }
+	grep '^handoff_sdc:' $(HANDOFF_WORK)/$(DESIGN)_$*.sdc.log
 
 #   $(call sta_compare_run,MODE,CORNER,SDC,REFERENCE,LOG,LIBERTY)
 sta_compare_run = COMPARE_DESIGN=$(DESIGN) COMPARE_MODE=$(1) COMPARE_CORNER=$(2) \
@@ -875,7 +877,6 @@ handoff_manifest_bad: scripts/handoff_manifest.tcl $(MANIFEST_CASE)/files.txt
 
 .PHONY: handoff
 
-HANDOFF_DIR   := build/handoff
 
 # Views, netlists and parasitics of both levels, the flow's final slacks,
 # the stand-alone SDC of each mode and corner with its comparison, the

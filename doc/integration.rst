@@ -54,11 +54,14 @@ SPEF        LEVEL/final.spef                 Parasitics extracted from the route
 SDC         LEVEL/LEVEL_MODE_CORNER.sdc      Stand-alone constraints, one file for each of
                                              the modes func and shift at each of the corners
                                              slow and fast, four for each level (section 9.1)
+Timing      LEVEL/final_timing.rpt,          The flow's final slacks of each mode and corner,
+            LEVEL/sta_compare.rpt,           the hand-off SDC's check (section 9.2), and the
+            hau/view_accuracy.rpt            partition's views against flat timing (9.3)
 Tables      hau/lane_groups.rpt,             RX capture slack and TX pin spread for each port
-            hau/latency.rpt                  and lane group at SS and FF (section 9.5), and
+            hau/latency.rpt                  and lane group at SS and FF (section 9.6), and
                                              the testbench's latency and throughput figures
 Manifest    manifest.txt                     Level, size and SHA-256 of each file, with the
-                                             layout run and the commit (section 9.4)
+                                             layout runs and the commit (section 9.5)
 ==========  ===============================  ==================================================
 
 The LEF and the Liberty views of both levels are written by ``make views``
@@ -618,46 +621,88 @@ Each figure is the worst slack of its paths. The check also compares the
 worst slack at every endpoint of a path from an input or to an output, so
 that a wrong offset on a port that holds no worst path is found too.
 
-The flow's final report and the sign-off command time the same source
-constraints in other sessions, so their worst slacks can differ from these
-by a few ps. The flow times every mode and corner in one session and
-chooses the reference registers before the parasitics are read. The
-sign-off command extracts parasitics of its own. ``make sta_compare_bad``
-reads the partition's functional constraints with the port offsets left out
-(tests/cases/handoff_compare), and the check must fail on them.
+The flow's final timing (``make final_timing``) reads the router's database
+and the hand-off SPEF, one mode and one corner in each session, into the
+router's own timer with the source constraints, and writes
+reports/7_final_timing.rpt. The finish stage's report times every mode and
+corner in one session, which mixes the corners' latencies on the forwarded
+clocks, and is no longer quoted. The comparison shows the final timing's
+worst slacks and the sign-off command's beside the bar, but does not judge
+them. ``make sta_compare_bad`` reads the partition's functional constraints
+with the port offsets left out (tests/cases/handoff_compare), and the check
+must fail on them.
 
-``make handoff HANDOFF_RUN="run 015"`` was run on the clean-checkout build
-of runs 014 and 015, after that checkout was brought to commit 3d3585c,
-which changes no stage that builds the layout. Every comparison passed, with
-each figure within 0.01 ps of the source constraints. The worst setup and
-hold slacks of the flow's final report, of the sign-off slack check and of
-the hand-off SDC read alone are given in the following table, in ps.
+@HANDOFF_RUN_TEXT@ The worst setup and hold slacks of the flow's final
+timing, of the sign-off slack check and of the hand-off SDC read alone are
+given in the following table, in ps.
 
-==========  =====  ======  ======  =======  ========  ========
-Level       Mode   Corner  Check   Flow     Sign-off  Hand-off
-==========  =====  ======  ======  =======  ========  ========
-hau_port    func   SS      setup   89.3     95.3      93.91
-hau_port    func   FF      hold    11.4     12.3      12.60
-hau_port    shift  SS      setup   1810.6   1835.9    1826.76
-hau_port    shift  FF      hold    12.9     11.6      7.93
-hau         func   SS      setup   56.0     51.5      48.85
-hau         func   FF      hold    14.2     13.7      14.20
-hau         shift  SS      setup   1582.5   1675.2    1662.85
-hau         shift  FF      hold    11.4     13.7      14.67
-==========  =====  ======  ======  =======  ========  ========
+@SLACK_TABLE@
 
-The hand-off SDC reproduces the source constraints on the hand-off netlist
-and SPEF, but not the flow's or the sign-off command's figures to 1 ps. In
-the functional rows the largest difference is the top's setup at SS, 7.2 ps
-below the flow and 2.7 ps below sign-off. In shift mode the partition's hold
-at FF is 5.0 ps below the flow and 3.6 ps below sign-off, and the setup
-slacks, all above 1.5 ns, lie up to 12.3 ps below sign-off. The flow times
-every scene in one session with its own extraction, and sign-off extracts
-its own parasitics, whose names do not match the netlist, so the hand-off
-SPEF could not be timed against them. An integrator who times the hand-off
-files sees these slacks, which are positive at every corner.
+The hand-off SDC reproduces the open timer's reading of the source
+constraints on the hand-off netlist and SPEF within 0.01 ps, at every
+figure and every port endpoint. It does not reproduce the router's timer to
+1 ps, for two reasons found on the paths of these runs.
 
-9.3 Latency and throughput
+* A port delay that counts from a reference register is read differently at
+  a hold check on an output. The open timer takes the register's early clock
+  arrival. The router's timer takes the late arrival, less the credit of the
+  clock path that the register shares with the launching flop. At the top's
+  tx_start_3 in shift mode at FF, the required time is 377.8 ps in the open
+  timer and 411.6 ps in the router's (420.3 ps late arrival, 16.8 ps
+  credit), so the router reads 6.7 ps of hold slack where the open timer and
+  the hand-off SDC read 40.4 ps. The sign-off command reads as the open
+  timer does.
+* With the same constraints, the two timers differ by up to a few ps on
+  some cells and on the forwarded clocks. The partition's tx_data[2] in
+  func mode at SS reads 91.3 ps of setup slack in the router's timer and
+  95.9 ps in the open timer with the same hand-off SDC, and its RX capture
+  hold differs by 1.8 ps.
+
+An integrator who times the hand-off files with the open timer sees the
+slacks of the hand-off column, which are positive at every corner. Where
+the router's timer reads less, at the top's output hold in shift mode and
+at the partition's hold from its inputs in shift mode, its figures are
+positive too.
+
+9.3 Accuracy of the partition's views
+-------------------------------------
+
+``make view_accuracy`` times the top's paths across each partition's
+boundary twice: with each partition as one cell of its Liberty view, and
+flat, with the partition's netlist and SPEF under each instance. Both read
+the top's hand-off SDC of the mode and corner, so that the port offsets are
+the same numbers on both sides. Paths into a partition end at the view's
+input pin but pass through the hierarchical pin when read flat, and paths
+out of a partition pass through its output pin. For each instance,
+direction and check the worst path of each side is kept, and the view may
+read at most 5 ps more slack than the flat read, the top's routed hold
+margin (ROUTED_HOLD_MARGIN). ``make view_accuracy_bad`` times the fast
+corner with the partition's slow view, as a view written with both corners
+loaded would give it, and the table fails on the hold out of each partition
+by 34 to 39 ps. ``make view_table_bad`` repeats that failure on the rows
+kept in tests/cases/view_accuracy.
+
+The worst boundary slacks of each side are given in the following table, in
+ps, from hau/view_accuracy.rpt of @VIEW_RUN@. The difference column is the
+largest amount by which a view reads more slack than the flat read for any
+one instance; a negative figure means that the view is pessimistic.
+
+@VIEW_TABLE@
+
+The views agree with the flat read within 0.1 ps on every path into a
+partition and on every path out of a partition to a top register. On the
+TX outputs, which count from the forwarded clock, the views are 5 to 16 ps
+pessimistic. In shift mode, scan_en holds the SE pin of every scan flop at 1,
+so the flop takes SI and not D. The flat read still times a hold check at
+the D pin, since the timer does not drop that check when SE is held at 1,
+and these ends are listed apart in the report, not judged. Among them are the reset synchronizers' first stages,
+whose D pin rx_rst_n reaches in shift mode with flat hold slacks down to
+@RST_HOLD@ ps at FF. The partition's view has no such arc, since its
+functional constraints declare rx_rst_n and tx_rst_n asynchronous for hold.
+In shift mode the first stage takes SI, so the tester's timing of rx_rst_n
+against test_clk does not reach it.
+
+9.4 Latency and throughput
 --------------------------
 
 ``make latency_table`` runs ``+test=latency`` and ``+test=workload`` of the
@@ -671,7 +716,7 @@ or a latency figure without the values of its lines, fails the table.
 ``make latency_table_bad`` shows both failures on the logs in
 tests/cases/handoff_latency.
 
-9.4 Manifest
+9.5 Manifest
 ------------
 
 ``make handoff_manifest HANDOFF_RUN=NAME`` writes manifest.txt into the
@@ -681,8 +726,8 @@ tracked files had local changes. It fails, and writes no manifest, when a
 listed file is missing. ``make handoff_manifest_bad`` shows this on
 tests/cases/handoff_manifest.
 
-9.5 Results of the hand-off of run 015
---------------------------------------
+9.6 Results of the hand-off
+---------------------------
 
 The RX capture slack and the TX pin spread of each port and lane group, from
 the top's routed layout of run 015 read flat, are given in the following
