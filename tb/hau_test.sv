@@ -978,6 +978,82 @@ package hau_test_pkg;
       end
     endtask
 
+    // Each port streams writes that the host takes without acknowledging,
+    // and is reset while the builder writes the data of the second one. The
+    // port then replays every write. It pulls the data of the next write
+    // while the current one is sent, so the replayed write headers follow one
+    // another 18 link cycles apart. A line buffer left busy by the reset would
+    // hold the next pull back until the current write has been sent.
+    task run_write_replay_after_tx_reset();
+      scenario("write_replay_after_tx_reset");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 2;
+        host_config[p].latency_max = 2;
+      end
+      for (int p = 0; p < PORTS; p++)
+        fork
+          automatic int port = p;
+          write_replay_after_tx_reset(port);
+        join_none
+      wait fork;
+      drain();
+    endtask
+
+    task write_replay_after_tx_reset(int port);
+      realtime start;
+      realtime released;
+      realtime replayed [$];
+      int      writes;
+      int      waited;
+      bit      first_seen;
+
+      // writes held unacknowledged
+      writes = 5;
+      start  = $realtime;
+      silent_until[port] = $realtime + 1.0e6;
+      for (int i = 0; i < writes; i++)
+        issue(1, 16 + port, address_on_port(port, 0), 1);
+
+      // reset at the second write header on the pins
+      waited     = 0;
+      first_seen = 0;
+      while (!first_seen) begin
+        @(posedge bus.tx_clk[port]);
+        foreach (header_log[i])
+          first_seen |= header_log[i].port == port && header_log[i].write && header_log[i].time_ns > start;
+        waited++;
+        if (waited > 3000)
+          fatal($sformatf("port %0d: no write sent before the TX reset", port));
+      end
+      wait_write_on_pins(port, 100, 1, 1);
+      #0.3;
+      bus.tx_rst_n[port] = 1'b0;
+      repeat (16) @(posedge bus.tx_clk[port]);
+      #0.3;
+      bus.tx_rst_n[port] = 1'b1;
+      released = $realtime;
+
+      // replayed write headers
+      waited = 0;
+      do begin
+        cycles(10);
+        waited += 10;
+        replayed.delete();
+        foreach (header_log[i])
+          if (header_log[i].port == port && header_log[i].write && header_log[i].time_ns > released)
+            replayed.push_back(header_log[i].time_ns);
+        if (waited > 1000)
+          fatal($sformatf("port %0d: %0d of %0d writes replayed after the TX reset", port, replayed.size(), writes));
+      end while (replayed.size() < writes);
+      for (int i = 1; i < writes; i++)
+        if (replayed[i] - replayed[i - 1] > 18.5)
+          tb_error($sformatf("port %0d: replayed write %0d sent %.1f ns after the one before it, 18 link cycles expected",
+                             port, i, replayed[i] - replayed[i - 1]));
+      note($sformatf("port %0d: %0d writes replayed, %.1f ns from the first header to the last", port, writes,
+                     replayed[writes - 1] - replayed[0]));
+      silent_until[port] = 0.0;
+    endtask
+
     task run_resets();
       int inits [PORTS];
       int accepted;
@@ -1154,6 +1230,7 @@ package hau_test_pkg;
       run_nak_through_tx_reset();
       run_tx_reset_with_pull_waiting();
       run_ack_at_tx_reset_release();
+      run_write_replay_after_tx_reset();
 
       // A command and a register read wait through the reset and are served
       // from its first cycle
