@@ -280,3 +280,109 @@ in both. A k-induction proof outside the repository, of the counter as
 written against the mutated counter under any sequence of clearing inputs,
 shows equal time-outs in every cycle. The same proof with bit 0 inverted
 instead fails at step 512, so it can fail.
+
+7 Survivors of release run 017
+==============================
+
+The mutant check of the top in release run 017 caught 27 of 30 mutants over
+all modules and 17 of 20 in control logic. Six mutants survived. Mutant 95
+is now caught by a new scenario. The other five change no output of the
+block under any input that the interface notes allow, and no scenario can
+catch them. Each is given in the following table with its scenario or the
+reason. The numbers are those of run 017.
+
+======  =======  ==============================================  ================================================
+Mutant  Draw     Change                                          Scenario (run), or reason that none catches it
+======  =======  ==============================================  ================================================
+95      control  hau_tx_link.sv line 809 in port 1, the TX FIFO  write_replay_after_tx_reset (resets)
+                 reset left out of the end of a line being sent
+7       all      hau_reset_bridge.sv line 54 in the RX bridge    The echo of the request returns within about
+                 of port 0, the clk_core request held for one    eight core cycles, and a core reset lasts at
+                 cycle instead of until its echo returns         least 16 by section 5 of the interface notes.
+                                                                 The request then ends with the reset in both.
+14      all      hau_line_alloc.sv line 127, bit 8 of the        Equivalent. The allocation address is read only
+                 allocation address set in every cycle without   in the cycle after a take, in which it holds the
+                 a take                                          new line's address.
+15      all      hau_tx_fifo.sv line 133 in port 0, bit 60 of    Equivalent. The test then also matches opcode 3,
+                 the head left out of the test for a write       and the block writes no packet with that opcode.
+                 header
+93      control  hau_tx_link.sv line 832 in port 1, the stale    Equivalent. A line becomes full only with its
+                 flag of a full line cleared when the line is    stale flag clear, and the flag is set only while
+                 dropped                                         the line is being pulled.
+94      control  hau_resp_xbar.sv line 250, the round-robin      The order of bank writes between ports is free
+                 pointer of bank 6 kept after a grant to port 3  by section 6 of the interface notes and is seen
+                                                                 only as latency, for which no bound holds under
+                                                                 contention.
+======  =======  ==============================================  ================================================
+
+In write_replay_after_tx_reset each port is given five writes, which the
+host accepts without acknowledging any. When the header of the second write
+is on the port's pins, tx_rst_n is held low for 16 link cycles. The TX
+FIFO's reset then reaches the clk_core side while the builder writes the
+data of a write, and that line buffer is freed by the reset instead of by
+the end of its data. The port replays all five writes after the reset. It
+pulls the data of the next write while the current one is sent, as section
+7.8 of the specification gives, so each replayed write header must follow
+the one before it within 18.5 ns. On the RTL every port replays the five
+headers 18.0 ns apart. Mutant 95 keeps the line in the sending state until
+the data of the next write has been written. The port then has one line
+buffer for the first replayed write and pulls the second only after it. On
+a copy of the RTL with the change in every port, built outside the
+repository, the run failed on all four ports, with lines such as the
+following.
+
+::
+
+  7602.411 ns ERROR port 1: replayed write 1 sent 29.0 ns after the one before it, 18 link cycles expected
+
+The scenario tx_reset_in_write_packet of the resets run also resets each
+port inside a write. The line that the mutant holds is freed there by the
+end of the replayed write, before the stream whose rate that scenario
+checks.
+
+The evidence for the other five mutants was taken outside the repository,
+on copies of the RTL with each change, made in all four ports for a mutant
+inside a port, and with a probe that folded every output of the block into a checksum at every
+edge of its clock. On each copy the nine runs pass, and the checksums equal
+those of the RTL in every run. On the copy with mutant 95 and the earlier
+bench, the checksum of the resets run differs from that of the RTL, which
+shows that the comparison can fail.
+
+The RX bridge of mutant 7 holds its clk_core request until the echo from the
+rx_clk side has come back through two synchronizers of three flops each, at
+most three rx_clk and three clk_core cycles after the request. The core
+reset that sets the request lasts as many cycles as rst_core_n is held low.
+A counter in the probe found no cycle in the nine runs in which the request
+was held after the reset had ended and the echo had not yet returned, which
+is the only state in which the change acts. With a core reset of three
+cycles, which the interface notes do not allow, the counter found four or
+five such cycles in every port, and the outputs of the copy with the change
+differed from those of the RTL.
+
+The allocation register of mutant 14 loads a line in the cycle of its take,
+and alloc_valid is high only in the next cycle. The tag table write is
+enabled by alloc_valid. An idle port's request register loads the address in
+every cycle while it is empty, but becomes valid only on a bypass, which
+needs alloc_valid. The port's input register also copies the address in
+every cycle and is read only after a request has been taken.
+
+The builder of mutant 15 writes a packet start only with the read or write
+opcode of a request header, or with the constant link or init opcode
+(1, 2, 8 or 9). Of these the changed test matches only the write opcode, as
+the RTL does.
+
+The line state of mutant 93 enters the full state only from a fill that
+finds the stale flag clear, and the flag is set only in the pulling state.
+A full line therefore always has a clear flag, and clearing it again changes
+nothing. The probe checked this in every cycle of the nine runs and found no
+exception.
+
+With mutant 94 the pointer of bank 6 differed from the one that the RTL's
+rule gives in 19,721 cycles of the nine runs, and the grant of bank 6
+differed in 6 of them. In those cycles another requesting port wrote the
+bank first, and the checksums of the outputs stayed equal. The precedence
+of a port that holds two chunks does not depend on the pointer, and the
+staging's assertion against an overrun did not fire on the copy, which was
+built with assertions enabled. A scenario could catch the mutant only by
+requiring one order of bank writes, or a latency under contention, and the
+interface notes leave both free.
