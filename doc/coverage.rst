@@ -340,13 +340,21 @@ port inside a write. The line that the mutant holds is freed there by the
 end of the replayed write, before the stream whose rate that scenario
 checks.
 
-The evidence for the other five mutants was taken outside the repository,
-on copies of the RTL with each change, made in all four ports for a mutant
-inside a port, and with a probe that folded every output of the block into a checksum at every
-edge of its clock. On each copy the nine runs pass, and the checksums equal
-those of the RTL in every run. On the copy with mutant 95 and the earlier
-bench, the checksum of the resets run differs from that of the RTL, which
-shows that the comparison can fail.
+The sign-off command's bench and mutant checks of the top were run alone on
+commit f0fec77, with the output folder build/signoff/mut_hau, and not as a
+numbered run. Both pass. The mutant check draws the same mutants as in run
+017 and catches mutant 95 in the resets run. The top stands at 27 of 30
+mutants over all modules and 18 of 20 in control logic, against 27 and 17
+in run 017. The other five survive, as given above. The output folder is in
+the build tree and not in the repository.
+
+The evidence for the other five mutants was taken outside the repository, on
+copies of the RTL with each change, made in all four ports for a mutant
+inside a port, and with a probe that folded every output of the block into a
+checksum at every edge of its clock. On each copy the nine runs pass, and
+the checksums equal those of the RTL in every run. On the copy with mutant
+95 and the earlier bench, the checksum of the resets run differs from that
+of the RTL, which shows that the comparison can fail.
 
 The RX bridge of mutant 7 holds its clk_core request until the echo from the
 rx_clk side has come back through two synchronizers of three flops each, at
