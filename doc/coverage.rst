@@ -345,8 +345,12 @@ commit f0fec77, with the output folder build/signoff/mut_hau, and not as a
 numbered run. Both pass. The mutant check draws the same mutants as in run
 017 and catches mutant 95 in the resets run. The top stands at 27 of 30
 mutants over all modules and 18 of 20 in control logic, against 27 and 17
-in run 017. The other five survive, as given above. The output folder is in
-the build tree and not in the repository.
+in run 017. The other five survive, as given above. The partition's bench
+and mutant checks, run alone on the same commit with the output folder
+build/signoff/mut_hau_port, also pass. They catch 28 of 30 mutants over all
+modules and 18 of 20 in control logic, and the four survivors are those of
+section 6. Both output folders are in the build tree and not in the
+repository.
 
 The evidence for the other five mutants was taken outside the repository, on
 copies of the RTL with each change, made in all four ports for a mutant
@@ -358,14 +362,16 @@ of the RTL, which shows that the comparison can fail.
 
 The RX bridge of mutant 7 holds its clk_core request until the echo from the
 rx_clk side has come back through two synchronizers of three flops each, at
-most three rx_clk and three clk_core cycles after the request. The core
-reset that sets the request lasts as many cycles as rst_core_n is held low.
-A counter in the probe found no cycle in the nine runs in which the request
-was held after the reset had ended and the echo had not yet returned, which
-is the only state in which the change acts. With a core reset of three
-cycles, which the interface notes do not allow, the counter found four or
-five such cycles in every port, and the outputs of the copy with the change
-differed from those of the RTL.
+most three rx_clk and three clk_core cycles after the request. The request
+is set by the port's core reset, which lasts as many clk_core cycles as
+rst_core_n is held low, and section 5 of the interface notes requires 16.
+The echo has therefore returned before the reset ends, and the request falls
+with the reset, as it does with the change. A counter in the probe found no
+cycle in the nine runs in which the request was held after the reset
+without its echo, the only state in which the change acts. With a core
+reset of three cycles, which the interface notes do not allow, the counter
+found four or five such cycles in every port, and the outputs of the copy
+with the change differed from those of the RTL.
 
 The allocation register of mutant 14 loads a line in the cycle of its take,
 and alloc_valid is high only in the next cycle. The tag table write is
