@@ -355,10 +355,11 @@ repository.
 The evidence for the other five mutants was taken outside the repository, on
 copies of the RTL with each change, made in all four ports for a mutant
 inside a port, and with a probe that folded every output of the block into a
-checksum at every edge of its clock. On each copy the nine runs pass, and
-the checksums equal those of the RTL in every run. On the copy with mutant
-95 and the earlier bench, the checksum of the resets run differs from that
-of the RTL, which shows that the comparison can fail.
+checksum at every edge of its clock. On each copy the nine runs of the bench
+at commit f0fec77 pass, and the checksums equal those of the RTL in every
+run. On the copy with mutant 95 and the bench before that commit, the
+checksum of the resets run differs from that of the RTL, which shows that
+the comparison can fail.
 
 The RX bridge of mutant 7 holds its clk_core request until the echo from the
 rx_clk side has come back through two synchronizers of three flops each, at
@@ -392,8 +393,8 @@ nothing. The probe checked this in every cycle of the nine runs and found no
 exception.
 
 With mutant 94 the pointer of bank 6 differed from the one that the RTL's
-rule gives in 19,721 cycles of the nine runs, and the grant of bank 6
-differed in 6 of them. In those cycles another requesting port wrote the
+rule gives in 20,275 cycles of the nine runs, and the grant of bank 6
+differed in 10 of them. In those cycles another requesting port wrote the
 bank first, and the checksums of the outputs stayed equal. The precedence
 of a port that holds two chunks does not depend on the pointer, and the
 staging's assertion against an overrun did not fire on the copy, which was
