@@ -80,7 +80,8 @@ pins now arrive inside the flops' band and the worst SRAM path of run 011,
 a chip enable from the slot table lookup, gained with them. The mutant
 survivors are listed in the excerpts. The top's 26 of 30 stands 1.7 points
 above its bar; the tests that were added after this run (section 6) raise
-its control figure to 16 of 20 on the same RTL.
+its control figure to 16 of 20 on the same RTL. The release runs 016 and
+017 give the figures with every test added since (runs/016_release.rst).
 
 4 Clock tree and port paths
 ===========================

@@ -179,3 +179,23 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 48,634 (with macros)
+   * - 016
+     - hau_port
+     - f0c7fde, clean checkout, release bars
+     - GDS, SIGNOFF PASS
+     - +95.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 4,461
+   * - 017
+     - hau
+     - f0c7fde, clean checkout, release bars
+     - GDS, SIGNOFF PASS
+     - +51.5
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 48,634 (with macros)
