@@ -27,6 +27,12 @@ The sign-off of runs 014 and 015 timed the typical corner (TT, 0.70 V,
 25 C) as well, with positive setup and hold slack in both modes. Every
 figure below names the run or report that gave it.
 
+The hand-off of release 1.0 comes from the release runs 016 (partition) and
+017 (top) on commit f0c7fde. Their layouts repeat those of runs 014 and 015
+exactly. The cell area, wire length, slack, power and IR figures of the
+sign-off command and the figures of every own check are the same, so the
+figures of runs 014 and 015 below hold for the release as well.
+
 2 Hand-off views
 ================
 
@@ -566,8 +572,10 @@ Physical checks                        The sign-off DRC ran on 190 of the top's 
 8.3 Sign-off status
 -------------------
 
-The sign-off status of each level is given in the README and in the
-sign-off reports, with every open item and its figure.
+Both levels gave SIGNOFF PASS with the sign-off command's release bars, and
+nothing open, in runs 016 and 017 on commit f0c7fde (release 1.0). The
+README gives every target with its figure, and doc/release.rst the known
+limits of the release.
 
 9 Hand-off constraints and records
 ==================================
@@ -632,11 +640,25 @@ them. ``make sta_compare_bad`` reads the partition's functional constraints
 with the port offsets left out (tests/cases/handoff_compare), and the check
 must fail on them.
 
-@HANDOFF_RUN_TEXT@ The worst setup and hold slacks of the flow's final
-timing, of the sign-off slack check and of the hand-off SDC read alone are
-given in the following table, in ps.
+``make handoff HANDOFF_RUN="runs 016 and 017"`` was run on the build of
+the release runs, in the fresh clone of commit f0c7fde, after
+``make signoff``. Every comparison passed, with each figure and each
+endpoint within 0.01 ps of the source constraints. The worst setup and hold
+slacks of the flow's final timing, of the sign-off slack check and of the
+hand-off SDC read alone are given in the following table, in ps.
 
-@SLACK_TABLE@
+========  =====  ======  =====  =======  ========  ========
+Level     Mode   Corner  Check  Flow     Sign-off  Hand-off
+========  =====  ======  =====  =======  ========  ========
+hau_port  func   SS      setup  89.31    95.3      93.91
+hau_port  func   FF      hold   12.69    12.3      12.60
+hau_port  shift  SS      setup  1807.32  1835.9    1826.76
+hau_port  shift  FF      hold   12.21    11.6      7.93
+hau       func   SS      setup  50.63    51.5      48.85
+hau       func   FF      hold   14.22    13.7      14.20
+hau       shift  SS      setup  1584.69  1675.2    1662.85
+hau       shift  FF      hold   6.73     13.7      14.67
+========  =====  ======  =====  =======  ========  ========
 
 The hand-off SDC reproduces the open timer's reading of the source
 constraints on the hand-off netlist and SPEF within 0.01 ps, at every
@@ -660,9 +682,11 @@ figure and every port endpoint. It does not reproduce the router's timer to
 
 An integrator who times the hand-off files with the open timer sees the
 slacks of the hand-off column, which are positive at every corner. Where
-the router's timer reads less, at the top's output hold in shift mode and
-at the partition's hold from its inputs in shift mode, its figures are
-positive too.
+the router's timer reads less, as at the top's hold in shift mode (6.73
+against 14.67 ps at FF) and the partition's setup at SS (89.31 against
+93.91 ps), its figures are positive too. Where it reads more, as at the
+partition's hold in shift mode at FF (12.21 against 7.93 ps), the hand-off
+figure is the lower one and still positive.
 
 9.3 Accuracy of the partition's views
 -------------------------------------
@@ -683,22 +707,49 @@ by 34 to 39 ps. ``make view_table_bad`` repeats that failure on the rows
 kept in tests/cases/view_accuracy.
 
 The worst boundary slacks of each side are given in the following table, in
-ps, from hau/view_accuracy.rpt of @VIEW_RUN@. The difference column is the
-largest amount by which a view reads more slack than the flat read for any
-one instance; a negative figure means that the view is pessimistic.
+ps, from hau/view_accuracy.rpt of the hand-off of runs 016 and 017. The
+difference column is the largest amount by which a view reads more slack
+than the flat read for any one instance. A negative figure means that the
+view is pessimistic.
 
-@VIEW_TABLE@
+=====  ======  =========  =====  =======  =======  ==========  ========
+Mode   Corner  Direction  Check  View     Flat     Difference  Instance
+=====  ======  =========  =====  =======  =======  ==========  ========
+func   FF      into       hold   71.78    71.78    0.01        u_port1
+func   FF      into       setup  399.84   400.70   0.01        u_port0
+func   FF      out        hold   40.02    40.07    0.09        u_port3
+func   FF      out        setup  99.47    104.55   -5.08       u_port0
+func   SS      into       hold   165.85   169.04   -0.01       u_port3
+func   SS      into       setup  142.25   142.23   0.02        u_port0
+func   SS      out        hold   72.37    72.29    0.08        u_port3
+func   SS      out        setup  82.35    91.20    -8.84       u_port0
+shift  FF      into       hold   29.57    32.98    -0.03       u_port0
+shift  FF      into       setup  6506.47  6507.03  0.02        u_port3
+shift  FF      out        hold   40.48    41.14    0.10        u_port3
+shift  FF      out        setup  6627.70  6628.02  1.30        u_port3
+shift  SS      into       hold   89.95    90.01    -0.03       u_port0
+shift  SS      into       setup  6114.40  6115.05  0.02        u_port3
+shift  SS      out        hold   83.48    84.29    -0.80       u_port3
+shift  SS      out        setup  6392.54  6397.32  -4.70       u_port2
+=====  ======  =========  =====  =======  =======  ==========  ========
 
-The views agree with the flat read within 0.1 ps on every path into a
-partition and on every path out of a partition to a top register. On the
-TX outputs, which count from the forwarded clock, the views are 5 to 16 ps
-pessimistic. In shift mode, scan_en holds the SE pin of every scan flop at 1,
+For every instance, mode and corner, the views read at most 0.02 ps more
+slack than the flat read on paths into a partition, and at most 0.1 ps more
+on hold out of a partition to a top register. On the TX outputs, which
+count from the forwarded clock, the views are pessimistic in func mode, by
+5.1 ps on setup at FF, 8.8 ps on setup at SS and up to 16.2 ps on hold at
+SS. The one view that reads more than 0.1 ps more slack is that of u_port3
+on scan_out[72] in shift mode at FF, by 1.3 ps. Where the worst paths of the
+two sides end at different pins, as on the RX inputs in shift mode, whose
+worst flat path ends at a scan flop's SI pin, the view reads less slack.
+In shift mode, scan_en holds the SE pin of every scan flop at 1,
 so the flop takes SI and not D. The flat read still times a hold check at
 the D pin, since the timer does not drop that check when SE is held at 1,
-and these ends are listed apart in the report, not judged. Among them are the reset synchronizers' first stages,
-whose D pin rx_rst_n reaches in shift mode with flat hold slacks down to
-@RST_HOLD@ ps at FF. The partition's view has no such arc, since its
-functional constraints declare rx_rst_n and tx_rst_n asynchronous for hold.
+and these ends are listed apart in the report, not judged. Among them are
+the reset synchronizers' first stages, whose D pin rx_rst_n reaches in shift
+mode with flat hold slacks down to -57.3 ps at FF. The partition's view has
+no such arc, since its functional constraints declare rx_rst_n and tx_rst_n
+asynchronous for hold.
 In shift mode the first stage takes SI, so the tester's timing of rx_rst_n
 against test_clk does not reach it.
 
@@ -724,15 +775,17 @@ hand-off folder. It lists each file with its level, size and SHA-256, the
 layout run given as NAME and the commit of the checkout, and notes whether
 tracked files had local changes. It fails, and writes no manifest, when a
 listed file is missing. ``make handoff_manifest_bad`` shows this on
-tests/cases/handoff_manifest.
+tests/cases/handoff_manifest. The manifest of the release hand-off names
+runs 016 and 017 and commit f0c7fde, with no local changes, and lists 28
+files.
 
 9.6 Results of the hand-off
 ---------------------------
 
 The RX capture slack and the TX pin spread of each port and lane group, from
-the top's routed layout of run 015 read flat, are given in the following
-table in ps (hau/lane_groups.rpt of the hand-off). Group g holds bits 8g to
-8g+7, and ctl holds valid and start. The spread is that of the TX pins'
+the top's routed layout of release run 017 read flat, are given in the
+following table in ps (hau/lane_groups.rpt of the hand-off). Group g holds
+bits 8g to 8g+7, and ctl holds valid and start. The spread is that of the TX pins'
 arrival against the tx_fwd_clk rise at its pin.
 
 ==========  ==========  ========  ========  ========  ========  =========  =========
