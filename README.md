@@ -12,33 +12,33 @@ tables, a 32 KB response buffer and the tag and link tables in eleven SRAMs,
 and the register port. Four copies of the hardened partition `hau_port`
 (rx_clk and tx_clk, 1.0 GHz) hold the link ports along the south edge.
 
-![Placed top, run 015: SRAMs, the four partitions on the south edge, cells and pin groups](doc/images/hau_small.png)
+![Placed top, release run 017: SRAMs, the four partitions on the south edge, cells and pin groups](doc/images/hau_small.png)
 
-**Status.** Both levels passed the sign-off command in one `make signoff`
-from a fresh clone of commit def755f, with build/ an empty folder: the
-partition `hau_port` in run 014 and the top `hau` in run 015, with the die
-area goals, SIGNOFF PASS at each. Every own check of that run passed, and
-[signoff/pending](signoff/pending) is empty. The commits after def755f
-change no RTL, constraint or stage script that builds the layout: they add
-testbench checks that catch more mutants, let the views stage write the
-top's LEF and Liberty too, fix a pattern of the cell class report, and
-update documents. `make handoff` was run on the build of runs 014 and 015
-and wrote every view, the stand-alone SDC of each mode and corner (each
-matching the source constraints within 0.01 ps), the lane-group and latency
-tables and a manifest (doc/integration.rst, section 9). A release run with
-the sign-off command's release bars has not been made.
+**Release 1.0, commit f0c7fde, tag v1.0.** Both levels are signed off. One
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of f0c7fde, with
+build/ a link to an empty folder, gave SIGNOFF PASS with the sign-off
+command's release bars and nothing open: the partition `hau_port` in run 016
+and the top `hau` in run 017. Every own check of that make passed, and
+[signoff/pending](signoff/pending) is empty. `make handoff` then wrote the
+hand-off from the same build: the views, netlists, parasitics and
+stand-alone constraints of both levels, the views' accuracy, the lane-group
+and latency tables and a manifest. [doc/release.rst](doc/release.rst) gives
+what 1.0 contains, the runs behind it and its known limits, and
+[doc/integration.rst](doc/integration.rst) is the integrator's guide. The
+commits after f0c7fde add one testbench scenario, which catches one more of
+the top's mutants, and documents. No RTL, constraint or layout script has
+changed since the release commit.
 
 ## Targets and results
 
-Every figure below is from one `make signoff SIGNOFF_FLAGS=--record`,
-run on a fresh clone of commit def755f with build/ a link to an empty
-folder: run 014 is the partition and run 015 the top
-([runs/014_clean_signoff.rst](runs/014_clean_signoff.rst)). "Sign-off" is
-the sign-off command's check of that name; the other rows are the
-project's own scripts in the same run. SRAM timing rests on a typical-only
-model, so every figure that depends on the SRAMs is an estimate.
+Every figure below is from the release make, run 016 for the partition and
+run 017 for the top ([runs/016_release.rst](runs/016_release.rst)), on
+commit f0c7fde. "Sign-off" is the sign-off command's check of that name;
+the other rows are the project's own scripts in the same make. SRAM timing
+rests on a typical-only model, so every figure that depends on the SRAMs is
+an estimate.
 
-| Target | Limit | hau_port, run 014 | hau, run 015 | Source |
+| Target | Limit | hau_port, run 016 | hau, run 017 | Source |
 |---|---|---|---|---|
 | Setup slack at SS, worst path (clk_core 941 ps) | >= 0 | +95.3 ps | +51.5 ps | sign-off slack check |
 | Hold slack at FF, worst path | >= 0 | +11.6 ps | +13.7 ps | sign-off slack check |
@@ -58,9 +58,32 @@ model, so every figure that depends on the SRAMs is an estimate.
 | Read command accept to first TX beat | <= 13 core cycles | | 10 | as above |
 | Link cycles per line on each port | <= 18 | | 18.00 | sign-off goals, bench run `+test=workload` |
 | Core cycles per line on the read return | <= 4 | | 4.00 | as above |
-| Line / branch coverage | >= 90% | 99.4% / 99.5% | 99.5% / 99.0% | sign-off coverage check |
-| Mutants caught, all / control | >= 85% / 70% | 27 of 30 / 17 of 20 | 26 of 30 / 15 of 20 | sign-off mutants check |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run014.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_run015.txt)) | |
+| Line / branch coverage | >= 90% | 99.4% / 99.5% | 99.5% / 99.2% | sign-off coverage check |
+| Mutants caught, all / control | >= 85% / 70% | 28 of 30 / 18 of 20 | 27 of 30 / 17 of 20 | sign-off mutants check |
+| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | 0.001 ps | `make sta_compare`, hand-off of runs 016 and 017 |
+| Partition views against flat timing, 64 boundary figures | view at most 5 ps optimistic | | 1.3 ps at most (u_port3, scan_out[72], shift at FF) | `make view_accuracy`, as above |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run016.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_run017.txt)) | |
+
+## Closed and open
+
+Closed at 1.0: every requirement that the sign-off command judges, at both
+levels, with the release bars; the project's own checks of make signoff;
+the hand-off with its stand-alone constraints, views and tables. Open, and
+described in doc/release.rst, section 4:
+
+- The hand-off SDC reproduces the open timer's reading of the source
+  constraints within 0.01 ps, but not the router's own timer, which reads
+  up to 7.9 ps less hold slack at the top's outputs in shift mode
+  (doc/integration.rst, section 9.2).
+- The SRAMs have typical-only timing views and no layout, so SRAM timing,
+  power and IR drop are estimates, and DRC and LVS take the SRAMs by their
+  LEF pins.
+- DRC runs on a sample of windows, and LVS traces metal without device
+  extraction, since the kit has no LVS deck.
+- Ten mutants survived the release runs, four of the partition and six of
+  the top. A scenario added after the release catches one of the top's
+  (mutant 95), and the coverage notes, sections 6 and 7, give the reason
+  that no scenario catches the other nine.
 
 REPLAY_DEPTH is 20, the value within 8 to 20 that brings the partition
 nearest its first planned 22,000 cells at the first synthesis (14,708 cells
@@ -114,6 +137,24 @@ below. `DESIGN` is `hau_port` (default) or `hau`.
 build/ should be a link to a cache folder, made by hand, so that a clean
 checkout starts empty.
 
+## Rebuild and hand-off
+
+Release 1.0 is rebuilt and handed off from a fresh clone of the tag, as in
+runs 016 and 017:
+
+    git clone <repository> hau && cd hau && git checkout v1.0
+    mkdir -p /var/cache/hau/release && ln -s /var/cache/hau/release build
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10
+    make handoff HANDOFF_RUN="runs 016 and 017"
+
+The first make builds both levels from RTL to GDS, runs the sign-off
+command on each and the own checks, and took 111 minutes on 15 cores. The
+second writes build/handoff, with manifest.txt naming each file, the runs
+and the commit, and took 26 minutes. HANDOFF_RUN names the
+runs in runs/runs.rst that the build stands for. The tools and their
+versions, and which tool runs each step, are given in
+[tools/README.rst](tools/README.rst).
+
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the specification
@@ -123,5 +164,6 @@ checkout starts empty.
 - [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models
 - [doc/coverage.rst](doc/coverage.rst): code coverage and the points not reached
 - [doc/integration.rst](doc/integration.rst): integration notes and hand-off
+- [doc/release.rst](doc/release.rst): release 1.0, its runs and known limits
 - [runs/runs.rst](runs/runs.rst): layout runs and their records
 - [signoff/pending](signoff/pending): open items, each with its figure
