@@ -9,8 +9,8 @@ Ankobra-HAU release 1.0
 1 Release
 =========
 
-Release 1.0 is commit f0c7fde, tagged v1.0. It was built from a
-fresh clone of that commit, with build/ a link to an empty folder, by one
+Release 1.0 is commit f0c7fde, tagged v1.0. It was built from a fresh
+clone of that commit, with build/ a link to an empty folder, by one
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` and then one
 ``make handoff HANDOFF_RUN="runs 016 and 017"``. Run 016 is the partition
 ``hau_port`` and run 017 the top ``hau``. The record of both runs is
@@ -31,7 +31,8 @@ section 7), and CI runs them at both levels.
 ==========
 
 The release holds the following, all in the repository at the release
-commit.
+commit. The records of the release runs, their console excerpts, the
+README at 1.0 and this document were committed after it.
 
 * The RTL of both levels (rtl/), frozen at commit 43a9676 with the two
   changes that the README lists, and the testbench (tb/) with its scenarios
@@ -39,8 +40,9 @@ commit.
 * The constraints of both levels for the func and shift modes
   (constraints/), the floorplan, power grid, scan and layout scripts
   (flow/), and the make targets that build every result from them.
-* The configuration and locked limits of the sign-off command (signoff/),
-  with the console excerpts of the release runs in signoff/reports.
+* The configuration and locked limits of the sign-off command (signoff/).
+* The synthesis script, the make include that names the tools, and the
+  tools' versions and steps (tools/).
 * The project's own checks and report generators (scripts/), with the
   failing cases each is seen to reject (tests/cases).
 * The specification, the interface, the floorplan notes, the review
@@ -85,10 +87,8 @@ tolerance.
 4 Known limits
 ==============
 
-The limits below are known at release. None of them is a failed check of
-the sign-off command. Each names where it is described.
-
-The known limits are given in the following table.
+The limits known at release are given in the following table. None of
+them is a failed check of the sign-off command.
 
 =====================================  =========================================================
 Limit                                  Figure and description
@@ -103,11 +103,14 @@ Physical checks                        DRC ran on 190 of the top's 946 windows a
                                        The SRAMs are taken by their LEF pins.
 Hand-off SDC and the router's timer    The stand-alone SDC reproduces the open timer's reading
                                        of the source constraints within 0.01 ps at every
-                                       endpoint. The router's own timer reads up to 7.9 ps less
-                                       hold slack on the top's outputs in shift mode at FF
-                                       (+6.7 against +14.7 ps) and up to 4.6 ps less setup
-                                       slack on the partition's outputs (integration notes,
-                                       section 9.2). Every figure is positive in both timers.
+                                       endpoint, but not the router's own timer. That timer
+                                       reads an output delay from a reference register
+                                       otherwise at hold, and gives the top's worst hold in
+                                       shift mode at FF as +6.7 ps at tx_start_3, where the
+                                       hand-off SDC reads +40.4 ps (its worst is +14.7 ps). It
+                                       also reads 4.6 ps less setup slack on the partition's
+                                       outputs (integration notes, section 9.2). Every figure
+                                       is positive in both timers.
 Partition views                        The Liberty views leave out exceptions with -through or
                                        -to. Shift-mode D pins of scan flops, which take SI,
                                        are not judged in the views' accuracy (section 9.3).

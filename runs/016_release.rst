@@ -108,9 +108,9 @@ gave the following lines.
   LATENCY TABLE PASS
 
 Every stand-alone SDC matched the source constraints within 0.01 ps at
-each figure and port endpoint. The router's own timer reads up to 7.9 ps
-less hold slack at the top's outputs in shift mode, as the integration
-notes, section 9.2, explain. The lane-group and latency tables equal those
+each figure and port endpoint. The router's own timer reads the top's
+worst hold in shift mode at FF as +6.7 ps at tx_start_3, where the hand-off
+SDC reads +40.4 ps, as the integration notes, section 9.2, explain. The lane-group and latency tables equal those
 of run 015.
 
 5 Not checked

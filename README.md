@@ -72,9 +72,10 @@ the hand-off with its stand-alone constraints, views and tables. Open, and
 described in doc/release.rst, section 4:
 
 - The hand-off SDC reproduces the open timer's reading of the source
-  constraints within 0.01 ps, but not the router's own timer, which reads
-  up to 7.9 ps less hold slack at the top's outputs in shift mode
-  (doc/integration.rst, section 9.2).
+  constraints within 0.01 ps, but not the router's own timer. That timer
+  reads an output delay from a reference register otherwise at hold, and
+  gives the top's worst hold in shift mode at FF as +6.7 ps at tx_start_3,
+  where the hand-off SDC reads +40.4 ps (doc/integration.rst, section 9.2).
 - The SRAMs have typical-only timing views and no layout, so SRAM timing,
   power and IR drop are estimates, and DRC and LVS take the SRAMs by their
   LEF pins.
