@@ -64,6 +64,10 @@ an estimate.
 | Partition views against flat timing, 64 boundary figures | view at most 5 ps optimistic | | 1.3 ps at most (u_port3, scan_out[72], shift at FF) | `make view_accuracy`, as above |
 | Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run016.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_run017.txt)) | |
 
+The mutant check of CI on commit 3e7cb0a, with the scenario added after the
+release, catches 27 of 30 and 18 of 20 of the top's mutants, and 28 of 30
+and 18 of 20 of the partition's.
+
 ## Closed and open
 
 Closed at 1.0: every requirement that the sign-off command judges, at both
@@ -119,8 +123,10 @@ which runs `make ci`: side by side, the sign-off command's lock, design,
 bench, coverage and mutant checks at each level, the bench with assertions
 on, and the partition's flow through placement with the placed-design,
 floorplan and equivalence checks and their failing cases, followed by the
-early sign-off runs of both levels. A dry run of .ci/run on a clean clone of commit 36b7c0d took 10.7 minutes, with a hand-off run beside it, against about 29 minutes before the parts ran side by side. The main targets are given
-below. `DESIGN` is `hau_port` (default) or `hau`.
+early sign-off runs of both levels. A dry run of .ci/run on a clean clone
+of commit 3e7cb0a, with an empty environment and build/ empty, passed in
+11.5 minutes. The main targets are given below. `DESIGN` is `hau_port`
+(default) or `hau`.
 
 | Target | Result |
 |---|---|
