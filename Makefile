@@ -209,9 +209,10 @@ bumps: flow/hau/bumps.tcl
 
 CHECK_CASE    := tests/cases/check_floorplan
 
-check_floorplan: $(BUILD_DIR)/4_place.odb scripts/check_floorplan.tcl
+check_floorplan: $(BUILD_DIR)/4_place.odb scripts/check_floorplan.tcl scripts/netlist_cells.tcl
 	CHECK_DEF=$(BUILD_DIR)/4_place.def CHECK_SETTINGS=$(DESIGN_FLOW)/settings.tcl CHECK_SDC=$(SDC_FUNC) \
-	  CHECK_LIMITS=signoff/$(DESIGN).limits.toml \
+	  CHECK_LIMITS=signoff/$(DESIGN).limits.toml CHECK_UTIL_BASIS=$(UTIL_BASIS_$(DESIGN)) \
+	  CHECK_NETLIST=$(BUILD_DIR)/1_synth.v \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/reports/check_floorplan.rpt
 
 # A placed design that breaks each rule: the check must fail, and on each
@@ -227,6 +228,12 @@ check_floorplan_bad: scripts/check_floorplan.tcl $(wildcard $(CHECK_CASE)/*)
 	for rule in $(CHECK_RULES); do \
 	  grep -q "^FAIL  $$rule:" build/check_floorplan_bad/check_floorplan.rpt || { echo "$$rule did not fail"; exit 1; }; \
 	done
+	CHECK_DEF=$(CHECK_CASE)/bad.def CHECK_SETTINGS=$(CHECK_CASE)/settings.tcl CHECK_SDC=$(CHECK_CASE)/bad.sdc \
+	  CHECK_LIMITS=signoff/hau_port.limits.toml CHECK_UTIL_BASIS=synthesized CHECK_NETLIST=$(CHECK_CASE)/bad_synth.v \
+	  $(OPENROAD) scripts/check_floorplan.tcl > build/check_floorplan_bad/synthesized.rpt 2>&1; \
+	  test $$? -eq 1
+	grep -E "^FAIL  utilization:" build/check_floorplan_bad/synthesized.rpt
+	grep -q "^FAIL  utilization: .* by synthesized cells" build/check_floorplan_bad/synthesized.rpt
 
 # ----------------------------------------------------------------------------
 # Placed design check: constraints, macros, supplies
@@ -708,8 +715,8 @@ signoff_hau: signoff_hau_port signoff_hau_layout
 	signoff run signoff/hau.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own_checks: signoff_hau_layout
-	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port scan_sim slvt utilization clock_report cell_classes
-	$(MAKE) DESIGN=hau BUILD_DIR=build/hau scan_sim slvt utilization clock_report cell_classes
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port scan_sim slvt utilization check_floorplan clock_report cell_classes
+	$(MAKE) DESIGN=hau BUILD_DIR=build/hau scan_sim slvt utilization check_floorplan clock_report cell_classes
 	$(MAKE) reset_sim
 	$(MAKE) flat_timing
 

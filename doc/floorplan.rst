@@ -301,7 +301,8 @@ Each level has one definition of its core utilization, fixed at the stage
 where its outline was sized. The partition counts what it places, and the
 top counts what it synthesizes. Both are measured by ``make utilization``
 (``scripts/utilization.tcl``) on the level's placed DEF, and both divide by
-the core area that the rows span. Fill and decap cells count in neither.
+the core area that the rows span. ``make check_floorplan`` judges each
+level by the same definition, and make signoff runs it at both levels. Fill and decap cells count in neither.
 The definitions are given in the following table.
 
 ==========  ===============================================  ============  ======  =========

@@ -9,8 +9,8 @@ Ankobra-HAU release 1.0
 1 Release
 =========
 
-Release 1.0 is commit f0c7fde, tagged v1.0. It was built from a fresh
-clone of that commit, with build/ a link to an empty folder, by one
+Release 1.0 is commit f0c7fde. It was built from a fresh clone of that
+commit, with build/ a link to an empty folder, by one
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` and then one
 ``make handoff HANDOFF_RUN="runs 016 and 017"``. Run 016 is the partition
 ``hau_port`` and run 017 the top ``hau``. The record of both runs is
@@ -25,7 +25,10 @@ after f0c7fde add the testbench scenario write_replay_after_tx_reset, which
 catches mutant 95 of the top, and documents. No RTL, constraint or layout
 script has changed since the release commit. The sign-off command's bench
 and mutant checks were run alone on the new scenario (coverage notes,
-section 7), and CI runs them at both levels.
+section 7), and CI runs them at both levels. Release 1.0 is rebuilt from
+commit 13662ec, whose RTL, constraints, flow and limits equal those of
+f0c7fde. The testbench of f0c7fde lacks the added scenario and no longer
+passes the sign-off command's lock check.
 
 2 Contents
 ==========

@@ -47,9 +47,14 @@ proc overlaps {a b} {
 # Utilization
 # ----------------------------------------------------------------------------
 
+# Each level by its own definition: the partition counts its placed cells
+# and taps, the top its synthesized cells, and both count macros at their
+# placed outline (doc/floorplan.rst, section 9)
+set basis      [expr {[info exists ::env(CHECK_UTIL_BASIS)] ? $::env(CHECK_UTIL_BASIS) : "placed"}]
 set core       [$block getCoreArea]
 set core_area  [expr {double([$core dx]) * [$core dy]}]
 set used       0.0
+set macro_area 0.0
 set unplaced   0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -59,14 +64,49 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         incr unplaced
     }
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set used [expr {$used + $area}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    }
+}
+
+proc fail {message} {
+    puts "FAIL  utilization: $message"
+    puts "CHECK FLOORPLAN FAIL"
+    exit 1
+}
+
+proc master_area {master} {
+    expr {double([$master getWidth]) * [$master getHeight]}
+}
+
+switch $basis {
+    placed {
+        set tolerance 2
+    }
+    synthesized {
+        set tolerance 1
+        set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : ""}]
+        if {![file readable $netlist]} {
+            fail "synthesized netlist '$netlist' is missing"
+        }
+        source [file join [file dirname [info script]] netlist_cells.tcl]
+        set instances [read_netlist $netlist]
+        if {![dict exists $instances [$block getName]]} {
+            fail "$netlist has no module [$block getName]"
+        }
+        lassign [synthesized_cells $instances [$block getName]] synth_count synth_area
+        set used [expr {$synth_area + $macro_area}]
+    }
+    default {
+        fail "basis $basis is neither placed nor synthesized"
+    }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-# Placed cells and taps, the partition's definition, within its 2 points;
-# the top's definition counts synthesized cells (scripts/utilization.tcl)
-set tolerance   [setting UTILIZATION_TOLERANCE 2]
+set points      [expr {$tolerance == 1 ? "point" : "points"}]
 verdict utilization [expr {abs($utilization - $CORE_UTILIZATION) <= $tolerance}] \
-    [format "%.1f%% of the core, target %s%% within %s points" $utilization $CORE_UTILIZATION $tolerance]
+    [format "%.1f%% of the core by %s cells, target %s%% within %s %s" $utilization $basis $CORE_UTILIZATION $tolerance $points]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # ----------------------------------------------------------------------------

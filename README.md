@@ -14,7 +14,7 @@ and the register port. Four copies of the hardened partition `hau_port`
 
 ![Placed top, release run 017: SRAMs, the four partitions on the south edge, cells and pin groups](doc/images/hau_small.png)
 
-**Release 1.0, commit f0c7fde, tag v1.0.** Both levels are signed off. One
+**Release 1.0, commit f0c7fde, rebuilt from 13662ec.** Both levels are signed off. One
 `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of f0c7fde, with
 build/ a link to an empty folder, gave SIGNOFF PASS with the sign-off
 command's release bars and nothing open: the partition `hau_port` in run 016
@@ -146,10 +146,11 @@ checkout starts empty.
 
 ## Rebuild and hand-off
 
-Release 1.0 is rebuilt and handed off from a fresh clone of the tag, as in
-runs 016 and 017:
+Runs 016 and 017 ran on commit f0c7fde. Release 1.0 is rebuilt and handed
+off from a fresh clone of commit 13662ec, whose RTL, constraints, flow and
+limits equal those of f0c7fde and whose testbench adds one scenario:
 
-    git clone <repository> hau && cd hau && git checkout v1.0
+    git clone <repository> hau && cd hau && git checkout 13662ec
     mkdir -p /var/cache/hau/release && ln -s /var/cache/hau/release build
     make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10
     make handoff HANDOFF_RUN="runs 016 and 017"
