@@ -642,6 +642,49 @@ cell_classes_bad: scripts/cell_classes.tcl $(wildcard $(CLASS_CASE)/*)
 	grep -q '^unclassified: spare_buffer BUFx2_ASAP7_75t_R' build/cell_classes_bad/classes.log
 
 # ----------------------------------------------------------------------------
+# Hold repair by cause
+# ----------------------------------------------------------------------------
+
+.PHONY: hold_causes hold_causes_bad
+
+# Each mode is timed in a session of its own at FF, on the final database
+# and the sign-off's extracted parasitics. HOLD_CHECK=0 gives the report
+# without judging the hold buffers' share of the standard cells.
+HOLD_DB        ?= $(BUILD_DIR)/final.odb
+HOLD_SPEF      ?= build/signoff/$(DESIGN)/parasitics/FF.spef
+HOLD_SHARE_MAX ?= 5
+HOLD_CHECK     ?= 1
+HOLD_WORK      ?= $(BUILD_DIR)/hold_causes
+HOLD_CASE      := tests/cases/hold_causes
+
+#   $(call hold_rows,MODE,SETTINGS,SDC,INPUT,SPEF,WORK)
+hold_rows = TIMING_CORNER=fast TIMING_SETTINGS=$(2) TIMING_SDC=$(3) $(4) TIMING_SPEF=$(strip $(5)) \
+            HOLD_MODE=$(1) HOLD_ROWS=$(6)/$(1).rows $(PNR) -threads 4 scripts/hold_causes.tcl > $(6)/$(1).log 2>&1 \
+            || { grep -E '^(FAIL|Error|\[ERROR)' $(6)/$(1).log; exit 1; }; grep '^hold_causes' $(6)/$(1).log
+
+hold_causes: scripts/hold_causes.tcl scripts/hold_table.tcl scripts/timing_load.tcl
+	mkdir -p $(HOLD_WORK) $(REPORTS)
+	rm -f $(HOLD_WORK)/*.rows
+	$(call hold_rows,func,$(DESIGN_FLOW)/settings.tcl,$(SDC_FUNC),TIMING_DB=$(HOLD_DB),$(HOLD_SPEF),$(HOLD_WORK))
+	$(call hold_rows,shift,$(DESIGN_FLOW)/settings.tcl,$(SDC_SHIFT),TIMING_DB=$(HOLD_DB),$(HOLD_SPEF),$(HOLD_WORK))
+	tclsh scripts/hold_table.tcl $(DESIGN) $(HOLD_SHARE_MAX) $(HOLD_CHECK) $(REPORTS)/hold_causes_loads.txt \
+	  "$(HOLD_DB) and $(HOLD_SPEF)" $(HOLD_WORK)/func.rows $(HOLD_WORK)/shift.rows | tee $(REPORTS)/hold_causes.rpt
+
+# Two flops behind four hold buffers, one of which drives nothing: the
+# report must fail on the share and on the buffer that pads no path
+hold_causes_bad: scripts/hold_causes.tcl scripts/hold_table.tcl $(wildcard $(HOLD_CASE)/*)
+	mkdir -p build/hold_causes_bad
+	$(call hold_rows,func,$(HOLD_CASE)/settings.tcl,$(HOLD_CASE)/func.sdc,TIMING_DEF=$(HOLD_CASE)/held.def, \
+	  $(HOLD_CASE)/held.spef,build/hold_causes_bad)
+	$(call hold_rows,shift,$(HOLD_CASE)/settings.tcl,$(HOLD_CASE)/shift.sdc,TIMING_DEF=$(HOLD_CASE)/held.def, \
+	  $(HOLD_CASE)/held.spef,build/hold_causes_bad)
+	tclsh scripts/hold_table.tcl hau_port 5 1 build/hold_causes_bad/loads.txt $(HOLD_CASE)/held.def \
+	  build/hold_causes_bad/func.rows build/hold_causes_bad/shift.rows > build/hold_causes_bad/table.rpt; test $$? -eq 1
+	cat build/hold_causes_bad/table.rpt
+	grep -q '^FAIL  hold_share: 57.1% of 7 standard cells' build/hold_causes_bad/table.rpt
+	grep -q '^FAIL  hold_causes: hold4 pads no timed path' build/hold_causes_bad/table.rpt
+
+# ----------------------------------------------------------------------------
 # Layout pictures
 # ----------------------------------------------------------------------------
 
