@@ -685,6 +685,25 @@ hold_causes_bad: scripts/hold_causes.tcl scripts/hold_table.tcl $(wildcard $(HOL
 	grep -q '^FAIL  hold_causes: hold4 pads no timed path' build/hold_causes_bad/table.rpt
 
 # ----------------------------------------------------------------------------
+# Setup repair by cause
+# ----------------------------------------------------------------------------
+
+.PHONY: setup_causes
+
+# Functional mode at SS on the final database and the sign-off's extracted
+# parasitics; sizing is judged against the synthesized netlist
+SETUP_DB      ?= $(BUILD_DIR)/final.odb
+SETUP_SPEF    ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+SETUP_SYNTH   ?= $(BUILD_DIR)/1_synth.v
+SETUP_FANOUT  ?= 16
+
+setup_causes: scripts/setup_causes.tcl scripts/timing_load.tcl
+	mkdir -p $(REPORTS)
+	TIMING_CORNER=slow TIMING_SETTINGS=$(DESIGN_FLOW)/settings.tcl TIMING_SDC=$(SDC_FUNC) TIMING_DB=$(SETUP_DB) \
+	  TIMING_SPEF=$(SETUP_SPEF) SETUP_SYNTH=$(SETUP_SYNTH) SETUP_FANOUT=$(SETUP_FANOUT) \
+	  $(PNR) -threads 4 scripts/setup_causes.tcl 2>&1 | grep -Ev $(TIMING_NOISE) | tee $(REPORTS)/setup_causes.rpt
+
+# ----------------------------------------------------------------------------
 # Layout pictures
 # ----------------------------------------------------------------------------
 
