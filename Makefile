@@ -688,7 +688,7 @@ hold_causes_bad: scripts/hold_causes.tcl scripts/hold_table.tcl $(wildcard $(HOL
 # Setup repair by cause
 # ----------------------------------------------------------------------------
 
-.PHONY: setup_causes
+.PHONY: setup_causes setup_causes_bad
 
 # Functional mode at SS on the final database and the sign-off's extracted
 # parasitics; sizing is judged against the synthesized netlist
@@ -702,6 +702,19 @@ setup_causes: scripts/setup_causes.tcl scripts/timing_load.tcl
 	TIMING_CORNER=slow TIMING_SETTINGS=$(DESIGN_FLOW)/settings.tcl TIMING_SDC=$(SDC_FUNC) TIMING_DB=$(SETUP_DB) \
 	  TIMING_SPEF=$(SETUP_SPEF) SETUP_SYNTH=$(SETUP_SYNTH) SETUP_FANOUT=$(SETUP_FANOUT) \
 	  $(PNR) -threads 4 scripts/setup_causes.tcl 2>&1 | grep -Ev $(TIMING_NOISE) | tee $(REPORTS)/setup_causes.rpt
+
+# A gate sized since synthesis and a repair buffer that nothing drives:
+# the report must fail on the buffer and still find the sized gate
+SETUP_CASE    := tests/cases/setup_causes
+
+setup_causes_bad: scripts/setup_causes.tcl scripts/timing_load.tcl $(wildcard $(SETUP_CASE)/*)
+	mkdir -p build/setup_causes_bad
+	TIMING_CORNER=slow TIMING_SETTINGS=$(SETUP_CASE)/settings.tcl TIMING_SDC=$(SETUP_CASE)/func.sdc \
+	  TIMING_DEF=$(SETUP_CASE)/rebuffered.def TIMING_SPEF=$(SETUP_CASE)/rebuffered.spef SETUP_SYNTH=$(SETUP_CASE)/synth.v \
+	  $(PNR) scripts/setup_causes.tcl > build/setup_causes_bad/setup.log 2>&1; test $$? -eq 1
+	grep -Ev $(TIMING_NOISE) build/setup_causes_bad/setup.log
+	grep -q '^gate sizing: 1 of 3 synthesized gates changed drive' build/setup_causes_bad/setup.log
+	grep -q '^FAIL  setup_causes: rebuffer4 has no driver' build/setup_causes_bad/setup.log
 
 # ----------------------------------------------------------------------------
 # Layout pictures

@@ -67,7 +67,7 @@ proc input_pin {cell} {
 
 proc driver_of {pin} {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net in {"" NULL}} {
         return ""
     }
     set driver [get_ports -quiet -of_objects $net -filter "direction == input"]
@@ -79,7 +79,7 @@ proc driver_of {pin} {
 
 proc loads_of {pin} {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net in {"" NULL}} {
         return {}
     }
     concat [get_pins -quiet -of_objects $net -filter "direction == input"] \

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Settings of the setup causes case
+# ----------------------------------------------------------------------------
+
+set MACRO_LEFS      {}
+set MACRO_LIBS_SLOW {}
+set MACRO_LIBS_FAST {}
