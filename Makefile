@@ -281,6 +281,8 @@ ci_flow:
 	$(MAKE) check_place_bad
 	$(MAKE) utilization_bad
 	$(MAKE) cell_classes_bad
+	$(MAKE) hold_causes_bad
+	$(MAKE) setup_causes_bad
 	$(MAKE) view_table_bad
 
 ci_early:
