@@ -717,6 +717,48 @@ setup_causes_bad: scripts/setup_causes.tcl scripts/timing_load.tcl $(wildcard $(
 	grep -Ev $(TIMING_NOISE) build/setup_causes_bad/setup.log
 	grep -q '^gate sizing: 1 of 3 synthesized gates changed drive' build/setup_causes_bad/setup.log
 	grep -q '^FAIL  setup_causes: rebuffer4 has no driver' build/setup_causes_bad/setup.log
+# Clock gating by unit
+# ----------------------------------------------------------------------------
+
+.PHONY: clock_gating clock_gating_bad
+
+YOSYS           ?= yosys
+GATING_NETLIST  ?= $(BUILD_DIR)/1_synth.v
+GATING_ACTIVITY ?= build/signoff/$(DESIGN)/activity/activity.tcl
+GATING_UNGATED  ?= $(DESIGN_FLOW)/ungated.txt
+GATING_DIR       = $(BUILD_DIR)/clock_gating
+GATING_LIBS     := $(LIB_TYPICAL) $(SRAM_LIBS)
+GATING_CASE     := tests/cases/clock_gating
+GATING_SCRIPTS  := scripts/enable_registers.tcl scripts/bit_mux_map.v scripts/clock_gating.py
+
+#   $(call enable_registers,TOP,RTL,BLACKBOXES,JSON)
+enable_registers = ENABLE_TOP=$(1) ENABLE_RTL="$(2)" ENABLE_BLACKBOXES="$(3)" ENABLE_INCLUDE=$(RTL_INCLUDE) \
+                   ENABLE_LIBS="$(GATING_LIBS)" ENABLE_JSON=$(4) \
+                   $(YOSYS) -q -l $(4:.json=.log) -c scripts/enable_registers.tcl
+
+#   $(call clock_gating_run,LEVEL,NETLIST,JSON,ACTIVITY,UNGATED)
+clock_gating_run = python3 scripts/clock_gating.py --level $(1) --netlist $(2) --registers $(3) \
+                   --activity $(4) --ungated $(5)
+
+# Registers that hold under an enable come from the RTL, and the gate on
+# each flop's clock from the synthesized netlist
+clock_gating: $(GATING_SCRIPTS)
+	mkdir -p $(GATING_DIR) $(REPORTS)
+	$(call enable_registers,$(DESIGN),$(RTL_FILES),$(BLACKBOXES_$(DESIGN)),$(GATING_DIR)/registers.json)
+	$(call clock_gating_run,$(DESIGN),$(GATING_NETLIST),$(GATING_DIR)/registers.json,$(GATING_ACTIVITY),$(GATING_UNGATED)) \
+	  | tee $(REPORTS)/clock_gating.rpt
+
+# An 8-bit counter under an enable beside a gated register, with an empty
+# list: the check must fail on the counter alone
+clock_gating_bad: $(GATING_SCRIPTS) $(wildcard $(GATING_CASE)/*)
+	mkdir -p build/clock_gating_bad
+	$(call enable_registers,gating_case,rtl/common/hau_clock_gate.sv $(GATING_CASE)/gating_case.sv,,build/clock_gating_bad/registers.json)
+	$(call clock_gating_run,gating_case,$(GATING_CASE)/gating_case.v,build/clock_gating_bad/registers.json, \
+	  $(GATING_CASE)/activity.tcl,$(GATING_CASE)/ungated.txt) > build/clock_gating_bad/clock_gating.rpt; test $$? -eq 1
+	cat build/clock_gating_bad/clock_gating.rpt
+	grep -q '^flops 16, behind a clock gate 8 ' build/clock_gating_bad/clock_gating.rpt
+	grep -q '^FAIL  clock_gating: count (8 bits) holds under enable ' build/clock_gating_bad/clock_gating.rpt
+	test $$(grep -c '^FAIL  clock_gating: .* holds under' build/clock_gating_bad/clock_gating.rpt) -eq 1
 
 # ----------------------------------------------------------------------------
 # Layout pictures
