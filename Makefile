@@ -761,6 +761,43 @@ clock_gating_bad: $(GATING_SCRIPTS) $(wildcard $(GATING_CASE)/*)
 	test $$(grep -c '^FAIL  clock_gating: .* holds under' build/clock_gating_bad/clock_gating.rpt) -eq 1
 
 # ----------------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------------
+
+.PHONY: power_groups power_groups_bad
+
+POWER_INPUT     ?= $(BUILD_DIR)/final.odb
+POWER_TABLE     ?= build/signoff/$(DESIGN)/power/instances.tsv
+POWER_REPORT    ?= build/signoff/$(DESIGN)/report.json
+POWER_PARTITION_REPORT ?= build/signoff/hau_port/report.json
+OWN_POWER_MAX_hau := 14.5
+OWN_POWER_MAX   ?= $(OWN_POWER_MAX_$(DESIGN))
+POWER_CASE      := tests/cases/power_groups
+
+#   $(call power_groups_run,INPUT,TABLE,REPORT,LIMITS,OWN_MAX,VARIABLES)
+power_groups_run = POWER_INPUT=$(strip $(1)) POWER_TABLE=$(strip $(2)) POWER_REPORT=$(strip $(3)) \
+                   POWER_LIMITS=$(strip $(4)) POWER_OWN_MAX=$(strip $(5)) $(6) \
+                   $(PNR) scripts/power_groups.tcl 2>&1 | grep -Ev '^\[INFO|generated-by'
+
+# The sign-off's own power table, with the partitions at their own level's
+# figure and the SRAMs' IR figure added as the sign-off adds them
+power_groups: scripts/power_groups.tcl scripts/cell_class_rules.tcl
+	mkdir -p $(REPORTS)
+	$(call power_groups_run,$(POWER_INPUT),$(POWER_TABLE),$(POWER_REPORT),signoff/$(DESIGN).limits.toml,$(OWN_POWER_MAX), \
+	  POWER_SETTINGS=$(DESIGN_FLOW)/settings.tcl POWER_PARTITIONS="$(BLACKBOXES_$(DESIGN))" \
+	  POWER_PARTITION_REPORT=$(POWER_PARTITION_REPORT)) | tee $(REPORTS)/power_groups.rpt
+
+# A placed case whose table adds to more than its report's power_mw, and
+# whose own power is over its bound: both checks must fail
+power_groups_bad: scripts/power_groups.tcl scripts/cell_class_rules.tcl $(wildcard $(POWER_CASE)/*)
+	mkdir -p build/power_groups_bad
+	$(call power_groups_run,$(POWER_CASE)/block.def,$(POWER_CASE)/instances.tsv,$(POWER_CASE)/report.json, \
+	  $(POWER_CASE)/limits.toml,0.1,) > build/power_groups_bad/power_groups.rpt; test $$? -eq 1
+	cat build/power_groups_bad/power_groups.rpt
+	grep -q '^FAIL  power_sum: groups add to 0.250 mW, sign-off power_mw 0.200 mW' build/power_groups_bad/power_groups.rpt
+	grep -q '^FAIL  own_power: own power 0.250 mW (at most 0.1 mW)' build/power_groups_bad/power_groups.rpt
+
+# ----------------------------------------------------------------------------
 # Layout pictures
 # ----------------------------------------------------------------------------
 
