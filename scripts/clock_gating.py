@@ -179,8 +179,10 @@ class Netlist:
             self.children[module.name] = children
 
     def flops(self):
-        """Each flop as (path, module, clock bit, scope stack)."""
+        """Each flop as (path, module, clock bit, scope stack), and the
+        count of clock gates."""
         result = []
+        gates = []
 
         def walk(module_name, prefix, stack):
             module = self.modules[module_name]
@@ -188,6 +190,8 @@ class Netlist:
                 path = f"{prefix}{name}"
                 if master in self.modules:
                     walk(master, f"{path}.", stack + [(module_name, name)])
+                elif master.startswith(GATE_MASTERS):
+                    gates.append(path)
                 elif master.startswith(FLOP_MASTERS):
                     if "CLK" not in pins:
                         fail(f"flop {path} has no clock pin")
@@ -195,7 +199,7 @@ class Netlist:
                     result.append((path, module_name, clock[0] if clock else "const", stack))
 
         walk(self.top, "", [])
-        return result
+        return result, len(gates)
 
     def gate_of(self, module_name, bit, stack):
         """The clock gate that drives a clock bit, or None."""
@@ -480,15 +484,14 @@ def main():
     # Flops and the gate on each clock pin
     flops = []
     gates_used = set()
-    for path, module_name, clock, stack in netlist.flops():
+    netlist_flop_list, gate_count = netlist.flops()
+    for path, module_name, clock, stack in netlist_flop_list:
         gate = netlist.gate_of(module_name, clock, stack)
         if gate is not None:
             gates_used.add(f"{module_name}/{gate}")
         flops.append((path, register_name(path), unit_of(path, level), gate is not None))
     if not flops:
         fail(f"{options.netlist} holds no flops")
-    gate_count = sum(1 for module in netlist.modules.values()
-                     for master, _, _ in module.cells if master.startswith(GATE_MASTERS))
     flop_by_base = {re.sub(r"\$_[A-Z0-9_]+_$", "", path): path for path, _, _, _ in flops}
     netlist_flops = defaultdict(lambda: [0, 0])
     for _, register, _, gated in flops:
@@ -497,7 +500,6 @@ def main():
 
     # RTL flop bits by register, matched to the netlist by name
     enable_bits = defaultdict(list)
-    rtl_bits = defaultdict(int)
     missing = defaultdict(int)
     example = {}
     for bit, enable in registers.enable_bits.items():
@@ -518,7 +520,6 @@ def main():
             label = registers.label(bit)
             missing[re.sub(r"\[\d+\]$", "", label) if label else "unnamed"] += 1
             continue
-        rtl_bits[candidates[0]] += 1
         if enable is not None:
             enable_bits[candidates[0]].append(enable)
 
