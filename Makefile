@@ -717,6 +717,8 @@ setup_causes_bad: scripts/setup_causes.tcl scripts/timing_load.tcl $(wildcard $(
 	grep -Ev $(TIMING_NOISE) build/setup_causes_bad/setup.log
 	grep -q '^gate sizing: 1 of 3 synthesized gates changed drive' build/setup_causes_bad/setup.log
 	grep -q '^FAIL  setup_causes: rebuffer4 has no driver' build/setup_causes_bad/setup.log
+
+# ----------------------------------------------------------------------------
 # Clock gating by unit
 # ----------------------------------------------------------------------------
 
