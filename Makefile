@@ -183,6 +183,22 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt $(GDS_FI
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/8_gds.log
 
 # ----------------------------------------------------------------------------
+# Hold estimates against routed slack, for the flow's hold margins
+# ----------------------------------------------------------------------------
+
+# The tree's netlist is repaired at HOLD_ESTIMATE_MARGIN and routed with no
+# further repair, in a folder of its own (doc/floorplan.rst, section 10)
+.PHONY: hold_estimate
+
+HOLD_ESTIMATE_MARGIN ?= 0
+
+hold_estimate: $(BUILD_DIR)/5_1_tree.odb $(STAGES)/hold_estimate.tcl scripts/hold_margin.py $(SCENE_STAGES)
+	HOLD_ESTIMATE_MARGIN=$(HOLD_ESTIMATE_MARGIN) $(PNR) $(STAGES)/hold_estimate.tcl > $(BUILD_DIR)/logs/hold_estimate.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/logs/hold_estimate.log; exit 1; }
+	python3 scripts/hold_margin.py $(BUILD_DIR)/hold_estimate --margin $(HOLD_ESTIMATE_MARGIN) \
+	  | tee $(BUILD_DIR)/reports/hold_estimate.rpt
+
+# ----------------------------------------------------------------------------
 # Supply bumps of the top
 # ----------------------------------------------------------------------------
 

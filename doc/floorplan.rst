@@ -362,3 +362,43 @@ um2 with 247.8 um2 of taps, are not part of the figure. The top stands
 0.8 points below its target, near the edge of its tolerance, because the
 port strip and the smaller append queue both lowered the figure after the
 outline was sized.
+
+10 Hold margins
+===============
+
+The flow repairs hold at three stages: on the built tree with placement
+estimates, on the global routes and on the routed, extracted design. The
+margins of release 1.1 were derived from two measurements of release 1.0,
+made by ``make hold_estimate`` and by timing the final databases of runs 016
+and 017 in the flow and in the sign-off. ``make hold_estimate`` repairs the
+tree's netlist at 0 ps, routes it with no further repair, and times the
+placement estimate, the global route estimate and the extracted wires of that
+one netlist at FF in both modes, one scene at a time. The estimate error of
+a stage is its slack less the routed slack, taken over the endpoints that
+end under the routed margin.
+
+The routed repair aims at the guard. Over the endpoints of release 1.0 within
+20 ps of zero, the flow's extraction read at most 2.1 ps more hold slack
+than the sign-off's, and flat timing read the partition's up to 0.7 ps lower
+than its own timing. The guard is their sum rounded up, 3 ps. The earlier
+stages add the estimate error of the scan hops, which make up nearly every
+endpoint that their repair pads. The errors are given in the following
+table, in ps.
+
+==========================  ===========  ===========  =============  ===========
+Class                       hau_port     hau          Stage margin   Left to
+                            place/route  place/route
+==========================  ===========  ===========  =============  ===========
+Scan hops                   3.0 / 3.1    -0.4 / 0.1   3 + 3 = 6 ps   tree stage
+Inner paths                 13.4 / 3.6   none         not used       routed repair
+Port inputs (scan_in, RX)   22.0 / 6.7   38.3 / 41.5  not used       routed repair
+==========================  ===========  ===========  =============  ===========
+
+The port inputs and the few inner paths of the partition in shift mode read
+far above their routed slack before routing, because their wires and the
+test clock's branches are estimated poorly. A stage margin that covered them
+would pad every scan hop. They are left to the routed repair, which sees
+their extracted wires. At 1.0 the margins were 15 ps before routing and
+5 ps after it, and the 15 ps padded 3,720 of the partition's 7,157 scan
+hops, whose slack on the placement estimate lies mostly between 5 and 15 ps.
+At 6 ps the count falls to 205.

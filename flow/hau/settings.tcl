@@ -219,8 +219,17 @@ set SRAM_CLOCK_ROUNDS         12
 # The SRAMs' inputs want about 50 ps of hold at every corner, which the
 # hold margin does not cover; their Liberty hold arcs drive that repair.
 set SETUP_MARGIN              10
-set HOLD_MARGIN               15
-set ROUTED_HOLD_MARGIN        5
+
+# Hold margins from make hold_estimate and the final timing of release 1.0
+# (doc/floorplan.rst, section 10). The flow's extracted timing read at most
+# 2.1 ps more hold slack than the sign-off's on the endpoints within 20 ps
+# of zero, and flat timing read the partition's up to 0.7 ps lower, so the
+# routed repair aims 3 ps. The tree's and global routes' estimates read
+# scan hops up to 3.1 ps above their routed slack, which the earlier stages
+# add. Port inputs (scan_in, RX data) read 21 to 41 ps high there, and the
+# routed repair takes them, on extracted wires.
+set HOLD_MARGIN               6
+set ROUTED_HOLD_MARGIN        3
 
 # ----------------------------------------------------------------------------
 # Routing and finish
