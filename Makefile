@@ -559,6 +559,41 @@ flat_timing_bad: scripts/flat_timing.tcl scripts/timing_load.tcl $(wildcard $(FL
 	sed -n '/^clock  /,/^$$/p;/^FLAT TIMING/p' $(FLAT_BAD_DIR)/flat.log
 	grep -Eq '^clk +setup +-[0-9.]+ .* u_block0/u_capture/D' $(FLAT_BAD_DIR)/flat.log
 
+# The top's earliest arrival at the partitions' top-facing inputs, read
+# flat at FF in both modes, against the minimum input budget that the
+# partition's constraints count on. Scan inputs have no hold relation in
+# the functional mode.
+.PHONY: boundary_arrival boundary_arrival_bad
+
+ARRIVAL_BUDGET     := $(shell sed -n 's/^set top_min_input *//p' constraints/hau_port_func.sdc)
+ARRIVAL_PINS_func  := lreq_* wdp_req_ready wdp_data_valid wdp_data[* core_rst
+ARRIVAL_PINS_shift := $(ARRIVAL_PINS_func) scan_in*
+
+boundary_arrival: scripts/boundary_arrival.tcl scripts/timing_load.tcl
+	mkdir -p build/hau/reports
+	test -n "$(ARRIVAL_BUDGET)" || { echo "no minimum input budget in constraints/hau_port_func.sdc"; exit 1; }
+	status=0; \
+	for mode in func shift; do \
+	  TIMING_CORNER=fast TIMING_SETTINGS=flow/hau/settings.tcl TIMING_SDC=constraints/hau_$$mode.sdc \
+	    $(TIMING_INPUT_hau) ARRIVAL_BUDGET=$(ARRIVAL_BUDGET) \
+	    ARRIVAL_PINS="$(if $(filter func,$$mode),$(ARRIVAL_PINS_func),$(ARRIVAL_PINS_shift))" \
+	    $(PNR) scripts/boundary_arrival.tcl > build/hau/reports/boundary_$$mode.log 2>&1 || status=1; \
+	  grep -Ev $(TIMING_NOISE) build/hau/reports/boundary_$$mode.log | tee build/hau/reports/boundary_$$mode.rpt; \
+	done; \
+	exit $$status
+
+# The flat case's block input against a budget of 1 ns, which no arrival
+# in it reaches: the check must fail on it
+boundary_arrival_bad: scripts/boundary_arrival.tcl scripts/timing_load.tcl $(wildcard $(FLAT_CASE)/*)
+	mkdir -p build/boundary_arrival_bad
+	TIMING_CORNER=fast TIMING_SETTINGS=$(FLAT_CASE)/settings.tcl TIMING_SDC=$(FLAT_CASE)/flat.sdc \
+	  TIMING_NETLIST=$(FLAT_CASE)/top.v TIMING_TOP=flat_case TIMING_SPEF=$(FLAT_CASE)/top.spef \
+	  TIMING_BLOCK_NETLIST=$(FLAT_CASE)/block.v TIMING_BLOCK_MASTER=flat_block TIMING_BLOCK_INSTANCES=u_block0 \
+	  TIMING_BLOCK_SPEF=$(FLAT_CASE)/block.spef ARRIVAL_PINS=data_in ARRIVAL_BUDGET=1000 \
+	  $(PNR) scripts/boundary_arrival.tcl > build/boundary_arrival_bad/arrival.log 2>&1; test $$? -eq 1
+	grep -E '^(u_block0|FAIL|BOUNDARY)' build/boundary_arrival_bad/arrival.log
+	grep -q '^FAIL  boundary_arrival:' build/boundary_arrival_bad/arrival.log
+
 # Accuracy of the partition's views: the top's boundary paths timed with
 # the partitions as their Liberty cells and read flat, in each mode at each
 # corner, one session each
@@ -893,6 +928,7 @@ own_checks: signoff_hau_layout
 	$(MAKE) DESIGN=hau BUILD_DIR=build/hau scan_sim slvt utilization check_floorplan clock_report cell_classes
 	$(MAKE) reset_sim
 	$(MAKE) flat_timing
+	$(MAKE) boundary_arrival
 
 # ----------------------------------------------------------------------------
 # Hand-off SDC, slack comparison, latency table and manifest

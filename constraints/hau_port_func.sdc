@@ -105,8 +105,14 @@ set core_inputs  [get_ports {core_rst lreq_valid lreq_slot[*] lreq_write lreq_co
 set core_outputs [get_ports {lreq_ready rsp_* wdp_req_valid wdp_req_slot[*] wdp_req_context[*]
                              wdp_req_id[*] wdp_req_fragment[*] lnk_*}]
 
+# The top's earliest arrival at these pins, read flat at FF on release 1.0,
+# is 38.8 ps after the reference register's clock (scan_in in shift mode;
+# 57.3 ps in this mode). Less a 15 ps guard for later changes of the top,
+# the partition counts on 20 ps, and the top is checked against it.
+set top_min_input 20
+
 set outside [at_mean_arrival clk_core]
-set_input_delay  {*}$outside -min 0 $core_inputs
+set_input_delay  {*}$outside -min $top_min_input $core_inputs
 set_input_delay  {*}$outside -max $top_share $core_inputs
 
 # test_clk reaches only the clock muxes, which case analysis holds on rx_clk
@@ -128,14 +134,14 @@ for {set chain 2} {$chain < 16} {incr chain} {
     lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$outside -min 0 $core_scan_in
+set_input_delay  {*}$outside -min $top_min_input $core_scan_in
 set_input_delay  {*}$outside -max $top_share $core_scan_in
 set_output_delay {*}$outside -min 0 $core_scan_out
 set_output_delay {*}$outside -max $top_share $core_scan_out
 
 foreach {chain clock} {0 rx_clk 1 tx_clk} {
     set link_outside [at_mean_arrival $clock]
-    set_input_delay  {*}$link_outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$link_outside -min $top_min_input [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$link_outside -max $top_share [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$link_outside -min 0 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$link_outside -max $top_share [get_ports "scan_out\[$chain\]"]

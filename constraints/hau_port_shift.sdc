@@ -45,12 +45,17 @@ set_load 5 [all_outputs]
 # Every port counts against test_clk, with 30% of the scan period outside
 source /opt/signoff/sdc.tcl
 set outside_share [expr {round(0.3 * $test_period)}]
-set data_inputs [get_ports -filter "direction == input" {core_rst lreq_* wdp_* rx_rst_n rx_data[*]
-                                                          rx_valid rx_start tx_rst_n scan_in[*]}]
+set top_inputs  [get_ports -filter "direction == input" {core_rst lreq_* wdp_* scan_in[*]}]
+set phy_inputs  [get_ports -filter "direction == input" {rx_rst_n rx_data[*] rx_valid rx_start tx_rst_n}]
+
+# The top's earliest arrival at its own inputs, as in the functional mode
+set top_min_input 20
 
 set outside [at_mean_arrival test_clk]
-set_input_delay  {*}$outside -min 0 $data_inputs
-set_input_delay  {*}$outside -max $outside_share $data_inputs
+set_input_delay  {*}$outside -min $top_min_input $top_inputs
+set_input_delay  {*}$outside -max $outside_share $top_inputs
+set_input_delay  {*}$outside -min 0 $phy_inputs
+set_input_delay  {*}$outside -max $outside_share $phy_inputs
 set_output_delay {*}$outside -min 0 [all_outputs]
 set_output_delay {*}$outside -max $outside_share [all_outputs]
 

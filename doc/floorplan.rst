@@ -402,3 +402,10 @@ their extracted wires. At 1.0 the margins were 15 ps before routing and
 5 ps after it, and the 15 ps padded 3,720 of the partition's 7,157 scan
 hops, whose slack on the placement estimate lies mostly between 5 and 15 ps.
 At 6 ps the count falls to 205.
+
+The partition's inputs that face the top count on a minimum input delay of
+20 ps. The top's earliest arrival at those pins, read flat at FF on release
+1.0 by ``make boundary_arrival``, is 38.8 ps after the partition's reference
+register (scan_in of u_port0, in shift mode) and 57.3 ps in the functional
+mode. A guard of 15 ps for the top's later changes leaves 23.8 ps, rounded
+down to 20 ps. ``make boundary_arrival`` holds the top to it in make signoff.

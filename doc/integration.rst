@@ -313,7 +313,10 @@ are on M3, the link pins on its south edge and the top-facing pins on its
 north edge. Every top-facing port is registered inside the partition. The
 top takes 60% of the clk_core period (565 ps) from its own register to a
 partition pin, counted from the mean arrival. In shift mode its share is
-3.0 ns of the 10 ns test_clk period.
+3.0 ns of the 10 ns test_clk period. The partition counts on the top's data
+arriving at its top-facing inputs no earlier than 20 ps after its mean
+clock arrival, in both modes, and ``make boundary_arrival`` checks the top
+against that minimum in flat timing at FF (doc/floorplan.rst, section 10).
 
 5 Floorplan and placement
 =========================

@@ -63,17 +63,18 @@ modes     = ["func"]
 output_ns = [-0.350, 0.350]
 against   = "pin"
 
-# Top-facing ports are registered inside, so the top gets 60% of the period
+# Top-facing ports are registered inside, so the top gets 60% of the period.
+# The top's inputs arrive no earlier than 20 ps (doc/integration.rst).
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.565]
+input_ns  = [0.020, 0.565]
 output_ns = [0.0, 0.565]
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 3.0]
+input_ns  = [0.020, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
