@@ -315,6 +315,7 @@ module hau (
   hau_line_alloc u_line_alloc (
     .clk               (clk),
     .reset             (unit_reset[1]),
+    .scan_en           (scan_en),
     .line_valid        (line_valid),
     .line_take         (line_take),
     .line_address      (line_address),
@@ -385,6 +386,7 @@ module hau (
   hau_line_track u_line_track (
     .clk                  (clk),
     .reset                (unit_reset[3]),
+    .scan_en              (scan_en),
     .alloc_valid          (alloc_valid),
     .alloc_slot           (alloc_slot),
     .alloc_context        (alloc_context),

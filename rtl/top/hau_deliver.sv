@@ -173,6 +173,7 @@ module hau_deliver
   ) u_pick (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .request    (ready_vector),
     .early      (early_vector),
     .take       (take_valid),

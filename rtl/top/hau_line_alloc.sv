@@ -5,6 +5,7 @@
 module hau_line_alloc (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   // Lines from the split
   input  logic         line_valid,
@@ -64,6 +65,7 @@ module hau_line_alloc (
   ) u_pick (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .request    (free_vector),
     .early      ('0),
     .take       (pick_take),

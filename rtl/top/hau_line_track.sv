@@ -5,6 +5,7 @@
 module hau_line_track (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
 
   // Allocation
   input  logic            alloc_valid,
@@ -182,6 +183,7 @@ module hau_line_track (
   ) u_retry_pick (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .request    (retry_vector & {256{retry_credit | drain_retry}}),
     .early      ('0),
     .take       (retry_take),

@@ -8,6 +8,7 @@ module hau_slot_pick #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic [255:0] request,
   input  logic [255:0] early,
   input  logic         take,
@@ -137,6 +138,7 @@ module hau_slot_pick #(
     logic [15:0] turn_bits;
     logic        turn_valid_next;
     logic [3:0]  turn_index_next;
+    logic        pointer_clock;
 
     assign pointer_group   = pointer[7:4];
     assign turn_bits       = live[16*pointer_group +: 16] & (16'hFFFF << pointer[3:0]);
@@ -146,12 +148,23 @@ module hau_slot_pick #(
     always_ff @(posedge clk) begin
       if (reset) begin
         turn_valid <= 1'b0;
-        pointer    <= '0;
       end else begin
         turn_valid <= turn_valid_next;
-        if (taken) begin
-          pointer <= pick_slot + 8'd1;
-        end
+      end
+    end
+
+    hau_clock_gate u_pointer_gate (
+      .clk         (clk),
+      .enable      (reset | taken),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clock)
+    );
+
+    always_ff @(posedge pointer_clock) begin
+      if (reset) begin
+        pointer <= '0;
+      end else begin
+        pointer <= pick_slot + 8'd1;
       end
     end
 
