@@ -131,6 +131,7 @@ module hau_line_track (
   hau_slot_table u_table (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .alloc_valid    (alloc_valid),
     .alloc_slot     (alloc_slot),
     .alloc_held     (alloc_held),

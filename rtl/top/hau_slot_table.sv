@@ -7,6 +7,7 @@ module hau_slot_table
 (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
 
   // Allocation
   input  logic            alloc_valid,
@@ -103,6 +104,8 @@ module hau_slot_table
   logic [8:0]        notice_count;
   logic [8:0]        notice_count_next;
   logic [3:0]        notice_mask;
+  logic              notice_enable;
+  logic              notice_clock;
 
   logic [2:0]        alloc_value;
   logic [2:0]        depart_value;
@@ -161,6 +164,8 @@ module hau_slot_table
     logic       pick_odd;
     logic       load_odd;
     logic       load_even;
+    logic       even_clock;
+    logic       odd_clock;
 
     assign pick_waiting = commit_waiting[2*c] | commit_waiting[2*c+1];
     assign pick_odd     = pick_waiting ? commit_waiting[2*c+1] : ~commit_valid[2*c];
@@ -188,14 +193,31 @@ module hau_slot_table
         channel_slot[c]   <= pick_odd ? commit_slot[2*c+1] : commit_slot[2*c];
         channel_status[c] <= pick_odd ? commit_status[2*c+1] : commit_status[2*c];
       end
-      if (load_even) begin
-        commit_q_slot[2*c]   <= commit_slot[2*c];
-        commit_q_status[2*c] <= commit_status[2*c];
-      end
-      if (load_odd) begin
-        commit_q_slot[2*c+1]   <= commit_slot[2*c+1];
-        commit_q_status[2*c+1] <= commit_status[2*c+1];
-      end
+    end
+
+    // Waiting commits
+    hau_clock_gate u_even_gate (
+      .clk         (clk),
+      .enable      (load_even),
+      .test_enable (scan_en),
+      .gated_clk   (even_clock)
+    );
+
+    hau_clock_gate u_odd_gate (
+      .clk         (clk),
+      .enable      (load_odd),
+      .test_enable (scan_en),
+      .gated_clk   (odd_clock)
+    );
+
+    always_ff @(posedge even_clock) begin
+      commit_q_slot[2*c]   <= commit_slot[2*c];
+      commit_q_status[2*c] <= commit_status[2*c];
+    end
+
+    always_ff @(posedge odd_clock) begin
+      commit_q_slot[2*c+1]   <= commit_slot[2*c+1];
+      commit_q_status[2*c+1] <= commit_status[2*c+1];
     end
   end
 
@@ -333,6 +355,13 @@ module hau_slot_table
     logic [2:0] write_value;
     logic       done_on_slot;
     logic       fault_on_slot;
+    logic       slot_enable;
+    logic       slot_clock;
+    logic [2:0] slot_state;
+    logic [1:0] slot_port;
+    logic       slot_write;
+    logic       slot_head;
+    logic       slot_notice;
 
     assign commit_on_slot = commit_hit[0][s] | commit_hit[1][s];
     assign done_on_slot   = (commit_hit[0][s] & commit_done[0]) | (commit_hit[1][s] & commit_done[1]);
@@ -349,34 +378,51 @@ module hau_slot_table
     assign write_value[2] = (alloc_hit[s] & alloc_value[2]) | (depart_hit[s] & depart_value[2])
                           | reserve_hit[s] | done_on_slot;
 
-    always_ff @(posedge clk) begin
+    // The slot's flops share one gate, open on any event that names the
+    // slot and in reset.
+    assign slot_enable = reset | write_enable | head_hit[s] | restore_hit[s] | take_hit[s];
+
+    hau_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
       if (reset) begin
-        state[s] <= FREE;
+        slot_state <= FREE;
       end else if (write_enable) begin
-        state[s] <= write_value;
+        slot_state <= write_value;
       end
     end
 
     // A head loses its flag when delivery takes it as data, and regains it
     // when the take is undone.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clock) begin
       if (reset) begin
-        head[s]   <= 1'b0;
-        notice[s] <= 1'b0;
+        slot_head   <= 1'b0;
+        slot_notice <= 1'b0;
       end else begin
-        head[s]   <= head_hit[s] | restore_hit[s] | (alloc_hit[s] & alloc_head)
-                   | (head[s] & ~(take_hit[s] & ~take_notice));
-        notice[s] <= fault_on_slot | (notice[s] & ~take_hit[s]);
+        slot_head   <= head_hit[s] | restore_hit[s] | (alloc_hit[s] & alloc_head)
+                     | (slot_head & ~(take_hit[s] & ~take_notice));
+        slot_notice <= fault_on_slot | (slot_notice & ~take_hit[s]);
       end
     end
 
     // Port and direction, written once per allocation
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clock) begin
       if (alloc_hit[s]) begin
-        port[s]  <= alloc_port;
-        write[s] <= alloc_write;
+        slot_port  <= alloc_port;
+        slot_write <= alloc_write;
       end
     end
+
+    assign state[s]  = slot_state;
+    assign port[s]   = slot_port;
+    assign write[s]  = slot_write;
+    assign head[s]   = slot_head;
+    assign notice[s] = slot_notice;
 
     for (genvar p = 0; p < 4; p++) begin : g_port
       assign sent_on_port[p][s]      = (state[s] == SENT) & (port[s] == 2'(p));
@@ -429,13 +475,28 @@ module hau_slot_table
   assign notice_count_next = notice_count + 9'(commit_fault[0]) + 9'(commit_fault[1])
                            - 9'(take_valid & take_notice);
 
-  always_ff @(posedge clk) begin
+  assign notice_enable = reset | commit_fault[0] | commit_fault[1] | (take_valid & take_notice);
+
+  hau_clock_gate u_notice_gate (
+    .clk         (clk),
+    .enable      (notice_enable),
+    .test_enable (scan_en),
+    .gated_clk   (notice_clock)
+  );
+
+  always_ff @(posedge notice_clock) begin
     if (reset) begin
       notice_count <= '0;
+    end else begin
+      notice_count <= notice_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       notice_block <= 1'b0;
       notice_mask  <= '0;
     end else begin
-      notice_count <= notice_count_next;
       notice_block <= notice_count_next != 9'd0;
       notice_mask  <= {4{notice_count_next != 9'd0}};
     end
