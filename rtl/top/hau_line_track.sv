@@ -119,6 +119,12 @@ module hau_line_track (
   logic         walk_seen;
   logic         walk_looked;
   logic         resume_again;
+  logic         pending_enable;
+  logic         pending_clock;
+  logic         park_enable;
+  logic         park_clock;
+  logic         walk_slot_enable;
+  logic         walk_slot_clock;
 
   // ---------------------------------------------------------------------------
   // Slot table
@@ -199,11 +205,29 @@ module hau_line_track (
   assign resume_counted = resume_valid & parked[resume_context];
   assign resume_again   = resume_valid & (resume_context == walk_context);
 
-  always_ff @(posedge clk) begin
+  // The park gate opens on every cycle of the requeue pass that can end
+  // it, which keeps the chain's tail compare out of the enable.
+  assign pending_enable = reset | resume_counted | ((walk_state == WALK_IDLE) & pending_found);
+  assign park_enable    = reset | notice_valid
+                        | (walk_requeue & ((walk_state == WALK_START) | ((walk_state == WALK_WAIT) & walk_result_valid)));
+
+  hau_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clock)
+  );
+
+  hau_clock_gate u_park_gate (
+    .clk         (clk),
+    .enable      (park_enable),
+    .test_enable (scan_en),
+    .gated_clk   (park_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
     if (reset) begin
-      parked  <= '0;
       pending <= '0;
-      refault <= 1'b0;
     end else begin
       if (resume_counted) begin
         pending[resume_context] <= 1'b1;
@@ -211,7 +235,14 @@ module hau_line_track (
       if ((walk_state == WALK_IDLE) && pending_found) begin
         pending[pending_context] <= 1'b0;
       end
+    end
+  end
 
+  always_ff @(posedge park_clock) begin
+    if (reset) begin
+      parked  <= '0;
+      refault <= 1'b0;
+    end else begin
       // A fault noticed during the requeue pass keeps the context parked
       // after the walk, for the resume that answers the new notice. A resume
       // taken during the walk repeats it.
@@ -271,11 +302,29 @@ module hau_line_track (
     end
   end
 
+  assign walk_slot_enable = reset | (walk_state == WALK_START) | ((walk_state == WALK_WAIT) & walk_result_valid);
+
+  hau_clock_gate u_walk_slot_gate (
+    .clk         (clk),
+    .enable      (walk_slot_enable),
+    .test_enable (scan_en),
+    .gated_clk   (walk_slot_clock)
+  );
+
+  always_ff @(posedge walk_slot_clock) begin
+    if (reset) begin
+      walk_slot <= '0;
+    end else if (walk_state == WALK_START) begin
+      walk_slot <= walk_head_slot;
+    end else begin
+      walk_slot <= walk_result_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_state   <= WALK_IDLE;
       walk_context <= '0;
-      walk_slot    <= '0;
       walk_requeue <= 1'b0;
       walk_timer   <= '0;
       not_drained  <= 1'b0;
@@ -302,7 +351,6 @@ module hau_line_track (
 
         WALK_START: begin
           not_drained <= 1'b0;
-          walk_slot   <= walk_head_slot;
           if (walk_head_valid) begin
             walk_state <= WALK_STEP;
           end else if (walk_requeue) begin
@@ -325,7 +373,6 @@ module hau_line_track (
 
         WALK_WAIT: begin
           if (walk_result_valid) begin
-            walk_slot <= walk_result_next;
             if (!walk_result_last) begin
               walk_state <= WALK_STEP;
             end else if (walk_requeue) begin
