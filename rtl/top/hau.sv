@@ -455,6 +455,7 @@ module hau (
   hau_issue u_issue (
     .clk              (clk),
     .reset            (unit_reset[4]),
+    .scan_en          (scan_en),
     .alloc_valid      (alloc_valid),
     .alloc_slot       (alloc_slot),
     .alloc_port       (alloc_port),

@@ -5,6 +5,7 @@
 module hau_issue (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
 
   // Allocation
   input  logic             alloc_valid,
@@ -117,6 +118,7 @@ module hau_issue (
   logic [3:0]                 load_from_alloc;
   logic [3:0]                 load_from_tag;
   logic [3:0]                 tag_bound;
+  logic                       select_clock;
 
   // ---------------------------------------------------------------------------
   // Port reservation
@@ -182,13 +184,29 @@ module hau_issue (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (alloc_push[p]) begin
-        queue[p][write_pointer[p]] <= alloc_slot;
+    // One gate per entry. A walker push goes to the entry after an
+    // allocation's push of the same cycle.
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic       alloc_here;
+      logic       walk_here;
+      logic       entry_clock;
+      logic [7:0] entry_slot;
+
+      assign alloc_here = alloc_push[p] & (write_pointer[p] == 3'(i));
+      assign walk_here  = walk_push & (walk_push_port == 2'(p)) & ((write_pointer[p] + 3'(alloc_push[p])) == 3'(i));
+
+      hau_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (alloc_here | walk_here),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry_slot <= walk_here ? walk_push_slot : alloc_slot;
       end
-      if (walk_push && (walk_push_port == 2'(p))) begin
-        queue[p][write_pointer[p] + 3'(alloc_push[p])] <= walk_push_slot;
-      end
+
+      assign queue[p][i] = entry_slot;
     end
   end
 
@@ -251,10 +269,15 @@ module hau_issue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (select_open && select_valid) begin
-      s0_slot <= (select_source == 3'd4) ? retry_pick_slot : queue[select_source[1:0]][read_pointer[select_source[1:0]]];
-    end
+  hau_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_open & select_valid),
+    .test_enable (scan_en),
+    .gated_clk   (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    s0_slot <= (select_source == 3'd4) ? retry_pick_slot : queue[select_source[1:0]][read_pointer[select_source[1:0]]];
   end
 
   assign tag_read_valid = s0_valid;
@@ -341,19 +364,37 @@ module hau_issue (
   // cycle later. A retried line picked on a stale flag finds no credit in
   // the last stage and stays in the retry queue.
   for (genvar p = 0; p < 4; p++) begin : g_credit
+    logic       count_clock;
+    logic [7:0] credits;
+
     assign credit_use[p] = send & s2_retry & (tag_port == 2'(p));
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        grant_q[p]       <= 1'b0;
-        credit_used[p]   <= 1'b0;
-        retry_credits[p] <= '0;
+        grant_q[p]     <= 1'b0;
+        credit_used[p] <= 1'b0;
       end else begin
-        grant_q[p]       <= retry_grant[p];
-        credit_used[p]   <= credit_use[p];
-        retry_credits[p] <= retry_credits[p] + 8'(grant_q[p]) - 8'(credit_used[p]);
+        grant_q[p]     <= retry_grant[p];
+        credit_used[p] <= credit_use[p];
       end
     end
+
+    hau_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (reset | grant_q[p] | credit_used[p]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      if (reset) begin
+        credits <= '0;
+      end else begin
+        credits <= credits + 8'(grant_q[p]) - 8'(credit_used[p]);
+      end
+    end
+
+    assign retry_credits[p] = credits;
   end
 
   always_ff @(posedge clk) begin
@@ -373,6 +414,14 @@ module hau_issue (
   // bypassed allocation never meets it. Only the valid flag waits for the
   // send decision.
   for (genvar p = 0; p < 4; p++) begin : g_request
+    logic        request_clock;
+    logic [7:0]  request_slot;
+    logic        request_write;
+    logic [4:0]  request_context;
+    logic [7:0]  request_id;
+    logic [1:0]  request_fragment;
+    logic [40:0] request_address;
+
     assign load_from_alloc[p] = alloc_bypass & (alloc_port == 2'(p));
     assign load_from_tag[p]   = send & (send_port == 2'(p));
     assign tag_bound[p]       = s2_valid & (send_port == 2'(p));
@@ -387,23 +436,38 @@ module hau_issue (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!lreq_valid[p] && tag_bound[p]) begin
-        lreq_slot[p]     <= s2_slot;
-        lreq_write[p]    <= tag_write;
-        lreq_context[p]  <= tag_context;
-        lreq_id[p]       <= tag_id;
-        lreq_fragment[p] <= tag_fragment;
-        lreq_address[p]  <= tag_address;
-      end else if (!lreq_valid[p]) begin
-        lreq_slot[p]     <= alloc_slot;
-        lreq_write[p]    <= alloc_write;
-        lreq_context[p]  <= alloc_context;
-        lreq_id[p]       <= alloc_id;
-        lreq_fragment[p] <= alloc_fragment;
-        lreq_address[p]  <= alloc_address;
+    // The fields load only while the register is empty
+    hau_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (~lreq_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (request_clock)
+    );
+
+    always_ff @(posedge request_clock) begin
+      if (tag_bound[p]) begin
+        request_slot     <= s2_slot;
+        request_write    <= tag_write;
+        request_context  <= tag_context;
+        request_id       <= tag_id;
+        request_fragment <= tag_fragment;
+        request_address  <= tag_address;
+      end else begin
+        request_slot     <= alloc_slot;
+        request_write    <= alloc_write;
+        request_context  <= alloc_context;
+        request_id       <= alloc_id;
+        request_fragment <= alloc_fragment;
+        request_address  <= alloc_address;
       end
     end
+
+    assign lreq_slot[p]     = request_slot;
+    assign lreq_write[p]    = request_write;
+    assign lreq_context[p]  = request_context;
+    assign lreq_id[p]       = request_id;
+    assign lreq_fragment[p] = request_fragment;
+    assign lreq_address[p]  = request_address;
   end
 
 endmodule
