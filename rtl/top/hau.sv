@@ -352,6 +352,7 @@ module hau (
   hau_chain u_chain (
     .clk               (clk),
     .reset             (unit_reset[2]),
+    .scan_en           (scan_en),
     .alloc_valid       (alloc_valid),
     .alloc_slot        (alloc_slot),
     .alloc_context     (alloc_context),

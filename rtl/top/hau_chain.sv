@@ -5,6 +5,7 @@
 module hau_chain (
   input  logic       clk,
   input  logic       reset,
+  input  logic       scan_en,
 
   // Allocation
   input  logic       alloc_valid,
@@ -59,6 +60,7 @@ module hau_chain (
   logic             write_now;
   logic [7:0]       write_key;
   logic [7:0]       write_value;
+  logic             queue_clock;
 
   logic             recent_valid;
   logic [7:0]       recent_key;
@@ -108,11 +110,16 @@ module hau_chain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_key   <= append_key;
-      queue_value <= alloc_slot;
-    end
+  hau_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
+    queue_key   <= append_key;
+    queue_value <= alloc_slot;
   end
 
   // One entry is enough only with the hold-off above and because delivery
@@ -203,34 +210,65 @@ module hau_chain (
   // Head and tail registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      nonempty <= '0;
-    end else begin
-      if (alloc_valid) begin
-        nonempty[alloc_context] <= 1'b1;
-      end
-      if (second_valid && !second_walk && last) begin
-        nonempty[second_context] <= 1'b0;
-      end
-    end
-  end
+  // Two gates per context. The head gate opens on every delivery resolve
+  // of the context, which keeps the tail compare out of its enable.
+  for (genvar c = 0; c < 32; c++) begin : g_context
+    logic       alloc_here;
+    logic       resolve_here;
+    logic       tail_clock;
+    logic       head_clock;
+    logic [7:0] context_tail;
+    logic [7:0] context_head;
+    logic       context_nonempty;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      head <= '0;
-      tail <= '0;
-    end else begin
-      if (alloc_valid) begin
-        tail[alloc_context] <= alloc_slot;
-      end
-      if (alloc_valid && alloc_chain_empty) begin
-        head[alloc_context] <= alloc_slot;
-      end
-      if (head_set_valid) begin
-        head[second_context] <= next;
+    assign alloc_here   = alloc_valid & (alloc_context == 5'(c));
+    assign resolve_here = second_valid & ~second_walk & (second_context == 5'(c));
+
+    hau_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (reset | alloc_here),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clock)
+    );
+
+    hau_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (reset | alloc_here | resolve_here),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge tail_clock) begin
+      if (reset) begin
+        context_tail <= '0;
+      end else begin
+        context_tail <= alloc_slot;
       end
     end
+
+    always_ff @(posedge head_clock) begin
+      if (reset) begin
+        context_nonempty <= 1'b0;
+        context_head     <= '0;
+      end else begin
+        if (alloc_here) begin
+          context_nonempty <= 1'b1;
+        end
+        if (resolve_here && last) begin
+          context_nonempty <= 1'b0;
+        end
+        if (alloc_here && !context_nonempty) begin
+          context_head <= alloc_slot;
+        end
+        if (resolve_here && !last) begin
+          context_head <= next;
+        end
+      end
+    end
+
+    assign tail[c]     = context_tail;
+    assign head[c]     = context_head;
+    assign nonempty[c] = context_nonempty;
   end
 
   assign walk_head_valid = nonempty[walk_context];
