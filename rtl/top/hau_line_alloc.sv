@@ -52,9 +52,17 @@ module hau_line_alloc (
   logic       pick_valid;
   logic [7:0] pick_slot;
   logic       pick_take;
-  logic [7:0] prefetch [2];
+  logic [7:0] first_prefetch;
+  logic [7:0] second_prefetch;
   logic [1:0] prefetch_count;
   logic       alloc_last;
+  logic       pick_to_first;
+  logic       first_enable;
+  logic       second_enable;
+  logic       first_clock;
+  logic       second_clock;
+  logic       count_clock;
+  logic       alloc_clock;
 
   // ---------------------------------------------------------------------------
   // Find-first over free slots
@@ -94,18 +102,41 @@ module hau_line_alloc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_take) begin
-      prefetch[0] <= prefetch[1];
-    end
-    if (pick_take && ((prefetch_count == 2'd0) || ((prefetch_count == 2'd1) && line_take))) begin
-      prefetch[0] <= pick_slot;
-    end else if (pick_take) begin
-      prefetch[1] <= pick_slot;
-    end
+  assign pick_to_first  = pick_take & ((prefetch_count == 2'd0) | ((prefetch_count == 2'd1) & line_take));
+  assign first_enable   = line_take | pick_to_first;
+  assign second_enable  = pick_take & ~pick_to_first;
+
+  hau_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_enable),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  hau_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_enable),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_prefetch <= pick_to_first ? pick_slot : second_prefetch;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge second_clock) begin
+    second_prefetch <= pick_slot;
+  end
+
+  // Free count
+  hau_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (reset | release_valid | line_take),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (reset) begin
       free_slots <= 9'd256;
     end else begin
@@ -125,17 +156,22 @@ module hau_line_alloc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_take) begin
-      alloc_slot     <= prefetch[0];
-      alloc_address  <= line_address;
-      alloc_context  <= line_context;
-      alloc_id       <= line_id;
-      alloc_fragment <= line_fragment;
-      alloc_last     <= line_last;
-      alloc_write    <= line_write;
-      alloc_port     <= line_port;
-    end
+  hau_clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (line_take),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clock)
+  );
+
+  always_ff @(posedge alloc_clock) begin
+    alloc_slot     <= first_prefetch;
+    alloc_address  <= line_address;
+    alloc_context  <= line_context;
+    alloc_id       <= line_id;
+    alloc_fragment <= line_fragment;
+    alloc_last     <= line_last;
+    alloc_write    <= line_write;
+    alloc_port     <= line_port;
   end
 
   // ---------------------------------------------------------------------------
