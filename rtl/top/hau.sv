@@ -284,6 +284,7 @@ module hau (
   hau_cmd_split u_cmd_split (
     .clk             (clk),
     .reset           (unit_reset[0]),
+    .scan_en         (scan_en),
     .eng_cmd_valid   (eng_cmd_valid),
     .eng_cmd_ready   (eng_cmd_ready),
     .eng_cmd_write   (eng_cmd_write),

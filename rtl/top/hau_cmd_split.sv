@@ -5,6 +5,7 @@
 module hau_cmd_split (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // Engine command channel
   input  logic        eng_cmd_valid,
@@ -48,6 +49,8 @@ module hau_cmd_split (
   logic        finish;
   logic        full_next;
   logic [40:0] next_address;
+  logic        command_clock;
+  logic        address_clock;
 
   function automatic logic [1:0] port_hash(input logic [7:0] address);
     port_hash = address[1:0] ^ address[3:2] ^ address[5:4] ^ address[7:6];
@@ -85,15 +88,32 @@ module hau_cmd_split (
 
   // The empty register follows the command pins, so eng_cmd_valid selects
   // nothing. Ready is high only while the register is empty.
-  always_ff @(posedge clk) begin
+  hau_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (eng_cmd_ready),
+    .test_enable (scan_en),
+    .gated_clk   (command_clock)
+  );
+
+  hau_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (eng_cmd_ready | line_take),
+    .test_enable (scan_en),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    line_context <= eng_cmd_context;
+    line_id      <= eng_cmd_id;
+    line_write   <= eng_cmd_write;
+    lines        <= eng_cmd_lines;
+  end
+
+  always_ff @(posedge address_clock) begin
     if (eng_cmd_ready) begin
       line_address <= eng_cmd_address;
       line_port    <= port_hash(eng_cmd_address[7:0]);
-      line_context <= eng_cmd_context;
-      line_id      <= eng_cmd_id;
-      line_write   <= eng_cmd_write;
-      lines        <= eng_cmd_lines;
-    end else if (line_take) begin
+    end else begin
       line_address <= next_address;
       line_port    <= port_hash(next_address[7:0]);
     end
