@@ -612,6 +612,7 @@ module hau (
   hau_regs u_regs (
     .clk             (clk),
     .reset           (unit_reset[8]),
+    .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_ack         (reg_ack),
     .reg_write       (reg_write),

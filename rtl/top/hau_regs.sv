@@ -5,6 +5,7 @@
 module hau_regs (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
 
   // Register port
   input  logic            reg_req,
@@ -64,6 +65,12 @@ module hau_regs (
   logic             resume_event;
   logic [3:0]       crc_event;
   logic [3:0]       replay_event;
+  logic             read_clock;
+  logic             scratch_clock;
+  logic             lines_clock;
+  logic             retries_clock;
+  logic             faults_clock;
+  logic             resumes_clock;
 
   // ---------------------------------------------------------------------------
   // Handshake
@@ -97,14 +104,18 @@ module hau_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
+  hau_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reset | ~request | serve),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (reset || !request) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
-    end else if (!request) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
-    end else if (serve) begin
+    end else begin
       reg_ack   <= 1'b1;
       reg_rdata <= write ? 32'd0 : read_q;
     end
@@ -146,10 +157,17 @@ module hau_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  hau_clock_gate u_scratch_gate (
+    .clk         (clk),
+    .enable      (reset | (serve & write & (word == 14'h0003))),
+    .test_enable (scan_en),
+    .gated_clk   (scratch_clock)
+  );
+
+  always_ff @(posedge scratch_clock) begin
     if (reset) begin
       scratch <= '0;
-    end else if (serve && write && (word == 14'h0003)) begin
+    end else begin
       scratch <= write_data;
     end
   end
@@ -181,24 +199,105 @@ module hau_regs (
   assign retry_count = 3'(retry_event[0]) + 3'(retry_event[1])
                      + 3'(retry_event[2]) + 3'(retry_event[3]);
 
-  always_ff @(posedge clk) begin
+  // One gate per counter, open on its event and in reset
+  hau_clock_gate u_lines_gate (
+    .clk         (clk),
+    .enable      (reset | line_event),
+    .test_enable (scan_en),
+    .gated_clk   (lines_clock)
+  );
+
+  hau_clock_gate u_retries_gate (
+    .clk         (clk),
+    .enable      (reset | (|retry_event)),
+    .test_enable (scan_en),
+    .gated_clk   (retries_clock)
+  );
+
+  hau_clock_gate u_faults_gate (
+    .clk         (clk),
+    .enable      (reset | fault_event),
+    .test_enable (scan_en),
+    .gated_clk   (faults_clock)
+  );
+
+  hau_clock_gate u_resumes_gate (
+    .clk         (clk),
+    .enable      (reset | resume_event),
+    .test_enable (scan_en),
+    .gated_clk   (resumes_clock)
+  );
+
+  always_ff @(posedge lines_clock) begin
     if (reset) begin
       lines_done <= '0;
-      retries    <= '0;
-      faults     <= '0;
-      resumes    <= '0;
-      crc_errors <= '0;
-      replays    <= '0;
     end else begin
-      lines_done <= lines_done + 32'(line_event);
-      retries    <= retries + 32'(retry_count);
-      faults     <= faults + 32'(fault_event);
-      resumes    <= resumes + 32'(resume_event);
-      for (int p = 0; p < 4; p++) begin
-        crc_errors[p] <= crc_errors[p] + 16'(crc_event[p]);
-        replays[p]    <= replays[p] + 16'(replay_event[p]);
+      lines_done <= lines_done + 32'd1;
+    end
+  end
+
+  always_ff @(posedge retries_clock) begin
+    if (reset) begin
+      retries <= '0;
+    end else begin
+      retries <= retries + 32'(retry_count);
+    end
+  end
+
+  always_ff @(posedge faults_clock) begin
+    if (reset) begin
+      faults <= '0;
+    end else begin
+      faults <= faults + 32'd1;
+    end
+  end
+
+  always_ff @(posedge resumes_clock) begin
+    if (reset) begin
+      resumes <= '0;
+    end else begin
+      resumes <= resumes + 32'd1;
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    logic        crc_clock;
+    logic        replay_clock;
+    logic [15:0] crc_count;
+    logic [15:0] replay_count;
+
+    hau_clock_gate u_crc_gate (
+      .clk         (clk),
+      .enable      (reset | crc_event[p]),
+      .test_enable (scan_en),
+      .gated_clk   (crc_clock)
+    );
+
+    hau_clock_gate u_replay_gate (
+      .clk         (clk),
+      .enable      (reset | replay_event[p]),
+      .test_enable (scan_en),
+      .gated_clk   (replay_clock)
+    );
+
+    always_ff @(posedge crc_clock) begin
+      if (reset) begin
+        crc_count <= '0;
+      end else begin
+        crc_count <= crc_count + 16'd1;
       end
     end
+
+    always_ff @(posedge replay_clock) begin
+      if (reset) begin
+        replay_count <= '0;
+      end else begin
+        replay_count <= replay_count + 16'd1;
+      end
+    end
+
+    assign crc_errors[p] = crc_count;
+    assign replays[p]    = replay_count;
   end
 
 endmodule
