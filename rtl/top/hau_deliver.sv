@@ -159,6 +159,8 @@ module hau_deliver
   logic [1:0]           rewind;
   logic                 line_end;
   logic                 output_line_end;
+  logic                 shift;
+  logic                 notice_clock;
 
   // ---------------------------------------------------------------------------
   // Pick, round robin over slots that head their context and are done, or
@@ -541,12 +543,11 @@ module hau_deliver
     end
   end
 
+  assign shift = (~line_valid[0] | complete_settled) & line_valid[1];
+
   always_ff @(posedge clk) begin
-    logic            shift;
     logic [1:0][2:0] issued_next;
     logic [1:0][2:0] loaded_next;
-
-    shift = (~line_valid[0] | complete_settled) & line_valid[1];
 
     for (int i = 0; i < 2; i++) begin
       issued_next[i] = line_issued[i] + 3'(issue_line[i] & bank_read_grant);
@@ -562,50 +563,31 @@ module hau_deliver
     // Fields of a fresh line come from the tag table
     for (int i = 0; i < 2; i++) begin
       if (line_fresh[i]) begin
-        line_kind[i]     <= kind_now[i];
-        line_context[i]  <= tag_context;
-        line_id[i]       <= tag_id;
-        line_fragment[i] <= tag_fragment;
-        line_last[i]     <= tag_last;
+        line_kind[i] <= kind_now[i];
       end
       line_issued[i] <= issued_next[i];
       line_loaded[i] <= loaded_next[i];
     end
 
     if (shift) begin
-      line_slot[0]     <= line_slot[1];
-      line_ident[0]    <= line_ident[1];
-      line_kind[0]     <= line_fresh[1] ? kind_now[1] : line_kind[1];
-      line_context[0]  <= context_now[1];
-      line_id[0]       <= id_now[1];
-      line_fragment[0] <= fragment_now[1];
-      line_last[0]     <= last_now[1];
-      line_issued[0]   <= issued_next[1];
-      line_loaded[0]   <= loaded_next[1];
+      line_ident[0]  <= line_ident[1];
+      line_kind[0]   <= line_fresh[1] ? kind_now[1] : line_kind[1];
+      line_issued[0] <= issued_next[1];
+      line_loaded[0] <= loaded_next[1];
     end
 
     if (notice_ahead) begin
-      line_slot[1]     <= line_slot[0];
-      line_ident[1]    <= line_ident[0];
-      line_kind[1]     <= line_kind[0];
-      line_context[1]  <= line_context[0];
-      line_id[1]       <= line_id[0];
-      line_fragment[1] <= line_fragment[0];
-      line_last[1]     <= line_last[0];
-      line_issued[1]   <= '0;
-      line_loaded[1]   <= '0;
+      line_ident[1]  <= line_ident[0];
+      line_kind[1]   <= line_kind[0];
+      line_issued[1] <= '0;
+      line_loaded[1] <= '0;
     end
 
     if (take_valid) begin
-      line_slot[take_position]   <= pick_slot;
       line_ident[take_position]  <= take_ident;
       line_kind[take_position]   <= take_notice ? NOTICE : READ;
       line_issued[take_position] <= 3'(issue_new & bank_read_grant);
       line_loaded[take_position] <= '0;
-    end
-
-    if (notice_valid) begin
-      notice_address <= tag_address;
     end
 
     // Control fields are cleared last, so that the reset wins
@@ -615,6 +597,86 @@ module hau_deliver
       line_issued <= '0;
       line_loaded <= '0;
     end
+  end
+
+  // Line fields behind clock gates. Line 0 loads on a fresh line, a shift
+  // or a take, line 1 on a fresh line or a take, which covers a notice
+  // taken ahead.
+  for (genvar i = 0; i < 2; i++) begin : g_line_fields
+    logic       field_enable;
+    logic       field_clock;
+    logic [7:0] field_slot;
+    logic [4:0] field_context;
+    logic [7:0] field_id;
+    logic [1:0] field_fragment;
+    logic       field_last;
+
+    assign field_enable = line_fresh[i] | take_valid | ((i == 0) & shift);
+
+    hau_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (field_enable),
+      .test_enable (scan_en),
+      .gated_clk   (field_clock)
+    );
+
+    if (i == 0) begin : g_first
+      always_ff @(posedge field_clock) begin
+        if (line_fresh[0]) begin
+          field_context  <= tag_context;
+          field_id       <= tag_id;
+          field_fragment <= tag_fragment;
+          field_last     <= tag_last;
+        end
+        if (shift) begin
+          field_slot     <= line_slot[1];
+          field_context  <= context_now[1];
+          field_id       <= id_now[1];
+          field_fragment <= fragment_now[1];
+          field_last     <= last_now[1];
+        end
+        if (take_valid && !take_position) begin
+          field_slot <= pick_slot;
+        end
+      end
+    end else begin : g_second
+      always_ff @(posedge field_clock) begin
+        if (line_fresh[1]) begin
+          field_context  <= tag_context;
+          field_id       <= tag_id;
+          field_fragment <= tag_fragment;
+          field_last     <= tag_last;
+        end
+        if (notice_ahead) begin
+          field_slot     <= line_slot[0];
+          field_context  <= line_context[0];
+          field_id       <= line_id[0];
+          field_fragment <= line_fragment[0];
+          field_last     <= line_last[0];
+        end
+        if (take_valid && take_position) begin
+          field_slot <= pick_slot;
+        end
+      end
+    end
+
+    assign line_slot[i]     = field_slot;
+    assign line_context[i]  = field_context;
+    assign line_id[i]       = field_id;
+    assign line_fragment[i] = field_fragment;
+    assign line_last[i]     = field_last;
+  end
+
+  // Fault address
+  hau_clock_gate u_notice_gate (
+    .clk         (clk),
+    .enable      (notice_valid),
+    .test_enable (scan_en),
+    .gated_clk   (notice_clock)
+  );
+
+  always_ff @(posedge notice_clock) begin
+    notice_address <= tag_address;
   end
 
 endmodule

@@ -44,6 +44,8 @@ module hau_wdata_pull (
   logic [22:0] next_fields;
   logic [1:0]  next_port;
   logic        output_clock;
+  logic        skid_clock;
+  logic        owner_clock;
   logic [1:0]  buffered;
   logic        granted;
   logic [3:0]  outstanding;
@@ -156,11 +158,16 @@ module hau_wdata_pull (
     output_port <= next_port;
   end
 
-  always_ff @(posedge clk) begin
-    if (incoming) begin
-      skid_fields <= incoming_fields;
-      skid_port   <= grant_source;
-    end
+  hau_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (incoming),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_fields <= incoming_fields;
+    skid_port   <= grant_source;
   end
 
   // ---------------------------------------------------------------------------
@@ -187,10 +194,15 @@ module hau_wdata_pull (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      owner[owner_write] <= output_port;
-    end
+  hau_clock_gate u_owner_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (owner_clock)
+  );
+
+  always_ff @(posedge owner_clock) begin
+    owner[owner_write] <= output_port;
   end
 
   always_ff @(posedge clk) begin
