@@ -364,19 +364,18 @@ proc test_clock_slacks {inst_name scene} {
     list $out_slack $in_slack
 }
 
-# Least of the four slacks, launch and capture at both corners, and the four.
-# Hold repair can pad the capture paths, the partition's inputs, but not
-# the TX outputs among the launch paths, so the capture slacks count with
-# the padding that repair is allowed to add.
+# Least launch slack over both corners, and the four slacks. Hold repair
+# can pad the capture paths, the partition's inputs, but not the TX outputs
+# among the launch paths.
 proc test_clock_worst {inst_name} {
-    set worst  1e9
+    set launch 1e9
     set slacks {}
     foreach scene {shift_slow shift_fast} {
-        lassign [test_clock_slacks $inst_name $scene] launch capture
-        set worst [expr {min($worst, $launch, $capture + $::TEST_CLOCK_CAPTURE_PADDING)}]
-        lappend slacks [format %.1f $launch] [format %.1f $capture]
+        lassign [test_clock_slacks $inst_name $scene] launch_slack capture_slack
+        set launch [expr {min($launch, $launch_slack)}]
+        lappend slacks [format %.1f $launch_slack] [format %.1f $capture_slack]
     }
-    list $worst $slacks
+    list $launch $slacks
 }
 
 # Takes out a delay cell that made the balance worse, joining the pin to
@@ -397,10 +396,11 @@ proc remove_test_clock_cell {inst_name cell} {
 # from its test_clk pin through a short branch. Their TX and scan outputs
 # then change long before the top's mean arrival, and the TX data paths may
 # not be padded without spreading the lanes. Buffers at each partition's
-# test_clk pin move that branch towards the top's tree for as long as each
-# one raises the least of the launch and capture hold slacks at both
-# corners. The last buffer, which lowers it, is taken out again. The clock
-# is held low in functional mode, so only shift sees the buffers.
+# test_clk pin move that branch towards the top's tree until the launch
+# paths meet their margin at both corners. Each buffer takes as much
+# from the capture paths, the RX data and scan inputs, whose padding is
+# least at the first count that meets the margin. The clock is held low in
+# functional mode, so only shift sees the buffers.
 proc balance_test_clock {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -424,7 +424,7 @@ proc balance_test_clock {} {
         set cells 0
         puts "test clock $name: launch and capture hold slack at SS, FF: $slacks"
 
-        while {$cells < $::TEST_CLOCK_MAX_CELLS} {
+        while {$worst < $::TEST_CLOCK_LAUNCH_MARGIN && $cells < $::TEST_CLOCK_MAX_CELLS} {
             set cell_name test_clock_delay_${name}_[expr {$cells + 1}]
             set buffer [insert_buffer -buffer_cell $::TEST_CLOCK_DELAY_CELL -load_pins [get_pins $name/test_clk] \
                             -location [list $x $y] -buffer_name $cell_name -net_name $cell_name]
@@ -434,7 +434,7 @@ proc balance_test_clock {} {
             }
             estimate_parasitics -placement
             lassign [test_clock_worst $name] next slacks
-            puts [format "test clock %s: buffer %d, least shift hold slack %.1f -> %.1f ps (%s)" \
+            puts [format "test clock %s: buffer %d, least launch hold slack %.1f -> %.1f ps (%s)" \
                       $name [expr {$cells + 1}] $worst $next $slacks]
             if {$next <= $worst} {
                 remove_test_clock_cell $name $cell
@@ -445,7 +445,7 @@ proc balance_test_clock {} {
             set worst $next
         }
         lassign [test_clock_worst $name] last slacks
-        puts [format "test clock %s: %d buffers, least shift hold slack %.1f -> %.1f ps (%s)" \
+        puts [format "test clock %s: %d buffers, least launch hold slack %.1f -> %.1f ps (%s)" \
                   $name $cells $first $last $slacks]
     }
     detailed_placement

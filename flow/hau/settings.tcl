@@ -190,10 +190,12 @@ set LINK_OUTPUT_PORTS         {tx_data_* tx_valid_* tx_start_* tx_fwd_clk_*}
 set TEST_CLOCK_DELAY_CELL     BUFx12_ASAP7_75t_L
 set TEST_CLOCK_MAX_CELLS      28
 
-# Hold padding that repair may add on a partition's shift-mode inputs (RX
-# data, scan in) while the buffers above move its TX launch later. The TX
-# outputs are kept from repair, and their port buffers stand at the pins.
-set TEST_CLOCK_CAPTURE_PADDING 40
+# Launch hold slack that the buffers above must reach at the placement
+# estimate: the 3 ps guard of the routed repair, and the 5.2 ps by which
+# that estimate read the TX outputs above their routed slack at FF (make
+# hold_estimate). The capture paths are padded by hold repair.
+set TEST_CLOCK_LAUNCH_MARGIN  9
+
 
 # SRAM clock pins move from the macro tree to the register tree
 set CORE_CLOCK                clk_core
