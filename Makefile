@@ -134,7 +134,7 @@ route:     $(BUILD_DIR)/6_route.odb
 finish:    $(BUILD_DIR)/final.odb
 gds:       $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/5_1_tree.odb: $(BUILD_DIR)/4_place.odb $(STAGES)/cts.tcl $(SETTINGS) $(SDC_FUNC) \
+$(BUILD_DIR)/5_1_tree.odb: $(BUILD_DIR)/4_place.odb $(STAGES)/cts.tcl $(STAGES)/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) \
                            $(wildcard $(DESIGN_FLOW)/clock_tree.tcl)
 	$(PNR) $(STAGES)/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_1_tree.log
 
@@ -341,11 +341,12 @@ $(SIM_CELLS): scripts/cell_models.tcl
 	mkdir -p $(@D)
 	tclsh scripts/cell_models.tcl $@ $(KIT_MODELS)
 
-# Scan shift
+# Scan shift, on the final netlists, since the chains are walked again by
+# clock leaf once the tree is built
 
-SCAN_NETLIST           ?= $(BUILD_DIR)/4_place.v
+SCAN_NETLIST           ?= $(BUILD_DIR)/final.v
 SCAN_DIR               := $(BUILD_DIR)/scan
-PARTITION_NETLIST      ?= build/hau_port/4_place.v
+PARTITION_NETLIST      ?= build/hau_port/final.v
 SCAN_TEST_CLOCKS_hau_port := test_clk clk_core
 SCAN_TEST_CLOCKS_hau   := test_clk
 SCAN_PARTITION_hau     := hau_port=$(SCAN_DIR)/hau_port/chains.txt

@@ -189,8 +189,11 @@ hau        scan_in[75:0]      0 to 11                clk_core of the top's own l
 hau        scan_in[75:0]      12 + 16P + k           chain k of partition P
 =========  =================  =====================  ==================================
 
-The chains are stitched by the flow after placement. In the RTL the scan
-outputs are driven low, and the top passes the partitions' scan ports through.
+The chains are stitched by the flow after placement and stitched again on
+the built clock tree, each chain keeping its flops and its last flop but
+walked one clock leaf after another, so that nearly every hop joins two flops
+of one leaf. In the RTL the scan outputs are driven low, and the top passes
+the partitions' scan ports through.
 
 3 Top ports
 ===========

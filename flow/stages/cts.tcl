@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 load_checkpoint 4_place
 
@@ -34,6 +35,9 @@ detailed_placement
 if {[info procs finish_clock_branches] ne ""} {
     finish_clock_branches
 }
+
+# Scan chains walked leaf by leaf
+restitch_by_leaf
 
 # Port budgets count from the built tree's mean arrival, so the constraints
 # are read again on it

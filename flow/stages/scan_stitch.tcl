@@ -204,3 +204,125 @@ proc stitch_scan_chains {} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Chains again by clock leaf, on the built tree
+# ----------------------------------------------------------------------------
+
+proc chain_wire_cell {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match BUF* $master] || [string match INV* $master]}
+}
+
+# The scan flop whose scan input a net reaches through buffers and
+# inverters alone, searched level by level, as repair may have put the
+# chain's wire behind a gate's inverter that also drives other loads
+proc next_chain_flop {net} {
+    set nets [list $net]
+    for {set level 0} {$level < 8 && [llength $nets] > 0} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[string match $::SCAN_FLOP_PATTERN [[$inst getMaster] getName]]
+                    && [[$iterm getMTerm] getName] eq $::SCAN_IN_PIN} {
+                    return $inst
+                }
+                if {[chain_wire_cell $inst]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return "NULL"
+}
+
+# The flops of one chain in order, from its scan_in port
+proc chain_flops {index} {
+    set block [ord::get_db_block]
+    set net   [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while {$net ne "NULL"} {
+        set inst [next_chain_flop $net]
+        if {$inst eq "NULL"} {
+            break
+        }
+        lappend flops $inst
+        set net [[$inst findITerm $::SCAN_OUT_PIN] getNet]
+    }
+    return $flops
+}
+
+# A hop between two flops of one clock leaf keeps the common path of the
+# tree up to the leaf, and met hold on its own wire in every run, while a hop
+# between two leaves takes their skew. Each chain keeps its flops and its
+# ends, and is walked leaf by leaf, the leaves in the order in which the
+# chain first reaches them, and each leaf's flops in their order on the
+# chain.
+proc restitch_by_leaf {} {
+    set block [ord::get_db_block]
+
+    foreach {clock first last} $::SCAN_CHAINS {
+        for {set index $first} {$index <= $last} {incr index} {
+            set flops [chain_flops $index]
+            if {[llength $flops] == 0} {
+                error "scan chain $index has no flops to stitch again"
+            }
+            set before 0
+            set leaves {}
+            set previous ""
+            foreach inst $flops {
+                set leaf [[[$inst findITerm $::CLOCK_PIN] getNet] getName]
+                if {$previous ne "" && $leaf ne $previous} {
+                    incr before
+                }
+                set previous $leaf
+                dict lappend leaves $leaf $inst
+            }
+            # The last flop stays last, on the wire to scan_out, which may be
+            # shared with its functional loads
+            set final_flop [lindex $flops end]
+            set final_leaf [[[$final_flop findITerm $::CLOCK_PIN] getNet] getName]
+            set order {}
+            dict for {leaf members} $leaves {
+                if {$leaf ne $final_leaf} {
+                    lappend order {*}$members
+                }
+            }
+            foreach inst [dict get $leaves $final_leaf] {
+                if {$inst ne $final_flop} {
+                    lappend order $inst
+                }
+            }
+            lappend order $final_flop
+            set first_net [[[lindex $flops 0] findITerm $::SCAN_IN_PIN] getNet]
+
+            # Scan inputs joined again in the new order
+            set net $first_net
+            set after 0
+            set previous ""
+            set position 0
+            foreach inst $order {
+                set si [$inst findITerm $::SCAN_IN_PIN]
+                set old [$si getNet]
+                $si disconnect
+                $si connect $net
+                if {$old ne "NULL" && $old ne $net && [llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
+                    release_net $old
+                }
+                set net [output_net $inst $::SCAN_OUT_PIN "scan_chain_${index}_leaf_$position"]
+                incr position
+                set leaf [[[$inst findITerm $::CLOCK_PIN] getNet] getName]
+                if {$previous ne "" && $leaf ne $previous} {
+                    incr after
+                }
+                set previous $leaf
+            }
+            puts "scan chain $index: $clock, [llength $order] flops, leaf changes $before before, $after after"
+        }
+    }
+}
