@@ -409,3 +409,11 @@ The partition's inputs that face the top count on a minimum input delay of
 register (scan_in of u_port0, in shift mode) and 57.3 ps in the functional
 mode. A guard of 15 ps for the top's later changes leaves 23.8 ps, rounded
 down to 20 ps. ``make boundary_arrival`` holds the top to it in make signoff.
+
+Setup is repaired at 10 ps on the tree and, at the top, at -2 ps on the
+global routes. ``make hold_estimate`` on the gated RTL of release 1.1 found 34
+endpoints under 10 ps on the global route estimate, all of which read 12.1 to
+168.2 ps below their routed slack, while the routed design's worst setup
+slack was +17.9 ps with no repair at all. At 10 ps the global-route repair
+resized over 8,000 cells in a flow run for paths that met once routed, so it
+now starts at the least of those errors below the tree's margin.

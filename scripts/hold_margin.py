@@ -61,6 +61,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--margin", type=float, required=True)
+    parser.add_argument("--setup-margin", type=float, default=10.0)
     arguments = parser.parse_args()
 
     routed = {scene: read_slacks(os.path.join(arguments.folder, f"routed_{scene}.tsv")) for scene in SCENES}
@@ -95,6 +96,23 @@ def main():
                       f"{percentile(errors, 0.95):>10.1f} {sum(errors) / len(errors):>11.1f}")
             if not classes:
                 print(f"{stage:<8} {scene:<11} {'(none)':<15} {0:>8}")
+    routed_setup = read_slacks(os.path.join(arguments.folder, "routed_func_slow_setup.tsv"))
+    print(f"\nSetup in the functional mode at SS: endpoints under {arguments.setup_margin:.0f} ps on each")
+    print("stage's estimate, with the estimate less the routed slack, in ps\n")
+    print(f"{'stage':<8} {'under':>6} {'error min':>10} {'error max':>10} {'routed worst':>13} {'routed under':>13}")
+    for stage in STAGES:
+        estimate = read_slacks(os.path.join(arguments.folder, f"{stage}_func_slow_setup.tsv"))
+        under = [(slack, routed_setup.get(endpoint)) for endpoint, (_, slack) in estimate.items()
+                 if slack < arguments.setup_margin]
+        if any(routed is None for _, routed in under):
+            fail(f"{stage}: an endpoint under the setup margin has no routed slack under the limit")
+        errors = [slack - routed[1] for slack, routed in under]
+        routed_under = sum(1 for _, (_, slack) in routed_setup.items() if slack < arguments.setup_margin)
+        worst = min(slack for _, slack in routed_setup.values())
+        if errors:
+            print(f"{stage:<8} {len(under):>6} {min(errors):>10.1f} {max(errors):>10.1f} {worst:>13.1f} {routed_under:>13}")
+        else:
+            print(f"{stage:<8} {0:>6} {'-':>10} {'-':>10} {worst:>13.1f} {routed_under:>13}")
     print("\nHOLD MARGIN DONE")
 
 

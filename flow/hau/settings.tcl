@@ -233,6 +233,12 @@ set SETUP_MARGIN              10
 set HOLD_MARGIN               6
 set ROUTED_HOLD_MARGIN        3
 
+# Setup on the global routes, from make hold_estimate on the gated RTL: the
+# 34 endpoints under the 10 ps margin there read 12.1 to 168.2 ps below
+# their routed slack, and none fell under it once routed. Repair there
+# starts 12 ps lower, where the estimate can still be right.
+set GROUTE_SETUP_MARGIN       -2
+
 # ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------

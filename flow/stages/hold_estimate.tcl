@@ -13,10 +13,12 @@ source [file join [file dirname [info script]] scenes.tcl]
 
 set margin      [expr {[info exists ::env(HOLD_ESTIMATE_MARGIN)] ? $::env(HOLD_ESTIMATE_MARGIN) : 0}]
 set slack_limit 60.0
+set setup_limit 150.0
 set out_dir     [file join $build_dir hold_estimate]
 file mkdir $out_dir
 
-# Hold slack of every endpoint under the limit, for each fast scene
+# Hold slack of every endpoint under the limit, for each fast scene, and
+# setup slack of the functional mode at the slow corner
 proc dump_hold {stage} {
     foreach {mode sdc} $::modes {
         set scene ${mode}_fast
@@ -30,6 +32,14 @@ proc dump_hold {stage} {
         }
         close $file
     }
+    set file [open [file join $::out_dir ${stage}_func_slow_setup.tsv] w]
+    foreach path [find_timing_paths -scenes func_slow -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max $::setup_limit -sort_by_slack] {
+        puts $file [join [list [get_full_name [get_property $path endpoint]] \
+                              [get_full_name [get_property $path startpoint]] \
+                              [format %.2f [get_property $path slack]]] \t]
+    }
+    close $file
 }
 
 load_scenes 5_1_tree

@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 report_scene_slack 6_1_groute_before
 
 # Repair on the global routes
-repair_setup_misses
+repair_setup_misses [setting GROUTE_SETUP_MARGIN $SETUP_MARGIN]
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 

@@ -59,10 +59,13 @@ proc report_scene_slack {stage} {
 
 # Setup repair only where a scene misses the margin: a repair of a design
 # that meets it resizes cells for area, and moves paths that were balanced
-proc repair_setup_misses {} {
+proc repair_setup_misses {{margin ""}} {
+    if {$margin eq ""} {
+        set margin $::SETUP_MARGIN
+    }
     set worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
-    if {$worst < $::SETUP_MARGIN} {
-        repair_timing -setup -setup_margin $::SETUP_MARGIN
+    if {$worst < $margin} {
+        repair_timing -setup -setup_margin $margin
     } else {
         puts [format "setup repair skipped: worst slack %.1f ps" $worst]
     }
