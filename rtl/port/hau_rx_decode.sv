@@ -58,6 +58,7 @@ module hau_rx_decode (
   logic [5:0]   header_sequence;
   logic [7:0]   header_slot;
   logic         header_data;
+  logic         header_clock;
   logic [31:0]  crc;
   logic [31:0]  crc_data_part;
   logic [31:0]  crc_state_part;
@@ -99,6 +100,7 @@ module hau_rx_decode (
   logic [HOLD_ENTRIES-1:0] hold_safe;
   logic [HOLD_ENTRIES-1:0] hold_release;
   logic [HOLD_ENTRIES-1:0] hold_insert;
+  logic [HOLD_ENTRIES-1:0] hold_clocks;
   logic [7:0]              release_slot;
   logic [1:0]              release_status;
 
@@ -131,13 +133,21 @@ module hau_rx_decode (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Header fields, open in reset
+  hau_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (reset | header_beat),
+    .test_enable (scan_en),
+    .gated_clk   (header_clock)
+  );
+
+  always_ff @(posedge header_clock) begin
     if (reset) begin
       header_opcode   <= '0;
       header_sequence <= '0;
       header_slot     <= '0;
       header_data     <= 1'b0;
-    end else if (header_beat) begin
+    end else begin
       header_opcode   <= beat_data[HEADER_OPCODE +: 4];
       header_sequence <= beat_data[HEADER_SEQUENCE +: SEQUENCE_WIDTH];
       header_slot     <= beat_data[HEADER_SLOT +: SLOT_WIDTH];
@@ -359,19 +369,41 @@ module hau_rx_decode (
   for (genvar i = 0; i < HOLD_ENTRIES; i++) begin : g_hold
     always_ff @(posedge clk) begin
       if (reset) begin
-        hold_valid[i]  <= 1'b0;
-        hold_slot[i]   <= '0;
-        hold_status[i] <= '0;
-        hold_ack[i]    <= '0;
+        hold_valid[i] <= 1'b0;
       end else if (hold_insert[i]) begin
-        hold_valid[i]  <= 1'b1;
-        hold_slot[i]   <= check_slot;
-        hold_status[i] <= check_opcode[1:0];
-        hold_ack[i]    <= check_link[LINK_ACK +: SEQUENCE_WIDTH];
+        hold_valid[i] <= 1'b1;
       end else if (hold_release[i]) begin
-        hold_valid[i]  <= 1'b0;
+        hold_valid[i] <= 1'b0;
       end
     end
+
+    // Entry fields, open in reset
+    hau_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (reset | hold_insert[i]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clocks[i])
+    );
+
+    logic [7:0] stored_slot;
+    logic [1:0] stored_status;
+    logic [5:0] stored_ack;
+
+    always_ff @(posedge hold_clocks[i]) begin
+      if (reset) begin
+        stored_slot   <= '0;
+        stored_status <= '0;
+        stored_ack    <= '0;
+      end else begin
+        stored_slot   <= check_slot;
+        stored_status <= check_opcode[1:0];
+        stored_ack    <= check_link[LINK_ACK +: SEQUENCE_WIDTH];
+      end
+    end
+
+    assign hold_slot[i]   = stored_slot;
+    assign hold_status[i] = stored_status;
+    assign hold_ack[i]    = stored_ack;
   end
 
   // ---------------------------------------------------------------------------
