@@ -42,12 +42,14 @@ module hau_rx_fifo (
   logic [POINTER_WIDTH-1:0] read_binary_synced;
   logic                     full;
   logic                     write_accept;
+  logic                     write_clock;
 
   logic [POINTER_WIDTH-1:0] read_binary;
   logic [POINTER_WIDTH-1:0] read_gray;
   logic [POINTER_WIDTH-1:0] write_gray_synced;
   logic                     empty;
   logic [64:0]              head;
+  logic                     read_clock;
 
   hau_sync #(
     .WIDTH (POINTER_WIDTH)
@@ -71,11 +73,19 @@ module hau_rx_fifo (
                       & (write_binary[INDEX_WIDTH]     != read_binary_synced[INDEX_WIDTH]);
   assign write_accept = write_valid & ~full;
 
-  always_ff @(posedge write_clk) begin
+  // Write pointer, open in reset
+  hau_clock_gate u_write_gate (
+    .clk         (write_clk),
+    .enable      (write_reset | write_accept),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (write_reset) begin
       write_binary <= '0;
       write_gray   <= '0;
-    end else if (write_accept) begin
+    end else begin
       write_binary <= write_binary + 1'b1;
       write_gray   <= (write_binary + 1'b1) ^ ((write_binary + 1'b1) >> 1);
     end
@@ -117,11 +127,19 @@ module hau_rx_fifo (
   assign empty = (read_gray == write_gray_synced);
   assign head  = entries[read_binary[INDEX_WIDTH-1:0]];
 
-  always_ff @(posedge read_clk) begin
+  // Read pointer, open in reset
+  hau_clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (read_reset | ~empty),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (read_reset) begin
       read_binary <= '0;
       read_gray   <= '0;
-    end else if (!empty) begin
+    end else begin
       read_binary <= read_binary + 1'b1;
       read_gray   <= (read_binary + 1'b1) ^ ((read_binary + 1'b1) >> 1);
     end
