@@ -119,6 +119,10 @@ module hau_tx_link #(
   logic [INDEX_WIDTH-1:0] pull_index;
   logic [5:0]             pull_sequence;
   logic [5:0]             sent_limit;
+  logic                   tail_clock;
+  logic                   send_clock;
+  logic                   ack_clock;
+  logic                   pull_clock;
 
   logic                   head_write;
   logic [7:0]             head_slot;
@@ -133,6 +137,8 @@ module hau_tx_link #(
   logic [7:0]             credits_available;
   logic [7:0]             retry_limit;
   logic [7:0]             retry_seen;
+  logic                   link_clock;
+  logic                   retry_clock;
 
   logic                   ack_stage_valid;
   logic [5:0]             ack_stage_target;
@@ -152,6 +158,7 @@ module hau_tx_link #(
 
   logic                   init_due;
   logic [7:0]             init_timer;
+  logic                   init_clock;
   logic [1:0]             nak_state;
   logic [5:0]             last_sent_ack;
   logic                   link_resend;
@@ -170,6 +177,7 @@ module hau_tx_link #(
   logic [1:0]             line_launch;
   logic [1:0]             line_send_done;
   logic [1:0]             line_drop;
+  logic                   reserve_clocks [2];
   logic [255:0]           line_data [2][PULL_BEATS];
   logic                   line_clocks [2][PULL_BEATS];
   logic                   free_line;
@@ -191,8 +199,10 @@ module hau_tx_link #(
   logic [4:0]             wait_context;
   logic [7:0]             wait_id;
   logic [1:0]             wait_fragment;
+  logic                   wait_clock;
   logic                   present_load;
   logic                   present_line;
+  logic                   present_clock;
 
   logic                   pull_accepted;
   logic                   pull_accepted_line;
@@ -290,11 +300,19 @@ module hau_tx_link #(
     assign entries[e] = stored;
   end
 
-  always_ff @(posedge clk) begin
+  // Tail pointer and used credits, open in reset
+  hau_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (reset | in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clock)
+  );
+
+  always_ff @(posedge tail_clock) begin
     if (reset) begin
       tail_index    <= '0;
       tail_sequence <= '0;
-    end else if (in_valid) begin
+    end else begin
       tail_index    <= next_index(tail_index);
       tail_sequence <= tail_sequence + 1'b1;
     end
@@ -332,12 +350,19 @@ module hau_tx_link #(
 
   // Only the first init acknowledge is taken. Link fields are applied only
   // while the link is up.
-  always_ff @(posedge clk) begin
+  hau_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (reset | (link_valid & (link_up ? ~link_init_ack : link_init_ack))),
+    .test_enable (scan_en),
+    .gated_clk   (link_clock)
+  );
+
+  always_ff @(posedge link_clock) begin
     if (reset) begin
       link_up      <= 1'b0;
       credit_limit <= '0;
       retry_limit  <= '0;
-    end else if (link_valid && (link_up ? !link_init_ack : link_init_ack)) begin
+    end else begin
       link_up      <= 1'b1;
       credit_limit <= link_credits;
       retry_limit  <= link_retry_credits;
@@ -346,21 +371,36 @@ module hau_tx_link #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      init_due   <= 1'b1;
-      init_timer <= '0;
+      init_due <= 1'b1;
     end else if (!link_up) begin
-      init_due   <= (init_due & ~init_launch) | (init_timer == 8'd255);
-      init_timer <= init_timer + 1'b1;
+      init_due <= (init_due & ~init_launch) | (init_timer == 8'd255);
     end else begin
-      init_due   <= 1'b0;
+      init_due <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The init timer stops once the link is up.
+  hau_clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (reset | ~link_up),
+    .test_enable (scan_en),
+    .gated_clk   (init_clock)
+  );
+
+  always_ff @(posedge init_clock) begin
+    if (reset) begin
+      init_timer <= '0;
+    end else begin
+      init_timer <= init_timer + 1'b1;
+    end
+  end
+
+  // Lines taken, on the tail pointer's clock
+  always_ff @(posedge tail_clock) begin
     if (reset) begin
       credits_used <= '0;
     end else begin
-      credits_used <= credits_used + 8'(in_valid);
+      credits_used <= credits_used + 1'b1;
     end
   end
 
@@ -369,11 +409,24 @@ module hau_tx_link #(
   // One pulse per retry credit
   always_ff @(posedge clk) begin
     if (reset) begin
-      retry_seen      <= '0;
       lnk_retry_grant <= 1'b0;
     end else begin
-      retry_seen      <= retry_seen + 8'(retry_seen != retry_limit);
       lnk_retry_grant <= retry_seen != retry_limit;
+    end
+  end
+
+  hau_clock_gate u_retry_gate (
+    .clk         (clk),
+    .enable      (reset | (retry_seen != retry_limit)),
+    .test_enable (scan_en),
+    .gated_clk   (retry_clock)
+  );
+
+  always_ff @(posedge retry_clock) begin
+    if (reset) begin
+      retry_seen <= '0;
+    end else begin
+      retry_seen <= retry_seen + 1'b1;
     end
   end
 
@@ -425,11 +478,18 @@ module hau_tx_link #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  hau_clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (reset | ack_stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ack_clock)
+  );
+
+  always_ff @(posedge ack_clock) begin
     if (reset) begin
       ack_index    <= '0;
       ack_sequence <= '0;
-    end else if (ack_stage_valid) begin
+    end else begin
       ack_index    <= ack_index_new;
       ack_sequence <= ack_stage_target;
     end
@@ -478,26 +538,34 @@ module hau_tx_link #(
   // Send pointer
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  hau_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (reset | replay_now | send_released | request_launch),
+    .test_enable (scan_en),
+    .gated_clk   (send_clock)
+  );
+
+  always_ff @(posedge send_clock) begin
     if (reset) begin
       send_index    <= '0;
       send_sequence <= '0;
-      sent_limit    <= '0;
+    end else if (replay_now) begin
+      send_index    <= ack_index;
+      send_sequence <= ack_sequence;
+    end else if (send_released) begin
+      send_index    <= ack_index_new;
+      send_sequence <= ack_stage_target;
     end else begin
-      if (replay_now) begin
-        send_index    <= ack_index;
-        send_sequence <= ack_sequence;
-      end else if (send_released) begin
-        send_index    <= ack_index_new;
-        send_sequence <= ack_stage_target;
-      end else if (request_launch) begin
-        send_index    <= next_index(send_index);
-        send_sequence <= send_sequence + 1'b1;
-      end
+      send_index    <= next_index(send_index);
+      send_sequence <= send_sequence + 1'b1;
+    end
+  end
 
-      if (request_launch && (send_sequence == sent_limit)) begin
-        sent_limit <= sent_limit + 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_limit <= '0;
+    end else if (request_launch && (send_sequence == sent_limit)) begin
+      sent_limit <= sent_limit + 1'b1;
     end
   end
 
@@ -646,7 +714,14 @@ module hau_tx_link #(
   assign scan_reserve   = scan_active & scan_write & have_free_line & ~wait_valid;
   assign scan_advance   = scan_active & (~scan_write | (have_free_line & ~wait_valid));
 
-  always_ff @(posedge clk) begin
+  hau_clock_gate u_pull_gate (
+    .clk         (clk),
+    .enable      (reset | replay_now | pull_released | scan_advance),
+    .test_enable (scan_en),
+    .gated_clk   (pull_clock)
+  );
+
+  always_ff @(posedge pull_clock) begin
     if (reset) begin
       pull_index    <= '0;
       pull_sequence <= '0;
@@ -656,7 +731,7 @@ module hau_tx_link #(
     end else if (pull_released) begin
       pull_index    <= ack_index_new;
       pull_sequence <= ack_stage_target;
-    end else if (scan_advance) begin
+    end else begin
       pull_index    <= next_index(pull_index);
       pull_sequence <= pull_sequence + 1'b1;
     end
@@ -674,36 +749,63 @@ module hau_tx_link #(
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_valid <= 1'b0;
-      wait_line  <= 1'b0;
     end else if (scan_reserve) begin
       wait_valid <= 1'b1;
-      wait_line  <= free_line;
     end else if (wait_drop || present_load) begin
       wait_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scan_reserve) begin
-      wait_slot     <= scan_slot;
-      wait_context  <= scan_context;
-      wait_id       <= scan_id;
-      wait_fragment <= scan_fragment;
+  // Waiting pull fields. Those without a reset take the scan's values in
+  // reset, which nothing reads before wait_valid is set.
+  hau_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (reset | scan_reserve),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clock)
+  );
+
+  always_ff @(posedge wait_clock) begin
+    if (reset) begin
+      wait_line <= 1'b0;
+    end else begin
+      wait_line <= free_line;
     end
+  end
+
+  always_ff @(posedge wait_clock) begin
+    wait_slot     <= scan_slot;
+    wait_context  <= scan_context;
+    wait_id       <= scan_id;
+    wait_fragment <= scan_fragment;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      wdp_req_valid    <= 1'b0;
+      wdp_req_valid <= 1'b0;
+    end else if (wdp_req_valid) begin
+      wdp_req_valid <= ~wdp_req_ready;
+    end else if (present_load) begin
+      wdp_req_valid <= 1'b1;
+    end
+  end
+
+  // Presented pull fields, open in reset
+  hau_clock_gate u_present_gate (
+    .clk         (clk),
+    .enable      (reset | present_load),
+    .test_enable (scan_en),
+    .gated_clk   (present_clock)
+  );
+
+  always_ff @(posedge present_clock) begin
+    if (reset) begin
       wdp_req_slot     <= '0;
       wdp_req_context  <= '0;
       wdp_req_id       <= '0;
       wdp_req_fragment <= '0;
       present_line     <= 1'b0;
-    end else if (wdp_req_valid) begin
-      wdp_req_valid    <= ~wdp_req_ready;
-    end else if (present_load) begin
-      wdp_req_valid    <= 1'b1;
+    end else begin
       wdp_req_slot     <= wait_slot;
       wdp_req_context  <= wait_context;
       wdp_req_id       <= wait_id;
@@ -815,13 +917,9 @@ module hau_tx_link #(
       if (reset) begin
         line_state[l]    <= LINE_FREE;
         line_stale[l]    <= 1'b0;
-        line_sequence[l] <= '0;
-        line_slot[l]     <= '0;
       end else if (line_reserve[l]) begin
         line_state[l]    <= LINE_PULLING;
         line_stale[l]    <= 1'b0;
-        line_sequence[l] <= pull_sequence;
-        line_slot[l]     <= scan_slot;
       end else if (line_fill_done[l]) begin
         line_state[l]    <= (line_stale[l] | line_drop[l]) ? LINE_FREE : LINE_FULL;
       end else if (line_launch[l]) begin
@@ -840,6 +938,30 @@ module hau_tx_link #(
         end
       end
     end
+
+    // Sequence and slot of the line's pull, open in reset
+    hau_clock_gate u_reserve_gate (
+      .clk         (clk),
+      .enable      (reset | line_reserve[l]),
+      .test_enable (scan_en),
+      .gated_clk   (reserve_clocks[l])
+    );
+
+    logic [5:0] stored_sequence;
+    logic [7:0] stored_slot;
+
+    always_ff @(posedge reserve_clocks[l]) begin
+      if (reset) begin
+        stored_sequence <= '0;
+        stored_slot     <= '0;
+      end else begin
+        stored_sequence <= pull_sequence;
+        stored_slot     <= scan_slot;
+      end
+    end
+
+    assign line_sequence[l] = stored_sequence;
+    assign line_slot[l]     = stored_slot;
 
     assign pull_busy[l] = line_state[l] == LINE_PULLING;
     assign pull_slot[l] = line_slot[l];
