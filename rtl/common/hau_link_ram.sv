@@ -4,7 +4,6 @@
 
 module hau_link_ram (
   input  logic       clk,
-  input  logic       test_enable,
   input  logic       enable,
   input  logic       write,
   input  logic [7:0] address,
@@ -12,22 +11,12 @@ module hau_link_ram (
   output logic [7:0] read_data
 );
 
-  logic        macro_clock;
   logic [31:0] macro_read_data;
-
-  // The macro's read data holds through cycles without an access, so its
-  // clock runs only on accesses.
-  hau_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (enable),
-    .test_enable (test_enable),
-    .gated_clk   (macro_clock)
-  );
 
   // Only bits 7:0 of the 32-bit row are used. The upper bits are written as
   // zero and left unread.
   fakeram7_256x32 u_macro (
-    .clk     (macro_clock),
+    .clk     (clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -4,7 +4,6 @@
 
 module hau_sram_bank (
   input  logic         clk,
-  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -12,19 +11,8 @@ module hau_sram_bank (
   output logic [127:0] read_data
 );
 
-  logic macro_clock;
-
-  // The macro's read data holds through cycles without an access, so its
-  // clock runs only on accesses.
-  hau_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (enable),
-    .test_enable (test_enable),
-    .gated_clk   (macro_clock)
-  );
-
   fakeram_256x128 u_macro (
-    .clk     (macro_clock),
+    .clk     (clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -4,7 +4,6 @@
 
 module hau_tag_ram (
   input  logic        clk,
-  input  logic        test_enable,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data,
@@ -13,33 +12,14 @@ module hau_tag_ram (
   output logic [63:0] read_data
 );
 
-  logic write_clock;
-  logic read_clock;
-
-  // Each port's clock runs only on its own accesses, since the read data
-  // holds through cycles without a read.
-  hau_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (write_enable),
-    .test_enable (test_enable),
-    .gated_clk   (write_clock)
-  );
-
-  hau_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_enable),
-    .test_enable (test_enable),
-    .gated_clk   (read_clock)
-  );
-
   // Whole rows are written, so every mask bit is set.
   fakeregfile_128x64 u_macro (
-    .wclk      (write_clock),
+    .wclk      (clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wmask_in  ({64{1'b1}}),
     .wdata_in  (write_data),
-    .rclk      (read_clock),
+    .rclk      (clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data)

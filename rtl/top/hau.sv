@@ -640,7 +640,6 @@ module hau (
   for (genvar m = 0; m < 2; m++) begin : g_tag
     hau_tag_ram u_tag_ram (
       .clk           (clk),
-      .test_enable   (scan_en),
       .write_enable  (tag_write_enable[m]),
       .write_address (tag_write_address),
       .write_data    (tag_write_data),
@@ -653,24 +652,22 @@ module hau (
   // Response buffer, chunk k of slot s in row s of bank k
   for (genvar k = 0; k < 8; k++) begin : g_bank
     hau_sram_bank u_bank (
-      .clk         (clk),
-      .test_enable (scan_en),
-      .enable      (bank_enable[k]),
-      .write       (bank_write[k]),
-      .address     (bank_address[k]),
-      .write_data  (bank_write_data[k]),
-      .read_data   (bank_read_data[k])
+      .clk        (clk),
+      .enable     (bank_enable[k]),
+      .write      (bank_write[k]),
+      .address    (bank_address[k]),
+      .write_data (bank_write_data[k]),
+      .read_data  (bank_read_data[k])
     );
   end
 
   hau_link_ram u_link_ram (
-    .clk         (clk),
-    .test_enable (scan_en),
-    .enable      (link_enable),
-    .write       (link_write),
-    .address     (link_address),
-    .write_data  (link_write_data),
-    .read_data   (link_read_data)
+    .clk        (clk),
+    .enable     (link_enable),
+    .write      (link_write),
+    .address    (link_address),
+    .write_data (link_write_data),
+    .read_data  (link_read_data)
   );
 
   // ---------------------------------------------------------------------------
