@@ -378,9 +378,9 @@ module hau_slot_table
     assign write_value[2] = (alloc_hit[s] & alloc_value[2]) | (depart_hit[s] & depart_value[2])
                           | reserve_hit[s] | done_on_slot;
 
-    // The slot's flops share one gate, open on any event that names the
-    // slot and in reset.
-    assign slot_enable = reset | write_enable | head_hit[s] | restore_hit[s] | take_hit[s];
+    // State, port and direction share one gate, open on a write of the
+    // slot's state and in reset. An allocation is such a write.
+    assign slot_enable = reset | write_enable;
 
     hau_clock_gate u_gate (
       .clk         (clk),
@@ -392,14 +392,14 @@ module hau_slot_table
     always_ff @(posedge slot_clock) begin
       if (reset) begin
         slot_state <= FREE;
-      end else if (write_enable) begin
+      end else begin
         slot_state <= write_value;
       end
     end
 
     // A head loses its flag when delivery takes it as data, and regains it
     // when the take is undone.
-    always_ff @(posedge slot_clock) begin
+    always_ff @(posedge clk) begin
       if (reset) begin
         slot_head   <= 1'b0;
         slot_notice <= 1'b0;
