@@ -375,7 +375,7 @@ tree's netlist at 0 ps, routes it with no further repair, and times the
 placement estimate, the global route estimate and the extracted wires of that
 one netlist at FF in both modes, one scene at a time. The estimate error of
 a stage is its slack less the routed slack, taken over the endpoints that
-end under the routed margin.
+end under 8 ps after routing.
 
 The routed repair aims at the guard. Over the endpoints of release 1.0 within
 20 ps of zero, the flow's extraction read at most 2.1 ps more hold slack

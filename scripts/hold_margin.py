@@ -61,6 +61,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--margin", type=float, required=True)
+    parser.add_argument("--routed-margin", type=float, default=8.0)
     parser.add_argument("--setup-margin", type=float, default=10.0)
     arguments = parser.parse_args()
 
@@ -70,15 +71,15 @@ def main():
 
     print(f"Hold repair at {arguments.margin:.1f} ps on the tree, then routed without repair")
     print("Error is the stage's estimate less the routed, extracted slack, over the")
-    print("endpoints that miss hold after routing, in ps\n")
-    header = f"{'stage':<8} {'scene':<11} {'class':<15} {'missing':>8} {'worst':>8} {'error max':>10} {'error p95':>10} {'error mean':>11}"
+    print(f"endpoints under the routed margin of {arguments.routed_margin:.1f} ps after routing, in ps\n")
+    header = f"{'stage':<8} {'scene':<11} {'class':<15} {'under':>8} {'worst':>8} {'error max':>10} {'error p95':>10} {'error mean':>11}"
     print(header)
     for stage in STAGES:
         for scene in SCENES:
             estimate = read_slacks(os.path.join(arguments.folder, f"{stage}_{scene}.tsv"))
             classes = {}
             for endpoint, (startpoint, slack) in routed[scene].items():
-                if slack >= 0:
+                if slack >= arguments.routed_margin:
                     continue
                 if endpoint not in estimate:
                     estimated = None
