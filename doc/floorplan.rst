@@ -389,10 +389,14 @@ table, in ps.
 Class                       hau_port     hau          Stage margin   Left to
                             place/route  place/route
 ==========================  ===========  ===========  =============  ===========
-Scan hops                   3.0 / 3.1    -0.4 / 0.1   3 + 3 = 6 ps   tree stage
-Inner paths                 13.4 / 3.6   none         not used       routed repair
+Scan hops                   3.0 / 3.5    -0.4 / 0.1   3 + 4 = 7 ps   tree stage
+Inner paths                 14.0 / 3.8   none         not used       routed repair
 Port inputs (scan_in, RX)   22.0 / 6.7   38.3 / 41.5  not used       routed repair
 ==========================  ===========  ===========  =============  ===========
+
+The partition's figures are the larger of two runs on release 1.0's tree,
+before and after its minimum input budget of 20 ps (below), and the scan
+hops' 3.5 ps is rounded up to 4 ps.
 
 The port inputs and the few inner paths of the partition in shift mode read
 far above their routed slack before routing, because their wires and the
@@ -401,7 +405,7 @@ would pad every scan hop. They are left to the routed repair, which sees
 their extracted wires. At 1.0 the margins were 15 ps before routing and
 5 ps after it, and the 15 ps padded 3,720 of the partition's 7,157 scan
 hops, whose slack on the placement estimate lies mostly between 5 and 15 ps.
-At 6 ps the count falls to 205.
+At 7 ps the count falls to 294.
 
 The partition's inputs that face the top count on a minimum input delay of
 20 ps. The top's earliest arrival at those pins, read flat at FF on release

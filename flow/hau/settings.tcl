@@ -227,10 +227,10 @@ set SETUP_MARGIN              10
 # 2.1 ps more hold slack than the sign-off's on the endpoints within 20 ps
 # of zero, and flat timing read the partition's up to 0.7 ps lower, so the
 # routed repair aims 3 ps. The tree's and global routes' estimates read
-# scan hops up to 3.1 ps above their routed slack, which the earlier stages
-# add. Port inputs (scan_in, RX data) read 21 to 41 ps high there, and the
-# routed repair takes them, on extracted wires.
-set HOLD_MARGIN               6
+# scan hops up to 3.5 ps above their routed slack, which the earlier stages
+# add, rounded up. Port inputs (scan_in, RX data) read 11 to 41 ps high
+# there, and the routed repair takes them, on extracted wires.
+set HOLD_MARGIN               7
 set ROUTED_HOLD_MARGIN        3
 
 # Setup on the global routes, from make hold_estimate on the gated RTL: the
