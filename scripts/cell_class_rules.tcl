@@ -17,7 +17,7 @@ set name_classes {
     "port buffers"      {^input[0-9]+$ ^output[0-9]+$ ^input_[0-9]+$}
     "clock tree"        {^clkbuf_ ^clkload[0-9]+$ ^delaybuf_
                          {^(rx|tx)_(lane_[0-9]+|lane_control|lane_root|fifo_root)_clock[0-9]*$}
-                         ^rx_capture_delay[0-9]*$ ^tx_forward_delay[0-9]*$ ^test_clock_delay_
+                         ^rx_capture_delay[0-9]*$ ^tx_forward_delay[0-9]*$ ^test_clock_delay_ ^test_clock_feed_
                          {_u_macro_(w|r)?(clk_)?clock[0-9]+$}}
     "setup repair"      {^rebuffer[0-9]+$ ^remap[0-9]+$ ^split[0-9]+$ ^clone[0-9]+$}
     "electrical repair" {^load_slew[0-9]+$ ^max_length[0-9]+$ ^max_cap[0-9]+$ ^wire[0-9]+$}

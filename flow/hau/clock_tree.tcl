@@ -57,6 +57,7 @@ proc build_clock_branches {} {
     puts "clock branch sram: [llength $::sram_clock_loads] clock pins off the tree"
 
     buffer_bare_inputs
+    buffer_test_clock_feed
 }
 
 # ----------------------------------------------------------------------------
@@ -100,6 +101,88 @@ proc buffer_bare_inputs {} {
         puts "input port $name: buffer [get_full_name $buffer]"
     }
     repair_design -case_ports
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Test clock feed
+# ----------------------------------------------------------------------------
+
+# test_clk runs from the west pin to the clock mux and to the four
+# partitions, and placement repair buffers it only at times, as a data net.
+# Left to one port buffer it reached the mux 350 ps late in one run, and
+# every shift-mode path counts from it. Each of its loads gets a chain of
+# buffers of its own along the straight line from the port buffer, one at
+# least every TEST_CLOCK_FEED_STEP microns.
+proc buffer_test_clock_feed {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set port  [$block findBTerm $::TEST_CLOCK_PORT]
+    set net   [$port getNet]
+    set root  "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set root [$iterm getInst]
+        }
+    }
+    if {$root eq "NULL" || [llength [$net getITerms]] != 1} {
+        error "test clock feed: $::TEST_CLOCK_PORT does not drive exactly its port buffer"
+    }
+    set feed [[$root findITerm $::CLOCK_OUTPUT_PIN] getNet]
+    lassign [$root getLocation] root_x root_y
+
+    # Buffers that repair put on the feed go first
+    set repeaters {}
+    set nets [list $feed]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach tree_net $nets {
+            foreach iterm [$tree_net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match $::CLOCK_BUFFER_PATTERN [master_of $inst]]} {
+                    lappend repeaters [$inst getName]
+                    lappend next [[$inst findITerm $::CLOCK_OUTPUT_PIN] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    if {[llength $repeaters] > 0} {
+        unset_dont_touch $repeaters
+        remove_buffers {*}$repeaters
+    }
+
+    set count 0
+    foreach iterm [$feed getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin  [get_full_name [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+        set box  [$iterm getBBox]
+        set x    [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y    [expr {[[$inst getMaster] isBlock] ? [$box yMax] + 2.0 * $dbu : ([$box yMin] + [$box yMax]) / 2.0}]
+        set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / $dbu}]
+        set stages [expr {int(ceil($length / $::TEST_CLOCK_FEED_STEP))}]
+
+        # From the load back to the port buffer, each buffer driving the last
+        set load $pin
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            set fraction [expr {double($stage - 1) / $stages}]
+            set location [list [expr {($x + ($root_x - $x) * $fraction) / $dbu}] \
+                               [expr {($y + ($root_y - $y) * $fraction) / $dbu}]]
+            set name   test_clock_feed_[incr count]
+            set buffer [insert_buffer -buffer_cell $::TEST_CLOCK_FEED_BUFFER -load_pins [get_pins $load] \
+                            -location $location -buffer_name $name -net_name $name]
+            set load   [get_full_name $buffer]/$::CLOCK_BUFFER_INPUT_PIN
+        }
+        puts [format "test clock feed: %s, %.0f um, %d buffers" $pin $length $stages]
+    }
+    foreach inst [$block getInsts] {
+        if {[string match test_clock_feed_* [$inst getName]]} {
+            set_dont_touch [$inst getName]
+        }
+    }
     detailed_placement
 }
 

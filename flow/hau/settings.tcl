@@ -187,6 +187,12 @@ set LINK_OUTPUT_PORTS         {tx_data_* tx_valid_* tx_start_* tx_fwd_clk_*}
 # window must hold at both corners: a large LVT buffer loses the least of
 # it and slows at SS about as the tree does, where delay cells lose twice
 # as much and RVT cells slow too far at SS.
+# test_clk from its pin to the clock mux and the partitions, a buffer at
+# least every step
+set TEST_CLOCK_PORT           test_clk
+set TEST_CLOCK_FEED_BUFFER    BUFx12_ASAP7_75t_L
+set TEST_CLOCK_FEED_STEP      80
+
 set TEST_CLOCK_DELAY_CELL     BUFx12_ASAP7_75t_L
 set TEST_CLOCK_MAX_CELLS      28
 
