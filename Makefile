@@ -903,14 +903,15 @@ include model/model.mk
 # sign-off run and the top's layout go side by side, and the own checks run
 # beside the top's sign-off. SIGNOFF_FLAGS passes --record or --release to
 # both runs. Run with make -k to see every miss.
-.PHONY: signoff signoff_levels signoff_hau_port_layout signoff_hau_port signoff_hau_layout signoff_hau own_checks
+.PHONY: signoff signoff_levels signoff_hau_port_layout signoff_hau_port signoff_hau_layout signoff_hau own_checks \
+        recovery_checks
 
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) -j3 --output-sync=line signoff_levels
 
-signoff_levels: signoff_hau own_checks
+signoff_levels: signoff_hau own_checks recovery_checks
 
 signoff_hau_port_layout:
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port gds views
@@ -930,6 +931,12 @@ own_checks: signoff_hau_layout
 	$(MAKE) reset_sim
 	$(MAKE) flat_timing
 	$(MAKE) boundary_arrival
+
+# The release 1.1 targets, on the sign-off's own parasitics and workload
+# power, so after both levels' sign-off runs
+recovery_checks: signoff_hau
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port clock_gating hold_causes power_groups
+	$(MAKE) DESIGN=hau BUILD_DIR=build/hau clock_gating hold_causes power_groups
 
 # ----------------------------------------------------------------------------
 # Hand-off SDC, slack comparison, latency table and manifest

@@ -156,3 +156,15 @@ reason   = "Gray pointers of the RX and TX FIFOs, one bit changes per step"
 scheme = "qualified"
 from   = ["u_rx_fifo.g_entry[*].stored", "u_tx_fifo.g_entry[*].stored"]
 reason = "FIFO words, selected by the read pointer behind the synchronized write pointer"
+
+# ----------------------------------------------------------------------------
+# Release 1.1 goals, beside the specification's limits
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 4250
+
+[[goal]]
+figure = "power_mw"
+max    = 5.2
