@@ -238,3 +238,134 @@ table.
        placed beside its pin. The link clock inputs stay plain wires.
      - Sign-off electrical check; ``make clock_report`` lane-group
        table; runs 013 and 015 (TX spread 5.7 and 14.7 ps)
+
+3 Findings of release 1.1
+=========================
+
+Release 1.1 recovers area and power in the outlines of release 1.0. Its plan
+was reviewed before work began (P1 to P5). The review of release 1.0 found
+three faults in its documents and checks (D1 to D3), and the four reports of
+run 018 named the causes that the recovery works on (A1 to A6). They are
+given in the following table, with the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - P1
+     - Clock gating removes hold multiplexers from the top's synthesized
+       cells, which its utilization counts. At 1.0 the top stands at 51.2%
+       against a floor of 51%.
+     - Blocks a check
+     - Where a level leaves its tolerance, its outline is redrawn inside
+       its die area goal, never filled. With the gated RTL the top counts
+       5,259.3 um2 of its own cells and stands at 51.0%, inside the
+       tolerance, so the outline was kept.
+     - ``make utilization`` and ``make check_floorplan`` at both levels in
+       make signoff; run 020 c3
+   * - P2
+     - Release 1.0 no longer signs off from f0c7fde, whose testbench lacks
+       the scenario write_replay_after_tx_reset.
+     - Blocks a rebuild
+     - Release 1.0 is rebuilt from 13662ec, whose RTL, constraints, flow
+       and limits equal those of f0c7fde (README; doc/release.rst).
+     - Clean-checkout make signoff of 13662ec with the release bars
+   * - P3
+     - A floor of 75% of flops behind a gate is out of reach when each
+       per-slot field of 1 to 3 bits is judged alone.
+     - Target misstated
+     - The clock gating report counts the registers that one enable loads
+       as one group, per-slot state included, and sets no floor. Every
+       ungated group of 8 or more bits is gated or listed with a reason
+       (flow/hau/ungated.txt).
+     - ``make clock_gating`` at both levels, runs 018 and 020
+   * - P4
+     - A hold margin derived against the final database measures
+       endpoints that the routed repair has already padded.
+     - Blocks hold closure
+     - The margins come from the tree's netlist routed with no repair,
+       over the endpoints that end under 8 ps, with port inputs apart from
+       scan hops (doc/floorplan.rst, section 10).
+     - ``make hold_estimate``, run 019; hold check of the 1.1 release run
+   * - P5
+     - The top's power is mostly partitions and SRAMs, so a goal on its
+       total counts any partition shortfall four times.
+     - Target misstated
+     - The top's own power is bounded (14.5 mW by ``make power_groups``),
+       and the top's power goal is the sum of its parts.
+     - ``make power_groups`` at both levels in make signoff
+   * - D1
+     - The README's ``git checkout v1.0`` fails, as the repository holds
+       no such tag.
+     - Risk
+     - The README and the release notes name the commits: runs 016 and 017
+       ran on f0c7fde, and 1.0 is rebuilt from 13662ec.
+     - README, section Rebuild and hand-off
+   * - D2
+     - ``make check_floorplan DESIGN=hau`` applies the partition's placed
+       definition of utilization to the top and fails.
+     - Blocks a check
+     - Each level is judged by its own definition, and make signoff runs
+       the check at both levels. A synthesized-basis case fails in
+       check_floorplan_bad.
+     - ``make check_floorplan`` at both levels; check_floorplan_bad in CI
+   * - D3
+     - The integration notes say that clock gating is used throughout,
+       where the top gated 29% of its flops.
+     - Risk
+     - The notes give the measured share at each level (section 6.1).
+     - ``make clock_gating``
+   * - A1
+     - Hold repair padded 3,902 of the partition's scan hops and 1,576 of
+       the top's, nearly all of which meet hold on their own wire, because
+       the flow aimed 15 ps on placement estimates.
+     - Area and power
+     - Margins of 7 ps on the tree and global routes and 3 ps on the routed
+       design, from the measured estimate errors. Each chain is walked
+       again by clock leaf on the built tree, since every hop that missed
+       joined two leaves.
+     - Runs 019 and 020; hold check of the 1.1 release run
+   * - A2
+     - The partition padded its top-facing inputs against a 0 ps minimum
+       input budget, although the top's data arrive no earlier than
+       38.8 ps.
+     - Area
+     - The partition counts on 20 ps, and ``make boundary_arrival`` holds
+       the top to it.
+     - ``make boundary_arrival`` in make signoff
+   * - A3
+     - The top padded RX data into the partitions by up to 40 ps in shift
+       mode, which the test clock balance allowed for.
+     - Area
+     - The balance stops at the launch margin, and the test clock feed is
+       buffered by chains of its own. The window of launch and capture at
+       FF stays closed by the derate on the delay cells, so the padding
+       remains and is counted.
+     - Run 020 c3 (balances of 15, 11, 8 and 4 cells)
+   * - A4
+     - Setup repair on the top's global routes resized thousands of cells
+       for paths that met once routed.
+     - Area
+     - The global-route repair starts at -2 ps, 12 ps under the margin,
+       the least error measured there.
+     - Run 019d
+   * - A5
+     - The top gated 29% of its flops, with none in the line tracker,
+       issue, chain, registers and allocator.
+     - Power
+     - Every register group of 8 or more bits that holds under an enable is
+       gated, or listed with its reason.
+     - ``make clock_gating``; sign-off bench, coverage and mutants
+   * - A6
+     - The SRAMs' clock pins take 38.8 mW of Liberty power on ungated
+       leaves (estimate on typical-only models).
+     - Power
+     - Gates per SRAM were built and taken out again: the SRAM clock
+       branches could not keep the gated pins in the flops' band. Left for
+       a tree of SRAM branches of their own.
+     - Run 020 c1

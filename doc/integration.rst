@@ -390,9 +390,12 @@ signal across the block, because its LEF blocks every layer up to M9.
 6.1 Supply pins and bumps
 -------------------------
 
-The block has one supply, VDD with VSS, and no power switching. Clock gating
-is used throughout. The supply pins of both levels are given in the
-following table.
+The block has one supply, VDD with VSS, and no power switching. Clock gates
+stand in front of 5,632 of the top's 7,627 flops (73.8%, 412 gates) and
+6,328 of the partition's 7,602 (83.2%, 90 gates), by ``make clock_gating``
+on the synthesized netlists of release 1.1. Release 1.0 gated 29.4% and
+79.5%. The SRAM clock pins are not gated. The supply pins of both levels
+are given in the following table.
 
 =========  ===========================================  =================================
 Level      Supply pins                                  Fed from
