@@ -299,6 +299,9 @@ ci_flow:
 	$(MAKE) cell_classes_bad
 	$(MAKE) hold_causes_bad
 	$(MAKE) setup_causes_bad
+	$(MAKE) clock_gating_bad
+	$(MAKE) power_groups_bad
+	$(MAKE) boundary_arrival_bad
 	$(MAKE) view_table_bad
 
 ci_early:
