@@ -34,7 +34,6 @@ module hau_tx_fifo (
   logic [POINTER_WIDTH-1:0] write_binary;
   logic [POINTER_WIDTH-1:0] write_binary_next;
   logic [POINTER_WIDTH-1:0] write_gray;
-  logic                     write_clock;
   logic [POINTER_WIDTH-1:0] read_gray_synced;
   logic [POINTER_WIDTH-1:0] read_binary_synced;
 
@@ -47,7 +46,6 @@ module hau_tx_fifo (
   logic [64:0]              head;
   logic                     head_write_header;
   logic                     read_enable;
-  logic                     read_clock;
 
   // ---------------------------------------------------------------------------
   // Write side
@@ -71,15 +69,7 @@ module hau_tx_fifo (
 
   assign write_binary_next = write_binary + POINTER_WIDTH'(write_enable);
 
-  // Write pointer, open in reset
-  hau_clock_gate u_write_gate (
-    .clk         (write_clk),
-    .enable      (write_reset | write_enable),
-    .test_enable (scan_en),
-    .gated_clk   (write_clock)
-  );
-
-  always_ff @(posedge write_clock) begin
+  always_ff @(posedge write_clk) begin
     if (write_reset) begin
       write_binary <= '0;
       write_gray   <= '0;
@@ -152,15 +142,7 @@ module hau_tx_fifo (
 
   assign read_binary_next = read_binary + POINTER_WIDTH'(read_enable);
 
-  // Read pointer, open in reset
-  hau_clock_gate u_read_gate (
-    .clk         (read_clk),
-    .enable      (read_reset | read_enable),
-    .test_enable (scan_en),
-    .gated_clk   (read_clock)
-  );
-
-  always_ff @(posedge read_clock) begin
+  always_ff @(posedge read_clk) begin
     if (read_reset) begin
       read_binary <= '0;
       read_gray   <= '0;
