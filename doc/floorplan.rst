@@ -363,6 +363,13 @@ um2 with 247.8 um2 of taps, are not part of the figure. The top stands
 port strip and the smaller append queue both lowered the figure after the
 outline was sized.
 
+Release 1.1 gates most of the top's registers, which removes their hold
+multiplexers. The top's own synthesized cells fall to 5,259.3 um2
+(37,494 cells), which leaves it at 51.0%, at the edge of its tolerance, and
+the partition counts 59.3% with its own gating (run 021). A further fall of
+the top's cells by 35 um2 would need the outline to be drawn again inside
+its die area goal, one row pair lower.
+
 10 Hold margins
 ===============
 

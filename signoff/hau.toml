@@ -89,3 +89,18 @@ scheme = "other"
 from   = ["scan_in"]
 to     = ["u_port*.scan_in"]
 reason = "scan data into the partition chains, held off by scan_en outside shift"
+
+# ----------------------------------------------------------------------------
+# Release 1.1 goals, beside the specification's limits
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 8000
+
+# Four partitions at their 5.2 mW goal, the top's own 14.5 mW goal and the
+# SRAMs at their 1.1 figure, 38.76 mW of Liberty power and the 28.0 mW that
+# the limits add for IR analysis (an estimate on typical-only models)
+[[goal]]
+figure = "power_mw"
+max    = 102.1
