@@ -401,3 +401,40 @@ staging's assertion against an overrun did not fire on the copy, which was
 built with assertions enabled. A scenario could catch the mutant only by
 requiring one order of bank writes, or a latency under contention, and the
 interface notes leave both free.
+
+8 Survivors of release 1.1
+==========================
+
+The gated RTL of release 1.1 moves line numbers and changes the draw of
+mutants. The CI run of commit a0797c0 left the survivors given in the
+following table, each of which stands for one of release 1.0 except
+mutant 14 of the top.
+
+=========  ======  ========  =============================================  ====================
+Level      Mutant  Group     Place                                          At 1.0
+=========  ======  ========  =============================================  ====================
+hau_port   7       all       hau_tx_launch.sv line 19, the reset value of   7
+                             tx_start
+hau_port   23      all       hau_tx_link.sv line 932, the pulling state's   23
+                             test of the stale flag
+hau_port   100     control   hau_reset_bridge.sv line 69, the TX bridge's   100
+                             echo
+hau_port   108     control   hau_tx_link.sv line 518, bit 7 of the timeout  107
+                             count
+hau        7       all       hau_reset_bridge.sv line 54 in the RX bridge   7
+hau        14      all       hau_line_alloc.sv line 107, the second         none
+                             prefetch's enable
+hau        16      all       hau_tx_fifo.sv line 133 in port 0, bit 60 of   15
+                             the head
+hau        96      control   hau_tx_link.sv line 930 in port 1, the stale   93
+                             flag of a full line
+hau        98      control   hau_resp_xbar.sv line 250, the round-robin     94
+                             pointer of a bank
+=========  ======  ========  =============================================  ====================
+
+The reasons of sections 6 and 7 hold for the eight that release 1.0 had.
+Mutant 14 forces the second prefetched slot to load also when the first
+takes the pick. The second entry is always empty at that moment, so the
+load changes nothing that the ports can see. This was found by reading the RTL; no proof
+or probe was run on it, and the locked testbench cannot be given a scenario
+for it in release 1.1.

@@ -199,3 +199,43 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 48,634 (with macros)
+   * - 018
+     - both
+     - f0c7fde databases
+     - reports on 1.0, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.0 figures
+   * - 019
+     - both
+     - 6b69b3e to 330937c
+     - routed, no repair after the tree
+     - +17.9 (hau, 019d)
+     - 0
+     - -14.6 (hau, 019b)
+     - not read
+     - not read
+     - estimates only
+   * - 020
+     - both
+     - working tree, 6b69b3e to bce6e63
+     - routed, final database, not signed off
+     - +54.0 (hau, c3)
+     - 0
+     - +11.1 (hau, c3)
+     - not read
+     - not read
+     - 8,456.6 std cells (hau, c3)
+   * - 021
+     - both
+     - 5f578c2 layouts
+     - --record --only, not committed
+     - +72.0 / +56.6
+     - 0
+     - +10.2 / +11.0
+     - 0
+     - not run
+     - 4,125.4 / 8,208.8

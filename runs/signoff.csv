@@ -3,33 +3,33 @@ hau,bench_accept_to_tx_cycles,10
 hau,bench_link_cycles_per_line,18
 hau,bench_return_cycles_per_line,4
 hau,bench_rx_to_engine_cycles,14
-hau,cell_area_um2,8394.84
+hau,cell_area_um2,7914.55
 hau,core_area_um2,89145.6
 hau,die_area_um2,91889
 hau,excepted_endpoints,322
 hau,exceptions,14
-hau,hold_slack_ns,0.013732
+hau,hold_slack_ns,0.012391
 hau,max_delays_ns,0.9
 hau,period_ns,0.941
-hau,power_mw,105.467
-hau,setup_slack_ns,0.051534
-hau,synth_cells,38892
-hau,timed_endpoints,37710
-hau,wire_length_um,969644
+hau,power_mw,78.8493
+hau,setup_slack_ns,0.003522
+hau,synth_cells,37665
+hau,timed_endpoints,38504
+hau,wire_length_um,1.01028e+06
 hau_port,bench_accept_to_tx_cycles,10
 hau_port,bench_link_cycles_per_line,18
 hau_port,bench_return_cycles_per_line,4
 hau_port,bench_rx_to_engine_cycles,14
-hau_port,cell_area_um2,4461.44
+hau_port,cell_area_um2,4125.4
 hau_port,core_area_um2,6663.88
 hau_port,die_area_um2,7022.66
 hau_port,excepted_endpoints,346
 hau_port,exceptions,10
-hau_port,hold_slack_ns,0.011565
+hau_port,hold_slack_ns,0.010202
 hau_port,max_delays_ns,0.9
 hau_port,period_ns,0.941
-hau_port,power_mw,5.59422
-hau_port,setup_slack_ns,0.095332
-hau_port,synth_cells,16143
-hau_port,timed_endpoints,31037
-hau_port,wire_length_um,124271
+hau_port,power_mw,5.1963
+hau_port,setup_slack_ns,0.072026
+hau_port,synth_cells,15806
+hau_port,timed_endpoints,31073
+hau_port,wire_length_um,136677
