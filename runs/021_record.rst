@@ -15,36 +15,50 @@ on the candidate layouts of run 020, partition c3 (the partition of c2
 without the TX FIFO's pointer gates, commit 5f578c2) and top c3, by
 ``signoff run --record --only`` with the checks that give them: bench,
 size, placement, routing, slack, constrained, exceptions, sdc and power.
-They were not committed. The top of run 020 c3 stands on the views of
-partition c2, and its power was read while the partition's run was being
-written again, so it counted the partitions at 0 mW (78.9 mW in all). A
-second reading of the top's power alone, on partition c3's views, stopped
-on a net that the extraction left without connections, since the top's
-routes and the partition's abstract no longer belonged together. The
-release runs 022 and 023 therefore record their own figures (``--record``),
-and runs/signoff.csv was committed after them.
+The top of run 020 c3 stands on the views of partition c2, and a second
+reading of its power on partition c3's views stopped on a net that the
+extraction left without connections, since the top's routes and the
+partition's abstract no longer belonged together.
+
+The figures were therefore taken again on the build of the release
+candidate itself, a fresh clone of commit dbbcec8, whose partition equals
+partition c3 bit for bit (netlist and DEF). There the top's bench, size,
+placement, slack, power and routing figures were recorded. The partition's
+figures are those of partition c3, and the top's timed endpoints, exceptions
+and excepted endpoints those of top c3. The sign-off command refuses to
+record in a release run, so these were committed ahead of runs 022 and 023
+(commit 119de4f).
 
 2 Results
 =========
 
-Every check of the first runs passed. Their figures are given in the
-following table against release 1.0. The top's power is left out, for the
-reason above.
+Every check of these runs passed. The figures are given in the following
+table against release 1.0.
 
 =============================  ==============  ==============  ==============  ==============
 Figure                         hau_port 1.0    hau_port 1.1    hau 1.0         hau 1.1
 =============================  ==============  ==============  ==============  ==============
-Setup slack, SS                +95.3 ps        +72.0 ps        +51.5 ps        +56.6 ps
-Hold slack, FF                 +11.6 ps        +10.2 ps        +13.7 ps        +11.0 ps
-Cell area                      4,461.4 um2     4,125.4 um2     8,394.8 um2     8,208.8 um2
-Power, workload, TT            5.59 mW         5.20 mW         105.5 mW        not read
-Cells at synthesis             16,143          15,806          38,892          37,713
-Wire length                    124,271 um      136,677 um      969,644 um      927,446 um
+Setup slack, SS                +95.3 ps        +72.0 ps        +51.5 ps        +3.5 ps
+Hold slack, FF                 +11.6 ps        +10.2 ps        +13.7 ps        +12.4 ps
+Cell area                      4,461.4 um2     4,125.4 um2     8,394.8 um2     7,914.5 um2
+Power, workload, TT            5.59 mW         5.20 mW         105.5 mW        78.85 mW, see below
+Cells at synthesis             16,143          15,806          38,892          37,665
+Wire length                    124,271 um      136,677 um      969,644 um      1,010,280 um
 =============================  ==============  ==============  ==============  ==============
 
-The top's own power, read from the first run's power table by cell, is
-12.13 mW against 16.34 mW at 1.0, and its SRAMs take 38.76 mW of Liberty
-power as at 1.0.
+The top's power was read by its power check alone, after a run of the
+partition's power check alone, and counts the four partitions at 0 mW. Of
+its 78.85 mW, the top's own cells take 12.1 mW (16.3 mW at 1.0) and the
+SRAMs 66.8 mW (38.8 mW of Liberty power and the 28.0 mW of the limits). A
+whole run of the partition first adds its 5.20 mW four times, so the
+release run reads about 99.6 mW, and its record check fails on that figure.
+The item stands in signoff/pending.
+
+The top of the clone differs from top c3 of run 020 although its RTL is
+the same: its synthesis read the partition's new views, and its layout
+moved with it. Its standard cells fell from 8,208.8 to 7,914.5 um2, its
+hold repair rose from 4,650 to 6,354 buffers (9.3% of its cells), its wire
+length rose by 9% and its worst setup slack fell to +3.5 ps.
 
 Before run 021 the partition of run 020 c2 went through a whole sign-off
 run. Every check passed but the gate-level simulation, which failed every
@@ -58,4 +72,4 @@ runs, and partition c3 was built without them. Its power rose from 5.128 to
 =============
 
 The partition's gate-level simulation was not run again before the release
-runs, and the top was not rebuilt on partition c3 before them.
+runs.

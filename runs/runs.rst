@@ -231,11 +231,11 @@ stands beside this file under the run's number.
      - 8,456.6 std cells (hau, c3)
    * - 021
      - both
-     - 5f578c2 layouts
-     - --record --only, not committed
-     - +72.0 / +56.6
+     - partition c3, clone of dbbcec8
+     - --record --only; the candidate clone's figures committed
+     - +72.0 / +3.5
      - 0
-     - +10.2 / +11.0
+     - +10.2 / +12.4
      - 0
      - not run
-     - 4,125.4 / 8,208.8
+     - 4,125.4 / 7,914.5
