@@ -578,9 +578,10 @@ boundary_arrival: scripts/boundary_arrival.tcl scripts/timing_load.tcl
 	test -n "$(ARRIVAL_BUDGET)" || { echo "no minimum input budget in constraints/hau_port_func.sdc"; exit 1; }
 	status=0; \
 	for mode in func shift; do \
+	  pins="$(ARRIVAL_PINS_func)"; \
+	  if [ $$mode = shift ]; then pins="$(ARRIVAL_PINS_shift)"; fi; \
 	  TIMING_CORNER=fast TIMING_SETTINGS=flow/hau/settings.tcl TIMING_SDC=constraints/hau_$$mode.sdc \
-	    $(TIMING_INPUT_hau) ARRIVAL_BUDGET=$(ARRIVAL_BUDGET) \
-	    ARRIVAL_PINS="$(if $(filter func,$$mode),$(ARRIVAL_PINS_func),$(ARRIVAL_PINS_shift))" \
+	    $(TIMING_INPUT_hau) ARRIVAL_BUDGET=$(ARRIVAL_BUDGET) ARRIVAL_PINS="$$pins" \
 	    $(PNR) scripts/boundary_arrival.tcl > build/hau/reports/boundary_$$mode.log 2>&1 || status=1; \
 	  grep -Ev $(TIMING_NOISE) build/hau/reports/boundary_$$mode.log | tee build/hau/reports/boundary_$$mode.rpt; \
 	done; \
