@@ -1,13 +1,140 @@
 .. ----------------------------------------------------------------------------
-.. release.rst  Ankobra-HAU release 1.0: contents, runs and known limits
+.. release.rst  Ankobra-HAU releases: contents, runs and known limits
 .. ----------------------------------------------------------------------------
 
-========================
-Ankobra-HAU release 1.0
+===========================
+Ankobra-HAU releases
+===========================
+
+1 Release 1.1
+=============
+
+Release 1.1 recovers area and power in the outlines of release 1.0, with
+every requirement of 1.0 kept. It is commit 119de4f. It was built
+from a fresh clone of that commit, with build/ a link to an empty folder, by
+one ``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` and then one
+``make handoff HANDOFF_RUN="runs 022 and 023"``. Run 022 is the partition
+``hau_port`` and run 023 the top ``hau``. The record of both runs is
+runs/022_release.rst.
+
+The partition gave SIGNOFF PASS with the release bars and its 1.1 goals
+(28 checks passed). The top gave SIGNOFF FAIL with 29 checks passed and one
+failed: its record check, on the power that runs/signoff.csv holds (78.85
+mW, read before a whole partition run existed, where the release reads
+99.63 mW). The item stands in signoff/pending. Every own check passed at
+both levels but the top's hold repair share (9.3% against 5%, listed in
+signoff/pending) and boundary_arrival, which failed on a fault of its
+recipe (the functional mode got the shift mode's pins) and passed on the
+same build once the recipe was fixed in commit a8ea5d7 (42.7 and 26.6 ps
+against 20 ps). Release 1.1 is therefore not signed off.
+
+2 Changes in release 1.1
 ========================
 
-1 Release
-=========
+Each change was made at a cause that one of the four reports of run 018
+showed on the databases of 1.0, and each commit names its report. The
+changes are given in the following table.
+
+=====================================  ===============================================================
+Change                                 Cause and effect
+=====================================  ===============================================================
+Hold margins from measured errors      The flow aimed 15 ps of hold on placement estimates and padded
+                                       nearly every scan hop. The tree and global-route stages now aim
+                                       7 ps and the routed repair 3 ps, derived by make hold_estimate
+                                       (run 019, doc/floorplan.rst, section 10).
+Scan chains walked by clock leaf       Every hop that missed hold joined flops of two clock leaves.
+                                       Each chain is stitched again on the built tree, leaf by leaf,
+                                       and the final netlists are shifted in make scan_sim.
+Partition input budget of 20 ps        The partition padded its top-facing inputs against 0 ps, while
+                                       the top's data arrive no earlier than 38.8 ps. make
+                                       boundary_arrival holds the top to the new budget.
+Test clock balance and feed            The balance stops at the launch margin, and the test clock
+                                       runs to the clock mux and each partition on chains of BUFx12 of
+                                       its own.
+Global-route setup margin of -2 ps     The global route estimate read every endpoint under the margin
+                                       12 to 168 ps below its routed slack.
+Clock gates in every top unit          The top gated 29.4% of its flops. Every group of 8 or more bits
+                                       that holds under an enable is gated, or listed with its reason
+                                       in flow/hau/ungated.txt. The top gates 73.8% and the partition
+                                       82.9% (1.0: 79.5%).
+=====================================  ===============================================================
+
+Two candidates were built and taken out again: clock gates on the SRAMs'
+clock pins (the SRAM clock branches could not keep the gated pins in the
+flops' band) and gates on the TX FIFO's pointers (gate-level simulation saw
+tx_fwd_clk rise at time zero). Run 020 gives every run that decided a
+change, the rejected ones too.
+
+3 Results of release 1.1
+========================
+
+The main figures of the release runs are given in the following table
+beside those of release 1.0. runs/022_release.rst gives the rest, and the
+README gives every target.
+
+===============================  ==============  ==============  ==============  ==============  ====================
+Figure                           hau_port 1.0    hau_port 1.1    hau 1.0         hau 1.1         Limit or goal
+===============================  ==============  ==============  ==============  ==============  ====================
+Verdict, release bars            SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF FAIL    SIGNOFF PASS
+Setup slack, SS                  +95.3 ps        +72.0 ps        +51.5 ps        +3.5 ps         >= 0
+Hold slack, FF                   +11.6 ps        +10.2 ps        +13.7 ps        +12.4 ps        >= 0
+Flat setup SS / hold FF          top only        top only        +62.5 / +12.9   +11.7 / +10.4   >= 0
+Cell area                        4,461.4 um2     4,125.4 um2     8,394.8 um2     7,914.5 um2     4,250 / 8,000 um2
+Power, workload, TT              5.59 mW         5.20 mW         105.5 mW        99.63 mW        5.2 / 102.1 mW
+The top's own power              top only        top only        16.34 mW        12.07 mW        14.5 mW
+Hold repair, share of cells      20.4%           4.5%            10.0%           9.3%            5%
+Flops behind a gate              79.5%           82.9%           29.4%           73.8%
+IR drop, VDD / VSS               0.21 / 0.21%    0.21 / 0.22%    1.63 / 1.59%    1.60 / 1.57%    1.0% / 2.0%
+clk_core skew, flat, SS          29.7 ps         11.4 ps         52.6 ps         51.4 ps         100 ps
+Cells at synthesis               16,143          15,806          38,892          37,665          32,000 / 80,000
+Mutants, all / control           28/30, 18/20    28/30, 18/20    27/30, 17/20    27/30, 18/20    85% / 70%
+===============================  ==============  ==============  ==============  ==============  ====================
+
+The SRAMs take 66.8 mW of the top's power at both releases, of which 28.0 mW
+is the figure that the limits add for IR analysis; the SRAM figures are
+estimates on typical-only models. The partition's power of 5.196 mW stands
+0.004 mW under its goal.
+
+The top's area and hold repair moved between layouts of equal intent: top
+c3 of run 020 had 8,208.8 um2 and 6.7% of hold repair, while the release
+build, whose synthesis read the partition's final views, has 7,914.5 um2
+and 9.3% (runs/021_record.rst). Its worst setup slack fell to +3.5 ps.
+
+4 Known limits of release 1.1
+=============================
+
+The limits known at release 1.1 are given in the following table.
+
+=====================================  =========================================================
+Limit                                  Figure and description
+=====================================  =========================================================
+Top's hold repair                      9.3% of the top's standard cells against the 1.1 target of
+                                       5%. The engine and register inputs count from the tree's
+                                       mean arrival with no reconvergence credit, and the RX
+                                       data pad the partitions' test clock window in shift mode.
+                                       Listed in signoff/pending.
+Top's power record                     runs/signoff.csv holds 78.85 mW for the top, read before
+                                       a whole partition run existed; the release reads 99.63
+                                       mW, and its record check fails on that item alone.
+SRAM clock gating                      Not done: the SRAM clock branches could not keep gated
+                                       SRAM pins in the flops' band (run 020). The SRAMs' 38.8
+                                       mW of Liberty power is unchanged.
+Utilization of the top                 51.0% against 52% +-1 point, 35 um2 of synthesized cells
+                                       above the floor (doc/floorplan.rst, section 9).
+Surviving mutants                      Four of the partition and five of the top survive, for the
+                                       reasons of the coverage notes, sections 6 to 8. Mutant 14
+                                       of the top is new with the gated allocator.
+Limits of release 1.0                  The SRAM models, the physical checks, the hand-off SDC
+                                       against the router's timer, the partition views, the
+                                       equivalence in shift mode and the ECO room of section 5.4
+                                       hold for release 1.1 as well.
+=====================================  =========================================================
+
+5 Release 1.0
+=============
+
+5.1 Release
+-----------
 
 Release 1.0 is commit f0c7fde. It was built from a fresh clone of that
 commit, with build/ a link to an empty folder, by one
@@ -30,8 +157,8 @@ commit 13662ec, whose RTL, constraints, flow and limits equal those of
 f0c7fde. The testbench of f0c7fde lacks the added scenario and no longer
 passes the sign-off command's lock check.
 
-2 Contents
-==========
+5.2 Contents
+------------
 
 The release holds the following, all in the repository at the release
 commit. The records of the release runs, their console excerpts, the
@@ -61,8 +188,8 @@ and for the top the views' accuracy, the lane-group table and the latency
 table, with a manifest that gives each file's level, size and SHA-256, the
 runs and the commit. doc/integration.rst, section 2, lists the files.
 
-3 Results
-=========
+5.3 Results
+-----------
 
 The main figures of the release runs are given in the following table.
 runs/016_release.rst gives the rest, and the README gives every target.
@@ -73,7 +200,7 @@ Figure                         hau_port, run 016   hau, run 017        Limit
 Verdict, release bars          SIGNOFF PASS        SIGNOFF PASS
 Setup slack, SS                +95.3 ps            +51.5 ps            >= 0
 Hold slack, FF                 +11.6 ps            +13.7 ps            >= 0
-Flat setup SS / hold FF                            +62.5 / +12.9 ps    >= 0
+Flat setup SS / hold FF        +62.5 / +12.9 ps    >= 0
 IR drop, VDD / VSS             0.21 / 0.21%        1.63 / 1.59%        1.0% / 2.0%
 Power, workload, TT            5.59 mW             105.5 mW
 Die area                       7,022.7 um2         91,889 um2          6,900-7,250 /
@@ -87,8 +214,8 @@ The layouts of the release runs repeat runs 014 and 015 exactly, and the
 sign-off command's record check found every recorded figure within its
 tolerance.
 
-4 Known limits
-==============
+5.4 Known limits
+----------------
 
 The limits known at release are given in the following table. None of
 them is a failed check of the sign-off command.

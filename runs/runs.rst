@@ -239,3 +239,23 @@ stands beside this file under the run's number.
      - 0
      - not run
      - 4,125.4 / 7,914.5
+   * - 022
+     - hau_port
+     - 119de4f, clean checkout, release bars
+     - GDS, SIGNOFF PASS
+     - +72.0
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,125
+   * - 023
+     - hau
+     - 119de4f, clean checkout, release bars
+     - GDS, SIGNOFF FAIL (record of power_mw, open)
+     - +3.5
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 48,154 (with macros)
