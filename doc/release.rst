@@ -113,9 +113,12 @@ Top's hold repair                      9.3% of the top's standard cells against 
                                        mean arrival with no reconvergence credit, and the RX
                                        data pad the partitions' test clock window in shift mode.
                                        Listed in signoff/pending.
-Top's power record                     runs/signoff.csv holds 78.85 mW for the top, read before
-                                       a whole partition run existed; the release reads 99.63
-                                       mW, and its record check fails on that item alone.
+Top's power record                     The release commit's runs/signoff.csv holds 78.85 mW for
+                                       the top, read before a whole partition run existed; run
+                                       023 read 99.63 mW and failed its record check on that
+                                       item alone. The power recorded on the release build after
+                                       the partition's whole run (99.63 mW) was committed after
+                                       the release. A rebuild from that commit was not run.
 SRAM clock gating                      Not done: the SRAM clock branches could not keep gated
                                        SRAM pins in the flops' band (run 020). The SRAMs' 38.8
                                        mW of Liberty power is unchanged.

@@ -11,7 +11,7 @@ hau,exceptions,14
 hau,hold_slack_ns,0.012391
 hau,max_delays_ns,0.9
 hau,period_ns,0.941
-hau,power_mw,78.8493
+hau,power_mw,99.6345
 hau,setup_slack_ns,0.003522
 hau,synth_cells,37665
 hau,timed_endpoints,38504
