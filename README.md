@@ -90,10 +90,11 @@ section 4:
   it pads the engine and register inputs, which count from the tree's mean
   arrival with no reconvergence credit, and the RX data in shift mode
   (signoff/pending, hau_hold_share).
-- The top's power record in runs/signoff.csv (78.85 mW) was read before a
-  whole partition run existed, so the release run fails its record check
-  (signoff/pending, record:power_mw). A recording on the release build
-  follows the release (doc/release.rst, section 3).
+- The top's power record of the release commit (78.85 mW) was read before
+  a whole partition run existed, so run 023 failed its record check. The
+  power was then recorded on the release build after the partition's
+  whole run (99.63 mW) and committed after the release; a rebuild from a
+  later commit compares with that figure, which was not run.
 - The SRAMs' clock pins are not gated: the gates were built and taken out
   again, since the SRAM clock branches could not keep the gated pins in
   the flops' band (run 020).
@@ -161,10 +162,12 @@ checkout starts empty.
 
 ## Rebuild and hand-off
 
-Release 1.1 is rebuilt and handed off from a fresh clone of commit 119de4f,
-as in runs 022 and 023:
+Release 1.1 was built and handed off from a fresh clone of commit 119de4f
+in runs 022 and 023. Its record of the top's power and the recipe of
+boundary_arrival were corrected after it (section Closed and open), so it is
+rebuilt from a later commit, which has not been run whole:
 
-    git clone <repository> hau && cd hau && git checkout 119de4f
+    git clone <repository> hau && cd hau && git checkout eb166fe
     mkdir -p /var/cache/hau/release && ln -s /var/cache/hau/release build
     make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
     make handoff HANDOFF_RUN="runs 022 and 023"
