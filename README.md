@@ -15,19 +15,21 @@ and the register port. Four copies of the hardened partition `hau_port`
 ![Placed top, release run 023: SRAMs, the four partitions on the south edge, cells and pin groups](doc/images/hau_small.png)
 
 **Release 1.1, commit 119de4f.** Release 1.1 recovers area and power in the
-outlines of release 1.0. One `make -k signoff SIGNOFF_FLAGS=--release` from a fresh clone of
-119de4f, with build/ a link to an empty folder, gave **SIGNOFF PASS** for the
-partition `hau_port` (run 022, with its 1.1 goals of 4,250 um2 and 5.2 mW)
-and **SIGNOFF FAIL** for the top `hau` (run 023), whose only failed item is
-the record of its power: runs/signoff.csv holds 78.85 mW, read in a run that
-counted the partitions at 0 mW, where the release reads 99.63 mW. Every
-other check of the top passed, its 1.1 goals included (7,914.5 um2 against
-8,000 and 99.63 mW against 102.1). Of the project's own checks, every one
-passed but two: the top's hold repair is 9.3% of its cells against the 1.1
-target of 5%, and boundary_arrival failed in that make on a fault of its
-recipe, fixed in commit a8ea5d7 and passed on the same build. Both misses
-stand in [signoff/pending](signoff/pending) with their figures and causes.
-1.1 is therefore not signed off. `make handoff` ran on the same build.
+outlines of release 1.0. One `make -k signoff SIGNOFF_FLAGS=--release` from
+a fresh clone of 119de4f, with build/ a link to an empty folder, gave
+**SIGNOFF PASS** for the partition `hau_port` (run 022, with its 1.1 goals
+of 4,250 um2 and 5.2 mW) and **SIGNOFF FAIL** for the top `hau` (run 023),
+whose only failed item was the record of its power: the release commit
+held 78.85 mW, read in a run that counted the partitions at 0 mW, where run
+023 read 99.63 mW. The power recorded on the release build was committed
+after it (commit eb166fe). Every other check of the top passed, its 1.1
+goals included (7,914.5 um2 against 8,000 and 99.63 mW against 102.1). Of
+the project's own checks, every one passed but two: the top's hold repair
+is 9.3% of its cells against the 1.1 target of 5%, which stands in
+[signoff/pending](signoff/pending) with its figure and cause, and
+boundary_arrival, which failed in that make on a fault of its recipe, fixed
+in commit a8ea5d7 and passed on the same build. 1.1 is therefore not signed
+off. `make handoff` ran on the same build.
 
 **Release 1.0, commit f0c7fde, rebuilt from 13662ec.** Both levels were
 signed off with the release bars in runs 016 and 017, with nothing open.
