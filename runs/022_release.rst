@@ -18,7 +18,11 @@ was run with -k so that every own check ran whatever failed before it, and
 the 1.1 reports (clock_gating, hold_causes, power_groups), which follow the
 top's sign-off in make signoff and were skipped by its failure, were run by
 hand on the same build right after. ``make handoff HANDOFF_RUN="runs 022 and
-023"`` followed on the same build.
+023"`` followed on the same build from 20:54 to 21:21 and passed: 28 files
+with a manifest of the clean commit 119de4f, every stand-alone SDC within
+0.001 ps of the source constraints at every endpoint of both levels, modes
+and corners, no partition view more than 3 ps optimistic against flat timing
+at the 64 boundary figures, and the latency and lane-group tables.
 
 2 Flow
 ======

@@ -29,7 +29,10 @@ is 9.3% of its cells against the 1.1 target of 5%, which stands in
 [signoff/pending](signoff/pending) with its figure and cause, and
 boundary_arrival, which failed in that make on a fault of its recipe, fixed
 in commit a8ea5d7 and passed on the same build. 1.1 is therefore not signed
-off. `make handoff` ran on the same build.
+off. `make handoff HANDOFF_RUN="runs 022 and 023"` then wrote the hand-off
+from the same build: 28 files with a manifest of the clean commit 119de4f,
+every stand-alone SDC within 0.001 ps of the source constraints and no
+partition view more than 3 ps optimistic against flat timing.
 
 **Release 1.0, commit f0c7fde, rebuilt from 13662ec.** Both levels were
 signed off with the release bars in runs 016 and 017, with nothing open.
@@ -77,6 +80,8 @@ that depends on the SRAMs is an estimate.
 | Core cycles per line on the read return | <= 4 | | | 4.00 | 4.00 | as above |
 | Line / branch coverage | >= 90% | 99.4% / 99.5% | 99.5% / 99.5% | 99.5% / 99.2% | 99.5% / 99.4% | sign-off coverage check |
 | Mutants caught, all / control | >= 85% / 70% | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 18 of 20 | sign-off mutants check |
+| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | 0.001 ps | 0.001 ps | 0.001 ps | `make sta_compare`, hand-offs of runs 016/017 and 022/023 |
+| Partition views against flat timing, 64 boundary figures | view at most 5 ps optimistic | | | 1.3 ps at most | 3 ps at most | `make view_accuracy`, as above |
 | Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run022.txt)) | SIGNOFF PASS | **SIGNOFF FAIL**, record of power_mw only, open ([excerpt](signoff/reports/hau_run023.txt)) | |
 
 ## Closed and open
