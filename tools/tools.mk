@@ -10,6 +10,7 @@ SYNTH             = $(SYNTH_EXE) tools/synth.tcl
 # Layout, OpenROAD Tcl
 PNR_EXE          ?= laypnr
 PNR               = $(PNR_EXE) -exit
+export PNR_HOOKS ?= tools/pnr_hooks.tcl
 
 # Open tools
 OPENROAD_EXE     ?= openroad

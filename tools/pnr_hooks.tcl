@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------------
+# pnr_hooks.tcl  Router-specific hold repair commands
+# ----------------------------------------------------------------------------
+
+# laypnr pads ends that already meet the hold margin, for coupling and
+# variation that the sign-off does not time (RSZ-9495). The flow's margins
+# are derived from measured estimate errors, so only ends under the margin
+# are repaired.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# Hold on the routed design: repair on extracted wires, route again and
+# undo rounds that made timing worse
+proc repair_routed_hold {margin rules} {
+    repair_routed_timing -skip_design -hold_margin $margin -hold_args {-hold_missed_only} \
+        -extract_args [list -ext_model_file $rules]
+}
