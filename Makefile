@@ -273,10 +273,24 @@ SIGNOFF_JOBS  ?= 8
 # for each sign-off run beside the flow's 4 threads.
 CI_JOBS       ?= 5
 
-ci:
-	$(MAKE) -j4 --output-sync=target ci_parallel
+# Each part runs with its log apart and leaves a mark when it passes, so
+# that the end of the output names the parts that failed and shows their
+# last lines
+CI_PARTS := ci_function_hau_port ci_function_hau ci_layout bench_assert
+CI_MARKS := build/ci_parts
 
-ci_parallel: ci_function_hau_port ci_function_hau ci_layout bench_assert
+ci:
+	rm -rf $(CI_MARKS)
+	mkdir -p $(CI_MARKS)
+	$(MAKE) -j4 ci_parallel
+	@failed=""; for part in $(CI_PARTS); do test -f $(CI_MARKS)/$$part.passed || failed="$$failed $$part"; done; \
+	  for part in $$failed; do echo "---- last lines of $$part"; tail -n 40 $(CI_MARKS)/$$part.log; done; \
+	  if [ -n "$$failed" ]; then echo "CI FAIL, parts that failed:$$failed"; exit 1; fi; echo "CI PASS"
+
+ci_parallel: $(addprefix ci_part_,$(CI_PARTS))
+
+ci_part_%:
+	$(MAKE) $* > $(CI_MARKS)/$*.log 2>&1 && touch $(CI_MARKS)/$*.passed; cat $(CI_MARKS)/$*.log
 
 ci_function_hau_port:
 	signoff run signoff/hau_port.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_hau_port_function
