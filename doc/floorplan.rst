@@ -414,12 +414,38 @@ their extracted wires. At 1.0 the margins were 15 ps before routing and
 hops, whose slack on the placement estimate lies mostly between 5 and 15 ps.
 At 7 ps the count falls to 294.
 
+The margins bound the repair from below only. By default the router also
+pads ends that already meet its margin, for coupling and variation that the
+sign-off does not time, and at the top that padding and the global-route
+repair made up most of the 6,354 hold buffers of run 023 (run 024). The
+repair now leaves every end that meets its margin as it is, and it may use
+the kit's delay cells (HB1xp67 to HB4xp67), one of which takes the place of
+two to four buffers. At the top, the global route estimate read the
+capture clocks of the engine inputs and of the partitions' outputs 16 to
+33 ps later than the placement estimate, and 20 ps later than the routed
+design at the one end compared, so that the global-route repair padded ends
+that met hold once routed. The top's global-route repair therefore takes
+the scan hops alone, for which its margin was derived, and leaves the other
+ends to the routed repair, as the table above states. The partition's
+estimate errors of those classes lie within its margin, and its
+global-route repair takes every end.
+
 The partition's inputs that face the top count on a minimum input delay of
 20 ps. The top's earliest arrival at those pins, read flat at FF on release
 1.0 by ``make boundary_arrival``, is 38.8 ps after the partition's reference
 register (scan_in of u_port0, in shift mode) and 57.3 ps in the functional
 mode. A guard of 15 ps for the top's later changes leaves 23.8 ps, rounded
 down to 20 ps. ``make boundary_arrival`` holds the top to it in make signoff.
+Once the repair kept no slack in hand, the top's scan inputs reached the
+partitions' scan_in pins 7.5 ps after the reference in shift mode, which
+met the views' hold but not the budget. A pin's view slack is its arrival
+after the reference, less the budget, plus the partition's own slack there
+(3 to 7 ps), less the 8 ps uncertainty, plus about 28 ps of reconvergence
+credit on the test clock. The top's flow therefore repairs the partitions'
+scan inputs to 29 ps of view slack, which gives the budget and a guard of
+2 ps for the last wire, which the check leaves out. In run 024 (x8) the
+earliest scan input then arrived 35.6 ps after the reference, and the
+functional mode's earliest input 44.9 ps.
 
 Setup is repaired at 10 ps on the tree and, at the top, at -2 ps on the
 global routes. ``make hold_estimate`` on the gated RTL of release 1.1 found 34

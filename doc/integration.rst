@@ -326,6 +326,8 @@ partition pin, counted from the mean arrival. In shift mode its share is
 arriving at its top-facing inputs no earlier than 20 ps after its mean
 clock arrival, in both modes, and ``make boundary_arrival`` checks the top
 against that minimum in flat timing at FF (doc/floorplan.rst, section 10).
+The top's flow repairs the partitions' scan inputs to a larger hold
+margin for it, since the views alone let them arrive earlier in shift mode.
 
 5 Floorplan and placement
 =========================

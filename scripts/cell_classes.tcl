@@ -122,7 +122,7 @@ dict for {name count} $macro_counts {
 # named by the pin that drives it and the pins that it feeds.
 proc transparent {inst} {
     expr {[lsearch -exact {"hold repair" "port buffers" "setup repair" "electrical repair"} [cell_class $inst]] >= 0
-          && [string match BUF* [[$inst getMaster] getName]]}
+          && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}
 }
 
 proc bus_name {name} {

@@ -36,7 +36,7 @@ proc is_hold {cell} {
 
 # Buffers that the source trace looks through, as the cell classes do
 proc is_transparent {cell} {
-    expr {[string match BUF* [get_property $cell ref_name]]
+    expr {[regexp {^(BUF|HB)} [get_property $cell ref_name]]
           && [regexp {^(hold|input|output|input_|rebuffer|split|clone|remap|load_slew|max_length|max_cap|wire)[0-9]+$} \
                   [leaf [get_full_name $cell]]]}
 }

@@ -239,6 +239,18 @@ set SETUP_MARGIN              10
 set HOLD_MARGIN               7
 set ROUTED_HOLD_MARGIN        3
 
+# Hold repair may use the kit's delay cells, which the platform's list of
+# weak cells bars. One delay cell replaces two to four buffers, and the
+# sign-off's slew and capacitance limits judge their outputs.
+set HOLD_DELAY_CELLS          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# On the global routes the top's capture clocks read 16 to 33 ps later
+# than on the placement estimate, on engine inputs and partition outputs
+# alike, and the repair there added 2,512 buffers, mostly on ends that met
+# hold once routed (run 024). Only scan hops, for which the margin above
+# was derived, are repaired there. The routed repair takes the others.
+set GROUTE_HOLD_ENDS          scan
+
 # Setup on the global routes, from make hold_estimate on the gated RTL: the
 # 34 endpoints under the 10 ps margin there read 12.1 to 168.2 ps below
 # their routed slack, and none fell under it once routed. Repair there

@@ -143,6 +143,11 @@ set SETUP_MARGIN              10
 set HOLD_MARGIN               7
 set ROUTED_HOLD_MARGIN        3
 
+# Hold repair may use the kit's delay cells, which the platform's list of
+# weak cells bars. One delay cell replaces two to four buffers, and the
+# sign-off's slew and capacitance limits judge their outputs.
+set HOLD_DELAY_CELLS          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------

@@ -9,6 +9,9 @@ set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
 set_thread_count 4
 source [file join $flow_dir $design settings.tcl]
 
+# Hold repair commands of the router in use
+source $::env(PNR_HOOKS)
+
 proc setting {name {default ""}} {
     if {[info exists ::$name]} {
         return [set ::$name]

@@ -22,7 +22,8 @@ if {[info procs balance_test_clock] ne ""} {
     report_scene_slack 5_cts_balanced
 }
 
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold_with_delay_cells $HOLD_MARGIN
+hold_block_budgets
 repair_setup_misses
 detailed_placement
 

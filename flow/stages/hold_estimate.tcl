@@ -56,7 +56,7 @@ if {[info procs balance_test_clock] ne ""} {
     balance_test_clock
     estimate_parasitics -placement
 }
-repair_timing -hold -hold_margin $margin
+repair_hold_with_delay_cells $margin
 detailed_placement
 if {[info procs balance_forwarded_clock] ne ""} {
     estimate_parasitics -placement

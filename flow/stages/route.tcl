@@ -16,7 +16,10 @@ report_scene_slack 6_1_groute_before
 
 # Repair on the global routes
 repair_setup_misses [setting GROUTE_SETUP_MARGIN $SETUP_MARGIN]
-repair_timing -hold -hold_margin $HOLD_MARGIN
+set_aside_hold_ends [setting GROUTE_HOLD_ENDS all]
+repair_hold_with_delay_cells $HOLD_MARGIN
+restore_hold_ends
+hold_block_budgets
 detailed_placement
 
 # Forwarded clocks balanced again on the repaired launch paths
@@ -54,8 +57,10 @@ report_scene_slack 6_2_route
 # is then routed again
 set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
 if {$hold < $ROUTED_HOLD_MARGIN} {
-    repair_routed_timing -skip_design -hold_margin $ROUTED_HOLD_MARGIN \
-        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+    if {[setting HOLD_DELAY_CELLS] ne ""} {
+        unset_dont_use $HOLD_DELAY_CELLS
+    }
+    repair_routed_hold $ROUTED_HOLD_MARGIN $::env(PLATFORM_DIR)/rcx_patterns.rules
     report_scene_slack 6_2_route_repaired
     save_checkpoint 6_route
 }

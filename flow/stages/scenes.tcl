@@ -40,6 +40,15 @@ proc load_scenes {name} {
     set_dont_use $::DONT_USE_CELLS
 }
 
+# Input budgets of the blocks below, which the level holds on its side
+proc hold_block_budgets {} {
+    set budgets [file join $::flow_dir $::design budgets.tcl]
+    if {[file exists $budgets]} {
+        source $budgets
+        hold_partition_budgets
+    }
+}
+
 # Worst setup and hold slack of each scene
 proc report_scene_slack {stage} {
     set report [open [report_file ${stage}_scenes.rpt] w]
@@ -68,5 +77,67 @@ proc repair_setup_misses {{margin ""}} {
         repair_timing -setup -setup_margin $margin
     } else {
         puts [format "setup repair skipped: worst slack %.1f ps" $worst]
+    }
+}
+
+# Hold ends that a stage leaves to a later repair. With "scan", every end
+# under the hold margin other than a flop's scan input gets a false path
+# for the repair alone, since the stage's margin was derived for scan hops.
+# With "none", every end under the margin is set aside, and with "except",
+# every end under the given margin but the pins listed.
+proc set_aside_hold_ends {kind {margin ""} {kept {}}} {
+    set ::set_aside {}
+    if {$kind eq "all"} {
+        return
+    }
+    if {$kind ni {scan none except}} {
+        error "set_aside_hold_ends: unknown kind $kind"
+    }
+    if {$margin eq ""} {
+        set margin $::HOLD_MARGIN
+    }
+    set names [lmap pin $kept { get_full_name $pin }]
+    foreach {mode sdc} $::modes {
+        set_mode $mode
+        set scenes [lmap corner $::corners { string cat ${mode}_ $corner }]
+        set ends {}
+        foreach path [find_timing_paths -scenes $scenes -path_delay min -group_path_count 1000000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            if {$kind eq "scan" && ![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "SI"} {
+                continue
+            }
+            if {$kind eq "except" && [get_full_name $pin] in $names} {
+                continue
+            }
+            lappend ends $pin
+        }
+        set ends [lsort -unique $ends]
+        puts "hold ends set aside in $mode: [llength $ends]"
+        if {[llength $ends]} {
+            set_false_path -hold -to $ends
+            dict set ::set_aside $mode $ends
+        }
+    }
+    set_mode [lindex $::modes 0]
+}
+
+proc restore_hold_ends {} {
+    dict for {mode ends} $::set_aside {
+        set_mode $mode
+        unset_path_exceptions -hold -to $ends
+    }
+    set_mode [lindex $::modes 0]
+}
+
+# Hold repair, with the level's delay cells freed for it alone
+proc repair_hold_with_delay_cells {margin} {
+    set cells [setting HOLD_DELAY_CELLS]
+    if {$cells ne ""} {
+        unset_dont_use $cells
+    }
+    repair_hold $margin
+    if {$cells ne ""} {
+        set_dont_use $cells
     }
 }
