@@ -259,3 +259,13 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 48,154 (with macros)
+   * - 024
+     - both
+     - flow runs x1 to x8, p6, p7 from the trees of 119de4f
+     - final database (flow only); hold repair kept to the margins
+     - +62.1 / +68.3
+     - 0
+     - +3.3 / +3.1
+     - 1 track / 0
+     - 0 (router)
+     - 1,628 / 230 hold buffers
