@@ -369,3 +369,15 @@ given in the following table, with the runs that cover them.
        branches could not keep the gated pins in the flops' band. Left for
        a tree of SRAM branches of their own.
      - Run 020 c1
+   * - A7
+     - With the margins of A1, the top still spent 9.3% of its cells on
+       hold buffers. The router also padded ends that met its margin, and
+       the global-route estimate read the top's capture clocks 16 to 33 ps
+       late, so that ends which met hold once routed were padded there.
+     - Area and power
+     - Hold repair leaves ends that meet the margin alone, may use the
+       kit's delay cells, and at the top takes only scan hops on the
+       global routes. The partitions' scan inputs are repaired to 29 ps of
+       view slack, so that the top keeps their 20 ps budget.
+     - Run 024; hold check and ``make boundary_arrival`` of the 1.1
+       release run
