@@ -3,33 +3,33 @@ hau,bench_accept_to_tx_cycles,10
 hau,bench_link_cycles_per_line,18
 hau,bench_return_cycles_per_line,4
 hau,bench_rx_to_engine_cycles,14
-hau,cell_area_um2,7914.55
+hau,cell_area_um2,7890.05
 hau,core_area_um2,89145.6
 hau,die_area_um2,91889
 hau,excepted_endpoints,322
 hau,exceptions,14
-hau,hold_slack_ns,0.012391
+hau,hold_slack_ns,0.006055
 hau,max_delays_ns,0.9
 hau,period_ns,0.941
-hau,power_mw,99.6345
-hau,setup_slack_ns,0.003522
-hau,synth_cells,37665
+hau,power_mw,99.4159
+hau,setup_slack_ns,0.048518
+hau,synth_cells,37608
 hau,timed_endpoints,38504
-hau,wire_length_um,1.01028e+06
+hau,wire_length_um,1.01162e+06
 hau_port,bench_accept_to_tx_cycles,10
 hau_port,bench_link_cycles_per_line,18
 hau_port,bench_return_cycles_per_line,4
 hau_port,bench_rx_to_engine_cycles,14
-hau_port,cell_area_um2,4125.4
+hau_port,cell_area_um2,4062.08
 hau_port,core_area_um2,6663.88
 hau_port,die_area_um2,7022.66
 hau_port,excepted_endpoints,346
 hau_port,exceptions,10
-hau_port,hold_slack_ns,0.010202
+hau_port,hold_slack_ns,0.00512
 hau_port,max_delays_ns,0.9
 hau_port,period_ns,0.941
-hau_port,power_mw,5.1963
-hau_port,setup_slack_ns,0.072026
+hau_port,power_mw,5.15057
+hau_port,setup_slack_ns,0.074164
 hau_port,synth_cells,15806
 hau_port,timed_endpoints,31073
-hau_port,wire_length_um,136677
+hau_port,wire_length_um,135986
