@@ -269,3 +269,13 @@ stands beside this file under the run's number.
      - 1 track / 0
      - 0 (router)
      - 1,628 / 230 hold buffers
+   * - 025
+     - both
+     - f5b5898, clean checkout, --record
+     - GDS, SIGNOFF PASS at both levels (own bars); figures committed as c2fc55d
+     - +74.2 / +48.5
+     - 0
+     - +5.1 / +6.1
+     - 0
+     - 0
+     - 4,062.1 / 7,890.1
