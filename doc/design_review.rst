@@ -291,7 +291,7 @@ given in the following table, with the runs that cover them.
      - The margins come from the tree's netlist routed with no repair,
        over the endpoints that end under 8 ps, with port inputs apart from
        scan hops (doc/floorplan.rst, section 10).
-     - ``make hold_estimate``, run 019; hold check of the 1.1 release run
+     - ``make hold_estimate``, run 019; hold check of release runs 026 and 027
    * - P5
      - The top's power is mostly partitions and SRAMs, so a goal on its
        total counts any partition shortfall four times.
@@ -329,7 +329,7 @@ given in the following table, with the runs that cover them.
        design, from the measured estimate errors. Each chain is walked
        again by clock leaf on the built tree, since every hop that missed
        joined two leaves.
-     - Runs 019 and 020; hold check of the 1.1 release run
+     - Runs 019 and 020; hold check of release runs 026 and 027
    * - A2
      - The partition padded its top-facing inputs against a 0 ps minimum
        input budget, although the top's data arrive no earlier than
@@ -379,5 +379,5 @@ given in the following table, with the runs that cover them.
        kit's delay cells, and at the top takes only scan hops on the
        global routes. The partitions' scan inputs are repaired to 29 ps of
        view slack, so that the top keeps their 20 ps budget.
-     - Run 024; hold check and ``make boundary_arrival`` of the 1.1
-       release run
+     - Run 024; ``make hold_causes`` and ``make boundary_arrival`` in
+       the release runs 026 and 027

@@ -33,14 +33,14 @@ exactly. The cell area, wire length, slack, power and IR figures of the
 sign-off command and the figures of every own check are the same, so the
 figures of runs 014 and 015 below hold for the release as well.
 
-Release 1.1 (runs 022 and 023 on commit 119de4f) keeps the ports, pins,
+Release 1.1 (runs 026 and 027 on commit c2fc55d) keeps the ports, pins,
 outlines, clocks and budgets of release 1.0, with two changes that an
 integrator sees. The partition counts on the top's data arriving at its
 top-facing inputs no earlier than 20 ps after its mean clock arrival
 (section 4.4), and most registers now stand behind clock gates (section
 6.1). The timing, power and tables of the 1.1 hand-off are given in the
 README and in the release notes, section 3; the figures below are those of
-release 1.0 unless a section names run 022 or 023.
+release 1.0 unless a section names run 026 or 027.
 
 2 Hand-off views
 ================
@@ -404,7 +404,7 @@ signal across the block, because its LEF blocks every layer up to M9.
 The block has one supply, VDD with VSS, and no power switching. Clock gates
 stand in front of 5,632 of the top's 7,627 flops (73.8%, 412 gates) and
 6,304 of the partition's 7,602 (82.9%, 88 gates), by ``make clock_gating``
-on the synthesized netlists of release 1.1 (runs 022 and 023). Release 1.0 gated 29.4% and
+on the synthesized netlists of release 1.1 (runs 026 and 027). Release 1.0 gated 29.4% and
 79.5%. The SRAM clock pins are not gated. The supply pins of both levels
 are given in the following table.
 

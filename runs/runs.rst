@@ -279,3 +279,23 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 4,062.1 / 7,890.1
+   * - 026
+     - hau_port
+     - c2fc55d, clean checkout, release bars
+     - GDS, SIGNOFF PASS
+     - +74.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,062
+   * - 027
+     - hau
+     - c2fc55d, clean checkout, release bars
+     - GDS, SIGNOFF PASS
+     - +48.5
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 7,890 (standard cells)
