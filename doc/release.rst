@@ -10,29 +10,33 @@ Ankobra-HAU releases
 =============
 
 Release 1.1 recovers area and power in the outlines of release 1.0, with
-every requirement of 1.0 kept. It is commit 119de4f. It was built
-from a fresh clone of that commit, with build/ a link to an empty folder, by
-one ``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` and then one
-``make handoff HANDOFF_RUN="runs 022 and 023"``. Run 022 is the partition
-``hau_port`` and run 023 the top ``hau``. The record of both runs is
-runs/022_release.rst.
+every requirement of 1.0 kept. It is commit c2fc55d. It was built from a
+fresh clone of that commit, with build/ a link to an empty folder, by one
+``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` and then one
+``make handoff HANDOFF_RUN="runs 026 and 027"``. Run 026 is the partition
+``hau_port`` and run 027 the top ``hau``. The record of both runs is
+runs/026_release.rst.
 
-The partition gave SIGNOFF PASS with the release bars and its 1.1 goals
-(28 checks passed). The top gave SIGNOFF FAIL with 29 checks passed and one
-failed: its record check, on the power that runs/signoff.csv holds (78.85
-mW, read before a whole partition run existed, where the release reads
-99.63 mW). The item stands in signoff/pending. Every own check passed at
-both levels but the top's hold repair share (9.3% against 5%, listed in
-signoff/pending) and boundary_arrival, which failed on a fault of its
-recipe (the functional mode got the shift mode's pins) and passed on the
-same build once the recipe was fixed in commit a8ea5d7 (42.7 and 26.6 ps
-against 20 ps). Release 1.1 is therefore not signed off.
+Both levels gave SIGNOFF PASS with the release bars and nothing open, the
+goals of 1.1 included (28 checks passed at the partition, 30 at the top),
+and every own check of the make passed. signoff/pending is empty. The hand-off passed its own checks: 28 files
+with a manifest of the clean commit c2fc55d, every stand-alone SDC within
+0.001 ps of the source constraints, and no partition view more than 3 ps
+optimistic against flat timing.
+
+A first release build of commit 119de4f (runs 022 and 023,
+runs/022_release.rst) signed off the partition but not the top. Its hold
+repair took 9.3% of the top's cells against 5%, and its record check failed
+on a power figure read before a whole partition run existed. Run 024 traced
+the hold padding to the router's own repair, and the changes of its last
+row below were built and judged by the candidate run 025 before this
+release.
 
 2 Changes in release 1.1
 ========================
 
-Each change was made at a cause that one of the four reports of run 018
-showed on the databases of 1.0, and each commit names its report. The
+Each change was made at a cause that one of the four reports of run 018, or
+the hold report of run 023, showed, and each commit names its report. The
 changes are given in the following table.
 
 =====================================  ===============================================================
@@ -57,48 +61,49 @@ Clock gates in every top unit          The top gated 29.4% of its flops. Every g
                                        that holds under an enable is gated, or listed with its reason
                                        in flow/hau/ungated.txt. The top gates 73.8% and the partition
                                        82.9% (1.0: 79.5%).
+Hold repair to the margin alone        The router also padded ends that met its margin, and at the top
+                                       the global-route estimate read capture clocks 16 to 33 ps late.
+                                       The repair now leaves ends that meet the margin alone, may use
+                                       the delay cells HB1xp67 to HB4xp67, and at the top takes only
+                                       scan hops on the global routes. The partitions' scan inputs are
+                                       repaired to 29 ps of view slack to keep their 20 ps budget (run
+                                       024).
 =====================================  ===============================================================
 
 Two candidates were built and taken out again: clock gates on the SRAMs'
 clock pins (the SRAM clock branches could not keep the gated pins in the
 flops' band) and gates on the TX FIFO's pointers (gate-level simulation saw
-tx_fwd_clk rise at time zero). Run 020 gives every run that decided a
-change, the rejected ones too.
+tx_fwd_clk rise at time zero). Runs 020 and 024 give every run that decided
+a change, the rejected ones too.
 
 3 Results of release 1.1
 ========================
 
 The main figures of the release runs are given in the following table
-beside those of release 1.0. runs/022_release.rst gives the rest, and the
+beside those of release 1.0. runs/026_release.rst gives the rest, and the
 README gives every target.
 
 ===============================  ==============  ==============  ==============  ==============  ====================
 Figure                           hau_port 1.0    hau_port 1.1    hau 1.0         hau 1.1         Limit or goal
 ===============================  ==============  ==============  ==============  ==============  ====================
-Verdict, release bars            SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF FAIL    SIGNOFF PASS
-Setup slack, SS                  +95.3 ps        +72.0 ps        +51.5 ps        +3.5 ps         >= 0
-Hold slack, FF                   +11.6 ps        +10.2 ps        +13.7 ps        +12.4 ps        >= 0
-Flat setup SS / hold FF          top only        top only        +62.5 / +12.9   +11.7 / +10.4   >= 0
-Cell area                        4,461.4 um2     4,125.4 um2     8,394.8 um2     7,914.5 um2     4,250 / 8,000 um2
-Power, workload, TT              5.59 mW         5.20 mW         105.5 mW        99.63 mW        5.2 / 102.1 mW
-The top's own power              top only        top only        16.34 mW        12.07 mW        14.5 mW
-Hold repair, share of cells      20.4%           4.5%            10.0%           9.3%            5%
+Verdict, release bars            SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+Setup slack, SS                  +95.3 ps        +74.2 ps        +51.5 ps        +48.5 ps        >= 0
+Hold slack, FF                   +11.6 ps        +5.1 ps         +13.7 ps        +6.1 ps         >= 0
+Flat setup SS / hold FF          top only        top only        +62.5 / +12.9   +44.1 / +6.0    >= 0
+Cell area                        4,461.4 um2     4,062.1 um2     8,394.8 um2     7,890.1 um2     4,250 / 8,000 um2
+Power, workload, TT              5.59 mW         5.15 mW         105.5 mW        99.42 mW        5.2 / 102.1 mW
+The top's own power              top only        top only        16.34 mW        12.03 mW        14.5 mW
+Hold repair, share of cells      20.4%           1.2%            10.0%           2.1%            5%
 Flops behind a gate              79.5%           82.9%           29.4%           73.8%
-IR drop, VDD / VSS               0.21 / 0.21%    0.21 / 0.22%    1.63 / 1.59%    1.60 / 1.57%    1.0% / 2.0%
-clk_core skew, flat, SS          29.7 ps         11.4 ps         52.6 ps         51.4 ps         100 ps
-Cells at synthesis               16,143          15,806          38,892          37,665          32,000 / 80,000
+IR drop, VDD / VSS               0.21 / 0.21%    0.21 / 0.22%    1.63 / 1.59%    1.60 / 1.64%    1.0% / 2.0%
+clk_core skew, flat, SS          29.7 ps         11.4 ps         52.6 ps         58.9 ps         100 ps
+Cells at synthesis               16,143          15,806          38,892          37,608          32,000 / 80,000
 Mutants, all / control           28/30, 18/20    28/30, 18/20    27/30, 17/20    27/30, 18/20    85% / 70%
 ===============================  ==============  ==============  ==============  ==============  ====================
 
 The SRAMs take 66.8 mW of the top's power at both releases, of which 28.0 mW
 is the figure that the limits add for IR analysis; the SRAM figures are
-estimates on typical-only models. The partition's power of 5.196 mW stands
-0.004 mW under its goal.
-
-The top's area and hold repair moved between layouts of equal intent: top
-c3 of run 020 had 8,208.8 um2 and 6.7% of hold repair, while the release
-build, whose synthesis read the partition's final views, has 7,914.5 um2
-and 9.3% (runs/021_record.rst). Its worst setup slack fell to +3.5 ps.
+estimates on typical-only models.
 
 4 Known limits of release 1.1
 =============================
@@ -108,22 +113,19 @@ The limits known at release 1.1 are given in the following table.
 =====================================  =========================================================
 Limit                                  Figure and description
 =====================================  =========================================================
-Top's hold repair                      9.3% of the top's standard cells against the 1.1 target of
-                                       5%. The engine and register inputs count from the tree's
-                                       mean arrival with no reconvergence credit, and the RX
-                                       data pad the partitions' test clock window in shift mode.
-                                       Listed in signoff/pending.
-Top's power record                     The release commit's runs/signoff.csv holds 78.85 mW for
-                                       the top, read before a whole partition run existed; run
-                                       023 read 99.63 mW and failed its record check on that
-                                       item alone. The power recorded on the release build after
-                                       the partition's whole run (99.63 mW) was committed after
-                                       the release. A rebuild from that commit was not run.
 SRAM clock gating                      Not done: the SRAM clock branches could not keep gated
                                        SRAM pins in the flops' band (run 020). The SRAMs' 38.8
                                        mW of Liberty power is unchanged.
-Utilization of the top                 51.0% against 52% +-1 point, 35 um2 of synthesized cells
-                                       above the floor (doc/floorplan.rst, section 9).
+SRAM clock pins and the flops' band    Nine of the thirteen SRAM clock pins arrive up to 21.5
+                                       ps before the earliest of the top's flops at SS (at the
+                                       first 1.1 build all lay inside). Setup and hold pass at
+                                       every SRAM pin, and no limit names the band.
+Setup repair at the top                The global-route setup repair resized about 4,000 cells
+                                       for five ends that its estimate read far below their
+                                       routed slack. It gave +48.5 ps of setup and cost about
+                                       270 um2 against the first 1.1 build.
+Utilization of the top                 51.0% against 52% +-1 point, just above the floor
+                                       (doc/floorplan.rst, section 9).
 Surviving mutants                      Four of the partition and five of the top survive, for the
                                        reasons of the coverage notes, sections 6 to 8. Mutant 14
                                        of the top is new with the gated allocator.

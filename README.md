@@ -12,27 +12,23 @@ tables, a 32 KB response buffer and the tag and link tables in eleven SRAMs,
 and the register port. Four copies of the hardened partition `hau_port`
 (rx_clk and tx_clk, 1.0 GHz) hold the link ports along the south edge.
 
-![Placed top, release run 023: SRAMs, the four partitions on the south edge, cells and pin groups](doc/images/hau_small.png)
+![Placed top, release run 027: SRAMs, the four partitions on the south edge, cells and pin groups](doc/images/hau_small.png)
 
-**Release 1.1, commit 119de4f.** Release 1.1 recovers area and power in the
-outlines of release 1.0. One `make -k signoff SIGNOFF_FLAGS=--release` from
-a fresh clone of 119de4f, with build/ a link to an empty folder, gave
-**SIGNOFF PASS** for the partition `hau_port` (run 022, with its 1.1 goals
-of 4,250 um2 and 5.2 mW) and **SIGNOFF FAIL** for the top `hau` (run 023),
-whose only failed item was the record of its power: the release commit
-held 78.85 mW, read in a run that counted the partitions at 0 mW, where run
-023 read 99.63 mW. The power recorded on the release build was committed
-after it (commit eb166fe). Every other check of the top passed, its 1.1
-goals included (7,914.5 um2 against 8,000 and 99.63 mW against 102.1). Of
-the project's own checks, every one passed but two: the top's hold repair
-is 9.3% of its cells against the 1.1 target of 5%, which stands in
-[signoff/pending](signoff/pending) with its figure and cause, and
-boundary_arrival, which failed in that make on a fault of its recipe, fixed
-in commit a8ea5d7 and passed on the same build. 1.1 is therefore not signed
-off. `make handoff HANDOFF_RUN="runs 022 and 023"` then wrote the hand-off
-from the same build: 28 files with a manifest of the clean commit 119de4f,
-every stand-alone SDC within 0.001 ps of the source constraints and no
+**Release 1.1, commit c2fc55d, signed off.** Release 1.1 recovers area and
+power in the outlines of release 1.0. One `make -k signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` from a fresh clone of c2fc55d,
+with build/ a link to an empty folder, gave **SIGNOFF PASS** with the
+release bars and nothing open for the partition `hau_port` (run 026) and
+the top `hau` (run 027), their 1.1 goals of area and power included, and
+every own check of the make passed, the 1.1 targets among them. `make
+handoff HANDOFF_RUN="runs 026 and 027"` then wrote the hand-off from the
+same build: 28 files with a manifest of the clean commit c2fc55d, every
+stand-alone SDC within 0.001 ps of the source constraints, and no
 partition view more than 3 ps optimistic against flat timing.
+A first release build of commit 119de4f (runs 022 and 023) did not sign
+off the top: its hold repair took 9.3% of its cells, and its record of
+power was stale. Run 024 traced the hold padding to the router's own
+repair, and the candidate run 025 checked the fix before this release.
 
 **Release 1.0, commit f0c7fde, rebuilt from 13662ec.** Both levels were
 signed off with the release bars in runs 016 and 017, with nothing open.
@@ -45,34 +41,34 @@ integrator's guide.
 
 ## Targets and results
 
-The figures of 1.1 are from the release make of commit 119de4f, run 022 for
-the partition and run 023 for the top
-([runs/022_release.rst](runs/022_release.rst)); those of 1.0 are from runs
+The figures of 1.1 are from the release make of commit c2fc55d, run 026
+for the partition and run 027 for the top
+([runs/026_release.rst](runs/026_release.rst)); those of 1.0 are from runs
 016 and 017 on commit f0c7fde. "Sign-off" is the sign-off command's check
 of that name; the other rows are the project's own scripts in the same
 make. SRAM timing and power rest on a typical-only model, so every figure
 that depends on the SRAMs is an estimate.
 
-| Target | Limit | hau_port 1.0, run 016 | hau_port 1.1, run 022 | hau 1.0, run 017 | hau 1.1, run 023 | Source |
+| Target | Limit | hau_port 1.0, run 016 | hau_port 1.1, run 026 | hau 1.0, run 017 | hau 1.1, run 027 | Source |
 |---|---|---|---|---|---|---|
-| Setup slack at SS, worst path (clk_core 941 ps) | >= 0 | +95.3 ps | +72.0 ps | +51.5 ps | +3.5 ps | sign-off slack check |
-| Hold slack at FF, worst path | >= 0 | +11.6 ps | +10.2 ps | +13.7 ps | +12.4 ps | sign-off slack check |
-| Setup SS / hold FF across the hierarchy, flat | >= 0 | | | +62.5 / +12.9 ps | +11.7 / +10.4 ps | `make flat_timing` |
-| clk_core insertion, flat with late derate, SS | <= 595 ps | 226.3 ps (own registers) | 218.9 ps (own registers) | 439.3 ps | 444.2 ps | `make clock_report` |
-| clk_core skew, flat, SS | <= 100 ps | 29.7 ps | 11.4 ps | 52.6 ps | 51.4 ps | as above |
-| SRAM clock pins in the flops' arrival band | | | | 13 of 13 | 13 of 13 (393.3 to 428.7 ps, flops 392.8 to 444.2 ps) | as above |
-| rx_clk insertion, pin to capture flop | <= 120 ps | 89.5 ps | 90.8 ps | 88.1 ps | 89.5 ps | as above |
-| rx_clk skew in a lane group / across a port | <= 20 / 40 ps | 0.1 / 4.5 ps | 0.1 / 4.8 ps | 0.2 / 4.2 ps | 0.2 / 4.6 ps | as above |
-| TX pin spread in a lane group / across a port | <= 40 / 100 ps | 5.2 / 10.4 ps | 8.9 / 13.8 ps | 5.7 / 14.7 ps | 7.8 / 23.4 ps | as above |
-| Static IR drop per rail, VDD / VSS | <= 1.0% (partition), 2.0% (top) | 0.21% / 0.21% | 0.21% / 0.22% | 1.63% / 1.59% | 1.60% / 1.57% | sign-off ir check |
-| SLVT share of cells | <= 35% | 3.0% | 4.3% | 5.3% | 5.6% (partitions included) | `make slvt` |
+| Setup slack at SS, worst path (clk_core 941 ps) | >= 0 | +95.3 ps | +74.2 ps | +51.5 ps | +48.5 ps | sign-off slack check |
+| Hold slack at FF, worst path | >= 0 | +11.6 ps | +5.1 ps | +13.7 ps | +6.1 ps | sign-off slack check |
+| Setup SS / hold FF across the hierarchy, flat | >= 0 | | | +62.5 / +12.9 ps | +44.1 / +6.0 ps | `make flat_timing` |
+| clk_core insertion, flat with late derate, SS | <= 595 ps | 226.3 ps (own registers) | 218.9 ps (own registers) | 439.3 ps | 433.3 ps | `make clock_report` |
+| clk_core skew, flat, SS | <= 100 ps | 29.7 ps | 11.4 ps | 52.6 ps | 58.9 ps | as above |
+| SRAM clock pins in the flops' arrival band | | | | 13 of 13 | 4 of 13; 9 up to 21.5 ps before the earliest flop (374.4 to 410.9 ps, flops 395.9 to 433.3 ps) | as above |
+| rx_clk insertion, pin to capture flop | <= 120 ps | 89.5 ps | 90.8 ps | 88.1 ps | 89.6 ps | as above |
+| rx_clk skew in a lane group / across a port | <= 20 / 40 ps | 0.1 / 4.5 ps | 0.1 / 4.8 ps | 0.2 / 4.2 ps | 0.2 / 4.7 ps | as above |
+| TX pin spread in a lane group / across a port | <= 40 / 100 ps | 5.2 / 10.4 ps | 4.9 / 31.2 ps | 5.7 / 14.7 ps | 24.3 / 33.1 ps | as above |
+| Static IR drop per rail, VDD / VSS | <= 1.0% (partition), 2.0% (top) | 0.21% / 0.21% | 0.21% / 0.22% | 1.63% / 1.59% | 1.60% / 1.64% | sign-off ir check |
+| SLVT share of cells | <= 35% | 3.0% | 4.3% | 5.3% | 5.0% (partitions included) | `make slvt` |
 | Utilization (doc/floorplan.rst, section 9) | 58% +-2 placed / 52% +-1 synthesized | 59.8% | 59.3% | 51.2% | 51.0% | `make utilization`, `make check_floorplan` |
 | Die area | 6,900 to 7,250 / 88,000 to 92,000 um2 | 7,022.7 um2 | 7,022.7 um2 | 91,889 um2 | 91,889 um2 | sign-off goals check |
-| Cells at synthesis | ceiling 32,000 / 80,000 | 16,143 | 15,806 | 38,892 own cells | 37,665 own cells | sign-off size check |
-| Cell area (1.1 goal) | <= 4,250 / 8,000 um2 | 4,461.4 um2 | 4,125.4 um2 | 8,394.8 um2 | 7,914.5 um2 | sign-off goals check |
-| Power, workload at TT (1.1 goal) | <= 5.2 / 102.1 mW | 5.59 mW | 5.20 mW | 105.5 mW | 99.63 mW (SRAMs 66.8, estimate) | sign-off power check and goals |
-| The top's own power, less partitions and SRAMs | <= 14.5 mW | | | 16.34 mW | 12.07 mW | `make power_groups` |
-| Hold repair, share of standard cells | <= 5% | 20.4% | 4.5% (905 of 19,962) | 10.0% | **9.3%** (6,354 of 68,593), open | `make hold_causes` |
+| Cells at synthesis | ceiling 32,000 / 80,000 | 16,143 | 15,806 | 38,892 own cells | 37,608 own cells | sign-off size check |
+| Cell area (1.1 goal) | <= 4,250 / 8,000 um2 | 4,461.4 um2 | 4,062.1 um2 | 8,394.8 um2 | 7,890.1 um2 | sign-off goals check |
+| Power, workload at TT (1.1 goal) | <= 5.2 / 102.1 mW | 5.59 mW | 5.15 mW | 105.5 mW | 99.42 mW (SRAMs 66.8, estimate) | sign-off power check and goals |
+| The top's own power, less partitions and SRAMs | <= 14.5 mW | | | 16.34 mW | 12.03 mW | `make power_groups` |
+| Hold repair, share of standard cells | <= 5% | 20.4% | 1.2% (230 of 19,288) | 10.0% | 2.1% (1,425 of 66,963) | `make hold_causes` |
 | Flops behind a clock gate | every held group of 8 bits or more gated or listed | 79.5% | 82.9% (88 gates) | 29.4% | 73.8% (412 gates, 1 group listed) | `make clock_gating` |
 | RX to engine latency, line next in order | <= 16 core cycles | | | 14 | 14 | sign-off goals, bench run `+test=latency` |
 | Read command accept to first TX beat | <= 13 core cycles | | | 10 | 10 | as above |
@@ -80,31 +76,25 @@ that depends on the SRAMs is an estimate.
 | Core cycles per line on the read return | <= 4 | | | 4.00 | 4.00 | as above |
 | Line / branch coverage | >= 90% | 99.4% / 99.5% | 99.5% / 99.5% | 99.5% / 99.2% | 99.5% / 99.4% | sign-off coverage check |
 | Mutants caught, all / control | >= 85% / 70% | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 18 of 20 | sign-off mutants check |
-| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | 0.001 ps | 0.001 ps | 0.001 ps | `make sta_compare`, hand-offs of runs 016/017 and 022/023 |
+| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | 0.001 ps | 0.001 ps | 0.001 ps | `make sta_compare`, hand-offs of runs 016/017 and 026/027 |
 | Partition views against flat timing, 64 boundary figures | view at most 5 ps optimistic | | | 1.3 ps at most | 3 ps at most | `make view_accuracy`, as above |
-| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run022.txt)) | SIGNOFF PASS | **SIGNOFF FAIL**, record of power_mw only, open ([excerpt](signoff/reports/hau_run023.txt)) | |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run026.txt)) | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_run027.txt)) | |
 
 ## Closed and open
 
-Closed at 1.1: every check of the sign-off command at the partition with
-the release bars and its 1.1 goals; at the top every check but the record
-of its power, the 1.1 goals of area and power included; the top's own
-power (12.07 mW against 14.5), the partition's hold repair (4.5%) and the
-clock gating rule at both levels. Open, and described in doc/release.rst,
-section 4:
+Closed at 1.1: every check of the sign-off command at both levels with the
+release bars, the 1.1 goals of area and power included; the top's own
+power (12.03 mW against 14.5), the hold repair target at both levels (1.2%
+and 2.1% against 5%) and the clock gating rule at both levels.
+signoff/pending is empty. Open, and described in doc/release.rst, section
+4:
 
-- The top's hold repair is 9.3% of its standard cells against 5%. Most of
-  it pads the engine and register inputs, which count from the tree's mean
-  arrival with no reconvergence credit, and the RX data in shift mode
-  (signoff/pending, hau_hold_share).
-- The top's power record of the release commit (78.85 mW) was read before
-  a whole partition run existed, so run 023 failed its record check. The
-  power was then recorded on the release build after the partition's
-  whole run (99.63 mW) and committed after the release; a rebuild from a
-  later commit compares with that figure, which was not run.
 - The SRAMs' clock pins are not gated: the gates were built and taken out
   again, since the SRAM clock branches could not keep the gated pins in
   the flops' band (run 020).
+- Nine of the thirteen SRAM clock pins arrive up to 21.5 ps before the
+  earliest of the top's flops, where the first 1.1 build had all inside
+  the flops' band. No limit names the band, and timing passes there.
 - The open items of 1.0 remain: the router's timer against the hand-off
   SDC at the top's shift-mode output hold, typical-only SRAM models, DRC
   on a sample of windows, LVS without device extraction, and the mutants
@@ -169,20 +159,18 @@ checkout starts empty.
 
 ## Rebuild and hand-off
 
-Release 1.1 was built and handed off from a fresh clone of commit 119de4f
-in runs 022 and 023. Its record of the top's power and the recipe of
-boundary_arrival were corrected after it (section Closed and open), so it is
-rebuilt from a later commit, which has not been run whole:
+Release 1.1 was built and handed off from a fresh clone of commit c2fc55d
+in runs 026 and 027, and is rebuilt the same way:
 
-    git clone <repository> hau && cd hau && git checkout eb166fe
+    git clone <repository> hau && cd hau && git checkout c2fc55d
     mkdir -p /var/cache/hau/release && ln -s /var/cache/hau/release build
     make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
-    make handoff HANDOFF_RUN="runs 022 and 023"
+    make handoff HANDOFF_RUN="runs 026 and 027"
 
-The first make took 108 minutes on 15 cores (19:00 to 20:48), and the
-partition's sign-off passed after about 16 minutes of it. Release 1.0 is rebuilt the same way from commit 13662ec (runs 016
-and 017 ran on f0c7fde, whose testbench lacks one scenario of the locked
-one), with HANDOFF_RUN="runs 016 and 017". The second make writes
+The first make took 101 minutes on 15 cores (00:14 to 01:55). Release 1.0
+is rebuilt the same way from commit 13662ec (runs 016 and 017 ran on
+f0c7fde, whose testbench lacks one scenario of the locked one), with
+HANDOFF_RUN="runs 016 and 017". The second make writes
 build/handoff, with manifest.txt naming each file, the runs and the commit.
 HANDOFF_RUN names the runs in runs/runs.rst that the build stands for. The
 tools and their versions, and which tool runs each step, are given in
