@@ -19,18 +19,19 @@ runs/026_release.rst.
 
 Both levels gave SIGNOFF PASS with the release bars and nothing open, the
 goals of 1.1 included (28 checks passed at the partition, 30 at the top),
-and every own check of the make passed. signoff/pending is empty. The hand-off passed its own checks: 28 files
-with a manifest of the clean commit c2fc55d, every stand-alone SDC within
-0.001 ps of the source constraints, and no partition view more than 3 ps
-optimistic against flat timing.
+and every own check of the make passed. signoff/pending is empty. The
+hand-off passed its own checks: 28 files with a manifest of the clean
+commit c2fc55d, every stand-alone SDC within 0.001 ps of the source
+constraints, and no partition view more than 3 ps optimistic against flat
+timing.
 
 A first release build of commit 119de4f (runs 022 and 023,
 runs/022_release.rst) signed off the partition but not the top. Its hold
 repair took 9.3% of the top's cells against 5%, and its record check failed
 on a power figure read before a whole partition run existed. Run 024 traced
-the hold padding to the router's own repair, and the changes of its last
-row below were built and judged by the candidate run 025 before this
-release.
+the hold padding to the router's own repair, and the change in the last
+row of the table below was built and judged by the candidate run 025
+before this release.
 
 2 Changes in release 1.1
 ========================
