@@ -102,10 +102,40 @@ lines for sending in context order, and clears the context's HAU_PARKED bit. A
 held line that was answered retry still waits for a retry credit of its
 port. A resume for a context that is not parked has no effect.
 
+The park point is bounded from the page-fault commit on a partition's
+rsp_commit pins (specification, section 6.2). Counted in clk_core cycles
+after the cycle of that commit, the bounds are given in the following table.
+They hold whatever the read return, the engine's eng_rdr_ready and the other
+channels do.
+
+==============================================================  ==========
+Event                                                           From cycle
+==============================================================  ==========
+Context parked and shown in HAU_PARKED                          4
+A line of the context that is allocated or leaves a queue held  4
+FAULTS has counted the answer                                   5
+No line of the context newly presented on a partition's lreq    5
+==============================================================  ==========
+
+The last row holds until a resume of the context is accepted.
+
+The fault notice is taken into the read return only after the park, so the
+engine never sees a notice of a context that the answer has not yet parked.
+Each context also has a refault flag. Every park sets it, and a resume of
+the context that is accepted clears it. When the walk that follows a resume
+ends, the context stays parked if the flag is set, if a later resume of the
+context is pending, or if a page fault parks it in that cycle. A fault
+answered after a resume was accepted so keeps the context parked, whether
+the resume still waits behind another context's walk or the walk is in its
+settle, check pass, back-off or requeue pass.
+
 The engine issues one resume after each fault notice, once it has made the
 page available. A resume that arrives while an earlier resume of the same
 context is still being handled is kept and handled after it. A resume is
-therefore never lost, and an extra one only repeats the walk.
+therefore never lost, and an extra one only repeats the walk. A resume that
+answers a notice finds the context parked, unless a resume accepted after
+that fault's park has already ended its walk. That walk has then queued the
+faulted line again, and the later resume has no effect.
 
 2.4 Write-data pull
 -------------------
@@ -262,11 +292,12 @@ Field                       Counts or shows
 ==========================  ========================================================================
 Link up                     The port has completed its link initialization since the last core reset
 Free slots                  Slots in the free state, 0 to 256, and 256 when the block is idle
-HAU_PARKED bit c            Context c from its page-fault answer until the end of its walk
+HAU_PARKED bit c            Context c from its page-fault answer until the end of its walk, with
+                            the bound of section 2.3
 LINES_DONE                  Each line at its final transfer on the read return. Fault notices are
                             not counted
-RETRIES, FAULTS             Each answer accepted for a slot sent on that port. Dropped answers are
-                            not counted
+RETRIES, FAULTS             Each answer accepted for a slot sent on that port, FAULTS with the
+                            bound of section 2.3. Dropped answers are not counted
 RESUMES                     Each resume accepted while the context's HAU_PARKED bit is set
 PORT_ERRORS_P [15:0]        Each packet received on port P and dropped for a bad CRC, also while
                             the link is down

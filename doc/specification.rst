@@ -177,7 +177,10 @@ shift mode. Full scan uses SDFH flops, and clock gates are ``hau_clock_gate``
 around ICGx1 with their test enable on scan_en.
 
 Each scan chain stays within one functional clock domain and holds at most
-700 flops. The chains are given in the following table.
+700 flops, and from release 1.2 the top's own chains hold at most 745. The
+ECO of release 1.2 adds 1,314 flops at the top and may add no scan port, so
+they join the twelve existing chains evenly. The chains are given in the
+following table.
 
 =========  =================  =====================  ==================================
 Level      Ports              Chains                 Domain
@@ -406,8 +409,11 @@ slot in the sent state on that port, and is otherwise dropped.
   is sent again on the same port when the top holds a retry credit for that
   port. The send is a new request, so it uses one retry credit at the top
   and one request credit at the port.
-- page fault: the line becomes faulted, the context is parked, and a fault
-  notice is returned on the read return at once, ahead of the context's data.
+- page fault: the line becomes faulted and its context is parked at the
+  same edge, and a fault notice is returned on the read return at once,
+  ahead of the context's data. The context is read from the slot's own
+  copy, so the park waits for no other unit. The interface notes, section
+  2.3, give the bounds from the commit at the partition's pins.
 
 A line of a context that is parked and not being walked leaves a retry queue
 as held, without using a retry credit, and keeps its retry-pending bit.
@@ -428,11 +434,12 @@ held line with retry-pending enters its port's retry queue and waits for a
 retry credit. Lines in other states are left alone. Lines that the walker
 queues are sent normally while the walk goes on.
 
-When the walker has passed the tail, the context is unparked, unless one of
-its lines was answered with a page fault during the walk or its
-resume-pending flag is set again. It then stays parked, and a pending resume
-starts another walk. A line allocated in the cycle in which the context is
-unparked, or later, is queued as usual. While a context is being walked,
+Each context has a refault flag, set by every park of the context and
+cleared when a resume of the context is accepted. When the walker has passed
+the tail, the context is unparked, unless its refault flag or its
+resume-pending flag is set, or a page fault parks it in that cycle. It then
+stays parked, and a pending resume starts another walk. A line allocated in
+the cycle in which the context is unparked, or later, is queued as usual. While a context is being walked,
 none of its lines is delivered or freed. A walk starts only when no line of
 the context is on the read return, because a line's slot is freed after its
 last beat. The walker serves one context at a time.
@@ -463,6 +470,37 @@ transfer that leaves in that cycle, so a notice always finds a free line.
 The order in which the host performs two outstanding lines to one address
 is free, also within one context, because a retry can overtake. An engine
 that needs that order waits for the first line's completion.
+
+5.7 Park point
+--------------
+
+Release 1.2 parks a context at its page-fault commit. Releases 1.0 and 1.1
+parked it when delivery took the fault notice, which could come any number
+of cycles later while the engine held eng_rdr_ready low. The commit knows
+only the slot, and the tag table, whose one read port delivery and the issue
+stage share, held the slot's context. Two designs were weighed, and their
+figures are given in the following table.
+
+=========================  ==============================  ==========================================
+Figure                     Context copy in each slot       Park-pending flag in each slot
+=========================  ==============================  ==========================================
+Registers added            1,314, and 2 removed            about 290
+Cells added                5,821 (synthesized)             about 1,700 (estimate from its parts)
+Area added, um2            812.1 (synthesized)             about 260 (estimate)
+Park bound                 4 cycles after the commit       none, up to 256 park reads queue
+Tag table read port        unchanged                       a third requester, ahead of the issue stage
+Layout reach               slot table, park and counter    tag macros' inputs, delivery, issue stage
+=========================  ==============================  ==========================================
+
+The copy was chosen. Its bound is fixed and exact, it adds no arbiter, and
+neither delivery nor the issue stage waits for it. Its registers are
+written only at allocation, behind each slot's existing clock gate, and the
+two 256-to-1 multiplexers read them in the commit's second stage. It costs
+15% more synthesized cells at the top than release 1.1 (37,608 cells), and
+the core's utilization by synthesized cells goes from 51.0% to 52.0%. The
+flag design was not synthesized. Its figures add the delivery unit's slot
+pick (1,263 cells), 256 flags and the read port's arbitration. It changes
+the tag macros' address and enable inputs, which hold the top's SRAM paths.
 
 6 Partition boundary
 ====================
