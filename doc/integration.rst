@@ -39,8 +39,10 @@ integrator sees. The partition counts on the top's data arriving at its
 top-facing inputs no earlier than 20 ps after its mean clock arrival
 (section 4.4), and most registers now stand behind clock gates (section
 6.1). The timing, power and tables of the 1.1 hand-off are given in the
-README and in the release notes, section 3; the figures below are those of
-release 1.0 unless a section names run 026 or 027.
+README and in the release notes, section 3. The clock figures of section 3.1
+and the hand-off records of sections 9.2 to 9.6 are those of release 1.1,
+from the build and hand-off of runs 026 and 027. Other figures below are
+those of release 1.0 where a section names run 014, 015, 016 or 017.
 
 2 Hand-off views
 ================
@@ -134,21 +136,28 @@ test_clk. The hold uncertainty is 8 ps on every clock. rx_clk_P and tx_clk_P
 run as plain wires from the pin to the partition's pin, with no buffer at
 the top, because the partition's own trees take the whole insertion limit.
 
-The clock figures of run 015, the clean-checkout sign-off run, are given in
-the following table. They come from ``make clock_report`` on the routed
-netlists and parasitics read flat, at SS (the top's clock_slow.rpt) and, in
-the last row, at FF (clock_fast.rpt).
+The clock figures of release run 027 on commit c2fc55d are given in the
+following table. They come from ``make clock_report`` on the routed netlists
+and parasitics of runs 026 and 027 read flat, at SS (the top's
+clock_slow.rpt) and, in the last row, at FF (clock_fast.rpt). The TX rows
+equal hau/lane_groups.rpt of the hand-off.
 
 =====================================  ===============  =============
-Figure                                 Run 015          Limit
+Figure                                 Run 027          Limit
 =====================================  ===============  =============
-clk_core insertion from the pin        439.3 ps         595 ps
-clk_core skew                          52.6 ps          100 ps
-rx_clk insertion, pin to capture flop  88.1 ps          120 ps
-rx_clk skew in a lane group / a port   0.2 / 4.2 ps     20 / 40 ps
-TX pin spread in a lane group / port   5.7 / 14.7 ps    40 / 100 ps
-TX pin spread at FF                    2.6 / 8.5 ps
+clk_core insertion from the pin        433.3 ps         595 ps
+clk_core skew                          58.9 ps          100 ps
+rx_clk insertion, pin to capture flop  89.6 ps          120 ps
+rx_clk skew in a lane group / a port   0.2 / 4.7 ps     20 / 40 ps
+TX pin spread in a lane group / port   24.3 / 33.1 ps   40 / 100 ps
+TX pin spread at FF                    11.9 / 17.1 ps
 =====================================  ===============  =============
+
+The TX pin spread was 5.7 / 14.7 ps at SS in release 1.0 (run 017). In
+release 1.1 the partition's hold repair pads 23 of the 64 TX data outputs
+of each port with a longer delay cell than the others, and these pins
+arrive up to 26 ps later. The top adds no cell of its own to the spread.
+Run 028 (runs/028_tx_spread.rst) gives the cells by lane group.
 
 3.2 Resets
 ----------
@@ -590,9 +599,10 @@ Physical checks                        The sign-off DRC ran on 190 of the top's 
 -------------------
 
 Both levels gave SIGNOFF PASS with the sign-off command's release bars, and
-nothing open, in runs 016 and 017 on commit f0c7fde (release 1.0). The
-README gives every target with its figure, and doc/release.rst the known
-limits of the release.
+nothing open, in runs 026 and 027 on commit c2fc55d (release 1.1), as they
+did in runs 016 and 017 on commit f0c7fde (release 1.0). The README gives
+every target with its figure, and doc/release.rst the known limits of each
+release.
 
 9 Hand-off constraints and records
 ==================================
@@ -657,30 +667,31 @@ them. ``make sta_compare_bad`` reads the partition's functional constraints
 with the port offsets left out (tests/cases/handoff_compare), and the check
 must fail on them.
 
-``make handoff HANDOFF_RUN="runs 016 and 017"`` was run on the build of
-the release runs, in the fresh clone of commit f0c7fde, after
+``make handoff HANDOFF_RUN="runs 026 and 027"`` was run on the build of
+the release runs of 1.1, in the fresh clone of commit c2fc55d, after
 ``make signoff``. Every comparison passed, with each figure and each
-endpoint within 0.01 ps of the source constraints. The worst setup and hold
+endpoint within 0.001 ps of the source constraints. The worst setup and hold
 slacks of the flow's final timing, of the sign-off slack check and of the
 hand-off SDC read alone are given in the following table, in ps.
 
 ========  =====  ======  =====  =======  ========  ========
 Level     Mode   Corner  Check  Flow     Sign-off  Hand-off
 ========  =====  ======  =====  =======  ========  ========
-hau_port  func   SS      setup  89.31    95.3      93.91
-hau_port  func   FF      hold   12.69    12.3      12.60
-hau_port  shift  SS      setup  1807.32  1835.9    1826.76
-hau_port  shift  FF      hold   12.21    11.6      7.93
-hau       func   SS      setup  50.63    51.5      48.85
-hau       func   FF      hold   14.22    13.7      14.20
-hau       shift  SS      setup  1584.69  1675.2    1662.85
-hau       shift  FF      hold   6.73     13.7      14.67
+hau_port  func   SS      setup  68.34    74.16     72.88
+hau_port  func   FF      hold   7.75     7.71      7.45
+hau_port  shift  SS      setup  1826.84  1854.33   1857.52
+hau_port  shift  FF      hold   3.12     5.12      3.25
+hau       func   SS      setup  44.07    48.52     44.14
+hau       func   FF      hold   5.98     6.05      5.93
+hau       shift  SS      setup  1608.81  1686.61   1687.51
+hau       shift  FF      hold   -2.34    6.05      7.55
 ========  =====  ======  =====  =======  ========  ========
 
 The hand-off SDC reproduces the open timer's reading of the source
-constraints on the hand-off netlist and SPEF within 0.01 ps, at every
+constraints on the hand-off netlist and SPEF within 0.001 ps, at every
 figure and every port endpoint. It does not reproduce the router's timer to
-1 ps, for two reasons found on the paths of these runs.
+1 ps, for two reasons found on the paths of release 1.0's runs 016 and 017,
+whose figures the two items give.
 
 * A port delay that counts from a reference register is read differently at
   a hold check on an output. The open timer takes the register's early clock
@@ -699,11 +710,14 @@ figure and every port endpoint. It does not reproduce the router's timer to
 
 An integrator who times the hand-off files with the open timer sees the
 slacks of the hand-off column, which are positive at every corner. Where
-the router's timer reads less, as at the top's hold in shift mode (6.73
-against 14.67 ps at FF) and the partition's setup at SS (89.31 against
-93.91 ps), its figures are positive too. Where it reads more, as at the
-partition's hold in shift mode at FF (12.21 against 7.93 ps), the hand-off
-figure is the lower one and still positive.
+the router's timer reads less, as at the partition's setup at SS (68.34
+against 72.88 ps), its figures are positive too, except at the top's hold
+in shift mode at FF. There the router's timer reads -2.34 ps at tx_start_3,
+the output hold of the first item above. The open timer reads 35.15 ps on
+the top's outputs and 7.55 ps as the worst of all paths, and the sign-off
+command reads as the open timer does. Where the router's timer reads more,
+as at the partition's hold in func mode at FF (7.75 against 7.45 ps), the
+hand-off figure is the lower one and still positive.
 
 9.3 Accuracy of the partition's views
 -------------------------------------
@@ -724,7 +738,7 @@ by 34 to 39 ps. ``make view_table_bad`` repeats that failure on the rows
 kept in tests/cases/view_accuracy.
 
 The worst boundary slacks of each side are given in the following table, in
-ps, from hau/view_accuracy.rpt of the hand-off of runs 016 and 017. The
+ps, from hau/view_accuracy.rpt of the hand-off of runs 026 and 027. The
 difference column is the largest amount by which a view reads more slack
 than the flat read for any one instance. A negative figure means that the
 view is pessimistic.
@@ -732,31 +746,32 @@ view is pessimistic.
 =====  ======  =========  =====  =======  =======  ==========  ========
 Mode   Corner  Direction  Check  View     Flat     Difference  Instance
 =====  ======  =========  =====  =======  =======  ==========  ========
-func   FF      into       hold   71.78    71.78    0.01        u_port1
-func   FF      into       setup  399.84   400.70   0.01        u_port0
-func   FF      out        hold   40.02    40.07    0.09        u_port3
-func   FF      out        setup  99.47    104.55   -5.08       u_port0
-func   SS      into       hold   165.85   169.04   -0.01       u_port3
-func   SS      into       setup  142.25   142.23   0.02        u_port0
-func   SS      out        hold   72.37    72.29    0.08        u_port3
-func   SS      out        setup  82.35    91.20    -8.84       u_port0
-shift  FF      into       hold   29.57    32.98    -0.03       u_port0
-shift  FF      into       setup  6506.47  6507.03  0.02        u_port3
-shift  FF      out        hold   40.48    41.14    0.10        u_port3
-shift  FF      out        setup  6627.70  6628.02  1.30        u_port3
-shift  SS      into       hold   89.95    90.01    -0.03       u_port0
-shift  SS      into       setup  6114.40  6115.05  0.02        u_port3
-shift  SS      out        hold   83.48    84.29    -0.80       u_port3
-shift  SS      out        setup  6392.54  6397.32  -4.70       u_port2
+func   FF      into       hold   34.14    34.14    0.00        u_port1
+func   FF      into       setup  450.68   451.46   -0.78       u_port2
+func   FF      out        hold   15.24    15.26    -0.01       u_port2
+func   FF      out        setup  89.34    94.37    -5.03       u_port0
+func   SS      into       hold   95.72    95.74    -0.02       u_port1
+func   SS      into       setup  158.09   158.06   0.03        u_port3
+func   SS      out        hold   44.71    44.79    -0.03       u_port2
+func   SS      out        setup  62.47    71.28    -8.81       u_port2
+shift  FF      into       hold   9.20     11.67    -2.47       u_port0
+shift  FF      into       setup  6554.79  6555.25  0.02        u_port3
+shift  FF      out        hold   35.20    35.75    -0.07       u_port3
+shift  FF      out        setup  6624.40  6627.51  0.28        u_port2
+shift  SS      into       hold   43.43    47.36    -3.93       u_port0
+shift  SS      into       setup  6126.50  6127.02  0.03        u_port3
+shift  SS      out        hold   68.93    69.58    0.09        u_port3
+shift  SS      out        setup  6357.60  6362.41  -4.81       u_port2
 =====  ======  =========  =====  =======  =======  ==========  ========
 
-For every instance, mode and corner, the views read at most 0.02 ps more
-slack than the flat read on paths into a partition, and at most 0.1 ps more
-on hold out of a partition to a top register. On the TX outputs, which
-count from the forwarded clock, the views are pessimistic in func mode, by
-5.1 ps on setup at FF, 8.8 ps on setup at SS and up to 16.2 ps on hold at
-SS. The one view that reads more than 0.1 ps more slack is that of u_port3
-on scan_out[72] in shift mode at FF, by 1.3 ps. Where the worst paths of the
+For every instance, mode and corner, the views read at most 0.03 ps more
+slack than the flat read on paths into a partition, and at most 0.09 ps
+more on hold out of a partition. On the TX outputs, which count from the
+forwarded clock, the views are pessimistic in func mode, by 5.0 ps on setup
+at FF and 8.8 ps on setup at SS. The one view that reads more than 0.1 ps
+more slack is that of u_port3 on scan_out[70] in shift mode at FF, by
+0.28 ps. These figures come from the rows of each instance that the report
+is built from. Where the worst paths of the
 two sides end at different pins, as on the RX inputs in shift mode, whose
 worst flat path ends at a scan flop's SI pin, the view reads less slack.
 In shift mode, scan_en holds the SE pin of every scan flop at 1,
@@ -764,7 +779,7 @@ so the flop takes SI and not D. The flat read still times a hold check at
 the D pin, since the timer does not drop that check when SE is held at 1,
 and these ends are listed apart in the report, not judged. Among them are
 the reset synchronizers' first stages, whose D pin rx_rst_n reaches in shift
-mode with flat hold slacks down to -57.3 ps at FF. The partition's view has
+mode with flat hold slacks down to -40.2 ps at FF and -43.9 ps at SS. The partition's view has
 no such arc, since its functional constraints declare rx_rst_n and tx_rst_n
 asynchronous for hold.
 In shift mode the first stage takes SI, so the tester's timing of rx_rst_n
@@ -792,63 +807,65 @@ hand-off folder. It lists each file with its level, size and SHA-256, the
 layout run given as NAME and the commit of the checkout, and notes whether
 tracked files had local changes. It fails, and writes no manifest, when a
 listed file is missing. ``make handoff_manifest_bad`` shows this on
-tests/cases/handoff_manifest. The manifest of the release hand-off names
-runs 016 and 017 and commit f0c7fde, with no local changes, and lists 28
+tests/cases/handoff_manifest. The manifest of the 1.1 hand-off names
+runs 026 and 027 and commit c2fc55d, with no local changes, and lists 28
 files.
 
 9.6 Results of the hand-off
 ---------------------------
 
 The RX capture slack and the TX pin spread of each port and lane group, from
-the top's routed layout of release run 017 read flat, are given in the
-following table in ps (hau/lane_groups.rpt of the hand-off). Group g holds
-bits 8g to 8g+7, and ctl holds valid and start. The spread is that of the TX pins'
-arrival against the tx_fwd_clk rise at its pin.
+the top's routed layout of release run 027 read flat, are given in the
+following table in ps (hau/lane_groups.rpt of the hand-off of runs 026 and
+027). Group g holds bits 8g to 8g+7, and ctl holds valid and start. The
+spread is that of the TX pins' arrival against the tx_fwd_clk rise at its
+pin. Section 3.1 gives the cause of the spread in groups 0 and 2 to 7.
 
 ==========  ==========  ========  ========  ========  ========  =========  =========
 Port        Group       Setup SS  Hold SS   Setup FF  Hold FF   Spread SS  Spread FF
 ==========  ==========  ========  ========  ========  ========  =========  =========
-0           0           226.8     303.9     400.7     210.4     5.5        2.6
-1           0           299.5     250.9     433.5     184.6     5.5        2.5
-2           0           341.4     221.6     451.3     167.4     5.5        2.6
-3           0           415.5     170.1     483.6     139.6     5.6        2.6
-0           1           228.5     296.8     401.2     209.3     5.7        2.6
-1           1           302.7     244.8     435.1     182.7     5.6        2.6
-2           1           339.5     221.4     450.4     167.6     5.6        2.6
-3           1           417.6     171.4     484.7     140.2     5.5        2.4
-0           2           229.7     297.7     401.9     210.8     4.6        2.0
-1           2           301.1     245.9     434.4     183.0     4.5        2.0
-2           2           341.3     219.4     451.3     166.8     4.6        2.1
-3           2           418.3     170.9     485.1     140.0     4.7        2.1
-0           3           231.9     297.0     403.1     209.3     4.3        2.1
-1           3           300.1     244.9     433.8     183.1     4.5        2.2
-2           3           331.0     219.9     447.5     168.4     4.3        2.0
-3           3           421.8     169.8     485.3     140.1     4.4        2.2
-0           4           229.0     295.4     401.2     210.3     3.3        1.6
-1           4           301.5     244.3     434.2     182.6     3.4        1.7
-2           4           332.4     222.1     447.6     168.1     3.3        1.6
-3           4           418.2     170.1     484.6     139.9     3.3        1.6
-0           5           229.7     297.4     401.8     209.2     4.1        2.3
-1           5           299.3     248.6     433.1     184.3     4.1        2.2
-2           5           342.1     220.6     451.5     168.5     4.1        2.2
-3           5           422.5     171.9     485.4     140.9     4.2        2.3
-0           6           229.3     301.0     401.3     211.5     5.4        2.1
-1           6           298.3     248.9     431.8     181.4     5.4        2.1
-2           6           334.2     223.7     446.3     167.3     5.5        2.2
-3           6           421.5     171.4     484.6     140.4     5.6        2.2
-0           7           231.2     301.3     401.7     210.2     3.6        1.5
-1           7           304.0     249.9     433.8     181.3     3.5        1.4
-2           7           337.1     225.3     448.8     167.8     3.3        1.3
-3           7           420.6     170.0     483.1     140.0     3.5        1.4
-0           ctl         254.3     300.0     411.9     211.2     2.1        1.0
-1           ctl         308.5     246.5     435.3     182.5     2.1        1.0
-2           ctl         362.0     224.6     457.7     168.2     2.1        1.0
-3           ctl         431.1     169.0     487.3     140.0     2.1        1.0
+0           0           345.0     218.2     455.2     164.8     24.3       11.9
+1           0           349.9     207.8     457.7     158.6     24.2       11.8
+2           0           343.4     218.8     454.3     165.0     24.2       11.8
+3           0           349.2     208.5     457.4     159.6     24.3       11.9
+0           1           346.9     221.6     455.9     166.1     5.8        2.5
+1           1           348.9     205.8     457.3     159.2     5.8        2.4
+2           1           346.5     221.5     455.8     166.1     5.9        2.5
+3           1           347.2     204.6     456.4     159.0     5.8        2.5
+0           2           340.8     218.9     452.9     165.9     20.1       10.2
+1           2           350.2     204.5     458.0     159.0     20.1       10.2
+2           2           340.4     223.1     452.6     167.6     20.3       10.3
+3           2           350.1     204.1     458.0     158.1     20.1       10.2
+0           3           346.7     218.1     455.9     165.1     19.7       10.0
+1           3           351.0     206.8     458.2     159.0     19.8       10.0
+2           3           346.7     218.1     455.9     165.1     19.8       10.0
+3           3           350.0     206.4     457.7     157.9     19.8       10.0
+0           4           339.5     222.9     452.6     167.3     21.0       10.8
+1           4           365.4     203.6     464.4     157.9     21.2       11.0
+2           4           340.4     222.4     453.0     167.1     21.3       11.0
+3           4           365.0     205.6     464.3     158.2     21.1       10.9
+0           5           348.5     222.9     456.7     166.7     23.6       11.6
+1           5           349.8     204.4     457.4     158.7     23.5       11.6
+2           5           345.8     223.4     455.3     167.3     23.5       11.6
+3           5           349.7     207.4     457.4     158.3     23.6       11.6
+0           6           343.5     226.8     454.0     169.2     22.6       11.5
+1           6           364.5     207.2     463.6     160.1     22.7       11.6
+2           6           343.1     226.9     453.7     169.3     22.4       11.4
+3           6           364.3     207.1     463.5     160.0     22.6       11.5
+0           7           341.9     218.9     453.3     162.9     23.3       11.8
+1           7           337.2     207.3     451.6     160.3     23.5       11.9
+2           7           336.9     227.0     451.5     169.5     23.3       11.8
+3           7           364.1     207.8     463.5     160.5     23.2       11.7
+0           ctl         364.3     211.2     463.9     164.2     3.7        1.6
+1           ctl         364.3     211.2     463.9     164.2     3.7        1.6
+2           ctl         341.5     231.9     453.4     172.9     3.8        1.6
+3           ctl         364.3     211.2     463.9     164.2     3.8        1.6
 ==========  ==========  ========  ========  ========  ========  =========  =========
 
-The testbench's latency and throughput figures of the hand-off
-(hau/latency.rpt) are given in the following table. Latencies and the read
-return rate are in core cycles, and the port rates in link cycles per line.
+The testbench's latency and throughput figures of the hand-off of runs 026
+and 027 (hau/latency.rpt) are given in the following table. They equal those
+of release 1.0. Latencies and the read return rate are in core cycles, and
+the port rates in link cycles per line.
 
 ==============  =============  ======================  ========  =====  ========  ======
 Run             Scenario       Figure                  Measured  Least  Greatest  Worst

@@ -299,3 +299,13 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 7,890 (standard cells)
+   * - 028
+     - both
+     - f0c7fde and c2fc55d final databases
+     - timing reports on 1.0 and 1.1, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - TX spread traced to 23 partition hold cells a port
