@@ -16,3 +16,10 @@ proc repair_routed_hold {margin rules} {
     repair_routed_timing -skip_design -hold_margin $margin -hold_args {-hold_missed_only} \
         -extract_args [list -ext_model_file $rules]
 }
+
+# Setup and hold of an ECO on extracted wires, with no area recovery, so
+# that only ends which miss are repaired
+proc repair_routed_eco {setup_margin hold_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $rules]
+}
