@@ -218,20 +218,53 @@ diff -ru a/rtl/top/hau_slot_table.sv b/rtl/top/hau_slot_table.sv
    logic [255:0]      head;
    logic [255:0]      notice;
  
-@@ -341,6 +345,12 @@
+@@ -301,11 +305,12 @@
+   // except for a second commit of one slot, which the compare with the
+   // commit in the later stage drops, whether that one counts or not.
+   for (genvar c = 0; c < 2; c++) begin : g_commit
+-    logic [255:0] sent_vector;
+-    logic [15:0]  group_sent;
+-    logic [15:0]  group_ok;
+-    logic         accepted;
+-    logic         repeated;
++    logic [255:0]     sent_vector;
++    logic [15:0]      group_sent;
++    logic [15:0]      group_ok;
++    logic [15:0][4:0] group_context;
++    logic             accepted;
++    logic             repeated;
+ 
+     assign sent_vector = channel_odd[c] ? sent_on_port[2*c+1] : sent_on_port[2*c];
+     assign repeated    = accepted_valid[c] & (accepted_slot[c] == channel_slot[c]);
+@@ -322,6 +327,13 @@
+       end
+     end
+ 
++    // The slot's context is looked up the same way, for a page fault
++    for (genvar g = 0; g < 16; g++) begin : g_context
++      always_ff @(posedge clk) begin
++        group_context[g] <= line_context[16*g + channel_slot[c][3:0]];
++      end
++    end
++
+     always_ff @(posedge clk) begin
+       accepted_odd[c]    <= channel_odd[c];
+       accepted_slot[c]   <= channel_slot[c];
+@@ -341,6 +353,13 @@
      assign commit_fault[c]       = accepted & ~commit_not_fault[c];
      assign retry_accepted[2*c]   = accepted & (accepted_status[c] == STATUS_RETRY) & ~accepted_odd[c];
      assign retry_accepted[2*c+1] = accepted & (accepted_status[c] == STATUS_RETRY) & accepted_odd[c];
 +
 +    // A page fault parks its context at the edge that makes the slot
 +    // faulted, from the slot's own copy of the context. The copy is written
-+    // at allocation and read here only while the slot is sent.
++    // at allocation and read only while the slot is sent, so it holds over
++    // both stages.
 +    assign fault_valid[c]   = commit_fault[c];
-+    assign fault_context[c] = line_context[accepted_slot[c]];
++    assign fault_context[c] = group_context[accepted_slot[c][7:4]];
    end
  
    // ---------------------------------------------------------------------------
-@@ -360,6 +370,7 @@
+@@ -360,6 +379,7 @@
      logic [2:0] slot_state;
      logic [1:0] slot_port;
      logic       slot_write;
@@ -239,7 +272,7 @@ diff -ru a/rtl/top/hau_slot_table.sv b/rtl/top/hau_slot_table.sv
      logic       slot_head;
      logic       slot_notice;
  
-@@ -410,19 +421,21 @@
+@@ -410,19 +430,21 @@
        end
      end
  
