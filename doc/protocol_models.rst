@@ -147,15 +147,18 @@ link error. It leaves out the following.
 ------------
 
 Each rule firing is one cycle of clk_core. A cycle takes at most one outside
-event, and the pipeline's own units act in the same cycle. The units and
-tables of the model are given in the following table.
+event, and the pipeline's own units act in the same cycle. The model follows
+release 1.2, which parks a context at its page-fault commit (specification,
+section 5.7). The units and tables of the model are given in the following
+table.
 
 ====================  ============================================================================
 Unit or table         Model
 ====================  ============================================================================
 Free list             Per-slot state, lowest free slot first, a slot freed in a cycle is free
                       from the next
-Tag table             Context and read or write per slot
+Tag table             Context and read or write per slot. The context is also the slot's own
+                      copy, which the park reads without a port
 Link table            One 1RW RAM. A read returns its data in the next cycle. Delivery reads come
                       first, then the queued append, then an append of the cycle, then the
                       walker
@@ -167,24 +170,42 @@ Head and tail         Registers per context, changed in the cycle of allocation.
                       allocated to an empty chain becomes its head at once
 Banks                 One flag per slot for the rows of its line, marking stale data, data of
                       another line, or the line's own data
-Port chunk stream     One packet at a time. Its chunk, then the commit one cycle later. A chunk
+Port commit stream    One packet at a time. Its chunk, then the commit one cycle later. A chunk
                       is written only into a read line in the sent state. A packet with a bad CRC
-                      names a read line in flight, writes its chunk and is discarded
-Delivery              Picks any context whose head is done and that is not being walked, but
-                      none in the cycle after a take. A read line takes two beats and a write
-                      line one, and the slot is freed after the last beat. The next head comes
-                      from a link table read
-Park and resume       A fault parks the context. A resume marks it. The walk starts when none of
-                      its lines is queued and no line of it is being delivered
-Walker                Reads the chain from head to tail on idle link table cycles and requeues
-                      held and faulted lines. A line allocated in the cycle that unparks its
-                      context is queued
+                      names a read line in flight, writes its chunk and is discarded. A fault
+                      pair commits page faults for two lines of two contexts in one cycle, as
+                      the two commit channels can
+Park                  A page-fault commit makes the slot faulted, sets its notice flag, and
+                      parks the context and sets its refault flag at the same edge
+Delivery              While a notice flag is set, picks notices only. Otherwise picks any
+                      context whose head is done and that is not being walked. Picks nothing in
+                      the cycle after a take. A read line takes two beats and a write line one,
+                      and the slot is freed after the last beat. The next head comes from a link
+                      table read. A notice is taken behind a line in delivery
+Engine                Resumes the context in the cycle after it takes a notice. Holds the read
+                      return for any number of cycles while a notice's context has a resume
+                      pending or is being walked
+Resume                Counted only for a parked context. It sets the resume-pending flag and
+                      clears the refault flag, and a park in the same cycle sets the refault
+                      flag again
+Walker                Starts when a resume is pending, none of the context's lines is queued and
+                      no line of it is being delivered. Reads the chain from head to tail on
+                      idle link table cycles and requeues held and faulted lines. At the tail
+                      the context stays parked if its refault or resume-pending flag is set, if
+                      a resume is counted in that cycle, or if a fault parks it in that cycle.
+                      A line allocated in the cycle that unparks its context is queued
 ====================  ============================================================================
 
 The outside events are a line allocation, a line leaving its issue queue
-(made held if its context is parked and not being walked), a resume, and the
-header of a response (read done, write done, page fault, or a packet with a
-bad CRC).
+(made held if its context is parked and not being walked), and the header
+of a response (read done, write done, page fault, a fault pair, or a packet
+with a bad CRC). A line leaving its queue in the cycle of a park sees the
+park register as it stood before that edge.
+
+The model keeps a reference flag per context for the park point check. It
+is set by every fault park and cleared by a counted resume, as the
+specification states the refault rule, and is independent of the flag that
+the walker reads.
 
 3.2 Sizes
 ---------
@@ -197,7 +218,7 @@ Constant        Value  Note
 SLOTS           3      Slots, link table rows and bank rows
 CONTEXTS        2      Contexts
 CHUNKS          1      Chunk flags per read line, standing for all eight banks
-BAD_PACKETS     1      Responses with a bad CRC in one run
+BAD_PACKETS     0      Responses with a bad CRC in one run
 ==============  =====  =====================================================
 
 3.3 Checks
@@ -213,47 +234,84 @@ Link pointers     Every link table read, after the bypass, gives the next slot o
                   An unwritten RAM row is undefined, so using one is an error
 Order             The delivered line is the head of its chain
 No leak           Every live slot is in exactly one chain or in delivery. The head and tail
-                  registers match the chain
+                  registers match the chain. No slot is freed while its notice is outstanding
 Walker            The walker never stands on a slot outside the chain it walks
 Append queue      An append never finds the queue full after the cycle's link table write
 Data              A read line is delivered only with its own data in every chunk
 Commit            A commit is accepted only for a sent line
+Park point        Delivery takes a notice only while its context is parked, or after a walk
+                  has queued its line again (interface notes, section 2.3). A fault
+                  committed after the last counted resume of its context keeps the context
+                  parked
+Hold              Every held or faulted line's context is parked. A line leaves its issue
+                  queue unheld only when its context has no held or faulted line, or in its
+                  own walk
+No hang           A parked context has a notice outstanding, a resume in the cycle after its
+                  notice, a resume pending, or its walk under way
 Deadlock          No reachable state in which nothing changes
 ================  ============================================================================
+
+The no-hang property names what must come next for a parked context, and
+the deadlock check shows that each of these can go on. A walk that ends
+with its context still parked is covered again by the no-hang property in
+that state.
 
 3.4 What it leaves out
 ----------------------
 
 The model leaves out the retry queue and retry credits, the tag table read
 timing, the crossbar's chunk staging and the delivery's wait for it, the bank
-arbiter and read mux, engine back-pressure on the read return, and more than
-one port. At most one outside event happens in a cycle, so an allocation and
-a commit never fall in the same cycle. A read line takes two beats instead
-of four, and its eight chunks are one flag. A line leaves its issue queue in
-any order. With two chunk flags a line the model ran past five minutes.
+arbiter and read mux, engine back-pressure on data lines, and more than one
+port. At most one outside event happens in a cycle, so an allocation and a
+commit never fall in the same cycle. A read line takes two beats instead of
+four, and its eight chunks are one flag. A line leaves its issue queue in
+any order. The walk's settle, check pass and back-off are one wait for the
+context's queued lines and its delivery to drain, and its requeue pass is
+the walk. With two chunk flags a line the model ran past five minutes.
+
+The model holds no packet with a bad CRC. With one such packet and the fault
+notices the run did not finish in five minutes. The bad packet and its data
+check were run in the model of commit 4f8ef95 (section 4), and release 1.2
+does not change the chunk path. The engine resumes only at the earliest
+time, in the cycle after it takes a notice, and holds the read return only
+while a notice's context has a resume pending or is being walked. A resume
+that comes later, and a hold at other times, were not checked. The RTL's
+resume that waits behind an earlier resume of its context is the
+resume-pending flag, and one notice flag stands for every fault of its slot
+before the notice is taken. A form of the park point check that follows
+each notice from its park through a later resume to the end of that walk
+did not finish in five minutes, so the check is the reference flag and the
+test at the notice's take.
 
 Delivery is one busy register that holds a read line until its last beat
-and frees a write line at its take. The model has no fault notice on the
-read return and no stalled read return, so it leaves out delivery's two line
-registers and the order of a notice against a line that is taken but not
-started (section 5.5 of the specification). That order is checked by the
-testbench run notice_order and by an assertion in the delivery unit.
+and frees a write line at its take. A notice is taken at once into the
+engine and has no beats. The model has no stalled read return, so it leaves
+out delivery's two line registers and the order of a notice against a line
+that is taken but not started (section 5.5 of the specification). That
+order is checked by the testbench run notice_order and by an assertion in
+the delivery unit.
 
 4 Runs
 ======
 
-The command ``make -f model/model.mk model`` was run on the models of
-commit 4f8ef95, from a clean ``build/model`` on the 15-core build machine,
-shared with other jobs (load about 10), with four checker threads. It took
-204 s in all, generation and compilation included. The results are given
+The command ``make model`` was run on the working tree of release 1.2's
+models, with the Debian package rumur newly installed and ``MODEL_BUILD``
+at its default under an empty build folder, on the 15-core build machine
+beside a layout run of four threads, with four checker threads. It took
+144 s in all, generation and compilation included. The results are given
 in the following table.
 
 ==================  ==========  ===========  ======
 Model               States      Rules fired  Time
 ==================  ==========  ===========  ======
-line_protocol       10,368,843  46,813,881   76 s
-response_pipeline    4,989,707  18,511,684   113 s
+line_protocol       10,368,843  46,813,881   45 s
+response_pipeline    4,454,920  15,480,232   92 s
 ==================  ==========  ===========  ======
+
+The release 1.1 response pipeline model, with one packet with a bad CRC
+and the park at the commit without notices, was run the same way on commit
+4f8ef95 on the machine shared with other jobs. It found no error in
+4,989,707 states and 18,511,684 rules fired, in 113 s.
 
 Larger sizes of the line protocol model were run by hand, with the
 constants changed and the same four threads. They are given in the
@@ -282,7 +340,8 @@ M1, a fault during the resume walk
    the second fault finds the context unparked and has no effect, B and the
    next command wait behind A, and the pool stays full. Fix: a line that
    faults during the walk, or a resume marked during it, keeps the context
-   parked when the walk ends, and a marked resume starts a new walk. The
+   parked when the walk ends, and a marked resume starts a new walk.
+   Release 1.2 states the first half as the refault flag (M4). The
    first version of the line protocol model found this as a deadlock. With
    the fix removed, the final model reports it after 18,933 states through
    the order check, when B leaves the issue queue behind the faulted A.
@@ -310,6 +369,23 @@ M3, the tail delivered in the cycle of an allocation
    with the new slot. This rule was written into the model before its first
    run, and removing it fails after 2,434 states (section 7).
 
+M4, a fault in the cycle of the counted resume
+   Context 0 holds read lines A in slot 0 and B in slot 2, and context 1
+   holds a line in slot 1. A is sent in cycle 4 and its page fault commits
+   in cycle 6, which parks context 0. B leaves its issue queue unheld in
+   cycle 6, before that edge. Delivery takes A's notice in cycle 7. In
+   cycle 8 the engine's resume for A is counted and B's page fault commits.
+   The engine holds B's notice while the walk runs. The walk starts in
+   cycle 9, queues A again in cycle 10, and reaches B, the tail, in cycle
+   11, where it queues B again and ends. Delivery takes B's notice in the
+   same cycle. With release 1.1's flag, set only by a fault during the walk
+   and cleared at its end, context 0 is unparked in cycle 11 although B's
+   fault came after the last counted resume, and B is sent again before the
+   engine has handled its notice. Fix: the refault flag of the
+   specification, section 5.4, set by every park and cleared by a counted
+   resume, with the park winning in one cycle. The model with release 1.1's
+   flag fails after 14,176 states on the park point check.
+
 The order check first failed on a retried line. Context 0 is being walked,
 and an older line is held and not yet reached by the walker, when a younger
 line that was sent before the fault is answered retry and is sent again from
@@ -333,6 +409,7 @@ Younger line sent before the faulted line after a resume       C6
 Fault during the resume walk                                   M1
 Allocation in the cycle that ends the walk                     M2
 Tail delivered in the cycle of an allocation                   M3
+Fault in the cycle of the counted resume                       M4
 =============================================================  ========================
 
 6 Decisions
@@ -343,6 +420,17 @@ not say. Each is a rule of the models.
 
 - A delivery that takes the tail line in the cycle of an allocation to the
   same context reads the next head through the bypass (M3).
+- A page-fault commit and a counted resume of one context in one cycle
+  leave the refault flag set (M4).
+- A resume counted in the cycle in which the walk ends keeps the context
+  parked, as the walker of release 1.1 does. Without it the resume-pending
+  flag would stay set on an unparked context.
+- A line that is allocated or leaves its issue queue in the cycle of a park
+  sees the park register as it stood before that edge. The interface notes,
+  section 2.3, count their bounds from the edge.
+- A notice is taken behind a line in delivery, and while any notice flag is
+  set, delivery takes no data line. The notice therefore finds its slot
+  live, and its context from the slot.
 - The append queue has one entry, and an append is written at once when
   the link table port is free. The model takes the hold-off of the
   specification, section 8, and a delivery pick that offers nothing in the
@@ -378,7 +466,8 @@ lost_ack_and_nak covers it, and fails on the port without it.
 
 Each model was run with deliberate faults, one at a time, in copies outside
 the repository, to see that its checks fail. The faults of the response
-pipeline model were run on the model of commit 4f8ef95. The faults, Rumur's
+pipeline model in the table were run on the model of commit 4f8ef95, except
+the last row, which was run on release 1.2's model. The faults, Rumur's
 reports and the states searched up to the report are given in the
 following table.
 
@@ -410,6 +499,8 @@ response_pipeline   Line allocated while unparking is made held             dead
 response_pipeline   Context unparked at the end of every walk               deadlock                                           71,830
 response_pipeline   Delivery takes a line in the cycle after a take         Assertion failed: append queue overrun             47,953
 response_pipeline   No allocation hold-off (SLOTS 4)                        Assertion failed: append queue overrun             251,417
+response_pipeline   Release 1.1's refault flag with the park at the         invariant "a fault after the last counted resume   14,176
+                    commit                                                  keeps its context parked" failed
 ==================  ======================================================  =================================================  ==========
 
 The traces behind the seeded faults are the cases of section 5. Without the
@@ -423,3 +514,11 @@ hold-off, the model at three slots finds no error (4,989,899 states,
 beside two delivery reads. At four slots it fails. An append is queued
 behind a delivery read, the next allocation is queued in the cycle that
 writes it, and the allocation after that meets a second delivery read.
+
+Two more faults were run on release 1.2's model and were not found. With
+the refault flag cleared at the walk's start instead of at the counted
+resume, the model found no error in 5,298,740 states (143 s), and without
+the resume counted in the walk's last cycle it found no error in 10,100,840
+states (273 s). Both were run before the park point check had its
+reference flag. A seeded park at the notice's take, as in release
+1.1, was not run.

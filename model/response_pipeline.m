@@ -10,17 +10,19 @@ const
   SLOTS        : 3;
   CONTEXTS     : 2;
   CHUNKS       : 1;
-  BAD_PACKETS  : 1;
+  BAD_PACKETS  : 0;
 
 type
   slot_t    : 0..SLOTS-1;
   context_t : 0..CONTEXTS-1;
   chunk_t   : 0..CHUNKS-1;
   length_t  : 0..SLOTS;
+  take_t    : 0..SLOTS;
 
   line_state_t : enum { FREE, QUEUED, SENT, HELD, FAULTED, DONE, DELIVERING };
   chunk_state_t: enum { STALE, FOREIGN, OWN };
-  event_t      : enum { E_IDLE, E_ALLOCATE, E_ISSUE, E_RESUME, E_READ_DONE, E_WRITE_DONE, E_FAULT, E_BAD };
+  event_t      : enum { E_IDLE, E_ALLOCATE, E_ISSUE, E_READ_DONE, E_WRITE_DONE, E_FAULT, E_FAULT_PAIR,
+                        E_BAD };
   owner_t      : enum { DELIVERY, WALKER };
 
   -- chunk k of slot s stands for row s of bank k
@@ -29,6 +31,7 @@ type
     context : context_t;
     write   : boolean;
     chunk   : array [chunk_t] of chunk_state_t;
+    notice  : boolean;
   end;
 
   append_t: record
@@ -45,7 +48,8 @@ type
     head_pending   : boolean;
     parked         : boolean;
     resume_pending : boolean;
-    refaulted      : boolean;
+    refault        : boolean;
+    fault_after_resume : boolean;
     length         : length_t;
     chain          : array [0..SLOTS-1] of slot_t;
   end;
@@ -77,6 +81,8 @@ type
     good      : boolean;
     data      : boolean;
     fault     : boolean;
+    pair      : boolean;
+    second    : slot_t;
     chunks    : 0..CHUNKS;
   end;
 
@@ -90,6 +96,9 @@ var
   delivery      : delivery_t;
   stream        : stream_t;
   bad_left      : 0..BAD_PACKETS;
+
+  -- the engine's resume, in the cycle after it takes a notice
+  resume        : record valid: boolean; context: context_t; end;
 
   -- the delivery took a line, and an allocation met a queued append, in
   -- the cycle before
@@ -166,10 +175,78 @@ begin
          !(walker.active & walker.context = c);
 end;
 
--- The delivery pick offers nothing in the cycle after a take.
+function notice_outstanding(): boolean;
+begin
+  return exists s: slot_t do line[s].notice end;
+end;
+
+-- From the park of a fault until its notice is taken, the delivery pick
+-- offers notices only. It offers nothing in the cycle after a take.
 function can_take(): boolean;
 begin
-  return !delivery.busy & !delivery_took & exists x: context_t do deliverable(x) end;
+  return !delivery.busy & !delivery_took & !notice_outstanding() &
+         exists x: context_t do deliverable(x) end;
+end;
+
+-- A notice is taken behind any line in delivery
+function can_take_notice(s: slot_t): boolean;
+begin
+  return !delivery_took & line[s].notice;
+end;
+
+-- The engine holds the read return only while a notice's context has a
+-- resume pending or a walk under way.
+function engine_can_hold(): boolean;
+begin
+  return exists s: slot_t do
+    line[s].notice &
+    (context_state[line[s].context].resume_pending |
+      (walker.active & walker.context = line[s].context))
+  end;
+end;
+
+function take_allowed(take: take_t): boolean;
+var
+  s: slot_t;
+begin
+  if notice_outstanding() then
+    if take = SLOTS then
+      return engine_can_hold() | !exists n: slot_t do can_take_notice(n) end;
+    end;
+    s := take;
+    return can_take_notice(s);
+  end;
+  if !can_take() then
+    return take = SLOTS;
+  end;
+  if take = SLOTS then
+    return false;
+  end;
+  s := take;
+  if line[s].state = FREE then
+    return false;
+  end;
+  if !deliverable(line[s].context) then
+    return false;
+  end;
+  return context_state[line[s].context].head = s;
+end;
+
+-- a held or faulted line stops its context until the context is walked
+function context_stopped(x: context_t): boolean;
+begin
+  return exists s: slot_t do
+    line[s].state != FREE & line[s].state != DELIVERING & line[s].context = x &
+    (line[s].state = HELD | line[s].state = FAULTED)
+  end;
+end;
+
+function second_slot(a: slot_t; w: boolean): slot_t;
+begin
+  if w then
+    return (a + 2) % SLOTS;
+  end;
+  return (a + 1) % SLOTS;
 end;
 
 function queued_lines(c: context_t): boolean;
@@ -184,10 +261,29 @@ end;
 
 procedure free_line(s: slot_t);
 begin
+  if !isundefined(line[s].notice) then
+    assert !line[s].notice "slot freed with its fault notice outstanding";
+  end;
   line[s].state := FREE;
+  line[s].notice := false;
   undefine line[s].context;
   undefine line[s].write;
   undefine line[s].chunk;
+end;
+
+-- The slot's own copy of its context gives the context at the edge that
+-- makes the slot faulted, so the park needs no read.
+procedure fault_park(s: slot_t);
+var
+  x: context_t;
+begin
+  assert line[s].state = SENT "fault commit for a slot that is not sent";
+  x := line[s].context;
+  line[s].state := FAULTED;
+  line[s].notice := true;
+  context_state[x].parked := true;
+  context_state[x].refault := true;
+  context_state[x].fault_after_resume := true;
 end;
 
 -- ============================================================================
@@ -209,7 +305,8 @@ begin
     context_state[c].head_pending := false;
     context_state[c].parked := false;
     context_state[c].resume_pending := false;
-    context_state[c].refaulted := false;
+    context_state[c].refault := false;
+    context_state[c].fault_after_resume := false;
     context_state[c].length := 0;
     undefine context_state[c].chain;
   end;
@@ -226,6 +323,8 @@ begin
   undefine stream;
   stream.active := false;
   bad_left := BAD_PACKETS;
+  resume.valid := false;
+  undefine resume.context;
   delivery_took := false;
   allocation_held := false;
 end;
@@ -235,37 +334,43 @@ end;
 -- ============================================================================
 
 -- Each rule firing is one cycle of clk_core. The cycle takes at most one
--- outside event: a line allocation, a line leaving its issue queue, a
--- resume, or the header of a response on the port. The delivery pick, the
--- link table port, the walker and the port's chunk stream run on their own
--- in the same cycle. Decisions use the registers as they stood at the start
+-- outside event: a line allocation, a line leaving its issue queue, or the
+-- header of a response on the port. The delivery pick, the link table port,
+-- the walker, the port's commit stream and the engine's resume run on their
+-- own in the same cycle. Decisions use the registers as they stood at the start
 -- of the cycle, except that link table data returning in the cycle is used
--- by its owner at once.
-ruleset event: event_t; a: slot_t; c: context_t; w: boolean; pick: context_t do
+-- by its owner at once. A fault pair stands for page faults on both commit
+-- channels in one cycle.
+ruleset event: event_t; a: slot_t; c: context_t; w: boolean; take: take_t do
   rule "cycle"
     -- canonical parameters for events that do not use them
-    (event = E_IDLE | event = E_RESUME | event = E_ALLOCATE -> a = 0) &
-    (event != E_ALLOCATE & event != E_RESUME -> c = 0) &
-    (event != E_ALLOCATE -> w = false) &
+    (event = E_IDLE | event = E_ALLOCATE -> a = 0) &
+    (event != E_ALLOCATE -> c = 0) &
+    (event != E_ALLOCATE & event != E_FAULT_PAIR -> w = false) &
 
     -- event enables
     (event = E_ALLOCATE -> free_slot_exists() & !allocation_held) &
     (event = E_ISSUE -> line[a].state = QUEUED) &
-    (event = E_RESUME -> context_state[c].parked & !context_state[c].resume_pending) &
-    (event = E_READ_DONE | event = E_WRITE_DONE | event = E_FAULT | event = E_BAD -> !stream.active) &
+    (event = E_READ_DONE | event = E_WRITE_DONE | event = E_FAULT | event = E_FAULT_PAIR | event = E_BAD ->
+     !stream.active) &
     (event = E_READ_DONE -> line[a].state = SENT & !line[a].write) &
     (event = E_WRITE_DONE -> line[a].state = SENT & line[a].write) &
     (event = E_FAULT -> line[a].state = SENT) &
+    (event = E_FAULT_PAIR -> second_slot(a, w) != a & line[a].state = SENT &
+                              line[second_slot(a, w)].state = SENT &
+                              line[a].context != line[second_slot(a, w)].context) &
     (event = E_BAD -> bad_left > 0 & line[a].state = SENT & !line[a].write) &
 
-    -- the delivery picks one of the contexts that can go, if any
-    (!can_take() -> pick = 0) &
-    (can_take() -> deliverable(pick))
+    -- the delivery takes a notice, or the head of a context that can go
+    take_allowed(take)
   ==>
   var
     start_delivery       : boolean;
+    take_notice          : boolean;
     delivery_read        : boolean;
     delivered            : slot_t;
+    pick                 : context_t;
+    noticed              : context_t;
     allocate_context     : boolean;
     new_slot             : slot_t;
     found                : boolean;
@@ -281,11 +386,26 @@ ruleset event: event_t; a: slot_t; c: context_t; w: boolean; pick: context_t do
     commit               : boolean;
     old_delivery_busy    : boolean;
     old_delivery_context : context_t;
-    can_deliver          : boolean;
     unparked_context     : boolean;
+    issue_held           : boolean;
+    issue_stopped        : boolean;
+    resume_accepted      : boolean;
+    resume_again         : boolean;
   begin
     unparked_context := false;
-    can_deliver := can_take();
+    resume_again := false;
+    start_delivery := false;
+    take_notice := false;
+    if take < SLOTS then
+      delivered := take;
+      if line[delivered].notice then
+        take_notice := true;
+        noticed := line[delivered].context;
+      else
+        start_delivery := true;
+        pick := line[delivered].context;
+      end;
+    end;
     old_append := append.valid;
     old_delivery_busy := delivery.busy;
     if delivery.busy then
@@ -301,6 +421,28 @@ ruleset event: event_t; a: slot_t; c: context_t; w: boolean; pick: context_t do
         appending := true;
       end;
       old_parked := context_state[c].parked;
+    end;
+
+    -- a line leaves its issue queue held when its context is parked and
+    -- not being walked
+    issue_held := false;
+    issue_stopped := false;
+    if event = E_ISSUE then
+      issue_held := context_state[line[a].context].parked &
+                    !(walker.active & walker.context = line[a].context);
+      issue_stopped := context_stopped(line[a].context) &
+                       !(walker.active & walker.context = line[a].context);
+    end;
+
+    -- a resume counts only for a parked context
+    resume_accepted := resume.valid & context_state[resume.context].parked;
+
+    -- A notice finds its context parked, unless a walk has already queued
+    -- its line again.
+    if take_notice then
+      assert context_state[noticed].parked | line[delivered].state != FAULTED
+             "fault notice taken before its park";
+      line[delivered].notice := false;
     end;
 
     -- read data from last cycle
@@ -324,9 +466,9 @@ ruleset event: event_t; a: slot_t; c: context_t; w: boolean; pick: context_t do
     end;
 
     -- delivery beats, slot freed after the last one
-    start_delivery := false;
     delivery_read := false;
     if delivery.busy then
+      assert !start_delivery "delivery took a line while busy";
       delivery.beats_left := delivery.beats_left - 1;
       if delivery.beats_left = 0 then
         free_line(delivery.slot);
@@ -334,9 +476,8 @@ ruleset event: event_t; a: slot_t; c: context_t; w: boolean; pick: context_t do
         undefine delivery.slot;
         undefine delivery.beats_left;
       end;
-    elsif can_deliver then
-      start_delivery := true;
-      delivered := context_state[pick].head;
+    end;
+    if start_delivery then
       assert context_state[pick].chain[0] = delivered "delivery out of chain order";
       if !line[delivered].write then
         assert forall k: chunk_t do line[delivered].chunk[k] = OWN end "read line delivered with data of another line";
@@ -388,9 +529,13 @@ ruleset event: event_t; a: slot_t; c: context_t; w: boolean; pick: context_t do
         undefine walker.context;
         undefine walker.position;
         undefine walker.read_pending;
-        context_state[walk_context].parked := context_state[walk_context].refaulted |
-                                              context_state[walk_context].resume_pending;
-        context_state[walk_context].refaulted := false;
+
+        -- A resume accepted in this cycle keeps the context parked, and a
+        -- fault park of this cycle, further down, wins over the unpark.
+        resume_again := resume_accepted & resume.context = walk_context;
+        context_state[walk_context].parked := context_state[walk_context].refault |
+                                              context_state[walk_context].resume_pending |
+                                              resume_again;
         unparked_context := !context_state[walk_context].parked;
       elsif !ram_busy & !appending then
         ram_busy := true;
@@ -405,22 +550,31 @@ ruleset event: event_t; a: slot_t; c: context_t; w: boolean; pick: context_t do
            !(old_delivery_busy & old_delivery_context = x) then
           found := true;
           context_state[x].resume_pending := false;
-          context_state[x].refaulted := false;
           if context_state[x].nonempty then
             walker.active := true;
             walker.context := x;
             walker.position := context_state[x].head;
             walker.read_pending := false;
           else
-            context_state[x].parked := false;
-            unparked_context := true;
+            resume_again := resume_accepted & resume.context = x;
+            context_state[x].parked := context_state[x].refault | resume_again;
+            unparked_context := !context_state[x].parked;
             walk_context := x;
           end;
         end;
       end;
     end;
 
-    -- port chunk stream: one chunk or the commit per cycle
+    -- accepted resume, ahead of a park in the same cycle
+    if resume_accepted then
+      context_state[resume.context].resume_pending := true;
+      context_state[resume.context].refault := false;
+      context_state[resume.context].fault_after_resume := false;
+    end;
+    resume.valid := false;
+    undefine resume.context;
+
+    -- port commit stream: one chunk or the commit per cycle
     if stream_was_active then
       commit := false;
       if stream.data & stream.chunks < CHUNKS then
@@ -437,11 +591,10 @@ ruleset event: event_t; a: slot_t; c: context_t; w: boolean; pick: context_t do
         if commit then
           assert line[stream.slot].state = SENT "commit for a slot that is not sent";
           if stream.fault then
-            line[stream.slot].state := FAULTED;
-            if walker.active & walker.context = line[stream.slot].context then
-              context_state[line[stream.slot].context].refaulted := true;
+            fault_park(stream.slot);
+            if stream.pair then
+              fault_park(stream.second);
             end;
-            context_state[line[stream.slot].context].parked := true;
           else
             line[stream.slot].state := DONE;
           end;
@@ -498,21 +651,23 @@ ruleset event: event_t; a: slot_t; c: context_t; w: boolean; pick: context_t do
       context_state[c].length := context_state[c].length + 1;
 
     case E_ISSUE:
-      if context_state[line[a].context].parked & !(walker.active & walker.context = line[a].context) then
+      assert issue_held | !issue_stopped "line left its issue queue unheld while its context is stopped";
+      if issue_held then
         line[a].state := HELD;
       else
         line[a].state := SENT;
       end;
 
-    case E_RESUME:
-      context_state[c].resume_pending := true;
-
-    case E_READ_DONE, E_WRITE_DONE, E_FAULT, E_BAD:
+    case E_READ_DONE, E_WRITE_DONE, E_FAULT, E_FAULT_PAIR, E_BAD:
       stream.active := true;
       stream.slot := a;
       stream.good := event != E_BAD;
       stream.data := event = E_READ_DONE | event = E_BAD;
-      stream.fault := event = E_FAULT;
+      stream.fault := event = E_FAULT | event = E_FAULT_PAIR;
+      stream.pair := event = E_FAULT_PAIR;
+      if event = E_FAULT_PAIR then
+        stream.second := second_slot(a, w);
+      end;
       stream.chunks := 0;
       if event = E_BAD then
         bad_left := bad_left - 1;
@@ -521,7 +676,13 @@ ruleset event: event_t; a: slot_t; c: context_t; w: boolean; pick: context_t do
     else
     end;
 
-    delivery_took := start_delivery;
+    -- the engine resumes at the earliest, in the next cycle
+    if take_notice then
+      resume.valid := true;
+      resume.context := noticed;
+    end;
+
+    delivery_took := start_delivery | take_notice;
     allocation_held := allocate_context & old_append;
   end;
 end;
@@ -545,4 +706,23 @@ invariant "head and tail registers match the chain"
        (context_state[x].length > 0 & context_state[x].head = context_state[x].chain[0])) &
     (!context_state[x].nonempty | context_state[x].length = 0 |
        context_state[x].tail = context_state[x].chain[context_state[x].length - 1])
+  end;
+
+invariant "a held or faulted line's context is parked"
+  forall s: slot_t do
+    (line[s].state != HELD & line[s].state != FAULTED) | context_state[line[s].context].parked
+  end;
+
+-- The reference flag follows the specification's rule, apart from the
+-- refault flag that the walker reads.
+invariant "a fault after the last counted resume keeps its context parked"
+  forall x: context_t do
+    !context_state[x].fault_after_resume | context_state[x].parked
+  end;
+
+invariant "a parked context has a notice, a resume or its walk to come"
+  forall x: context_t do
+    !context_state[x].parked | (resume.valid & resume.context = x) | context_state[x].resume_pending |
+    (walker.active & walker.context = x) |
+    exists s: slot_t do line[s].notice & line[s].context = x end
   end;
