@@ -177,8 +177,8 @@ shift mode. Full scan uses SDFH flops, and clock gates are ``hau_clock_gate``
 around ICGx1 with their test enable on scan_en.
 
 Each scan chain stays within one functional clock domain and holds at most
-700 flops, and from release 1.2 the top's own chains hold at most 745. The
-ECO of release 1.2 adds 1,314 flops at the top and may add no scan port, so
+700 flops, and from release 1.2 the top's own chains hold at most 759. The
+ECO of release 1.2 adds 1,474 flops at the top and may add no scan port, so
 they join the twelve existing chains evenly. The chains are given in the
 following table.
 
@@ -484,9 +484,9 @@ figures are given in the following table.
 =========================  ==============================  ==========================================
 Figure                     Context copy in each slot       Park-pending flag in each slot
 =========================  ==============================  ==========================================
-Registers added            1,314, and 2 removed            about 290
-Cells added                5,821 (synthesized)             about 1,700 (estimate from its parts)
-Area added, um2            812.1 (synthesized)             about 260 (estimate)
+Registers added            1,474, and 2 removed            about 290
+Cells added                6,835 (synthesized)             about 1,700 (estimate from its parts)
+Area added, um2            925.3 (synthesized)             about 260 (estimate)
 Park bound                 4 cycles after the commit       none, up to 256 park reads queue
 Tag table read port        unchanged                       a third requester, ahead of the issue stage
 Layout reach               slot table, park and counter    tag macros' inputs, delivery, issue stage
@@ -494,10 +494,14 @@ Layout reach               slot table, park and counter    tag macros' inputs, d
 
 The copy was chosen. Its bound is fixed and exact, it adds no arbiter, and
 neither delivery nor the issue stage waits for it. Its registers are
-written only at allocation, behind each slot's existing clock gate, and the
-two 256-to-1 multiplexers read them in the commit's second stage. It costs
-15% more synthesized cells at the top than release 1.1 (37,608 cells), and
-the core's utilization by synthesized cells goes from 51.0% to 52.0%. The
+written only at allocation, behind each slot's existing clock gate. Each
+commit channel reads them over its two stages, as it checks the slot's
+state: by the slot's low bits in every group of sixteen in the first stage,
+into 80 flops, and by the group in the second. A single 256-to-1 read in
+the second stage missed the clock by 721 ps once placed around the slot
+table (run 029). It costs 18% more synthesized cells at the top than
+release 1.1 (44,443 against 37,608), and the core's utilization by
+synthesized cells goes from 51.0% to 52.1%. The
 flag design was not synthesized. Its figures add the delivery unit's slot
 pick (1,263 cells), 256 flags and the read port's arbitration. It changes
 the tag macros' address and enable inputs, which hold the top's SRAM paths.
