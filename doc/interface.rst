@@ -117,7 +117,17 @@ FAULTS has counted the answer                                   5
 No line of the context newly presented on a partition's lreq    5
 ==============================================================  ==========
 
-The last row holds until a resume of the context is accepted.
+The last row holds until a resume of the context is accepted. At the
+block's pins, the commit of a page fault on a read line follows the last
+beat of its response at the port's RX pins by at most 12 cycles, where the
+port's commit channel holds no other commit back and the port is not
+replaying. Such a context is
+therefore parked from cycle 16 after that beat, HAU_PARKED shows it from
+then and FAULTS has counted it from cycle 17. A command of the context
+accepted from cycle 16 on is held, and none of its lines is sent on a TX
+port before a resume of the context is accepted. Each commit that the port
+holds back ahead of it adds 2 cycles, and a write line's commit also waits
+for its pull (specification, section 6.2).
 
 The fault notice is taken into the read return only after the park, so the
 engine never sees a notice of a context that the answer has not yet parked.

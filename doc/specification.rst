@@ -438,11 +438,13 @@ Each context has a refault flag, set by every park of the context and
 cleared when a resume of the context is accepted. When the walker has passed
 the tail, the context is unparked, unless its refault flag or its
 resume-pending flag is set, or a page fault parks it in that cycle. It then
-stays parked, and a pending resume starts another walk. A line allocated in
-the cycle in which the context is unparked, or later, is queued as usual. While a context is being walked,
-none of its lines is delivered or freed. A walk starts only when no line of
-the context is on the read return, because a line's slot is freed after its
-last beat. The walker serves one context at a time.
+stays parked, and a pending resume starts another walk. Lines that this
+walk queued and that have not yet left their queue then leave it held, and
+are sent only after the next resume. A line allocated in the cycle in which
+the context is unparked, or later, is queued as usual. While a context is
+being walked, none of its lines is delivered or freed. A walk starts only
+when no line of the context is on the read return, because a line's slot is
+freed after its last beat. The walker serves one context at a time.
 
 5.5 Delivery
 ------------
