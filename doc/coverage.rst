@@ -438,3 +438,29 @@ takes the pick. The second entry is always empty at that moment, so the
 load changes nothing that the ports can see. This was found by reading the RTL; no proof
 or probe was run on it, and the locked testbench cannot be given a scenario
 for it in release 1.1.
+
+9 Survivors of release 1.2
+==========================
+
+The sign-off command's lock, design, bench, coverage and mutant checks of
+the ECO's configuration, hau_eco, were run alone on the patched copy that
+``make eco_copy`` writes, at commit 8ca4ff7 with its working tree, and not
+as a numbered run. All pass. The bench covers 99.48% of the lines and
+99.35% of the branches. The mutant check catches 28 of 30 mutants over all
+modules and 18 of 20 in control logic. The survivors are given in the
+following table. Each lies at a place of section 8, and none lies in the
+code that the RTL patch changes.
+
+======  ========  =============================================  ====================
+Mutant  Group     Place                                          At 1.1
+======  ========  =============================================  ====================
+7       all       hau_reset_bridge.sv line 54 in the RX bridge   7
+14      all       hau_line_alloc.sv line 107, the second         14
+                  prefetch's enable
+96      control   hau_tx_link.sv line 930 in port 1, the stale   96
+                  flag of a full line
+98      control   hau_resp_xbar.sv line 250, the round-robin     98
+                  pointer of a bank
+======  ========  =============================================  ====================
+
+The reasons of sections 6 to 8 hold for all four.
