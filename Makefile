@@ -52,6 +52,13 @@ SRAM_LIBS           := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakera
 BLACKBOXES_hau      := hau_port
 MACRO_LIBS_hau      := $(SRAM_LIBS) $(PARTITION_VIEWS)/hau_port_slow.lib
 
+# The top's build folder, bench description and sign-off name, for the
+# checks of a finished top: release 1.1's by default, release 1.2's ECO
+# where the sign-off and hand-off targets name it
+TOP_BUILD     ?= build/hau
+TOP_JSON      ?= designs/hau.json
+SIGNOFF_NAME  ?= $(DESIGN)
+
 export DESIGN
 export BUILD_DIR
 export RTL_FILES          := $(RTL_$(DESIGN))
@@ -264,25 +271,26 @@ check_place: $(BUILD_DIR)/4_place.odb $(STAGES)/check_place.tcl
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci_parallel ci_function_hau_port ci_function_hau ci_layout ci_flow ci_early
+.PHONY: ci ci_parallel ci_function_hau_port ci_function_hau ci_function_hau_eco ci_layout ci_flow ci_early
 
 SIGNOFF_JOBS  ?= 8
 
-# The two levels' function checks, the partition's layout checks and the
-# bench with assertions are independent, so they run side by side: 5 jobs
-# for each sign-off run beside the flow's 4 threads.
-CI_JOBS       ?= 5
+# The function checks of both levels and of the top after its ECO, the
+# partition's layout checks and the bench with assertions are independent,
+# so they run side by side: 4 jobs for each sign-off run beside the flow's
+# 4 threads.
+CI_JOBS       ?= 4
 
 # Each part runs with its log apart and leaves a mark when it passes, so
 # that the end of the output names the parts that failed and shows their
 # last lines
-CI_PARTS := ci_function_hau_port ci_function_hau ci_layout bench_assert
+CI_PARTS := ci_function_hau_port ci_function_hau ci_function_hau_eco ci_layout bench_assert
 CI_MARKS := build/ci_parts
 
 ci:
 	rm -rf $(CI_MARKS)
 	mkdir -p $(CI_MARKS)
-	$(MAKE) -j4 ci_parallel
+	$(MAKE) -j5 ci_parallel
 	@failed=""; for part in $(CI_PARTS); do test -f $(CI_MARKS)/$$part.passed || failed="$$failed $$part"; done; \
 	  for part in $$failed; do echo "---- last lines of $$part"; tail -n 40 $(CI_MARKS)/$$part.log; done; \
 	  if [ -n "$$failed" ]; then echo "CI FAIL, parts that failed:$$failed"; exit 1; fi; echo "CI PASS"
@@ -297,6 +305,12 @@ ci_function_hau_port:
 
 ci_function_hau:
 	signoff run signoff/hau.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_hau_function
+
+# The patched copy is made from the checkout first, since the ECO's design
+# and bench name its files
+ci_function_hau_eco:
+	$(MAKE) eco_copy
+	signoff run signoff/hau_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_hau_eco_function
 
 ci_layout:
 	$(MAKE) ci_flow
@@ -409,17 +423,17 @@ scan_sim_bad: $(SIM_CELLS) scripts/scan_chains.tcl tests/scan_sim/scan_shift_tb.
 
 # Four-state reset
 
-RESET_DIR     := build/reset_sim
-RESET_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/hau.json'))['files']))")
+RESET_DIR     ?= build/reset_sim
+RESET_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_JSON)'))['files']))")
 
-$(RESET_DIR)/files.f: designs/hau.json $(SIM_CELLS)
+$(RESET_DIR)/files.f: $(TOP_JSON) $(SIM_CELLS)
 	mkdir -p $(@D)
 	printf '%s\n' $(RESET_FILES) $(SRAM_MODELS) $(SIM_CELLS) tests/reset_x/hau_reset_tb.sv > $@
 
 reset_sim: $(RESET_DIR)/files.f tests/reset_x/hau_reset_tb.sv
-	mkdir -p build/hau/reports
+	mkdir -p $(TOP_BUILD)/reports
 	$(call sim_run,$(RESET_DIR)/files.f,tests/reset_x,hau_reset_tb) > $(RESET_DIR)/sim.log 2>&1; status=$$?; \
-	sed -n '/^reset check/,$$p' $(RESET_DIR)/sim.log | tee build/hau/reports/reset_sim.rpt; \
+	sed -n '/^reset check/,$$p' $(RESET_DIR)/sim.log | tee $(TOP_BUILD)/reports/reset_sim.rpt; \
 	test $$status -eq 0 && grep -q '^RESET X PASS' $(RESET_DIR)/sim.log
 
 # The sign-off bench runs without assertions. This build turns them on and
@@ -427,11 +441,12 @@ reset_sim: $(RESET_DIR)/files.f tests/reset_x/hau_reset_tb.sv
 # append queue, the crossbar's staging and delivery's notice order are
 # checked in each. BENCH_RTL replaces the RTL list, for a copy under test.
 BENCH_DIR     ?= build/bench_assert
-BENCH_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/hau.json'))['bench']['files']))")
-BENCH_RUNS     = $(shell python3 -c "import json; print(' '.join(p[1:] for p in json.load(open('designs/hau.json'))['bench']['plusargs']))")
-BENCH_RTL     ?= $(RESET_FILES)
+BENCH_JSON    ?= designs/hau.json
+BENCH_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['bench']['files']))")
+BENCH_RUNS     = $(shell python3 -c "import json; print(' '.join(p[1:] for p in json.load(open('$(BENCH_JSON)'))['bench']['plusargs']))")
+BENCH_RTL     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_JSON)'))['files']))")
 
-$(BENCH_DIR)/obj/bench: designs/hau.json $(SIM_CELLS) $(BENCH_RTL) $(SRAM_MODELS) $(BENCH_FILES)
+$(BENCH_DIR)/obj/bench: $(BENCH_JSON) $(SIM_CELLS) $(BENCH_RTL) $(SRAM_MODELS) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(BENCH_RTL) $(SRAM_MODELS) $(SIM_CELLS) $(BENCH_FILES) > $(BENCH_DIR)/files.f
 	verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -507,8 +522,8 @@ utilization_bad: scripts/utilization.tcl $(wildcard $(UTIL_CASE)/*)
 CLOCK_DB                ?= $(BUILD_DIR)/5_cts.odb
 CLOCK_DEF               ?=
 CLOCK_SPEF              ?=
-FINAL_NETLIST           ?= build/hau/final.v
-FINAL_SPEF              ?= build/hau/final.spef
+FINAL_NETLIST           ?= $(TOP_BUILD)/final.v
+FINAL_SPEF              ?= $(TOP_BUILD)/final.spef
 PARTITION_FINAL_NETLIST ?= build/hau_port/final.v
 PARTITION_SPEF          ?= build/hau_port/final.spef
 PARTITION_INSTANCES     := u_port0 u_port1 u_port2 u_port3
@@ -552,13 +567,13 @@ clock_report_bad: scripts/clock_report.tcl scripts/timing_load.tcl build/hau_por
 	grep -q '^FAIL  clk_core_skew:' $(CLOCK_BAD_DIR)/clock.log
 
 flat_timing: scripts/flat_timing.tcl scripts/timing_load.tcl
-	mkdir -p build/hau/reports
+	mkdir -p $(TOP_BUILD)/reports
 	status=0; \
 	for corner in slow fast; do \
 	  TIMING_CORNER=$$corner TIMING_SETTINGS=flow/hau/settings.tcl TIMING_SDC=constraints/hau_func.sdc \
-	    $(TIMING_INPUT_hau) $(PNR) scripts/flat_timing.tcl > build/hau/reports/flat_$$corner.log 2>&1 || status=1; \
-	  grep -Ev $(TIMING_NOISE) build/hau/reports/flat_$$corner.log > build/hau/reports/flat_$$corner.rpt; \
-	  sed -n '/^clock  /,/^$$/p;/^FLAT TIMING\|^FAIL/p' build/hau/reports/flat_$$corner.rpt; \
+	    $(TIMING_INPUT_hau) $(PNR) scripts/flat_timing.tcl > $(TOP_BUILD)/reports/flat_$$corner.log 2>&1 || status=1; \
+	  grep -Ev $(TIMING_NOISE) $(TOP_BUILD)/reports/flat_$$corner.log > $(TOP_BUILD)/reports/flat_$$corner.rpt; \
+	  sed -n '/^clock  /,/^$$/p;/^FLAT TIMING\|^FAIL/p' $(TOP_BUILD)/reports/flat_$$corner.rpt; \
 	done; \
 	exit $$status
 
@@ -588,7 +603,7 @@ ARRIVAL_PINS_func  := lreq_* wdp_req_ready wdp_data_valid wdp_data[* core_rst
 ARRIVAL_PINS_shift := $(ARRIVAL_PINS_func) scan_in*
 
 boundary_arrival: scripts/boundary_arrival.tcl scripts/timing_load.tcl
-	mkdir -p build/hau/reports
+	mkdir -p $(TOP_BUILD)/reports
 	test -n "$(ARRIVAL_BUDGET)" || { echo "no minimum input budget in constraints/hau_port_func.sdc"; exit 1; }
 	status=0; \
 	for mode in func shift; do \
@@ -596,8 +611,8 @@ boundary_arrival: scripts/boundary_arrival.tcl scripts/timing_load.tcl
 	  if [ $$mode = shift ]; then pins="$(ARRIVAL_PINS_shift)"; fi; \
 	  TIMING_CORNER=fast TIMING_SETTINGS=flow/hau/settings.tcl TIMING_SDC=constraints/hau_$$mode.sdc \
 	    $(TIMING_INPUT_hau) ARRIVAL_BUDGET=$(ARRIVAL_BUDGET) ARRIVAL_PINS="$$pins" \
-	    $(PNR) scripts/boundary_arrival.tcl > build/hau/reports/boundary_$$mode.log 2>&1 || status=1; \
-	  grep -Ev $(TIMING_NOISE) build/hau/reports/boundary_$$mode.log | tee build/hau/reports/boundary_$$mode.rpt; \
+	    $(PNR) scripts/boundary_arrival.tcl > $(TOP_BUILD)/reports/boundary_$$mode.log 2>&1 || status=1; \
+	  grep -Ev $(TIMING_NOISE) $(TOP_BUILD)/reports/boundary_$$mode.log | tee $(TOP_BUILD)/reports/boundary_$$mode.rpt; \
 	done; \
 	exit $$status
 
@@ -723,7 +738,7 @@ cell_classes_bad: scripts/cell_classes.tcl $(wildcard $(CLASS_CASE)/*)
 # and the sign-off's extracted parasitics. HOLD_CHECK=0 gives the report
 # without judging the hold buffers' share of the standard cells.
 HOLD_DB        ?= $(BUILD_DIR)/final.odb
-HOLD_SPEF      ?= build/signoff/$(DESIGN)/parasitics/FF.spef
+HOLD_SPEF      ?= build/signoff/$(SIGNOFF_NAME)/parasitics/FF.spef
 HOLD_SHARE_MAX ?= 5
 HOLD_CHECK     ?= 1
 HOLD_WORK      ?= $(BUILD_DIR)/hold_causes
@@ -765,7 +780,7 @@ hold_causes_bad: scripts/hold_causes.tcl scripts/hold_table.tcl $(wildcard $(HOL
 # Functional mode at SS on the final database and the sign-off's extracted
 # parasitics; sizing is judged against the synthesized netlist
 SETUP_DB      ?= $(BUILD_DIR)/final.odb
-SETUP_SPEF    ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+SETUP_SPEF    ?= build/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
 SETUP_SYNTH   ?= $(BUILD_DIR)/1_synth.v
 SETUP_FANOUT  ?= 16
 
@@ -796,7 +811,7 @@ setup_causes_bad: scripts/setup_causes.tcl scripts/timing_load.tcl $(wildcard $(
 
 YOSYS           ?= yosys
 GATING_NETLIST  ?= $(BUILD_DIR)/1_synth.v
-GATING_ACTIVITY ?= build/signoff/$(DESIGN)/activity/activity.tcl
+GATING_ACTIVITY ?= build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl
 GATING_UNGATED  ?= $(DESIGN_FLOW)/ungated.txt
 GATING_DIR       = $(BUILD_DIR)/clock_gating
 GATING_LIBS     := $(LIB_TYPICAL) $(SRAM_LIBS)
@@ -839,8 +854,8 @@ clock_gating_bad: $(GATING_SCRIPTS) $(wildcard $(GATING_CASE)/*)
 .PHONY: power_groups power_groups_bad
 
 POWER_INPUT     ?= $(BUILD_DIR)/final.odb
-POWER_TABLE     ?= build/signoff/$(DESIGN)/power/instances.tsv
-POWER_REPORT    ?= build/signoff/$(DESIGN)/report.json
+POWER_TABLE     ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
+POWER_REPORT    ?= build/signoff/$(SIGNOFF_NAME)/report.json
 POWER_PARTITION_REPORT ?= build/signoff/hau_port/report.json
 OWN_POWER_MAX_hau := 14.5
 OWN_POWER_MAX   ?= $(OWN_POWER_MAX_$(DESIGN))
@@ -855,7 +870,7 @@ power_groups_run = POWER_INPUT=$(strip $(1)) POWER_TABLE=$(strip $(2)) POWER_REP
 # figure and the SRAMs' IR figure added as the sign-off adds them
 power_groups: scripts/power_groups.tcl scripts/cell_class_rules.tcl
 	mkdir -p $(REPORTS)
-	$(call power_groups_run,$(POWER_INPUT),$(POWER_TABLE),$(POWER_REPORT),signoff/$(DESIGN).limits.toml,$(OWN_POWER_MAX), \
+	$(call power_groups_run,$(POWER_INPUT),$(POWER_TABLE),$(POWER_REPORT),signoff/$(SIGNOFF_NAME).limits.toml,$(OWN_POWER_MAX), \
 	  POWER_SETTINGS=$(DESIGN_FLOW)/settings.tcl POWER_PARTITIONS="$(BLACKBOXES_$(DESIGN))" \
 	  POWER_PARTITION_REPORT=$(POWER_PARTITION_REPORT)) | tee $(REPORTS)/power_groups.rpt
 
@@ -917,19 +932,26 @@ include model/model.mk
 # ----------------------------------------------------------------------------
 
 # The partition's own run stays under build/signoff/hau_port, where the
-# top's check of its levels finds it. Once the partition's views exist, its
-# sign-off run and the top's layout go side by side, and the own checks run
-# beside the top's sign-off. SIGNOFF_FLAGS passes --record or --release to
-# both runs. Run with make -k to see every miss.
-.PHONY: signoff signoff_levels signoff_hau_port_layout signoff_hau_port signoff_hau_layout signoff_hau own_checks \
-        recovery_checks
+# top's check of its levels finds it. Release 1.2 signs off the partition
+# and the top after its ECO: release 1.1's top is built to its routed
+# database, which the ECO starts from. Once the partition's views exist,
+# its sign-off run and the top's layout go side by side, and the own checks
+# run beside the top's sign-off. SIGNOFF_FLAGS passes --record or --release
+# to both runs. Run with make -k to see every miss.
+.PHONY: signoff signoff_levels signoff_hau_port_layout signoff_hau_port signoff_hau_layout signoff_hau_eco_layout \
+        signoff_hau_eco own_checks recovery_checks
 
 SIGNOFF_FLAGS ?=
+
+# Every check of a finished top, on the ECO's
+RELEASE_TOP    = $(ECO_MAKE) TOP_BUILD=$(ECO_DIR) TOP_JSON=$(ECO_JSON) SIGNOFF_NAME=hau_eco \
+                 CHECK_DEF=$(ECO_DIR)/final.def RESET_DIR=$(ECO_DIR)/reset_sim \
+                 BENCH_JSON=$(ECO_JSON) BENCH_DIR=$(ECO_DIR)/bench_assert
 
 signoff:
 	$(MAKE) -j3 --output-sync=line signoff_levels
 
-signoff_levels: signoff_hau own_checks recovery_checks
+signoff_levels: signoff_hau_eco own_checks recovery_checks
 
 signoff_hau_port_layout:
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port gds views
@@ -938,23 +960,26 @@ signoff_hau_port: signoff_hau_port_layout
 	signoff run signoff/hau_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff_hau_layout: signoff_hau_port_layout
-	$(MAKE) DESIGN=hau BUILD_DIR=build/hau gds
+	$(MAKE) DESIGN=hau BUILD_DIR=build/hau route
 
-signoff_hau: signoff_hau_port signoff_hau_layout
-	signoff run signoff/hau.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff_hau_eco_layout: signoff_hau_layout
+	$(MAKE) eco_layout
 
-own_checks: signoff_hau_layout
+signoff_hau_eco: signoff_hau_port signoff_hau_eco_layout
+	signoff run signoff/hau_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+own_checks: signoff_hau_eco_layout
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port scan_sim slvt utilization check_floorplan clock_report cell_classes
-	$(MAKE) DESIGN=hau BUILD_DIR=build/hau scan_sim slvt utilization check_floorplan clock_report cell_classes
-	$(MAKE) reset_sim
-	$(MAKE) flat_timing
-	$(MAKE) boundary_arrival
+	$(RELEASE_TOP) scan_sim slvt utilization clock_report cell_classes
+	$(RELEASE_TOP) reset_sim
+	$(RELEASE_TOP) flat_timing
+	$(RELEASE_TOP) boundary_arrival
 
 # The release 1.1 targets, on the sign-off's own parasitics and workload
 # power, so after both levels' sign-off runs
-recovery_checks: signoff_hau
+recovery_checks: signoff_hau_eco
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port clock_gating hold_causes power_groups
-	$(MAKE) DESIGN=hau BUILD_DIR=build/hau clock_gating hold_causes power_groups
+	$(RELEASE_TOP) clock_gating hold_causes power_groups
 
 # ----------------------------------------------------------------------------
 # Hand-off SDC, slack comparison, latency table and manifest
@@ -971,7 +996,7 @@ HANDOFF_SPEF     ?= $(BUILD_DIR)/final.spef
 HANDOFF_LEVEL     = $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_WORK     ?= build/handoff_work/$(DESIGN)
 FLOW_SCENES      ?= $(BUILD_DIR)/reports/7_final_timing.rpt
-SIGNOFF_REPORT   ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT   ?= build/signoff/$(SIGNOFF_NAME)/report.json
 COMPARE_TOLERANCE ?= 1.0
 
 # Liberty that the hand-off timing reads besides the kit's
@@ -979,14 +1004,15 @@ COMPARE_MACROS_hau_slow := $(SRAM_LIBS) $(PARTITION_VIEWS)/hau_port_slow.lib
 COMPARE_MACROS_hau_fast := $(SRAM_LIBS) $(PARTITION_VIEWS)/hau_port_fast.lib
 compare_libs     = $(if $(filter fast,$(1)),$(LIB_FAST),$(LIB_SLOW)) $(COMPARE_MACROS_$(DESIGN)_$(1))
 
-# Both levels, each checked against its source constraints
+# Both levels, each checked against its source constraints, the top after
+# its ECO
 handoff_constraints:
 	$(MAKE) -j4 DESIGN=hau_port BUILD_DIR=build/hau_port final_timing
-	$(MAKE) -j4 DESIGN=hau BUILD_DIR=build/hau final_timing
+	$(RELEASE_TOP) -j4 final_timing
 	$(MAKE) -j4 DESIGN=hau_port BUILD_DIR=build/hau_port handoff_sdc
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port sta_compare
-	$(MAKE) -j4 DESIGN=hau BUILD_DIR=build/hau handoff_sdc
-	$(MAKE) DESIGN=hau BUILD_DIR=build/hau sta_compare
+	$(RELEASE_TOP) -j4 handoff_sdc
+	$(RELEASE_TOP) sta_compare
 
 # One file per mode and corner, since the port offsets are clock arrivals.
 # Each run also keeps the slacks of the source constraints beside its log.
@@ -1127,19 +1153,116 @@ handoff_manifest_bad: scripts/handoff_manifest.tcl $(MANIFEST_CASE)/files.txt
 # latency table and the manifest. HANDOFF_RUN names the layout run.
 handoff:
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port gds views
-	$(MAKE) DESIGN=hau BUILD_DIR=build/hau gds views
-	for level in hau_port hau; do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF_DIR)/$$level/; \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
+	$(RELEASE_TOP) gds views
+	for level in hau_port:build/hau_port hau:$(ECO_DIR); do \
+	  name=$${level%%:*}; dir=$${level#*:}; \
+	  mkdir -p $(HANDOFF_DIR)/$$name; \
+	  cp $$dir/final.gds $$dir/final.v $$dir/final.spef $(HANDOFF_DIR)/$$name/; \
+	  cp $$dir/views/$$name.lef $$dir/views/$${name}_*.lib $(HANDOFF_DIR)/$$name/; \
 	done
 	$(MAKE) handoff_constraints
-	for level in hau_port hau; do \
-	  cp build/handoff_work/$$level/sta_compare.rpt $(HANDOFF_DIR)/$$level/; \
-	  cp build/$$level/reports/7_final_timing.rpt $(HANDOFF_DIR)/$$level/final_timing.rpt; \
+	for level in hau_port:build/hau_port hau:$(ECO_DIR); do \
+	  name=$${level%%:*}; dir=$${level#*:}; \
+	  cp build/handoff_work/$$name/sta_compare.rpt $(HANDOFF_DIR)/$$name/; \
+	  cp $$dir/reports/7_final_timing.rpt $(HANDOFF_DIR)/$$name/final_timing.rpt; \
 	done
-	$(MAKE) view_accuracy
-	$(MAKE) DESIGN=hau BUILD_DIR=build/hau clock_report
-	cp build/hau/reports/lane_groups.rpt $(HANDOFF_DIR)/hau/
-	$(MAKE) latency_table
+	$(RELEASE_TOP) view_accuracy
+	$(RELEASE_TOP) clock_report
+	cp $(ECO_DIR)/reports/lane_groups.rpt $(HANDOFF_DIR)/hau/
+	$(RELEASE_TOP) latency_table
 	$(MAKE) handoff_manifest
+
+# ----------------------------------------------------------------------------
+# Release 1.2, functional ECO of the top's park point
+# ----------------------------------------------------------------------------
+
+# The frozen RTL and testbench are copied under build/ and patched there, so
+# that make still rebuilds release 1.1 from rtl/ and tb/
+.PHONY: eco_copy eco_bench
+
+ECO_DIR       := build/hau_eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCHES   := $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_JSON      := designs/hau_eco.json
+
+eco_copy: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_hau) $(wildcard tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Every run of the ECO's bench with assertions on, on the patched copy
+eco_bench: eco_copy
+	$(MAKE) bench_assert BENCH_JSON=$(ECO_JSON) BENCH_DIR=$(ECO_DIR)/bench_assert
+
+# The patched copy is synthesized like the frozen top, in the ECO's own
+# build folder, and every make call there names the patched RTL
+.PHONY: eco eco_synth eco_layout
+
+ECO_RTL        = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_JSON)'))['files']))")
+ECO_MAKE       = $(MAKE) DESIGN=hau BUILD_DIR=$(ECO_DIR) RTL_hau="$(ECO_RTL)" FINISH_SOURCE=6_eco
+ECO_START     ?= build/hau/6_route.odb
+ECO_LEFS      := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef) \
+                 $(PARTITION_VIEWS)/hau_port.lef
+
+eco_synth: eco_copy
+	$(ECO_MAKE) synth
+
+# Cones of the changed endpoints, from the frozen and the patched synthesis
+$(ECO_DIR)/eco_patch.tcl: build/hau/1_synth.v $(ECO_DIR)/1_synth.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --frozen build/hau/1_synth.v --patched $(ECO_DIR)/1_synth.v \
+	  --liberty $(LIB_SLOW) --lef $(ECO_LEFS) --tcl $@ --report $(ECO_DIR)/reports/eco_patch.rpt
+
+$(ECO_DIR)/6_0_start.odb: $(ECO_START)
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	cp $< $@
+
+$(ECO_DIR)/6_3_eco_route.odb: $(ECO_DIR)/6_0_start.odb $(ECO_DIR)/eco_patch.tcl $(STAGES)/eco.tcl $(STAGES)/eco_edit.tcl \
+                               $(SCENE_STAGES)
+	DESIGN=hau BUILD_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/eco_patch.tcl $(PNR) $(STAGES)/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/6_3_eco.log
+
+$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_3_eco_route.odb $(STAGES)/eco_repair.tcl $(STAGES)/eco_edit.tcl $(SCENE_STAGES)
+	DESIGN=hau BUILD_DIR=$(ECO_DIR) $(PNR) $(STAGES)/eco_repair.tcl 2>&1 | tee $(ECO_DIR)/logs/6_4_eco_repair.log
+
+# The frozen top's layout, then the ECO on its routed database, filled,
+# extracted and streamed by the flow's own final stages
+eco_layout:
+	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port gds views
+	$(MAKE) DESIGN=hau BUILD_DIR=build/hau route
+	$(MAKE) eco_copy
+	$(ECO_MAKE) synth
+	$(ECO_MAKE) $(ECO_DIR)/6_eco.odb
+	$(ECO_MAKE) gds
+
+eco: eco_layout
+
+# The frozen check's exceptions, from the ECO's change report: written into
+# signoff/ and committed, since the sign-off reads them
+.PHONY: eco_except
+
+eco_except: $(ECO_DIR)/6_eco.odb scripts/eco_except.py
+	python3 scripts/eco_except.py --changes $(ECO_DIR)/reports/eco_changes.rpt \
+	  --patch $(ECO_DIR)/reports/eco_patch.rpt --out signoff/hau_eco_frozen.toml
+
+# The routed top after its ECO, with the cells that the ECO added marked
+.PHONY: eco_picture
+
+ECO_PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD)
+
+eco_picture: $(ECO_DIR)/final.def scripts/layout_picture.tcl
+	mkdir -p $(PICTURE_WORK)
+	sed -n 's/^added //p' $(ECO_DIR)/reports/eco_changes.rpt > $(PICTURE_WORK)/eco_added.txt
+	PICTURE_MARKED=$(PICTURE_WORK)/eco_added.txt PICTURE_MARKED_LABEL="added by the ECO" \
+	  $(call layout_picture,hau,$<,2000,hau  after the ECO of $(ECO_PICTURE_RUN),doc/images/hau_eco_added.png)
+
+# Any of the checks of a finished top on the ECO's, such as
+# make eco_checks CHECKS="utilization slvt"
+.PHONY: eco_checks
+
+eco_checks:
+	$(RELEASE_TOP) $(CHECKS)

@@ -19,7 +19,7 @@ was made.
 2 Method
 ========
 
-Each session read one build and one corner into laypnr through
+Each session read one build and one corner into the router's timer through
 scripts/timing_load.tcl, with the functional constraints. The top was read
 flat, its final netlist and SPEF with the partition's final netlist and SPEF
 under each instance, as ``make clock_report`` reads it. The partition was

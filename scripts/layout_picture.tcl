@@ -92,6 +92,36 @@ set modules [lsort -stride 2 -index 1 -integer -decreasing \
                  [concat {*}[dict map {module names} [dict remove $module_cells {}] { llength $names }]]]
 set modules [lrange $modules 0 [expr {2 * [dict size $module_colors] - 1}]]
 set other_cells [concat {*}[dict values [dict remove $module_cells {*}[dict keys $modules]]]]
+set legend_title "Cells by module name"
+set other_label  "no module in name"
+
+# With a list of marked cells, such as those an ECO added, only they are
+# colored, and every other cell falls in the last group
+if {[info exists ::env(PICTURE_MARKED)] && $::env(PICTURE_MARKED) ne ""} {
+    set marked [dict create]
+    set handle [open $::env(PICTURE_MARKED)]
+    foreach name [split [read $handle] "\n"] {
+        if {$name ne ""} {
+            dict set marked $name 1
+        }
+    }
+    close $handle
+    set marked_cells {}
+    set other_cells  {}
+    foreach names [dict values $module_cells] {
+        foreach name $names {
+            if {[dict exists $marked $name]} {
+                lappend marked_cells $name
+            } else {
+                lappend other_cells $name
+            }
+        }
+    }
+    set module_cells [dict create $::env(PICTURE_MARKED_LABEL) $marked_cells]
+    set modules      [list $::env(PICTURE_MARKED_LABEL) [llength $marked_cells]]
+    set legend_title "Cells"
+    set other_label  "other cells"
+}
 
 # ----------------------------------------------------------------------------
 # Frame
@@ -209,13 +239,13 @@ foreach inst $macros {
 if {$legend_shown} {
     set x [expr {$die_x1 + 3 * $text_size * $scale}]
     set y $die_y1
-    lappend labels $x $y "left center" white $text_size "Cells by module name"
+    lappend labels $x $y "left center" white $text_size $legend_title
     foreach {module count} $modules color [dict values $module_colors] {
         set y [expr {$y - $line}]
         lappend labels $x $y "left center" $color $text_size "$module  $count"
     }
     set y [expr {$y - $line}]
-    lappend labels $x $y "left center" $other_color $text_size "no module in name  [llength $other_cells]"
+    lappend labels $x $y "left center" $other_color $text_size "$other_label  [llength $other_cells]"
     if {[dict size $macro_masters]} {
         set y [expr {$y - 2 * $line}]
         lappend labels $x $y "left center" white $text_size "Macros"

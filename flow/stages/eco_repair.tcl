@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# eco_repair.tcl  Timing repair of an ECO on extracted wires
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] eco_edit.tcl]
+
+# The routed ECO is timed in a session of its own: in the session that
+# routed it, the timer kept estimates of the wires taken off and read
+# -721 ps of setup slack, where a new session on the same wires reads -50
+load_scenes 6_3_eco_route
+source [file join $build_dir eco_start.tcl]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_scene_slack 6_3_eco_route
+
+# Only misses that the ECO made are left to repair, since the start met
+# every check. Start cells that share no net with a new cell and lie on no
+# path under its margin are held. ECO_REPAIR_SCOPE "reach" holds those on
+# such paths too, and "all" holds none.
+set scope [expr {[info exists ::env(ECO_REPAIR_SCOPE)] ? $::env(ECO_REPAIR_SCOPE) : "paths"}]
+if {$scope eq "reach"} {
+    puts "eco: [hold_start_cells_outside_reach] start cells kept out of the repair"
+} elseif {$scope eq "paths"} {
+    set held [hold_start_cells_outside_reach $SETUP_MARGIN $ROUTED_HOLD_MARGIN]
+    puts "eco: $held start cells kept out of the repair"
+} elseif {$scope ne "all"} {
+    error "eco: ECO_REPAIR_SCOPE must be all, reach or paths, not $scope"
+}
+if {[setting HOLD_DELAY_CELLS] ne ""} {
+    unset_dont_use $HOLD_DELAY_CELLS
+}
+repair_routed_eco $SETUP_MARGIN $ROUTED_HOLD_MARGIN $::env(PLATFORM_DIR)/rcx_patterns.rules
+release_held
+
+# Hold ends that the held cells kept from the repair, with every cell free
+repair_routed_hold $ROUTED_HOLD_MARGIN $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_scene_slack 6_4_eco_repaired
+report_eco_changes [report_file eco_changes.rpt]
+save_checkpoint 6_eco
