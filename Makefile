@@ -1247,7 +1247,8 @@ eco: eco_layout
 
 eco_except: $(ECO_DIR)/6_eco.odb scripts/eco_except.py
 	python3 scripts/eco_except.py --changes $(ECO_DIR)/reports/eco_changes.rpt \
-	  --patch $(ECO_DIR)/reports/eco_patch.rpt --out signoff/hau_eco_frozen.toml
+	  --patch $(ECO_DIR)/reports/eco_patch.rpt --start $(basename $(ECO_START)).def --final $(ECO_DIR)/6_eco.def \
+	  --out signoff/hau_eco_frozen.toml
 
 # The routed top after its ECO, with the cells that the ECO added marked
 .PHONY: eco_picture
@@ -1257,7 +1258,7 @@ ECO_PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD)
 eco_picture: $(ECO_DIR)/final.def scripts/layout_picture.tcl
 	mkdir -p $(PICTURE_WORK)
 	sed -n 's/^added //p' $(ECO_DIR)/reports/eco_changes.rpt > $(PICTURE_WORK)/eco_added.txt
-	PICTURE_MARKED=$(PICTURE_WORK)/eco_added.txt PICTURE_MARKED_LABEL="added by the ECO" \
+	export PICTURE_MARKED=$(PICTURE_WORK)/eco_added.txt PICTURE_MARKED_LABEL="added by the ECO"; \
 	  $(call layout_picture,hau,$<,2000,hau  after the ECO of $(ECO_PICTURE_RUN),doc/images/hau_eco_added.png)
 
 # Any of the checks of a finished top on the ECO's, such as

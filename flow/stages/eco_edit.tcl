@@ -12,6 +12,16 @@ set ::eco_locked        {}
 set ::eco_held          {}
 set ::eco_held_nets     {}
 
+# The database keeps the brackets of a flat name from the netlist escaped,
+# as its reader does, so that the timer and extraction match new cells and
+# nets to their pins
+proc db_name {name} {
+    if {[string first "\\\[" $name] >= 0} {
+        return $name
+    }
+    return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc eco_touch {net} {
     if {$net ne "NULL"} {
         dict set ::eco_touched [$net getName] 1
@@ -34,7 +44,7 @@ proc eco_net {name} {
     set block [ord::get_db_block]
     set net   [$block findNet $name]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block [db_name $name]]
     }
     return $net
 }
@@ -85,7 +95,7 @@ proc eco_add_gate {name master pins} {
     if {$db_master eq "NULL"} {
         error "eco: no cell $master"
     }
-    set inst [odb::dbInst_create [ord::get_db_block] $db_master $name]
+    set inst [odb::dbInst_create [ord::get_db_block] $db_master [db_name $name]]
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect $net
         eco_touch $net
@@ -94,6 +104,7 @@ proc eco_add_gate {name master pins} {
 }
 
 proc eco_add_register {name master output clock} {
+    set name [db_name $name]
     set inst [eco_add_gate $name $master [list QN [eco_net $output]]]
     lappend ::eco_new_registers $name
     dict set ::eco_clock_of $name $clock
@@ -316,7 +327,7 @@ proc swap_new_registers {} {
             }
         }
         odb::dbInst_destroy $inst
-        set scan_inst [odb::dbInst_create $block $scan_master $name]
+        set scan_inst [odb::dbInst_create $block $scan_master [db_name $name]]
         dict for {pin net} $nets {
             [$scan_inst findITerm [dict get $::SCAN_PIN_MAP $pin]] connect $net
         }

@@ -27,6 +27,32 @@ if {$scope eq "reach"} {
 } elseif {$scope ne "all"} {
     error "eco: ECO_REPAIR_SCOPE must be all, reach or paths, not $scope"
 }
+
+# A net between held cells alone is held too, or the repair could buffer
+# a start net such as a clock feed
+if {$scope ne "all"} {
+    set held_cells [dict create]
+    foreach name $::eco_held {
+        dict set held_cells $name 1
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set free 0
+        foreach iterm [$net getITerms] {
+            if {![dict exists $held_cells [[$iterm getInst] getName]]} {
+                set free 1
+                break
+            }
+        }
+        if {!$free} {
+            lappend ::eco_held_nets [$net getName]
+        }
+    }
+    set_dont_touch [get_nets $::eco_held_nets]
+    puts "eco: [llength $::eco_held_nets] nets between held cells kept out of the repair"
+}
 if {[setting HOLD_DELAY_CELLS] ne ""} {
     unset_dont_use $HOLD_DELAY_CELLS
 }
