@@ -241,6 +241,9 @@ if {$legend_shown} {
     set y $die_y1
     lappend labels $x $y "left center" white $text_size $legend_title
     foreach {module count} $modules color [dict values $module_colors] {
+        if {$module eq ""} {
+            break
+        }
         set y [expr {$y - $line}]
         lappend labels $x $y "left center" $color $text_size "$module  $count"
     }
@@ -280,6 +283,9 @@ proc draw_picture {} {
     gui::set_display_controls "Misc/Labels" visible true
 
     foreach {module count} $modules group [dict keys $module_colors] {
+        if {$module eq ""} {
+            break
+        }
         foreach name [dict get $module_cells $module] {
             gui::highlight_inst $name $group
         }
