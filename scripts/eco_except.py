@@ -9,12 +9,16 @@ Every start cell that the ECO removed or moved is named, and so is every
 register that the patch adds or removes, since each is a clock sink. The new
 registers are named by pattern, one for each register group. A cell moves
 where its place or orientation differs between the start's DEF and the
-ECO's, resized or not; a resize alone changes no place."""
+ECO's, resized or not; a resize alone changes no place. A clock buffer of
+the start whose input the ECO's repair buffered is named with the buffer."""
 
 import argparse
 import re
 import sys
 
+PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+OUTPUT_PINS = {"Y", "QN", "GCLK"}
+CLOCK_CELL = re.compile(r"(clkbuf_|clkload|test_clock_)")
 COMPONENT = re.compile(r"\s*-\s+(\S+)\s+\S+.*?(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 
 
@@ -58,6 +62,32 @@ def read_places(path):
     return places
 
 
+def read_clock_drivers(path):
+    """The driver of each clock buffer's input, by the flow's tree names."""
+    drivers = {}
+    inside = False
+    text = ""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                text += line
+                if line.rstrip().endswith(";"):
+                    head = text.split("+", 1)[0]
+                    pins = [(printed(inst), pin) for inst, pin in PIN.findall(head)]
+                    driver = [inst for inst, pin in pins if pin in OUTPUT_PINS]
+                    for inst, pin in pins:
+                        if pin == "A" and CLOCK_CELL.match(inst):
+                            drivers[inst] = driver[0] if driver else None
+                    text = ""
+    if not drivers:
+        sys.exit("eco_except: %s has no clock buffer" % path)
+    return drivers
+
+
 def group_pattern(name):
     """A register's group: indices and the kind suffix become wildcards."""
     name = re.sub(r"\$_[A-Z0-9_]+_$", "", name)
@@ -94,12 +124,19 @@ def main():
     start = read_places(args.start)
     final = read_places(args.final)
     moved = sorted(name for name in start if name in final and start[name] != final[name])
+    start_drivers = read_clock_drivers(args.start)
+    final_drivers = read_clock_drivers(args.final)
+    fed = sorted(name for name in start_drivers
+                 if name in final_drivers and start_drivers[name] != final_drivers[name])
+    feeds = sorted({final_drivers[name] for name in fed} - set(start) - {None})
 
     groups = [
         ("Registers of the patch, new clock sinks", patterns),
         ("Registers that the patch removes, clock sinks gone", sorted(removed_registers)),
         ("Gates of the replaced cones and scan hop cells, swept as dead", swept),
         ("Start cells that the ECO's legalization or repair moved", moved),
+        ("Clock buffers of the start whose input the repair buffered", fed),
+        ("Buffers that the repair put before them", feeds),
     ]
     lines = [
         "# " + "-" * 76,
@@ -121,8 +158,8 @@ def main():
     lines.append("]")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("eco_except: %d patterns, %d removed registers, %d swept, %d moved" % (
-        len(patterns), len(removed_registers), len(swept), len(moved)))
+    print("eco_except: %d patterns, %d removed registers, %d swept, %d moved, %d clock buffers fed anew" % (
+        len(patterns), len(removed_registers), len(swept), len(moved), len(fed)))
 
 
 if __name__ == "__main__":
