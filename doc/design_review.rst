@@ -381,3 +381,105 @@ given in the following table, with the runs that cover them.
        view slack, so that the top keeps their 20 ps budget.
      - Run 024; ``make hold_causes`` and ``make boundary_arrival`` in
        the release runs 026 and 027
+
+4 Findings of release 1.2
+=========================
+
+Release 1.2 corrects the park point at the top by a functional ECO on
+release 1.1's routed top. A reading of release 1.1's RTL against its
+specification found the fault F1, and the review of the ECO's plan found
+E1 to E5. The review of release 1.1's documents and hand-off found N1 and
+N2. They are given in the following table, with the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F1
+     - Context 0 has lines A and B done. Delivery takes A, the engine
+       drops eng_rdr_ready after its first beat, and B fills delivery's
+       second line. Line F of context 1 is answered page fault. The notice
+       cannot be taken, so HAU_PARKED bit 1 stays 0, FAULTS does not count
+       it, and a new read of context 1 is sent unheld for as long as ready
+       stays low.
+     - Function
+     - The context parks at the edge that makes its line faulted, from a
+       copy of the context in each slot (specification, section 5.7), and
+       FAULTS counts there. The bounds are given once, in the interface
+       notes, section 2.3.
+     - ``+test=park_ready_low``, which fails on release 1.1's RTL and
+       passes on the patched copy (run 029); the ECO's sign-off
+   * - E1
+     - Context 3's line A faults and its resume is accepted at r. Line B
+       is answered page fault at about r+13, in the walk's check pass. A
+       refault only at a notice in the requeue pass would unpark the
+       context at the walk's end, and its next line would be sent unheld.
+     - Function
+     - A refault flag per context, set by every park and cleared by an
+       accepted resume, keeps the context parked at the walk's end. A park
+       in the walk's last cycle wins.
+     - ``+test=refault`` in the settle, check pass, back-off and behind
+       another context's walk, and across a resume in M4's cycle (run
+       029); the response pipeline model
+   * - E2
+     - Ten faults on contexts 1 to 10 come two a cycle. A park that reads
+       the tag table through delivery's shared port would park context 10
+       after its notice, and a resume could find it unparked and be lost.
+     - Function
+     - The chosen design reads the context from flops over the commit's
+       two stages, so every park precedes its notice by construction and
+       no arbiter is added.
+     - ``+test=fault_burst`` (run 029); the latency runs
+   * - E3
+     - The ECO removes dead gates and registers, and repair resizes
+       drivers, which the frozen placement check counts as changes of
+       start cells.
+     - Sign-off
+     - Every removed or moved start cell and every new or removed clock
+       sink is named in the frozen check's exceptions, written by ``make
+       eco_except`` from the ECO's change report and both DEFs. A resized
+       cell keeps its place, and the goal on resized cells counts it. The
+       repair holds every start cell away from the new cells and from the
+       paths under their margin, and every net between held cells.
+     - The ECO's frozen check and its goals on cells added, removed and
+       resized (run 029)
+   * - E4
+     - Synthesis gives the new registers as plain flops, and a copy
+       without a scan swap would leave the top short of full scan.
+     - Target
+     - The ECO swaps its new registers with the flow's plain-register
+       guard and stitches them into the twelve existing chains, evenly,
+       with no new scan port.
+     - ``make scan_sim`` on the ECO's netlist
+   * - E5
+     - The lock compares tb/ only, and a clean checkout has no patched
+       copy for the ECO's design and bench checks.
+     - Risk
+     - eco/ keeps the RTL patch and the testbench patch apart. The
+       testbench patch only adds runs and checks, and was written from the
+       specification's text apart from the RTL patch. make builds the
+       patched copy before the ECO's checks, in CI too.
+     - CI's part ci_function_hau_eco on a clean checkout
+   * - N1
+     - The integration notes gave release 1.0's runs (016 and 017) beside
+       release 1.1's hand-off, with a TX spread in a lane group of 5.7 ps
+       against the 24.3 ps of 1.1.
+     - Risk
+     - The notes give the figures of the release that they accompany,
+       from its hand-off reports, naming the runs.
+     - Run 028
+   * - N2
+     - The top's TX spread rose at 1.1 from 5.7 / 14.7 ps to 24.3 / 33.1 ps
+       in a lane group / across a port, with no cause written.
+     - Risk
+     - The partition's hold repair padded its TX outputs with delay cells
+       of three sizes. No top cell or detour lies on a TX net, so the top's
+       ECO cannot remove it, and the fix goes with the first release that
+       rebuilds the partition. Release 1.2 keeps 1.1's partition and its
+       spread.
+     - Run 028; the lane table of release 1.2's hand-off
