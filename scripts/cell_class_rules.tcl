@@ -21,7 +21,7 @@ set name_classes {
                          {_u_macro_(w|r)?(clk_)?clock[0-9]+$}}
     "setup repair"      {^rebuffer[0-9]+$ ^remap[0-9]+$ ^split[0-9]+$ ^clone[0-9]+$}
     "electrical repair" {^load_slew[0-9]+$ ^max_length[0-9]+$ ^max_cap[0-9]+$ ^wire[0-9]+$}
-    logic               {^_[0-9]+_ {[.$[]}}
+    logic               {^_[0-9]+_ {[.$[]} ^eco__[0-9]+_$}
 }
 set class_order {logic flops "clock gates" "clock tree" "port buffers" "setup repair" "electrical repair"
                  "hold repair" "tie cells" taps unclassified}
