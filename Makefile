@@ -939,7 +939,7 @@ include model/model.mk
 # run beside the top's sign-off. SIGNOFF_FLAGS passes --record or --release
 # to both runs. Run with make -k to see every miss.
 .PHONY: signoff signoff_levels signoff_hau_port_layout signoff_hau_port signoff_hau_layout signoff_hau_eco_layout \
-        signoff_hau_eco own_checks recovery_checks
+        signoff_hau_eco own_checks recovery_checks signoff_hau_port_run signoff_hau_eco_run
 
 SIGNOFF_FLAGS ?=
 
@@ -951,13 +951,23 @@ RELEASE_TOP    = $(ECO_MAKE) TOP_BUILD=$(ECO_DIR) TOP_JSON=$(ECO_JSON) SIGNOFF_N
 signoff:
 	$(MAKE) -j3 --output-sync=line signoff_levels
 
-signoff_levels: signoff_hau_eco own_checks recovery_checks
+signoff_levels: signoff_hau_port signoff_hau_eco own_checks recovery_checks
 
 signoff_hau_port_layout:
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port gds views
 
-signoff_hau_port: signoff_hau_port_layout
-	signoff run signoff/hau_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# Each level's sign-off run keeps its exit status, so that the recovery
+# checks, which read the run's parasitics and power, still run on a level
+# whose verdict is open or failed. The level's target then fails on that
+# status.
+SIGNOFF_STATUS = build/signoff_$(1).status
+
+signoff_hau_port_run: signoff_hau_port_layout
+	mkdir -p build
+	signoff run signoff/hau_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(call SIGNOFF_STATUS,hau_port)
+
+signoff_hau_port signoff_hau_eco: signoff_%: signoff_%_run
+	@status=$$(cat $(call SIGNOFF_STATUS,$*)); test "$$status" = 0 || { echo "sign-off run of $* exited $$status"; exit 1; }
 
 signoff_hau_layout: signoff_hau_port_layout
 	$(MAKE) DESIGN=hau BUILD_DIR=build/hau route
@@ -965,8 +975,8 @@ signoff_hau_layout: signoff_hau_port_layout
 signoff_hau_eco_layout: signoff_hau_layout
 	$(MAKE) eco_layout
 
-signoff_hau_eco: signoff_hau_port signoff_hau_eco_layout
-	signoff run signoff/hau_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff_hau_eco_run: signoff_hau_port_run signoff_hau_eco_layout
+	signoff run signoff/hau_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(call SIGNOFF_STATUS,hau_eco)
 
 own_checks: signoff_hau_eco_layout
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port scan_sim slvt utilization check_floorplan clock_report cell_classes
@@ -977,7 +987,7 @@ own_checks: signoff_hau_eco_layout
 
 # The release 1.1 targets, on the sign-off's own parasitics and workload
 # power, so after both levels' sign-off runs
-recovery_checks: signoff_hau_eco
+recovery_checks: signoff_hau_eco_run
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port clock_gating hold_causes power_groups
 	$(RELEASE_TOP) clock_gating hold_causes power_groups
 
