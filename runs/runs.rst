@@ -309,3 +309,53 @@ stands beside this file under the run's number.
      - not run
      - not run
      - TX spread traced to 23 partition hold cells a port
+   * - 029
+     - hau (ECO)
+     - 443045d to 41b45de, working trees
+     - ECO attempts 1 to 4 and A to H on 1.1's routed top, kept attempt H
+     - +10.8 (H, the router's estimate after the ECO's repair)
+     - not read
+     - -2.2 (H, the router's reading at tx_fwd_clk_3, shift FF)
+     - not read
+     - 0 (H, empty DRC report of the ECO's route)
+     - 9,125.7 (H)
+   * - 030
+     - both
+     - 41b45de ECO scripts, working tree
+     - GDS, sign-off with --record; hau_port SIGNOFF PASS, hau_eco FAIL on frozen (fixed in 2c26eba) and three goals
+     - +23.0 (hau_eco)
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 9,125.7
+   * - 031
+     - both
+     - 5f422d6, clean checkout, release bars
+     - GDS, hau_eco SIGNOFF FAIL with five checks in error; logs lost
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 032
+     - hau_port
+     - 5271d9f, clean checkout, release bars
+     - GDS, SIGNOFF PASS
+     - +74.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,062
+   * - 033
+     - hau_eco
+     - 5271d9f, clean checkout, release bars
+     - GDS, SIGNOFF FAIL on three ECO goals (pending)
+     - +23.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 9,126 (standard cells)
