@@ -443,13 +443,20 @@ for it in release 1.1.
 ==========================
 
 The sign-off command's lock, design, bench, coverage and mutant checks of
-the ECO's configuration, hau_eco, were run alone on the patched copy that
-``make eco_copy`` writes, at commit 8ca4ff7 with its working tree, and not
-as a numbered run. All pass. The bench covers 99.48% of the lines and
-99.35% of the branches. The mutant check catches 28 of 30 mutants over all
-modules and 18 of 20 in control logic. The survivors are given in the
-following table. Each lies at a place of section 8, and none lies in the
-code that the RTL patch changes.
+the ECO's configuration, hau_eco, were first run alone on the patched copy
+that ``make eco_copy`` writes, at commit 8ca4ff7 with its working tree, and
+not as a numbered run. All passed. The bench covered 99.48% of the lines
+and 99.35% of the branches, and the mutant check caught 28 of 30 mutants
+over all modules and 18 of 20 in control logic.
+
+The release run 033, on the patched copy of commit 5271d9f, gave the same
+coverage and caught 27 of 30 mutants over all modules and 18 of 20 in
+control logic. Besides the four survivors of the run at 8ca4ff7, it left
+mutant 16 alive, as release 1.1's run 027 did. Whether the run at 8ca4ff7
+drew the same mutant 16 and caught it, or drew another, was not found,
+since that run's mutant list was lost with its build machine. The survivors of run 033 are given in the following table. Each lies
+at a place of section 8, and none lies in the code that the RTL patch
+changes.
 
 ======  ========  =============================================  ====================
 Mutant  Group     Place                                          At 1.1
@@ -457,10 +464,12 @@ Mutant  Group     Place                                          At 1.1
 7       all       hau_reset_bridge.sv line 54 in the RX bridge   7
 14      all       hau_line_alloc.sv line 107, the second         14
                   prefetch's enable
+16      all       hau_tx_fifo.sv line 133 in port 0, bit 60 of   16
+                  the head
 96      control   hau_tx_link.sv line 930 in port 1, the stale   96
                   flag of a full line
 98      control   hau_resp_xbar.sv line 250, the round-robin     98
                   pointer of a bank
 ======  ========  =============================================  ====================
 
-The reasons of sections 6 to 8 hold for all four.
+The reasons of sections 6 to 8 hold for all five.
