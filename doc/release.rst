@@ -6,8 +6,171 @@
 Ankobra-HAU releases
 ===========================
 
-1 Release 1.1
+1 Release 1.2
 =============
+
+1.1 Release
+-----------
+
+Release 1.2 parks a context at its page-fault commit (specification,
+section 5.7), which releases 1.0 and 1.1 did only when delivery took the
+fault notice (finding F1 of doc/design_review.rst, section 4). The change
+is a functional ECO on release 1.1's routed top. The partition and every
+other part of the top are those of release 1.1. It is commit 5271d9f. It
+was built from a fresh clone of that commit, with build/ a link to an empty
+folder, by one ``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``
+then ``make -o signoff_hau_port -o signoff_hau_eco recovery_checks``, since
+that make skipped the recovery checks once the top's verdict failed, and
+then one ``make handoff HANDOFF_RUN="runs 032 and 033"``. Run 032 is the
+partition ``hau_port`` and run 033 the top after its ECO ``hau_eco``. The
+record of both runs is runs/032_release.rst. Release 1.2 is rebuilt the
+same way from commit 5271d9f, or from commit 502ab94 or later, whose make
+runs the recovery checks whatever the verdict.
+
+The partition gave SIGNOFF PASS with the release bars and nothing open (27
+checks passed). The ECO'd top gave SIGNOFF FAIL: 29 checks passed, the
+frozen check and every locked limit included, and the goals check failed
+on three of the ECO's own goals, which signoff/pending lists with their
+figures and causes (section 1.4). The release bars allow nothing open, so
+release 1.2's top is not signed off. Every own check of the make passed on
+the ECO'd top, and so did the recovery checks run after it. The lock check
+was not applicable in the clone's folder, which has no lock beside it;
+``signoff lock`` passed in the working checkout at the same signoff/ and
+tb/ content. The hand-off passed its own checks: 28 files with a
+manifest of the clean commit 5271d9f, every stand-alone SDC within 0.001 ps
+of the source constraints, and no partition view more than 3 ps optimistic
+against flat timing.
+
+A first release run of commit 5f422d6 (run 031, runs/031_release_attempt.rst)
+failed: five checks of the top ended in errors whose cause was lost with
+its build machine. Run 030 (runs/030_eco_signoff.rst) was the first
+sign-off of the kept ECO.
+
+1.2 How the ECO is made
+-----------------------
+
+The frozen design keeps its RTL, testbench and scripts, so that ``make``
+builds release 1.1's routed top database from rtl/ at every later commit.
+The change stands in eco/ as two patches, which make applies to a copy
+under build/hau_eco/src: the RTL patch, and a testbench patch that only
+adds runs and checks. ``make eco_layout`` then runs the ECO as a script
+stage on the routed top:
+
+* synthesize the patched copy as the top is synthesized;
+* compare both netlists' endpoints, and copy into the database the fan-in
+  cones of every changed register and macro input, with new names;
+* sweep the gates that no longer drive anything;
+* swap the new registers to scan flops and stitch them into the twelve
+  existing chains of the top, with no new scan port;
+* place the new cells in free sites with every start cell locked, anchored
+  at their slot's clock gate;
+* route every signal net again, repair setup, hold and slew only on the
+  new cells, their nets and the start paths under their margin, with every
+  other start cell held;
+* fill, extract and write the GDS with the flow's own final stages.
+
+``make eco_except`` writes the frozen check's exceptions
+(signoff/hau_eco_frozen.toml) from the ECO's change report and both DEFs.
+The ECO's sign-off configuration signoff/hau_eco.toml includes the top's
+limits unchanged, points its bench, coverage, mutants and equivalence at
+the patched copy, and holds the ECO's own goals, set from the patch's
+synthesized size before its first run. Run 029 gives the ECO's attempts and
+the testbench runs on both RTLs, and run 030 the first sign-off of the kept
+attempt.
+
+1.3 Results of release 1.2
+--------------------------
+
+The main figures of the release runs are given in the following table
+beside those of release 1.1. runs/032_release.rst gives the rest, and the
+README gives every target. The partition's layout repeats release 1.1's.
+
+===============================  ==============  ==============  ==============  ==============  ====================
+Figure                           hau_port 1.1    hau_port 1.2    hau 1.1         hau_eco 1.2     Limit or goal
+===============================  ==============  ==============  ==============  ==============  ====================
+Verdict, release bars            SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF FAIL    SIGNOFF PASS
+Setup slack, SS                  +74.2 ps        +74.2 ps        +48.5 ps        +23.0 ps        >= 0
+Hold slack, FF                   +5.1 ps         +5.1 ps         +6.1 ps         +2.2 ps         >= 0
+Flat setup SS / hold FF          top only        top only        +44.1 / +6.0    +10.8 / +3.1    >= 0
+Cell area                        4,062.1 um2     4,062.1 um2     7,890.1 um2     9,125.7 um2     4,250 / 8,815.4 um2
+Power, workload, TT              5.15 mW         5.15 mW         99.42 mW        100.06 mW       5.2 / 102.1 mW
+The top's own power              top only        top only        12.03 mW        12.68 mW        14.5 mW
+Hold repair, share of cells      1.2%            1.2%            2.1%            2.0%            5%
+Flops behind a gate              82.9%           82.9%           73.8%           76.3%
+IR drop, VDD / VSS               0.21 / 0.22%    0.21 / 0.22%    1.60 / 1.64%    1.60 / 1.66%    1.0% / 2.0%
+clk_core skew, flat, SS          11.4 ps         11.4 ps         58.9 ps         82.3 ps         100 ps
+Cells at synthesis               15,806          15,806          37,608          44,443          32,000 / 80,000
+Mutants, all / control           28/30, 18/20    28/30, 18/20    27/30, 18/20    27/30, 18/20    85% / 70%
+Cells added / removed / resized                                                  9,243 / 326 /   8,800 / 500 / 400
+                                                                                 326
+Nets rerouted                                                                    46,708          14,000
+Frozen check                                                                     PASS
+===============================  ==============  ==============  ==============  ==============  ====================
+
+The README gives the cause of every figure of the top that is worse than
+release 1.1's. The bench's latency and throughput figures (14, 10, 18.00
+and 4.00 cycles) are those of release 1.1.
+
+1.4 Known limits of release 1.2
+-------------------------------
+
+The limits known at release 1.2 are given in the following table.
+
+=====================================  =========================================================
+Limit                                  Figure and description
+=====================================  =========================================================
+Nets rerouted                          46,708 nets against the goal of 14,000. The incremental
+                                       route of the touched nets did not close in four
+                                       attempts (run 029), since the kept wires leave too few
+                                       tracks in the slot table's channels, so every signal
+                                       net is routed again. Listed in signoff/pending.
+Cells added and cell area              9,243 cells against 8,800, and 9,125.7 um2 against
+                                       8,815.4. The patch copies 7,005 cells; the slew and hold
+                                       repair of its long select and context nets adds the
+                                       rest. Listed in signoff/pending.
+clk_core insertion and skew            459.9 and 82.3 ps against 433.3 and 58.9 at release
+                                       1.1. The new registers hang on existing leaves of the
+                                       clock tree, which the frozen check keeps and which is
+                                       not built again, so the loaded leaves arrive later.
+                                       Both stay within their limits.
+Slack                                  Setup and hold slack are lower than release 1.1's
+                                       (section 1.3). The new worst paths are the context
+                                       copy's reads in the commit's first stage, which the
+                                       ECO's repair met to its own margin.
+TX pin spread                          24.3 / 33.1 ps in a lane group / across a port, as in
+                                       release 1.1. The cause is the partition's hold padding
+                                       of its TX outputs (run 028), and the fix goes with the
+                                       first release that rebuilds the partition.
+Port 3's TX output buffers             The ECO's hold repair resized 15 of port 3's top output
+                                       buffers on tx_data_3 against the router's own reading of
+                                       an output hold at tx_fwd_clk_3 in shift mode at FF, which
+                                       the sign-off does not share, so it acted on a start path
+                                       that the ECO did not break. Port 3's lane groups changed,
+                                       within the spread of ports 0 to 2 (runs/032_release.rst,
+                                       section 5).
+Testbench at the pins                  The park bound is checked at the block's pins only. The
+                                       back-off case rests on the RTL's 32-cycle back-off,
+                                       which the specification does not give; the bench cannot
+                                       tell whether a park or a resume wins in M4's cycle; and
+                                       lines queued at the fault are not checked at the pins
+                                       (run 029, section 2).
+Response pipeline model                The model leaves out what doc/protocol_models.rst,
+                                       section 3.4, lists.
+Surviving mutants                      Mutants 7, 14, 16, 96 and 98 of the patched copy survive
+                                       in run 033, as at release 1.1 (coverage notes, section
+                                       9).
+Limits of releases 1.0 and 1.1         The SRAM clock gating, the SRAM clock pins' band, the
+                                       SRAM models, the physical checks, the hand-off SDC
+                                       against the router's timer, the partition views and
+                                       the equivalence in shift mode (sections 2.4 and 3.4)
+                                       hold for release 1.2 as well.
+=====================================  =========================================================
+
+2 Release 1.1
+=============
+
+2.1 Release
+-----------
 
 Release 1.1 recovers area and power in the outlines of release 1.0, with
 every requirement of 1.0 kept. It is commit c2fc55d. It was built from a
@@ -15,7 +178,10 @@ fresh clone of that commit, with build/ a link to an empty folder, by one
 ``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` and then one
 ``make handoff HANDOFF_RUN="runs 026 and 027"``. Run 026 is the partition
 ``hau_port`` and run 027 the top ``hau``. The record of both runs is
-runs/026_release.rst.
+runs/026_release.rst. Release 1.1 is rebuilt the same way from commit
+c2fc55d. Later commits still build 1.1's databases from rtl/, since the
+ECO of release 1.2 starts from them, but their ``make signoff`` signs off
+the ECO'd top in place of ``hau``.
 
 Both levels gave SIGNOFF PASS with the release bars and nothing open, the
 goals of 1.1 included (28 checks passed at the partition, 30 at the top),
@@ -33,8 +199,8 @@ the hold padding to the router's own repair, and the change in the last
 row of the table below was built and judged by the candidate run 025
 before this release.
 
-2 Changes in release 1.1
-========================
+2.2 Changes
+-----------
 
 Each change was made at a cause that one of the four reports of run 018, or
 the hold report of run 023, showed, and each commit names its report. The
@@ -77,8 +243,8 @@ flops' band) and gates on the TX FIFO's pointers (gate-level simulation saw
 tx_fwd_clk rise at time zero). Runs 020 and 024 give every run that decided
 a change, the rejected ones too.
 
-3 Results of release 1.1
-========================
+2.3 Results
+-----------
 
 The main figures of the release runs are given in the following table
 beside those of release 1.0. runs/026_release.rst gives the rest, and the
@@ -106,8 +272,8 @@ The SRAMs take 66.8 mW of the top's power at both releases, of which 28.0 mW
 is the figure that the limits add for IR analysis; the SRAM figures are
 estimates on typical-only models.
 
-4 Known limits of release 1.1
-=============================
+2.4 Known limits
+----------------
 
 The limits known at release 1.1 are given in the following table.
 
@@ -132,14 +298,14 @@ Surviving mutants                      Four of the partition and five of the top
                                        of the top is new with the gated allocator.
 Limits of release 1.0                  The SRAM models, the physical checks, the hand-off SDC
                                        against the router's timer, the partition views, the
-                                       equivalence in shift mode and the ECO room of section 5.4
+                                       equivalence in shift mode and the ECO room of section 3.4
                                        hold for release 1.1 as well.
 =====================================  =========================================================
 
-5 Release 1.0
+3 Release 1.0
 =============
 
-5.1 Release
+3.1 Release
 -----------
 
 Release 1.0 is commit f0c7fde. It was built from a fresh clone of that
@@ -163,7 +329,7 @@ commit 13662ec, whose RTL, constraints, flow and limits equal those of
 f0c7fde. The testbench of f0c7fde lacks the added scenario and no longer
 passes the sign-off command's lock check.
 
-5.2 Contents
+3.2 Contents
 ------------
 
 The release holds the following, all in the repository at the release
@@ -194,7 +360,7 @@ and for the top the views' accuracy, the lane-group table and the latency
 table, with a manifest that gives each file's level, size and SHA-256, the
 runs and the commit. doc/integration.rst, section 2, lists the files.
 
-5.3 Results
+3.3 Results
 -----------
 
 The main figures of the release runs are given in the following table.
@@ -220,7 +386,7 @@ The layouts of the release runs repeat runs 014 and 015 exactly, and the
 sign-off command's record check found every recorded figure within its
 tolerance.
 
-5.4 Known limits
+3.4 Known limits
 ----------------
 
 The limits known at release are given in the following table. None of
@@ -249,7 +415,8 @@ Hand-off SDC and the router's timer    The stand-alone SDC reproduces the open t
                                        is positive in both timers.
 Partition views                        The Liberty views leave out exceptions with -through or
                                        -to. Shift-mode D pins of scan flops, which take SI,
-                                       are not judged in the views' accuracy (section 9.3).
+                                       are not judged in the views' accuracy (integration
+                                       notes, section 9.3).
 Surviving mutants                      Mutants 7, 23, 100 and 107 of the partition and 7, 14,
                                        15, 93 and 94 of the top survive, for the reasons of the
                                        coverage notes, sections 6 and 7. Mutant 95 of the top,

@@ -14,91 +14,156 @@ and the register port. Four copies of the hardened partition `hau_port`
 
 ![Placed top, release run 027: SRAMs, the four partitions on the south edge, cells and pin groups](doc/images/hau_small.png)
 
+**Release 1.2, commit 5271d9f: the partition is signed off, the top
+after its ECO is not.** Release 1.2 parks a context at its page-fault
+commit (specification, section 5.7), which releases 1.0 and 1.1 did only
+when delivery took the fault notice. The change is a functional ECO on
+release 1.1's routed top: the RTL and testbench changes are patches in
+eco/, `make eco_layout` runs the ECO as a script stage on 1.1's routed
+database, and the ECO'd top `hau_eco` has its own sign-off configuration
+with the top's limits, a frozen check and its own goals. One `make -k
+signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` from a fresh clone of
+5271d9f, with build/ a link to an empty folder, gave **SIGNOFF PASS** for
+`hau_port` (run 032) and **SIGNOFF FAIL** for `hau_eco` (run 033): 29
+checks passed, the frozen check included, and the goals check failed on
+three of the ECO's own goals, which signoff/pending lists with their
+figures and causes: nets rerouted (46,708 against 14,000), cells added
+(9,243 against 8,800) and cell area (9,125.7 against 8,815.4 um2). Every
+locked limit passed. Every own check of the make passed on the ECO'd top;
+the recovery checks ran after the make on the same build (runs/032_release.rst).
+`make handoff HANDOFF_RUN="runs 032 and 033"` then wrote the hand-off of
+the ECO'd top. The lock check was not applicable in the clone's folder,
+and `signoff lock` passed in the working checkout. A first release run of
+commit 5f422d6 (run 031) failed with errors whose cause was lost with its
+build machine.
+
+![The top after its ECO, run 029 attempt H (the build of runs 030 and 033): the 9,243 cells that the ECO added are marked](doc/images/hau_eco_added.png)
+
 **Release 1.1, commit c2fc55d, signed off.** Release 1.1 recovers area and
 power in the outlines of release 1.0. One `make -k signoff
-SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` from a fresh clone of c2fc55d,
-with build/ a link to an empty folder, gave **SIGNOFF PASS** with the
-release bars and nothing open for the partition `hau_port` (run 026) and
-the top `hau` (run 027), their 1.1 goals of area and power included, and
-every own check of the make passed, the 1.1 targets among them. `make
-handoff HANDOFF_RUN="runs 026 and 027"` then wrote the hand-off from the
-same build: 28 files with a manifest of the clean commit c2fc55d, every
-stand-alone SDC within 0.001 ps of the source constraints, and no
-partition view more than 3 ps optimistic against flat timing.
-A first release build of commit 119de4f (runs 022 and 023) did not sign
-off the top: its hold repair took 9.3% of its cells, and its record of
-power was stale. Run 024 traced the hold padding to the router's own
-repair, and the candidate run 025 checked the fix before this release.
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` from a fresh clone of c2fc55d
+gave **SIGNOFF PASS** with the release bars and nothing open for the
+partition `hau_port` (run 026) and the top `hau` (run 027), and every own
+check of the make passed. `make handoff HANDOFF_RUN="runs 026 and 027"`
+wrote its hand-off.
 
 **Release 1.0, commit f0c7fde, rebuilt from 13662ec.** Both levels were
 signed off with the release bars in runs 016 and 017, with nothing open.
-doc/release.rst, section 5, gives what 1.0 contains, its runs and its known
-limits.
 
-[doc/release.rst](doc/release.rst) gives what 1.1 changed and why, its runs
-and its known limits, and [doc/integration.rst](doc/integration.rst) is the
-integrator's guide.
+[doc/release.rst](doc/release.rst) gives each release's contents, changes,
+runs, results and known limits (section 1 for 1.2, 2 for 1.1 and 3 for
+1.0), and [doc/integration.rst](doc/integration.rst) is the integrator's
+guide.
 
 ## Targets and results
 
-The figures of 1.1 are from the release make of commit c2fc55d, run 026
-for the partition and run 027 for the top
-([runs/026_release.rst](runs/026_release.rst)); those of 1.0 are from runs
-016 and 017 on commit f0c7fde. "Sign-off" is the sign-off command's check
-of that name; the other rows are the project's own scripts in the same
-make. SRAM timing and power rest on a typical-only model, so every figure
-that depends on the SRAMs is an estimate.
+The figures of 1.2 are from the release make of commit 5271d9f, run 032
+for the partition and run 033 for the top after its ECO
+([runs/032_release.rst](runs/032_release.rst)); those of 1.1 are from runs
+026 and 027 on commit c2fc55d. Release 1.2 keeps 1.1's partition, and its
+layout repeats 1.1's. Release 1.0's figures are given in doc/release.rst,
+section 3.3, and runs/016_release.rst. "Sign-off" is the sign-off command's
+check of that name; the other rows are the project's own scripts in the
+same make. SRAM timing and power rest on a typical-only model, so every
+figure that depends on the SRAMs is an estimate.
 
-| Target | Limit | hau_port 1.0, run 016 | hau_port 1.1, run 026 | hau 1.0, run 017 | hau 1.1, run 027 | Source |
+| Target | Limit or goal | hau_port 1.1, run 026 | hau_port 1.2, run 032 | hau 1.1, run 027 | hau_eco 1.2, run 033 | Source |
 |---|---|---|---|---|---|---|
-| Setup slack at SS, worst path (clk_core 941 ps) | >= 0 | +95.3 ps | +74.2 ps | +51.5 ps | +48.5 ps | sign-off slack check |
-| Hold slack at FF, worst path | >= 0 | +11.6 ps | +5.1 ps | +13.7 ps | +6.1 ps | sign-off slack check |
-| Setup SS / hold FF across the hierarchy, flat | >= 0 | | | +62.5 / +12.9 ps | +44.1 / +6.0 ps | `make flat_timing` |
-| clk_core insertion, flat with late derate, SS | <= 595 ps | 226.3 ps (own registers) | 218.9 ps (own registers) | 439.3 ps | 433.3 ps | `make clock_report` |
-| clk_core skew, flat, SS | <= 100 ps | 29.7 ps | 11.4 ps | 52.6 ps | 58.9 ps | as above |
-| SRAM clock pins in the flops' arrival band | | | | 13 of 13 | 4 of 13; 9 up to 21.5 ps before the earliest flop (374.4 to 410.9 ps, flops 395.9 to 433.3 ps) | as above |
-| rx_clk insertion, pin to capture flop | <= 120 ps | 89.5 ps | 90.8 ps | 88.1 ps | 89.6 ps | as above |
-| rx_clk skew in a lane group / across a port | <= 20 / 40 ps | 0.1 / 4.5 ps | 0.1 / 4.8 ps | 0.2 / 4.2 ps | 0.2 / 4.7 ps | as above |
-| TX pin spread in a lane group / across a port | <= 40 / 100 ps | 5.2 / 10.4 ps | 4.9 / 31.2 ps | 5.7 / 14.7 ps | 24.3 / 33.1 ps | as above |
-| Static IR drop per rail, VDD / VSS | <= 1.0% (partition), 2.0% (top) | 0.21% / 0.21% | 0.21% / 0.22% | 1.63% / 1.59% | 1.60% / 1.64% | sign-off ir check |
-| SLVT share of cells | <= 35% | 3.0% | 4.3% | 5.3% | 5.0% (partitions included) | `make slvt` |
-| Utilization (doc/floorplan.rst, section 9) | 58% +-2 placed / 52% +-1 synthesized | 59.8% | 59.3% | 51.2% | 51.0% | `make utilization`, `make check_floorplan` |
+| Setup slack at SS, worst path (clk_core 941 ps) | >= 0 | +74.2 ps | +74.2 ps | +48.5 ps | +23.0 ps (1) | sign-off slack check |
+| Hold slack at FF, worst path | >= 0 | +5.1 ps | +5.1 ps | +6.1 ps | +2.2 ps (1) | sign-off slack check |
+| Setup SS / hold FF across the hierarchy, flat | >= 0 | | | +44.1 / +6.0 ps | +10.8 / +3.1 ps (1) | `make flat_timing` |
+| clk_core insertion, flat with late derate, SS | <= 595 ps | 218.9 ps (own registers) | 218.9 ps | 433.3 ps | 459.9 ps (2) | `make clock_report` |
+| clk_core skew, flat, SS | <= 100 ps | 11.4 ps | 11.4 ps | 58.9 ps | 82.3 ps (2) | as above |
+| SRAM clock pins in the flops' arrival band | | | | 4 of 13 | 11 of 13; 2 up to 3.3 ps before the earliest flop | as above |
+| rx_clk insertion, pin to capture flop | <= 120 ps | 90.8 ps | 90.8 ps | 89.6 ps | 89.6 ps | as above |
+| rx_clk skew in a lane group / across a port | <= 20 / 40 ps | 0.1 / 4.8 ps | 0.1 / 4.8 ps | 0.2 / 4.7 ps | 0.2 / 4.7 ps | as above |
+| TX pin spread in a lane group / across a port | <= 40 / 100 ps | 4.9 / 31.2 ps | 4.9 / 31.2 ps | 24.3 / 33.1 ps | 24.3 / 33.1 ps, port 3 changed (3) | as above |
+| Static IR drop per rail, VDD / VSS | <= 1.0% (partition), 2.0% (top) | 0.21% / 0.22% | 0.21% / 0.22% | 1.60% / 1.64% | 1.60% / 1.66% | sign-off ir check |
+| SLVT share of cells | <= 35% | 4.3% | 4.3% | 5.0% (partitions included) | 6.2% (4) | `make slvt` |
+| Utilization (doc/floorplan.rst, section 9) | 58% +-2 placed / 52% +-1 synthesized | 59.3% | 59.3% | 51.0% | 52.1% | `make utilization`, `make check_floorplan` |
 | Die area | 6,900 to 7,250 / 88,000 to 92,000 um2 | 7,022.7 um2 | 7,022.7 um2 | 91,889 um2 | 91,889 um2 | sign-off goals check |
-| Cells at synthesis | ceiling 32,000 / 80,000 | 16,143 | 15,806 | 38,892 own cells | 37,608 own cells | sign-off size check |
-| Cell area (1.1 goal) | <= 4,250 / 8,000 um2 | 4,461.4 um2 | 4,062.1 um2 | 8,394.8 um2 | 7,890.1 um2 | sign-off goals check |
-| Power, workload at TT (1.1 goal) | <= 5.2 / 102.1 mW | 5.59 mW | 5.15 mW | 105.5 mW | 99.42 mW (SRAMs 66.8, estimate) | sign-off power check and goals |
-| The top's own power, less partitions and SRAMs | <= 14.5 mW | | | 16.34 mW | 12.03 mW | `make power_groups` |
-| Hold repair, share of standard cells | <= 5% | 20.4% | 1.2% (230 of 19,288) | 10.0% | 2.1% (1,425 of 66,963) | `make hold_causes` |
-| Flops behind a clock gate | every held group of 8 bits or more gated or listed | 79.5% | 82.9% (88 gates) | 29.4% | 73.8% (412 gates, 1 group listed) | `make clock_gating` |
+| Cells at synthesis | ceiling 32,000 / 80,000 | 15,806 | 15,806 | 37,608 own cells | 44,443 own cells | sign-off size check |
+| Cell area | <= 4,250 / 8,000 um2 at 1.1; 8,815.4 um2 for the ECO'd top | 4,062.1 um2 | 4,062.1 um2 | 7,890.1 um2 | **9,125.7 um2, goal missed, open** | sign-off goals check |
+| Power, workload at TT | <= 5.2 / 102.1 mW | 5.15 mW | 5.15 mW | 99.42 mW | 100.06 mW | sign-off power check and goals |
+| The top's own power, less partitions and SRAMs | <= 14.5 mW | | | 12.03 mW | 12.68 mW | `make power_groups` |
+| Hold repair, share of standard cells | <= 5% | 1.2% (230 of 19,288) | 1.2% (230 of 19,288) | 2.1% (1,425 of 66,963) | 2.0% (1,491 of 75,880) | `make hold_causes` |
+| Flops behind a clock gate | every held group of 8 bits or more gated or listed | 82.9% (88 gates) | 82.9% | 73.8% (1 group listed) | 76.3% (6,943 of 9,099, 1 group listed) | `make clock_gating` |
 | RX to engine latency, line next in order | <= 16 core cycles | | | 14 | 14 | sign-off goals, bench run `+test=latency` |
 | Read command accept to first TX beat | <= 13 core cycles | | | 10 | 10 | as above |
 | Link cycles per line on each port | <= 18 | | | 18.00 | 18.00 | sign-off goals, bench run `+test=workload` |
 | Core cycles per line on the read return | <= 4 | | | 4.00 | 4.00 | as above |
-| Line / branch coverage | >= 90% | 99.4% / 99.5% | 99.5% / 99.5% | 99.5% / 99.2% | 99.5% / 99.4% | sign-off coverage check |
-| Mutants caught, all / control | >= 85% / 70% | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 17 of 20 | 27 of 30 / 18 of 20 | sign-off mutants check |
-| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | 0.001 ps | 0.001 ps | 0.001 ps | `make sta_compare`, hand-offs of runs 016/017 and 026/027 |
-| Partition views against flat timing, 64 boundary figures | view at most 5 ps optimistic | | | 1.3 ps at most | 3 ps at most | `make view_accuracy`, as above |
-| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run026.txt)) | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_run027.txt)) | |
+| Line / branch coverage | >= 90% | 99.5% / 99.5% | 99.5% / 99.5% | 99.5% / 99.4% | 99.5% / 99.4% (patched copy) | sign-off coverage check |
+| Mutants caught, all / control | >= 85% / 70% | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 (patched copy) | sign-off mutants check |
+| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | 0.001 ps | 0.001 ps | 0.001 ps | `make sta_compare`, hand-offs of runs 026/027 and 032/033 |
+| Partition views against flat timing, 64 boundary figures | view at most 5 ps optimistic | | | 3 ps at most | 3 ps at most (0.03 ps into, 0.01 ps out) | `make view_accuracy`, as above |
+| ECO: cells added / removed / resized / moved | goals 8,800 / 500 / 400 | | | | **9,243, goal missed, open** / 326 / 326 / 55 | sign-off frozen and goals checks |
+| ECO: nets rerouted | goal 14,000 | | | | **46,708, goal missed, open** | as above |
+| ECO: frozen check against 1.1's routed top (ports, pins, pin order, outline, placement, clock tree) | every change named under except | | | | PASS, 381 placement and 1,481 clock-tree changes named ([excerpt](signoff/reports/hau_eco_frozen_run033.txt)) | sign-off frozen check |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run026.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run032.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_run027.txt)) | **SIGNOFF FAIL**, goals only ([excerpt](signoff/reports/hau_eco_run033.txt)) | |
+
+Figures of 1.2 that are worse than 1.1's, and their causes:
+
+1. Slack. In flat timing the worst setup path ends at the context copy's
+   read in the commit's first stage
+   (u_line_track.u_table.g_commit[1].group_context), which the ECO's repair
+   met to its own margin while the start's cells were held, and the worst
+   hold at a scan hop into a new slot_context register. Flat timing of the
+   rebuilt start at commit 502ab94 reads 1.1's +44.1 / +6.0 ps again.
+2. clk_core insertion and skew. The latest clock pin is a new register of
+   the commit's first stage, group_context, which the ECO hangs on an
+   existing leaf of the frozen clock tree, which is not built again. The
+   earliest pin is an SRAM's, as at 1.1. The clock report of the rebuilt
+   start reads 1.1's 433.3 and 58.9 ps again.
+3. The TX spread's worst figures are 1.1's: their cause is the partition's
+   hold padding of its TX outputs (run 028). Port 3 changed: the ECO's
+   hold repair resized 15 of its top TX output buffers (tx_data_3, from
+   BUFx6f SLVT to BUFx2 RVT) and still read -1.7 ps at the tx_fwd_clk_3 pin
+   in shift mode at FF at its end. That miss is the router's own reading of
+   an output hold against a reference register, which read -2.34 ps at
+   tx_start_3 at 1.1 as well and which sign-off does not share
+   (doc/integration.rst, section 9.2), so the repair acted on a start path
+   that the ECO did not break. Its lane
+   groups 0 to 7 now spread 7.1 to 19.7 ps and its ctl group 16.1 ps,
+   against 5.8 to 24.3 and 3.8 ps at 1.1, within the 24.3 ps of ports 0
+   to 2 (hau/lane_groups.rpt of the hand-off of runs 032 and 033).
+4. SLVT share. The ECO added 566 SLVT cells among its 9,243, and its
+   resizing moved 71 start cells onto SLVT and 65 off. The same script on
+   the rebuilt start, 1.1's routed top (final.def of `make DESIGN=hau
+   gds` at commit 502ab94), reads 6.3%, where run 027's record gives 5.0%;
+   the cause of that difference was not found.
+
+The cell area, cells added and nets rerouted goals are missed, and stand
+in signoff/pending with their best figures and causes after the attempts
+of run 029: every signal net is routed again, since the incremental route
+of the touched nets did not close in four attempts, and the slew and hold
+repair of the patch's long nets adds 2,238 cells to the 7,005 that the
+patch copies.
 
 ## Closed and open
 
-Closed at 1.1: every check of the sign-off command at both levels with the
-release bars, the 1.1 goals of area and power included; the top's own
-power (12.03 mW against 14.5), the hold repair target at both levels (1.2%
-and 2.1% against 5%) and the clock gating rule at both levels.
-signoff/pending is empty. Open, and described in doc/release.rst, section
-4:
+Closed at 1.2: the park point (F1) and the review findings E1 to E5, N1 and
+N2 (doc/design_review.rst, section 4), each with its test or run; the
+testbench runs park_ready_low, refault and fault_burst fail on release
+1.1's RTL and pass on the patched copy (run 029); the Murphi models ran
+again (doc/protocol_models.rst); every check of the sign-off command at
+both levels with the release bars, except the three goals below; every own
+check of the make on the ECO'd top. Open at 1.2, and described in
+doc/release.rst, section 1.4:
 
-- The SRAMs' clock pins are not gated: the gates were built and taken out
-  again, since the SRAM clock branches could not keep the gated pins in
-  the flops' band (run 020).
-- Nine of the thirteen SRAM clock pins arrive up to 21.5 ps before the
-  earliest of the top's flops, where the first 1.1 build had all inside
-  the flops' band. No limit names the band, and timing passes there.
-- The open items of 1.0 remain: the router's timer against the hand-off
-  SDC at the top's shift-mode output hold, typical-only SRAM models, DRC
-  on a sample of windows, LVS without device extraction, and the mutants
-  that survive for the reasons of the coverage notes, sections 6 to 8.
+- Three of the ECO's own goals, in signoff/pending: nets rerouted, cells
+  added and cell area. The ECO'd top is therefore not signed off with the
+  release bars.
+- The recovery checks (clock_gating, hold_causes, power_groups) of run 033
+  were run after the make, on its build, since the make of 5271d9f skipped
+  them once the ECO's verdict failed. Commit 502ab94 runs them whatever the
+  verdict.
+- The lock check was not applicable in the release clone's folder, which
+  has no lock beside it. `signoff lock` passed in the working checkout at
+  the same signoff/ and tb/ content.
+- The open items of 1.1 and 1.0 remain: SRAM clock gating, the router's
+  timer against the hand-off SDC, typical-only SRAM models, DRC on a sample
+  of windows, LVS without device extraction, and the surviving mutants of
+  the coverage notes, sections 6 to 9.
 
 REPLAY_DEPTH is 20, the value within 8 to 20 that brings the partition
 nearest its first planned 22,000 cells at the first synthesis (14,708 cells
@@ -132,12 +197,12 @@ is
     bash .ci/run
 
 which runs `make ci`: side by side, the sign-off command's lock, design,
-bench, coverage and mutant checks at each level, the bench with assertions
-on, and the partition's flow through placement with the placed-design,
-floorplan and equivalence checks and their failing cases, followed by the
-early sign-off runs of both levels. A dry run of .ci/run on a clean clone
-of commit a0797c0, with an empty environment and build/ empty, passed in
-15 minutes beside other runs on the same machine. The main targets are given below. `DESIGN` is `hau_port`
+bench, coverage and mutant checks at each level and on the ECO's patched
+copy (hau_eco, after make builds the copy from eco/), the bench with
+assertions on, and the partition's flow through placement with the
+placed-design, floorplan and equivalence checks and their failing cases,
+followed by the early sign-off runs of both levels. A run of .ci/run on a
+clean checkout of commit 2c26eba passed in 18 minutes. The main targets are given below. `DESIGN` is `hau_port`
 (default) or `hau`.
 
 | Target | Result |
@@ -152,12 +217,30 @@ of commit a0797c0, with an empty environment and build/ empty, passed in
 | `make handoff` | Views, stand-alone SDC, lane-group and latency tables and a manifest in build/handoff |
 | `make pictures` | The placement pictures in doc/images |
 | `make model` | Murphi models of the line protocol and the response pipeline |
+| `make eco_copy eco_bench eco_synth` | The patched copy of release 1.2 from eco/, its bench with assertions, its synthesis |
+| `make eco_layout eco_except eco_picture` | The ECO on release 1.1's routed top, the frozen check's exceptions, the picture of the added cells |
+| `make eco_checks CHECKS="..."` | Any own check of a finished top on the ECO'd top |
 | `make ci` | What CI runs |
 
 build/ should be a link to a cache folder, made by hand, so that a clean
 checkout starts empty.
 
 ## Rebuild and hand-off
+
+Release 1.2 was built and handed off from a fresh clone of commit 5271d9f
+in runs 032 and 033, and is rebuilt the same way:
+
+    git clone <repository> hau && cd hau && git checkout 5271d9f
+    mkdir -p /var/cache/hau/release && ln -s /var/cache/hau/release build
+    make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
+    make -o signoff_hau_port -o signoff_hau_eco recovery_checks
+    make handoff HANDOFF_RUN="runs 032 and 033"
+
+The first make took 126 minutes on 15 cores (14:21 to 16:27), the recovery
+checks one minute and the hand-off 22 minutes. From commit 502ab94 on, the
+first make runs the recovery checks itself. `make signoff` builds release
+1.1's routed top from rtl/, then the ECO on it, and signs off `hau_port`
+and `hau_eco`.
 
 Release 1.1 was built and handed off from a fresh clone of commit c2fc55d
 in runs 026 and 027, and is rebuilt the same way:
@@ -185,6 +268,6 @@ tools and their versions, and which tool runs each step, are given in
 - [doc/protocol_models.rst](doc/protocol_models.rst): the Murphi models
 - [doc/coverage.rst](doc/coverage.rst): code coverage and the points not reached
 - [doc/integration.rst](doc/integration.rst): integration notes and hand-off
-- [doc/release.rst](doc/release.rst): releases 1.1 and 1.0, their runs and known limits
+- [doc/release.rst](doc/release.rst): releases 1.2, 1.1 and 1.0, their runs and known limits
 - [runs/runs.rst](runs/runs.rst): layout runs and their records
 - [signoff/pending](signoff/pending): open items, each with its figure
