@@ -23,3 +23,11 @@ proc repair_routed_eco {setup_margin hold_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $rules]
 }
+
+# The router's repair also buffers nets into or over hardened blocks and
+# macros for crosstalk (RSZ-9972), which no sign-off limit asks for. An ECO
+# that repairs only what it broke leaves those cures off; slew,
+# capacitance and timing are still repaired.
+proc eco_limits_only {} {
+    set_signoff_parts -noise_cures 0
+}
