@@ -12,7 +12,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
 
 # The touched nets alone are routed again where ECO_REROUTE is "touched",
 # every signal net where it is "all"
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+set reroute [eco_switch ECO_REROUTE all]
 if {$reroute ni {all touched}} {
     error "eco: ECO_REROUTE must be all or touched, not $reroute"
 }
@@ -54,6 +54,12 @@ save_checkpoint 6_1_eco_place
 
 # Slew, capacitance and fanout that the new loads break. Start cells and
 # nets away from the new cells are held, since the start met its limits.
+# The repair keeps to the limits: the router's own cures for crosstalk on
+# nets into and over the blocks, which no sign-off limit asks for, took
+# 1,429 nets and over 1,500 buffers in run 029's kept attempt.
+if {[eco_switch ECO_LIMITS_ONLY 1]} {
+    eco_limits_only
+}
 puts "eco: [hold_start_cells_outside_reach] start cells and [hold_untouched_nets] nets held"
 repair_design
 release_held
@@ -66,15 +72,27 @@ save_checkpoint 6_2_eco_repair
 
 # The incremental route of the touched nets alone left the channel between
 # the tag macros and bank 0 crowded, and its detailed route kept 300 to
-# 2,000 violations there. Every signal net is therefore routed again, on
-# the start's placement and clock tree with the new cells added.
+# 2,000 violations there, also with rounds that route again every net near
+# a violation (ECO_DRT_ROUNDS). Every signal net is therefore routed again,
+# on the start's placement and clock tree with the new cells added, except
+# the nets of the port cells, which no change reaches. Their wires stay as
+# the start's, so the ports' timing stays that of release 1.1.
 set rerouted 0
 set block [ord::get_db_block]
+set kept_nets {}
+if {[eco_switch ECO_KEEP_PORT_WIRES 1]} {
+    set kept_nets [port_cell_nets]
+}
+set kept 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         continue
     }
     if {$reroute eq "touched" && ![net_touched_by_eco $net]} {
+        continue
+    }
+    if {[dict exists $kept_nets [$net getName]] && ![net_touched_by_eco $net]} {
+        incr kept
         continue
     }
     set wire [$net getWire]
@@ -83,7 +101,7 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "eco: wires of $rerouted nets taken off"
+puts "eco: wires of $rerouted nets taken off, $kept port cells' nets kept"
 if {$reroute eq "touched"} {
     global_route -end_incremental -congestion_report_file [report_file 6_3_eco_congestion.rpt]
 } else {
@@ -94,7 +112,28 @@ set antennas [check_antennas]
 if {$antennas > 0} {
     repair_antennas $ANTENNA_DIODE_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
 }
+set drt_args {}
+if {[eco_switch ECO_DRT_END_ITER ""] ne ""} {
+    lappend drt_args -droute_end_iter $::env(ECO_DRT_END_ITER)
+}
 detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
-    -output_drc [report_file 6_3_eco_route_drc.rpt]
+    -output_drc [report_file 6_3_eco_route_drc.rpt] {*}$drt_args
+
+# Rounds in which the wires of every net within reach of a violation that
+# the detailed route left are taken off, and those nets routed again
+set rounds [eco_switch ECO_DRT_ROUNDS 0]
+set reach  [eco_switch ECO_DRT_REACH 2.0]
+for {set round 1} {$round <= $rounds} {incr round} {
+    set boxes [drc_report_boxes [report_file 6_3_eco_route_drc.rpt] $reach]
+    if {[llength $boxes] == 0} {
+        break
+    }
+    global_route -start_incremental
+    set taken [take_off_wires_near $boxes]
+    puts "eco: round $round, [llength $boxes] violations, wires of $taken nets within $reach um taken off"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+        -output_drc [report_file 6_3_eco_route_drc.rpt] {*}$drt_args
+}
 puts "antenna violations after detailed route: [check_antennas]"
 save_checkpoint 6_3_eco_route

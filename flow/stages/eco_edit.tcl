@@ -15,6 +15,16 @@ set ::eco_held_nets     {}
 # The database keeps the brackets of a flat name from the netlist escaped,
 # as its reader does, so that the timer and extraction match new cells and
 # nets to their pins
+# A switch of the ECO's stages from the environment, with its default. The
+# defaults give the kept ECO; the others repeat earlier attempts (run
+# records 029 and 034).
+proc eco_switch {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
 proc db_name {name} {
     if {[string first "\\\[" $name] >= 0} {
         return $name
@@ -737,6 +747,66 @@ proc hold_untouched_nets {} {
     return [llength $held]
 }
 
+# Start cells with a pin on a port's net, and their nets, are set
+# dont_touch. The ECO changes no port path, and the start met its port
+# budgets; the repair would otherwise chase the hold that a session with
+# both corners loaded reads at the forwarded clock outputs, which mixes the
+# corners' clock latencies.
+proc hold_port_cells {} {
+    set cells {}
+    set nets  {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $::eco_start [$inst getName]] && ![[$inst getMaster] isBlock]} {
+                dict set cells [$inst getName] $inst
+            }
+        }
+    }
+    dict for {name inst} $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    set_dont_touch [get_cells [dict keys $cells]]
+    set_dont_touch [get_nets [dict keys $nets]]
+    lappend ::eco_held {*}[dict keys $cells]
+    lappend ::eco_held_nets {*}[dict keys $nets]
+    return [dict size $cells]
+}
+
+# Nets of start cells with a pin on a port's net, which no ECO change
+# reaches
+proc port_cell_nets {} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![dict exists $::eco_start [$inst getName]] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach pin [$inst getITerms] {
+                set other [$pin getNet]
+                if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+                    dict set nets [$other getName] 1
+                }
+            }
+        }
+    }
+    return $nets
+}
+
 proc release_held {} {
     if {[llength $::eco_held]} {
         unset_dont_touch [get_cells $::eco_held]
@@ -784,7 +854,38 @@ proc report_eco_changes {file} {
             lappend removed $name
         }
     }
+    # Cell area of each kind of change, in um2
+    set db   [ord::get_db]
+    set dbu  [$block getDbUnitsPerMicron]
+    set area [dict create copied 0.0 registers 0.0 repair 0.0 removed 0.0 resized 0.0]
+    foreach name $added {
+        set master [[$block findInst $name] getMaster]
+        set a [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isSequential]} {
+            dict set area registers [expr {[dict get $area registers] + $a}]
+        } elseif {[string match eco__* $name]} {
+            dict set area copied [expr {[dict get $area copied] + $a}]
+        } else {
+            dict set area repair [expr {[dict get $area repair] + $a}]
+        }
+    }
+    foreach name $removed {
+        set master [$db findMaster [lindex [dict get $::eco_start $name] 0]]
+        set a [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        dict set area removed [expr {[dict get $area removed] - $a}]
+    }
+    foreach name $resized {
+        set old [$db findMaster [lindex [dict get $::eco_start $name] 0]]
+        set new [[$block findInst $name] getMaster]
+        set a [expr {(double([$new getWidth]) * [$new getHeight] - double([$old getWidth]) * [$old getHeight]) \
+                     / $dbu / $dbu}]
+        dict set area resized [expr {[dict get $area resized] + $a}]
+    }
     set report [open $file w]
+    dict for {kind a} $area {
+        puts $report [format "area_%-10s %10.2f" $kind $a]
+    }
+    puts $report [format "area_%-10s %10.2f" total [tcl::mathop::+ {*}[dict values $area]]]
     puts $report [format "%-10s %8d" cells_added [llength $added]]
     puts $report [format "%-10s %8d" cells_removed [llength $removed]]
     puts $report [format "%-10s %8d" cells_resized [llength $resized]]
@@ -798,4 +899,54 @@ proc report_eco_changes {file} {
     close $report
     puts "eco changes: [llength $added] added, [llength $removed] removed, [llength $resized] resized,\
           [llength $moved] moved"
+}
+
+# ----------------------------------------------------------------------------
+# Rerouting around the detailed route's violations
+# ----------------------------------------------------------------------------
+
+# Boxes of a detailed route's violation report, each grown by reach um, in
+# database units
+proc drc_report_boxes {file reach} {
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set grow  [expr {round($reach * $dbu)}]
+    set boxes {}
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+                               [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+        }
+    }
+    close $handle
+    return $boxes
+}
+
+# Takes off the wires of every routed signal net, clock nets aside, whose
+# wiring's bounding box meets one of the boxes
+proc take_off_wires_near {boxes} {
+    set taken 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set box [$wire getBBox]
+        set nx0 [$box xMin]
+        set ny0 [$box yMin]
+        set nx1 [$box xMax]
+        set ny1 [$box yMax]
+        foreach b $boxes {
+            lassign $b x0 y0 x1 y1
+            if {$nx0 <= $x1 && $nx1 >= $x0 && $ny0 <= $y1 && $ny1 >= $y0} {
+                odb::dbWire_destroy $wire
+                incr taken
+                break
+            }
+        }
+    }
+    return $taken
 }

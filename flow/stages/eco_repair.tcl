@@ -18,7 +18,7 @@ report_scene_slack 6_3_eco_route
 # every check. Start cells that share no net with a new cell and lie on no
 # path under its margin are held. ECO_REPAIR_SCOPE "reach" holds those on
 # such paths too, and "all" holds none.
-set scope [expr {[info exists ::env(ECO_REPAIR_SCOPE)] ? $::env(ECO_REPAIR_SCOPE) : "paths"}]
+set scope [eco_switch ECO_REPAIR_SCOPE paths]
 if {$scope eq "reach"} {
     puts "eco: [hold_start_cells_outside_reach] start cells kept out of the repair"
 } elseif {$scope eq "paths"} {
@@ -53,14 +53,27 @@ if {$scope ne "all"} {
     set_dont_touch [get_nets $::eco_held_nets]
     puts "eco: [llength $::eco_held_nets] nets between held cells kept out of the repair"
 }
+if {[eco_switch ECO_LIMITS_ONLY 1]} {
+    eco_limits_only
+}
 if {[setting HOLD_DELAY_CELLS] ne ""} {
     unset_dont_use $HOLD_DELAY_CELLS
+}
+# The port cells stay as the start's (ECO_HOLD_PORTS)
+set hold_ports [eco_switch ECO_HOLD_PORTS 1]
+if {$hold_ports} {
+    puts "eco: [hold_port_cells] port cells kept out of the repair"
 }
 repair_routed_eco $SETUP_MARGIN $ROUTED_HOLD_MARGIN $::env(PLATFORM_DIR)/rcx_patterns.rules
 release_held
 
-# Hold ends that the held cells kept from the repair, with every cell free
+# Hold ends that the held cells kept from the repair, with every cell but
+# the port cells free
+if {$hold_ports} {
+    hold_port_cells
+}
 repair_routed_hold $ROUTED_HOLD_MARGIN $::env(PLATFORM_DIR)/rcx_patterns.rules
+release_held
 report_scene_slack 6_4_eco_repaired
 report_eco_changes [report_file eco_changes.rpt]
 save_checkpoint 6_eco
