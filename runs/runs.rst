@@ -359,3 +359,33 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 9,126 (standard cells)
+   * - 034
+     - hau (ECO)
+     - 11bd4a0 with working-tree changes, kept as d239e4d
+     - ECO attempts I to M on 1.1's routed top, kept attempt M; sign-off slack, electrical, frozen and goals only
+     - +28.6 (M, sign-off); +11.8 (M, the router's estimate)
+     - 0
+     - +2.4 (M, sign-off); -1.7 (M, the router's reading at tx_start_3, shift FF)
+     - not read
+     - 0 (M); 281 to 611 left in the touched-net routes J and K
+     - 8,971.3 (M)
+   * - 035
+     - hau_port
+     - 63f97e4, clean checkout, release bars
+     - GDS, SIGNOFF PASS
+     - +74.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,062
+   * - 036
+     - hau_eco
+     - 63f97e4, clean checkout, release bars
+     - GDS, SIGNOFF FAIL on two ECO goals (pending)
+     - +28.6
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 8,971 (standard cells)
