@@ -473,3 +473,14 @@ Mutant  Group     Place                                          At 1.1
 ======  ========  =============================================  ====================
 
 The reasons of sections 6 to 8 hold for all five.
+
+The release run 036, on the patched copy of commit 63f97e4, gave 99.48% of
+the lines and 99.35% of the branches, and caught 28 of 30 mutants over all
+modules and 18 of 20 in control logic. Its survivors are 7, 14, 96 and 98
+of the table above. It drew the same mutant 16 as run 033, the stuck bit 60
+of port 0's TX FIFO head in its compare with OPCODE_WRITE, and proved it
+equivalent to the design, so that it counts neither caught nor survived
+(mutants.csv of the run's mutant check, where 2 mutants over all modules
+and 1 in control logic are proved equivalent). Why run 033 counted it as a
+survivor is not known: its mutant list was kept only as the console's
+survivor notes, which do not say whether a proof was tried.

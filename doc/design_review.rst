@@ -481,8 +481,9 @@ N2. They are given in the following table, with the runs that cover them.
        of three sizes. No top cell or detour lies on a TX net, so the top's
        ECO cannot remove it, and the fix goes with the first release that
        rebuilds the partition. Release 1.2 keeps 1.1's partition and its
-       worst spread (24.3 / 33.1 ps). The ECO's hold repair resized 15 of
-       port 3's top output buffers, which changed port 3's groups within
-       that spread.
-     - Run 028; the lane table of release 1.2's hand-off (runs 032 and
-       033)
+       worst spread (24.3 / 33.1 ps). The ECO keeps the top's port cells
+       and their wires, so every port's lane groups are 1.1's; in the
+       first release run of 1.2 (run 033) its hold repair had resized 15
+       of port 3's top output buffers.
+     - Run 028; the lane table of release 1.2's hand-off (runs 035 and
+       036)

@@ -40,18 +40,18 @@ top-facing inputs no earlier than 20 ps after its mean clock arrival
 (section 4.4), and most registers now stand behind clock gates (section
 6.1).
 
-Release 1.2 (runs 032 and 033 on commit 5271d9f) changes the top by a
+Release 1.2 (runs 035 and 036 on commit 63f97e4) changes the top by a
 functional ECO on release 1.1's routed top: a context is parked at its
 page-fault commit (Ankobra-HAU specification, section 5.7, and interface,
 section 2.3). Ports, pins, pin order, outline, placement and the clock tree
 of release 1.1 are kept, except where the frozen check's exceptions name a
 change, and the partition is release 1.1's. What an integrator sees is the
 park point and the top's new timing. The top's verdict with the release
-bars is SIGNOFF FAIL on three of the ECO's own goals (section 8.3). The
+bars is SIGNOFF FAIL on two of the ECO's own goals (section 8.3). The
 timing, power and tables of the 1.2 hand-off are given in the README and in
 the release notes, section 1.3. The clock figures of section 3.1 and the
 hand-off records of sections 9.2 to 9.6 are those of release 1.2, from the
-build and hand-off of runs 032 and 033. Section 6.1 gives release 1.2's
+build and hand-off of runs 035 and 036. Section 6.1 gives release 1.2's
 clock gating. Other figures below are those of release 1.0 where a section
 names run 014, 015, 016 or 017.
 
@@ -147,18 +147,18 @@ test_clk. The hold uncertainty is 8 ps on every clock. rx_clk_P and tx_clk_P
 run as plain wires from the pin to the partition's pin, with no buffer at
 the top, because the partition's own trees take the whole insertion limit.
 
-The clock figures of release run 033 on commit 5271d9f are given in the
+The clock figures of release run 036 on commit 63f97e4 are given in the
 following table, beside those of release 1.1's run 027. They come from
-``make clock_report`` on the routed netlists and parasitics of runs 032 and
-033 read flat, at SS (the top's
+``make clock_report`` on the routed netlists and parasitics of runs 035 and
+036 read flat, at SS (the top's
 clock_slow.rpt) and, in the last row, at FF (clock_fast.rpt). The TX rows
 equal hau/lane_groups.rpt of the hand-off.
 
 =====================================  ===============  ===============  =============
-Figure                                 Run 027 (1.1)    Run 033 (1.2)    Limit
+Figure                                 Run 027 (1.1)    Run 036 (1.2)    Limit
 =====================================  ===============  ===============  =============
-clk_core insertion from the pin        433.3 ps         459.9 ps         595 ps
-clk_core skew                          58.9 ps          82.3 ps          100 ps
+clk_core insertion from the pin        433.3 ps         451.4 ps         595 ps
+clk_core skew                          58.9 ps          74.7 ps          100 ps
 rx_clk insertion, pin to capture flop  89.6 ps          89.6 ps          120 ps
 rx_clk skew in a lane group / a port   0.2 / 4.7 ps     0.2 / 4.7 ps     20 / 40 ps
 TX pin spread in a lane group / port   24.3 / 33.1 ps   24.3 / 33.1 ps   40 / 100 ps
@@ -174,12 +174,11 @@ The TX pin spread was 5.7 / 14.7 ps at SS in release 1.0 (run 017). In
 release 1.1 the partition's hold repair pads 23 of the 64 TX data outputs
 of each port with a longer delay cell than the others, and these pins
 arrive up to 26 ps later. The top adds no cell of its own to the spread.
-Run 028 (runs/028_tx_spread.rst) gives the cells by lane group. In release
-1.2 the ECO's hold repair resized 15 of port 3's top output buffers on
-tx_data_3 (BUFx6f SLVT to BUFx2 RVT), against the router's own reading of
-the output hold at the tx_fwd_clk_3 pin in shift mode at FF (section 9.2,
-first item). Port 3's lane groups changed (section 9.6), and the worst
-figures stayed those of ports 0 to 2.
+Run 028 (runs/028_tx_spread.rst) gives the cells by lane group. Release
+1.2's ECO keeps the top's port cells and their wires as release 1.1 left
+them, so the lane groups keep release 1.1's spread (section 9.6). The
+first release run of 1.2 (run 033) had resized 15 of port 3's top output
+buffers, which changed its groups; that ECO is not the one delivered.
 
 3.2 Resets
 ----------
@@ -435,7 +434,7 @@ signal across the block, because its LEF blocks every layer up to M9.
 The block has one supply, VDD with VSS, and no power switching. Clock gates
 stand in front of 6,943 of the top's 9,099 flops (76.3%) and 6,304 of the
 partition's 7,602 (82.9%, 88 gates), by ``make clock_gating`` on the
-netlists of release 1.2 (runs 032 and 033). Release 1.1 gated 5,632 of the
+netlists of release 1.2 (runs 035 and 036). Release 1.1 gated 5,632 of the
 top's 7,627 flops (73.8%, 412 gates). Release 1.0 gated 29.4% and
 79.5%. The SRAM clock pins are not gated. The supply pins of both levels
 are given in the following table.
@@ -621,12 +620,12 @@ Physical checks                        The sign-off DRC ran on 190 of the top's 
 8.3 Sign-off status
 -------------------
 
-In release 1.2 (runs 032 and 033 on commit 5271d9f) the partition gave
+In release 1.2 (runs 035 and 036 on commit 63f97e4) the partition gave
 SIGNOFF PASS with the sign-off command's release bars and nothing open. The
 top after its ECO gave SIGNOFF FAIL: every check passed, every locked limit
-and the frozen check included, except the goals check, which failed on
-three of the ECO's own goals (nets rerouted, cells added and cell area),
-listed in signoff/pending with their figures and causes. Both levels gave
+and the lock and frozen checks included, except the goals check, which
+failed on two of the ECO's own goals (nets rerouted and cell area), listed
+in signoff/pending with their figures and causes. Both levels gave
 SIGNOFF PASS with nothing open in runs 026 and 027 on commit c2fc55d
 (release 1.1), as they did in runs 016 and 017 on commit f0c7fde (release
 1.0). The README gives
@@ -696,8 +695,8 @@ them. ``make sta_compare_bad`` reads the partition's functional constraints
 with the port offsets left out (tests/cases/handoff_compare), and the check
 must fail on them.
 
-``make handoff HANDOFF_RUN="runs 032 and 033"`` was run on the build of
-the release runs of 1.2, in the fresh clone of commit 5271d9f, after
+``make handoff HANDOFF_RUN="runs 035 and 036"`` was run on the build of
+the release runs of 1.2, in the fresh clone of commit 63f97e4, after
 ``make signoff``. Every comparison passed, with each figure and each
 endpoint within 0.001 ps of the source constraints. The worst setup and hold
 slacks of the flow's final timing, of the sign-off slack check and of the
@@ -711,10 +710,10 @@ hau_port  func   SS      setup  68.34    74.16     72.88
 hau_port  func   FF      hold   7.75     7.71      7.45
 hau_port  shift  SS      setup  1826.84  1854.33   1857.52
 hau_port  shift  FF      hold   3.12     5.12      3.25
-hau       func   SS      setup  10.84    22.95     11.03
-hau       func   FF      hold   3.12     2.20      3.09
-hau       shift  SS      setup  1662.94  1742.38   1745.73
-hau       shift  FF      hold   1.16     2.20      3.41
+hau       func   SS      setup  11.81    28.65     12.17
+hau       func   FF      hold   3.09     2.43      3.07
+hau       shift  SS      setup  1618.89  1696.98   1697.10
+hau       shift  FF      hold   -3.91    2.43      7.06
 ========  =====  ======  =====  =======  ========  ========
 
 The hand-off SDC reproduces the open timer's reading of the source
@@ -740,15 +739,21 @@ whose figures the two items give.
 
 An integrator who times the hand-off files with the open timer sees the
 slacks of the hand-off column, which are positive at every corner. The
-router's timer reads positive slack at every corner too in release 1.2,
-though less than the hand-off column at the partition's setup at SS (68.34
-against 72.88 ps) and at the top's hold in shift mode at FF (1.16 against
-3.41 ps). In release 1.1 it read -2.34 ps at the top's tx_start_3 in shift
-mode at FF, the output hold of the first item above. The sign-off command
-reads the top's setup in func mode at SS as 22.95 ps, where the open timer
-reads 11.03 ps with both the source constraints and the hand-off SDC. The
-difference was 4.4 ps at release 1.1 (48.52 against 44.14 ps), and its
-cause was not traced. The lower figure is positive.
+router's timer reads -3.91 ps at the top's tx_start_3 in shift mode at FF
+in release 1.2 (7_final_timing_shift_fast_paths.rpt of the build), the
+output hold of the first item above; it read -2.34 ps there at release
+1.1. The data path from port 3's partition pin to the die pin keeps
+release 1.1's cells and wires, so the change lies on the clock paths of
+the launching partition or of the reference register, whose tree leaves
+carry the ECO's new registers; the two paths were not compared with
+release 1.1's stage by stage.
+The open timer and the hand-off SDC read 7.06 ps as the top's worst hold
+in shift mode at FF, and the sign-off command 2.43 ps as the top's worst
+hold. The sign-off command reads the top's setup in func mode at SS as
+28.65 ps, where the open timer reads 12.17 ps with both the source
+constraints and the hand-off SDC. The difference was 4.4 ps at release 1.1
+(48.52 against 44.14 ps) and 11.9 ps in the first release run of 1.2, and
+its cause was not traced. The lower figure is positive.
 
 9.3 Accuracy of the partition's views
 -------------------------------------
@@ -769,7 +774,7 @@ by 34 to 39 ps. ``make view_table_bad`` repeats that failure on the rows
 kept in tests/cases/view_accuracy.
 
 The worst boundary slacks of each side are given in the following table, in
-ps, from hau/view_accuracy.rpt of the hand-off of runs 032 and 033. The
+ps, from hau/view_accuracy.rpt of the hand-off of runs 035 and 036. The
 difference column is the largest amount by which a view reads more slack
 than the flat read for any one instance. A negative figure means that the
 view is pessimistic.
@@ -777,22 +782,22 @@ view is pessimistic.
 =====  ======  =========  =====  =======  =======  ==========  ========
 Mode   Corner  Direction  Check  View     Flat     Difference  Instance
 =====  ======  =========  =====  =======  =======  ==========  ========
-func   FF      into       hold   33.04    33.04    0.00        u_port1
-func   FF      into       setup  441.05   441.04   0.01        u_port3
-func   FF      out        hold   15.18    15.21    -0.01       u_port2
-func   FF      out        setup  81.16    86.28    -5.03       u_port3
-func   SS      into       hold   93.27    93.29    -0.02       u_port1
-func   SS      into       setup  46.84    46.81    0.03        u_port3
-func   SS      out        hold   44.71    44.79    -0.02       u_port2
-func   SS      out        setup  43.00    51.85    -8.81       u_port3
-shift  FF      into       hold   31.38    31.37    0.01        u_port0
-shift  FF      into       setup  6538.53  6538.97  0.01        u_port3
-shift  FF      out        hold   44.18    44.78    -0.56       u_port3
-shift  FF      out        setup  6572.59  6576.01  -0.10       u_port2
-shift  SS      into       hold   83.89    83.93    -0.04       u_port0
-shift  SS      into       setup  6121.31  6121.84  0.03        u_port3
-shift  SS      out        hold   88.11    88.76    -0.65       u_port1
-shift  SS      out        setup  6287.70  6293.05  -0.32       u_port2
+func   FF      into       hold   33.50    33.50    0.00        u_port1
+func   FF      into       setup  450.64   451.42   -0.78       u_port2
+func   FF      out        hold   15.17    15.20    -0.01       u_port2
+func   FF      out        setup  89.34    94.37    -5.03       u_port0
+func   SS      into       hold   93.82    93.85    -0.03       u_port1
+func   SS      into       setup  123.57   123.54   0.03        u_port3
+func   SS      out        hold   44.42    44.50    -0.03       u_port2
+func   SS      out        setup  62.47    71.28    -8.81       u_port2
+shift  FF      into       hold   11.58    19.06    -3.38       u_port0
+shift  FF      into       setup  6559.54  6559.98  0.03        u_port3
+shift  FF      out        hold   36.19    36.74    -0.55       u_port3
+shift  FF      out        setup  6623.96  6627.01  -0.26       u_port2
+shift  SS      into       hold   55.38    59.30    -3.92       u_port0
+shift  SS      into       setup  6126.23  6126.76  0.03        u_port3
+shift  SS      out        hold   69.75    70.40    -0.65       u_port3
+shift  SS      out        setup  6349.70  6354.55  -0.20       u_port2
 =====  ======  =========  =====  =======  =======  ==========  ========
 
 For every instance, mode and corner, the views read at most 0.03 ps more
@@ -808,7 +813,8 @@ so the flop takes SI and not D. The flat read still times a hold check at
 the D pin, since the timer does not drop that check when SE is held at 1,
 and these ends are listed apart in the report, not judged. Among them are
 the reset synchronizers' first stages, whose D pin rx_rst_n reaches in shift
-mode with flat hold slacks down to -20.9 ps at FF and -3.3 ps at SS. The
+mode with flat hold slacks down to -35.0 ps at FF and -36.6 ps at SS in
+release 1.2 (-20.9 and -3.3 ps in the first release run of 1.2). The
 partition's view has no such arc, since its functional constraints declare
 rx_rst_n and tx_rst_n asynchronous for hold.
 In shift mode the first stage takes SI, so the tester's timing of rx_rst_n
@@ -837,65 +843,66 @@ layout run given as NAME and the commit of the checkout, and notes whether
 tracked files had local changes. It fails, and writes no manifest, when a
 listed file is missing. ``make handoff_manifest_bad`` shows this on
 tests/cases/handoff_manifest. The manifest of the 1.2 hand-off names
-runs 032 and 033 and commit 5271d9f, with no local changes, and lists 28
+runs 035 and 036 and commit 63f97e4, with no local changes, and lists 28
 files, as that of release 1.1 (runs 026 and 027, commit c2fc55d) did.
 
 9.6 Results of the hand-off
 ---------------------------
 
 The RX capture slack and the TX pin spread of each port and lane group, from
-the top's routed layout of release run 033 read flat, are given in the
-following table in ps (hau/lane_groups.rpt of the hand-off of runs 032 and
-033). Group g holds bits 8g to 8g+7, and ctl holds valid and start. The
+the top's routed layout of release run 036 read flat, are given in the
+following table in ps (hau/lane_groups.rpt of the hand-off of runs 035 and
+036). Group g holds bits 8g to 8g+7, and ctl holds valid and start. The
 spread is that of the TX pins' arrival against the tx_fwd_clk rise at its
-pin. Section 3.1 gives the cause of the spread in groups 0 and 2 to 7, and
-of the change in port 3 against release 1.1, whose groups 0 to 7 spread
-5.8 to 24.3 ps and its ctl group 3.8 ps at SS. Ports 0 to 2 are within
-0.4 ps of release 1.1 in every column.
+pin. Section 3.1 gives the cause of the spread in groups 0 and 2 to 7.
+Port 3's groups 0 to 7 spread 5.8 to 24.3 ps and its ctl group 3.8 ps at
+SS, as at release 1.1. Against the hand-off of run 033, every port is
+within 0.1 ps in the spread columns and within 1.5 ps in the slack
+columns, port 3's changed groups aside.
 
 ==========  ==========  ========  ========  ========  ========  =========  =========
 Port        Group       Setup SS  Hold SS   Setup FF  Hold FF   Spread SS  Spread FF
 ==========  ==========  ========  ========  ========  ========  =========  =========
-0           0           345.0     218.2     455.2     164.8     24.3       11.9
-1           0           349.9     207.8     457.7     158.5     24.2       11.8
-2           0           343.4     218.8     454.3     165.0     24.2       11.8
-3           0           349.0     208.4     457.3     159.6     14.7       6.5
-0           1           346.9     221.6     455.9     166.1     5.8        2.5
-1           1           348.9     205.8     457.3     159.2     5.8        2.5
-2           1           346.5     221.5     455.8     166.1     5.9        2.5
-3           1           347.2     204.6     456.5     159.0     7.1        3.0
+0           0           344.2     217.9     455.0     164.7     24.3       11.9
+1           0           350.3     207.6     458.0     158.4     24.2       11.8
+2           0           344.4     218.0     455.1     164.7     24.2       11.8
+3           0           349.2     208.5     457.4     159.6     24.3       11.9
+0           1           346.5     221.6     455.9     166.1     5.8        2.5
+1           1           348.3     205.8     457.0     159.2     5.8        2.4
+2           1           346.5     221.6     455.9     166.1     5.9        2.5
+3           1           347.1     204.5     456.4     159.1     5.8        2.5
 0           2           340.8     218.9     452.9     165.9     20.1       10.2
-1           2           350.2     204.5     458.0     159.0     20.1       10.2
+1           2           350.9     204.8     458.3     158.7     20.1       10.2
 2           2           340.3     223.2     452.5     167.6     20.3       10.3
-3           2           350.1     204.1     458.0     158.1     12.1       3.8
+3           2           350.1     204.1     458.0     158.1     20.1       10.2
 0           3           346.7     218.1     455.9     165.1     19.7       10.0
 1           3           351.0     206.8     458.2     159.0     19.8       10.0
-2           3           346.7     218.1     455.9     165.1     19.8       10.0
-3           3           350.0     206.4     457.7     157.9     11.7       3.3
-0           4           339.6     223.0     452.6     167.7     21.0       10.8
+2           3           346.7     218.0     455.9     165.0     19.8       10.0
+3           3           349.9     206.6     457.6     158.0     19.8       10.0
+0           4           340.0     221.5     452.8     166.7     21.0       10.8
 1           4           365.4     203.6     464.4     157.9     21.2       11.0
 2           4           340.4     222.4     453.0     167.1     21.3       11.0
-3           4           365.0     205.6     464.3     158.2     18.5       6.2
-0           5           348.5     222.9     456.7     166.7     23.6       11.6
+3           4           365.0     205.3     464.3     158.1     21.1       10.9
+0           5           348.4     222.9     456.6     166.7     23.6       11.6
 1           5           349.8     204.4     457.5     158.7     23.5       11.6
-2           5           345.8     223.4     455.3     167.3     23.5       11.6
-3           5           349.7     207.4     457.4     158.3     11.1       5.2
+2           5           345.8     223.4     455.4     167.3     23.5       11.6
+3           5           349.7     207.4     457.4     158.3     23.6       11.6
 0           6           343.5     226.8     454.0     169.2     22.6       11.5
 1           6           364.5     207.2     463.6     160.1     22.7       11.6
-2           6           343.1     226.9     453.8     169.3     22.4       11.4
-3           6           364.3     207.1     463.5     160.0     19.7       7.1
-0           7           342.1     218.9     453.4     162.9     23.3       11.8
-1           7           337.2     207.3     451.6     160.3     23.5       11.9
-2           7           336.9     227.0     451.5     169.5     23.4       11.8
-3           7           364.1     207.8     463.5     160.5     17.9       6.0
+2           6           342.9     226.9     453.7     169.3     22.4       11.4
+3           6           364.3     207.1     463.5     160.0     22.6       11.5
+0           7           342.2     218.9     453.5     162.9     23.3       11.8
+1           7           337.1     207.9     451.5     160.5     23.5       11.9
+2           7           336.8     226.7     451.4     169.4     23.3       11.8
+3           7           364.1     207.8     463.5     160.5     23.2       11.7
 0           ctl         364.3     211.2     463.9     164.2     3.7        1.6
 1           ctl         364.3     211.2     463.9     164.2     3.7        1.6
 2           ctl         341.5     231.9     453.4     172.9     3.8        1.6
-3           ctl         364.3     211.2     463.9     164.2     16.1       7.8
+3           ctl         364.3     211.2     463.9     164.2     3.8        1.6
 ==========  ==========  ========  ========  ========  ========  =========  =========
 
-The testbench's latency and throughput figures of the hand-off of runs 032
-and 033 (hau/latency.rpt), on the patched RTL of release 1.2, are given in
+The testbench's latency and throughput figures of the hand-off of runs 035
+and 036 (hau/latency.rpt), on the patched RTL of release 1.2, are given in
 the following table. They equal those of releases 1.0 and 1.1. Latencies and the read return rate are in core cycles, and
 the port rates in link cycles per line.
 

@@ -16,35 +16,37 @@ Release 1.2 parks a context at its page-fault commit (specification,
 section 5.7), which releases 1.0 and 1.1 did only when delivery took the
 fault notice (finding F1 of doc/design_review.rst, section 4). The change
 is a functional ECO on release 1.1's routed top. The partition and every
-other part of the top are those of release 1.1. It is commit 5271d9f. It
-was built from a fresh clone of that commit, with build/ a link to an empty
-folder, by one ``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``
-then ``make -o signoff_hau_port -o signoff_hau_eco recovery_checks``, since
-that make skipped the recovery checks once the top's verdict failed, and
-then one ``make handoff HANDOFF_RUN="runs 032 and 033"``. Run 032 is the
-partition ``hau_port`` and run 033 the top after its ECO ``hau_eco``. The
-record of both runs is runs/032_release.rst. Release 1.2 is rebuilt the
-same way from commit 5271d9f, or from commit 502ab94 or later, whose make
-runs the recovery checks whatever the verdict.
+other part of the top are those of release 1.1. It is commit 63f97e4. It
+was built from a fresh clone of that commit, with build/ a link to an
+empty folder, by one ``make -k signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8`` and then one ``make handoff HANDOFF_RUN="runs 035 and
+036"``. Run 035 is the partition ``hau_port`` and run 036 the top after its
+ECO ``hau_eco``. The record of both runs is runs/035_release.rst. Release
+1.2 is rebuilt the same way from commit 63f97e4.
 
-The partition gave SIGNOFF PASS with the release bars and nothing open (27
-checks passed). The ECO'd top gave SIGNOFF FAIL: 29 checks passed, the
-frozen check and every locked limit included, and the goals check failed
-on three of the ECO's own goals, which signoff/pending lists with their
-figures and causes (section 1.4). The release bars allow nothing open, so
-release 1.2's top is not signed off. Every own check of the make passed on
-the ECO'd top, and so did the recovery checks run after it. The lock check
-was not applicable in the clone's folder, which has no lock beside it;
-``signoff lock`` passed in the working checkout at the same signoff/ and
-tb/ content. The hand-off passed its own checks: 28 files with a
-manifest of the clean commit 5271d9f, every stand-alone SDC within 0.001 ps
-of the source constraints, and no partition view more than 3 ps optimistic
-against flat timing.
+The partition gave SIGNOFF PASS with the release bars and nothing open (28
+checks passed). The ECO'd top gave SIGNOFF FAIL: 30 checks passed, the
+lock and frozen checks and every locked limit included, and the goals
+check failed on two of the ECO's own goals, which signoff/pending lists
+with their figures and causes (section 1.4). The release bars allow
+nothing open, so release 1.2's top is not signed off. One of the two, the
+cell area, cannot be met by this RTL patch: the goal counts the new
+registers as plain flops, and the ECO must use scan flops. Every own check
+of the make passed on the ECO'd top, the recovery checks included. The
+hand-off passed its own checks: 28 files with a manifest of the clean
+commit 63f97e4, every stand-alone SDC within 0.001 ps of the source
+constraints, and no partition view more than 3 ps optimistic against flat
+timing.
 
-A first release run of commit 5f422d6 (run 031, runs/031_release_attempt.rst)
-failed: five checks of the top ended in errors whose cause was lost with
-its build machine. Run 030 (runs/030_eco_signoff.rst) was the first
-sign-off of the kept ECO.
+The first release runs of 1.2 were made on commit 5271d9f (runs 032 and
+033, runs/032_release.rst). Their top had three goals open, cells added
+among them, and its ECO's repair had resized port 3's TX output buffers.
+Run 034 (runs/034_eco_attempts.rst) kept the ECO's repair to the sign-off
+limits and the port cells as release 1.1 left them, which the release of
+commit 63f97e4 delivers. A release run of commit 5f422d6 (run 031,
+runs/031_release_attempt.rst) failed with errors whose cause was lost with
+its build machine, and run 030 (runs/030_eco_signoff.rst) was the first
+sign-off of an ECO of 1.2.
 
 1.2 How the ECO is made
 -----------------------
@@ -64,9 +66,11 @@ stage on the routed top:
   existing chains of the top, with no new scan port;
 * place the new cells in free sites with every start cell locked, anchored
   at their slot's clock gate;
-* route every signal net again, repair setup, hold and slew only on the
-  new cells, their nets and the start paths under their margin, with every
-  other start cell held;
+* route every signal net again except the port cells' nets, which keep
+  release 1.1's wires, and repair setup, hold and slew only on the new
+  cells, their nets and the start paths under their margin, with every
+  other start cell and the port cells held; the repair keeps to the
+  sign-off limits, without the router's own cures for crosstalk;
 * fill, extract and write the GDS with the flow's own final stages.
 
 ``make eco_except`` writes the frozen check's exceptions
@@ -74,36 +78,38 @@ stage on the routed top:
 The ECO's sign-off configuration signoff/hau_eco.toml includes the top's
 limits unchanged, points its bench, coverage, mutants and equivalence at
 the patched copy, and holds the ECO's own goals, set from the patch's
-synthesized size before its first run. Run 029 gives the ECO's attempts and
-the testbench runs on both RTLs, and run 030 the first sign-off of the kept
-attempt.
+synthesized size before its first run. Run 029 gives the ECO's first
+attempts and the testbench runs on both RTLs, run 030 the first sign-off of
+an ECO, and run 034 the attempts that led to the ECO delivered.
 
 1.3 Results of release 1.2
 --------------------------
 
-The main figures of the release runs are given in the following table
-beside those of release 1.1. runs/032_release.rst gives the rest, and the
-README gives every target. The partition's layout repeats release 1.1's.
+The main figures of the release runs 035 and 036 are given in the
+following table beside those of release 1.1. runs/035_release.rst gives
+the rest, with the figures of the first release run of 1.2 (run 033), and
+the README gives every target. The partition's layout repeats release
+1.1's.
 
 ===============================  ==============  ==============  ==============  ==============  ====================
 Figure                           hau_port 1.1    hau_port 1.2    hau 1.1         hau_eco 1.2     Limit or goal
 ===============================  ==============  ==============  ==============  ==============  ====================
 Verdict, release bars            SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF FAIL    SIGNOFF PASS
-Setup slack, SS                  +74.2 ps        +74.2 ps        +48.5 ps        +23.0 ps        >= 0
-Hold slack, FF                   +5.1 ps         +5.1 ps         +6.1 ps         +2.2 ps         >= 0
-Flat setup SS / hold FF          top only        top only        +44.1 / +6.0    +10.8 / +3.1    >= 0
-Cell area                        4,062.1 um2     4,062.1 um2     7,890.1 um2     9,125.7 um2     4,250 / 8,815.4 um2
-Power, workload, TT              5.15 mW         5.15 mW         99.42 mW        100.06 mW       5.2 / 102.1 mW
-The top's own power              top only        top only        12.03 mW        12.68 mW        14.5 mW
+Setup slack, SS                  +74.2 ps        +74.2 ps        +48.5 ps        +28.6 ps        >= 0
+Hold slack, FF                   +5.1 ps         +5.1 ps         +6.1 ps         +2.4 ps         >= 0
+Flat setup SS / hold FF          top only        top only        +44.1 / +6.0    +11.8 / +3.1    >= 0
+Cell area                        4,062.1 um2     4,062.1 um2     7,890.1 um2     8,971.3 um2     4,250 / 8,815.4 um2
+Power, workload, TT              5.15 mW         5.15 mW         99.42 mW        100.00 mW       5.2 / 102.1 mW
+The top's own power              top only        top only        12.03 mW        12.61 mW        14.5 mW
 Hold repair, share of cells      1.2%            1.2%            2.1%            2.0%            5%
 Flops behind a gate              82.9%           82.9%           73.8%           76.3%
-IR drop, VDD / VSS               0.21 / 0.22%    0.21 / 0.22%    1.60 / 1.64%    1.60 / 1.66%    1.0% / 2.0%
-clk_core skew, flat, SS          11.4 ps         11.4 ps         58.9 ps         82.3 ps         100 ps
+IR drop, VDD / VSS               0.21 / 0.22%    0.21 / 0.22%    1.60 / 1.64%    1.60 / 1.69%    1.0% / 2.0%
+clk_core skew, flat, SS          11.4 ps         11.4 ps         58.9 ps         74.7 ps         100 ps
 Cells at synthesis               15,806          15,806          37,608          44,443          32,000 / 80,000
-Mutants, all / control           28/30, 18/20    28/30, 18/20    27/30, 18/20    27/30, 18/20    85% / 70%
-Cells added / removed / resized                                                  9,243 / 326 /   8,800 / 500 / 400
-                                                                                 326
-Nets rerouted                                                                    46,708          14,000
+Mutants, all / control           28/30, 18/20    28/30, 18/20    27/30, 18/20    28/30, 18/20    85% / 70%
+Cells added / removed / resized                                                  7,347 / 326 /   8,800 / 500 / 400
+                                                                                 348
+Nets rerouted                                                                    45,386          14,000
 Frozen check                                                                     PASS
 ===============================  ==============  ==============  ==============  ==============  ====================
 
@@ -119,35 +125,39 @@ The limits known at release 1.2 are given in the following table.
 =====================================  =========================================================
 Limit                                  Figure and description
 =====================================  =========================================================
-Nets rerouted                          46,708 nets against the goal of 14,000. The incremental
-                                       route of the touched nets did not close in four
-                                       attempts (run 029), since the kept wires leave too few
-                                       tracks in the slot table's channels, so every signal
-                                       net is routed again. Listed in signoff/pending.
-Cells added and cell area              9,243 cells against 8,800, and 9,125.7 um2 against
-                                       8,815.4. The patch copies 7,005 cells; the slew and hold
-                                       repair of its long select and context nets adds the
-                                       rest. Listed in signoff/pending.
-clk_core insertion and skew            459.9 and 82.3 ps against 433.3 and 58.9 at release
+Nets rerouted                          45,386 nets against the goal of 14,000. The route of
+                                       the touched nets alone did not close in four attempts
+                                       of run 029 and two of run 034, also with rounds that
+                                       routed again every net near a violation; rerouting only
+                                       the nets of the new cells' region would already take
+                                       over 31,000 start nets. Every signal net but the port
+                                       cells' is routed again. Listed in signoff/pending.
+Cell area                              8,971.3 um2 against 8,815.4. The goal adds the patch's
+                                       synthesized area with its 1,474 registers as plain
+                                       flops; the ECO must use scan flops (E4), 107.5 um2 more,
+                                       and the copied cells alone add 1,041.0 um2 over release
+                                       1.1's 7,890.1. No route or repair of this patch meets
+                                       it. Listed in signoff/pending.
+clk_core insertion and skew            451.4 and 74.7 ps against 433.3 and 58.9 at release
                                        1.1. The new registers hang on existing leaves of the
                                        clock tree, which the frozen check keeps and which is
                                        not built again, so the loaded leaves arrive later.
                                        Both stay within their limits.
 Slack                                  Setup and hold slack are lower than release 1.1's
-                                       (section 1.3). The new worst paths are the context
-                                       copy's reads in the commit's first stage, which the
-                                       ECO's repair met to its own margin.
+                                       (section 1.3). The flat worst setup path ends at a start
+                                       register of delivery's pick, whose wires the reroute
+                                       changed and which the repair, holding the start cells
+                                       off its margin's paths, left at +11.8 ps.
 TX pin spread                          24.3 / 33.1 ps in a lane group / across a port, as in
-                                       release 1.1. The cause is the partition's hold padding
-                                       of its TX outputs (run 028), and the fix goes with the
-                                       first release that rebuilds the partition.
-Port 3's TX output buffers             The ECO's hold repair resized 15 of port 3's top output
-                                       buffers on tx_data_3 against the router's own reading of
-                                       an output hold at tx_fwd_clk_3 in shift mode at FF, which
-                                       the sign-off does not share, so it acted on a start path
-                                       that the ECO did not break. Port 3's lane groups changed,
-                                       within the spread of ports 0 to 2 (runs/032_release.rst,
-                                       section 5).
+                                       release 1.1, with every port's lane groups as at 1.1.
+                                       The cause is the partition's hold padding of its TX
+                                       outputs (run 028), and the fix goes with the first
+                                       release that rebuilds the partition.
+Router's hold at tx_start_3            The router's final timing reads -3.91 ps at tx_start_3
+                                       in shift mode at FF (-2.34 ps at release 1.1), an output
+                                       hold against a reference register that the sign-off
+                                       command and the open timer read otherwise
+                                       (doc/integration.rst, section 9.2).
 Testbench at the pins                  The park bound is checked at the block's pins only. The
                                        back-off case rests on the RTL's 32-cycle back-off,
                                        which the specification does not give; the bench cannot
@@ -156,9 +166,9 @@ Testbench at the pins                  The park bound is checked at the block's 
                                        (run 029, section 2).
 Response pipeline model                The model leaves out what doc/protocol_models.rst,
                                        section 3.4, lists.
-Surviving mutants                      Mutants 7, 14, 16, 96 and 98 of the patched copy survive
-                                       in run 033, as at release 1.1 (coverage notes, section
-                                       9).
+Surviving mutants                      Mutants 7, 14, 96 and 98 of the patched copy survive in
+                                       run 036, as at release 1.1; mutant 16 was proved
+                                       equivalent there (coverage notes, section 9).
 Limits of releases 1.0 and 1.1         The SRAM clock gating, the SRAM clock pins' band, the
                                        SRAM models, the physical checks, the hand-off SDC
                                        against the router's timer, the partition views and

@@ -14,7 +14,7 @@ and the register port. Four copies of the hardened partition `hau_port`
 
 ![Placed top, release run 027: SRAMs, the four partitions on the south edge, cells and pin groups](doc/images/hau_small.png)
 
-**Release 1.2, commit 5271d9f: the partition is signed off, the top
+**Release 1.2, commit 63f97e4: the partition is signed off, the top
 after its ECO is not.** Release 1.2 parks a context at its page-fault
 commit (specification, section 5.7), which releases 1.0 and 1.1 did only
 when delivery took the fault notice. The change is a functional ECO on
@@ -23,21 +23,22 @@ eco/, `make eco_layout` runs the ECO as a script stage on 1.1's routed
 database, and the ECO'd top `hau_eco` has its own sign-off configuration
 with the top's limits, a frozen check and its own goals. One `make -k
 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` from a fresh clone of
-5271d9f, with build/ a link to an empty folder, gave **SIGNOFF PASS** for
-`hau_port` (run 032) and **SIGNOFF FAIL** for `hau_eco` (run 033): 29
-checks passed, the frozen check included, and the goals check failed on
-three of the ECO's own goals, which signoff/pending lists with their
-figures and causes: nets rerouted (46,708 against 14,000), cells added
-(9,243 against 8,800) and cell area (9,125.7 against 8,815.4 um2). Every
-locked limit passed. Every own check of the make passed on the ECO'd top;
-the recovery checks ran after the make on the same build (runs/032_release.rst).
-`make handoff HANDOFF_RUN="runs 032 and 033"` then wrote the hand-off of
-the ECO'd top. The lock check was not applicable in the clone's folder,
-and `signoff lock` passed in the working checkout. A first release run of
-commit 5f422d6 (run 031) failed with errors whose cause was lost with its
-build machine.
+63f97e4, with build/ a link to an empty folder, gave **SIGNOFF PASS** for
+`hau_port` (run 035) and **SIGNOFF FAIL** for `hau_eco` (run 036): 30
+checks passed, the lock and frozen checks included, and the goals check
+failed on two of the ECO's own goals, which signoff/pending lists with
+their figures and causes: nets rerouted (45,386 against 14,000) and cell
+area (8,971.3 against 8,815.4 um2). The area goal cannot be met by this
+patch at all, since it leaves out the scan flops that the ECO must use
+(runs/034_eco_attempts.rst, section 4). Every locked limit passed, and
+every own check of the make passed on the ECO'd top
+(runs/035_release.rst). `make handoff HANDOFF_RUN="runs 035 and 036"` then
+wrote the hand-off of the ECO'd top. The first release runs of 1.2, runs
+032 and 033 on commit 5271d9f, had left a third goal open (cells added,
+9,243 against 8,800), which the ECO now meets by keeping its repair to the
+sign-off limits (run 034).
 
-![The top after its ECO, run 029 attempt H (the build of runs 030 and 033): the 9,243 cells that the ECO added are marked](doc/images/hau_eco_added.png)
+![The top after its ECO, release run 036 at commit 63f97e4: the 7,347 cells that the ECO added are marked](doc/images/hau_eco_added.png)
 
 **Release 1.1, commit c2fc55d, signed off.** Release 1.1 recovers area and
 power in the outlines of release 1.0. One `make -k signoff
@@ -57,87 +58,91 @@ guide.
 
 ## Targets and results
 
-The figures of 1.2 are from the release make of commit 5271d9f, run 032
-for the partition and run 033 for the top after its ECO
-([runs/032_release.rst](runs/032_release.rst)); those of 1.1 are from runs
-026 and 027 on commit c2fc55d. Release 1.2 keeps 1.1's partition, and its
+The figures of 1.2 are from the release make of commit 63f97e4, run 035
+for the partition and run 036 for the top after its ECO
+([runs/035_release.rst](runs/035_release.rst)); those of 1.1 are from runs
+026 and 027 on commit c2fc55d. The first release runs of 1.2, runs 032 and
+033 on commit 5271d9f, are given in runs/032_release.rst and beside runs
+035 and 036 in runs/035_release.rst. Release 1.2 keeps 1.1's partition, and its
 layout repeats 1.1's. Release 1.0's figures are given in doc/release.rst,
 section 3.3, and runs/016_release.rst. "Sign-off" is the sign-off command's
 check of that name; the other rows are the project's own scripts in the
 same make. SRAM timing and power rest on a typical-only model, so every
 figure that depends on the SRAMs is an estimate.
 
-| Target | Limit or goal | hau_port 1.1, run 026 | hau_port 1.2, run 032 | hau 1.1, run 027 | hau_eco 1.2, run 033 | Source |
+| Target | Limit or goal | hau_port 1.1, run 026 | hau_port 1.2, run 035 | hau 1.1, run 027 | hau_eco 1.2, run 036 | Source |
 |---|---|---|---|---|---|---|
-| Setup slack at SS, worst path (clk_core 941 ps) | >= 0 | +74.2 ps | +74.2 ps | +48.5 ps | +23.0 ps (1) | sign-off slack check |
-| Hold slack at FF, worst path | >= 0 | +5.1 ps | +5.1 ps | +6.1 ps | +2.2 ps (1) | sign-off slack check |
-| Setup SS / hold FF across the hierarchy, flat | >= 0 | | | +44.1 / +6.0 ps | +10.8 / +3.1 ps (1) | `make flat_timing` |
-| clk_core insertion, flat with late derate, SS | <= 595 ps | 218.9 ps (own registers) | 218.9 ps | 433.3 ps | 459.9 ps (2) | `make clock_report` |
-| clk_core skew, flat, SS | <= 100 ps | 11.4 ps | 11.4 ps | 58.9 ps | 82.3 ps (2) | as above |
-| SRAM clock pins in the flops' arrival band | | | | 4 of 13 | 11 of 13; 2 up to 3.3 ps before the earliest flop | as above |
+| Setup slack at SS, worst path (clk_core 941 ps) | >= 0 | +74.2 ps | +74.2 ps | +48.5 ps | +28.6 ps (1) | sign-off slack check |
+| Hold slack at FF, worst path | >= 0 | +5.1 ps | +5.1 ps | +6.1 ps | +2.4 ps (1) | sign-off slack check |
+| Setup SS / hold FF across the hierarchy, flat | >= 0 | | | +44.1 / +6.0 ps | +11.8 / +3.1 ps (1) | `make flat_timing` |
+| clk_core insertion, flat with late derate, SS | <= 595 ps | 218.9 ps (own registers) | 218.9 ps | 433.3 ps | 451.4 ps (2) | `make clock_report` |
+| clk_core skew, flat, SS | <= 100 ps | 11.4 ps | 11.4 ps | 58.9 ps | 74.7 ps (2) | as above |
+| SRAM clock pins in the flops' arrival band | | | | 4 of 13 | 11 of 13; 2 up to 3.2 ps before the earliest flop | as above |
 | rx_clk insertion, pin to capture flop | <= 120 ps | 90.8 ps | 90.8 ps | 89.6 ps | 89.6 ps | as above |
 | rx_clk skew in a lane group / across a port | <= 20 / 40 ps | 0.1 / 4.8 ps | 0.1 / 4.8 ps | 0.2 / 4.7 ps | 0.2 / 4.7 ps | as above |
-| TX pin spread in a lane group / across a port | <= 40 / 100 ps | 4.9 / 31.2 ps | 4.9 / 31.2 ps | 24.3 / 33.1 ps | 24.3 / 33.1 ps, port 3 changed (3) | as above |
-| Static IR drop per rail, VDD / VSS | <= 1.0% (partition), 2.0% (top) | 0.21% / 0.22% | 0.21% / 0.22% | 1.60% / 1.64% | 1.60% / 1.66% | sign-off ir check |
+| TX pin spread in a lane group / across a port | <= 40 / 100 ps | 4.9 / 31.2 ps | 4.9 / 31.2 ps | 24.3 / 33.1 ps | 24.3 / 33.1 ps (3) | as above |
+| Static IR drop per rail, VDD / VSS | <= 1.0% (partition), 2.0% (top) | 0.21% / 0.22% | 0.21% / 0.22% | 1.60% / 1.64% | 1.60% / 1.69% | sign-off ir check |
 | SLVT share of cells | <= 35% | 4.3% | 4.3% | 5.0% (partitions included) | 6.2% (4) | `make slvt` |
 | Utilization (doc/floorplan.rst, section 9) | 58% +-2 placed / 52% +-1 synthesized | 59.3% | 59.3% | 51.0% | 52.1% | `make utilization`, `make check_floorplan` |
 | Die area | 6,900 to 7,250 / 88,000 to 92,000 um2 | 7,022.7 um2 | 7,022.7 um2 | 91,889 um2 | 91,889 um2 | sign-off goals check |
 | Cells at synthesis | ceiling 32,000 / 80,000 | 15,806 | 15,806 | 37,608 own cells | 44,443 own cells | sign-off size check |
-| Cell area | <= 4,250 / 8,000 um2 at 1.1; 8,815.4 um2 for the ECO'd top | 4,062.1 um2 | 4,062.1 um2 | 7,890.1 um2 | **9,125.7 um2, goal missed, open** | sign-off goals check |
-| Power, workload at TT | <= 5.2 / 102.1 mW | 5.15 mW | 5.15 mW | 99.42 mW | 100.06 mW | sign-off power check and goals |
-| The top's own power, less partitions and SRAMs | <= 14.5 mW | | | 12.03 mW | 12.68 mW | `make power_groups` |
-| Hold repair, share of standard cells | <= 5% | 1.2% (230 of 19,288) | 1.2% (230 of 19,288) | 2.1% (1,425 of 66,963) | 2.0% (1,491 of 75,880) | `make hold_causes` |
+| Cell area | <= 4,250 / 8,000 um2 at 1.1; 8,815.4 um2 for the ECO'd top | 4,062.1 um2 | 4,062.1 um2 | 7,890.1 um2 | **8,971.3 um2, goal missed, open** (5) | sign-off goals check |
+| Power, workload at TT | <= 5.2 / 102.1 mW | 5.15 mW | 5.15 mW | 99.42 mW | 100.00 mW | sign-off power check and goals |
+| The top's own power, less partitions and SRAMs | <= 14.5 mW | | | 12.03 mW | 12.61 mW | `make power_groups` |
+| Hold repair, share of standard cells | <= 5% | 1.2% (230 of 19,288) | 1.2% (230 of 19,288) | 2.1% (1,425 of 66,963) | 2.0% (1,443 of 73,984) | `make hold_causes` |
 | Flops behind a clock gate | every held group of 8 bits or more gated or listed | 82.9% (88 gates) | 82.9% | 73.8% (1 group listed) | 76.3% (6,943 of 9,099, 1 group listed) | `make clock_gating` |
 | RX to engine latency, line next in order | <= 16 core cycles | | | 14 | 14 | sign-off goals, bench run `+test=latency` |
 | Read command accept to first TX beat | <= 13 core cycles | | | 10 | 10 | as above |
 | Link cycles per line on each port | <= 18 | | | 18.00 | 18.00 | sign-off goals, bench run `+test=workload` |
 | Core cycles per line on the read return | <= 4 | | | 4.00 | 4.00 | as above |
 | Line / branch coverage | >= 90% | 99.5% / 99.5% | 99.5% / 99.5% | 99.5% / 99.4% | 99.5% / 99.4% (patched copy) | sign-off coverage check |
-| Mutants caught, all / control | >= 85% / 70% | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 27 of 30 / 18 of 20 (patched copy) | sign-off mutants check |
-| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | 0.001 ps | 0.001 ps | 0.001 ps | `make sta_compare`, hand-offs of runs 026/027 and 032/033 |
-| Partition views against flat timing, 64 boundary figures | view at most 5 ps optimistic | | | 3 ps at most | 3 ps at most (0.03 ps into, 0.01 ps out) | `make view_accuracy`, as above |
-| ECO: cells added / removed / resized / moved | goals 8,800 / 500 / 400 | | | | **9,243, goal missed, open** / 326 / 326 / 55 | sign-off frozen and goals checks |
-| ECO: nets rerouted | goal 14,000 | | | | **46,708, goal missed, open** | as above |
-| ECO: frozen check against 1.1's routed top (ports, pins, pin order, outline, placement, clock tree) | every change named under except | | | | PASS, 381 placement and 1,481 clock-tree changes named ([excerpt](signoff/reports/hau_eco_frozen_run033.txt)) | sign-off frozen check |
-| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run026.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run032.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_run027.txt)) | **SIGNOFF FAIL**, goals only ([excerpt](signoff/reports/hau_eco_run033.txt)) | |
+| Mutants caught, all / control | >= 85% / 70% | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 (patched copy) | sign-off mutants check |
+| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | 0.001 ps | 0.001 ps | 0.001 ps | `make sta_compare`, hand-offs of runs 026/027 and 035/036 |
+| Partition views against flat timing, 64 boundary figures | view at most 5 ps optimistic | | | 3 ps at most | 3 ps at most (0.03 ps into, none out) | `make view_accuracy`, as above |
+| ECO: cells added / removed / resized / moved | goals 8,800 / 500 / 400 | | | | 7,347 / 326 / 348 / 10 | sign-off frozen and goals checks |
+| ECO: nets rerouted | goal 14,000 | | | | **45,386, goal missed, open** | as above |
+| ECO: frozen check against 1.1's routed top (ports, pins, pin order, outline, placement, clock tree) | every change named under except | | | | PASS, 336 placement and 1,476 clock-tree changes named ([excerpt](signoff/reports/hau_eco_frozen_run036.txt)) | sign-off frozen check |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run026.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run035.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_run027.txt)) | **SIGNOFF FAIL**, goals only ([excerpt](signoff/reports/hau_eco_run036.txt)) | |
 
 Figures of 1.2 that are worse than 1.1's, and their causes:
 
-1. Slack. In flat timing the worst setup path ends at the context copy's
-   read in the commit's first stage
-   (u_line_track.u_table.g_commit[1].group_context), which the ECO's repair
-   met to its own margin while the start's cells were held, and the worst
-   hold at a scan hop into a new slot_context register. Flat timing of the
-   rebuilt start at commit 502ab94 reads 1.1's +44.1 / +6.0 ps again.
+1. Slack. The ECO routes every signal net again but the port cells', and
+   its repair holds the start cells that lie on no path under its margin.
+   In flat timing the worst setup path ends at a start register of
+   delivery's pick (u_deliver.u_pick.any_valid[3]), whose wires the reroute
+   changed, and the worst hold at a scan hop into a new group_context
+   register of the commit's first stage. Flat timing of the rebuilt start
+   at commit 502ab94 reads 1.1's +44.1 / +6.0 ps again.
 2. clk_core insertion and skew. The latest clock pin is a new register of
    the commit's first stage, group_context, which the ECO hangs on an
    existing leaf of the frozen clock tree, which is not built again. The
    earliest pin is an SRAM's, as at 1.1. The clock report of the rebuilt
    start reads 1.1's 433.3 and 58.9 ps again.
 3. The TX spread's worst figures are 1.1's: their cause is the partition's
-   hold padding of its TX outputs (run 028). Port 3 changed: the ECO's
-   hold repair resized 15 of its top TX output buffers (tx_data_3, from
-   BUFx6f SLVT to BUFx2 RVT) and still read -1.7 ps at the tx_fwd_clk_3 pin
-   in shift mode at FF at its end. That miss is the router's own reading of
-   an output hold against a reference register, which read -2.34 ps at
-   tx_start_3 at 1.1 as well and which sign-off does not share
-   (doc/integration.rst, section 9.2), so the repair acted on a start path
-   that the ECO did not break. Its lane
-   groups 0 to 7 now spread 7.1 to 19.7 ps and its ctl group 16.1 ps,
-   against 5.8 to 24.3 and 3.8 ps at 1.1, within the 24.3 ps of ports 0
-   to 2 (hau/lane_groups.rpt of the hand-off of runs 032 and 033).
-4. SLVT share. The ECO added 566 SLVT cells among its 9,243, and its
-   resizing moved 71 start cells onto SLVT and 65 off. The same script on
-   the rebuilt start, 1.1's routed top (final.def of `make DESIGN=hau
-   gds` at commit 502ab94), reads 6.3%, where run 027's record gives 5.0%;
-   the cause of that difference was not found.
+   hold padding of its TX outputs (run 028). The ECO keeps the top's port
+   cells and their wires as 1.1 left them, so every port's lane groups
+   keep 1.1's spread. In the first release run of 1.2 (run 033) the ECO's
+   hold repair had resized 15 of port 3's TX output buffers against the
+   router's own reading of an output hold, which changed port 3's groups.
+4. SLVT share. The ECO's copied cells bring their synthesized Vt, and its
+   resizing moves some start cells between Vt. The same script on the
+   rebuilt start, 1.1's routed top (final.def of `make DESIGN=hau gds` at
+   commit 502ab94), reads 6.3%, where run 027's record gives 5.0%; the
+   cause of that difference was not found.
+5. Cell area. The goal adds the patch's synthesized area to 1.1's, with the
+   1,474 new registers as plain flops; the ECO must use scan flops
+   (finding E4), 107.5 um2 more. The copied gates and scan flops less the
+   removed cells add 1,041.0 um2, and the 342 repair cells 39.8 um2
+   (runs/034_eco_attempts.rst, section 4).
 
-The cell area, cells added and nets rerouted goals are missed, and stand
-in signoff/pending with their best figures and causes after the attempts
-of run 029: every signal net is routed again, since the incremental route
-of the touched nets did not close in four attempts, and the slew and hold
-repair of the patch's long nets adds 2,238 cells to the 7,005 that the
-patch copies.
+Two of the ECO's goals are missed, and stand in signoff/pending with their
+best figures and causes after the attempts of runs 029 and 034: cell area,
+which this patch cannot meet (note 5), and nets rerouted, since the route
+of the touched nets alone did not close in six attempts and rerouting only
+the region of the new cells would already take over 31,000 start nets. The
+cells added goal is met since run 034: the ECO's repair keeps to the
+sign-off limits, without the router's cures for crosstalk, which had added
+about 1,500 buffers in runs 029 and 033.
 
 ## Closed and open
 
@@ -146,20 +151,13 @@ N2 (doc/design_review.rst, section 4), each with its test or run; the
 testbench runs park_ready_low, refault and fault_burst fail on release
 1.1's RTL and pass on the patched copy (run 029); the Murphi models ran
 again (doc/protocol_models.rst); every check of the sign-off command at
-both levels with the release bars, except the three goals below; every own
-check of the make on the ECO'd top. Open at 1.2, and described in
-doc/release.rst, section 1.4:
+both levels with the release bars, except the two goals below; every own
+check of the make on the ECO'd top; the cells added goal of the ECO. Open
+at 1.2, and described in doc/release.rst, section 1.4:
 
-- Three of the ECO's own goals, in signoff/pending: nets rerouted, cells
-  added and cell area. The ECO'd top is therefore not signed off with the
-  release bars.
-- The recovery checks (clock_gating, hold_causes, power_groups) of run 033
-  were run after the make, on its build, since the make of 5271d9f skipped
-  them once the ECO's verdict failed. Commit 502ab94 runs them whatever the
-  verdict.
-- The lock check was not applicable in the release clone's folder, which
-  has no lock beside it. `signoff lock` passed in the working checkout at
-  the same signoff/ and tb/ content.
+- Two of the ECO's own goals, in signoff/pending: nets rerouted and cell
+  area. The ECO'd top is therefore not signed off with the release bars.
+  The cell area goal cannot be met with this RTL patch (note 5 above).
 - The open items of 1.1 and 1.0 remain: SRAM clock gating, the router's
   timer against the hand-off SDC, typical-only SRAM models, DRC on a sample
   of windows, LVS without device extraction, and the surviving mutants of
@@ -227,20 +225,22 @@ checkout starts empty.
 
 ## Rebuild and hand-off
 
-Release 1.2 was built and handed off from a fresh clone of commit 5271d9f
-in runs 032 and 033, and is rebuilt the same way:
+Release 1.2 was built and handed off from a fresh clone of commit 63f97e4
+in runs 035 and 036, and is rebuilt the same way:
 
-    git clone <repository> hau && cd hau && git checkout 5271d9f
+    git clone <repository> hau && cd hau && git checkout 63f97e4
     mkdir -p /var/cache/hau/release && ln -s /var/cache/hau/release build
     make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
-    make -o signoff_hau_port -o signoff_hau_eco recovery_checks
-    make handoff HANDOFF_RUN="runs 032 and 033"
+    make handoff HANDOFF_RUN="runs 035 and 036"
 
-The first make took 126 minutes on 15 cores (14:21 to 16:27), the recovery
-checks one minute and the hand-off 22 minutes. From commit 502ab94 on, the
-first make runs the recovery checks itself. `make signoff` builds release
+The first make took 42 minutes on 15 cores (20:34 to 21:16), the recovery
+checks included, and the hand-off 7 minutes. `make signoff` builds release
 1.1's routed top from rtl/, then the ECO on it, and signs off `hau_port`
-and `hau_eco`.
+and `hau_eco`. The clone stood beside the project's lock, so the sign-off
+command's lock check ran; in a folder without it that check is not
+applicable. The first release runs of 1.2 (runs 032 and 033) were built
+from commit 5271d9f the same way, with the recovery checks run by a second
+make (runs/032_release.rst).
 
 Release 1.1 was built and handed off from a fresh clone of commit c2fc55d
 in runs 026 and 027, and is rebuilt the same way:
