@@ -153,6 +153,12 @@ TX pin spread                          24.3 / 33.1 ps in a lane group / across a
                                        The cause is the partition's hold padding of its TX
                                        outputs (run 028), and the fix goes with the first
                                        release that rebuilds the partition.
+SLVT share by stage                    make slvt reads the placement DEF unless CHECK_DEF is
+                                       set, and each partition's placement DEF: release 1.1's
+                                       5.0% and the partition's 4.3% are at placement, and
+                                       1.2's 6.2% on the ECO'd top's final DEF. On final DEFs
+                                       throughout the partition reads 3.3%, release 1.1's top
+                                       5.7% and the ECO'd top 5.6% (README, note 4).
 Router's hold at tx_start_3            The router's final timing reads -3.91 ps at tx_start_3
                                        in shift mode at FF (-2.34 ps at release 1.1), an output
                                        hold against a reference register that the sign-off

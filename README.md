@@ -82,7 +82,7 @@ figure that depends on the SRAMs is an estimate.
 | rx_clk skew in a lane group / across a port | <= 20 / 40 ps | 0.1 / 4.8 ps | 0.1 / 4.8 ps | 0.2 / 4.7 ps | 0.2 / 4.7 ps | as above |
 | TX pin spread in a lane group / across a port | <= 40 / 100 ps | 4.9 / 31.2 ps | 4.9 / 31.2 ps | 24.3 / 33.1 ps | 24.3 / 33.1 ps (3) | as above |
 | Static IR drop per rail, VDD / VSS | <= 1.0% (partition), 2.0% (top) | 0.21% / 0.22% | 0.21% / 0.22% | 1.60% / 1.64% | 1.60% / 1.69% | sign-off ir check |
-| SLVT share of cells | <= 35% | 4.3% | 4.3% | 5.0% (partitions included) | 6.2% (4) | `make slvt` |
+| SLVT share of cells | <= 35% | 4.3% | 4.3% | 5.0% at placement (partitions included) | 6.2% (4) | `make slvt` |
 | Utilization (doc/floorplan.rst, section 9) | 58% +-2 placed / 52% +-1 synthesized | 59.3% | 59.3% | 51.0% | 52.1% | `make utilization`, `make check_floorplan` |
 | Die area | 6,900 to 7,250 / 88,000 to 92,000 um2 | 7,022.7 um2 | 7,022.7 um2 | 91,889 um2 | 91,889 um2 | sign-off goals check |
 | Cells at synthesis | ceiling 32,000 / 80,000 | 15,806 | 15,806 | 37,608 own cells | 44,443 own cells | sign-off size check |
@@ -124,11 +124,16 @@ Figures of 1.2 that are worse than 1.1's, and their causes:
    keep 1.1's spread. In the first release run of 1.2 (run 033) the ECO's
    hold repair had resized 15 of port 3's TX output buffers against the
    router's own reading of an output hold, which changed port 3's groups.
-4. SLVT share. The ECO's copied cells bring their synthesized Vt, and its
-   resizing moves some start cells between Vt. The same script on the
-   rebuilt start, 1.1's routed top (final.def of `make DESIGN=hau gds` at
-   commit 502ab94), reads 6.3%, where run 027's record gives 5.0%; the
-   cause of that difference was not found.
+4. SLVT share. The figures are not taken at the same stage. `make slvt`
+   reads CHECK_DEF, which is the placement DEF (4_place.def) unless a
+   target sets it, and counts each partition from its placement DEF. So
+   the partition's 4.3% and 1.1's 5.0% (run 027) are at placement, while
+   1.2's 6.2% is the ECO'd top's final DEF with the partitions at
+   placement. On final DEFs throughout (CHECK_DEF and PARTITION_DEF set to
+   them, on layouts with the SHA-256 of runs 035 and 036's) the partition
+   reads 3.3%, 1.1's routed top 5.7% and the ECO'd top 5.6%: the ECO did
+   not raise the share. The check's choice of DEF is a weakness of the own
+   check, left as it is in this release.
 5. Cell area. The goal adds the patch's synthesized area to 1.1's, with the
    1,474 new registers as plain flops; the ECO must use scan flops
    (finding E4), 107.5 um2 more. The copied gates and scan flops less the
