@@ -205,7 +205,7 @@ copy (hau_eco, after make builds the copy from eco/), the bench with
 assertions on, and the partition's flow through placement with the
 placed-design, floorplan and equivalence checks and their failing cases,
 followed by the early sign-off runs of both levels. A run of .ci/run on a
-clean checkout of commit 2c26eba passed in 18 minutes. The main targets are given below. `DESIGN` is `hau_port`
+clean checkout of commit c9ed78d, with an empty HOME, passed in 9 minutes. The main targets are given below. `DESIGN` is `hau_port`
 (default) or `hau`.
 
 | Target | Result |
