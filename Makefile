@@ -53,8 +53,8 @@ BLACKBOXES_hau      := hau_port
 MACRO_LIBS_hau      := $(SRAM_LIBS) $(PARTITION_VIEWS)/hau_port_slow.lib
 
 # The top's build folder, bench description and sign-off name, for the
-# checks of a finished top: release 1.1's by default, release 1.2's ECO
-# where the sign-off and hand-off targets name it
+# checks of a finished top: the top's own build by default, an ECO'd top's
+# where the ECO's checks name it
 TOP_BUILD     ?= build/hau
 TOP_JSON      ?= designs/hau.json
 SIGNOFF_NAME  ?= $(DESIGN)
@@ -271,12 +271,11 @@ check_place: $(BUILD_DIR)/4_place.odb $(STAGES)/check_place.tcl
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci_parallel ci_function_hau_port ci_function_hau ci_function_hau_eco ci_layout ci_flow ci_early
+.PHONY: ci ci_parallel ci_function_hau_port ci_function_hau ci_layout ci_flow ci_early
 
 SIGNOFF_JOBS  ?= 8
 
-# The function checks of both levels and of the top after its ECO, the
-# partition's layout checks and the bench with assertions are independent,
+# The function checks of both levels, the partition's layout checks and the bench with assertions are independent,
 # so they run side by side: 4 jobs for each sign-off run beside the flow's
 # 4 threads.
 CI_JOBS       ?= 4
@@ -284,7 +283,7 @@ CI_JOBS       ?= 4
 # Each part runs with its log apart and leaves a mark when it passes, so
 # that the end of the output names the parts that failed and shows their
 # last lines
-CI_PARTS := ci_function_hau_port ci_function_hau ci_function_hau_eco ci_layout bench_assert
+CI_PARTS := ci_function_hau_port ci_function_hau ci_layout bench_assert
 CI_MARKS := build/ci_parts
 
 ci:
@@ -305,12 +304,6 @@ ci_function_hau_port:
 
 ci_function_hau:
 	signoff run signoff/hau.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_hau_function
-
-# The patched copy is made from the checkout first, since the ECO's design
-# and bench name its files
-ci_function_hau_eco:
-	$(MAKE) eco_copy
-	signoff run signoff/hau_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_hau_eco_function
 
 ci_layout:
 	$(MAKE) ci_flow
@@ -478,14 +471,20 @@ reset_sim_bad: $(RESET_DIR)/files.f tests/reset_x/hau_reset_tb.sv
 
 # SLVT share and utilization
 
+# The SLVT share is read on each level's final DEF, the signed-off layout,
+# with each partition instance counted from the partition's final DEF.
+# Utilization keeps the stage at which each level's outline was sized
+# (doc/floorplan.rst, section 9): the partition's placed cells and taps, and
+# the top's synthesized cells over its core.
 SLVT_LIMIT    ?= 35
+SLVT_DEF      ?= $(BUILD_DIR)/final.def
+PARTITION_SLVT_DEF ?= build/hau_port/final.def
+SLVT_BLOCKS_hau := --block hau_port=$(PARTITION_SLVT_DEF)
 CHECK_DEF     ?= $(BUILD_DIR)/4_place.def
-PARTITION_DEF ?= build/hau_port/4_place.def
-SLVT_BLOCKS_hau := --block hau_port=$(PARTITION_DEF)
 
 slvt: scripts/slvt_share.tcl
 	mkdir -p $(REPORTS)
-	tclsh scripts/slvt_share.tcl --limit $(SLVT_LIMIT) $(SLVT_BLOCKS_$(DESIGN)) $(CHECK_DEF) | tee $(REPORTS)/slvt.rpt
+	tclsh scripts/slvt_share.tcl --limit $(SLVT_LIMIT) $(SLVT_BLOCKS_$(DESIGN)) $(SLVT_DEF) | tee $(REPORTS)/slvt.rpt
 
 slvt_bad: scripts/slvt_share.tcl tests/cases/slvt/slvt_heavy.def
 	tclsh scripts/slvt_share.tcl --limit $(SLVT_LIMIT) tests/cases/slvt/slvt_heavy.def; test $$? -eq 1
@@ -932,26 +931,22 @@ include model/model.mk
 # ----------------------------------------------------------------------------
 
 # The partition's own run stays under build/signoff/hau_port, where the
-# top's check of its levels finds it. Release 1.2 signs off the partition
-# and the top after its ECO: release 1.1's top is built to its routed
-# database, which the ECO starts from. Once the partition's views exist,
-# its sign-off run and the top's layout go side by side, and the own checks
-# run beside the top's sign-off. SIGNOFF_FLAGS passes --record or --release
-# to both runs. Run with make -k to see every miss.
-.PHONY: signoff signoff_levels signoff_hau_port_layout signoff_hau_port signoff_hau_layout signoff_hau_eco_layout \
-        signoff_hau_eco own_checks recovery_checks signoff_hau_port_run signoff_hau_eco_run
+# top's check of its levels finds it. Once the partition's views exist, its
+# sign-off run and the top's layout go side by side, and the own checks run
+# beside the top's sign-off. SIGNOFF_FLAGS passes --record or --release to
+# both runs. Run with make -k to see every miss.
+.PHONY: signoff signoff_levels signoff_hau_port_layout signoff_hau_port signoff_hau_layout signoff_hau own_checks \
+        recovery_checks signoff_hau_port_run signoff_hau_run
 
 SIGNOFF_FLAGS ?=
 
-# Every check of a finished top, on the ECO's
-RELEASE_TOP    = $(ECO_MAKE) TOP_BUILD=$(ECO_DIR) TOP_JSON=$(ECO_JSON) SIGNOFF_NAME=hau_eco \
-                 CHECK_DEF=$(ECO_DIR)/final.def RESET_DIR=$(ECO_DIR)/reset_sim \
-                 BENCH_JSON=$(ECO_JSON) BENCH_DIR=$(ECO_DIR)/bench_assert
+# Every check of the finished top
+TOP_MAKE       = $(MAKE) DESIGN=hau BUILD_DIR=build/hau
 
 signoff:
 	$(MAKE) -j3 --output-sync=line signoff_levels
 
-signoff_levels: signoff_hau_port signoff_hau_eco own_checks recovery_checks
+signoff_levels: signoff_hau_port signoff_hau own_checks recovery_checks
 
 signoff_hau_port_layout:
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port gds views
@@ -966,30 +961,27 @@ signoff_hau_port_run: signoff_hau_port_layout
 	mkdir -p build
 	signoff run signoff/hau_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(call SIGNOFF_STATUS,hau_port)
 
-signoff_hau_port signoff_hau_eco: signoff_%: signoff_%_run
+signoff_hau_port signoff_hau: signoff_%: signoff_%_run
 	@status=$$(cat $(call SIGNOFF_STATUS,$*)); test "$$status" = 0 || { echo "sign-off run of $* exited $$status"; exit 1; }
 
 signoff_hau_layout: signoff_hau_port_layout
-	$(MAKE) DESIGN=hau BUILD_DIR=build/hau route
+	$(TOP_MAKE) gds
 
-signoff_hau_eco_layout: signoff_hau_layout
-	$(MAKE) eco_layout
+signoff_hau_run: signoff_hau_port_run signoff_hau_layout
+	signoff run signoff/hau.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(call SIGNOFF_STATUS,hau)
 
-signoff_hau_eco_run: signoff_hau_port_run signoff_hau_eco_layout
-	signoff run signoff/hau_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(call SIGNOFF_STATUS,hau_eco)
-
-own_checks: signoff_hau_eco_layout
+own_checks: signoff_hau_layout
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port scan_sim slvt utilization check_floorplan clock_report cell_classes
-	$(RELEASE_TOP) scan_sim slvt utilization clock_report cell_classes
-	$(RELEASE_TOP) reset_sim
-	$(RELEASE_TOP) flat_timing
-	$(RELEASE_TOP) boundary_arrival
+	$(TOP_MAKE) scan_sim slvt utilization check_floorplan clock_report cell_classes
+	$(MAKE) reset_sim
+	$(MAKE) flat_timing
+	$(MAKE) boundary_arrival
 
 # The release 1.1 targets, on the sign-off's own parasitics and workload
 # power, so after both levels' sign-off runs
-recovery_checks: signoff_hau_eco_run
+recovery_checks: signoff_hau_run
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port clock_gating hold_causes power_groups
-	$(RELEASE_TOP) clock_gating hold_causes power_groups
+	$(TOP_MAKE) clock_gating hold_causes power_groups
 
 # ----------------------------------------------------------------------------
 # Hand-off SDC, slack comparison, latency table and manifest
@@ -1014,15 +1006,14 @@ COMPARE_MACROS_hau_slow := $(SRAM_LIBS) $(PARTITION_VIEWS)/hau_port_slow.lib
 COMPARE_MACROS_hau_fast := $(SRAM_LIBS) $(PARTITION_VIEWS)/hau_port_fast.lib
 compare_libs     = $(if $(filter fast,$(1)),$(LIB_FAST),$(LIB_SLOW)) $(COMPARE_MACROS_$(DESIGN)_$(1))
 
-# Both levels, each checked against its source constraints, the top after
-# its ECO
+# Both levels, each checked against its source constraints
 handoff_constraints:
 	$(MAKE) -j4 DESIGN=hau_port BUILD_DIR=build/hau_port final_timing
-	$(RELEASE_TOP) -j4 final_timing
+	$(TOP_MAKE) -j4 final_timing
 	$(MAKE) -j4 DESIGN=hau_port BUILD_DIR=build/hau_port handoff_sdc
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port sta_compare
-	$(RELEASE_TOP) -j4 handoff_sdc
-	$(RELEASE_TOP) sta_compare
+	$(TOP_MAKE) -j4 handoff_sdc
+	$(TOP_MAKE) sta_compare
 
 # One file per mode and corner, since the port offsets are clock arrivals.
 # Each run also keeps the slacks of the source constraints beside its log.
@@ -1163,31 +1154,39 @@ handoff_manifest_bad: scripts/handoff_manifest.tcl $(MANIFEST_CASE)/files.txt
 # latency table and the manifest. HANDOFF_RUN names the layout run.
 handoff:
 	$(MAKE) DESIGN=hau_port BUILD_DIR=build/hau_port gds views
-	$(RELEASE_TOP) gds views
-	for level in hau_port:build/hau_port hau:$(ECO_DIR); do \
+	$(TOP_MAKE) gds views
+	for level in hau_port:build/hau_port hau:build/hau; do \
 	  name=$${level%%:*}; dir=$${level#*:}; \
 	  mkdir -p $(HANDOFF_DIR)/$$name; \
 	  cp $$dir/final.gds $$dir/final.v $$dir/final.spef $(HANDOFF_DIR)/$$name/; \
 	  cp $$dir/views/$$name.lef $$dir/views/$${name}_*.lib $(HANDOFF_DIR)/$$name/; \
 	done
 	$(MAKE) handoff_constraints
-	for level in hau_port:build/hau_port hau:$(ECO_DIR); do \
+	for level in hau_port:build/hau_port hau:build/hau; do \
 	  name=$${level%%:*}; dir=$${level#*:}; \
 	  cp build/handoff_work/$$name/sta_compare.rpt $(HANDOFF_DIR)/$$name/; \
 	  cp $$dir/reports/7_final_timing.rpt $(HANDOFF_DIR)/$$name/final_timing.rpt; \
 	done
-	$(RELEASE_TOP) view_accuracy
-	$(RELEASE_TOP) clock_report
-	cp $(ECO_DIR)/reports/lane_groups.rpt $(HANDOFF_DIR)/hau/
-	$(RELEASE_TOP) latency_table
+	$(TOP_MAKE) view_accuracy
+	$(TOP_MAKE) clock_report
+	cp build/hau/reports/lane_groups.rpt $(HANDOFF_DIR)/hau/
+	$(TOP_MAKE) latency_table
 	$(MAKE) handoff_manifest
 
 # ----------------------------------------------------------------------------
-# Release 1.2, functional ECO of the top's park point
+# Functional ECO of the routed top
 # ----------------------------------------------------------------------------
 
+# The ECO stage stays for the next ECO. It last ran for release 1.2, the
+# park point ECO, at commit 63f97e4; since release 1.3 took that change
+# into the base design, eco/ holds no patch and there is no ECO design
+# description or sign-off configuration. A new ECO brings its RTL and
+# testbench patches in eco/, its design description designs/hau_eco.json
+# naming the patched copy, and signoff/hau_eco.toml with its frozen table
+# and goals (doc/release.rst, section 2).
+#
 # The frozen RTL and testbench are copied under build/ and patched there, so
-# that make still rebuilds release 1.1 from rtl/ and tb/
+# that make still rebuilds the released top from rtl/ and tb/
 .PHONY: eco_copy eco_bench
 
 ECO_DIR       := build/hau_eco
@@ -1276,4 +1275,5 @@ eco_picture: $(ECO_DIR)/final.def scripts/layout_picture.tcl
 .PHONY: eco_checks
 
 eco_checks:
-	$(RELEASE_TOP) $(CHECKS)
+	$(ECO_MAKE) TOP_BUILD=$(ECO_DIR) TOP_JSON=$(ECO_JSON) SIGNOFF_NAME=hau_eco \
+	  RESET_DIR=$(ECO_DIR)/reset_sim BENCH_JSON=$(ECO_JSON) BENCH_DIR=$(ECO_DIR)/bench_assert $(CHECKS)

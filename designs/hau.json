@@ -156,7 +156,10 @@
    "+test=review_b",
    "+test=cases_a",
    "+test=cases_b",
-   "+test=notice_order"
+   "+test=notice_order",
+   "+test=park_ready_low",
+   "+test=refault",
+   "+test=fault_burst"
   ],
   "timescale": "1ns/1ps"
  },

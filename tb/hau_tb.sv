@@ -287,6 +287,107 @@ module hau_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Park point at the pins
+  // ---------------------------------------------------------------------------
+
+  int requests_seen = 0;
+
+  initial
+    foreach (park_fault[c]) begin
+      park_fault[c]  = -1;
+      resume_edge[c] = -1;
+    end
+
+  // The first fault since the context's last resume bounds its park
+  function automatic void fault_beat(int port, int slot);
+    fault_beat_t record;
+    record.time_ns        = $realtime;
+    record.cycle           = core_edges;
+    record.port           = port;
+    record.slot           = slot;
+    record.context_number = -1;
+    record.address        = '0;
+    if (scoreboard.slot_lines.exists(slot)) begin
+      record.context_number = scoreboard.slot_lines[slot].context_number;
+      record.address        = scoreboard.slot_lines[slot].address;
+    end
+    fault_beats.push_back(record);
+    trace($sformatf("monitor: page fault for slot %0d of context %0d, last beat on port %0d", slot,
+                    record.context_number, port));
+    if (park_check && record.context_number >= 0 && park_fault[record.context_number] < 0)
+      park_fault[record.context_number] = fault_beats.size() - 1;
+  endfunction
+
+  // A page-fault response ends at the edge that samples its trailer
+  for (genvar p = 0; p < PORTS; p++) begin : g_fault_beats
+    bit         in_fault = 0;
+    logic [7:0] fault_slot;
+
+    always @(posedge bus.rx_clk[p]) begin
+      if (rx_valid[p] && rx_start[p]) begin
+        in_fault   = rx_data[p][63:60] == OP_FAULT;
+        fault_slot = rx_data[p][53:46];
+      end
+      else if (rx_valid[p] && in_fault) begin
+        in_fault = 0;
+        fault_beat(p, int'(fault_slot));
+      end
+    end
+  end
+
+  // A command of a parked context accepted from cycle 16 after the fault's
+  // last RX beat is held, and none of its lines leaves on a TX port before
+  // a resume of the context is accepted
+  always @(posedge bus.clk_core) begin
+    core_edges++;
+
+    // return stopped again after one chosen transfer
+    if (return_stop_context >= 0 && eng_rdr_valid && eng_rdr_ready && int'(eng_rdr_kind) == return_stop_kind
+        && int'(eng_rdr_context) == return_stop_context) begin
+      rdr_stop            = 1;
+      return_stop_context = -1;
+    end
+
+    if (!bus.rst_core_n || !bus.eng_rsm_ready) begin
+      foreach (park_fault[c])
+        park_fault[c] = -1;
+      held_lines.delete();
+    end
+    else begin
+      // requests on the TX pins
+      if (request_log.size() < requests_seen)
+        requests_seen = 0;
+      while (requests_seen < request_log.size()) begin
+        request_record_t record;
+        record = request_log[requests_seen];
+        requests_seen++;
+        foreach (held_lines[i])
+          if (held_lines[i].context_number == record.context_number && held_lines[i].address == record.address)
+            tb_error($sformatf("port %0d: line %h of context %0d sent before a resume, its command accepted %0d cycles after the last RX beat of the page fault of slot %0d",
+                               record.port, record.address, record.context_number,
+                               held_lines[i].cycle - fault_beats[held_lines[i].fault].cycle,
+                               fault_beats[held_lines[i].fault].slot));
+      end
+
+      // resumes
+      if (eng_rsm_valid) begin
+        resume_edge[eng_rsm_context] = core_edges;
+        park_fault[eng_rsm_context]  = -1;
+        for (int i = held_lines.size() - 1; i >= 0; i--)
+          if (held_lines[i].context_number == int'(eng_rsm_context))
+            held_lines.delete(i);
+      end
+
+      // commands
+      if (eng_cmd_valid && bus.eng_cmd_ready && park_fault[eng_cmd_context] >= 0
+          && core_edges - fault_beats[park_fault[eng_cmd_context]].cycle >= PARK_CYCLES)
+        for (int i = 0; i <= int'(eng_cmd_lines); i++)
+          held_lines.push_back('{core_edges, int'(eng_cmd_context), eng_cmd_address + 41'(i),
+                                park_fault[eng_cmd_context]});
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 

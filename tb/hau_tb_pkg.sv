@@ -354,4 +354,37 @@ package hau_tb_pkg;
     return address;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Park point seen at the pins
+  // ---------------------------------------------------------------------------
+
+  // A page fault parks its context from this many core cycles after the
+  // last beat of its response at the RX pins
+  localparam int PARK_CYCLES = 16;
+
+  typedef struct {
+    realtime       time_ns;
+    longint        cycle;
+    int            port;
+    int            slot;
+    int            context_number;
+    line_address_t address;
+  } fault_beat_t;
+
+  typedef struct {
+    longint        cycle;
+    int            context_number;
+    line_address_t address;
+    int            fault;
+  } held_line_t;
+
+  bit          park_check          = 0;
+  longint      core_edges          = 0;
+  fault_beat_t fault_beats[$];
+  int          park_fault [CONTEXTS];
+  longint      resume_edge [CONTEXTS];
+  held_line_t  held_lines[$];
+  int          return_stop_kind    = KIND_DATA;
+  int          return_stop_context = -1;
+
 endpackage

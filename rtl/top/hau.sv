@@ -130,6 +130,7 @@ module hau (
   logic [3:0][7:0]     commit_slot;
   logic [3:0][1:0]     commit_status;
   logic [3:0]          retry_accepted;
+  logic [1:0]          fault_valid;
 
   // Pulls
   logic [3:0]          wdp_req_valid;
@@ -408,6 +409,7 @@ module hau (
     .commit_slot          (commit_slot),
     .commit_status        (commit_status),
     .retry_accepted       (retry_accepted),
+    .fault_valid          (fault_valid),
     .chunk_slot           (check_slot),
     .chunk_accept         (chunk_accept),
     .retry_credit         (retry_credit),
@@ -426,8 +428,6 @@ module hau (
     .head_slot            (head_set_slot),
     .restore_valid        (restore_valid),
     .restore_slot         (restore_slot),
-    .notice_valid         (notice_valid),
-    .notice_context       (notice_context),
     .deliver_busy         (deliver_busy),
     .deliver_busy_context (deliver_busy_context),
     .resume_valid         (resume_valid),
@@ -626,7 +626,7 @@ module hau (
     .retry_credits   (retry_credits),
     .line_done       (line_done),
     .retry_accepted  (retry_accepted),
-    .fault_accepted  (notice_valid),
+    .fault_accepted  (fault_valid),
     .resume_counted  (resume_counted),
     .crc_error       (crc_error),
     .replay          (replay)

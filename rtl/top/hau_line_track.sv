@@ -33,6 +33,7 @@ module hau_line_track (
   input  logic [3:0][7:0] commit_slot,
   input  logic [3:0][1:0] commit_status,
   output logic [3:0]      retry_accepted,
+  output logic [1:0]      fault_valid,
   input  logic [3:0][7:0] chunk_slot,
   output logic [3:0]      chunk_accept,
 
@@ -55,8 +56,6 @@ module hau_line_track (
   input  logic [7:0]      head_slot,
   input  logic            restore_valid,
   input  logic [7:0]      restore_slot,
-  input  logic            notice_valid,
-  input  logic [4:0]      notice_context,
   input  logic [1:0]      deliver_busy,
   input  logic [1:0][4:0] deliver_busy_context,
 
@@ -102,7 +101,8 @@ module hau_line_track (
 
   walk_state_t  walk_state;
   logic [31:0]  pending;
-  logic         refault;
+  logic [31:0]  refault;
+  logic [1:0][4:0] fault_context;
   logic         drain_retry;
   logic         not_drained;
   logic [4:0]   walk_timer;
@@ -144,6 +144,7 @@ module hau_line_track (
     .alloc_bypass   (alloc_bypass),
     .alloc_port     (alloc_port),
     .alloc_write    (alloc_write),
+    .alloc_context  (alloc_context),
     .alloc_head     (alloc_chain_empty),
     .reserve_valid  (reserve_valid),
     .reserve_slot   (reserve_slot),
@@ -155,6 +156,8 @@ module hau_line_track (
     .commit_slot    (commit_slot),
     .commit_status  (commit_status),
     .retry_accepted (retry_accepted),
+    .fault_valid    (fault_valid),
+    .fault_context  (fault_context),
     .chunk_slot     (chunk_slot),
     .chunk_accept   (chunk_accept),
     .walk_slot      (walk_slot),
@@ -208,7 +211,7 @@ module hau_line_track (
   // The park gate opens on every cycle of the requeue pass that can end
   // it, which keeps the chain's tail compare out of the enable.
   assign pending_enable = reset | resume_counted | ((walk_state == WALK_IDLE) & pending_found);
-  assign park_enable    = reset | notice_valid
+  assign park_enable    = reset | (|fault_valid) | resume_counted
                         | (walk_requeue & ((walk_state == WALK_START) | ((walk_state == WALK_WAIT) & walk_result_valid)));
 
   hau_clock_gate u_pending_gate (
@@ -238,22 +241,27 @@ module hau_line_track (
     end
   end
 
+  // A context parks at the edge that makes its line faulted. Its refault
+  // flag, set by every park and cleared by an accepted resume, keeps it
+  // parked at the end of a walk for a fault answered after that resume,
+  // wherever the walk was. A resume taken during the walk repeats it, and
+  // a park in the walk's last cycle wins.
   always_ff @(posedge park_clock) begin
     if (reset) begin
       parked  <= '0;
-      refault <= 1'b0;
+      refault <= '0;
     end else begin
-      // A fault noticed during the requeue pass keeps the context parked
-      // after the walk, for the resume that answers the new notice. A resume
-      // taken during the walk repeats it.
       if (walk_end) begin
-        parked[walk_context] <= refault | pending[walk_context] | resume_again;
-        refault              <= 1'b0;
-      end else if (notice_valid && walk_requeue && (notice_context == walk_context)) begin
-        refault <= 1'b1;
+        parked[walk_context] <= refault[walk_context] | pending[walk_context] | resume_again;
       end
-      if (notice_valid) begin
-        parked[notice_context] <= 1'b1;
+      if (resume_counted) begin
+        refault[resume_context] <= 1'b0;
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (fault_valid[c]) begin
+          parked[fault_context[c]]  <= 1'b1;
+          refault[fault_context[c]] <= 1'b1;
+        end
       end
     end
   end

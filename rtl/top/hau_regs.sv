@@ -25,7 +25,7 @@ module hau_regs (
   // Events
   input  logic            line_done,
   input  logic [3:0]      retry_accepted,
-  input  logic            fault_accepted,
+  input  logic [1:0]      fault_accepted,
   input  logic            resume_counted,
   input  logic [3:0]      crc_error,
   input  logic [3:0]      replay
@@ -59,9 +59,10 @@ module hau_regs (
   logic [3:0][15:0] crc_errors;
   logic [3:0][15:0] replays;
   logic [2:0]       retry_count;
+  logic [1:0]       fault_count;
   logic             line_event;
   logic [3:0]       retry_event;
-  logic             fault_event;
+  logic [1:0]       fault_event;
   logic             resume_event;
   logic [3:0]       crc_event;
   logic [3:0]       replay_event;
@@ -182,7 +183,7 @@ module hau_regs (
     if (reset) begin
       line_event   <= 1'b0;
       retry_event  <= '0;
-      fault_event  <= 1'b0;
+      fault_event  <= '0;
       resume_event <= 1'b0;
       crc_event    <= '0;
       replay_event <= '0;
@@ -198,6 +199,9 @@ module hau_regs (
 
   assign retry_count = 3'(retry_event[0]) + 3'(retry_event[1])
                      + 3'(retry_event[2]) + 3'(retry_event[3]);
+
+  // Both commit channels can take a page fault in one cycle
+  assign fault_count = 2'(fault_event[0]) + 2'(fault_event[1]);
 
   // One gate per counter, open on its event and in reset
   hau_clock_gate u_lines_gate (
@@ -216,7 +220,7 @@ module hau_regs (
 
   hau_clock_gate u_faults_gate (
     .clk         (clk),
-    .enable      (reset | fault_event),
+    .enable      (reset | (|fault_event)),
     .test_enable (scan_en),
     .gated_clk   (faults_clock)
   );
@@ -248,7 +252,7 @@ module hau_regs (
     if (reset) begin
       faults <= '0;
     end else begin
-      faults <= faults + 32'd1;
+      faults <= faults + 32'(fault_count);
     end
   end
 

@@ -16,6 +16,7 @@ module hau_slot_table
   input  logic            alloc_bypass,
   input  logic [1:0]      alloc_port,
   input  logic            alloc_write,
+  input  logic [4:0]      alloc_context,
   input  logic            alloc_head,
 
   // Free-list prefetch
@@ -33,6 +34,8 @@ module hau_slot_table
   input  logic [3:0][7:0] commit_slot,
   input  logic [3:0][1:0] commit_status,
   output logic [3:0]      retry_accepted,
+  output logic [1:0]      fault_valid,
+  output logic [1:0][4:0] fault_context,
   input  logic [3:0][7:0] chunk_slot,
   output logic [3:0]      chunk_accept,
 
@@ -85,6 +88,7 @@ module hau_slot_table
   logic [255:0][2:0] state;
   logic [255:0][1:0] port;
   logic [255:0]      write;
+  logic [255:0][4:0] line_context;
   logic [255:0]      head;
   logic [255:0]      notice;
 
@@ -301,11 +305,12 @@ module hau_slot_table
   // except for a second commit of one slot, which the compare with the
   // commit in the later stage drops, whether that one counts or not.
   for (genvar c = 0; c < 2; c++) begin : g_commit
-    logic [255:0] sent_vector;
-    logic [15:0]  group_sent;
-    logic [15:0]  group_ok;
-    logic         accepted;
-    logic         repeated;
+    logic [255:0]     sent_vector;
+    logic [15:0]      group_sent;
+    logic [15:0]      group_ok;
+    logic [15:0][4:0] group_context;
+    logic             accepted;
+    logic             repeated;
 
     assign sent_vector = channel_odd[c] ? sent_on_port[2*c+1] : sent_on_port[2*c];
     assign repeated    = accepted_valid[c] & (accepted_slot[c] == channel_slot[c]);
@@ -319,6 +324,13 @@ module hau_slot_table
         accepted_valid[c] <= 1'b0;
       end else begin
         accepted_valid[c] <= channel_valid[c] & (channel_status[c] != 2'd3) & ~repeated;
+      end
+    end
+
+    // The slot's context is looked up the same way, for a page fault
+    for (genvar g = 0; g < 16; g++) begin : g_context
+      always_ff @(posedge clk) begin
+        group_context[g] <= line_context[16*g + channel_slot[c][3:0]];
       end
     end
 
@@ -341,6 +353,13 @@ module hau_slot_table
     assign commit_fault[c]       = accepted & ~commit_not_fault[c];
     assign retry_accepted[2*c]   = accepted & (accepted_status[c] == STATUS_RETRY) & ~accepted_odd[c];
     assign retry_accepted[2*c+1] = accepted & (accepted_status[c] == STATUS_RETRY) & accepted_odd[c];
+
+    // A page fault parks its context at the edge that makes the slot
+    // faulted, from the slot's own copy of the context. The copy is written
+    // at allocation and read only while the slot is sent, so it holds over
+    // both stages.
+    assign fault_valid[c]   = commit_fault[c];
+    assign fault_context[c] = group_context[accepted_slot[c][7:4]];
   end
 
   // ---------------------------------------------------------------------------
@@ -360,6 +379,7 @@ module hau_slot_table
     logic [2:0] slot_state;
     logic [1:0] slot_port;
     logic       slot_write;
+    logic [4:0] slot_context;
     logic       slot_head;
     logic       slot_notice;
 
@@ -410,19 +430,21 @@ module hau_slot_table
       end
     end
 
-    // Port and direction, written once per allocation
+    // Port, direction and context, written once per allocation
     always_ff @(posedge slot_clock) begin
       if (alloc_hit[s]) begin
-        slot_port  <= alloc_port;
-        slot_write <= alloc_write;
+        slot_port    <= alloc_port;
+        slot_write   <= alloc_write;
+        slot_context <= alloc_context;
       end
     end
 
-    assign state[s]  = slot_state;
-    assign port[s]   = slot_port;
-    assign write[s]  = slot_write;
-    assign head[s]   = slot_head;
-    assign notice[s] = slot_notice;
+    assign state[s]        = slot_state;
+    assign port[s]         = slot_port;
+    assign write[s]        = slot_write;
+    assign line_context[s] = slot_context;
+    assign head[s]         = slot_head;
+    assign notice[s]       = slot_notice;
 
     for (genvar p = 0; p < 4; p++) begin : g_port
       assign sent_on_port[p][s]      = (state[s] == SENT) & (port[s] == 2'(p));
