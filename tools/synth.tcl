@@ -22,6 +22,14 @@ if {$::env(SYNTH_KEEP_MODULES) ne ""} {
     set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_MODULES)
 }
 
+# A flat level whose cells are named by their unit: every module is kept
+# only for its names, logic is optimised across the borders, and the flat
+# netlist gives each cell the path of its module
+set unit_names [expr {[info exists ::env(SYNTH_UNIT_NAMES)] && $::env(SYNTH_UNIT_NAMES)}]
+if {$unit_names} {
+    set_keep_hierarchy -all -across
+}
+
 # Registers stay as written, with their own polarity
 set_register_policy keep
 set_keep_registers
@@ -40,7 +48,11 @@ if {[llength $forwarded] > 0} {
 synthesize -effort high -stages $build_dir/stages
 
 # Results
-write_netlist $build_dir/1_synth.v
+if {$unit_names} {
+    write_netlist -flat -paths $build_dir/1_synth.v
+} else {
+    write_netlist $build_dir/1_synth.v
+}
 report_results
 report_cell_usage > $build_dir/reports/synth_cells.rpt
 report_design_area > $build_dir/reports/synth_area.rpt
