@@ -177,10 +177,12 @@ shift mode. Full scan uses SDFH flops, and clock gates are ``hau_clock_gate``
 around ICGx1 with their test enable on scan_en.
 
 Each scan chain stays within one functional clock domain and holds at most
-700 flops, and from release 1.2 the top's own chains hold at most 759. The
-ECO of release 1.2 adds 1,474 flops at the top and may add no scan port, so
-they join the twelve existing chains evenly. The chains are given in the
-following table.
+700 flops. From release 1.3 the top has 9,099 flops, 1,472 more than at
+release 1.1 with the slots' context copies and the refault flags, and takes
+fourteen chains of its own, which hold at most 650 each; the partitions'
+chains move up by two ports. (Release 1.2's ECO could add no scan port and
+joined its new flops to the twelve chains of 1.1, up to 759 flops a chain.)
+The chains are given in the following table.
 
 =========  =================  =====================  ==================================
 Level      Ports              Chains                 Domain
@@ -188,8 +190,8 @@ Level      Ports              Chains                 Domain
 hau_port   scan_in[15:0]      0                      rx_clk
 hau_port   scan_in[15:0]      1                      tx_clk
 hau_port   scan_in[15:0]      2 to 15                clk_core
-hau        scan_in[75:0]      0 to 11                clk_core of the top's own logic
-hau        scan_in[75:0]      12 + 16P + k           chain k of partition P
+hau        scan_in[77:0]      0 to 13                clk_core of the top's own logic
+hau        scan_in[77:0]      14 + 16P + k           chain k of partition P
 =========  =================  =====================  ==================================
 
 The chains are stitched by the flow after placement and stitched again on
@@ -284,8 +286,8 @@ reg_rdata      out    32       Read data, valid while reg_ack is high
 test_clk       in     1        Scan clock, 100 MHz
 test_mode      in     1        Selects test_clk on every clock root
 scan_en        in     1        Scan shift enable
-scan_in        in     76       Scan chain inputs
-scan_out       out    76       Scan chain outputs
+scan_in        in     78       Scan chain inputs
+scan_out       out    78       Scan chain outputs
 rst_core_n     in     1        Core reset, active low
 =============  =====  =======  ====================================================
 
@@ -476,8 +478,10 @@ that needs that order waits for the first line's completion.
 5.7 Park point
 --------------
 
-Release 1.2 parks a context at its page-fault commit. Releases 1.0 and 1.1
-parked it when delivery took the fault notice, which could come any number
+From release 1.2 a context parks at its page-fault commit: release 1.2
+as a functional ECO of the routed top, release 1.3 in the base design,
+synthesized and laid out anew. Releases 1.0 and 1.1 parked it when delivery
+took the fault notice, which could come any number
 of cycles later while the engine held eng_rdr_ready low. The commit knows
 only the slot, and the tag table, whose one read port delivery and the issue
 stage share, held the slot's context. Two designs were weighed, and their
@@ -507,6 +511,15 @@ synthesized cells goes from 51.0% to 52.1%. The
 flag design was not synthesized. Its figures add the delivery unit's slot
 pick (1,263 cells), 256 flags and the read port's arbitration. It changes
 the tag macros' address and enable inputs, which hold the top's SRAM paths.
+
+Only the context copy's figures were measured. Its registers, cells and
+area come from the synthesis of its RTL against release 1.1's (plan of
+release 1.2, run 029), its park bound from the testbench's park monitor in
+the runs park_ready_low, refault and fault_burst and from the response
+pipeline's model, and its 721 ps miss from run 029's placement. Every
+figure of the flag design is reasoned from its parts, as given above, and
+none was synthesized, simulated or placed, so a smaller design may exist.
+Release 1.3 keeps the measured design.
 
 6 Partition boundary
 ====================

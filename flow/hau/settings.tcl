@@ -142,10 +142,11 @@ set SCAN_IN_PIN        SI
 set SCAN_OUT_PIN       QN
 set SCAN_MAX_LENGTH    700
 
-# The top's own chains; scan_in and scan_out 12 to 75 pass through to the
-# partitions
+# The top's own chains; scan_in and scan_out 14 to 77 pass through to the
+# partitions. Fourteen chains keep the top's 9,099 flops at most 650 a
+# chain, under the flow's 700.
 set SCAN_CHAINS {
-    clk_core 0 11
+    clk_core 0 13
 }
 
 # Inputs with no clock, which only a synchronizer takes

@@ -42,8 +42,8 @@ module hau (
   input  logic         test_clk,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [75:0]  scan_in,
-  output logic [75:0]  scan_out,
+  input  logic [77:0]  scan_in,
+  output logic [77:0]  scan_out,
   input  logic         rst_core_n,
 
   // Link port 0
@@ -275,8 +275,8 @@ module hau (
     .unit_reset      (unit_reset)
   );
 
-  // Chains 0 to 11 are stitched through the top's own flops after placement.
-  assign scan_out[11:0] = '0;
+  // Chains 0 to 13 are stitched through the top's own flops after placement.
+  assign scan_out[13:0] = '0;
 
   // ---------------------------------------------------------------------------
   // Command split
@@ -680,8 +680,8 @@ module hau (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[27:12]),
-    .scan_out          (scan_out[27:12]),
+    .scan_in           (scan_in[29:14]),
+    .scan_out          (scan_out[29:14]),
     .lreq_valid        (lreq_valid[0]),
     .lreq_ready        (lreq_ready[0]),
     .lreq_slot         (lreq_slot[0]),
@@ -729,8 +729,8 @@ module hau (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[43:28]),
-    .scan_out          (scan_out[43:28]),
+    .scan_in           (scan_in[45:30]),
+    .scan_out          (scan_out[45:30]),
     .lreq_valid        (lreq_valid[1]),
     .lreq_ready        (lreq_ready[1]),
     .lreq_slot         (lreq_slot[1]),
@@ -778,8 +778,8 @@ module hau (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[59:44]),
-    .scan_out          (scan_out[59:44]),
+    .scan_in           (scan_in[61:46]),
+    .scan_out          (scan_out[61:46]),
     .lreq_valid        (lreq_valid[2]),
     .lreq_ready        (lreq_ready[2]),
     .lreq_slot         (lreq_slot[2]),
@@ -827,8 +827,8 @@ module hau (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[75:60]),
-    .scan_out          (scan_out[75:60]),
+    .scan_in           (scan_in[77:62]),
+    .scan_out          (scan_out[77:62]),
     .lreq_valid        (lreq_valid[3]),
     .lreq_ready        (lreq_ready[3]),
     .lreq_slot         (lreq_slot[3]),

@@ -41,7 +41,7 @@ module hau_reset_tb;
   logic [31:0]  reg_wdata       = '0;
   logic         test_mode       = 1'b0;
   logic         scan_en         = 1'b0;
-  logic [75:0]  scan_in         = '0;
+  logic [77:0]  scan_in         = '0;
 
   logic [PORTS-1:0]       rx_clk   = '0;
   logic [PORTS-1:0]       rx_rst_n = '0;
@@ -67,7 +67,7 @@ module hau_reset_tb;
   wire  [255:0]           eng_rdr_data;
   wire                    reg_ack;
   wire  [31:0]            reg_rdata;
-  wire  [75:0]            scan_out;
+  wire  [77:0]            scan_out;
   wire  [PORTS-1:0]       tx_fwd_clk;
   wire  [PORTS-1:0][63:0] tx_data;
   wire  [PORTS-1:0]       tx_valid;
@@ -189,7 +189,7 @@ module hau_reset_tb;
   localparam int SIGNALS = 10 + 9 * PORTS;
 
   string       names  [SIGNALS];
-  logic [75:0] values [SIGNALS];
+  logic [77:0] values [SIGNALS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port_names
     initial begin
