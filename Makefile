@@ -43,6 +43,10 @@ COMMON_RTL    := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common
 RTL_hau_port  := $(COMMON_RTL) $(sort $(wildcard rtl/port/*.sv))
 RTL_hau       := $(RTL_hau_port) $(sort $(wildcard rtl/top/*.sv))
 
+# The top is synthesized flat, with each cell named by the path of its unit,
+# so that the layout picture and reports can group cells by unit
+UNIT_NAMES_hau := 1
+
 KEEP_hau_port := hau_rx_capture hau_rx_fifo hau_rx_decode hau_tx_link hau_tx_build hau_tx_fifo hau_tx_launch
 
 # The top reads the partition as a black box timed by its view, and the
@@ -64,6 +68,7 @@ export BUILD_DIR
 export RTL_FILES          := $(RTL_$(DESIGN))
 export RTL_INCLUDE        := rtl/common
 export SYNTH_KEEP_MODULES := $(KEEP_$(DESIGN))
+export SYNTH_UNIT_NAMES   ?= $(UNIT_NAMES_$(DESIGN))
 export SYNTH_DONT_USE     :=
 export SYNTH_MACRO_LIBS   := $(MACRO_LIBS_$(DESIGN))
 export SYNTH_BLACKBOXES   := $(BLACKBOXES_$(DESIGN))
@@ -342,7 +347,7 @@ check_place_bad: build/hau_port/4_place.odb $(STAGES)/check_place.tcl tests/case
 	  $(PNR) $(STAGES)/check_place.tcl > build/check_place_bad/logs/first.log 2>&1; test $$? -eq 1
 	CHECK_SDC=tests/cases/check_place/bad_func.sdc CHECK_LOGS=build/check_place_bad/logs \
 	  $(PNR) $(STAGES)/check_place.tcl > build/check_place_bad/second/second.log 2>&1; test $$? -eq 1
-	grep -E "^(FAIL|CHECK)" build/check_place_bad/second/second.log | head -20
+	grep -E "^(FAIL|CHECK)" build/check_place_bad/second/second.log | sed -n 1,20p
 	grep -q "^FAIL  constrained:" build/check_place_bad/second/second.log
 	grep -q "^FAIL  sdc:" build/check_place_bad/second/second.log
 
@@ -1052,7 +1057,7 @@ sta_compare: scripts/sta_compare.tcl scripts/slack_figures.tcl
 	    grep -E '^(FAIL|Error|ENDS|STA COMPARE)' $(HANDOFF_WORK)/$$name.compare.log; \
 	  done; \
 	done; \
-	{ grep -h '^level' $(HANDOFF_WORK)/*.compare.log | head -1; grep -h '^ROW' $(HANDOFF_WORK)/*.compare.log | cut -c5-; grep -h '^ENDS' $(HANDOFF_WORK)/*.compare.log | cut -c6-; } \
+	{ grep -h -m1 '^level' $(HANDOFF_WORK)/*.compare.log | sed -n 1p; grep -h '^ROW' $(HANDOFF_WORK)/*.compare.log | cut -c5-; grep -h '^ENDS' $(HANDOFF_WORK)/*.compare.log | cut -c6-; } \
 	  | tee $(HANDOFF_WORK)/sta_compare.rpt; \
 	exit $$status
 

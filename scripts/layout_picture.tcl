@@ -27,20 +27,17 @@ set picture_title [expr {[info exists ::env(PICTURE_TITLE)] ? $::env(PICTURE_TIT
 set legend_shown  [expr {$picture_width >= 1000}]
 set text_size     [expr {min(14, max(9, $picture_width / 80))}]
 
-# Highlight groups of the viewer, with the label color that matches each.
-# The largest modules take the bright ones, and the last group takes the
-# cells outside them.
+# Cell colors, in the hexadecimal form that both the viewer and the image
+# tool read.
+# The largest modules take them in this order; cells outside them take the
+# last color. Cells are drawn over the viewer's picture, since the viewer
+# has only eight highlight groups and leaves out instances of less than a
+# few pixels.
 set module_colors {
-    1 yellow
-    2 cyan
-    0 green
-    3 magenta
-    4 red
-    5 dark_green
-    6 dark_magenta
+    #ffff00 #00ffff #00ff00 #ff00ff #ff3030 #ffa500 #ff69b4 #c8a000
+    #00c080 #a070ff #ff8070 #c0c0c0 #80ff80 #ffd0a0 #40a0ff #a0ffff
 }
-set other_group 7
-set other_color blue
+set other_color #4060ff
 
 # Pin groups named beside their edge: label and name patterns
 set PIN_GROUPS {
@@ -77,7 +74,7 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
-    if {[$master getType] ne "CORE"} {
+    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
         continue
     }
     set name [$inst getName]
@@ -90,10 +87,10 @@ foreach inst [$block getInsts] {
 
 set modules [lsort -stride 2 -index 1 -integer -decreasing \
                  [concat {*}[dict map {module names} [dict remove $module_cells {}] { llength $names }]]]
-set modules [lrange $modules 0 [expr {2 * [dict size $module_colors] - 1}]]
+set modules [lrange $modules 0 [expr {2 * [llength $module_colors] - 1}]]
 set other_cells [concat {*}[dict values [dict remove $module_cells {*}[dict keys $modules]]]]
 set legend_title "Cells by module name"
-set other_label  "no module in name"
+set other_label  "no module in name (top level, repair, port buffers)"
 
 # With a list of marked cells, such as those an ECO added, only they are
 # colored, and every other cell falls in the last group
@@ -240,7 +237,7 @@ if {$legend_shown} {
     set x [expr {$die_x1 + 3 * $text_size * $scale}]
     set y $die_y1
     lappend labels $x $y "left center" white $text_size $legend_title
-    foreach {module count} $modules color [dict values $module_colors] {
+    foreach {module count} $modules color $module_colors {
         if {$module eq ""} {
             break
         }
@@ -264,35 +261,50 @@ if {$legend_shown} {
 # Drawing
 # ----------------------------------------------------------------------------
 
+# Cells as rectangles in the image tool's drawing language, by color, in
+# pixels of the saved picture: other cells first, each at least a pixel
+proc cell_drawing {file width height} {
+    global modules module_cells module_colors other_cells other_color
+    global area_x0 area_y1 scale block
+    set handle [open $file w]
+    puts $handle "viewbox 0 0 $width $height"
+    set groups [list $other_color $other_cells]
+    foreach {module count} $modules color $module_colors {
+        if {$module eq ""} {
+            break
+        }
+        lappend groups $color [dict get $module_cells $module]
+    }
+    foreach {color names} $groups {
+        puts $handle "fill $color"
+        foreach name $names {
+            set box [[$block findInst $name] getBBox]
+            set x0 [expr {([ord::dbu_to_microns [$box xMin]] - $area_x0) / $scale}]
+            set x1 [expr {max($x0 + 1, ([ord::dbu_to_microns [$box xMax]] - $area_x0) / $scale)}]
+            set y0 [expr {($area_y1 - [ord::dbu_to_microns [$box yMax]]) / $scale}]
+            set y1 [expr {max($y0 + 1, ($area_y1 - [ord::dbu_to_microns [$box yMin]]) / $scale)}]
+            puts $handle [format "rectangle %.1f,%.1f %.1f,%.1f" $x0 $y0 $x1 $y1]
+        }
+    }
+    close $handle
+}
+
 # The display controls exist only inside the viewer, which runs this proc
-# offscreen. Cells are highlighted because the viewer leaves out
-# instances of less than a few pixels.
+# offscreen
 proc draw_picture {} {
-    global modules module_cells module_colors other_cells other_group labels
-    global area_x0 area_y0 area_x1 area_y1 picture_width
+    global labels area_x0 area_y0 area_x1 area_y1 picture_width
 
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
     gui::set_display_controls "Nets/Signal" visible true
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Shape Types/Routing/*" visible false
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Labels" visible true
-
-    foreach {module count} $modules group [dict keys $module_colors] {
-        if {$module eq ""} {
-            break
-        }
-        foreach name [dict get $module_cells $module] {
-            gui::highlight_inst $name $group
-        }
-    }
-    foreach name $other_cells {
-        gui::highlight_inst $name $other_group
-    }
 
     foreach {x y anchor color size text} $labels {
         add_label -position [list $x $y] -anchor $anchor -color $color -size $size $text
@@ -307,3 +319,10 @@ gui::show draw_picture false
 if {![file exists $::env(PICTURE_PNG)]} {
     error "no picture written to $::env(PICTURE_PNG)"
 }
+
+# The cells over the viewer's picture, which keeps its frame, macros, pins
+# and labels
+set drawing [file rootname $::env(PICTURE_PNG)].mvg
+lassign [exec magick identify -format {%w %h} $::env(PICTURE_PNG)] width height
+cell_drawing $drawing $width $height
+exec magick $::env(PICTURE_PNG) ( -background none mvg:$drawing ) -composite $::env(PICTURE_PNG)
