@@ -914,7 +914,7 @@ picture: $(BUILD_DIR)/$(PICTURE_STAGE).def scripts/layout_picture.tcl
 	$(call layout_picture,$(DESIGN),$<,1600,$(DESIGN)  $(PICTURE_STAGE) of $(PICTURE_RUN_$(DESIGN)),$(BUILD_DIR)/reports/$(DESIGN)_$(PICTURE_STAGE).png)
 
 # Pictures in the documents, from each level's placement
-pictures: doc/images/hau_port_placed.png doc/images/hau_placed.png doc/images/hau_small.png
+pictures: doc/images/hau_port_placed.png doc/images/hau_placed.png doc/images/hau_small.png doc/images/hau_congestion.png
 
 doc/images/hau_port_placed.png: $(PICTURE_DEF_hau_port) scripts/layout_picture.tcl
 	$(call layout_picture,hau_port,$<,1600,hau_port  placement of $(PICTURE_RUN_hau_port),$@)
@@ -924,6 +924,23 @@ doc/images/hau_placed.png: $(PICTURE_DEF_hau) scripts/layout_picture.tcl
 
 doc/images/hau_small.png: $(PICTURE_DEF_hau) scripts/layout_picture.tcl
 	$(call layout_picture,hau,$<,760,hau  placement of $(PICTURE_RUN_hau),$@)
+
+# Global-route congestion of the top's placed and clocked cells, by region:
+# around the tag macros and the slot table, in the staging band and in the
+# north band. The open router routes the DEF again, so two layouts compare
+# alike; the flow's own overflow and fullest gcells are in its route log.
+.PHONY: congestion_map
+
+CONGESTION_DEF ?= $(TOP_BUILD)/5_cts.def
+
+congestion_map: scripts/congestion_map.tcl
+	mkdir -p $(TOP_BUILD)/reports
+	CONGESTION_DEF=$(CONGESTION_DEF) CONGESTION_CSV=$(TOP_BUILD)/reports/congestion.csv \
+	  CONGESTION_PNG=$(TOP_BUILD)/reports/congestion.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/congestion_map.tcl 2>&1 | grep -Ev '^\[(INFO|WARNING)' | tee $(TOP_BUILD)/reports/congestion.rpt
+
+doc/images/hau_congestion.png: $(TOP_BUILD)/reports/congestion.png
+	magick $< -colors 64 PNG8:$@
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
