@@ -225,20 +225,31 @@ set SRAM_CLOCK_ROUNDS         12
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# The SRAMs' inputs want about 50 ps of hold at every corner, which the
-# hold margin does not cover; their Liberty hold arcs drive that repair.
-set SETUP_MARGIN              10
+# The tree stage is the first to time the engine and register ports
+# against the built tree's mean arrival, which puts early-clocked capture
+# registers up to 60 ps behind their ideal budget. With 10 ps in hand there,
+# an engine input into the write-data pull's counter ended at +24 ps once
+# routed (run 037), so the tree's repair keeps 30 ps.
+set SETUP_MARGIN              30
 
-# Hold margins from make hold_estimate and the final timing of release 1.0
-# (doc/floorplan.rst, section 10). The flow's extracted timing read at most
-# 2.1 ps more hold slack than the sign-off's on the endpoints within 20 ps
-# of zero, and flat timing read the partition's up to 0.7 ps lower, so the
-# routed repair aims 3 ps. The tree's and global routes' estimates read
-# scan hops up to 3.5 ps above their routed slack, which the earlier stages
-# add, rounded up. Port inputs (scan_in, RX data) read 11 to 41 ps high
-# there, and the routed repair takes them, on extracted wires.
+# Hold margins from make hold_estimate and the final timing (doc/floorplan.rst,
+# section 10). On release 1.3's first top the flow's final timing read up
+# to 4.7 ps more hold slack than the sign-off at the scan hops within 20 ps
+# of zero, from the two extractions alone, and 1.9 ps more at port inputs
+# (run 037, section 4). With 0.7 ps for flat timing, rounded up, the routed
+# repair aims 6 ps. The tree's and global routes' estimates read scan hops
+# up to 3.5 ps above their routed slack, which the earlier stages add,
+# rounded up. Port inputs (scan_in, RX data) read 11 to 41 ps high there,
+# and the routed repair takes them, on extracted wires.
 set HOLD_MARGIN               7
-set ROUTED_HOLD_MARGIN        3
+set ROUTED_HOLD_MARGIN        6
+
+# Port delays count from the register nearest the mean clock arrival, which
+# the route and finish stages pick on a checkpoint without wires. That pick
+# read port inputs 3.4 ps above the final timing in shift mode at FF (run
+# 037), so both stages read the constraints again on the extracted wires.
+# The partition keeps release 1.1's layout, and its stages as they were.
+set REREAD_CONSTRAINTS_ROUTED 1
 
 # Hold repair may use the kit's delay cells, which the platform's list of
 # weak cells bars. One delay cell replaces two to four buffers, and the

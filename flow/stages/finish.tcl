@@ -26,6 +26,9 @@ write_verilog [file join $build_dir final.v]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $build_dir final.spef]
 read_spef [file join $build_dir final.spef]
+if {[setting REREAD_CONSTRAINTS_ROUTED 0]} {
+    reread_scene_constraints
+}
 report_design_area
 report_scene_slack 7_final
 report_checks -scenes func_slow -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -51,6 +51,9 @@ puts "antenna violations after detailed route: [check_antennas]"
 # Extraction drops the router's patches, so the routed design is saved first
 save_checkpoint 6_route
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {[setting REREAD_CONSTRAINTS_ROUTED 0]} {
+    reread_scene_constraints
+}
 report_scene_slack 6_2_route
 
 # Hold that the extracted wires break is mended on the routed design, which

@@ -40,6 +40,19 @@ proc load_scenes {name} {
     set_dont_use $::DONT_USE_CELLS
 }
 
+# Port delays count from the register nearest the mean clock arrival,
+# which load_scenes picks on a checkpoint without wires. On extracted wires
+# that register can lie a few ps off the mean, so a level may read its
+# constraints again once the wires are extracted.
+proc reread_scene_constraints {} {
+    foreach {mode sdc} $::modes {
+        set_mode $mode
+        read_sdc -mode $mode $sdc
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $::modes 0]
+}
+
 # Input budgets of the blocks below, which the level holds on its side
 proc hold_block_budgets {} {
     set budgets [file join $::flow_dir $::design budgets.tcl]
