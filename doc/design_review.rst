@@ -487,3 +487,122 @@ N2. They are given in the following table, with the runs that cover them.
        of port 3's top output buffers.
      - Run 028; the lane table of release 1.2's hand-off (runs 035 and
        036)
+
+5 Findings of release 1.3
+=========================
+
+Release 1.3 takes the park point change of release 1.2 into the base
+design and builds both levels again from synthesis (specification, section
+5.7). A reading of release 1.2 as landed found G1 to G5, and the review of
+the plan of release 1.3 found H1 to H4. They are given in the following
+table, with the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - G1
+     - The ECO's cell area goal added the patch's synthesized 925.3 um2 to
+       release 1.1's area, with the 1,474 new registers as plain flops
+       (0.2916 um2). The ECO must use scan flops (0.3645 um2, finding E4),
+       107.5 um2 more, so no ECO of the patch met 8,815.4 um2.
+     - Sign-off
+     - Release 1.2 keeps the goal open in its record. A goal derived from
+       a synthesized size counts new registers as scan flops: the top's
+       1.3 goal is 8,000 + 925.3 + 107.5 = 9,032.8 um2.
+     - The sign-off goals check of release 1.3 (runs 038 and 040)
+   * - G2
+     - The patch adds 1,474 registers and 7,347 cells in the channels
+       around the tag macros and the slot table. Six routes of only the
+       touched nets kept 260 to 800 detailed-route violations, so the ECO
+       routed every signal net but the port cells' again (45,386 against
+       14,000), and the top gave up 20 ps of setup and 3.7 ps of hold
+       slack.
+     - Sign-off
+     - The change is taken into the base design, and both levels are
+       built again from synthesis. Release 1.2 keeps its two open goals in
+       its record (runs/035_release.rst).
+     - The congestion of the rebuilt top around the tag macros and the
+       slot table at global route (run 037), and both levels' sign-off
+       (runs 039 and 040)
+   * - G3
+     - Only the context copy was synthesized. The park-pending flag
+       design's size and bound were reasoned, so a cheaper design may
+       exist.
+     - Risk
+     - The specification, section 5.7, says which figures were measured
+       and which were reasoned. Release 1.3 keeps the measured design,
+       whose function passed the three park runs and the model.
+     - None, a statement in the specification
+   * - G4
+     - ``make slvt`` read the placement DEF of the partition and of
+       release 1.1's top, and the final DEF of the ECO'd top, so the
+       table compared 5.0% at placement with 6.2% on a final DEF.
+     - Risk
+     - make signoff reads the SLVT share on each level's final DEF, with
+       each partition instance counted from the partition's final DEF.
+       The README's table names the stage of each figure.
+     - make signoff of release 1.3 (runs 039 and 040)
+   * - G5
+     - In shift mode at FF the router's final timing read -3.91 ps of hold
+       at tx_start_3, the sign-off +2.43 ps and the open timer +7.06 ps.
+       The clock paths were not compared.
+     - Risk
+     - At an output's hold check the router takes the reference
+       register's late arrival less the CRPR credit and the sign-off's
+       timer its early arrival, 38.7 ps of the 42.1 ps between them at
+       tx_start_3 (1.2's -3.91 ps has the same cause). The router is the
+       pessimistic side, so nothing follows from it. Comparing the port
+       inputs found a cause in the flow: the route and finish stages
+       picked the port delays' reference register on an unwired tree,
+       3.4 ps off the final timing's, so the routed repair passed over
+       port inputs under its margin. The top's route and finish stages
+       read their constraints again on the extracted wires, and the
+       routed margin rises from 3 to 6 ps, which the scan hops' 4.7 ps
+       between the two extractions need.
+     - runs/037_rebuild.rst, sections 4 and 5; the sign-off's hold at
+       FF of release 1.3 (runs 038 and 040)
+   * - H1
+     - With the patch the top has 9,099 flops. The placement stage's
+       stitch divides them over 12 chains, 759 a chain, above the top's
+       700, and stops.
+     - Sign-off
+     - The top takes 14 chains of its own, scan_in[13:0] and
+       scan_out[13:0], with the partitions' chains on scan_in[77:14]. All
+       scan pins stand in the west edge's test and scan span.
+     - The placement stage's stitch (649 to 650 flops a chain), the
+       floorplan check's chain rule and the scan shift simulation through
+       all 78 chains (run 037, and make signoff of runs 039 and 040)
+   * - H2
+     - The partition's 58% +-2 counts its placed cells and taps. On its
+       final DEF it reads 61.4%, outside the band, so moving ``make
+       utilization`` to the final DEF would fail the released partition.
+     - Sign-off
+     - Only ``make slvt`` moves to the final DEF. ``make utilization``
+       keeps each level's stage (floorplan, section 9), and the tables name
+       the stage.
+     - make signoff of release 1.3 (runs 039 and 040)
+   * - H3
+     - After the lock holds the patched testbench and drops the ECO's
+       limits file, a clone of release 1.1 or 1.2 fails the lock check,
+       though its release runs passed it.
+     - Risk
+     - An earlier release stands on its release runs. A rebuild of one is
+       made from its own commit away from the lock, where the lock check
+       does not apply, and the release notes say so.
+     - None, a statement in the release notes, section 1.4
+   * - H4
+     - A landing with the RTL patched but eco/rtl.patch still present runs
+       CI's ECO part, whose patch step applies the patch a second time;
+       a landing that deletes the ECO's limits file while the lock holds
+       it fails the lock check.
+     - CI
+     - One commit brings the lock's copy, the RTL change, the three park
+       runs and the removal of the ECO's patches, configuration, frozen
+       table, limits file, pending rows and CI part together.
+     - CI on that landing (commit c6fa695)

@@ -143,6 +143,29 @@ Above the row, 32.64 um of core remain for the north-edge registers.
 Every macro is found by its master name. The banks are taken in the index
 order of their instance names, so that banks 2k and 2k+1 form pair k.
 
+From release 1.3 each slot holds a copy of its line's context, 1,280
+registers in all, and the commit's first stage reads them into 160
+registers (specification, section 5.7). A copy is written only at its
+slot's allocation, behind the slot's existing clock gate, like the slot's
+port and direction, so the placer keeps it with the slot's other registers
+in the slot table west of the tag macros, and the first stage stands
+between the slot table and the park logic. No region bounds them. At
+global route the region around the tag macros and the slot table is used
+more than at release 1.1 but has no more gcells near full, and the band
+above the partitions has fewer (``make congestion_map``, run 037), as the
+following figures of the open router's map show.
+
+==============================  ==============  ==============
+Region                          Release 1.1     Release 1.3
+==============================  ==============  ==============
+Slot table and tag macros       37.5%, 3.2%     44.1%, 2.8%
+Staging band                    64.1%, 16.9%    62.9%, 10.0%
+North band                      26.0%, 0.2%     31.2%, 0.3%
+==============================  ==============  ==============
+
+Each entry gives the mean use of the region's gcells and the share of its
+gcells at 90% or more.
+
 4 Rows, halos and blockages
 ===========================
 
@@ -370,6 +393,13 @@ the partition counts 59.3% with its own gating (run 021). A further fall of
 the top's cells by 35 um2 would need the outline to be drawn again inside
 its die area goal, one row pair lower.
 
+Release 1.3 adds the park point change, 925.3 um2 of synthesized cells,
+and the top counts 52.0% in run 037 and its release run, inside its band,
+so the outline stays. Both utilization figures keep the stage at which
+their outline was sized, placement for the partition and synthesis for the
+top. On its final DEF the partition reads 61.4%, since the tree and the
+repairs add cells after placement, and that figure is not judged.
+
 10 Hold margins
 ===============
 
@@ -454,3 +484,31 @@ endpoints under 10 ps on the global route estimate, all of which read 12.1 to
 slack was +17.9 ps with no repair at all. At 10 ps the global-route repair
 resized over 8,000 cells in a flow run for paths that met once routed, so it
 now starts at the least of those errors below the tree's margin.
+
+Release 1.3 changed the top's routed margin and setup margin after its
+first build (run 037). On that top the flow's final timing read up to
+4.7 ps more hold slack than the sign-off at the scan hops within 20 ps of
+zero, through the two extractions alone, and up to 1.9 ps more at the port
+inputs. With the 0.7 ps of flat timing, rounded up, the top's routed
+repair aims 6 ps. The port delays count from the register nearest the mean
+clock arrival, which the route and finish stages had picked on a
+checkpoint without wires, 2.8 ps after the mean of the extracted tree.
+Every port input then read 3.4 ps more hold slack in the routed repair's
+session than in the final timing, so the top's route and finish stages
+now read the constraints again once the wires are extracted. The top's
+tree stage, the first to time the engine and register ports against the
+built tree, keeps 30 ps of setup in hand, since an engine input into the
+write-data pull's counter had ended at +24 ps with 10 ps. The partition
+keeps its margins and its release 1.1 layout. The margins are given in the
+following table.
+
+==========================  ==============  ==============
+Margin                      hau_port        hau
+==========================  ==============  ==============
+Setup, tree                 10 ps           30 ps
+Setup, global route         10 ps           -2 ps
+Hold, tree                  7 ps            7 ps
+Hold, global route          7 ps            7 ps, scan hops only
+Hold, routed                3 ps            6 ps
+Constraints read again      no              after extraction
+==========================  ==============  ==============

@@ -309,7 +309,7 @@ North  eng_wdp_* (282)                                 75.8 to 202.2          M5
 North  clk_core                                        210.6                  M5
 North  eng_rdr_* (276)                                 219.0 to 400.1         M5
 West   test_clk, test_mode, scan_en, rst_core_n,       89.4 to 157.1          M4
-       scan_in, scan_out (156)
+       scan_in, scan_out (160)
 West   reg_* (83)                                      157.1 to 213.8         M4
 =====  ==============================================  =====================  =====
 
@@ -503,31 +503,34 @@ of which 66.8 mW are the SRAMs and 22.4 mW the four partitions, and
 7.1 Chains
 ----------
 
-The block has full scan with 76 chains on scan_in[75:0] and scan_out[75:0]
-at the west edge, and 38,035 scan flops. Twelve chains hold the top's own
+The block has full scan with 78 chains on scan_in[77:0] and scan_out[77:0]
+at the west edge, and 39,507 scan flops. Fourteen chains hold the top's own
 logic, and the sixteen chains of each partition are passed through the top
 to scan ports of the top. Each chain stays within one functional clock domain
-and holds at most 700 flops. The chains of runs 014 and 015, the
-clean-checkout sign-off of commit def755f, are given in the following table,
-from the scan reports of both levels (``make scan_sim``, scan_sim.rpt). P
-is the partition, 0 to 3.
+and holds at most 700 flops. The chains of release 1.3 are given in the
+following table, from the scan reports of both levels (``make scan_sim``,
+scan_sim.rpt) of run 037, which the release runs repeat. P is the
+partition, 0 to 3.
 
 ====================  ================  =====================  ===========================  ===============
 Top chains            Partition chains  Domain                 Length (flops)               Inverting
 ====================  ================  =====================  ===========================  ===============
-0 to 11               none              clk_core, top          635 or 636                   Odd lengths
-12 + 16P              0                 rx_clk of port P       612                          No
-13 + 16P              1                 tx_clk of port P       100                          No
-14 + 16P to 27 + 16P  2 to 15           clk_core, partition P  492, 493 in chains 8 and 15  Chains 8 and 15
+0 to 13               none              clk_core, top          649 in chain 0, 650          Chain 0
+14 + 16P              0                 rx_clk of port P       612                          No
+15 + 16P              1                 tx_clk of port P       100                          No
+16 + 16P to 29 + 16P  2 to 15           clk_core, partition P  492, 493 in chains 8 and 15  Chains 8 and 15
 ====================  ================  =====================  ===========================  ===============
 
-Chains 0 to 11 hold 7,627 flops and each partition 7,602. Each flop passes
+Chains 0 to 13 hold 9,099 flops and each partition 7,602. Each flop passes
 its inverted output to the next, so a chain of odd length returns the
-complement of the bits shifted in. These are the top's chains 0, 2, 4, 7 and
-9 and each partition's chains 8 and 15. The longest chain, 636 flops, sets
-the shift length. The simulator shifted every chain of both levels with no
-mismatch in that run (SCAN SHIFT PASS). The order of the flops in each
-chain is given by the stitched netlist.
+complement of the bits shifted in. These are the top's chain 0 and each
+partition's chains 8 and 15. The longest chain, 650 flops, sets the shift
+length. The simulator shifted every chain of both levels with no mismatch
+(SCAN SHIFT PASS, 78 chains in 1,364 shift cycles). The order of the flops
+in each chain is given by the stitched netlist. Releases 1.0 to 1.2 had 76
+chains, with the top's own chains on scan_in[11:0] and the partitions'
+chains from scan_in[12]; release 1.3 adds two chains for the top's 1,472
+new flops, and every partition chain moves up by two ports.
 
 7.2 Shift timing and the test clock
 -----------------------------------

@@ -75,8 +75,39 @@ Total                           40,303    5,485.6      7,627
 The line allocator and the delivery unit each hold a ``hau_slot_pick``
 (1,140 and 1,263 cells), counted in their rows. The line tracker's row
 holds its retry pick (1,294 cells) but not the slot table, which has its
-own row. The partition is synthesized with its units kept, and its units
-in run 014 are given in the following table.
+own row.
+
+From release 1.3 the top's flat synthesis names every cell by the path of
+its unit, so the count by unit comes from the flat netlist itself, in which
+logic that synthesis moved across a unit's border counts where it ended.
+With the park point change the top has 43,027 own cells of 6,134.9 um2
+and 9,099 registers (run 037), as given in the following table. The slot
+table holds the 1,280 context copies and the commit's 160 first-stage
+registers, and the line tracker the 32 refault flags. The cells of the
+SRAM wrappers (g_bank, g_tag and u_link_ram) and of the top's own glue
+(the top level) have rows of their own.
+
+==============================  ======  =========  =========
+Unit                            Cells   Area, um2  Registers
+==============================  ======  =========  =========
+hau_cmd_split                      223       36.4         71
+hau_line_alloc                   1,471      170.4        185
+hau_line_track                   2,749      308.3        237
+hau_slot_table                  19,441    2,782.1      3,863
+hau_issue                        2,011      354.2        713
+hau_wdata_pull                     560      122.3        343
+hau_resp_xbar                    3,123      640.4      1,748
+hau_deliver                      4,119      575.2        819
+hau_chain                        1,524      285.4        611
+hau_regs                         1,567      251.9        490
+hau_clock_reset                     28        6.1         19
+SRAM wrappers                    2,226      294.5          0
+Top level                        3,985      307.7          0
+Total                           43,027    6,134.9      9,099
+==============================  ======  =========  =========
+
+The partition is synthesized with its units kept, and its units in run
+014 are given in the following table.
 
 ==============================  ======  =========  =========
 Unit                            Cells   Area, um2  Registers

@@ -389,3 +389,13 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 8,971 (standard cells)
+   * - 037
+     - hau
+     - c6fa695 to d1bff79 (first build), attempts x1 and x2 in working trees, kept as 97b8618
+     - GDS; sign-off slack and electrical checks only
+     - +25.1 (first build), +63.2 (x1, x2; sign-off)
+     - 0
+     - +0.4 (first build), +1.8 (x1), +3.8 (x2; sign-off)
+     - 0
+     - 0
+     - 8,936.8 (first build), 8,601.1 (x2)
