@@ -3,36 +3,19 @@ hau,bench_accept_to_tx_cycles,10
 hau,bench_link_cycles_per_line,18
 hau,bench_return_cycles_per_line,4
 hau,bench_rx_to_engine_cycles,14
-hau,cell_area_um2,7890.05
+hau,cell_area_um2,8601.06
 hau,core_area_um2,89145.6
 hau,die_area_um2,91889
-hau,excepted_endpoints,322
+hau,excepted_endpoints,330
 hau,exceptions,14
-hau,hold_slack_ns,0.006055
+hau,hold_slack_ns,0.003778
 hau,max_delays_ns,0.9
 hau,period_ns,0.941
-hau,power_mw,99.4159
-hau,setup_slack_ns,0.048518
-hau,synth_cells,37608
-hau,timed_endpoints,38504
-hau,wire_length_um,1.01162e+06
-hau_eco,bench_accept_to_tx_cycles,10
-hau_eco,bench_link_cycles_per_line,18
-hau_eco,bench_return_cycles_per_line,4
-hau_eco,bench_rx_to_engine_cycles,14
-hau_eco,cell_area_um2,9125.67
-hau_eco,core_area_um2,89145.6
-hau_eco,die_area_um2,91889
-hau_eco,excepted_endpoints,322
-hau_eco,exceptions,14
-hau_eco,hold_slack_ns,0.002198
-hau_eco,max_delays_ns,0.9
-hau_eco,period_ns,0.941
-hau_eco,power_mw,100.065
-hau_eco,setup_slack_ns,0.022954
-hau_eco,synth_cells,44443
-hau_eco,timed_endpoints,44392
-hau_eco,wire_length_um,1.11663e+06
+hau,power_mw,99.4467
+hau,setup_slack_ns,0.063191
+hau,synth_cells,43027
+hau,timed_endpoints,44396
+hau,wire_length_um,982860
 hau_port,bench_accept_to_tx_cycles,10
 hau_port,bench_link_cycles_per_line,18
 hau_port,bench_return_cycles_per_line,4
