@@ -68,7 +68,7 @@ export BUILD_DIR
 export RTL_FILES          := $(RTL_$(DESIGN))
 export RTL_INCLUDE        := rtl/common
 export SYNTH_KEEP_MODULES := $(KEEP_$(DESIGN))
-export SYNTH_UNIT_NAMES   ?= $(or $(UNIT_NAMES_$(DESIGN)),0)
+export SYNTH_UNIT_NAMES   := $(or $(UNIT_NAMES_$(DESIGN)),0)
 export SYNTH_DONT_USE     :=
 export SYNTH_MACRO_LIBS   := $(MACRO_LIBS_$(DESIGN))
 export SYNTH_BLACKBOXES   := $(BLACKBOXES_$(DESIGN))
