@@ -933,14 +933,16 @@ doc/images/hau_small.png: $(PICTURE_DEF_hau) scripts/layout_picture.tcl
 
 CONGESTION_DEF ?= $(TOP_BUILD)/5_cts.def
 
-congestion_map: scripts/congestion_map.tcl
+congestion_map: $(TOP_BUILD)/reports/congestion.rpt
+
+$(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/reports/congestion.png &: $(CONGESTION_DEF) scripts/congestion_map.tcl
 	mkdir -p $(TOP_BUILD)/reports
 	CONGESTION_DEF=$(CONGESTION_DEF) CONGESTION_CSV=$(TOP_BUILD)/reports/congestion.csv \
 	  CONGESTION_PNG=$(TOP_BUILD)/reports/congestion.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/congestion_map.tcl 2>&1 | grep -Ev '^\[(INFO|WARNING)' | tee $(TOP_BUILD)/reports/congestion.rpt
 
 doc/images/hau_congestion.png: $(TOP_BUILD)/reports/congestion.png
-	magick $< -colors 64 PNG8:$@
+	magick $< -resize 1200x -colors 48 PNG8:$@
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI

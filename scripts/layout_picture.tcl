@@ -65,7 +65,10 @@ set PIN_GROUPS {
 # ----------------------------------------------------------------------------
 
 # First level of hierarchy, generate indices dropped. Cells that synthesis
-# or repair named outside any module fall under the empty name.
+# or repair named outside any module fall under the empty name. A unit
+# inside another, such as the slot table in the line tracker, keeps a
+# colour of its own.
+set nested_units {u_line_track.u_table}
 set module_cells [dict create]
 set macros {}
 foreach inst [$block getInsts] {
@@ -82,6 +85,11 @@ foreach inst [$block getInsts] {
     if {[regexp {^([^./]+)[./]} $name -> module]} {
         regsub -all {\\?\[[0-9]+\\?\]} $module {} module
     }
+    foreach nested $nested_units {
+        if {[string match "$nested.*" [string map {\\ {}} $name]]} {
+            set module $nested
+        }
+    }
     dict lappend module_cells $module $name
 }
 
@@ -90,7 +98,7 @@ set modules [lsort -stride 2 -index 1 -integer -decreasing \
 set modules [lrange $modules 0 [expr {2 * [llength $module_colors] - 1}]]
 set other_cells [concat {*}[dict values [dict remove $module_cells {*}[dict keys $modules]]]]
 set legend_title "Cells by module name"
-set other_label  "no module in name (top level, repair, port buffers)"
+set other_label  "top level and repair"
 
 # With a list of marked cells, such as those an ECO added, only they are
 # colored, and every other cell falls in the last group
