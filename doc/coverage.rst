@@ -484,3 +484,39 @@ equivalent to the design, so that it counts neither caught nor survived
 and 1 in control logic are proved equivalent). Why run 033 counted it as a
 survivor is not known: its mutant list was kept only as the console's
 survivor notes, which do not say whether a proof was tried.
+
+10 Survivors of release 1.3
+===========================
+
+Release 1.3 holds the park point change in rtl/, and its bench runs the
+three park runs. The release runs 039 and 040 on commit 4d8de89 gave the
+partition 99.46% of its lines and 99.49% of its branches, and the top
+99.48% and 99.35%, with the points of section 2 alone left out. Both levels
+caught 28 of 30 mutants over all modules and 18 of 20 in control logic. The
+survivors are given in the following table. Each lies at a place of
+section 8, and none lies in the code that the park point change added.
+
+==========  ======  ========  =============================================  ==============
+Level       Mutant  Group     Place                                          Reason
+==========  ======  ========  =============================================  ==============
+hau_port    7       all       hau_tx_launch.sv line 19, the reset of         Section 8
+                              tx_start
+hau_port    23      all       hau_tx_link.sv line 932, the pulling state's   Section 8
+                              stale test
+hau_port    100     control   hau_reset_bridge.sv line 69, the TX FIFO       Section 8
+                              reset's echo
+hau_port    108     control   hau_tx_link.sv line 518, bit 7 of the          Section 8
+                              time-out counter
+hau         7       all       hau_reset_bridge.sv line 54 in the RX bridge   Section 8
+hau         14      all       hau_line_alloc.sv line 107, the second         Section 8
+                              prefetch's enable
+hau         96      control   hau_tx_link.sv line 930 in port 1, the stale   Section 8
+                              flag of a full line
+hau         98      control   hau_resp_xbar.sv line 250, the round-robin     Section 8
+                              pointer of a bank
+==========  ======  ========  =============================================  ==============
+
+The top's mutant check proved mutants 11, 16 and 101 equivalent to the
+design (mutants.csv of run 040), among them mutant 16 of sections 8 and 9,
+the stuck bit 60 of port 0's TX FIFO head. Mutant 0 of the top, a changed
+send limit in port 2's request link, was caught by the run fault_burst.

@@ -605,4 +605,8 @@ table, with the runs that cover them.
      - One commit brings the lock's copy, the RTL change, the three park
        runs and the removal of the ECO's patches, configuration, frozen
        table, limits file, pending rows and CI part together.
-     - CI on that landing (commit c6fa695)
+     - CI on the landing of release 1.3. CI run on a clean clone of
+       c6fa695 alone passed every part but the partition's layout, whose
+       failing-case target check_place_bad ended with status 141 where a
+       pipe into head was cut; the pipe reads to its end from commit
+       9fc62d1, and CI on a clean clone of 077cbb5 passed

@@ -55,6 +55,17 @@ build and hand-off of runs 035 and 036. Section 6.1 gives release 1.2's
 clock gating. Other figures below are those of release 1.0 where a section
 names run 014, 015, 016 or 017.
 
+Release 1.3 (runs 039 and 040 on commit 4d8de89) takes that change into
+the base design and builds both levels again from synthesis. The
+partition is release 1.1's, byte for byte. What an integrator sees beside
+the park point is the top's scan ports: fourteen chains of the top's own on
+scan_in[13:0] and scan_out[13:0], and the partitions' chains moved to
+scan_in[77:14] (section 7.1). Both levels give SIGNOFF PASS with the release
+bars (section 8.3). The clock figures of section 3.1, the clock gating of
+section 6.1 and the hand-off records of section 9 are those of release
+1.3, from the build and hand-off of runs 039 and 040, where they name
+those runs.
+
 2 Hand-off views
 ================
 
@@ -147,28 +158,29 @@ test_clk. The hold uncertainty is 8 ps on every clock. rx_clk_P and tx_clk_P
 run as plain wires from the pin to the partition's pin, with no buffer at
 the top, because the partition's own trees take the whole insertion limit.
 
-The clock figures of release run 036 on commit 63f97e4 are given in the
-following table, beside those of release 1.1's run 027. They come from
-``make clock_report`` on the routed netlists and parasitics of runs 035 and
-036 read flat, at SS (the top's
+The clock figures of release run 040 on commit 4d8de89 are given in the
+following table, beside those of release 1.1's run 027 and release 1.2's
+run 036. They come from ``make clock_report`` on the routed netlists and
+parasitics of each release read flat, at SS (the top's
 clock_slow.rpt) and, in the last row, at FF (clock_fast.rpt). The TX rows
 equal hau/lane_groups.rpt of the hand-off.
 
-=====================================  ===============  ===============  =============
-Figure                                 Run 027 (1.1)    Run 036 (1.2)    Limit
-=====================================  ===============  ===============  =============
-clk_core insertion from the pin        433.3 ps         451.4 ps         595 ps
-clk_core skew                          58.9 ps          74.7 ps          100 ps
-rx_clk insertion, pin to capture flop  89.6 ps          89.6 ps          120 ps
-rx_clk skew in a lane group / a port   0.2 / 4.7 ps     0.2 / 4.7 ps     20 / 40 ps
-TX pin spread in a lane group / port   24.3 / 33.1 ps   24.3 / 33.1 ps   40 / 100 ps
-TX pin spread at FF                    11.9 / 17.1 ps   11.9 / 17.1 ps
-=====================================  ===============  ===============  =============
+=====================================  ===============  ===============  ===============  =============
+Figure                                 Run 027 (1.1)    Run 036 (1.2)    Run 040 (1.3)    Limit
+=====================================  ===============  ===============  ===============  =============
+clk_core insertion from the pin        433.3 ps         451.4 ps         445.6 ps         595 ps
+clk_core skew                          58.9 ps          74.7 ps          51.2 ps          100 ps
+rx_clk insertion, pin to capture flop  89.6 ps          89.6 ps          89.6 ps          120 ps
+rx_clk skew in a lane group / a port   0.2 / 4.7 ps     0.2 / 4.7 ps     0.2 / 4.7 ps     20 / 40 ps
+TX pin spread in a lane group / port   24.3 / 33.1 ps   24.3 / 33.1 ps   24.3 / 33.1 ps   40 / 100 ps
+TX pin spread at FF                    11.9 / 17.1 ps   11.9 / 17.1 ps   11.9 / 17.1 ps
+=====================================  ===============  ===============  ===============  =============
 
-The ECO hangs its new registers on existing leaves of the clock tree, which
-is not built again, and the latest clk_core pin is now one of them, a
-register of the commit's first stage; the earliest is an SRAM clock pin, as
-at release 1.1.
+Release 1.2's ECO hung its new registers on existing leaves of the clock
+tree, and its latest clk_core pin was a register of the commit's first
+stage. Release 1.3 builds the tree again with them. Its latest pin is a
+register of the response crossbar, and its earliest the read clock of tag
+table half 0, 0.9 ps before the earliest flop.
 
 The TX pin spread was 5.7 / 14.7 ps at SS in release 1.0 (run 017). In
 release 1.1 the partition's hold repair pads 23 of the 64 TX data outputs
@@ -176,7 +188,8 @@ of each port with a longer delay cell than the others, and these pins
 arrive up to 26 ps later. The top adds no cell of its own to the spread.
 Run 028 (runs/028_tx_spread.rst) gives the cells by lane group. Release
 1.2's ECO keeps the top's port cells and their wires as release 1.1 left
-them, so the lane groups keep release 1.1's spread (section 9.6). The
+them, and release 1.3 keeps 1.1's partition, so both keep release 1.1's
+spread (section 9.6). The
 first release run of 1.2 (run 033) had resized 15 of port 3's top output
 buffers, which changed its groups; that ECO is not the one delivered.
 
@@ -434,7 +447,7 @@ signal across the block, because its LEF blocks every layer up to M9.
 The block has one supply, VDD with VSS, and no power switching. Clock gates
 stand in front of 6,943 of the top's 9,099 flops (76.3%) and 6,304 of the
 partition's 7,602 (82.9%, 88 gates), by ``make clock_gating`` on the
-netlists of release 1.2 (runs 035 and 036). Release 1.1 gated 5,632 of the
+netlists of release 1.3 (runs 039 and 040), as at release 1.2. Release 1.1 gated 5,632 of the
 top's 7,627 flops (73.8%, 412 gates). Release 1.0 gated 29.4% and
 79.5%. The SRAM clock pins are not gated. The supply pins of both levels
 are given in the following table.
@@ -623,7 +636,10 @@ Physical checks                        The sign-off DRC ran on 190 of the top's 
 8.3 Sign-off status
 -------------------
 
-In release 1.2 (runs 035 and 036 on commit 63f97e4) the partition gave
+In release 1.3 (runs 039 and 040 on commit 4d8de89) both levels gave
+SIGNOFF PASS with the sign-off command's release bars and nothing open,
+every locked limit and the 1.3 goals included. In release 1.2 (runs 035
+and 036 on commit 63f97e4) the partition gave
 SIGNOFF PASS with the sign-off command's release bars and nothing open. The
 top after its ECO gave SIGNOFF FAIL: every check passed, every locked limit
 and the lock and frozen checks included, except the goals check, which
@@ -698,13 +714,12 @@ them. ``make sta_compare_bad`` reads the partition's functional constraints
 with the port offsets left out (tests/cases/handoff_compare), and the check
 must fail on them.
 
-``make handoff HANDOFF_RUN="runs 035 and 036"`` was run on the build of
-the release runs of 1.2, in the fresh clone of commit 63f97e4, after
+``make handoff HANDOFF_RUN="runs 039 and 040"`` was run on the build of
+the release runs of 1.3, in the fresh clone of commit 4d8de89, after
 ``make signoff``. Every comparison passed, with each figure and each
 endpoint within 0.001 ps of the source constraints. The worst setup and hold
 slacks of the flow's final timing, of the sign-off slack check and of the
-hand-off SDC read alone are given in the following table, in ps. The top's
-row is the top after its ECO.
+hand-off SDC read alone are given in the following table, in ps.
 
 ========  =====  ======  =====  =======  ========  ========
 Level     Mode   Corner  Check  Flow     Sign-off  Hand-off
@@ -713,10 +728,10 @@ hau_port  func   SS      setup  68.34    74.16     72.88
 hau_port  func   FF      hold   7.75     7.71      7.45
 hau_port  shift  SS      setup  1826.84  1854.33   1857.52
 hau_port  shift  FF      hold   3.12     5.12      3.25
-hau       func   SS      setup  11.81    28.65     12.17
-hau       func   FF      hold   3.09     2.43      3.07
-hau       shift  SS      setup  1618.89  1696.98   1697.10
-hau       shift  FF      hold   -3.91    2.43      7.06
+hau       func   SS      setup  56.93    63.19     57.03
+hau       func   FF      hold   7.10     6.85      7.12
+hau       shift  SS      setup  1572.66  1653.02   1650.58
+hau       shift  FF      hold   6.92     3.78      8.08
 ========  =====  ======  =====  =======  ========  ========
 
 The hand-off SDC reproduces the open timer's reading of the source
@@ -742,21 +757,20 @@ whose figures the two items give.
 
 An integrator who times the hand-off files with the open timer sees the
 slacks of the hand-off column, which are positive at every corner. The
-router's timer reads -3.91 ps at the top's tx_start_3 in shift mode at FF
-in release 1.2 (7_final_timing_shift_fast_paths.rpt of the build), the
-output hold of the first item above; it read -2.34 ps there at release
-1.1. The data path from port 3's partition pin to the die pin keeps
-release 1.1's cells and wires, so the change lies on the clock paths of
-the launching partition or of the reference register, whose tree leaves
-carry the ECO's new registers; the two paths were not compared with
-release 1.1's stage by stage.
-The open timer and the hand-off SDC read 7.06 ps as the top's worst hold
-in shift mode at FF, and the sign-off command 2.43 ps as the top's worst
-hold. The sign-off command reads the top's setup in func mode at SS as
-28.65 ps, where the open timer reads 12.17 ps with both the source
-constraints and the hand-off SDC. The difference was 4.4 ps at release 1.1
-(48.52 against 44.14 ps) and 11.9 ps in the first release run of 1.2, and
-its cause was not traced. The lower figure is positive.
+router's timer read -3.91 ps at the top's tx_start_3 in shift mode at FF in
+release 1.2 and -2.34 ps at release 1.1, the output hold of the first item
+above: 38.7 ps of the difference to the sign-off come from the early and
+late readings of the reference register, and the rest from the registers
+that each timer picks and from the two extractions (runs/037_rebuild.rst,
+section 4). In release 1.3 the router reads +6.92 ps as the top's worst
+hold in shift mode at FF, and tx_start_3 is no longer near it. The sign-off
+command reads +3.78 ps there, at the engine input eng_wdp_req_valid, where
+the open timer reads 8.08 ps with the hand-off SDC: the sign-off's own
+extraction and timer read port inputs a few ps lower (run 037). The
+sign-off command reads the top's setup in func mode at SS as 63.19 ps,
+where the open timer reads 57.03 ps with both the source constraints and
+the hand-off SDC. The difference was 4.4 ps at release 1.1 and 16.5 ps at
+release 1.2, and its cause was not traced. The lower figure is positive.
 
 9.3 Accuracy of the partition's views
 -------------------------------------
@@ -769,15 +783,15 @@ the same numbers on both sides. Paths into a partition end at the view's
 input pin but pass through the hierarchical pin when read flat, and paths
 out of a partition pass through its output pin. For each instance,
 direction and check the worst path of each side is kept, and the view may
-read at most 5 ps more slack than the flat read, the top's routed hold
-margin (ROUTED_HOLD_MARGIN). ``make view_accuracy_bad`` times the fast
+read at most the top's routed hold margin (ROUTED_HOLD_MARGIN) more slack
+than the flat read, 6 ps from release 1.3 and 3 ps before. ``make view_accuracy_bad`` times the fast
 corner with the partition's slow view, as a view written with both corners
 loaded would give it, and the table fails on the hold out of each partition
 by 34 to 39 ps. ``make view_table_bad`` repeats that failure on the rows
 kept in tests/cases/view_accuracy.
 
 The worst boundary slacks of each side are given in the following table, in
-ps, from hau/view_accuracy.rpt of the hand-off of runs 035 and 036. The
+ps, from hau/view_accuracy.rpt of the hand-off of runs 039 and 040. The
 difference column is the largest amount by which a view reads more slack
 than the flat read for any one instance. A negative figure means that the
 view is pessimistic.
@@ -785,39 +799,40 @@ view is pessimistic.
 =====  ======  =========  =====  =======  =======  ==========  ========
 Mode   Corner  Direction  Check  View     Flat     Difference  Instance
 =====  ======  =========  =====  =======  =======  ==========  ========
-func   FF      into       hold   33.50    33.50    0.00        u_port1
-func   FF      into       setup  450.64   451.42   -0.78       u_port2
-func   FF      out        hold   15.17    15.20    -0.01       u_port2
+func   FF      into       hold   29.81    29.79    0.02        u_port1
+func   FF      into       setup  426.60   427.45   -0.83       u_port1
+func   FF      out        hold   14.13    14.18    -0.02       u_port1
 func   FF      out        setup  89.34    94.37    -5.03       u_port0
-func   SS      into       hold   93.82    93.85    -0.03       u_port1
-func   SS      into       setup  123.57   123.54   0.03        u_port3
-func   SS      out        hold   44.42    44.50    -0.03       u_port2
-func   SS      out        setup  62.47    71.28    -8.81       u_port2
-shift  FF      into       hold   11.58    19.06    -3.38       u_port0
-shift  FF      into       setup  6559.54  6559.98  0.03        u_port3
-shift  FF      out        hold   36.19    36.74    -0.55       u_port3
-shift  FF      out        setup  6623.96  6627.01  -0.26       u_port2
-shift  SS      into       hold   55.38    59.30    -3.92       u_port0
-shift  SS      into       setup  6126.23  6126.76  0.03        u_port3
-shift  SS      out        hold   69.75    70.40    -0.65       u_port3
-shift  SS      out        setup  6349.70  6354.55  -0.20       u_port2
+func   SS      into       hold   84.21    84.21    0.00        u_port1
+func   SS      into       setup  134.75   134.73   0.02        u_port3
+func   SS      out        hold   44.39    44.53    -0.07       u_port1
+func   SS      out        setup  62.48    71.29    -8.81       u_port0
+shift  FF      into       hold   8.00     14.20    -6.20       u_port0
+shift  FF      into       setup  6547.96  6548.45  0.01        u_port3
+shift  FF      out        hold   56.29    56.86    -0.06       u_port3
+shift  FF      out        setup  6592.41  6595.66  -2.80       u_port3
+shift  SS      into       hold   63.27    73.97    -10.70      u_port0
+shift  SS      into       setup  6150.59  6151.14  0.02        u_port3
+shift  SS      out        hold   104.03   104.69   -0.11       u_port3
+shift  SS      out        setup  6345.45  6351.08  -4.84       u_port3
 =====  ======  =========  =====  =======  =======  ==========  ========
 
-For every instance, mode and corner, the views read at most 0.03 ps more
+For every instance, mode and corner, the views read at most 0.02 ps more
 slack than the flat read on paths into a partition, and none reads more
 slack than the flat read on paths out of a partition in the worst rows of
 the table. On the TX outputs, which count from the forwarded clock, the
 views are pessimistic in func mode, by 5.0 ps on setup at FF and 8.8 ps on
 setup at SS, as at release 1.1. The report's check passed: no view more
-than 3 ps optimistic at any of the 64 boundary figures. Where the worst
+than 6 ps optimistic at any of the 64 boundary figures. Where the worst
 paths of the two sides end at different pins, the view reads less slack.
 In shift mode, scan_en holds the SE pin of every scan flop at 1,
 so the flop takes SI and not D. The flat read still times a hold check at
 the D pin, since the timer does not drop that check when SE is held at 1,
 and these ends are listed apart in the report, not judged. Among them are
 the reset synchronizers' first stages, whose D pin rx_rst_n reaches in shift
-mode with flat hold slacks down to -35.0 ps at FF and -36.6 ps at SS in
-release 1.2 (-20.9 and -3.3 ps in the first release run of 1.2). The
+mode with flat hold slacks down to -59.7 ps at FF and -75.2 ps at SS in
+release 1.3 (-35.0 and -36.6 ps in release 1.2). Why they fell at 1.3 was
+not traced; they are not hold checks that shift mode uses. The
 partition's view has no such arc, since its functional constraints declare
 rx_rst_n and tx_rst_n asynchronous for hold.
 In shift mode the first stage takes SI, so the tester's timing of rx_rst_n
@@ -845,68 +860,71 @@ hand-off folder. It lists each file with its level, size and SHA-256, the
 layout run given as NAME and the commit of the checkout, and notes whether
 tracked files had local changes. It fails, and writes no manifest, when a
 listed file is missing. ``make handoff_manifest_bad`` shows this on
-tests/cases/handoff_manifest. The manifest of the 1.2 hand-off names
-runs 035 and 036 and commit 63f97e4, with no local changes, and lists 28
-files, as that of release 1.1 (runs 026 and 027, commit c2fc55d) did.
+tests/cases/handoff_manifest. The manifest of the 1.3 hand-off names
+runs 039 and 040 and commit 4d8de89, with no local changes, and lists 28
+files, as those of release 1.2 (runs 035 and 036, commit 63f97e4) and 1.1
+(runs 026 and 027, commit c2fc55d) did.
 
 9.6 Results of the hand-off
 ---------------------------
 
 The RX capture slack and the TX pin spread of each port and lane group, from
-the top's routed layout of release run 036 read flat, are given in the
-following table in ps (hau/lane_groups.rpt of the hand-off of runs 035 and
-036). Group g holds bits 8g to 8g+7, and ctl holds valid and start. The
+the top's routed layout of release run 040 read flat, are given in the
+following table in ps (hau/lane_groups.rpt of the hand-off of runs 039 and
+040). Group g holds bits 8g to 8g+7, and ctl holds valid and start. The
 spread is that of the TX pins' arrival against the tx_fwd_clk rise at its
 pin. Section 3.1 gives the cause of the spread in groups 0 and 2 to 7.
 Port 3's groups 0 to 7 spread 5.8 to 24.3 ps and its ctl group 3.8 ps at
-SS, as at release 1.1. Against the hand-off of run 033, every port is
-within 0.1 ps in the spread columns and within 1.5 ps in the slack
-columns, port 3's changed groups aside.
+SS, as at releases 1.1 and 1.2, since the partition and its TX outputs'
+padding are release 1.1's. The RX capture setup slack of ports 0 and 1
+reads up to 82 ps lower at SS than in release 1.2's hand-off, and their
+hold slack up to 54 ps higher, with at least 282.9 ps of setup left; the
+cause was not traced.
 
 ==========  ==========  ========  ========  ========  ========  =========  =========
 Port        Group       Setup SS  Hold SS   Setup FF  Hold FF   Spread SS  Spread FF
 ==========  ==========  ========  ========  ========  ========  =========  =========
-0           0           344.2     217.9     455.0     164.7     24.3       11.9
-1           0           350.3     207.6     458.0     158.4     24.2       11.8
-2           0           344.4     218.0     455.1     164.7     24.2       11.8
-3           0           349.2     208.5     457.4     159.6     24.3       11.9
-0           1           346.5     221.6     455.9     166.1     5.8        2.5
-1           1           348.3     205.8     457.0     159.2     5.8        2.4
-2           1           346.5     221.6     455.9     166.1     5.9        2.5
-3           1           347.1     204.5     456.4     159.1     5.8        2.5
-0           2           340.8     218.9     452.9     165.9     20.1       10.2
-1           2           350.9     204.8     458.3     158.7     20.1       10.2
-2           2           340.3     223.2     452.5     167.6     20.3       10.3
-3           2           350.1     204.1     458.0     158.1     20.1       10.2
-0           3           346.7     218.1     455.9     165.1     19.7       10.0
-1           3           351.0     206.8     458.2     159.0     19.8       10.0
-2           3           346.7     218.0     455.9     165.0     19.8       10.0
-3           3           349.9     206.6     457.6     158.0     19.8       10.0
-0           4           340.0     221.5     452.8     166.7     21.0       10.8
-1           4           365.4     203.6     464.4     157.9     21.2       11.0
-2           4           340.4     222.4     453.0     167.1     21.3       11.0
-3           4           365.0     205.3     464.3     158.1     21.1       10.9
-0           5           348.4     222.9     456.6     166.7     23.6       11.6
-1           5           349.8     204.4     457.5     158.7     23.5       11.6
-2           5           345.8     223.4     455.4     167.3     23.5       11.6
-3           5           349.7     207.4     457.4     158.3     23.6       11.6
-0           6           343.5     226.8     454.0     169.2     22.6       11.5
-1           6           364.5     207.2     463.6     160.1     22.7       11.6
-2           6           342.9     226.9     453.7     169.3     22.4       11.4
-3           6           364.3     207.1     463.5     160.0     22.6       11.5
-0           7           342.2     218.9     453.5     162.9     23.3       11.8
-1           7           337.1     207.9     451.5     160.5     23.5       11.9
-2           7           336.8     226.7     451.4     169.4     23.3       11.8
-3           7           364.1     207.8     463.5     160.5     23.2       11.7
-0           ctl         364.3     211.2     463.9     164.2     3.7        1.6
-1           ctl         364.3     211.2     463.9     164.2     3.7        1.6
-2           ctl         341.5     231.9     453.4     172.9     3.8        1.6
-3           ctl         364.3     211.2     463.9     164.2     3.8        1.6
+0           0           286.5     250.1     429.2     180.4     24.2       11.8
+1           0           286.8     253.0     429.3     182.5     24.1       11.8
+2           0           343.3     218.9     454.3     165.1     24.3       11.9
+3           0           325.3     226.5     447.1     168.4     24.3       11.9
+0           1           288.1     260.0     429.7     185.6     5.8        2.5
+1           1           283.7     256.8     428.0     183.7     5.8        2.4
+2           1           346.4     221.6     455.7     166.1     5.9        2.5
+3           1           322.4     222.1     445.5     166.8     5.8        2.5
+0           2           285.9     255.2     428.6     183.2     20.1       10.3
+1           2           282.9     244.9     427.4     178.4     20.1       10.2
+2           2           344.6     212.6     455.1     160.2     20.2       10.3
+3           2           340.4     223.1     452.6     167.7     20.0       10.2
+0           3           288.4     260.2     429.6     185.9     19.8       10.0
+1           3           286.2     254.4     429.0     183.2     19.7       9.9
+2           3           346.6     218.2     455.9     165.1     19.8       10.0
+3           3           326.0     220.1     447.2     166.1     19.8       10.0
+0           4           287.8     249.1     429.5     180.0     21.2       11.0
+1           4           283.3     257.2     427.6     184.6     21.2       11.0
+2           4           345.0     212.3     455.2     160.7     21.3       11.0
+3           4           340.5     222.6     453.0     167.1     21.3       11.0
+0           5           290.5     261.5     430.5     186.0     23.6       11.6
+1           5           287.6     246.0     429.4     176.7     23.5       11.6
+2           5           345.7     223.5     455.3     167.4     23.5       11.6
+3           5           334.8     222.8     449.1     167.1     23.6       11.6
+0           6           286.0     248.5     428.5     180.0     22.6       11.5
+1           6           287.0     247.5     429.2     180.2     22.7       11.6
+2           6           346.2     210.6     455.6     159.7     22.4       11.4
+3           6           343.6     226.4     454.0     169.2     22.7       11.6
+0           7           286.9     249.6     428.8     180.9     23.3       11.8
+1           7           285.7     246.4     428.6     179.6     23.5       11.9
+2           7           346.4     210.7     455.7     160.6     23.4       11.8
+3           7           337.7     226.5     451.8     169.4     23.2       11.7
+0           ctl         312.6     257.1     440.0     185.1     3.8        1.6
+1           ctl         311.8     249.3     440.0     183.2     3.8        1.6
+2           ctl         364.3     211.2     463.9     164.2     3.8        1.6
+3           ctl         341.5     231.9     453.4     172.9     3.8        1.6
 ==========  ==========  ========  ========  ========  ========  =========  =========
 
-The testbench's latency and throughput figures of the hand-off of runs 035
-and 036 (hau/latency.rpt), on the patched RTL of release 1.2, are given in
-the following table. They equal those of releases 1.0 and 1.1. Latencies and the read return rate are in core cycles, and
+The testbench's latency and throughput figures of the hand-off of runs 039
+and 040 (hau/latency.rpt), on the RTL of release 1.3, are given in the
+following table. They equal those of releases 1.0 to 1.2. Latencies and the read return rate are in core cycles, and
 the port rates in link cycles per line.
 
 ==============  =============  ======================  ========  =====  ========  ======

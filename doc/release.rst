@@ -6,10 +6,187 @@
 Ankobra-HAU releases
 ===========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 takes the park point change of release 1.2 into the base design
+and builds both levels again from synthesis, so that the signed-off block
+parks a faulted context at its page-fault commit (specification, section
+5.7). rtl/ holds release 1.2's RTL patch unchanged in function, tb/ the
+locked testbench with release 1.2's testbench patch, and the top's bench
+runs park_ready_low, refault and fault_burst. It is commit 4d8de89. It was
+built from a fresh clone of that commit, with build/ a link to an empty
+folder, by one ``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``
+and then one ``make handoff HANDOFF_RUN="runs 039 and 040"``. Run 039 is
+the partition ``hau_port`` and run 040 the top ``hau``. The record of both
+runs is runs/039_release.rst. Release 1.3 is rebuilt the same way from
+commit 4d8de89.
+
+Both levels gave SIGNOFF PASS with the release bars and nothing open (28
+checks passed at the partition, 30 at the top), every locked limit and the
+1.3 goals included, and every own check of the make passed, the recovery
+checks included. signoff/pending is empty. The hand-off passed its own
+checks: 28 files with a manifest of the clean commit 4d8de89, every
+stand-alone SDC within 0.001 ps of the source constraints, and no
+partition view more than 0.02 ps optimistic against flat timing. A first
+release make of commit 4cc6a11 was stopped at the top's own checks, since
+its top had been synthesized without unit names (runs/039_release.rst,
+section 1).
+
+The figures that the release runs compare were recorded on the project's
+own build of commit 97b8618, whose layouts equal the release build's (run
+038, runs/039_release.rst, section 2).
+
+1.2 Changes
+-----------
+
+The changes of release 1.3 are given in the following table.
+
+=====================================  ===============================================================
+Change                                 Cause and effect
+=====================================  ===============================================================
+Park point in the base design          Finding F1, with its failing runs of run 029. The slot keeps a
+                                       copy of its line's context, read over the commit's two stages,
+                                       the context parks at its page-fault commit, and a refault flag
+                                       keeps it parked over a resume's walk. 1,474 registers are added
+                                       and 2 removed.
+Fourteen scan chains at the top        With 9,099 flops, twelve chains would hold 759 flops each, over
+                                       the flow's 700 (finding H1). The top's own chains are
+                                       scan_in[13:0] and the partitions' move to scan_in[77:14]; 649
+                                       or 650 flops a chain.
+Cells named by their unit              The top's flat synthesis names each cell by the path of its
+                                       unit, with the same netlist, so that the picture shows each
+                                       unit in its own colour and the specification's unit table comes
+                                       from the netlist itself.
+Port delays read on extracted wires    The route and finish stages picked the port delays' reference
+                                       register on an unwired tree, 3.4 ps off the final timing's,
+                                       so the routed repair passed over port inputs under its margin
+                                       (finding G5, run 037). The top's two stages read the
+                                       constraints again after extraction.
+Routed hold margin 6 ps, tree setup    The router read up to 4.7 ps more hold than the sign-off at scan
+margin 30 ps at the top                hops, so the routed repair aims 6 ps. The tree stage keeps 30
+                                       ps of setup, since an engine input had ended at +24 ps. Sign-off
+                                       slack rose from +25.1 / +0.4 to +63.2 / +3.8 ps, with 336 um2
+                                       less cell area (run 037).
+SLVT share on the final DEF            make signoff reads the SLVT share on each level's final DEF
+                                       (finding G4). Utilization keeps its sizing stage (finding H2).
+Goals of the top                       Cell area at most 9,032.8 um2, 1.1's 8,000 plus the change's
+                                       synthesized 925.3 and 107.5 for its registers as scan flops
+                                       (finding G1). Power 102.1 mW and own power 14.5 mW as at 1.1.
+ECO's files removed                    eco/'s patches, the hau_eco configuration, its frozen table,
+                                       its limits file and its pending rows, and CI's ECO part
+                                       (finding H4). The ECO stage's scripts stay for the next ECO
+                                       and last ran for release 1.2 at commit 63f97e4.
+=====================================  ===============================================================
+
+The partition's RTL, settings and layout are release 1.1's: its final DEF
+is byte for byte 1.1's. Its TX spread therefore stays that of 1.1 (finding
+N2), and the fix noted there waits for a release that changes the
+partition.
+
+1.3 Results of release 1.3
+--------------------------
+
+The main figures of the release runs 039 and 040 are given in the
+following table beside those of releases 1.1 and 1.2. runs/039_release.rst
+gives the rest, and the README gives every target.
+
+===============================  ==============  ==============  ==============  ==============  ====================
+Figure                           hau_port 1.3    hau 1.1         hau_eco 1.2     hau 1.3         Limit or goal
+===============================  ==============  ==============  ==============  ==============  ====================
+Verdict, release bars            SIGNOFF PASS    SIGNOFF PASS    SIGNOFF FAIL    SIGNOFF PASS    SIGNOFF PASS
+Setup slack, SS                  +74.2 ps        +48.5 ps        +28.6 ps        +63.2 ps        >= 0
+Hold slack, FF                   +5.1 ps         +6.1 ps         +2.4 ps         +3.8 ps         >= 0
+Flat setup SS / hold FF          top only        +44.1 / +6.0    +11.8 / +3.1    +56.9 / +7.1    >= 0
+Cell area                        4,062.1 um2     7,890.1 um2     8,971.3 um2     8,601.1 um2     4,250 / 9,032.8 um2
+Power, workload, TT              5.15 mW         99.42 mW        100.00 mW       99.45 mW        5.2 / 102.1 mW
+The top's own power              top only        12.03 mW        12.61 mW        12.10 mW        14.5 mW
+Hold repair, share of cells      1.2%            2.1%            2.0%            2.2%            5%
+Flops behind a gate              82.9%           73.8%           76.3%           76.3%
+IR drop, VDD / VSS               0.21 / 0.22%    1.60 / 1.64%    1.60 / 1.69%    1.60 / 1.57%    1.0% / 2.0%
+clk_core insertion / skew, SS    218.9 / 11.4    433.3 / 58.9    451.4 / 74.7    445.6 / 51.2    595 / 100 ps
+SLVT share, final DEF            3.3%            5.7%            5.6%            4.6%            35%
+Cells at synthesis               15,806          37,608          44,443          43,027          32,000 / 80,000
+Scan chains, longest             16, 612         76 in all, 636  76 in all, 759  78 in all, 650  700
+Mutants, all / control           28/30, 18/20    27/30, 18/20    28/30, 18/20    28/30, 18/20    85% / 70%
+===============================  ==============  ==============  ==============  ==============  ====================
+
+The partition's figures are those of releases 1.1 and 1.2. The bench's
+latency and throughput figures are 14, 10, 18.00 and 4.00 cycles, as at
+1.1. The SLVT shares of 1.1 and 1.2 are those read on their final DEFs
+(finding G4). The README gives the cause of every figure of the top that
+is worse than release 1.1's.
+
+1.4 Earlier releases and the lock
+---------------------------------
+
+Releases 1.0, 1.1 and 1.2 were signed off by their release runs, and each
+stands on them. Each is still built from its own commit, as sections 2.1,
+3.1 and 4.1 give, but the lock now holds the testbench with release 1.2's
+testbench patch and no longer holds the ECO's limits file. The testbench of
+every earlier release, and the limits files of 1.1 and 1.2, therefore no
+longer equal the lock, and a clone of an earlier commit beside the lock
+fails the lock check, though its release runs passed it (finding H3). A
+rebuild of an earlier release is made from its commit away from the lock,
+where the lock check does not apply, and its other checks judge it as its
+release runs did.
+
+The ECO stage's scripts (flow/stages/eco.tcl, eco_edit.tcl and
+eco_repair.tcl, scripts/eco_patch.py and eco_except.py, and make
+eco_layout and its neighbours) stay in the flow for the next ECO. They
+last ran for release 1.2, at commit 63f97e4. eco/ holds no patch, and a
+new ECO brings its patches, its design description designs/hau_eco.json
+and its sign-off configuration signoff/hau_eco.toml with them.
+
+1.5 Known limits of release 1.3
+-------------------------------
+
+The limits known at release 1.3 are given in the following table.
+
+=====================================  =========================================================
+Limit                                  Figure and description
+=====================================  =========================================================
+Hold slack of the top                  +3.8 ps at FF against release 1.1's +6.1 ps. The routed
+                                       repair aims 6 ps in the router's timer, which reads the
+                                       port inputs up to 2.9 ps above the sign-off after its
+                                       second reading of the constraints (run 037).
+Router's output holds                  At an output's hold check the router takes the reference
+                                       register's late arrival less the CRPR credit, and the
+                                       sign-off its early arrival, so the router's final timing
+                                       reads output holds 40 ps lower than the sign-off, as at
+                                       tx_start_3 (finding G5). Its repair pads such outputs.
+The partition's flow                   The partition keeps release 1.1's layout. Its route and
+                                       finish stages still pick the port delays' register on an
+                                       unwired tree, and its routed margin is 3 ps. Its hold
+                                       slack is +5.1 ps at the sign-off.
+TX pin spread                          24.3 / 33.1 ps in a lane group / across a port, as at
+                                       release 1.1, from the partition's hold padding of its TX
+                                       outputs (run 028, finding N2).
+SRAM clock pins                        Two of the 13 SRAM clock pins (tag 0's read and write
+                                       clocks) arrive up to 0.9 ps before the earliest flop.
+Bench time                             The top's 24 bench runs take about 70 s together, over
+                                       the 40 s that the sign-off's bench check advises, which
+                                       slows its gate-level and mutant checks.
+Context copies                         The park-pending flag design of the plan was never
+                                       synthesized; its figures are reasoned (specification,
+                                       section 5.7).
+Surviving mutants                      Mutants 7, 14, 96 and 98 of the top and 7, 23, 100 and
+                                       108 of the partition survive, for the reasons of the
+                                       coverage notes, sections 8 and 10.
+Limits of releases 1.0 to 1.2          No SRAM clock gating, typical-only SRAM models, DRC on
+                                       a sample of windows, LVS without device extraction, the
+                                       partition views, the bench's pin-only checks of the park
+                                       bound and the response pipeline model's cuts (sections
+                                       2.4, 3.4 and 4.4) hold for release 1.3 as well.
+=====================================  =========================================================
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 parks a context at its page-fault commit (specification,
@@ -22,13 +199,14 @@ empty folder, by one ``make -k signoff SIGNOFF_FLAGS=--release
 SIGNOFF_JOBS=8`` and then one ``make handoff HANDOFF_RUN="runs 035 and
 036"``. Run 035 is the partition ``hau_port`` and run 036 the top after its
 ECO ``hau_eco``. The record of both runs is runs/035_release.rst. Release
-1.2 is rebuilt the same way from commit 63f97e4.
+1.2 is rebuilt the same way from commit 63f97e4, away from the lock
+(section 1.4).
 
 The partition gave SIGNOFF PASS with the release bars and nothing open (28
 checks passed). The ECO'd top gave SIGNOFF FAIL: 30 checks passed, the
 lock and frozen checks and every locked limit included, and the goals
 check failed on two of the ECO's own goals, which signoff/pending lists
-with their figures and causes (section 1.4). The release bars allow
+with their figures and causes (section 2.4). The release bars allow
 nothing open, so release 1.2's top is not signed off. One of the two, the
 cell area, cannot be met by this RTL patch: the goal counts the new
 registers as plain flops, and the ECO must use scan flops. Every own check
@@ -48,7 +226,7 @@ runs/031_release_attempt.rst) failed with errors whose cause was lost with
 its build machine, and run 030 (runs/030_eco_signoff.rst) was the first
 sign-off of an ECO of 1.2.
 
-1.2 How the ECO is made
+2.2 How the ECO is made
 -----------------------
 
 The frozen design keeps its RTL, testbench and scripts, so that ``make``
@@ -82,7 +260,7 @@ synthesized size before its first run. Run 029 gives the ECO's first
 attempts and the testbench runs on both RTLs, run 030 the first sign-off of
 an ECO, and run 034 the attempts that led to the ECO delivered.
 
-1.3 Results of release 1.2
+2.3 Results of release 1.2
 --------------------------
 
 The main figures of the release runs 035 and 036 are given in the
@@ -117,7 +295,7 @@ The README gives the cause of every figure of the top that is worse than
 release 1.1's. The bench's latency and throughput figures (14, 10, 18.00
 and 4.00 cycles) are those of release 1.1.
 
-1.4 Known limits of release 1.2
+2.4 Known limits of release 1.2
 -------------------------------
 
 The limits known at release 1.2 are given in the following table.
@@ -144,7 +322,7 @@ clk_core insertion and skew            451.4 and 74.7 ps against 433.3 and 58.9 
                                        not built again, so the loaded leaves arrive later.
                                        Both stay within their limits.
 Slack                                  Setup and hold slack are lower than release 1.1's
-                                       (section 1.3). The flat worst setup path ends at a start
+                                       (section 2.3). The flat worst setup path ends at a start
                                        register of delivery's pick, whose wires the reroute
                                        changed and which the repair, holding the start cells
                                        off its margin's paths, left at +11.8 ps.
@@ -178,14 +356,14 @@ Surviving mutants                      Mutants 7, 14, 96 and 98 of the patched c
 Limits of releases 1.0 and 1.1         The SRAM clock gating, the SRAM clock pins' band, the
                                        SRAM models, the physical checks, the hand-off SDC
                                        against the router's timer, the partition views and
-                                       the equivalence in shift mode (sections 2.4 and 3.4)
+                                       the equivalence in shift mode (sections 3.4 and 4.4)
                                        hold for release 1.2 as well.
 =====================================  =========================================================
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 recovers area and power in the outlines of release 1.0, with
@@ -195,9 +373,10 @@ fresh clone of that commit, with build/ a link to an empty folder, by one
 ``make handoff HANDOFF_RUN="runs 026 and 027"``. Run 026 is the partition
 ``hau_port`` and run 027 the top ``hau``. The record of both runs is
 runs/026_release.rst. Release 1.1 is rebuilt the same way from commit
-c2fc55d. Later commits still build 1.1's databases from rtl/, since the
-ECO of release 1.2 starts from them, but their ``make signoff`` signs off
-the ECO'd top in place of ``hau``.
+c2fc55d, away from the lock (section 1.4). The commits of release 1.2
+still built 1.1's databases from rtl/, since the ECO started from them.
+From release 1.3 rtl/ holds the park point change, and 1.1's databases are
+built only from 1.1's own commit.
 
 Both levels gave SIGNOFF PASS with the release bars and nothing open, the
 goals of 1.1 included (28 checks passed at the partition, 30 at the top),
@@ -215,7 +394,7 @@ the hold padding to the router's own repair, and the change in the last
 row of the table below was built and judged by the candidate run 025
 before this release.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Each change was made at a cause that one of the four reports of run 018, or
@@ -259,7 +438,7 @@ flops' band) and gates on the TX FIFO's pointers (gate-level simulation saw
 tx_fwd_clk rise at time zero). Runs 020 and 024 give every run that decided
 a change, the rejected ones too.
 
-2.3 Results
+3.3 Results
 -----------
 
 The main figures of the release runs are given in the following table
@@ -288,7 +467,7 @@ The SRAMs take 66.8 mW of the top's power at both releases, of which 28.0 mW
 is the figure that the limits add for IR analysis; the SRAM figures are
 estimates on typical-only models.
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 The limits known at release 1.1 are given in the following table.
@@ -314,14 +493,14 @@ Surviving mutants                      Four of the partition and five of the top
                                        of the top is new with the gated allocator.
 Limits of release 1.0                  The SRAM models, the physical checks, the hand-off SDC
                                        against the router's timer, the partition views, the
-                                       equivalence in shift mode and the ECO room of section 3.4
+                                       equivalence in shift mode and the ECO room of section 4.4
                                        hold for release 1.1 as well.
 =====================================  =========================================================
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 is commit f0c7fde. It was built from a fresh clone of that
@@ -342,10 +521,10 @@ script has changed since the release commit. The sign-off command's bench
 and mutant checks were run alone on the new scenario (coverage notes,
 section 7), and CI runs them at both levels. Release 1.0 is rebuilt from
 commit 13662ec, whose RTL, constraints, flow and limits equal those of
-f0c7fde. The testbench of f0c7fde lacks the added scenario and no longer
-passes the sign-off command's lock check.
+f0c7fde, away from the lock (section 1.4). The testbench of f0c7fde lacks
+the added scenario and no longer passes the sign-off command's lock check.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release holds the following, all in the repository at the release
@@ -376,7 +555,7 @@ and for the top the views' accuracy, the lane-group table and the latency
 table, with a manifest that gives each file's level, size and SHA-256, the
 runs and the commit. doc/integration.rst, section 2, lists the files.
 
-3.3 Results
+4.3 Results
 -----------
 
 The main figures of the release runs are given in the following table.
@@ -402,7 +581,7 @@ The layouts of the release runs repeat runs 014 and 015 exactly, and the
 sign-off command's record check found every recorded figure within its
 tolerance.
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 The limits known at release are given in the following table. None of

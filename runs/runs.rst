@@ -399,3 +399,33 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 8,936.8 (first build), 8,601.1 (x2)
+   * - 038
+     - hau_port, hau
+     - 97b8618 to 7b2842f (build of 97b8618), recorded as 4cc6a11
+     - GDS; partition SIGNOFF PASS with --record; top's figures by --record runs of some checks
+     - +74.2 / +63.2
+     - 0
+     - +5.1 / +3.8
+     - 0
+     - 0
+     - 4,062 / 8,601.1
+   * - 039
+     - hau_port
+     - 4d8de89, clean checkout, release bars
+     - GDS, SIGNOFF PASS
+     - +74.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,062
+   * - 040
+     - hau
+     - 4d8de89, clean checkout, release bars
+     - GDS, SIGNOFF PASS
+     - +63.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 8,601 (standard cells)
