@@ -177,7 +177,7 @@ bench, coverage and mutant checks at each level, the bench with assertions
 on, and the partition's flow through placement with the placed-design,
 floorplan and equivalence checks and their failing cases, followed by the
 early sign-off runs of both levels. A run of .ci/run on a clean clone of commit 9720c4e, with HOME
-unset, passed in 8 minutes The main targets are given below.
+unset, passed in 9 minutes. The main targets are given below.
 `DESIGN` is `hau_port` (default) or `hau`.
 
 | Target | Result |
