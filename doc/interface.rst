@@ -233,8 +233,9 @@ consecutive transfers in beat order, with no other transfer between them.
 The order between lines of different contexts is free.
 
 Each page-fault answer accepted for a line gives one fault notice. The
-notice goes ahead of every later transfer of its context, but never between
-the beats of a read line. The context's lines ahead of the faulted line are
+notice goes ahead of every transfer of its context not yet presented on
+eng_rdr when the answer is accepted, but never between the beats of a read
+line whose first beat is presented. The context's lines ahead of the faulted line are
 still returned while it is parked. The faulted line and every later line of
 the context are returned only after a resume, in context order. A line that
 faults again after it is sent again gives a new notice.
@@ -262,7 +263,9 @@ The port uses a four-phase handshake. The requester raises reg_req with
 reg_write, reg_address and reg_wdata stable, and holds them until reg_ack
 rises. The block raises reg_ack two to eight cycles after reg_req rises. The
 requester then lowers reg_req, and the block lowers reg_ack one or two
-cycles later. A new request starts only after reg_ack is low.
+cycles later. Both bounds count clk_core edges from the edge after which
+reg_req changed to the edge after which reg_ack has changed. A new request
+starts only after reg_ack is low.
 
 A write has taken effect when reg_ack rises. A read returns the register's
 value in one cycle between the rise of reg_req and the rise of reg_ack, with
@@ -351,7 +354,7 @@ state, and the packet in progress continues with the next rising edge, so
 consecutive beats of a packet are consecutive cycles of tx_clk_P.
 
 An ack takes effect within 64 ns of the last beat of the trailer that
-carries it. From then on no request that the ack covers is sent again, and
+carries it, not counting the cycles in which the PHY holds tx_clk_P low. From then on no request that the ack covers is sent again, and
 a later replay starts after it.
 
 4.2 Beats and packets
@@ -423,8 +426,8 @@ The host must behave as follows for the block to keep its guarantees:
 - On an init it drops every response that it holds for the port, and restarts
   its sequence numbers and credit counts before it sends the init
   acknowledge.
-- It sends the beats of a packet on consecutive rx_clk cycles and keeps
-  rx_clk_P running through the block's resets.
+- It keeps rx_clk_P running through the block's resets. Cycles with
+  rx_valid_P low inside a packet are allowed and only delay the packet.
 
 A reset of the host's own link state needs a core reset of the block,
 because the block has no other way to restart a link that is up.
@@ -515,7 +518,10 @@ that the testbench accepts every order the rules of sections 2 to 5 allow.
      - The command waits in the command register with eng_cmd_ready low, and
        no later command is taken. Resumes, pulls, the read return and the
        register port go on. The command proceeds as returned lines free
-       their slots, also when a parked context holds every slot.
+       their slots, also when a parked context holds every slot. A command
+       waits in the same way while the issue queue of one of its lines holds
+       more than six of its eight lines, so a port short of credits holds
+       commands for all four ports while slots are free.
    * - Pulls from several ports
      - Requests are presented one at a time, and their order between ports
        is free. The data of each request goes to the port that issued it.

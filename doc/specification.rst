@@ -359,7 +359,9 @@ requester raises reg_req with reg_write, reg_address and reg_wdata stable.
 The block performs the access and raises reg_ack, with reg_rdata valid for a
 read. The requester then lowers reg_req, and the block lowers reg_ack. A new
 request starts only after reg_ack is low. reg_ack rises no earlier than two
-cycles after reg_req and no later than eight. reg_rdata is zero while reg_ack
+cycles after reg_req and no later than eight. Both bounds count clk_core
+edges from the edge after which reg_req changed to the edge after which
+reg_ack has changed. reg_rdata is zero while reg_ack
 is low.
 
 4.2 Register map
@@ -414,7 +416,8 @@ retry and cleared when the line is sent again.
 
 A command is accepted into a one-entry register when eng_cmd_valid and
 eng_cmd_ready are both high. It waits there until the free list holds a slot
-for each of its lines. Line i then takes a slot, is written into the tag
+for each of its lines and each line's issue queue has room. An issue queue
+holds eight lines and takes a new line only while it holds six or fewer. Line i then takes a slot, is written into the tag
 table, is appended to its context's chain and is queued on port p, where p
 is the XOR of line-address bits [1:0], [3:2], [5:4] and [7:6] (byte address
 bits 14 to 7), so that a line address always uses one port.
@@ -451,8 +454,9 @@ slot in the sent state on that port, and is otherwise dropped.
 A line of a context that is parked and not being walked leaves a retry queue
 as held, without using a retry credit, and keeps its retry-pending bit.
 
-A fault notice is sent after any read line whose beats have started, and
-before every later transfer of its context. eng_rdr_kind 3 is never sent.
+A fault notice goes ahead of every transfer of its context not yet
+presented on eng_rdr when the answer is accepted, but never between the
+beats of a read line whose first beat is presented. eng_rdr_kind 3 is never sent.
 
 5.4 Resume
 ----------
@@ -638,7 +642,8 @@ held in a four-entry queue. A response that finds the queue full is dropped
 like one with an unexpected sequence number, so the NAK brings it back. A
 held commit waits until the port has applied the ack carried in the
 commit's own packet, and while a pull for that slot is waiting, presented on
-wdp_req or outstanding. It is sent when the pull's four beats have arrived.
+wdp_req or outstanding. It is sent when the pull's four beats have arrived. Held commits leave in
+any order, each once its own conditions hold.
 A pull that is waiting inside the port and not yet presented is dropped when
 its replay entry is acknowledged. So the top never sees a write completed
 while its data may still be pulled.
@@ -656,7 +661,8 @@ and a trailer beat. The header says whether data beats follow. A new packet
 may start in the cycle after a trailer. A receiver takes only beats with
 valid high, so a cycle without valid inside a packet only delays it. A
 receiver that sees start in the middle of a packet drops the partial packet
-and starts the new one. A beat without start outside a packet is dropped.
+and starts the new one. The partial packet is not counted in PORT_ERRORS_P
+and asks for no NAK. A beat without start outside a packet is dropped.
 
 7.2 Request header (block to host)
 ----------------------------------
@@ -694,7 +700,8 @@ Bits       Field        Contents
 
 Data beat i of a done response holds bytes 8i to 8i+7 of the line, byte 8i
 in bits 7:0. A sequenced response with a good CRC whose opcode is not done,
-retry or page fault is dropped like one with a bad CRC.
+retry or page fault is dropped and NAKed like one with a bad CRC, but is not
+counted in PORT_ERRORS_P[15:0].
 
 7.4 Trailer and CRC
 -------------------
@@ -703,15 +710,15 @@ The trailer holds the link field in bits 63:32 and a CRC-32 in bits 31:0.
 The link field is laid out as in the following table. It is built when the
 packet is sent, so a replayed packet carries the sender's current field.
 
-=========  ===================  ====================================================
+=========  ===================  =======================================================================
 Bits       Field                Contents
-=========  ===================  ====================================================
+=========  ===================  =======================================================================
 63:58      ack                  Next sequence number the sender expects to receive
 57         nak                  Replay is requested from ack
-56:49      credits              Request credits granted so far, modulo 256 (host only)
-48:41      retry_credits        Retry credits granted so far, modulo 256 (host only)
+56:49      credits              Request credits granted so far, modulo 256, zero in the block's packets
+48:41      retry_credits        Retry credits granted so far, modulo 256, zero in the block's packets
 40:32      reserved             Zero
-=========  ===================  ====================================================
+=========  ===================  =======================================================================
 
 The CRC uses the polynomial 0x04C11DB7 with an initial value of all ones, no
 reflection and no final inversion. It runs over the header beat, each data
@@ -733,7 +740,8 @@ sequence number is the one expected. Any other packet is dropped. A dropped
 packet with a bad CRC, or a sequenced packet with an unexpected sequence
 number, makes the receiver request a NAK. One trailer then carries nak set,
 and no further NAK is sent until the expected packet arrives, or until a
-reset of the block's TX side, which may have lost that trailer. A sequenced
+reset of the block's TX side, which may have lost that trailer. A NAK not
+yet sent when the expected packet arrives is not sent. A sequenced
 packet with a good CRC that is dropped for its sequence number also makes
 the receiver's link field due again, as if its ack had changed, since the
 sender replays only what it has not seen acknowledged. A lost ack and a lost
@@ -743,9 +751,10 @@ The link field of every packet with a good CRC is applied, including link
 packets and packets dropped for their sequence number. Its ack frees every
 replay entry older than the named sequence number, and is ignored if it
 names a number outside the outstanding window. A nak replays, in order,
-every entry from the named sequence number on. The block also replays when
-its oldest unacknowledged request has waited 1024 core cycles without the
-ack moving. A replayed write pulls its data from the engine again by slot.
+every entry from the named sequence number on. The block also replays
+when 1024 core cycles have passed with a request unacknowledged, counted
+from the later of the oldest unacknowledged request's send and the last ack
+that moved or replay that started. A replayed write pulls its data from the engine again by slot.
 The host likewise replays its unacknowledged responses after a time-out of
 its own.
 
@@ -774,7 +783,8 @@ from the last count it saw.
 A link packet is a header and a trailer that carry only the link field. It
 has no sequence number, takes no credit and is not replayed. Each side sends
 one when an ack, a NAK or a credit change has waited 32 cycles for another
-packet to carry it. The host also sends a link packet at least every 256
+packet to carry it. The block counts 32 clk_core cycles from the change of
+its link field. The host also sends a link packet at least every 256
 cycles in which it has sent no other packet, so a lost count is repeated.
 The host never has more than 255 request credits, nor 255 retry credits,
 granted and not yet used at one port.
