@@ -1803,6 +1803,55 @@ package hau_test_pkg;
       drain();
     endtask
 
+    // Context 1's lines L0 and L1 are answered done behind a stopped read
+    // return, so L0 is presented and L1 waits in the skid entry or behind it.
+    // L2 is then answered page fault. Only L0 was presented before the
+    // answer, so the order must be L0, the notice, L1.
+    task notice_ahead_of_skid(bit second_write);
+      line_address_t addresses[3];
+      hau_line       lines[3];
+      int            waited;
+
+      scenario(second_write ? "fault_notice_ahead_of_a_waiting_write" : "fault_notice_ahead_of_a_waiting_read");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 2;
+        host_config[p].latency_max = 2;
+      end
+      for (int i = 0; i < 3; i++)
+        addresses[i] = address_on_port(i, 0);
+      hold_address[addresses[2]]  = 1;
+      answer_script[addresses[2]] = '{ANSWER_FAULT};
+      rdr_stop = 1;
+      issue(1, 1, addresses[0], 1);
+      issue(!second_write, 1, addresses[1], 1);
+      issue(0, 1, addresses[2], 1);
+      wait_quiet_issue(2000);
+      for (int i = 0; i < 3; i++)
+        lines[i] = scoreboard.context_lines[1][i];
+      cycles(100);
+      if (!lines[0].done_answered || !lines[1].done_answered)
+        fatal("lines L0 and L1 of context 1 not answered done");
+
+      // fault answer, then the return moves a few cycles after its ack
+      hold_address[addresses[2]] = 0;
+      waited = 0;
+      while (lines[2].faults_acked == 0) begin
+        cycles(1);
+        waited++;
+        if (waited > 2000)
+          fatal("page fault of L2 not acknowledged");
+      end
+      cycles(4);
+      notice_time[1] = -1.0;
+      rdr_stop = 0;
+      wait_fault_notices(fault_notices + 1, 2000);
+      wait_context_empty(1, 3000);
+      if (!(lines[0].return_time < notice_time[1] && notice_time[1] < lines[1].return_time))
+        tb_error($sformatf("context 1 returned L0 at %.3f ns, L1 at %.3f ns and the notice at %.3f ns, L0, notice, L1 expected",
+                           lines[0].return_time, lines[1].return_time, notice_time[1]));
+      drain();
+    endtask
+
     // A read of context 2 waits in delivery with two beats taken, as the
     // engine holds its return, and a line of another context is answered
     // page fault. The return moves again at a sweep of offsets after the
@@ -2979,6 +3028,8 @@ package hau_test_pkg;
         "notice_order": begin
           run_notice_order();
           run_notice_taken_at_last_bank_read();
+          notice_ahead_of_skid(1);
+          notice_ahead_of_skid(0);
         end
         "park_ready_low": run_park_ready_low();
         "refault":        run_refault();
