@@ -495,7 +495,11 @@ Delivery holds two lines, the one being returned and the next. From the cycle
 in which a page fault is taken until its notice is taken, a line that has not
 sent its first beat does not start, whatever its context. The notice then
 goes ahead of that line, which waits behind it and reads its banks again. A
-read line whose beats have started finishes first. A second line is taken
+transfer in the skid entry behind eng_rdr is not yet presented and goes
+behind the notice too. A write completion therefore loads only into an empty
+output register, and a read's first beat that waits in the skid entry is
+dropped and read again. A read line whose first beat is presented finishes
+first. A second line is taken
 only behind a read line whose bank reads are all sent or behind a single
 transfer that leaves in that cycle, so a notice always finds a free line.
 

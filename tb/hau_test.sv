@@ -1619,7 +1619,8 @@ package hau_test_pkg;
     endtask
 
     // Write answers of other contexts fill the engine's stopped read return,
-    // its output register and skid entry first, then the lines behind them
+    // its output register first, then the lines behind it. A write completion
+    // never waits in the skid entry.
     task fill_stopped_return(int first_context, int count);
       rdr_stop = 1;
       for (int i = 0; i < count; i++)
@@ -1651,7 +1652,7 @@ package hau_test_pkg;
       issue(1, 28, write_address, 1);
       issue(0, 28, fault_address, 1);
       wait_fault_notices(fault_notices + 1, 3000);
-      fill_stopped_return(29, 2);
+      fill_stopped_return(29, 1);
       hold_address[write_address] = 0;
       cycles(100);
       request_log.delete();
@@ -1673,10 +1674,10 @@ package hau_test_pkg;
       drain();
     endtask
 
-    // Three write answers of other contexts hold the stopped return and the
-    // older delivery line. Context 26's head write is answered while its
-    // resume walks a long chain, so delivery takes it into the second line,
-    // where the walk must put it back. The walk then still runs for a while.
+    // A write answer of another context holds the stopped return. Context
+    // 26's head write is answered while its resume walks a long chain, so
+    // delivery takes it into a line register, where the walk must put it
+    // back. The walk then still runs for a while.
     task run_walk_with_second_line_taken();
       line_address_t write_address;
       line_address_t fault_address;
@@ -1702,7 +1703,7 @@ package hau_test_pkg;
         issue(i % 2, 26, address_on_port(i % PORTS, 0), 1);
       wait_quiet_issue(2000);
       head = scoreboard.context_lines[26][0];
-      fill_stopped_return(29, 3);
+      fill_stopped_return(29, 1);
       request_log.delete();
       resume(26);
       cycles(12);
@@ -1794,7 +1795,7 @@ package hau_test_pkg;
       issue(0, 28, fault_address, 1);
       wait_quiet_issue(2000);
       cycles(100);
-      fill_stopped_return(29, 2);
+      fill_stopped_return(29, 1);
       hold_address[write_address] = 0;
       cycles(100);
       hold_address[fault_address] = 0;

@@ -127,6 +127,9 @@ module hau_deliver
   logic                 line_can_load;
   logic                 skid_valid;
   logic                 skid_full;
+  logic                 output_full;
+  logic                 skid_drop;
+  logic                 single_can_load;
   logic [1:0]           skid_kind;
   logic [4:0]           skid_context;
   logic [7:0]           skid_id;
@@ -205,7 +208,7 @@ module hau_deliver
   // settled line.
   assign can_take = ~line_valid[0]
                   | (~line_fresh[0] & ~line_valid[1]
-                     & (take_notice | ((line_kind[0] == READ) ? (line_issued[0] == 3'd4) : ~skid_full)));
+                     & (take_notice | ((line_kind[0] == READ) ? (line_issued[0] == 3'd4) : single_can_load)));
 
   assign take_valid = pick_valid & can_take & ~(take_notice & notice_busy) & (take_notice | ~notice_block);
   assign take_slot  = pick_slot;
@@ -334,10 +337,12 @@ module hau_deliver
 
   // The lines load a beat while the skid entry is empty, so eng_rdr_ready
   // only moves the output register and the skid entry. A beat that arrives
-  // while the skid entry is full is dropped and read again. The lines see a
-  // copy of the skid flag, so that the flag at the output stays by the pins.
+  // while the skid entry is full is dropped and read again. The lines see
+  // copies of the skid and output valid flags, so that the flags at the
+  // output stay by the pins.
   // Lines are counted a cycle after their final transfer.
   assign can_load       = ~skid_full;
+  assign single_can_load = can_load & ((line_kind[0] == NOTICE) | ~output_full);
   assign line_can_load  = can_load & ~start_held;
   assign output_free    = ~eng_rdr_valid | eng_rdr_ready;
   assign arrival_first  = arrival_valid & line_valid[0] & (arrival_ident == line_ident[0])
@@ -347,7 +352,7 @@ module hau_deliver
                         & (arrival_beat == line_loaded[1][1:0]);
   assign load_beat      = arrival_first & line_can_load;
   assign single         = line_valid[0] & ~line_fresh[0] & (line_kind[0] != READ);
-  assign load_single    = single & line_can_load;
+  assign load_single    = single & single_can_load & ~start_held;
   assign load           = load_beat | load_single;
   assign line_end       = load_single ? (line_kind[0] == WRITE) : (arrival_beat == 2'd3);
   assign complete       = load_single | (load_beat & (arrival_beat == 2'd3));
@@ -412,6 +417,7 @@ module hau_deliver
   always_ff @(posedge clk) begin
     if (reset) begin
       eng_rdr_valid   <= 1'b0;
+      output_full     <= 1'b0;
       skid_valid      <= 1'b0;
       skid_full       <= 1'b0;
       line_done       <= 1'b0;
@@ -421,12 +427,16 @@ module hau_deliver
     end else begin
       line_done <= eng_rdr_valid & eng_rdr_ready & output_line_end;
       if (output_free) begin
-        eng_rdr_valid <= skid_valid | load;
+        eng_rdr_valid <= (skid_valid & ~skid_drop) | load;
+        output_full   <= (skid_valid & ~skid_drop) | load;
         skid_valid    <= 1'b0;
         skid_full     <= 1'b0;
       end else if (load) begin
         skid_valid <= 1'b1;
         skid_full  <= 1'b1;
+      end else if (skid_drop) begin
+        skid_valid <= 1'b0;
+        skid_full  <= 1'b0;
       end
       if (load) begin
         skid_kind     <= beat_kind;
@@ -454,7 +464,7 @@ module hau_deliver
 
   hau_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (reset | (output_free & (skid_valid | load))),
+    .enable      (reset | (output_free & ((skid_valid & ~skid_drop) | load))),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
@@ -486,13 +496,24 @@ module hau_deliver
   // does not start. The notice is then taken into line 0 and the waiting
   // line moves to line 1 with its bank reads undone, since its chain has
   // already moved on and it cannot go back.
+  //
+  // A transfer in the skid entry is not yet presented, so it must also go
+  // behind the notice. A write completion therefore loads only into an empty
+  // output register, and never waits in the skid entry. A read's first beat
+  // that waits there is dropped when a fault is taken, and its line reads
+  // its banks again from beat 0. Line 1 is then empty, since a second line
+  // is taken only behind a read whose bank reads are all sent.
+  assign skid_drop    = notice_block & skid_full & line_valid[0] & (line_kind[0] == READ)
+                      & (line_loaded[0] == 3'd1);
   assign start_held   = notice_block & (line_loaded[0] == 3'd0) & (line_kind[0] != NOTICE);
   assign notice_ahead = take_valid & take_notice & line_valid[0] & (line_loaded[0] == 3'd0);
 
-  // A notice waits in line 1 only behind a read whose beats have started
+  // A notice waits in line 1 only behind a read whose beats have started,
+  // and the skid entry never holds a write completion
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(line_valid[1] & (line_kind[1] == NOTICE) & ~((line_kind[0] == READ) & (line_loaded[0] != 3'd0))));
+      assert (!(skid_full & (skid_kind == WRITE)));
     end
   end
 
@@ -558,6 +579,10 @@ module hau_deliver
     end
     if (load_beat) begin
       loaded_next[0] = line_loaded[0] + 3'd1;
+    end
+    if (skid_drop) begin
+      issued_next[0] = '0;
+      loaded_next[0] = '0;
     end
 
     // Fields of a fresh line come from the tag table
