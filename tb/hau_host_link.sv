@@ -323,6 +323,10 @@ module hau_host_link
       retry_granted += manual_retry_grants[PORT];
       manual_retry_grants[PORT] = 0;
     end
+    if (manual_credit_grants[PORT] > 0) begin
+      credits_granted += manual_credit_grants[PORT];
+      manual_credit_grants[PORT] = 0;
+    end
     if (!config_value.hold_credits && credits_owed > 0) begin
       credits_granted += credits_owed;
       credits_owed = 0;

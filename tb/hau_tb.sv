@@ -58,25 +58,40 @@ module hau_tb;
     end
   end
 
+  // Each rising edge is placed from the run's start, so that a period that is
+  // not a whole number of picoseconds keeps its mean. The high phase stays at
+  // exactly 0.5 ns, as tx_fwd_clk is judged against it.
   for (genvar p = 0; p < PORTS; p++) begin : g_link_clocks
     initial begin
+      realtime edge_time;
       bus.rx_clk[p]   = 1'b0;
       bus.rx_rst_n[p] = 1'b0;
       #(RX_PHASE[p]);
+      edge_time = $realtime + 0.5;
       forever begin
+        #(edge_time - $realtime);
+        bus.rx_clk[p] = 1'b1;
         #0.5;
-        bus.rx_clk[p] = ~bus.rx_clk[p];
+        bus.rx_clk[p] = 1'b0;
+        edge_time += rx_period_ns[p];
       end
     end
     initial begin
+      realtime edge_time;
       bus.tx_clk[p]   = 1'b0;
       bus.tx_rst_n[p] = 1'b0;
       #(TX_PHASE[p]);
+      edge_time = $realtime + 0.5;
       forever begin
+        #(edge_time - $realtime);
+        bus.tx_clk[p] = 1'b1;
         #0.5;
-        bus.tx_clk[p] = ~bus.tx_clk[p];
-        while (!bus.tx_clk[p] && tx_clock_held[p])
+        bus.tx_clk[p] = 1'b0;
+        edge_time += tx_period_ns[p];
+        while (tx_clock_held[p]) begin
           #1.0;
+          edge_time = $realtime + 0.5;
+        end
       end
     end
   end
@@ -402,10 +417,11 @@ module hau_tb;
     foreach (host_config[p])
       host_config[p] = default_host_config();
     foreach (manual_retry_grants[p]) begin
-      manual_retry_grants[p] = 0;
-      force_packet_time[p]   = 0.0;
-      silent_until[p]        = 0.0;
-      bad_link_packets[p]    = 0;
+      manual_retry_grants[p]  = 0;
+      manual_credit_grants[p] = 0;
+      force_packet_time[p]    = 0.0;
+      silent_until[p]         = 0.0;
+      bad_link_packets[p]     = 0;
     end
     foreach (notice_time[c]) begin
       notice_time[c] = 0.0;

@@ -214,10 +214,11 @@ package hau_tb_pkg;
   typedef int answer_queue_t[$];
   answer_queue_t answer_script [line_address_t];
   bit            hold_address  [line_address_t];
-  int            manual_retry_grants [PORTS];
-  realtime       force_packet_time   [PORTS];
-  realtime       silent_until        [PORTS];
-  int            bad_link_packets    [PORTS];
+  int            manual_retry_grants  [PORTS];
+  int            manual_credit_grants [PORTS];
+  realtime       force_packet_time    [PORTS];
+  realtime       silent_until         [PORTS];
+  int            bad_link_packets     [PORTS];
 
   // ---------------------------------------------------------------------------
   // Host state visible to scenarios
@@ -276,6 +277,10 @@ package hau_tb_pkg;
 
   // tx_clk of a port held low by the PHY
   bit tx_clock_held [PORTS];
+
+  // link clock periods, set before the first edge of a run
+  real rx_period_ns [PORTS] = '{default: 1.0};
+  real tx_period_ns [PORTS] = '{default: 1.0};
 
   // throughput samples
   realtime write_header_times  [PORTS][$];

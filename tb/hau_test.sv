@@ -15,6 +15,7 @@ package hau_test_pkg;
     bit               reg_busy;
     bit               traffic_stop;
     bit               background_on;
+    int               read_limit;
 
     function new(virtual hau_tb_if bus);
       this.bus     = bus;
@@ -332,10 +333,60 @@ package hau_test_pkg;
       return (times[skip + count] - times[skip]) / count;
     endfunction
 
+    // Worst port of a stream, counted in cycles of the clock that carries its lines
+    function real stream_rate(const ref realtime times[PORTS][$], input string kind, input int skip, input int count);
+      real worst;
+      worst = 0.0;
+      for (int p = 0; p < PORTS; p++) begin
+        real rate;
+        rate = rate_of(times[p], skip, count) / (kind == "read" ? rx_period_ns[p] : tx_period_ns[p]);
+        note($sformatf("port %0d: %.2f link cycles per %s line", p, rate, kind));
+        if (rate > worst)
+          worst = rate;
+      end
+      return worst;
+    endfunction
+
+    // Single-line reads of random contexts and ports, offered in every cycle
+    // while fewer than read_limit lines are in flight
+    task single_line_reads(int lines_total);
+      int issued;
+      issued = 0;
+      while (issued < lines_total && !traffic_stop) begin
+        while ((command_queue.size() >= 2 || scoreboard.outstanding() + command_queue.size() >= read_limit)
+               && !traffic_stop)
+          @(posedge bus.clk_core);
+        if (traffic_stop)
+          break;
+        issue(0, $urandom_range(CONTEXTS - 1), address_on_port($urandom_range(PORTS - 1), 0), 1);
+        issued++;
+      end
+    endtask
+
+    // Every request answered and its response acknowledged
+    task wait_hosts_answered(int limit);
+      int waited;
+      bit answered;
+      waited = 0;
+      do begin
+        answered = 1;
+        foreach (host_status[p])
+          answered &= host_status[p].held_requests == 0 && host_status[p].pending_responses == 0
+                      && host_status[p].unacked_responses == 0;
+        cycles(10);
+        waited += 10;
+        if (waited > limit)
+          fatal("reads not answered behind the stopped return");
+      end while (!answered);
+    endtask
+
     task run_workload();
-      real link_worst;
-      real return_rate;
-      real rate;
+      string shapes[$];
+      string shape_figures[$];
+      real   shape_values[$];
+      real   link_worst;
+      real   return_worst;
+      real   rate;
 
       scenario("mixed_traffic");
       foreach (host_config[p]) begin
@@ -356,7 +407,6 @@ package hau_test_pkg;
         write_header_times[p].delete();
       end
       sample_throughput = 1;
-      link_worst = 0.0;
       traffic_stop = 0;
       fork
         balanced_traffic(2000, 100, 32);
@@ -367,12 +417,10 @@ package hau_test_pkg;
       join
       traffic_stop = 0;
       drain();
-      for (int p = 0; p < PORTS; p++) begin
-        rate = rate_of(write_header_times[p], 15, 55);
-        note($sformatf("port %0d: %.2f link cycles per written line", p, rate));
-        if (rate > link_worst)
-          link_worst = rate;
-      end
+      rate = stream_rate(write_header_times, "written", 15, 55);
+      shapes.push_back("write_stream");
+      shape_figures.push_back("link_cycles_per_line");
+      shape_values.push_back(rate);
 
       // Read stream: every port receives read data back to back
       scenario("read_stream");
@@ -391,13 +439,47 @@ package hau_test_pkg;
       join
       traffic_stop = 0;
       drain();
-      sample_throughput = 0;
-      for (int p = 0; p < PORTS; p++) begin
-        rate = rate_of(read_response_times[p], 15, 55);
-        note($sformatf("port %0d: %.2f link cycles per read line", p, rate));
-        if (rate > link_worst)
-          link_worst = rate;
+      rate = stream_rate(read_response_times, "read", 15, 55);
+      shapes.push_back("read_stream");
+      shape_figures.push_back("link_cycles_per_line");
+      shape_values.push_back(rate);
+
+      // Single-line reads of many contexts, answered at once with ample
+      // credits, so that four ports' chunk writes meet the return's reads.
+      // The stream reaches its backlog of done lines only after some
+      // microseconds, so the return is stopped until 176 lines are answered.
+      // It then stays ready, and 64 more lines give each port work at once.
+      scenario("single_line_reads");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 1;
+        host_config[p].latency_max = 4;
+        manual_credit_grants[p] = 200 - (host_status[p].credits_granted - host_status[p].requests_accepted);
       end
+      rdr_stop     = 1;
+      read_limit   = 176;
+      traffic_stop = 0;
+      fork
+        single_line_reads(4000);
+        begin
+          do
+            cycles(10);
+          while (scoreboard.outstanding() < read_limit);
+          wait_hosts_answered(20000);
+          foreach (read_response_times[p])
+            read_response_times[p].delete();
+          read_limit = 240;
+          rdr_stop   = 0;
+          wait_samples(read_response_times, "reads", 61);
+          traffic_stop = 1;
+        end
+      join
+      traffic_stop = 0;
+      drain();
+      sample_throughput = 0;
+      rate = stream_rate(read_response_times, "read", 20, 40);
+      shapes.push_back("single_line_reads");
+      shape_figures.push_back("link_cycles_per_line");
+      shape_values.push_back(rate);
 
       // Read return: lines collect behind a stopped return, then stream out
       scenario("return_stream");
@@ -408,43 +490,66 @@ package hau_test_pkg;
       rdr_stop = 1;
       random_traffic(200, 0, 32, 0);
       wait_quiet_issue(20000);
-      begin
-        int waited;
-        bit answered;
-        waited = 0;
-        do begin
-          answered = 1;
-          foreach (host_status[p])
-            answered &= host_status[p].held_requests == 0 && host_status[p].pending_responses == 0
-                        && host_status[p].unacked_responses == 0;
-          cycles(10);
-          waited += 10;
-          if (waited > 20000)
-            fatal("reads not answered behind the stopped return");
-        end while (!answered);
-      end
+      wait_hosts_answered(20000);
       cycles(100);
       return_line_times.delete();
       sample_returns = 1;
       rdr_stop       = 0;
       drain();
       sample_returns = 0;
-      return_rate = rate_of(return_line_times, 10, 160) / core_period_ns;
-      note($sformatf("read return: %.2f core cycles per line over %0d lines", return_rate, return_line_times.size()));
+      rate = rate_of(return_line_times, 10, 160) / core_period_ns;
+      note($sformatf("read return: %.2f core cycles per line over %0d lines", rate, return_line_times.size()));
+      shapes.push_back("return_stream");
+      shape_figures.push_back("return_cycles_per_line");
+      shape_values.push_back(rate);
 
+      // Read return of one context: its 128 lines leave in order, each
+      // behind the one before
+      scenario("return_one_context");
+      foreach (host_config[p]) begin
+        host_config[p].latency_min = 2;
+        host_config[p].latency_max = 30;
+      end
+      rdr_stop = 1;
+      for (int i = 0; i < 32; i++)
+        issue(0, 9, address_on_port($urandom_range(PORTS - 1), 0), 4);
+      wait_quiet_issue(20000);
+      wait_hosts_answered(20000);
+      cycles(100);
+      return_line_times.delete();
+      sample_returns = 1;
+      rdr_stop       = 0;
+      drain();
+      sample_returns = 0;
+      rate = rate_of(return_line_times, 10, 100) / core_period_ns;
+      note($sformatf("read return: %.2f core cycles per line over %0d lines", rate, return_line_times.size()));
+      shapes.push_back("return_one_context");
+      shape_figures.push_back("return_cycles_per_line");
+      shape_values.push_back(rate);
+
+      // Each figure is the worst of its shapes
+      link_worst   = 0.0;
+      return_worst = 0.0;
+      foreach (shapes[i]) begin
+        $display("NOTE shape %-20s %-24s %.2f", shapes[i], shape_figures[i], shape_values[i]);
+        if (shape_figures[i] == "link_cycles_per_line" && shape_values[i] > link_worst)
+          link_worst = shape_values[i];
+        if (shape_figures[i] == "return_cycles_per_line" && shape_values[i] > return_worst)
+          return_worst = shape_values[i];
+      end
       $display("FIGURE link_cycles_per_line %.2f", link_worst);
-      $display("FIGURE return_cycles_per_line %.2f", return_rate);
+      $display("FIGURE return_cycles_per_line %.2f", return_worst);
       if (link_worst > 18.05)
         tb_error($sformatf("link_cycles_per_line %.2f exceeds the 18 of the specification", link_worst));
-      if (return_rate > 4.05)
-        tb_error($sformatf("return_cycles_per_line %.2f exceeds the 4 of the specification", return_rate));
+      if (return_worst > 4.05)
+        tb_error($sformatf("return_cycles_per_line %.2f exceeds the 4 of the specification", return_worst));
     endtask
 
-    task wait_samples(const ref realtime times[PORTS][$], input string what);
+    task wait_samples(const ref realtime times[PORTS][$], input string what, input int count = 72);
       for (int p = 0; p < PORTS; p++) begin
         int waited;
         waited = 0;
-        while (times[p].size() < 72) begin
+        while (times[p].size() < count) begin
           cycles(10);
           waited += 10;
           if (waited > 20000)
@@ -2964,6 +3069,14 @@ package hau_test_pkg;
           host_config[p].initial_credits       = 72;
           host_config[p].initial_retry_credits = 0;
         end
+
+      // Link clocks of the workload run drift against each other and against
+      // clk_core. Every period stays at or above 1.000 ns, where timing is closed.
+      if (name == "workload") begin
+        rx_period_ns = '{1.00004, 1.00027, 1.00011, 1.00019};
+        tx_period_ns = '{1.00023, 1.00008, 1.00030, 1.00015};
+      end
+
       start_up();
       if (name == "cases_b")
         run_commits_behind_pulls();
