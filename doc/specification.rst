@@ -483,7 +483,10 @@ freed after its last beat. The walker serves one context at a time.
 ------------
 
 Delivery picks, round robin, a context that is not being walked and whose
-head line is done. A read line is returned as four beats from bank pairs
+head line is done. When the pick offers nothing, the new head of the context
+last taken is taken directly once the slot table finds it done, four cycles
+after the take, so the lines of one context alone also leave every 4 core
+cycles. A read line is returned as four beats from bank pairs
 (0,1), (2,3), (4,5) and (6,7). A write line is returned as one completion
 beat. The slot is then freed, and the link table gives the context's next
 head. The four beats of a read line are never interleaved with other
@@ -839,8 +842,8 @@ The link table serves delivery reads first, then a queued append, then an
 append of the cycle, then the walker. An append that cannot be written in
 its own cycle waits in a one-entry queue. An allocation that meets a queued
 append holds off the allocation of the next cycle. One entry is then
-enough because the delivery pick offers no slot in the cycle after a take,
-so delivery never reads the link table in two cycles in a row. A queue
+enough because delivery takes no line in the cycle after a take, so it
+never reads the link table in two cycles in a row. A queue
 filled behind a delivery read is therefore written in the next cycle, and
 one filled behind the write of a queued append meets no allocation in the
 next cycle. Simulation asserts that an append never meets a queued append

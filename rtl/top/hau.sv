@@ -218,6 +218,8 @@ module hau (
   logic [7:0]          take_slot;
   logic                take_notice;
   logic                notice_block;
+  logic                follow_valid;
+  logic [7:0]          follow_slot;
   logic                restore_valid;
   logic [7:0]          restore_slot;
   logic                free_valid;
@@ -422,6 +424,8 @@ module hau (
     .take_slot            (take_slot),
     .take_notice          (take_notice),
     .notice_block         (notice_block),
+    .follow_valid         (follow_valid),
+    .follow_slot          (follow_slot),
     .free_valid           (free_valid),
     .free_slot            (free_slot),
     .head_valid           (head_set_valid),
@@ -566,6 +570,8 @@ module hau (
     .take_slot              (take_slot),
     .take_notice            (take_notice),
     .notice_block           (notice_block),
+    .follow_valid           (follow_valid),
+    .follow_slot            (follow_slot),
     .restore_valid          (restore_valid),
     .restore_slot           (restore_slot),
     .free_valid             (free_valid),

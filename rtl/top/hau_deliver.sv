@@ -16,6 +16,8 @@ module hau_deliver
   output logic [7:0]        take_slot,
   output logic              take_notice,
   input  logic              notice_block,
+  input  logic              follow_valid,
+  input  logic [7:0]        follow_slot,
   output logic              restore_valid,
   output logic [7:0]        restore_slot,
   output logic              free_valid,
@@ -92,6 +94,12 @@ module hau_deliver
   logic [1:0]           abort_q;
   logic [7:0]           abort_slot_q;
 
+  logic                 picked_valid;
+  logic [7:0]           picked_slot;
+  logic                 pick_offer;
+  logic                 follow_use;
+  logic                 take_q;
+  logic [1:0]           followed;
   logic                 pick_valid;
   logic [7:0]           pick_slot;
   logic                 tag_macro;
@@ -181,10 +189,32 @@ module hau_deliver
     .scan_en    (scan_en),
     .request    (ready_vector),
     .early      (early_vector),
-    .take       (take_valid),
-    .pick_valid (pick_valid),
-    .pick_slot  (pick_slot)
+    .take       (take_valid & pick_offer),
+    .pick_valid (picked_valid),
+    .pick_slot  (picked_slot)
   );
+
+  // The next line of a context is known four cycles after the take of its
+  // head, when the slot table finds the new head done, two cycles before the
+  // pick could offer it. Delivery takes that line directly when the pick
+  // offers nothing else, so a context alone keeps the return busy. The pick
+  // knows nothing of such a take, so its offers of the next two cycles are
+  // dropped: the first would read the link table in two cycles in a row,
+  // and the second may name the slot just taken.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_q   <= 1'b0;
+      followed <= '0;
+    end else begin
+      take_q   <= take_valid;
+      followed <= {followed[0], take_valid & follow_use};
+    end
+  end
+
+  assign pick_offer = picked_valid & ~(|followed);
+  assign follow_use = follow_valid & ~pick_offer & ~take_q & ~notice_block & ~take_notice;
+  assign pick_valid = pick_offer | follow_use;
+  assign pick_slot  = pick_offer ? picked_slot : follow_slot;
 
   assign notice_busy = (line_valid[0] & (line_kind[0] == NOTICE))
                      | (line_valid[1] & (line_kind[1] == NOTICE));

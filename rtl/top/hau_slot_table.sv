@@ -51,6 +51,8 @@ module hau_slot_table
   input  logic [7:0]      take_slot,
   input  logic            take_notice,
   output logic            notice_block,
+  output logic            follow_valid,
+  output logic [7:0]      follow_slot,
   input  logic            head_valid,
   input  logic [7:0]      head_slot,
   input  logic            restore_valid,
@@ -131,6 +133,7 @@ module hau_slot_table
   logic [255:0]      take_hit;
   logic [255:0]      head_hit;
   logic [255:0]      restore_hit;
+  logic [255:0]      done_vector;
   logic [1:0][255:0] live_decode;
   logic [1:0][255:0] commit_hit;
   logic [3:0][255:0] sent_on_port;
@@ -238,6 +241,20 @@ module hau_slot_table
 
   always_ff @(posedge clk) begin
     head_q_slot <= head_slot;
+  end
+
+  // A new head that is already done is handed to delivery a cycle before
+  // its head flag can reach the pick
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      follow_valid <= 1'b0;
+    end else begin
+      follow_valid <= |(head_hit & done_vector);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    follow_slot <= head_q_slot;
   end
 
   // ---------------------------------------------------------------------------
@@ -455,6 +472,7 @@ module hau_slot_table
     // of the state flop, which saves a cycle of read latency.
     assign early_vector[s] = done_on_slot & head[s] & ~notice_mask[s / 64];
     assign free_vector[s]  = state[s] == FREE;
+    assign done_vector[s]  = state[s] == DONE;
     assign retry_vector[s] = state[s] == RETRY;
     assign ready_vector[s] = (head[s] & (state[s] == DONE) & ~notice_mask[s / 64]) | notice[s];
   end
