@@ -41,13 +41,14 @@ module hau_resp_xbar (
   logic [3:0][2:0]        edge_index;
   logic [3:0][127:0]      edge_data;
 
-  logic [3:0][1:0]        entry_taken;
-  logic [3:0][1:0]        entry_fresh;
-  logic [3:0][1:0]        entry_valid;
-  logic [3:0][1:0]        entry_ok;
-  logic [3:0][1:0][7:0]   entry_slot;
-  logic [3:0][1:0][2:0]   entry_index;
-  logic [3:0][1:0][127:0] entry_data;
+  logic [3:0][2:0]        entry_taken;
+  logic [3:0][2:0]        entry_fresh;
+  logic [3:0][2:0]        entry_valid;
+  logic [3:0][2:0]        entry_ok;
+  logic [3:0][2:0][7:0]   entry_slot;
+  logic [3:0][2:0][2:0]   entry_index;
+  logic [3:0][2:0][127:0] entry_data;
+  logic [3:0][2:0]        taken_next;
 
   logic [3:0][7:0]        head_request;
   logic [3:0][7:0]        request_next;
@@ -57,7 +58,10 @@ module hau_resp_xbar (
   logic [7:0][1:0]        bank_pointer;
   logic [7:0]             bank_busy;
   logic [7:0]             busy_next;
+  logic [7:0]             urgent_next;
   logic [7:0]             bank_store;
+  logic [3:0]             pair_wanted;
+  logic                   start_offered;
 
   // ---------------------------------------------------------------------------
   // Edge registers
@@ -101,49 +105,53 @@ module hau_resp_xbar (
   assign check_slot = edge_slot;
 
   // ---------------------------------------------------------------------------
-  // Staging, two entries per port
+  // Staging, three entries per port
   // ---------------------------------------------------------------------------
 
-  // A port sends at most one chunk every two cycles, so two entries hold
-  // every chunk while a full port is granted first. Entry 0 is the head: it
-  // takes entry 1 when it leaves, so the bank data comes from a flop without
-  // a read pointer. Every chunk takes an entry, captured from the edge
-  // register behind a clock gate into the first one left free, and requests
-  // its bank at once. The slot table's check of a chunk is ready while the
-  // chunk's entry is fresh, and is kept in the entry's valid flag from then
-  // on. A chunk that is not valid leaves without writing. The bank request
-  // of the head is kept in flops, one bit per bank.
+  // Entry 0 is the head. The entries shift down when the head leaves, so the
+  // bank data comes from a flop without a read pointer. Every chunk takes
+  // the first entry left free, captured from the edge register behind a
+  // clock gate, and requests its bank at once. The slot table's check of a
+  // chunk is ready while the chunk's entry is fresh, and is kept in the
+  // entry's valid flag from then on. A chunk that is not valid leaves
+  // without writing. The bank request of the head is kept in flops, one bit
+  // per bank.
   for (genvar p = 0; p < 4; p++) begin : g_stage
-    logic       remain_one;
-    logic       remain_two;
-    logic       move;
-    logic [1:0] capture;
-    logic [1:0] taken_next;
-    logic [1:0] fresh_next;
-    logic [1:0] valid_next;
+    logic [2:0] remain;
+    logic [2:0] capture;
+    logic [2:0] arrive;
+    logic [2:0] fresh_next;
+    logic [2:0] valid_next;
     logic [2:0] kept_index;
     logic [7:0] kept_request;
     logic [7:0] arrival_request;
 
-    assign remain_two = entry_taken[p][1] & ~head_pop[p];
-    assign remain_one = entry_taken[p][1] ^ (entry_taken[p][0] & ~head_pop[p]);
-    assign move       = head_pop[p] & entry_taken[p][1];
+    assign remain = head_pop[p] ? {1'b0, entry_taken[p][2:1]} : entry_taken[p];
 
-    assign capture[0] = move | (edge_valid[p] & ~remain_one & ~remain_two);
-    assign capture[1] = edge_valid[p] & remain_one;
-
-    for (genvar e = 0; e < 2; e++) begin : g_ok
+    for (genvar e = 0; e < 3; e++) begin : g_ok
       assign entry_ok[p][e] = entry_fresh[p][e] ? check_accept[p] : entry_valid[p][e];
     end
 
-    assign taken_next[0] = remain_one | remain_two | edge_valid[p];
-    assign taken_next[1] = remain_two | (edge_valid[p] & remain_one);
-    assign fresh_next[0] = edge_valid[p] & ~remain_one & ~remain_two;
-    assign fresh_next[1] = edge_valid[p] & remain_one;
-    assign valid_next[0] = (remain_one | remain_two) & (head_pop[p] ? entry_ok[p][1] : entry_ok[p][0]);
-    assign valid_next[1] = remain_two & entry_ok[p][1];
+    for (genvar e = 0; e < 3; e++) begin : g_next
+      if (e == 0) begin : g_first
+        assign arrive[e] = edge_valid[p] & ~remain[0];
+      end else begin : g_later
+        assign arrive[e] = edge_valid[p] & remain[e-1] & ~remain[e];
+      end
+      if (e < 2) begin : g_shift
+        assign capture[e]    = (head_pop[p] & entry_taken[p][e+1]) | arrive[e];
+        assign valid_next[e] = head_pop[p] ? (entry_taken[p][e+1] & entry_ok[p][e+1])
+                                           : (entry_taken[p][e] & entry_ok[p][e]);
+      end else begin : g_last
+        assign capture[e]    = arrive[e];
+        assign valid_next[e] = ~head_pop[p] & entry_taken[p][e] & entry_ok[p][e];
+      end
+    end
 
-    for (genvar e = 0; e < 2; e++) begin : g_entry
+    assign taken_next[p] = remain | arrive;
+    assign fresh_next    = arrive;
+
+    for (genvar e = 0; e < 3; e++) begin : g_entry
       logic         entry_clock;
       logic [7:0]   slot;
       logic [2:0]   index;
@@ -156,11 +164,11 @@ module hau_resp_xbar (
         .gated_clk   (entry_clock)
       );
 
-      if (e == 0) begin : g_head
+      if (e < 2) begin : g_shift
         always_ff @(posedge entry_clock) begin
-          slot  <= move ? entry_slot[p][1] : edge_slot[p];
-          index <= move ? entry_index[p][1] : edge_index[p];
-          data  <= move ? entry_data[p][1] : edge_data[p];
+          slot  <= arrive[e] ? edge_slot[p] : entry_slot[p][e+1];
+          index <= arrive[e] ? edge_index[p] : entry_index[p][e+1];
+          data  <= arrive[e] ? edge_data[p] : entry_data[p][e+1];
         end
       end else begin : g_tail
         always_ff @(posedge entry_clock) begin
@@ -177,8 +185,8 @@ module hau_resp_xbar (
 
     // The next head's request
     assign kept_index      = head_pop[p] ? entry_index[p][1] : entry_index[p][0];
-    assign kept_request    = {7'd0, remain_one | remain_two} << kept_index;
-    assign arrival_request = {7'd0, edge_valid[p] & ~remain_one & ~remain_two} << edge_index[p];
+    assign kept_request    = {7'd0, remain[0]} << kept_index;
+    assign arrival_request = {7'd0, arrive[0]} << edge_index[p];
     assign request_next[p] = kept_request | arrival_request;
 
     always_ff @(posedge clk) begin
@@ -188,18 +196,18 @@ module hau_resp_xbar (
         entry_valid[p]  <= '0;
         head_request[p] <= '0;
       end else begin
-        entry_taken[p]  <= taken_next;
+        entry_taken[p]  <= taken_next[p];
         entry_fresh[p]  <= fresh_next;
         entry_valid[p]  <= valid_next;
         head_request[p] <= request_next[p];
       end
     end
 
-    // A chunk that meets two held entries would be lost: the bank priority
-    // above is argued to prevent it, not proved, so simulation checks it
+    // A chunk that meets three held entries would be lost. The bound on a
+    // head's wait is derived in the specification, and simulation checks it.
     always_ff @(posedge clk) begin
       if (!reset) begin
-        assert (!(edge_valid[p] & remain_two));
+        assert (!(edge_valid[p] & remain[2]));
       end
     end
 
@@ -215,21 +223,30 @@ module hau_resp_xbar (
   // Bank arbitration
   // ---------------------------------------------------------------------------
 
-  // Chunk writes go before delivery reads, since a port cannot be stalled.
-  // A port that holds two chunks goes first. Its next chunk may come two
-  // cycles later, and a head that lost the round robin at every bank of a
-  // line would otherwise be overrun by it.
+  // A head whose port holds more entries goes first, round robin among
+  // equals. A pair offered to delivery holds back the heads of ports with
+  // one entry, whether or not delivery reads it. The offer is made only
+  // when no head with two or more entries requests the pair, so a port is
+  // held back only until its next chunk arrives.
   for (genvar k = 0; k < 8; k++) begin : g_bank
     always_comb begin
       logic [3:0] request;
-      logic [3:0] urgent;
+      logic [3:0] second;
+      logic [3:0] third;
       logic [3:0] eligible;
 
       for (int p = 0; p < 4; p++) begin
         request[p] = head_request[p][k];
-        urgent[p]  = head_request[p][k] & entry_taken[p][1];
+        second[p]  = head_request[p][k] & entry_taken[p][1];
+        third[p]   = head_request[p][k] & entry_taken[p][2];
       end
-      eligible = (|urgent) ? urgent : request;
+      if (|third) begin
+        eligible = third;
+      end else if (|second) begin
+        eligible = second;
+      end else begin
+        eligible = request & {4{~pair_free[k/2]}};
+      end
 
       bank_grant[k] = '0;
       for (int i = 3; i >= 0; i--) begin
@@ -253,9 +270,11 @@ module hau_resp_xbar (
       end
     end
 
-    assign bank_busy[k] = head_request[0][k] | head_request[1][k] | head_request[2][k] | head_request[3][k];
-    assign busy_next[k]  = request_next[0][k] | request_next[1][k] | request_next[2][k] | request_next[3][k];
-    assign bank_store[k] = |(bank_grant[k] & {entry_ok[3][0], entry_ok[2][0], entry_ok[1][0], entry_ok[0][0]});
+    assign bank_busy[k]   = head_request[0][k] | head_request[1][k] | head_request[2][k] | head_request[3][k];
+    assign busy_next[k]   = request_next[0][k] | request_next[1][k] | request_next[2][k] | request_next[3][k];
+    assign urgent_next[k] = (request_next[0][k] & taken_next[0][1]) | (request_next[1][k] & taken_next[1][1])
+                          | (request_next[2][k] & taken_next[2][1]) | (request_next[3][k] & taken_next[3][1]);
+    assign bank_store[k]  = |(bank_grant[k] & {entry_ok[3][0], entry_ok[2][0], entry_ok[1][0], entry_ok[0][0]});
 
     always_comb begin
       bank_write_data[k] = '0;
@@ -268,19 +287,38 @@ module hau_resp_xbar (
       end
     end
 
-    assign bank_write[k]  = bank_busy[k];
+    // An offered pair takes no write, so a read never meets a write
+    assign bank_write[k]  = bank_busy[k] & ~pair_free[k/2];
     assign bank_enable[k] = bank_store[k] | (read_valid & (read_pair == 2'(k / 2)));
   end
 
-  // A bank pair is free for a delivery read when neither bank is requested.
-  // The flops follow the head requests, so they are exact.
+  // ---------------------------------------------------------------------------
+  // Pair offers to delivery
+  // ---------------------------------------------------------------------------
+
+  // Delivery reads a line's pairs in order, so the pair after one read now
+  // is offered next, and pair 0 after pair 3 for the next line. A request
+  // that was refused is offered again, unless a chunk of a slot that
+  // delivery may read is still staged, since that chunk may need the pair.
+  // A refused request for pair 0 looks like no request, so pair 0 is also
+  // offered every second cycle without a read, to start the next line.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      pair_wanted[j] = read_valid ? (read_pair == 2'(j - 1))
+                                  : ((read_pair == 2'(j)) & ((j != 0) ? ~(|candidate_pending) : ~start_offered));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair_free <= '0;
+      pair_free     <= '0;
+      start_offered <= 1'b0;
     end else begin
       for (int j = 0; j < 4; j++) begin
-        pair_free[j] <= ~busy_next[2*j] & ~busy_next[2*j+1];
+        pair_free[j] <= ~busy_next[2*j] & ~busy_next[2*j+1]
+                      | pair_wanted[j] & ~urgent_next[2*j] & ~urgent_next[2*j+1];
       end
+      start_offered <= ~read_valid & pair_wanted[0];
     end
   end
 
@@ -298,7 +336,7 @@ module hau_resp_xbar (
     for (int i = 0; i < 3; i++) begin
       candidate_pending[i] = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        for (int e = 0; e < 2; e++) begin
+        for (int e = 0; e < 3; e++) begin
           if (entry_taken[p][e] && (entry_slot[p][e] == candidate_slot[i])) begin
             candidate_pending[i] = 1'b1;
           end
