@@ -203,8 +203,9 @@ module hau_resp_xbar (
       end
     end
 
-    // A chunk that meets three held entries would be lost. The bound on a
-    // head's wait is derived in the specification, and simulation checks it.
+    // A chunk that meets three held entries would be lost. Offers hold back
+    // only one-entry heads and fuller heads go first, which is argued to
+    // prevent it, not proved, so simulation checks it.
     always_ff @(posedge clk) begin
       if (!reset) begin
         assert (!(edge_valid[p] & remain[2]));
