@@ -233,21 +233,13 @@ module hau_resp_xbar (
     always_comb begin
       logic [3:0] request;
       logic [3:0] second;
-      logic [3:0] third;
       logic [3:0] eligible;
 
       for (int p = 0; p < 4; p++) begin
         request[p] = head_request[p][k];
         second[p]  = head_request[p][k] & entry_taken[p][1];
-        third[p]   = head_request[p][k] & entry_taken[p][2];
       end
-      if (|third) begin
-        eligible = third;
-      end else if (|second) begin
-        eligible = second;
-      end else begin
-        eligible = request & {4{~pair_free[k/2]}};
-      end
+      eligible = (|second) ? second : (request & {4{~pair_free[k/2]}});
 
       bank_grant[k] = '0;
       for (int i = 3; i >= 0; i--) begin
