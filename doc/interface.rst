@@ -304,7 +304,10 @@ What each field counts or shows is given in the following table.
 Field                       Counts or shows
 ==========================  ========================================================================
 Link up                     The port has completed its link initialization since the last core reset
-Free slots                  Slots in the free state, 0 to 256, and 256 when the block is idle
+Free slots                  Slots in the free state, 0 to 256, and 256 when the block is idle. A
+                            line's slot is freed when its last transfer enters the read return's
+                            two-entry output stage, so up to two transfers waiting on eng_rdr
+                            hold no slot
 HAU_PARKED bit c            Context c from its page-fault answer until the end of its walk, with
                             the bound of section 2.3
 LINES_DONE                  Each line at its final transfer on the read return. Fault notices are

@@ -481,7 +481,8 @@ are sent only after the next resume. A line allocated in the cycle in which
 the context is unparked, or later, is queued as usual. While a context is
 being walked, none of its lines is delivered or freed. A walk starts only
 when no line of the context is on the read return, because a line's slot is
-freed after its last beat. The walker serves one context at a time.
+freed only when its last transfer enters the read return's two-entry
+output stage. The walker serves one context at a time.
 
 5.5 Delivery
 ------------
@@ -492,8 +493,9 @@ last taken is taken directly once the slot table finds it done, four cycles
 after the take, so the lines of one context alone also leave every 4 core
 cycles. A read line is returned as four beats from bank pairs
 (0,1), (2,3), (4,5) and (6,7). A write line is returned as one completion
-beat. The slot is then freed, and the link table gives the context's next
-head. The four beats of a read line are never interleaved with other
+beat. A line's slot is freed when its last transfer enters the read
+return's two-entry output stage, so up to two transfers waiting on eng_rdr
+hold no slot. The link table then gives the context's next head. The four beats of a read line are never interleaved with other
 transfers. A delivery that takes a context's tail line in the cycle of an
 allocation to that context reads the next head from the link table, and the
 bypass of section 8 returns the new slot.
