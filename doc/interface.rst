@@ -322,6 +322,38 @@ PORT_CREDITS_P [7:0]        Request credits that port P holds and has not used
 PORT_CREDITS_P [15:8]       Retry credits granted on port P that no retried line has used yet
 ==========================  ========================================================================
 
+A read samples every field at the second clk_core edge after the edge after
+which reg_req rose, so the block's handshake counts of section 3.1 are fixed
+at three edges for the rise and two for the fall. A field shows an event
+only when its lag, given in the following table, has passed by that edge.
+Events that start at a link's RX pins are counted in clk_core edges after
+the rx_clk_P edge that samples the packet's trailer, which includes the RX
+FIFO's crossing.
+
+==========================  ===========  =====================================================
+Field                       Lag, edges   Counted from
+==========================  ===========  =====================================================
+Link up                     10 or 11     The init acknowledge's trailer
+Free slots, fewer           2            The eng_cmd transfer, for the command's first line,
+                                         and one more for each further line
+Free slots, more            0 or 1       The line's final eng_rdr transfer, which it can
+                                         precede while eng_rdr_ready is low
+HAU_PARKED bit c, set       11 to 15     The page-fault answer's trailer
+HAU_PARKED bit c, clear     1            The end of the context's walk
+LINES_DONE                  3            The line's final eng_rdr transfer
+RETRIES, FAULTS             12 to 16     The answer's trailer, more while the answer is held
+                                         by a pull (specification, section 6.2)
+RESUMES                     3            The eng_rsm transfer
+PORT_ERRORS_P [15:0]        9 or 10      The dropped packet's trailer
+PORT_ERRORS_P [31:16]       12 or 13     The trailer that carries the NAK, and 3 after the
+                                         start of a replay after a time-out or a TX reset
+PORT_CREDITS_P [7:0]        11 or 12     The trailer that returns a credit
+PORT_CREDITS_P [7:0], used  5            The line request's transfer into the partition,
+                                         before its header reaches the TX pins
+PORT_CREDITS_P [15:8]       11 or 12     The trailer that grants a retry credit, and 2 after
+                                         the send of a retried line that uses one
+==========================  ===========  =====================================================
+
 4 Link ports
 ============
 
