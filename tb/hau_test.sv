@@ -1853,6 +1853,108 @@ package hau_test_pkg;
       drain();
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Retried lines on ports with one request credit
+    // ---------------------------------------------------------------------------
+
+    // From the rx_clk edge that samples the trailer of a done answer that
+    // returns the only request credit, to the end at the TX pins of a
+    // waiting retried line's request: the RX path to the credit count and
+    // the port's ready (about 9 core cycles), a retry pass through the issue
+    // pipeline (at most 8), the issue path to the TX FIFO (6) and the FIFO
+    // crossing, launch and two beats (7 tx), with margin.
+    localparam int RETRY_RESEND_LIMIT = 48;
+
+    // Every port restarts with one request credit and four retry credits.
+    // Read A of context 1 on port 0 is answered retry after 30 cycles, and
+    // read B of context 2, queued behind it, takes the credit that this
+    // answer returns. B is answered done 300 cycles later, and A must then
+    // go out with that credit. Whether a retried line meets the port's ready
+    // depends on the phase of the credit's return, so later rounds step B's
+    // latency by one cycle.
+    task run_retry_on_one_credit();
+      logic [31:0] value;
+
+      scenario("retry_on_one_request_credit");
+      foreach (host_config[p]) begin
+        host_config[p].initial_credits       = 1;
+        host_config[p].initial_retry_credits = 4;
+      end
+      host_config[0].retry_grant_delay = -1;
+      #(core_period_ns * 0.25);
+      bus.rst_core_n = 1'b0;
+      cycles(20);
+      #(core_period_ns * 0.25);
+      bus.rst_core_n = 1'b1;
+      wait_links_up(4000);
+      cycles(20);
+      reg_expect(REG_CREDITS, 32'h0000_FFFF, 32'h0000_0401, "port 0 up with one request and four retry credits");
+
+      for (int round = 0; round < 8; round++) begin
+        line_address_t first;
+        line_address_t second;
+        hau_line       second_line;
+        realtime       first_sent;
+        realtime       trailer;
+        int            waited;
+
+        // A takes the only credit, B waits for it
+        first  = address_on_port(0, 0);
+        second = address_on_port(0, 0);
+        answer_script[first] = '{ANSWER_RETRY};
+        host_config[0].latency_min = 30;
+        host_config[0].latency_max = 30;
+        request_log.delete();
+        issue(0, 1, first, 1);
+        wait_sent(first, 0.0, 500, "line A");
+        first_sent = request_log[0].time_ns;
+        host_config[0].latency_min = round == 0 ? 300 : 100 + round;
+        host_config[0].latency_max = round == 0 ? 300 : 100 + round;
+        cycles(15);
+        issue(0, 2, second, 1);
+        wait_sent(second, 0.0, 1000, "line B");
+        second_line = line_at(2, second);
+        host_config[0].latency_min = 30;
+        host_config[0].latency_max = 30;
+
+        // A goes again on the credit of B's answer
+        waited = 0;
+        while (sends_after(first, first_sent) == 0 && second_line.trailer_time < 0.0) begin
+          cycles(1);
+          if (++waited > 1000)
+            fatal("line B not answered done");
+        end
+        trailer = second_line.trailer_time;
+        waited  = 0;
+        while (sends_after(first, first_sent) == 0) begin
+          cycles(1);
+          if (++waited > RETRY_RESEND_LIMIT) begin
+            reg_read(REG_CREDITS, value);
+            fatal($sformatf("round %0d: retried line A not sent again within %0d cycles of the done trailer of B, PORT_CREDITS_0 reads %h",
+                            round, RETRY_RESEND_LIMIT, value[15:0]));
+          end
+        end
+        if (trailer >= 0.0)
+          note($sformatf("round %0d: line A sent again %.1f ns after the done trailer of B",
+                         round, request_log[request_log.size() - 1].time_ns - trailer));
+        wait_context_empty(1, 1000);
+        wait_context_empty(2, 1000);
+        manual_retry_grants[0] = 1;
+        cycles(100);
+      end
+      drain();
+
+      // random lines with retries, one request credit on every port
+      scenario("retries_on_one_request_credit");
+      foreach (host_config[p]) begin
+        host_config[p].percent_retry = 25;
+        host_config[p].latency_min   = 4;
+        host_config[p].latency_max   = 40;
+      end
+      random_traffic(100, 30, 8, 0);
+      drain();
+    endtask
+
     task run_cases_a();
       line_address_t address;
       line_address_t write_address;
@@ -1965,6 +2067,7 @@ package hau_test_pkg;
       run_walk_waits_for_delivery();
       run_walk_with_second_line_taken();
       run_walk_of_empty_chain();
+      run_retry_on_one_credit();
     endtask
 
     // ---------------------------------------------------------------------------
