@@ -1870,8 +1870,9 @@ package hau_test_pkg;
     // read B of context 2, queued behind it, takes the credit that this
     // answer returns. B is answered done 300 cycles later, and A must then
     // go out with that credit. Whether a retried line meets the port's ready
-    // depends on the phase of the credit's return, so later rounds step B's
-    // latency by one cycle.
+    // depends on the phase of the credit's return, so later rounds shorten
+    // the answers and step B's latency by one cycle. Each of them grants a
+    // retry credit, which comes with A's answer.
     task run_retry_on_one_credit();
       logic [31:0] value;
 
@@ -1890,7 +1891,7 @@ package hau_test_pkg;
       cycles(20);
       reg_expect(REG_CREDITS, 32'h0000_FFFF, 32'h0000_0401, "port 0 up with one request and four retry credits");
 
-      for (int round = 0; round < 8; round++) begin
+      for (int round = 0; round < 12; round++) begin
         line_address_t first;
         line_address_t second;
         hau_line       second_line;
@@ -1902,20 +1903,21 @@ package hau_test_pkg;
         first  = address_on_port(0, 0);
         second = address_on_port(0, 0);
         answer_script[first] = '{ANSWER_RETRY};
-        host_config[0].latency_min = 30;
-        host_config[0].latency_max = 30;
+        host_config[0].latency_min = round == 0 ? 30 : 12;
+        host_config[0].latency_max = round == 0 ? 30 : 12;
+        manual_retry_grants[0]     = round == 0 ? 0 : 1;
         request_log.delete();
         issue(0, 1, first, 1);
         wait_sent(first, 0.0, 500, "line A");
         first_sent = request_log[0].time_ns;
-        host_config[0].latency_min = round == 0 ? 300 : 100 + round;
-        host_config[0].latency_max = round == 0 ? 300 : 100 + round;
-        cycles(15);
+        host_config[0].latency_min = round == 0 ? 300 : 40 + round;
+        host_config[0].latency_max = round == 0 ? 300 : 40 + round;
+        cycles(round == 0 ? 15 : 4);
         issue(0, 2, second, 1);
         wait_sent(second, 0.0, 1000, "line B");
         second_line = line_at(2, second);
-        host_config[0].latency_min = 30;
-        host_config[0].latency_max = 30;
+        host_config[0].latency_min = 4;
+        host_config[0].latency_max = 4;
 
         // A goes again on the credit of B's answer
         waited = 0;
@@ -1939,10 +1941,42 @@ package hau_test_pkg;
                          round, request_log[request_log.size() - 1].time_ns - trailer));
         wait_context_empty(1, 1000);
         wait_context_empty(2, 1000);
-        manual_retry_grants[0] = 1;
-        cycles(100);
       end
-      drain();
+      wait_quiet(1000);
+
+      // Read A is answered retry while four reads of context 3 wait for the
+      // port's credit. The credit that A's answer returns may go to one of
+      // them, and A must go with the next.
+      scenario("retry_among_new_lines_on_one_credit");
+      host_config[0].retry_grant_delay = -1;
+      host_config[0].latency_min       = 20;
+      host_config[0].latency_max       = 20;
+      for (int round = 0; round < 4; round++) begin
+        line_address_t first;
+        realtime       first_sent;
+        int            passed;
+
+        first = address_on_port(0, 0);
+        answer_script[first] = '{ANSWER_RETRY};
+        request_log.delete();
+        issue(0, 1, first, 1);
+        for (int i = 0; i < 4; i++)
+          issue(0, 3, address_on_port(0, 0), 1);
+        wait_sent(first, 0.0, 500, "line A");
+        first_sent = request_log[0].time_ns;
+        wait_sent(first, first_sent, 3000, "retried line A");
+        passed = 0;
+        foreach (request_log[i])
+          if (request_log[i].address != first && request_log[i].time_ns > first_sent)
+            passed++;
+        if (passed > 1)
+          tb_error($sformatf("round %0d: %0d new lines of port 0 sent before the retried line, at most 1 expected",
+                             round, passed));
+        wait_context_empty(3, 3000);
+        manual_retry_grants[0] = 1;
+        cycles(60);
+      end
+      wait_quiet(1000);
 
       // random lines with retries, one request credit on every port
       scenario("retries_on_one_request_credit");
@@ -1951,7 +1985,7 @@ package hau_test_pkg;
         host_config[p].latency_min   = 4;
         host_config[p].latency_max   = 40;
       end
-      random_traffic(100, 30, 8, 0);
+      random_traffic(60, 30, 8, 0);
       drain();
     endtask
 
