@@ -235,7 +235,9 @@ module hau_tx_link #(
   logic [5:0]             replay_used;
   logic [6:0]             replay_free;
   logic [7:0]             credit_free;
-  logic [7:0]             ready_need;
+  logic                   room_for_one;
+  logic                   room_for_two;
+  logic                   line_taken;
 
   // ---------------------------------------------------------------------------
   // Line request input register
@@ -258,19 +260,22 @@ module hau_tx_link #(
     in_entry.address  <= lreq_address;
   end
 
-  // The ready flop is set only when the port can take two more lines, or one
-  // when it took none last cycle, because a line taken at this edge is seen
-  // only at the next.
-  assign replay_used = tail_sequence - ack_sequence;
-  assign replay_free = 7'(REPLAY_DEPTH) - 7'(replay_used) - 7'(in_valid);
-  assign credit_free = credits_available - 8'(in_valid);
-  assign ready_need  = lreq_ready ? 8'd2 : 8'd1;
+  // A line taken at this edge reaches the counts only at the next, so the
+  // ready flop then needs room for two lines, and otherwise for one. Asking
+  // for two in a cycle that takes none would make ready toggle with one
+  // credit or one replay entry free.
+  assign replay_used  = tail_sequence - ack_sequence;
+  assign replay_free  = 7'(REPLAY_DEPTH) - 7'(replay_used) - 7'(in_valid);
+  assign credit_free  = credits_available - 8'(in_valid);
+  assign room_for_one = link_up & (replay_free >= 7'd1) & (credit_free >= 8'd1);
+  assign room_for_two = link_up & (replay_free >= 7'd2) & (credit_free >= 8'd2);
+  assign line_taken   = lreq_valid & lreq_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       lreq_ready <= 1'b0;
     end else begin
-      lreq_ready <= link_up & (replay_free >= ready_need[6:0]) & (credit_free >= ready_need);
+      lreq_ready <= line_taken ? room_for_two : room_for_one;
     end
   end
 
