@@ -94,6 +94,7 @@ module hau_issue (
   logic [3:0]                 grant_q;
   logic [3:0]                 reserved;
   logic [3:0]                 reserved_early;
+  logic [3:0]                 retry_hold;
   logic [3:0]                 port_free;
   logic                       s0_advance;
   logic                       select_open;
@@ -150,7 +151,22 @@ module hau_issue (
                              | (s1_valid & ~s1_retry & (s1_port == 2'(p)));
     assign reserved[p]       = reserved_early[p]
                              | (s2_valid & (s2_retry ? (tag_port == 2'(p)) : (s2_port == 2'(p))));
-    assign port_free[p]      = ~lreq_valid[p] & ~reserved[p] & ready_usable[p];
+    assign port_free[p]      = ~lreq_valid[p] & ~reserved[p] & ready_usable[p] & ~retry_hold[p];
+  end
+
+  // A retried line that has a retry credit but finds its port busy holds
+  // the port against new lines until a retried line leaves on it. The
+  // port's ready then only rises, and nothing else takes the port, so the
+  // line goes on its next pass. Without the hold it would meet the port on
+  // a fixed loop and could find it taken at every pass.
+  for (genvar p = 0; p < 4; p++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        retry_hold[p] <= 1'b0;
+      end else if (s2_valid && s2_retry && (tag_port == 2'(p))) begin
+        retry_hold[p] <= ~s2_held & ~send & (retry_credits[p] != 8'd0);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -328,7 +344,7 @@ module hau_issue (
 
   // A line of a parked context leaves as held, unless its context is in the
   // requeue pass of its walk. A retried line that finds no credit or a busy
-  // port stays in the retry queue.
+  // port stays in the retry queue, and with a credit it holds the port.
   assign s2_held   = parked[tag_context] & ~(walk_requeue & (walk_context == tag_context));
   assign send_port = s2_retry ? tag_port : s2_port;
   assign send      = s2_valid & ~s2_held
