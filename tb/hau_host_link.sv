@@ -467,6 +467,17 @@ module hau_host_link
     if (!link_up || now < silent_until[PORT])
       return;
 
+    // A response with an opcode that no answer uses, the sequence number
+    // that the block expects and a good CRC. It takes no sequence number of
+    // the host's, since the block must drop it.
+    if (odd_opcode[PORT] >= 0) begin
+      out_beats.push_back({4'(odd_opcode[PORT]), 6'(next_seq), 54'h0});
+      seal_packet(out_beats, field_for_send());
+      odd_opcode_sent[PORT] = now;
+      odd_opcode[PORT]      = -1;
+      return;
+    end
+
     // hold off before a forced start, so that it begins a packet
     if (force_packet_time[PORT] > 0.0 && now < force_packet_time[PORT]) begin
       if (force_packet_time[PORT] - now < 24.0)

@@ -422,6 +422,8 @@ module hau_tb;
       force_packet_time[p]    = 0.0;
       silent_until[p]         = 0.0;
       bad_link_packets[p]     = 0;
+      odd_opcode[p]           = -1;
+      odd_opcode_sent[p]      = 0.0;
     end
     foreach (notice_time[c]) begin
       notice_time[c] = 0.0;

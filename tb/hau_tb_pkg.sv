@@ -219,6 +219,8 @@ package hau_tb_pkg;
   realtime       force_packet_time    [PORTS];
   realtime       silent_until         [PORTS];
   int            bad_link_packets     [PORTS];
+  int            odd_opcode           [PORTS];
+  realtime       odd_opcode_sent      [PORTS];
 
   // ---------------------------------------------------------------------------
   // Host state visible to scenarios

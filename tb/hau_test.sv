@@ -827,8 +827,58 @@ package hau_test_pkg;
       random_traffic(40, 50, 32, 0);
       drain();
 
+      scenario("undefined_opcodes");
+      run_undefined_opcodes();
+
       scenario("registers");
       run_registers();
+    endtask
+
+    // A sequenced response with a good CRC and an opcode that is not done,
+    // retry or page fault is NAKed like one with a bad CRC, but not counted.
+    // The NAK comes in a link packet once the block's link field has waited
+    // its 32 cycles, so 100 cycles from the trailer at the pins are ample.
+    task run_undefined_opcodes();
+      int          opcodes [$] = '{4'h7, 4'h0, 4'h1, 4'h2, 4'h3, 4'h9, 4'hB, 4'hC, 4'hD, 4'hE, 4'hF};
+      int          naks_before;
+      int          waited;
+      logic [31:0] errors_before;
+      logic [31:0] errors_after;
+
+      foreach (opcodes[i]) begin
+        wait_quiet(3000);
+        cycles(100);
+        reg_read(REG_ERRORS, errors_before);
+        naks_before = host_status[0].naks_received;
+        odd_opcode_sent[0] = 0.0;
+        odd_opcode[0]      = opcodes[i];
+        waited = 0;
+        while (odd_opcode_sent[0] == 0.0) begin
+          @(posedge bus.clk_core);
+          waited++;
+          if (waited > 200)
+            fatal($sformatf("the packet with opcode %0h was not sent on port 0", opcodes[i]));
+        end
+        waited = 0;
+        while (host_status[0].naks_received == naks_before && waited <= 100) begin
+          @(posedge bus.clk_core);
+          waited++;
+        end
+        if (waited > 100)
+          tb_error($sformatf("port 0 sent no NAK within 100 cycles of a good-CRC packet with opcode %0h", opcodes[i]));
+        else
+          note($sformatf("port 0: NAK %0d core cycles after a packet with opcode %0h", waited, opcodes[i]));
+        cycles(20);
+        reg_read(REG_ERRORS, errors_after);
+        if (errors_after[15:0] != errors_before[15:0])
+          tb_error($sformatf("PORT_ERRORS_0 counted a good-CRC packet with opcode %0h (%h to %h)",
+                             opcodes[i], errors_before[15:0], errors_after[15:0]));
+
+        // An answer with the expected number ends the NAK, so the next
+        // packet can ask for one
+        issue(0, 2, address_on_port(0, 0), 1);
+      end
+      drain();
     endtask
 
     task run_registers();
