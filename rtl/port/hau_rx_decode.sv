@@ -84,6 +84,7 @@ module hau_rx_decode (
 
   logic         crc_good;
   logic         sequenced;
+  logic         undefined;
   logic         sequence_good;
   logic         accept;
   logic         data_response;
@@ -265,6 +266,9 @@ module hau_rx_decode (
     check_data     <= header_data;
   end
 
+  // A packet with a good CRC whose opcode is none of the host's is dropped
+  // and NAKed like one with a bad CRC, but not counted as a CRC error.
+  //
   // A done with data completes a read line, which never has a pull, so its
   // commit goes out at once. Every other commit waits in the hold entries.
   // A response that finds them all taken is dropped like one out of
@@ -273,6 +277,7 @@ module hau_rx_decode (
   assign sequenced     = (check_opcode == OPCODE_DONE)
                        | (check_opcode == OPCODE_RETRY)
                        | (check_opcode == OPCODE_FAULT);
+  assign undefined     = ~sequenced & (check_opcode != OPCODE_LINK) & (check_opcode != OPCODE_INIT_ACK);
   assign data_response = (check_opcode == OPCODE_DONE) & check_data;
   assign hold_room     = ~(&hold_valid);
   assign sequence_good = (check_sequence == expected_sequence) & (data_response | hold_room);
@@ -308,7 +313,7 @@ module hau_rx_decode (
       link_nak           <= check_link[LINK_NAK];
       link_credits       <= check_link[LINK_CREDITS +: CREDIT_WIDTH];
       link_retry_credits <= check_link[LINK_RETRY_CREDITS +: CREDIT_WIDTH];
-      nak_request        <= check_valid & link_up & (~crc_good | sequenced & ~sequence_good);
+      nak_request        <= check_valid & link_up & (~crc_good | undefined | sequenced & ~sequence_good);
       packet_accepted    <= accept;
       duplicate_seen     <= check_valid & crc_good & link_up & sequenced
                           & (check_sequence != expected_sequence);
