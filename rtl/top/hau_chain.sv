@@ -80,6 +80,16 @@ module hau_chain (
   logic             last;
   logic [7:0]       next;
 
+  // Assertions judge only after a reset has reached this unit, since a
+  // simulation from a random start can hold any state before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Append at allocation
   // ---------------------------------------------------------------------------
@@ -126,7 +136,7 @@ module hau_chain (
   // never reads the link table in two cycles in a row. That is argued, not
   // proved, so simulation checks it.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!(queue_push & queue_valid & ~queue_pop));
     end
   end

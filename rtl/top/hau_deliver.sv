@@ -173,6 +173,16 @@ module hau_deliver
   logic                 shift;
   logic                 notice_clock;
 
+  // Assertions judge only after a reset has reached this unit, since a
+  // simulation from a random start can hold any state before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Pick, round robin over slots that head their context and are done, or
   // that hold a fault notice
@@ -541,7 +551,7 @@ module hau_deliver
   // A notice waits in line 1 only behind a read whose beats have started,
   // and the skid entry never holds a write completion
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!(line_valid[1] & (line_kind[1] == NOTICE) & ~((line_kind[0] == READ) & (line_loaded[0] != 3'd0))));
       assert (!(skid_full & (skid_kind == WRITE)));
     end

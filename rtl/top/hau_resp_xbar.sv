@@ -63,6 +63,16 @@ module hau_resp_xbar (
   logic [3:0]             pair_wanted;
   logic                   start_offered;
 
+  // Assertions judge only after a reset has reached this unit, since a
+  // simulation from a random start can hold any state before it
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Edge registers
   // ---------------------------------------------------------------------------
@@ -207,7 +217,7 @@ module hau_resp_xbar (
     // only one-entry heads and fuller heads go first, which is argued to
     // prevent it, not proved, so simulation checks it.
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checking && !reset) begin
         assert (!(edge_valid[p] & remain[2]));
       end
     end
