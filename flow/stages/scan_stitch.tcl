@@ -84,6 +84,95 @@ proc crossing_input {inst domain_of} {
     return 0
 }
 
+# The flop that drives a pin through buffers and inverters alone, or NULL
+proc driving_flop {iterm} {
+    set net [$iterm getNet]
+    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        if {[string match $::SCAN_FLOP_PATTERN [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        if {![chain_wire_cell $driver]} {
+            return NULL
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+
+# Whether a flop's output reaches one flop's data pin through buffers and
+# inverters, and nothing else
+proc single_flop_load {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set flops 0
+    for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {[llength [$net getBTerms]] > 0} {
+                return 0
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                set pin  [[$iterm getMTerm] getName]
+                if {[string match $::SCAN_FLOP_PATTERN [[$load getMaster] getName]]} {
+                    if {$pin eq "D"} {
+                        incr flops
+                    } elseif {$pin ni {SI SE}} {
+                        return 0
+                    }
+                } elseif {[chain_wire_cell $load]} {
+                    lappend next [[$load findITerm Y] getNet]
+                } else {
+                    return 0
+                }
+            }
+        }
+        set nets $next
+    }
+    expr {$flops == 1 && [llength $nets] == 0}
+}
+
+# A flop behind a synchronizer's first stage, through flops alone
+proc synchronizer_stage {inst domain_of depth} {
+    if {[crossing_input $inst $domain_of]} {
+        return 1
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    set driver [driving_flop [$inst findITerm D]]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    synchronizer_stage $driver $domain_of [expr {$depth - 1}]
+}
+
+# No chain may end on a synchronizer's first stage, nor on a later stage that
+# feeds only the next, since the sign-off then reads the chain's output as a
+# second load of that stage
+proc chain_end_refused {inst domain_of} {
+    if {[crossing_input $inst $domain_of]} {
+        return 1
+    }
+    expr {[synchronizer_stage $inst $domain_of 3] && [single_flop_load $inst]}
+}
+
 # Remove a net that nothing reads any more, with the cells that only drove it
 proc release_net {net} {
     if {[llength [$net getBTerms]] > 0} {
@@ -191,11 +280,11 @@ proc stitch_scan_chains {} {
             set start  $end
 
             set tail [llength $order]
-            while {$tail > 0 && [crossing_input [lindex $order $tail-1] $domain_of]} {
+            while {$tail > 0 && [chain_end_refused [lindex $order $tail-1] $domain_of]} {
                 incr tail -1
             }
             if {$tail == 0} {
-                error "chain [expr {$first + $chain}] holds only synchronizer first stages"
+                error "chain [expr {$first + $chain}] holds only synchronizer stages"
             }
             set order [concat [lreplace $order $tail-1 $tail-1] [list [lindex $order $tail-1]]]
 
