@@ -36,6 +36,9 @@ module hau_host_link
   // path stay well inside this bound, counted from an ack's trailer.
   localparam int ACK_APPLY_LIMIT = 64;
 
+  // tx_valid is low from this tx_clk edge after the fall of rst_core_n
+  localparam int CORE_RESET_TX_EDGES = 13;
+
   typedef struct {
     realtime time_ns;
     int      seq;
@@ -108,6 +111,12 @@ module hau_host_link
   bit      core_low       = 0;
   bit      tx_low         = 0;
   int      last_seq_seen  = -1;
+
+  // core reset judged from its fall
+  bit          reset_judged    = 0;
+  bit          packet_in_reset = 0;
+  int          core_low_edges  = 0;
+  logic [31:0] block_field     = '0;
 
   // counters for the register checks
   int retries_answered = 0;
@@ -642,6 +651,13 @@ module hau_host_link
       core_low_since = $realtime;
     if (!tx_rst_n && !tx_low)
       tx_low_since = $realtime;
+    if (!rst_core_n) begin
+      if (!core_low) begin
+        core_low_edges = 0;
+        reset_judged   = judge_core_resets;
+      end
+      core_low_edges++;
+    end
     core_low = !rst_core_n;
     tx_low   = !tx_rst_n;
   end
@@ -652,6 +668,47 @@ module hau_host_link
     receiving = 0;
     in_beats.delete();
     host_status[PORT].tx_beat_in_packet = 0;
+  endfunction
+
+  // From the fall of rst_core_n a port may finish the packet that it is
+  // sending and send packets that it built whole before the reset. The
+  // scenario arms this on settled links, where those can only be init
+  // packets and link packets that repeat the block's last link field. A
+  // packet cut short by the TX side's reset is allowed.
+  function automatic void judge_reset_beat();
+    packet_t    beats;
+    logic [3:0] opcode;
+    if (tx_valid && core_low && core_low_edges >= CORE_RESET_TX_EDGES)
+      tb_error($sformatf("port %0d: tx_valid high %0d tx_clk cycles after rst_core_n fell", PORT, core_low_edges));
+    if (!tx_valid)
+      return;
+    if (tx_start) begin
+      if (receiving)
+        tb_error($sformatf("port %0d: packet start inside a packet after rst_core_n fell (header %h)", PORT, tx_data));
+      packet_in_reset = 1;
+      opcode          = tx_data[63:60];
+      if ((opcode != OP_INIT && opcode != OP_LINK) || tx_data[59:0] != '0)
+        tb_error($sformatf("port %0d: header %h after rst_core_n fell, not a packet of the block", PORT, tx_data));
+      return;
+    end
+    if (!receiving) begin
+      tb_error($sformatf("port %0d: beat %h outside a packet after rst_core_n fell", PORT, tx_data));
+      return;
+    end
+    if (!packet_in_reset || in_beats.size() + 1 != in_length)
+      return;
+    beats = in_beats;
+    beats.push_back(tx_data);
+    opcode = beats[0][63:60];
+    if (packet_crc(beats) != tx_data[31:0])
+      tb_error($sformatf("port %0d: bad CRC on a packet sent after rst_core_n fell (header %h)", PORT, beats[0]));
+    else if (tx_data[63:32] != (opcode == OP_INIT ? 32'h0 : block_field))
+      tb_error($sformatf("port %0d: packet %h after rst_core_n fell carries link field %h, the block's is %h",
+                         PORT, beats[0], tx_data[63:32], block_field));
+    if (opcode == OP_INIT && !core_low) begin
+      reset_judged    = 0;
+      packet_in_reset = 0;
+    end
   endfunction
 
   initial begin
@@ -667,6 +724,11 @@ module hau_host_link
       // No beat leaves the port while the logic behind it is in reset
       if (tx_valid && ((core_low && $realtime - core_low_since > 12.0) || (tx_low && $realtime - tx_low_since > 9.0)))
         tb_error($sformatf("port %0d: tx_valid high during a reset", PORT));
+
+      if (reset_judged)
+        judge_reset_beat();
+      else if (tx_valid && tx_start)
+        packet_in_reset = 0;
 
       if (tx_valid) begin
         if (tx_start) begin
@@ -853,6 +915,8 @@ module hau_host_link
     opcode  = header[63:60];
     trailer = in_beats[in_beats.size() - 1];
     good    = packet_crc(in_beats) == trailer[31:0];
+    if (good && !reset_judged && !core_low)
+      block_field = trailer[63:32];
 
     if (!good) begin
       if (!flipped && !tolerating())

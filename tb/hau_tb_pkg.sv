@@ -222,6 +222,10 @@ package hau_tb_pkg;
   int            odd_opcode           [PORTS];
   realtime       odd_opcode_sent      [PORTS];
 
+  // Set by a scenario on settled links: the host models judge every TX beat
+  // from the fall of rst_core_n until the block's first init packet after it
+  bit            judge_core_resets   = 0;
+
   // ---------------------------------------------------------------------------
   // Host state visible to scenarios
   // ---------------------------------------------------------------------------

@@ -1209,9 +1209,50 @@ package hau_test_pkg;
       silent_until[port] = 0.0;
     endtask
 
+    task core_reset_pulse(int length);
+      @(posedge bus.clk_core);
+      #0.3;
+      bus.rst_core_n = 1'b0;
+      repeat (length) @(posedge bus.clk_core);
+      #(core_period_ns * 0.25);
+      bus.rst_core_n = 1'b1;
+    endtask
+
+    // The host models judge every TX beat from the fall of rst_core_n. The
+    // first resets meet TX FIFOs that have carried only init and link
+    // packets since power-up, the later ones FIFOs whose pointers traffic
+    // has moved on.
+    task run_core_reset_on_idle_links();
+      int inits [PORTS];
+
+      scenario("core_reset_after_link_start");
+      for (int round = 0; round < 6; round++) begin
+        if (round == 3)
+          scenario("core_reset_on_idle_links_after_traffic");
+        if (round >= 3) begin
+          random_traffic(16 + 8 * round, 50, 32, 0);
+          wait_quiet(4000);
+          wait_hosts_settled(3000);
+        end
+        foreach (inits[p])
+          inits[p] = host_status[p].inits;
+        judge_core_resets = 1;
+        core_reset_pulse(16 + 14 * round / 5);
+        wait_links_up(3000);
+        judge_core_resets = 0;
+        foreach (inits[p])
+          if (host_status[p].inits != inits[p] + 1)
+            tb_error($sformatf("port %0d ran %0d link initializations after a core reset on an idle link", p,
+                               host_status[p].inits - inits[p]));
+      end
+      drain();
+    endtask
+
     task run_resets();
       int inits [PORTS];
       int accepted;
+
+      run_core_reset_on_idle_links();
 
       // The host idles before the release, so that its first packet starts in
       // the first cycle out of the reset.
