@@ -138,7 +138,9 @@ from   = ["u_rx_reset_bridge.hold_a", "u_rx_reset_bridge.hold_b",
 reason = "reset request and echo of the joint FIFO reset, held until echoed back"
 
 # Gray-coded FIFO pointers, one two-flop synchronizer per bit. Its stages
-# are cleared by the joint FIFO reset of their own side.
+# are cleared by the joint FIFO reset of their own side. A side in reset
+# holds its pointer and clears it only while the bridge shows the other side
+# in reset, so the jump to zero never reaches a running synchronizer.
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
@@ -148,14 +150,16 @@ gated_by = ["u_rx_reset_bridge.hold_a", "u_rx_reset_bridge.hold_b",
             "u_tx_reset_bridge.hold_a", "u_tx_reset_bridge.hold_b",
             "u_tx_reset_bridge.u_echo_in_a.stages[2]", "u_tx_reset_bridge.u_echo_in_b.stages[2]",
             "u_tx_reset_bridge.u_seen_in_a.stages[2]", "u_tx_reset_bridge.u_seen_in_b.stages[2]"]
-reason   = "Gray pointers of the RX and TX FIFOs, one bit changes per step"
+reason   = "Gray pointers of the RX and TX FIFOs, one bit changes per step, cleared only while the reading side is in reset"
 
 # FIFO words are read only at entries that the synchronized write pointer
-# has passed, and stay unchanged until the synchronized read pointer frees them
+# has passed, and stay unchanged until the synchronized read pointer frees them.
+# A reset of either side clears each pointer while the other side is held, so
+# neither side reads an entry that the other has not written since its reset.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_rx_fifo.g_entry[*].stored", "u_tx_fifo.g_entry[*].stored"]
-reason = "FIFO words, selected by the read pointer behind the synchronized write pointer"
+reason = "FIFO words, selected by the read pointer behind the synchronized write pointer, each pointer cleared while the other side is in reset"
 
 # ----------------------------------------------------------------------------
 # Release 1.1 goals, beside the specification's limits

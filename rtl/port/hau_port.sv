@@ -76,9 +76,13 @@ module hau_port #(
   logic         rx_reset;
   logic         tx_reset;
   logic         rx_side_reset;
+  logic         rx_side_clear;
   logic         rx_fifo_core_reset;
+  logic         rx_fifo_core_clear;
   logic         tx_side_reset;
+  logic         tx_side_clear;
   logic         tx_fifo_core_reset;
+  logic         tx_fifo_core_clear;
 
   logic [63:0]  capture_data;
   logic         capture_valid;
@@ -164,18 +168,22 @@ module hau_port #(
     .clk_a        (rx_clock),
     .reset_a      (rx_reset),
     .fifo_reset_a (rx_side_reset),
+    .fifo_clear_a (rx_side_clear),
     .clk_b        (clk_core),
     .reset_b      (core_reset),
-    .fifo_reset_b (rx_fifo_core_reset)
+    .fifo_reset_b (rx_fifo_core_reset),
+    .fifo_clear_b (rx_fifo_core_clear)
   );
 
   hau_reset_bridge u_tx_reset_bridge (
     .clk_a        (clk_core),
     .reset_a      (core_reset),
     .fifo_reset_a (tx_fifo_core_reset),
+    .fifo_clear_a (tx_fifo_core_clear),
     .clk_b        (tx_clock),
     .reset_b      (tx_reset),
-    .fifo_reset_b (tx_side_reset)
+    .fifo_reset_b (tx_side_reset),
+    .fifo_clear_b (tx_side_clear)
   );
 
   // Scan chains are stitched after placement.
@@ -200,11 +208,13 @@ module hau_port #(
     .scan_en     (scan_en),
     .write_clk   (rx_clock),
     .write_reset (rx_side_reset),
+    .write_clear (rx_side_clear),
     .write_valid (capture_valid),
     .write_start (capture_start),
     .write_data  (capture_data),
     .read_clk    (clk_core),
     .read_reset  (rx_fifo_core_reset),
+    .read_clear  (rx_fifo_core_clear),
     .read_valid  (rx_beat_valid),
     .read_start  (rx_beat_start),
     .read_data   (rx_beat_data)
@@ -332,12 +342,14 @@ module hau_port #(
     .scan_en      (scan_en),
     .write_clk    (clk_core),
     .write_reset  (tx_fifo_core_reset),
+    .write_clear  (tx_fifo_core_clear),
     .write_enable (fifo_write_enable),
     .write_start  (fifo_write_start),
     .write_data   (fifo_write_data),
     .free_count   (fifo_free),
     .read_clk     (tx_clock),
     .read_reset   (tx_side_reset),
+    .read_clear   (tx_side_clear),
     .read_valid   (tx_beat_valid),
     .read_start   (tx_beat_start),
     .read_data    (tx_beat_data)

@@ -8,6 +8,7 @@ module hau_rx_fifo (
   // Write side, rx_clk
   input  logic        write_clk,
   input  logic        write_reset,
+  input  logic        write_clear,
   input  logic        write_valid,
   input  logic        write_start,
   input  logic [63:0] write_data,
@@ -15,6 +16,7 @@ module hau_rx_fifo (
   // Read side, clk_core
   input  logic        read_clk,
   input  logic        read_reset,
+  input  logic        read_clear,
   output logic        read_valid,
   output logic        read_start,
   output logic [63:0] read_data
@@ -48,6 +50,7 @@ module hau_rx_fifo (
   logic [POINTER_WIDTH-1:0] read_gray;
   logic [POINTER_WIDTH-1:0] write_gray_synced;
   logic                     empty;
+  logic                     read_accept;
   logic [64:0]              head;
   logic                     read_clock;
 
@@ -71,18 +74,20 @@ module hau_rx_fifo (
   // packet, which fails its CRC or its framing.
   assign full         = (write_binary[INDEX_WIDTH-1:0] == read_binary_synced[INDEX_WIDTH-1:0])
                       & (write_binary[INDEX_WIDTH]     != read_binary_synced[INDEX_WIDTH]);
-  assign write_accept = write_valid & ~full;
+  assign write_accept = write_valid & ~full & ~write_reset;
 
-  // Write pointer, open in reset
+  // A side in reset holds its pointer and clears it only when the reset
+  // bridge shows the other side in reset, so the read side never takes the
+  // jump to zero through its synchronizer.
   hau_clock_gate u_write_gate (
     .clk         (write_clk),
-    .enable      (write_reset | write_accept),
+    .enable      (write_clear | write_accept),
     .test_enable (scan_en),
     .gated_clk   (write_clock)
   );
 
   always_ff @(posedge write_clock) begin
-    if (write_reset) begin
+    if (write_clear) begin
       write_binary <= '0;
       write_gray   <= '0;
     end else begin
@@ -124,19 +129,20 @@ module hau_rx_fifo (
     .data_out (write_gray_synced)
   );
 
-  assign empty = (read_gray == write_gray_synced);
-  assign head  = entries[read_binary[INDEX_WIDTH-1:0]];
+  assign empty       = (read_gray == write_gray_synced);
+  assign read_accept = ~empty & ~read_reset;
+  assign head        = entries[read_binary[INDEX_WIDTH-1:0]];
 
-  // Read pointer, open in reset
+  // Read pointer, held in reset until the clear
   hau_clock_gate u_read_gate (
     .clk         (read_clk),
-    .enable      (read_reset | ~empty),
+    .enable      (read_clear | read_accept),
     .test_enable (scan_en),
     .gated_clk   (read_clock)
   );
 
   always_ff @(posedge read_clock) begin
-    if (read_reset) begin
+    if (read_clear) begin
       read_binary <= '0;
       read_gray   <= '0;
     end else begin

@@ -8,6 +8,7 @@ module hau_tx_fifo (
   // Write side, clk_core
   input  logic        write_clk,
   input  logic        write_reset,
+  input  logic        write_clear,
   input  logic        write_enable,
   input  logic        write_start,
   input  logic [63:0] write_data,
@@ -16,6 +17,7 @@ module hau_tx_fifo (
   // Read side, tx_clk
   input  logic        read_clk,
   input  logic        read_reset,
+  input  logic        read_clear,
   output logic        read_valid,
   output logic        read_start,
   output logic [63:0] read_data
@@ -31,6 +33,7 @@ module hau_tx_fifo (
   logic [DEPTH-1:0]         entry_clocks;
   logic [DEPTH-1:0]         entry_enables;
 
+  logic                     write_taken;
   logic [POINTER_WIDTH-1:0] write_binary;
   logic [POINTER_WIDTH-1:0] write_binary_next;
   logic [POINTER_WIDTH-1:0] write_gray;
@@ -46,6 +49,7 @@ module hau_tx_fifo (
   logic [64:0]              head;
   logic                     head_write_header;
   logic                     read_enable;
+  logic                     read_taken;
 
   // ---------------------------------------------------------------------------
   // Write side
@@ -67,13 +71,17 @@ module hau_tx_fifo (
     end
   end
 
-  assign write_binary_next = write_binary + POINTER_WIDTH'(write_enable);
+  assign write_taken       = write_enable & ~write_reset;
+  assign write_binary_next = write_binary + POINTER_WIDTH'(write_taken);
 
+  // A side in reset holds its pointer and clears it only when the reset
+  // bridge shows the other side in reset, so the read side never takes the
+  // jump to zero through its synchronizer.
   always_ff @(posedge write_clk) begin
-    if (write_reset) begin
+    if (write_clear) begin
       write_binary <= '0;
       write_gray   <= '0;
-    end else begin
+    end else if (!write_reset) begin
       write_binary <= write_binary_next;
       write_gray   <= write_binary_next ^ (write_binary_next >> 1);
     end
@@ -90,7 +98,7 @@ module hau_tx_fifo (
 
   // Entry clock gates
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    assign entry_enables[e] = write_enable & (write_binary[INDEX_WIDTH-1:0] == INDEX_WIDTH'(e));
+    assign entry_enables[e] = write_taken & (write_binary[INDEX_WIDTH-1:0] == INDEX_WIDTH'(e));
 
     hau_clock_gate u_entry_gate (
       .clk         (write_clk),
@@ -140,19 +148,20 @@ module hau_tx_fifo (
                      | head[64] & ((available >= POINTER_WIDTH'(3))
                                    | (available >= POINTER_WIDTH'(2)) & ~head_write_header);
 
-  assign read_binary_next = read_binary + POINTER_WIDTH'(read_enable);
+  assign read_taken       = read_enable & ~read_reset;
+  assign read_binary_next = read_binary + POINTER_WIDTH'(read_taken);
 
   always_ff @(posedge read_clk) begin
-    if (read_reset) begin
+    if (read_clear) begin
       read_binary <= '0;
       read_gray   <= '0;
-    end else begin
+    end else if (!read_reset) begin
       read_binary <= read_binary_next;
       read_gray   <= read_binary_next ^ (read_binary_next >> 1);
     end
   end
 
-  assign read_valid = read_enable & ~read_reset;
+  assign read_valid = read_taken;
   assign read_start = head[64];
   assign read_data  = head[63:0];
 
