@@ -228,8 +228,9 @@ tx_rst_n_P       Port P's TX launch and TX FIFO are cleared. The packet in progr
 ===============  ===========================================================================
 
 No port accepts a transfer while the logic behind it is in reset. During a
-core reset eng_cmd_ready, eng_rsm_ready, eng_wdp_req_valid, eng_rdr_valid,
-reg_ack and every tx_valid_P are low. At power-up all resets are asserted
+core reset eng_cmd_ready, eng_rsm_ready, eng_wdp_req_valid, eng_rdr_valid
+and reg_ack are low, and every tx_valid_P is low from the 13th tx_clk_P edge
+after rst_core_n falls (interface notes, section 5). At power-up all resets are asserted
 together. The engine's reset is best driven from the same source as
 rst_core_n, since the engine must drop its outstanding commands at every core
 reset. A reset of the host's link state needs a core reset of the block.

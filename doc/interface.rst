@@ -488,7 +488,9 @@ Reset              During the reset                                        After
 =================  ======================================================  ==============================================
 rst_core_n         eng_cmd_ready, eng_rsm_ready, eng_wdp_req_valid,        Every line, park, counter and credit is gone.
                    eng_rdr_valid and reg_ack are low. Inputs are ignored.  Registers hold their reset values. Every port
-                   tx_valid_P of every port is low.                        runs link initialization (section 4.3)
+                   tx_valid_P of every port is low from the 13th           runs link initialization (section 4.3)
+                   tx_clk_P edge after the fall. A packet leaving then
+                   is cut and fails the host's CRC.
 rx_rst_n_P         Beats on port P are ignored                             No line is lost. A packet cut by the reset is
                                                                            replayed by the host
 tx_rst_n_P         tx_valid_P is low                                       No line is lost. The port replays from its

@@ -194,7 +194,11 @@ tx_clk_P         Port P's TX launch and TX FIFO are cleared. The packet in progr
 
 No port accepts a transfer while the logic behind it is in reset. While
 clk_core is in reset, eng_cmd_ready, eng_rsm_ready, eng_wdp_req_valid,
-eng_rdr_valid, reg_ack and every tx_valid_P are low. While rx_clk_P is in reset, nothing is
+eng_rdr_valid and reg_ack are low. The TX side of a port hears of a core
+reset through its reset bridge, so a packet that is leaving, or that was
+written whole into the TX FIFO, can still go out. Every tx_valid_P is low
+from the 13th tx_clk edge after rst_core_n falls, and a packet still
+leaving then is cut and fails the host's CRC. While rx_clk_P is in reset, nothing is
 written into port P's RX FIFO. While tx_clk_P is in reset, tx_valid_P is low.
 
 2.3 Modes
@@ -811,6 +815,13 @@ data of the next write while the current packet is being sent.
 
 After a core reset each port is down. It sends an init packet and repeats it
 every 256 core cycles until it receives an init acknowledge with a good CRC.
+The first init is written into the TX FIFO once the FIFO's clk_core side is
+out of reset, 8 or 9 core cycles after the end of the core reset (the first
+cycle with eng_rsm_ready high). The 256 cycles count from the end of the
+core reset, so the first interval is 248 or 249 cycles. Each init's header
+leaves with tx_start on the third or fourth tx_clk edge after its trailer is
+written, 2.9 to 3.9 ns after the header's write, so the first init leaves
+10.5 to 12.4 ns after the end of the core reset.
 While down it drops every other packet without a NAK, and lreq_ready is low.
 On an init the host drops every response it holds for the port, clears its
 replay buffer, restarts both sequence numbers at zero and its credit counts
