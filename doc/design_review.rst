@@ -595,7 +595,7 @@ table, with the runs that cover them.
      - An earlier release stands on its release runs. A rebuild of one is
        made from its own commit away from the lock, where the lock check
        does not apply, and the release notes say so.
-     - None, a statement in the release notes, section 1.4
+     - None, a statement in the release notes, section 2.4
    * - H4
      - A landing with the RTL patched but eco/rtl.patch still present runs
        CI's ECO part, whose patch step applies the patch a second time;

@@ -6,10 +6,10 @@
 Ankobra-HAU releases
 ===========================
 
-1 Release 1.3
+2 Release 1.3
 =============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.3 takes the park point change of release 1.2 into the base design
@@ -40,7 +40,7 @@ The figures that the release runs compare were recorded on the project's
 own build of commit 97b8618, whose layouts equal the release build's (run
 038, runs/039_release.rst, section 2).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes of release 1.3 are given in the following table.
@@ -87,7 +87,7 @@ is byte for byte 1.1's. Its TX spread therefore stays that of 1.1 (finding
 N2), and the fix noted there waits for a release that changes the
 partition.
 
-1.3 Results of release 1.3
+2.3 Results of release 1.3
 --------------------------
 
 The main figures of the release runs 039 and 040 are given in the
@@ -120,12 +120,12 @@ latency and throughput figures are 14, 10, 18.00 and 4.00 cycles, as at
 (finding G4). The README gives the cause of every figure of the top that
 is worse than release 1.1's.
 
-1.4 Earlier releases and the lock
+2.4 Earlier releases and the lock
 ---------------------------------
 
 Releases 1.0, 1.1 and 1.2 were signed off by their release runs, and each
-stands on them. Each is still built from its own commit, as sections 2.1,
-3.1 and 4.1 give, but the lock now holds the testbench with release 1.2's
+stands on them. Each is still built from its own commit, as sections 3.1,
+4.1 and 5.1 give, but the lock now holds the testbench with release 1.2's
 testbench patch and no longer holds the ECO's limits file. The testbench of
 every earlier release, and the limits files of 1.1 and 1.2, therefore no
 longer equal the lock, and a clone of an earlier commit beside the lock
@@ -141,7 +141,7 @@ last ran for release 1.2, at commit 63f97e4. eco/ holds no patch, and a
 new ECO brings its patches, its design description designs/hau_eco.json
 and its sign-off configuration signoff/hau_eco.toml with them.
 
-1.5 Known limits of release 1.3
+2.5 Known limits of release 1.3
 -------------------------------
 
 The limits known at release 1.3 are given in the following table.
@@ -180,13 +180,13 @@ Limits of releases 1.0 to 1.2          No SRAM clock gating, typical-only SRAM m
                                        a sample of windows, LVS without device extraction, the
                                        partition views, the bench's pin-only checks of the park
                                        bound and the response pipeline model's cuts (sections
-                                       2.4, 3.4 and 4.4) hold for release 1.3 as well.
+                                       3.4, 4.4 and 5.4) hold for release 1.3 as well.
 =====================================  =========================================================
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 parks a context at its page-fault commit (specification,
@@ -200,13 +200,13 @@ SIGNOFF_JOBS=8`` and then one ``make handoff HANDOFF_RUN="runs 035 and
 036"``. Run 035 is the partition ``hau_port`` and run 036 the top after its
 ECO ``hau_eco``. The record of both runs is runs/035_release.rst. Release
 1.2 is rebuilt the same way from commit 63f97e4, away from the lock
-(section 1.4).
+(section 2.4).
 
 The partition gave SIGNOFF PASS with the release bars and nothing open (28
 checks passed). The ECO'd top gave SIGNOFF FAIL: 30 checks passed, the
 lock and frozen checks and every locked limit included, and the goals
 check failed on two of the ECO's own goals, which signoff/pending lists
-with their figures and causes (section 2.4). The release bars allow
+with their figures and causes (section 3.4). The release bars allow
 nothing open, so release 1.2's top is not signed off. One of the two, the
 cell area, cannot be met by this RTL patch: the goal counts the new
 registers as plain flops, and the ECO must use scan flops. Every own check
@@ -226,7 +226,7 @@ runs/031_release_attempt.rst) failed with errors whose cause was lost with
 its build machine, and run 030 (runs/030_eco_signoff.rst) was the first
 sign-off of an ECO of 1.2.
 
-2.2 How the ECO is made
+3.2 How the ECO is made
 -----------------------
 
 The frozen design keeps its RTL, testbench and scripts, so that ``make``
@@ -260,7 +260,7 @@ synthesized size before its first run. Run 029 gives the ECO's first
 attempts and the testbench runs on both RTLs, run 030 the first sign-off of
 an ECO, and run 034 the attempts that led to the ECO delivered.
 
-2.3 Results of release 1.2
+3.3 Results of release 1.2
 --------------------------
 
 The main figures of the release runs 035 and 036 are given in the
@@ -295,7 +295,7 @@ The README gives the cause of every figure of the top that is worse than
 release 1.1's. The bench's latency and throughput figures (14, 10, 18.00
 and 4.00 cycles) are those of release 1.1.
 
-2.4 Known limits of release 1.2
+3.4 Known limits of release 1.2
 -------------------------------
 
 The limits known at release 1.2 are given in the following table.
@@ -349,21 +349,21 @@ Testbench at the pins                  The park bound is checked at the block's 
                                        lines queued at the fault are not checked at the pins
                                        (run 029, section 2).
 Response pipeline model                The model leaves out what doc/protocol_models.rst,
-                                       section 3.4, lists.
+                                       section 4.4, lists.
 Surviving mutants                      Mutants 7, 14, 96 and 98 of the patched copy survive in
                                        run 036, as at release 1.1; mutant 16 was proved
                                        equivalent there (coverage notes, section 9).
 Limits of releases 1.0 and 1.1         The SRAM clock gating, the SRAM clock pins' band, the
                                        SRAM models, the physical checks, the hand-off SDC
                                        against the router's timer, the partition views and
-                                       the equivalence in shift mode (sections 3.4 and 4.4)
+                                       the equivalence in shift mode (sections 4.4 and 5.4)
                                        hold for release 1.2 as well.
 =====================================  =========================================================
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 recovers area and power in the outlines of release 1.0, with
@@ -373,7 +373,7 @@ fresh clone of that commit, with build/ a link to an empty folder, by one
 ``make handoff HANDOFF_RUN="runs 026 and 027"``. Run 026 is the partition
 ``hau_port`` and run 027 the top ``hau``. The record of both runs is
 runs/026_release.rst. Release 1.1 is rebuilt the same way from commit
-c2fc55d, away from the lock (section 1.4). The commits of release 1.2
+c2fc55d, away from the lock (section 2.4). The commits of release 1.2
 still built 1.1's databases from rtl/, since the ECO started from them.
 From release 1.3 rtl/ holds the park point change, and 1.1's databases are
 built only from 1.1's own commit.
@@ -394,7 +394,7 @@ the hold padding to the router's own repair, and the change in the last
 row of the table below was built and judged by the candidate run 025
 before this release.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 Each change was made at a cause that one of the four reports of run 018, or
@@ -438,7 +438,7 @@ flops' band) and gates on the TX FIFO's pointers (gate-level simulation saw
 tx_fwd_clk rise at time zero). Runs 020 and 024 give every run that decided
 a change, the rejected ones too.
 
-3.3 Results
+4.3 Results
 -----------
 
 The main figures of the release runs are given in the following table
@@ -467,7 +467,7 @@ The SRAMs take 66.8 mW of the top's power at both releases, of which 28.0 mW
 is the figure that the limits add for IR analysis; the SRAM figures are
 estimates on typical-only models.
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 The limits known at release 1.1 are given in the following table.
@@ -493,14 +493,14 @@ Surviving mutants                      Four of the partition and five of the top
                                        of the top is new with the gated allocator.
 Limits of release 1.0                  The SRAM models, the physical checks, the hand-off SDC
                                        against the router's timer, the partition views, the
-                                       equivalence in shift mode and the ECO room of section 4.4
+                                       equivalence in shift mode and the ECO room of section 5.4
                                        hold for release 1.1 as well.
 =====================================  =========================================================
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 is commit f0c7fde. It was built from a fresh clone of that
@@ -521,10 +521,10 @@ script has changed since the release commit. The sign-off command's bench
 and mutant checks were run alone on the new scenario (coverage notes,
 section 7), and CI runs them at both levels. Release 1.0 is rebuilt from
 commit 13662ec, whose RTL, constraints, flow and limits equal those of
-f0c7fde, away from the lock (section 1.4). The testbench of f0c7fde lacks
+f0c7fde, away from the lock (section 2.4). The testbench of f0c7fde lacks
 the added scenario and no longer passes the sign-off command's lock check.
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The release holds the following, all in the repository at the release
@@ -555,7 +555,7 @@ and for the top the views' accuracy, the lane-group table and the latency
 table, with a manifest that gives each file's level, size and SHA-256, the
 runs and the commit. doc/integration.rst, section 2, lists the files.
 
-4.3 Results
+5.3 Results
 -----------
 
 The main figures of the release runs are given in the following table.
@@ -581,7 +581,7 @@ The layouts of the release runs repeat runs 014 and 015 exactly, and the
 sign-off command's record check found every recorded figure within its
 tolerance.
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
 The limits known at release are given in the following table. None of

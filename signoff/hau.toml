@@ -96,11 +96,13 @@ reason = "scan data into the partition chains, held off by scan_en outside shift
 
 # Release 1.1's 8,000 um2, plus the park point change's synthesized
 # difference, 925.3 um2, with its 1,474 new registers counted as scan flops
-# (0.3645 um2 each, not 0.2916), 107.5 um2 more: 9,032.8 um2 (specification,
-# section 12; finding G1)
+# (0.3645 um2 each, not 0.2916), 107.5 um2 more: 9,032.8 um2 at release 1.3
+# (finding G1). Release 1.4's mends add 335.0 um2
+# synthesized (34,621.7 against 34,286.7, macros included in both) and 586
+# registers, 42.7 um2 more as scan flops: 9,410.5 um2
 [[goal]]
 figure = "cell_area_um2"
-max    = 9032.8
+max    = 9410.5
 
 # Four partitions at their 5.2 mW goal, the top's own 14.5 mW goal and the
 # SRAMs at their 1.1 figure, 38.76 mW of Liberty power and the 28.0 mW that
