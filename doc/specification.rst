@@ -761,7 +761,8 @@ sender replays only what it has not seen acknowledged. A lost ack and a lost
 NAK after it are so repaired by the next replay.
 
 The link field of every packet with a good CRC is applied, including link
-packets and packets dropped for their sequence number. Its ack frees every
+packets and packets dropped for their sequence number, but not that of a
+packet with an undefined opcode, which is dropped like one with a bad CRC. Its ack frees every
 replay entry older than the named sequence number, and is ignored if it
 names a number outside the outstanding window. A nak replays, in order,
 every entry from the named sequence number on. The block also replays
