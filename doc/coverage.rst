@@ -520,3 +520,51 @@ The top's mutant check proved mutants 11, 16 and 101 equivalent to the
 design (mutants.csv of run 040), among them mutant 16 of sections 8 and 9,
 the stuck bit 60 of port 0's TX FIFO head. Mutant 0 of the top, a changed
 send limit in port 2's request link, was caught by the run fault_burst.
+
+11 Survivors of release 1.4
+===========================
+
+Release 1.4 mends five faults of release 1.3 and adds their tests to the
+bench. The recording run 042 gave the partition 99.46% of its lines and
+99.49% of its branches, and the top 99.24% and 99.38%, with the points of
+section 2 alone left out. The partition caught 27 of 30 mutants over all
+modules and 18 of 20 in control logic, the top 26 of 30 and 17 of 20. The
+survivors are given in the following table.
+
+==========  ======  ========  =============================================  ==============
+Level       Mutant  Group     Place                                          Reason
+==========  ======  ========  =============================================  ==============
+hau_port    7       all       hau_tx_launch.sv line 19, the reset of         Section 8
+                              tx_start
+hau_port    8       all       hau_reset_bridge.sv line 77, the RX bridge's   Open
+                              seen flag in the core side's FIFO reset
+hau_port    22      all       hau_tx_link.sv line 937, the pulling state's   Section 8
+                              stale test
+hau_port    100     control   hau_reset_bridge.sv line 77, the TX FIFO       Section 8
+                              reset's echo
+hau_port    110     control   hau_tx_link.sv line 523, bit 7 of the          Section 8
+                              time-out counter
+hau         3       all       hau_resp_xbar.sv line 202, the third staging   Open
+                              entry's taken flag stuck at 0
+hau         7       all       hau_reset_bridge.sv line 62 in the RX bridge   Section 8
+hau         10      all       hau_regs.sv line 289, bit 8 of port 0's CRC    Open
+                              error count
+hau         14      all       hau_line_alloc.sv line 107, the second         Section 8
+                              prefetch's enable
+hau         97      control   hau_tx_link.sv line 935 in port 1, the stale   Section 8
+                              flag of a full line
+hau         98      control   hau_deliver.sv line 471, the skid drop in      Open
+                              the output register's flag
+hau         100     control   hau_resp_xbar.sv line 270, the round-robin     Section 8
+                              pointer of a bank
+==========  ======  ========  =============================================  ==============
+
+Four survivors are new and open, and no better test was written for them
+in this release. By reasoning, not traced in simulation: no run fills a
+port's third staging entry (mutant 3 of the top), and no run takes a fault
+while a read's first beat waits in the skid entry behind a full output
+register (mutant 98). Mutant 10 of the top, which changes port 0's CRC
+error count in its reset branch, and mutant 8 of the partition, the RX
+bridge's seen flag in the core side's FIFO reset, were not analysed. The
+line numbers of the survivors that section 8 explains moved with the
+mends.

@@ -106,6 +106,12 @@ Top level                        3,985      307.7          0
 Total                           43,027    6,134.9      9,099
 ==============================  ======  =========  =========
 
+Release 1.4's mends bring the top to 45,857 own cells and 9,685 registers
+at synthesis (run 042), 335.0 um2 more, most of it in the crossbar's third
+staging entry of each port. The table above is release 1.3's. The
+partition's table below is that of run 014, and at release 1.4 the
+partition has 15,885 cells at synthesis.
+
 The partition is synthesized with its units kept, and its units in run
 014 are given in the following table.
 
@@ -918,5 +924,17 @@ Total                                                 about 13.1 core
 =============
 
 Each port moves one line every 18 link cycles, and the read return delivers
-one line every 4 core cycles. The testbench's workload run prints both as
-``FIGURE link_cycles_per_line`` and ``FIGURE return_cycles_per_line``.
+one line every 4 core cycles, whatever the contexts, command lengths and
+clock phases. The testbench's workload run measures five shapes: write and
+read streams of four-line commands, single-line reads of many contexts on
+all four ports with the link clocks at independent periods, a return of
+lines spread over 32 contexts and a return of one context's backlog. It
+prints each shape's figure and the worst of each kind as ``FIGURE
+link_cycles_per_line`` and ``FIGURE return_cycles_per_line``.
+
+The read return keeps its rate on one context because the slot table hands
+delivery a context's new head when it is already done, four cycles after
+the take of the line before it. The ports keep theirs because a bank pair
+is offered to delivery in its read order ahead of the crossbar heads of
+ports that hold one chunk, and a port's chunk then waits in a third staging
+entry. A head with two or more chunks is never held back.

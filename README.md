@@ -14,6 +14,22 @@ and the register port. Four copies of the hardened partition `hau_port`
 
 ![Placed top of release 1.3, release run 040 at commit 4d8de89: each unit's cells in its own colour, SRAMs, the four partitions and the pin groups](doc/images/hau_small.png)
 
+**Release 1.4, commit 75bff38: built and recorded, release runs under
+way.** Release 1.4 mends five faults of release 1.3's RTL, each with a
+test in the bench that failed on 1.3 and passes now: a retried line that
+was never sent again on a port with one request credit, stale TX FIFO
+entries sent at a core reset, no NAK for a good-CRC response with an
+undefined opcode, a transfer in the read return's skid entry that left
+ahead of a fault notice, and a read return and ports below their rates of
+4 core cycles and 18 link cycles a line on one context's backlog and on
+single-line reads of many contexts. Both levels were built again from
+synthesis. The recording run 042 on the project's own build gave SIGNOFF
+PASS for the partition and, for the top, every check passed but the cell
+area goal of 1.3 (9,284.9 against 9,032.8 um2), which 1.4's goal of
+9,410.5 um2 allows. The release make of 75bff38 from a fresh clone
+(runs 043 and 044) had not finished when this was written, so 1.4 is not
+yet signed off with the release bars.
+
 **Release 1.3, commit 4d8de89, signed off.** Release 1.3 parks a
 faulted context at its page-fault commit in the base design (specification,
 section 5.7): rtl/ holds the change that release 1.2 made as an ECO, both
@@ -49,95 +65,105 @@ integrator's guide.
 
 ## Targets and results
 
-The figures of 1.3 are from the release make of commit 4d8de89, run 039 for
-the partition and run 040 for the top (runs/039_release.rst), those of 1.2
-from runs 035 and 036 on 63f97e4, and those of 1.1 from runs 026 and 027 on
-c2fc55d. The partition of 1.2 and 1.3 is 1.1's, and its figures repeat 1.1's
-unless the table gives them. "Sign-off" is the sign-off command's check of
+The figures of 1.4 are from the recording run 042 on commit 6e87f8c, whose
+layouts were built at 60f3c3c. Their RTL, constraints and flow equal those
+of the release commit 75bff38 (runs/042_record.rst). Those of 1.3 are from the release make of
+commit 4d8de89, run 039 for the partition and run 040 for the top
+(runs/039_release.rst). The release notes give those of 1.2 and 1.1. "Sign-off" is the sign-off command's check of
 that name; the other rows are the project's own scripts in the same make.
 SRAM timing and power rest on a typical-only model, so every figure that
 depends on the SRAMs is an estimate.
 
-| Target | Limit or goal | hau_port 1.1, run 026 | hau_port 1.3, run 039 | hau 1.1, run 027 | hau_eco 1.2, run 036 | hau 1.3, run 040 | Source |
-|---|---|---|---|---|---|---|---|
-| Setup slack at SS, worst path (clk_core 941 ps) | >= 0 | +74.2 ps | +74.2 ps | +48.5 ps | +28.6 ps | +63.2 ps | sign-off slack check |
-| Hold slack at FF, worst path | >= 0 | +5.1 ps | +5.1 ps | +6.1 ps | +2.4 ps | +3.8 ps (1) | sign-off slack check |
-| Setup SS / hold FF across the hierarchy, flat | >= 0 | | | +44.1 / +6.0 ps | +11.8 / +3.1 ps | +56.9 / +7.1 ps | `make flat_timing` |
-| clk_core insertion, flat with late derate, SS | <= 595 ps | 218.9 ps (own registers) | 218.9 ps | 433.3 ps | 451.4 ps | 445.6 ps (2) | `make clock_report` |
-| clk_core skew, flat, SS | <= 100 ps | 11.4 ps | 11.4 ps | 58.9 ps | 74.7 ps | 51.2 ps | as above |
-| SRAM clock pins in the flops' arrival band | | | | 4 of 13 | 11 of 13 | 11 of 13; 2 up to 0.9 ps before the earliest flop | as above |
-| rx_clk insertion, pin to capture flop | <= 120 ps | 90.8 ps | 90.8 ps | 89.6 ps | 89.6 ps | 89.6 ps | as above |
-| rx_clk skew in a lane group / across a port | <= 20 / 40 ps | 0.1 / 4.8 ps | 0.1 / 4.8 ps | 0.2 / 4.7 ps | 0.2 / 4.7 ps | 0.2 / 4.7 ps | as above |
-| TX pin spread in a lane group / across a port | <= 40 / 100 ps | 4.9 / 31.2 ps | 4.9 / 31.2 ps | 24.3 / 33.1 ps | 24.3 / 33.1 ps | 24.3 / 33.1 ps (3) | as above |
-| Static IR drop per rail, VDD / VSS | <= 1.0% (partition), 2.0% (top) | 0.21% / 0.22% | 0.21% / 0.22% | 1.60% / 1.64% | 1.60% / 1.69% | 1.60% / 1.57% | sign-off ir check |
-| SLVT share of cells, final DEF (partitions included at the top) | <= 35% | 3.3% | 3.3% | 5.7% | 5.6% | 4.6% | `make slvt` (4) |
-| Utilization at the sizing stage (doc/floorplan.rst, section 9) | 58% +-2 placed / 52% +-1 synthesized | 59.3% | 59.3% | 51.0% | 52.1% | 52.0% | `make utilization`, `make check_floorplan` |
-| Die area | 6,900 to 7,250 / 88,000 to 92,000 um2 | 7,022.7 um2 | 7,022.7 um2 | 91,889 um2 | 91,889 um2 | 91,889 um2 | sign-off goals check |
-| Cells at synthesis | ceiling 32,000 / 80,000 | 15,806 | 15,806 | 37,608 own cells | 44,443 own cells | 43,027 own cells (5) | sign-off size check |
-| Cell area | <= 4,250; top 8,000 at 1.1, 8,815.4 for the ECO'd top, 9,032.8 at 1.3 | 4,062.1 um2 | 4,062.1 um2 | 7,890.1 um2 | 8,971.3 um2, goal missed | 8,601.1 um2 (5) | sign-off goals check |
-| Power, workload at TT | <= 5.2 / 102.1 mW | 5.15 mW | 5.15 mW | 99.42 mW | 100.00 mW | 99.45 mW (6) | sign-off power check and goals |
-| The top's own power, less partitions and SRAMs | <= 14.5 mW | | | 12.03 mW | 12.61 mW | 12.10 mW (6) | `make power_groups` |
-| Hold repair, share of standard cells | <= 5% | 1.2% (230 of 19,288) | 1.2% (230 of 19,288) | 2.1% (1,425 of 66,963) | 2.0% (1,443 of 73,984) | 2.2% (1,557 of 71,151) (1) | `make hold_causes` |
-| Flops behind a clock gate | every held group of 8 bits or more gated or listed | 82.9% (88 gates) | 82.9% | 73.8% (1 group listed) | 76.3% (6,943 of 9,099, 1 group listed) | 76.3% (6,943 of 9,099, 1 group listed) | `make clock_gating` |
-| Scan chains, longest | <= 700 flops | 16, 612 | 16, 612 | 76 in all, 636 | 76 in all, 759 | 78 in all, 650 | `make scan_sim`, `make check_floorplan` |
-| RX to engine latency, line next in order | <= 16 core cycles | | | 14 | 14 | 14 | sign-off goals, bench run `+test=latency` |
-| Read command accept to first TX beat | <= 13 core cycles | | | 10 | 10 | 10 | as above |
-| Link cycles per line on each port | <= 18 | | | 18.00 | 18.00 | 18.00 | sign-off goals, bench run `+test=workload` |
-| Core cycles per line on the read return | <= 4 | | | 4.00 | 4.00 | 4.00 | as above |
-| Line / branch coverage | >= 90% | 99.5% / 99.5% | 99.5% / 99.5% | 99.5% / 99.4% | 99.5% / 99.4% (patched copy) | 99.5% / 99.4% | sign-off coverage check |
-| Mutants caught, all / control | >= 85% / 70% | 28 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 (patched copy) | 28 of 30 / 18 of 20 | sign-off mutants check |
-| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | 0.001 ps | 0.001 ps | 0.001 ps | 0.001 ps | `make sta_compare`, hand-offs of runs 026/027, 035/036 and 039/040 |
-| Partition views against flat timing, 64 boundary figures | view at most the top's routed hold margin optimistic (3 ps to 1.2, 6 ps at 1.3) | | | 3 ps at most | 0.03 ps into, none out | 0.02 ps into, none out | `make view_accuracy`, as above |
-| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run026.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run039.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_run027.txt)) | **SIGNOFF FAIL**, two ECO goals ([excerpt](signoff/reports/hau_eco_run036.txt)) | **SIGNOFF PASS** ([excerpt](signoff/reports/hau_run040.txt)) | |
+| Target | Limit or goal | hau_port 1.3, run 039 | hau_port 1.4, run 042 | hau 1.3, run 040 | hau 1.4, run 042 | Source |
+|---|---|---|---|---|---|---|
+| Setup slack at SS, worst path (clk_core 941 ps) | >= 0 | +74.2 ps | +87.9 ps | +63.2 ps | +71.0 ps | sign-off slack check |
+| Hold slack at FF, worst path | >= 0 | +5.1 ps | +4.2 ps (1) | +3.8 ps | +6.0 ps | sign-off slack check |
+| Setup SS / hold FF across the hierarchy, flat | >= 0 | | | +56.9 / +7.1 ps | +44.3 / +6.5 ps (2) | `make flat_timing` |
+| clk_core insertion, flat with late derate, SS | <= 595 ps | 218.9 ps (own registers) | 227.3 ps | 445.6 ps | 454.6 ps | `make clock_report` |
+| clk_core skew, flat, SS | <= 100 ps | 11.4 ps | 13.0 ps | 51.2 ps | 63.2 ps | as above |
+| SRAM clock pins in the flops' arrival band, SS | | | | 11 of 13; 2 up to 0.9 ps before the earliest flop | 8 of 13; 5 up to 21.1 ps before (3) | as above |
+| rx_clk insertion, pin to capture flop | <= 120 ps | 90.8 ps | 90.1 ps | 89.6 ps | 88.4 ps | as above |
+| rx_clk skew in a lane group / across a port | <= 20 / 40 ps | 0.1 / 4.8 ps | 0.2 / 4.0 ps | 0.2 / 4.7 ps | 0.3 / 3.8 ps | as above |
+| TX pin spread in a lane group / across a port | <= 40 / 100 ps | 4.9 / 31.2 ps | 2.8 / 11.0 ps | 24.3 / 33.1 ps | 7.7 / 17.6 ps | as above |
+| Static IR drop per rail, VDD / VSS | <= 1.0% (partition), 2.0% (top) | 0.21% / 0.22% | 0.32% / 0.31% | 1.60% / 1.57% | 1.61% / 1.57% | sign-off ir check |
+| SLVT share of cells, final DEF (partitions included at the top) | <= 35% | 3.3% | 3.6% | 4.6% | 5.0% | `make slvt` |
+| Utilization at the sizing stage (doc/floorplan.rst, section 9) | 58% +-2 placed / 52% +-1 synthesized | 59.3% | 59.4% | 52.0% | 52.4% | `make utilization`, `make check_floorplan` |
+| Die area | 6,900 to 7,250 / 88,000 to 92,000 um2 | 7,022.7 um2 | 7,022.7 um2 | 91,889 um2 | 91,889 um2 | sign-off goals check |
+| Cells at synthesis | ceiling 32,000 / 80,000 | 15,806 | 15,885 | 43,027 own cells | 45,857 own cells | sign-off size check |
+| Cell area | <= 4,250; top 9,032.8 at 1.3, 9,410.5 at 1.4 | 4,062.1 um2 | 4,054.7 um2 | 8,601.1 um2 | 9,284.9 um2 (4) | sign-off goals check |
+| Power, workload at TT | <= 5.2 / 102.1 mW | 5.15 mW | 5.19 mW (5) | 99.45 mW | 100.94 mW (5) | sign-off power check and goals |
+| The top's own power, less partitions and SRAMs | <= 14.5 mW | | | 12.10 mW | 13.38 mW | `make power_groups` |
+| Hold repair, share of standard cells | <= 5% | 1.2% (230 of 19,288) | 0.6% (106 of 19,199) | 2.2% (1,557 of 71,151) | 2.3% (1,738 of 75,409) | `make hold_causes` |
+| Flops behind a clock gate | every held group of 8 bits or more gated or listed | 82.9% (88 gates) | 82.9% (6,304 of 7,602, 2 groups listed) | 76.3% (6,943 of 9,099, 1 group listed) | 77.4% (7,499 of 9,685, 1 group listed) | `make clock_gating` |
+| Scan chains, longest | <= 700 flops | 16, 612 | 16, 612 | 78 in all, 650 | 78 in all, 692 | `make scan_sim`, `make check_floorplan` |
+| RX to engine latency, line next in order | <= 16 core cycles | | | 14 | 14 | sign-off goals, bench run `+test=latency` |
+| Read command accept to first TX beat | <= 13 core cycles | | | 10 | 10 | as above |
+| Link cycles per line on each port, worst of three shapes | <= 18 | | | 18.00 (two shapes) | 18.00 | sign-off goals, bench run `+test=workload` (6) |
+| Core cycles per line on the read return, worst of two shapes | <= 4 | | | 4.00 (one shape) | 4.00 | as above |
+| Line / branch coverage | >= 90% | 99.5% / 99.5% | 99.5% / 99.5% | 99.5% / 99.4% | 99.2% / 99.4% | sign-off coverage check |
+| Mutants caught, all / control | >= 85% / 70% | 28 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | 26 of 30 / 17 of 20 (7) | sign-off mutants check |
+| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | not run | 0.001 ps | not run | `make sta_compare`, hand-off |
+| Partition views against flat timing, 64 boundary figures | view at most 6 ps optimistic | | not run | 0.02 ps into, none out | not run | `make view_accuracy`, hand-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release bars ([excerpt](signoff/reports/hau_port_run039.txt)) | SIGNOFF PASS, without release bars | SIGNOFF PASS, release bars ([excerpt](signoff/reports/hau_run040.txt)) | SIGNOFF FAIL on the cell area goal of 1.3 only; 9,284.9 meets 1.4's goal (4) | |
 
-Figures of 1.3 that are worse than 1.1's, and their causes:
+Notes on the figures of 1.4:
 
-1. Hold slack and hold repair. The routed repair aims 6 ps in the router's
-   timer, which reads port inputs up to 2.9 ps above the sign-off even
-   after the top's route and finish stages read the constraints again on
-   the extracted wires (run 037, finding G5). The worst end is the engine
-   input eng_wdp_req_valid in shift mode at FF. Release 1.1's +6.1 ps came
-   with a routed margin of 3 ps at a different end, and the first 1.3 top
-   with 1.1's flow read +0.4 ps. The 6 ps margin and the larger top take
-   132 more hold buffers than 1.1 (2.2% of the cells against 2.1%).
-2. clk_core insertion. The latest clock pin is a register of the response
-   crossbar, 12 ps later than at 1.1, on a tree that now drives 1,472 more
-   registers, most behind the slot table's 256 per-slot gates. Skew fell to
-   51.2 ps.
-3. TX spread. The partition's layout is 1.1's (finding N2, run 028).
-4. SLVT share. All figures are read on final DEFs here (finding G4). 1.1's
-   table gave 5.0% for the top and 4.3% for the partition at placement.
-5. Cells and cell area. The park point change adds 1,474 registers and
-   their cells (925.3 um2 synthesized, 1,032.8 um2 with scan flops). The
-   area is 711.0 um2 more than at 1.1 and 431.7 um2 under the 1.3 goal,
-   since the tree stage's repair with 30 ps in hand sized many cells down
-   (run 037). The size check of 1.2 counted the ECO's patched copy
-   synthesized apart.
-6. Power and own power. 0.03 mW and 0.07 mW more than at 1.1. The
-   change's registers are clocked only at allocation and the first commit
-   stage's every cycle; the split between them was not traced.
+1. The partition is built again from synthesis, with release 1.1's flow
+   and its routed hold margin of 3 ps. Its worst hold end is a scan
+   hop in shift mode at FF.
+2. The flat setup end is the issue stage's selected slot (u_issue.s0_slot).
+   The path was not traced further.
+3. The new clock tree hangs banks 4 to 7 and the link table early. Their
+   setup into the SRAMs and the sign-off hold are met; the cause in the
+   tree builder was not traced.
+4. The five mends add 335.0 um2 and 586 registers at synthesis, most of
+   them the crossbar's third staging entry of each port. The goal of 1.4
+   adds that difference to 1.3's goal, as finding G1 derived 1.3's
+   (signoff/hau.toml). Run 042's verdict was read against 1.3's goal.
+5. The workload run now carries more traffic (single-line reads on all
+   four ports at full rate and a one-context return), and its activity
+   gives power. The partition's 5.19 mW is 0.01 mW under its goal.
+6. The workload run measures write and read streams of four-line
+   commands, single-line reads of many contexts on all four ports with the
+   eight link clocks at independent periods (1.00004 to 1.00030 ns), a
+   return of 200 lines over 32 contexts and a return of 128 lines of one
+   context. Each FIGURE line gives the worst shape of its kind, and each
+   shape prints its own figure.
+7. Top survivors 3, 7, 10 and 14 (all) and 97, 98 and 100 (control), and
+   partition survivors 7, 8 and 22 (all) and 100 and 110 (control). Mutants
+   3 and 100 of the top sit in the crossbar's new staging and grant, and 98
+   in delivery's skid drop. By reasoning, not traced: the bench does not
+   fill a port's third staging entry, and takes no fault while a read's
+   first beat waits in the skid entry with the output register full. No
+   better test was written for them in this release, so they are open
+   (doc/coverage.rst, section 11).
 
 ## Closed and open
 
-Closed at 1.3: the park point in the base design (F1, with E1 and E2), and
-the review findings G1 to G5 and H1 to H4 (doc/design_review.rst, section
-5), each with its test or run; the three park runs and every released run
-in the top's bench; every check of the sign-off command at both levels with
-the release bars; every own check of the make at both levels. Open, and
-described in doc/release.rst, section 1.5:
+Closed at 1.4, each with its test in the bench that failed on 1.3's RTL:
+the retried line on a one-credit port, the TX FIFO's stale entries at a
+core reset (and the RX FIFO's at an rx reset), the NAK of an undefined
+opcode, the skid entry behind a fault notice, and the read return's and
+ports' rates over the workload run's five shapes. The interface notes and
+the specification state the pin rules that a reader had to guess. Open,
+and described in doc/release.rst, section 1.5:
 
+- The release runs 043 and 044 of commit 75bff38, with the release bars,
+  had not finished when this was written.
+- Four new surviving mutants, no better test written for them (coverage
+  notes, section 11).
+- The bench's twelve runs take 80 to 110 s in sequence with assertions on
+  (make bench_assert), against the 40 s that the sign-off's bench check
+  advises, and the sign-off's figure rtl_simulation_s read 31.3 s at the
+  top. The top's mutant check ended 51 minutes into run 042.
+- The top's clock tree hangs five SRAM clock pins up to 21.1 ps before the
+  earliest flop at SS (release 1.3: two, 0.9 ps), not traced.
+- The host model judges the packets that a port sends after the fall of
+  rst_core_n only on settled links, and accepts a cut packet whose header
+  was well formed.
 - SRAM clock gating, typical-only SRAM models, DRC on a sample of windows,
-  LVS without device extraction, and the surviving mutants of the coverage
-  notes, sections 6 to 10, as at 1.1 and 1.2.
-- The router reads an output's hold against its reference register from
-  the late arrival, the sign-off from the early one, so the router's own
-  final timing shows output holds that the sign-off passes (finding G5).
-- The partition keeps release 1.1's layout and flow: its route and finish
-  stages still pick the port delays' reference register on an unwired
-  tree, and its TX spread is 1.1's (finding N2).
-- The bench's runs take about 70 s together against the 40 s that the
-  sign-off's bench check advises, which slows its gate-level and mutant
-  checks.
+  LVS without device extraction, and the router's output-hold reading
+  (finding G5), as at 1.3.
 
 REPLAY_DEPTH is 20, the value within 8 to 20 that brings the partition
 nearest its first planned 22,000 cells at the first synthesis (14,708 cells
@@ -157,7 +183,9 @@ every unit of the top and into the partition's decoder, RX FIFO and request
 link, each commit naming the clock gating report of run 018. Release 1.3
 takes the park point change into the top (commit c6fa695, finding F1 and
 its failing runs of run 029), and widens the top's scan ports to
-scan_in[77:0] and scan_out[77:0] for its fourteen chains (finding H1). The
+scan_in[77:0] and scan_out[77:0] for its fourteen chains (finding H1).
+Release 1.4 mends five faults, each commit naming the test that failed on
+release 1.3's RTL (release notes, section 1.2). The
 sign-off command's coverage check runs in CI at both levels.
 
 ## Build
