@@ -6,6 +6,163 @@
 Ankobra-HAU releases
 ===========================
 
+1 Release 1.4
+=============
+
+1.1 Release
+-----------
+
+Release 1.4 mends five faults of release 1.3's RTL, each seen at the
+block's pins, and builds both levels again from synthesis with the flows
+of release 1.3. It is commit 75bff38. Its layouts were built and recorded
+in run 042 (runs/042_record.rst), where the partition gave SIGNOFF PASS
+and the top passed every check but release 1.3's cell area goal, which
+release 1.4's goal allows. The release make from a fresh clone of 75bff38,
+``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` with build/ a
+link to an empty folder, gives runs 043 (the partition) and 044 (the top).
+It had not finished when this section was written, so release 1.4 is not
+yet signed off with the release bars.
+
+1.2 Changes
+-----------
+
+The changes of release 1.4 are given in the following table. Each fault has
+a test in the top's bench that failed on the RTL of release 1.3 and passes
+on release 1.4's.
+
+=====================================  ===============================================================
+Change                                 Cause and effect
+=====================================  ===============================================================
+Port ready with one credit free        The ready flop of hau_tx_link asked for room for two lines
+                                       whenever it was high, so with one request credit or one replay
+                                       entry free it toggled every cycle. A retried line, picked again
+                                       on a fixed loop of six cycles, sampled the same phase and was
+                                       never sent again. Ready now asks for two only when a line is
+                                       taken at that edge. A retried line that has its retry credit
+                                       and finds the port busy holds the port until it is sent. Test:
+                                       cases_a, retry_on_one_credit.
+FIFO pointers at a reset of one side   A side in reset cleared its Gray pointer from any value to zero
+                                       while the other side still ran, and the read side handed stale
+                                       or never-written entries to the TX pins with tx_start (and to
+                                       the decoder, for the RX FIFO). A side in reset now holds its
+                                       pointers and clears them only while the reset bridge shows the
+                                       other side in reset. Test: resets, core_reset_after_link_start
+                                       and core_reset_on_idle_links_after_traffic.
+NAK for an undefined opcode            A good-CRC response whose opcode is none of the host's was
+                                       dropped without a NAK. The decoder now NAKs it without counting
+                                       it in PORT_ERRORS. Test: link_errors, undefined_opcodes.
+Skid entry behind a fault notice       A transfer waiting in the read return's skid entry left ahead
+                                       of a fault notice of its context. A write completion now loads
+                                       only into an empty output register, and a read's first beat
+                                       waiting there is dropped and read again when a fault is taken.
+                                       Test: notice_order, notice_ahead_of_skid.
+One context at 4 core cycles a line    The next line of a context became a candidate six cycles after
+                                       its head's take. The slot table now hands a new head that is
+                                       done to delivery, which takes it four cycles after the head
+                                       when the pick offers nothing else. Test: workload,
+                                       return_one_context.
+Bank pairs for delivery reads          A bank pair was offered to delivery only when no chunk wrote
+                                       either bank, so with four ports writing the return lost a
+                                       third of its reads and the ports fell to 21 to 31 link cycles
+                                       a line. A pair is now offered in delivery's read order ahead of
+                                       heads of ports that hold one chunk, and each port stages three
+                                       chunks. Test: workload, single_line_reads.
+Workload shapes                        The workload run adds a return stream of one context and
+                                       single-line reads of many contexts on all four ports, with the
+                                       eight link clocks at periods of 1.00004 to 1.00030 ns, and each
+                                       FIGURE line gives the worst shape of its kind.
+Assertions after reset                 The RTL's assertions judge only once a reset has reached their
+                                       unit, since a gate-level run from a random start failed at 0 ns
+                                       on the crossbar's staging assertion (run 041).
+Scan chain ends                        No chain ends on a synchronizer stage that feeds only the next
+                                       stage. The partition's crossing check had failed on a chain
+                                       that ended on the second stage of a reset bridge (run 041).
+Cell area goal of the top              9,410.5 um2: release 1.3's 9,032.8 plus the mends' synthesized
+                                       335.0 and 42.7 for their 586 registers as scan flops.
+=====================================  ===============================================================
+
+Both levels are built again from synthesis with the flows of release 1.3.
+The documents state the pin rules that the design keeps and a reader had
+to guess: the notice order against presented transfers, the slot freed at
+the read return's output stage, the command held by a full issue queue,
+the TX side's bound at a core reset, the register fields' lags, the
+spacing of init packets, and the NAK, time-out, link packet and credit
+field rules of the specification, section 7.
+
+1.3 Results of release 1.4
+--------------------------
+
+The main figures of run 042 are given in the following table beside those
+of release 1.3's runs 039 and 040. The README gives every target.
+
+===============================  ==============  ==============  ==============  ==============  ====================
+Figure                           hau_port 1.3    hau_port 1.4    hau 1.3         hau 1.4         Limit or goal
+===============================  ==============  ==============  ==============  ==============  ====================
+Verdict                          SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    1.3 area goal   SIGNOFF PASS
+Setup slack, SS                  +74.2 ps        +87.9 ps        +63.2 ps        +71.0 ps        >= 0
+Hold slack, FF                   +5.1 ps         +4.2 ps         +3.8 ps         +6.0 ps         >= 0
+Flat setup SS / hold FF          top only        top only        +56.9 / +7.1    +44.3 / +6.5    >= 0
+Cell area                        4,062.1 um2     4,054.7 um2     8,601.1 um2     9,284.9 um2     4,250 / 9,410.5 um2
+Power, workload, TT              5.15 mW         5.19 mW         99.45 mW        100.94 mW       5.2 / 102.1 mW
+The top's own power              top only        top only        12.10 mW        13.38 mW        14.5 mW
+Hold repair, share of cells      1.2%            0.6%            2.2%            2.3%            5%
+TX spread, group / port          4.9 / 31.2 ps   2.8 / 11.0 ps   24.3 / 33.1 ps  7.7 / 17.6 ps   40 / 100 ps
+clk_core insertion / skew, SS    218.9 / 11.4    227.3 / 13.0    445.6 / 51.2    454.6 / 63.2    595 / 100 ps
+Cells at synthesis               15,806          15,885          43,027          45,857          32,000 / 80,000
+Mutants, all / control           28/30, 18/20    27/30, 18/20    28/30, 18/20    26/30, 17/20    85% / 70%
+Workload rates, link / return    18.00 / 4.00    18.00 / 4.00    18.00 / 4.00    18.00 / 4.00    18 / 4 cycles
+===============================  ==============  ==============  ==============  ==============  ====================
+
+The workload rates of 1.3 were measured on two link shapes and one return
+shape. On the five shapes of 1.4's workload run, release 1.3's RTL gives
+26.65 link cycles and 6.01 core cycles a line at the default seed, and
+release 1.4's gives 18.00 and 4.00. The partition's TX spread falls to
+2.8 / 11.0 ps now that the partition is built again (finding N2).
+
+1.4 Earlier releases and the lock
+---------------------------------
+
+Release 1.3 stands on its release runs 039 and 040 (section 2), and is
+rebuilt from its own commit as section 2.1 gives. The lock now holds the
+two limits files and no longer the testbench, so tb/ holds release 1.4's
+new tests. The ECO stage's scripts stay in the flow outside the build and
+CI, and last ran for release 1.2 at commit 63f97e4 (section 2.4).
+
+1.5 Known limits of release 1.4
+-------------------------------
+
+The limits known at release 1.4 are given in the following table.
+
+=====================================  =========================================================
+Limit                                  Figure and description
+=====================================  =========================================================
+Release runs                           Runs 043 and 044 of commit 75bff38 had not finished when
+                                       this was written.
+New surviving mutants                  Mutants 3, 10 and 98 of the top and 8 of the partition,
+                                       with no better test written (coverage notes, section 11).
+SRAM clock pins                        Five of the 13 SRAM clock pins arrive up to 21.1 ps
+                                       before the earliest flop at SS, against two and 0.9 ps at
+                                       1.3. Hold and the SRAMs' setup are met. Not traced.
+Core reset judge                       The host model judges the packets sent after the fall of
+                                       rst_core_n only on settled links, and accepts a packet
+                                       cut short whose header was well formed, so a stale whole
+                                       link packet that repeats the block's field would pass.
+Retry test timing                      Whether the one-credit retry hang shows depends on when
+                                       the credit comes back against the retry loop. The test
+                                       runs twelve directed rounds, and the failure on 1.3
+                                       showed in round 1.
+Bench time                             The twelve runs take 80 to 110 s in sequence with
+                                       assertions, over the 40 s that the sign-off's bench check
+                                       advises. The top's mutant check ended 51 minutes into
+                                       run 042.
+Partition's power                      5.19 mW against its 5.2 mW goal, on the workload run's
+                                       heavier traffic.
+Limits of releases 1.0 to 1.3          No SRAM clock gating, typical-only SRAM models, DRC on
+                                       a sample of windows, LVS without device extraction, the
+                                       router's output-hold reading (finding G5) and the
+                                       partition views (sections 2.5, 3.4, 4.4 and 5.4).
+=====================================  =========================================================
+
 2 Release 1.3
 =============
 
