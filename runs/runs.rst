@@ -429,3 +429,23 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 8,601 (standard cells)
+   * - 041
+     - hau_port, hau
+     - aae01c8, project build, no release bars
+     - GDS; partition SIGNOFF FAIL (gate-level assertion at 0 ns, a chain end on a synchronizer stage); top stopped
+     - +63.1 / +57.3 (router)
+     - 0
+     - +3.1 / +6.3 (router)
+     - 0
+     - 0
+     - not read
+   * - 042
+     - hau_port, hau
+     - 60f3c3c built, 6e87f8c signed off with --record
+     - GDS; partition SIGNOFF PASS; top SIGNOFF FAIL on release 1.3's area goal alone
+     - +87.9 / +71.0
+     - 0
+     - +4.2 / +6.0
+     - 0
+     - 0
+     - 4,055 / 9,285 (standard cells)
