@@ -66,6 +66,29 @@ section 6.1 and the hand-off records of section 9 are those of release
 1.3, from the build and hand-off of runs 039 and 040, where they name
 those runs.
 
+Release 1.4 (commit 75bff38) mends five faults of release 1.3 and builds
+both levels again from synthesis, the partition included. Ports, pins and
+outline are unchanged. What an integrator sees at the pins is given in the
+following table.
+
+==================================  ================================================================
+Behaviour                           Release 1.4
+==================================  ================================================================
+Retried line, one request credit    Sent again as soon as the port has the credit back
+Core reset, TX pins                 tx_valid_P low from the 13th tx_clk_P edge after rst_core_n
+                                    falls, and no beat that the port did not build
+Undefined opcode, good CRC          NAKed like a bad CRC, not counted in PORT_ERRORS_P
+Fault notice                        Ahead of every transfer of its context not yet presented
+Rates                               18 link cycles a line on each port and 4 core cycles a line on
+                                    the read return, on one context's backlog and on single-line
+                                    reads of many contexts too
+==================================  ================================================================
+
+The figures of release 1.4 are those of the README and of the release
+notes, section 1.3, from run 042. The hand-off of release 1.4 had not been
+made when this was written, so sections 3.1, 6.1, 7.1 and 9 still give
+release 1.3's records.
+
 2 Hand-off views
 ================
 
