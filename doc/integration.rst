@@ -946,17 +946,22 @@ Port        Group       Setup SS  Hold SS   Setup FF  Hold FF   Spread SS  Sprea
 3           ctl         341.5     231.9     453.4     172.9     3.8        1.6
 ==========  ==========  ========  ========  ========  ========  =========  =========
 
-The testbench's latency and throughput figures of the hand-off of runs 039
-and 040 (hau/latency.rpt), on the RTL of release 1.3, are given in the
-following table. They equal those of releases 1.0 to 1.2. Latencies and the read return rate are in core cycles, and
-the port rates in link cycles per line.
+The testbench's latency and throughput figures on the RTL of release 1.4
+(``make latency_table`` at commit 75bff38's RTL, hau/latency.rpt) are given
+in the following table. The workload run measures five shapes, and its
+FIGURE lines give the worst of each kind. Release 1.3's RTL gives 26.65
+link cycles on single_line_reads and 6.01 core cycles on
+return_one_context at the default seed. Latencies and the read return rate
+are in core cycles, and the port rates in link cycles per line.
 
-==============  =============  ======================  ========  =====  ========  ======
-Run             Scenario       Figure                  Measured  Least  Greatest  Worst
-==============  =============  ======================  ========  =====  ========  ======
-+test=latency   latency        rx_to_engine_cycles     32 lines  13     14        14
-+test=latency   latency        accept_to_tx_cycles     32 lines  9      10        10
-+test=workload  write_stream   link_cycles_per_line    4 ports   18.00  18.00     18.00
-+test=workload  read_stream    link_cycles_per_line    4 ports   18.00  18.00     18.00
-+test=workload  return_stream  return_cycles_per_line  1 runs    4.00   4.00      4.00
-==============  =============  ======================  ========  =====  ========  ======
+==============  ==================  ======================  ========  =====  ========  ======
+Run             Scenario            Figure                  Measured  Least  Greatest  Worst
+==============  ==================  ======================  ========  =====  ========  ======
++test=latency   latency             rx_to_engine_cycles     32 lines  13     14        14
++test=latency   latency             accept_to_tx_cycles     32 lines  9      10        10
++test=workload  write_stream        link_cycles_per_line    4 ports   18.00  18.00     18.00
++test=workload  read_stream         link_cycles_per_line    4 ports   18.00  18.00     18.00
++test=workload  single_line_reads   link_cycles_per_line    4 ports   18.00  18.00     18.00
++test=workload  return_stream       return_cycles_per_line  1 runs    4.00   4.00      4.00
++test=workload  return_one_context  return_cycles_per_line  1 runs    4.00   4.00      4.00
+==============  ==================  ======================  ========  =====  ========  ======
