@@ -54,14 +54,14 @@ to the partitions.
 Scan flops, the clock tree and repair buffers raise the placed utilization
 above 52% later in the flow. The core is not resized for them.
 
-The placement of the top in release run 027 of release 1.1 is shown
+The placement of the top in release run 044 of release 1.4 is shown
 below, with the SRAMs and partitions filled and named, cells coloured
-by module and the pin groups named at their edges (``make pictures``).
+by unit and the pin groups named at their edges (``make pictures``).
 
 .. image:: images/hau_placed.png
    :width: 100%
 
-The partition's placement in release run 026 of release 1.1 is shown
+The partition's placement in release run 043 of release 1.4 is shown
 below, with its units in colour, the RX and TX lane pins on the south
 edge and the top-facing pins on the north edge.
 

@@ -12,7 +12,7 @@ tables, a 32 KB response buffer and the tag and link tables in eleven SRAMs,
 and the register port. Four copies of the hardened partition `hau_port`
 (rx_clk and tx_clk, 1.0 GHz) hold the link ports along the south edge.
 
-![Placed top of release 1.3, release run 040 at commit 4d8de89: each unit's cells in its own colour, SRAMs, the four partitions and the pin groups](doc/images/hau_small.png)
+![Placed top of release 1.4, from the placement of release run 044 at commit 75bff38: each unit's cells in its own colour, SRAMs, the four partitions and the pin groups](doc/images/hau_small.png)
 
 **Release 1.4, commit 75bff38: built and recorded, release runs under
 way.** Release 1.4 mends five faults of release 1.3's RTL, each with a
