@@ -155,16 +155,18 @@ more than at release 1.1 but has no more gcells near full, and the band
 above the partitions has fewer (``make congestion_map``, run 037), as the
 following figures of the open router's map show.
 
-==============================  ==============  ==============
-Region                          Release 1.1     Release 1.3
-==============================  ==============  ==============
-Slot table and tag macros       37.5%, 3.2%     44.1%, 2.8%
-Staging band                    64.1%, 16.9%    62.9%, 10.0%
-North band                      26.0%, 0.2%     31.2%, 0.3%
-==============================  ==============  ==============
+==============================  ==============  ==============  ==============
+Region                          Release 1.1     Release 1.3     Release 1.4
+==============================  ==============  ==============  ==============
+Slot table and tag macros       37.5%, 3.2%     44.1%, 2.8%     45.1%, 1.9%
+Staging band                    64.1%, 16.9%    62.9%, 10.0%    65.2%, 14.3%
+North band                      26.0%, 0.2%     31.2%, 0.3%     27.5%, 0.3%
+==============================  ==============  ==============  ==============
 
 Each entry gives the mean use of the region's gcells and the share of its
-gcells at 90% or more.
+gcells at 90% or more. Release 1.4's figures are read on the clock tree
+DEF of release run 044. Its crossbar has a third staging entry a port, and
+the staging band is used more than at 1.3, but no gcell is over 100%.
 
 4 Rows, halos and blockages
 ===========================
