@@ -85,9 +85,12 @@ Rates                               18 link cycles a line on each port and 4 cor
 ==================================  ================================================================
 
 The figures of release 1.4 are those of the README and of the release
-notes, section 1.3, from run 042. The hand-off of release 1.4 had not been
-made when this was written, so sections 3.1, 6.1, 7.1 and 9 still give
-release 1.3's records.
+notes, section 1.3, from the release runs 043 and 044. The hand-off of
+release 1.4 passed its SDC comparison and stopped at its view accuracy
+check on one row, a scan input path of port 3 in func mode that the
+partition's view does not time (release notes, section 1.5). Sections
+3.1, 6.1, 7.1 and 9 therefore still give release 1.3's records, apart
+from the latency and throughput table of section 9.
 
 2 Hand-off views
 ================

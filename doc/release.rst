@@ -14,14 +14,15 @@ Ankobra-HAU releases
 
 Release 1.4 mends five faults of release 1.3's RTL, each seen at the
 block's pins, and builds both levels again from synthesis with the flows
-of release 1.3. It is commit 75bff38. Its layouts were built and recorded
-in run 042 (runs/042_record.rst), where the partition gave SIGNOFF PASS
-and the top passed every check but release 1.3's cell area goal, which
-release 1.4's goal allows. The release make from a fresh clone of 75bff38,
-``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` with build/ a
-link to an empty folder, gives runs 043 (the partition) and 044 (the top).
-It had not finished when this section was written, so release 1.4 is not
-yet signed off with the release bars.
+of release 1.3. It is commit 75bff38. It was built from a fresh clone of
+that commit, with build/ a link to an empty folder, by one ``make -k
+signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``. Run 043 is the partition
+and run 044 the top, and both gave SIGNOFF PASS with the release bars and
+nothing open (28 and 30 checks passed). Every own check of the make passed.
+``make handoff HANDOFF_RUN="runs 043 and 044"`` then stopped at its view
+accuracy check, on one row (section 1.5). The record of both runs is
+runs/043_release.rst. The figures that they compare were recorded in run
+042 on the project's own build (runs/042_record.rst).
 
 1.2 Changes
 -----------
@@ -92,13 +93,14 @@ field rules of the specification, section 7.
 1.3 Results of release 1.4
 --------------------------
 
-The main figures of run 042 are given in the following table beside those
-of release 1.3's runs 039 and 040. The README gives every target.
+The main figures of the release runs 043 and 044, which equal run 042's,
+are given in the following table beside those of release 1.3's runs 039
+and 040. The README gives every target.
 
 ===============================  ==============  ==============  ==============  ==============  ====================
 Figure                           hau_port 1.3    hau_port 1.4    hau 1.3         hau 1.4         Limit or goal
 ===============================  ==============  ==============  ==============  ==============  ====================
-Verdict                          SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    1.3 area goal   SIGNOFF PASS
+Verdict, release bars            SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
 Setup slack, SS                  +74.2 ps        +87.9 ps        +63.2 ps        +71.0 ps        >= 0
 Hold slack, FF                   +5.1 ps         +4.2 ps         +3.8 ps         +6.0 ps         >= 0
 Flat setup SS / hold FF          top only        top only        +56.9 / +7.1    +44.3 / +6.5    >= 0
@@ -136,8 +138,12 @@ The limits known at release 1.4 are given in the following table.
 =====================================  =========================================================
 Limit                                  Figure and description
 =====================================  =========================================================
-Release runs                           Runs 043 and 044 of commit 75bff38 had not finished when
-                                       this was written.
+Hand-off view accuracy                 make handoff fails on one row: at SS in func mode the
+                                       flat worst setup into port 3 is the path from scan_in[69]
+                                       to a scan flop's SI pin, 140.28 ps, which the partition's
+                                       view does not time (view 173.28 ps on wdp_data[69]). The
+                                       hand-off's latency table and manifest were not written by
+                                       that make (runs/043_release.rst, section 2).
 New surviving mutants                  Mutants 3, 10 and 98 of the top and 8 of the partition,
                                        with no better test written (coverage notes, section 11).
 SRAM clock pins                        Five of the 13 SRAM clock pins arrive up to 21.1 ps
@@ -151,10 +157,10 @@ Retry test timing                      Whether the one-credit retry hang shows d
                                        the credit comes back against the retry loop. The test
                                        runs twelve directed rounds, and the failure on 1.3
                                        showed in round 1.
-Bench time                             The twelve runs take 80 to 110 s in sequence with
-                                       assertions, over the 40 s that the sign-off's bench check
-                                       advises. The top's mutant check ended 51 minutes into
-                                       run 042.
+Bench time                             The sign-off's bench check reads 41 s for the twelve
+                                       runs at the partition in run 043, over the 40 s that it
+                                       advises. The top's mutant check ended 44 minutes into
+                                       run 044.
 Partition's power                      5.19 mW against its 5.2 mW goal, on the workload run's
                                        heavier traffic.
 Limits of releases 1.0 to 1.3          No SRAM clock gating, typical-only SRAM models, DRC on

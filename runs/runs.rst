@@ -449,3 +449,23 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 4,055 / 9,285 (standard cells)
+   * - 043
+     - hau_port
+     - 75bff38, clean checkout, release bars
+     - GDS, SIGNOFF PASS
+     - +87.9
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,055
+   * - 044
+     - hau
+     - 75bff38, clean checkout, release bars
+     - GDS, SIGNOFF PASS; hand-off view accuracy FAIL on one row
+     - +71.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,285 (standard cells)

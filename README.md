@@ -14,21 +14,23 @@ and the register port. Four copies of the hardened partition `hau_port`
 
 ![Placed top of release 1.4, from the placement of release run 044 at commit 75bff38: each unit's cells in its own colour, SRAMs, the four partitions and the pin groups](doc/images/hau_small.png)
 
-**Release 1.4, commit 75bff38: built and recorded, release runs under
-way.** Release 1.4 mends five faults of release 1.3's RTL, each with a
-test in the bench that failed on 1.3 and passes now: a retried line that
-was never sent again on a port with one request credit, stale TX FIFO
-entries sent at a core reset, no NAK for a good-CRC response with an
-undefined opcode, a transfer in the read return's skid entry that left
-ahead of a fault notice, and a read return and ports below their rates of
-4 core cycles and 18 link cycles a line on one context's backlog and on
-single-line reads of many contexts. Both levels were built again from
-synthesis. The recording run 042 on the project's own build gave SIGNOFF
-PASS for the partition and, for the top, every check passed but the cell
-area goal of 1.3 (9,284.9 against 9,032.8 um2), which 1.4's goal of
-9,410.5 um2 allows. The release make of 75bff38 from a fresh clone
-(runs 043 and 044) had not finished when this was written, so 1.4 is not
-yet signed off with the release bars.
+**Release 1.4, commit 75bff38, signed off.** Release 1.4 mends five
+faults of release 1.3's RTL, each with a test in the bench that failed on
+1.3 and passes now: a retried line that was never sent again on a port
+with one request credit, stale TX FIFO entries sent at a core reset, no
+NAK for a good-CRC response with an undefined opcode, a transfer in the
+read return's skid entry that left ahead of a fault notice, and a read
+return and ports below their rates of 4 core cycles and 18 link cycles a
+line on one context's backlog and on single-line reads of many contexts.
+Both levels were built again from synthesis. One `make -k signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` from a fresh clone of 75bff38,
+with build/ a link to an empty folder, gave **SIGNOFF PASS** with the
+release bars and nothing open for the partition (run 043, 28 checks
+passed) and the top (run 044, 30 passed), and every own check of the make
+passed. `make handoff HANDOFF_RUN="runs 043 and 044"` then passed its
+SDC comparison and stopped at its view accuracy check, on a scan input
+path of port 3 in functional mode that the partition's view does not time
+(runs/043_release.rst). That hand-off check is open.
 
 **Release 1.3, commit 4d8de89, signed off.** Release 1.3 parks a
 faulted context at its page-fault commit in the base design (specification,
@@ -65,16 +67,17 @@ integrator's guide.
 
 ## Targets and results
 
-The figures of 1.4 are from the recording run 042 on commit 6e87f8c, whose
-layouts were built at 60f3c3c. Their RTL, constraints and flow equal those
-of the release commit 75bff38 (runs/042_record.rst). Those of 1.3 are from the release make of
+The figures of 1.4 are from the release make of commit 75bff38, run 043
+for the partition and run 044 for the top (runs/043_release.rst). They
+equal those of the recording run 042 on the project's own build
+(runs/042_record.rst). Those of 1.3 are from the release make of
 commit 4d8de89, run 039 for the partition and run 040 for the top
 (runs/039_release.rst). The release notes give those of 1.2 and 1.1. "Sign-off" is the sign-off command's check of
 that name; the other rows are the project's own scripts in the same make.
 SRAM timing and power rest on a typical-only model, so every figure that
 depends on the SRAMs is an estimate.
 
-| Target | Limit or goal | hau_port 1.3, run 039 | hau_port 1.4, run 042 | hau 1.3, run 040 | hau 1.4, run 042 | Source |
+| Target | Limit or goal | hau_port 1.3, run 039 | hau_port 1.4, run 043 | hau 1.3, run 040 | hau 1.4, run 044 | Source |
 |---|---|---|---|---|---|---|
 | Setup slack at SS, worst path (clk_core 941 ps) | >= 0 | +74.2 ps | +87.9 ps | +63.2 ps | +71.0 ps | sign-off slack check |
 | Hold slack at FF, worst path | >= 0 | +5.1 ps | +4.2 ps (1) | +3.8 ps | +6.0 ps | sign-off slack check |
@@ -102,9 +105,9 @@ depends on the SRAMs is an estimate.
 | Core cycles per line on the read return, worst of two shapes | <= 4 | | | 4.00 (one shape) | 4.00 | as above |
 | Line / branch coverage | >= 90% | 99.5% / 99.5% | 99.5% / 99.5% | 99.5% / 99.4% | 99.2% / 99.4% | sign-off coverage check |
 | Mutants caught, all / control | >= 85% / 70% | 28 of 30 / 18 of 20 | 27 of 30 / 18 of 20 | 28 of 30 / 18 of 20 | 26 of 30 / 17 of 20 (7) | sign-off mutants check |
-| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | not run | 0.001 ps | not run | `make sta_compare`, hand-off |
-| Partition views against flat timing, 64 boundary figures | view at most 6 ps optimistic | | not run | 0.02 ps into, none out | not run | `make view_accuracy`, hand-off |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release bars ([excerpt](signoff/reports/hau_port_run039.txt)) | SIGNOFF PASS, without release bars | SIGNOFF PASS, release bars ([excerpt](signoff/reports/hau_run040.txt)) | SIGNOFF FAIL on the cell area goal of 1.3 only; 9,284.9 meets 1.4's goal (4) | |
+| Hand-off SDC against the source constraints, every endpoint | within 1 ps | 0.001 ps | 0.001 ps | 0.001 ps | 0.001 ps | `make sta_compare`, hand-offs of runs 039/040 and 043/044 |
+| Partition views against flat timing, 64 boundary figures | view at most 6 ps optimistic | | | 0.02 ps into, none out | **FAIL**, 33.00 ps into port 3 at SS in func mode (8) | `make view_accuracy`, hand-off |
+| Sign-off verdict, release bars | SIGNOFF PASS | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run039.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_port_run043.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_run040.txt)) | SIGNOFF PASS ([excerpt](signoff/reports/hau_run044.txt)) | |
 
 Notes on the figures of 1.4:
 
@@ -119,7 +122,8 @@ Notes on the figures of 1.4:
 4. The five mends add 335.0 um2 and 586 registers at synthesis, most of
    them the crossbar's third staging entry of each port. The goal of 1.4
    adds that difference to 1.3's goal, as finding G1 derived 1.3's
-   (signoff/hau.toml). Run 042's verdict was read against 1.3's goal.
+   (signoff/hau.toml). The recording run 042 was read against 1.3's goal
+   and failed it alone.
 5. The workload run now carries more traffic (single-line reads on all
    four ports at full rate and a one-context return), and its activity
    gives power. The partition's 5.19 mW is 0.01 mW under its goal.
@@ -137,10 +141,18 @@ Notes on the figures of 1.4:
    first beat waits in the skid entry with the output register full. No
    better test was written for them in this release, so they are open
    (doc/coverage.rst, section 11).
+8. The flat worst setup into port 3 at SS in func mode is the path from
+   the top's scan_in[69] to the SI pin of u_tx_fifo's g_entry[7] flop,
+   140.28 ps, which the partition's view does not time. The view's worst
+   is wdp_data[69] at 173.28 ps. No other row is more than 0.06 ps
+   optimistic. The check is open: it was not changed, and the
+   flat figure of the view's own path was not read.
 
 ## Closed and open
 
-Closed at 1.4, each with its test in the bench that failed on 1.3's RTL:
+Closed at 1.4, with every check of the sign-off command at both levels
+with the release bars and every own check of the release make, and each fault
+with its test in the bench that failed on 1.3's RTL:
 the retried line on a one-credit port, the TX FIFO's stale entries at a
 core reset (and the RX FIFO's at an rx reset), the NAK of an undefined
 opcode, the skid entry behind a fault notice, and the read return's and
@@ -148,14 +160,14 @@ ports' rates over the workload run's five shapes. The interface notes and
 the specification state the pin rules that a reader had to guess. Open,
 and described in doc/release.rst, section 1.5:
 
-- The release runs 043 and 044 of commit 75bff38, with the release bars,
-  had not finished when this was written.
+- The hand-off's view accuracy check fails on port 3's scan input path in
+  functional mode (note 8 above), so the 1.4 hand-off is incomplete.
 - Four new surviving mutants, no better test written for them (coverage
   notes, section 11).
-- The bench's twelve runs take 80 to 110 s in sequence with assertions on
-  (make bench_assert), against the 40 s that the sign-off's bench check
-  advises, and the sign-off's figure rtl_simulation_s read 31.3 s at the
-  top. The top's mutant check ended 51 minutes into run 042.
+- The sign-off's bench check reads 41 s for the twelve runs at the
+  partition in run 043, over the 40 s that it advises, which slows its
+  gate-level and mutant checks. The top's mutant check ended 44 minutes
+  into run 044.
 - The top's clock tree hangs five SRAM clock pins up to 21.1 ps before the
   earliest flop at SS (release 1.3: two, 0.9 ps), not traced.
 - The host model judges the packets that a port sends after the fall of
@@ -230,19 +242,19 @@ checkout starts empty.
 
 ## Rebuild and hand-off
 
-Release 1.3 was built and handed off from a fresh clone of commit 4d8de89
-in runs 039 and 040, and is rebuilt the same way:
+Release 1.4 was built and handed off from a fresh clone of commit 75bff38
+in runs 043 and 044, and is rebuilt the same way:
 
-    git clone <repository> hau && cd hau && git checkout 4d8de89
+    git clone <repository> hau && cd hau && git checkout 75bff38
     mkdir -p /var/cache/hau/release && ln -s /var/cache/hau/release build
     make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
-    make handoff HANDOFF_RUN="runs 039 and 040"
+    make handoff HANDOFF_RUN="runs 043 and 044"
 
-The first make took 45 minutes on 15 cores (01:21 to 02:06), the
-recovery checks included, and the hand-off 9 minutes. The clone stood beside the project's lock, so the sign-off command's
+The first make took 68 minutes on 15 cores (15:51 to 16:59), the recovery
+checks included, with a CI run beside it for 17 of them. The clone stood beside the project's lock, so the sign-off command's
 lock check ran; in a folder without it that check is not applicable.
 
-Releases 1.2 (commit 63f97e4, runs 035 and 036), 1.1 (commit c2fc55d, runs
+Release 1.3 (commit 4d8de89, runs 039 and 040), 1.2 (commit 63f97e4, runs 035 and 036), 1.1 (commit c2fc55d, runs
 026 and 027) and 1.0 (commit 13662ec, runs 016 and 017 on f0c7fde) are
 rebuilt the same way from their own commits, with their own HANDOFF_RUN,
 away from the project's lock, whose testbench and limits files they no
