@@ -952,9 +952,7 @@ Port        Group       Setup SS  Hold SS   Setup FF  Hold FF   Spread SS  Sprea
 The testbench's latency and throughput figures on the RTL of release 1.4
 (``make latency_table`` at commit 75bff38's RTL, hau/latency.rpt) are given
 in the following table. The workload run measures five shapes, and its
-FIGURE lines give the worst of each kind. Release 1.3's RTL gives 26.65
-link cycles on single_line_reads and 6.01 core cycles on
-return_one_context at the default seed. Latencies and the read return rate
+FIGURE lines give the worst of each kind. Latencies and the read return rate
 are in core cycles, and the port rates in link cycles per line.
 
 ==============  ==================  ======================  ========  =====  ========  ======

@@ -125,9 +125,9 @@ release 1.4's gives 18.00 and 4.00. The partition's TX spread falls to
 ---------------------------------
 
 Release 1.3 stands on its release runs 039 and 040 (section 2), and is
-rebuilt from its own commit as section 2.1 gives. The lock now holds the
-two limits files and no longer the testbench, so tb/ holds release 1.4's
-new tests. The ECO stage's scripts stay in the flow outside the build and
+rebuilt from its own commit as section 2.1 gives. The lock holds the
+testbench as release 1.4 holds it (tb/), the two limits files and the
+pending list. The ECO stage's scripts stay in the flow outside the build and
 CI, and last ran for release 1.2 at commit 63f97e4 (section 2.4).
 
 1.5 Known limits of release 1.4
@@ -288,11 +288,10 @@ is worse than release 1.1's.
 
 Releases 1.0, 1.1 and 1.2 were signed off by their release runs, and each
 stands on them. Each is still built from its own commit, as sections 3.1,
-4.1 and 5.1 give, but the lock now holds the testbench with release 1.2's
-testbench patch and no longer holds the ECO's limits file. The testbench of
-every earlier release, and the limits files of 1.1 and 1.2, therefore no
-longer equal the lock, and a clone of an earlier commit beside the lock
-fails the lock check, though its release runs passed it (finding H3). A
+4.1 and 5.1 give. The testbench of every earlier release, and the limits
+files of 1.1 and 1.2, no longer equal the lock (section 1.4), and a clone
+of an earlier commit beside the lock fails the lock check, though its
+release runs passed it (finding H3). A
 rebuild of an earlier release is made from its commit away from the lock,
 where the lock check does not apply, and its other checks judge it as its
 release runs did.

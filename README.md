@@ -61,8 +61,8 @@ is rebuilt from its own commit away from the lock, where the lock check
 does not apply.
 
 [doc/release.rst](doc/release.rst) gives each release's contents, changes,
-runs, results and known limits (section 1 for 1.3, 2 for 1.2, 3 for 1.1 and
-4 for 1.0), and [doc/integration.rst](doc/integration.rst) is the
+runs, results and known limits (section 1 for 1.4, 2 for 1.3, 3 for 1.2,
+4 for 1.1 and 5 for 1.0), and [doc/integration.rst](doc/integration.rst) is the
 integrator's guide.
 
 ## Targets and results
