@@ -70,8 +70,11 @@ set_max_delay 900 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # The PHY resets are asynchronous and reach only the synchronizers inside
-# their own partition
-set_max_delay 900 -ignore_clock_latency -from [get_ports {rx_rst_n_* tx_rst_n_*}]
+# their own partition. Their bound keeps the clock latency at the
+# synchronizer, because the partition's timing view folds its own clock tree
+# into the pin's setup arc, where -ignore_clock_latency cannot take it out.
+# The view and the flat layout then read the same bound.
+set_max_delay 900 -from [get_ports {rx_rst_n_* tx_rst_n_*}]
 
 # An asynchronous reset input has no hold relation
 set_false_path -hold -from [get_ports {rx_rst_n_* tx_rst_n_*}]
@@ -154,14 +157,18 @@ set_output_delay {*}$outside -max 450 $register_outputs
 # ----------------------------------------------------------------------------
 
 # The tester does not drive the scan inputs in functional mode, so they
-# count as asynchronous. Bound their paths like the other asynchronous pins.
-set_max_delay 900 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# count as asynchronous. Most of them feed chains inside the partitions, so
+# their bound keeps the clock latency at the scan flop, as the PHY resets'
+# bound does.
+set_max_delay 900 -from [get_ports {scan_in[*]}]
 
 # An asynchronous scan input has no hold relation
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Nothing samples the scan outputs in functional mode, so they count as
-# asynchronous. Bound their paths like the other asynchronous pins.
+# asynchronous. Bound their paths like the other asynchronous pins. A
+# partition's view counts its own clock tree into the paths from its chains,
+# so it reads them pessimistic by that latency.
 set_max_delay 900 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # An asynchronous scan output has no hold relation
