@@ -54,14 +54,14 @@ to the partitions.
 Scan flops, the clock tree and repair buffers raise the placed utilization
 above 52% later in the flow. The core is not resized for them.
 
-The placement of the top in release run 044 of release 1.4 is shown
+The placement of the top in release run 047 of release 1.4 is shown
 below, with the SRAMs and partitions filled and named, cells coloured
 by unit and the pin groups named at their edges (``make pictures``).
 
 .. image:: images/hau_placed.png
    :width: 100%
 
-The partition's placement in release run 043 of release 1.4 is shown
+The partition's placement in release run 046 of release 1.4 is shown
 below, with its units in colour, the RX and TX lane pins on the south
 edge and the top-facing pins on the north edge.
 
@@ -158,14 +158,14 @@ following figures of the open router's map show.
 ==============================  ==============  ==============  ==============
 Region                          Release 1.1     Release 1.3     Release 1.4
 ==============================  ==============  ==============  ==============
-Slot table and tag macros       37.5%, 3.2%     44.1%, 2.8%     45.1%, 1.9%
-Staging band                    64.1%, 16.9%    62.9%, 10.0%    65.2%, 14.3%
-North band                      26.0%, 0.2%     31.2%, 0.3%     27.5%, 0.3%
+Slot table and tag macros       37.5%, 3.2%     44.1%, 2.8%     45.2%, 1.6%
+Staging band                    64.1%, 16.9%    62.9%, 10.0%    64.8%, 12.6%
+North band                      26.0%, 0.2%     31.2%, 0.3%     27.7%, 0.2%
 ==============================  ==============  ==============  ==============
 
 Each entry gives the mean use of the region's gcells and the share of its
 gcells at 90% or more. Release 1.4's figures are read on the clock tree
-DEF of release run 044. Its crossbar has a third staging entry a port, and
+DEF of release run 047. Its crossbar has a third staging entry a port, and
 the staging band is used more than at 1.3, but no gcell is over 100%.
 
 4 Rows, halos and blockages

@@ -184,40 +184,39 @@ test_clk. The hold uncertainty is 8 ps on every clock. rx_clk_P and tx_clk_P
 run as plain wires from the pin to the partition's pin, with no buffer at
 the top, because the partition's own trees take the whole insertion limit.
 
-The clock figures of release run 040 on commit 4d8de89 are given in the
-following table, beside those of release 1.1's run 027 and release 1.2's
-run 036. They come from ``make clock_report`` on the routed netlists and
-parasitics of each release read flat, at SS (the top's
-clock_slow.rpt) and, in the last row, at FF (clock_fast.rpt). The TX rows
-equal hau/lane_groups.rpt of the hand-off.
+The clock figures of release run 047 on commit cf26271 are given in the
+following table, beside those of release 1.3's run 040. They come from
+``make clock_report`` on the routed netlists and parasitics of each
+release read flat, at SS (the top's clock_slow.rpt) and, in the last row,
+at FF (clock_fast.rpt). The TX rows equal hau/lane_groups.rpt of the
+hand-off.
 
-=====================================  ===============  ===============  ===============  =============
-Figure                                 Run 027 (1.1)    Run 036 (1.2)    Run 040 (1.3)    Limit
-=====================================  ===============  ===============  ===============  =============
-clk_core insertion from the pin        433.3 ps         451.4 ps         445.6 ps         595 ps
-clk_core skew                          58.9 ps          74.7 ps          51.2 ps          100 ps
-rx_clk insertion, pin to capture flop  89.6 ps          89.6 ps          89.6 ps          120 ps
-rx_clk skew in a lane group / a port   0.2 / 4.7 ps     0.2 / 4.7 ps     0.2 / 4.7 ps     20 / 40 ps
-TX pin spread in a lane group / port   24.3 / 33.1 ps   24.3 / 33.1 ps   24.3 / 33.1 ps   40 / 100 ps
-TX pin spread at FF                    11.9 / 17.1 ps   11.9 / 17.1 ps   11.9 / 17.1 ps
-=====================================  ===============  ===============  ===============  =============
+=====================================  ===============  ===============  =============
+Figure                                 Run 040 (1.3)    Run 047 (1.4)    Limit
+=====================================  ===============  ===============  =============
+clk_core insertion from the pin        445.6 ps         450.9 ps         595 ps
+clk_core skew                          51.2 ps          98.9 ps          100 ps
+rx_clk insertion, pin to capture flop  89.6 ps          88.4 ps          120 ps
+rx_clk skew in a lane group / a port   0.2 / 4.7 ps     0.3 / 3.8 ps     20 / 40 ps
+TX pin spread in a lane group / port   24.3 / 33.1 ps   7.6 / 17.6 ps    40 / 100 ps
+TX pin spread at FF                    11.9 / 17.1 ps   3.2 / 8.0 ps
+=====================================  ===============  ===============  =============
 
-Release 1.2's ECO hung its new registers on existing leaves of the clock
-tree, and its latest clk_core pin was a register of the commit's first
-stage. Release 1.3 builds the tree again with them. Its latest pin is a
-register of the response crossbar, and its earliest the read clock of tag
-table half 0, 0.9 ps before the earliest flop.
+The clk_core skew counts the SRAM clock pins. Release 1.4's latest pin is a
+register of the line tracker's table, and its earliest the clock of the
+link table, 51.7 ps before the earliest flop at SS. The tree stage's SRAM
+balancing moved the link table's feed up one level of the tree, from
+455.0 to 382.5 ps at placement, and the weakest buffer of its list left it
+at 376.7 ps, under the window of 435.7 to 474.3 ps that the flops set
+(runs/045_view_bounds.rst). The flops alone arrive from 403.7 to 450.9 ps
+late, 47.2 ps of skew.
+Setup into the link table and the sign-off hold of its inputs are met.
 
-The TX pin spread was 5.7 / 14.7 ps at SS in release 1.0 (run 017). In
-release 1.1 the partition's hold repair pads 23 of the 64 TX data outputs
-of each port with a longer delay cell than the others, and these pins
-arrive up to 26 ps later. The top adds no cell of its own to the spread.
-Run 028 (runs/028_tx_spread.rst) gives the cells by lane group. Release
-1.2's ECO keeps the top's port cells and their wires as release 1.1 left
-them, and release 1.3 keeps 1.1's partition, so both keep release 1.1's
-spread (section 9.6). The
-first release run of 1.2 (run 033) had resized 15 of port 3's top output
-buffers, which changed its groups; that ECO is not the one delivered.
+The TX pin spread comes from the partition's TX launch flops and their
+output padding (run 028, runs/028_tx_spread.rst), and the top adds no cell
+of its own to it. Release 1.4 builds the partition again, which gives it
+2.8 / 11.0 ps at its own pins, and the top's wires bring port 2 to
+17.6 ps.
 
 3.2 Resets
 ----------
@@ -313,8 +312,14 @@ Any     Shift mode: inputs other than the       test_clk, mean      0 / 3000    
 The asynchronous pins have no clock. rst_core_n, rx_rst_n_P and tx_rst_n_P
 reach only their synchronizers, and each path is bounded to 900 ps with no
 hold check. In func mode the scan inputs and outputs are bounded in the same
-way, since the tester neither drives nor samples them. test_mode and scan_en
-are static and are timed by case analysis.
+way, since the tester neither drives nor samples them. The bound of
+rst_core_n and of the scan outputs counts the data delay alone
+(-ignore_clock_latency). The bound of the PHY resets and the scan inputs
+ends at a flop inside a partition and counts the clock latency at that flop,
+because a partition's Liberty view holds its own clock tree inside the
+pin's setup arc, where -ignore_clock_latency cannot take it out. Read
+with the views, the top then times these inputs as it does flat (section
+9.3). test_mode and scan_en are static and are timed by case analysis.
 
 The south budgets count from the clock edge at the pin. RX data changes 150
 to 450 ps after the rx_clk_P rise. TX data is launched at the tx_clk_P rise
@@ -472,11 +477,9 @@ signal across the block, because its LEF blocks every layer up to M9.
 -------------------------
 
 The block has one supply, VDD with VSS, and no power switching. Clock gates
-stand in front of 6,943 of the top's 9,099 flops (76.3%) and 6,304 of the
-partition's 7,602 (82.9%, 88 gates), by ``make clock_gating`` on the
-netlists of release 1.3 (runs 039 and 040), as at release 1.2. Release 1.1 gated 5,632 of the
-top's 7,627 flops (73.8%, 412 gates). Release 1.0 gated 29.4% and
-79.5%. The SRAM clock pins are not gated. The supply pins of both levels
+stand in front of 7,499 of the top's 9,685 flops (77.4%) and 6,304 of the
+partition's 7,602 (82.9%), by ``make clock_gating`` on the netlists of
+release runs 046 and 047. The SRAM clock pins are not gated. The supply pins of both levels
 are given in the following table.
 
 =========  ===========================================  =================================
@@ -510,14 +513,14 @@ supply pins and the top's from the M9 bump points.
 =========  ======  ==============================  ===============
 Level      Share   Measured                        Run
 =========  ======  ==============================  ===============
-hau        2.0%    1.63% on VDD, 1.59% on VSS      run 015
-hau_port   1.0%    0.21% on VDD, 0.21% on VSS      run 014
+hau        2.0%    1.61% on VDD, 1.59% on VSS      run 047
+hau_port   1.0%    0.32% on VDD, 0.31% on VSS      run 046
 Total      3.0%
 =========  ======  ==============================  ===============
 
 Any drop in the package and the bumps comes on top of these and is budgeted
 by the chip. In the top's analysis each partition draws its own run's power
-(5.594 mW) at its M5 pins. Each SRAM draws the power that the kit's typical
+(5.193 mW in run 046) at its M5 pins. Each SRAM draws the power that the kit's typical
 Liberty gives at the workload's activity, mostly the internal power of its
 clock pins, and an assumed power on top of it, set in the top's sign-off
 limits (signoff/hau.limits.toml). The SRAM powers of run 015 are given in
@@ -533,9 +536,9 @@ Total                11     38.8             28.0                          66.8
 ===================  =====  ===============  ==========  ================  ==========
 
 The switching activity of the cells comes from the testbench's workload
-run, at TT. The sign-off power check gave 105.5 mW for the top in run 015,
-of which 66.8 mW are the SRAMs and 22.4 mW the four partitions, and
-5.6 mW for the partition in run 014.
+run, at TT. The sign-off power check gave 100.9 mW for the top in run 047,
+of which 66.8 mW are the SRAMs and 20.8 mW the four partitions
+(``make power_groups``), and 5.19 mW for the partition in run 046.
 
 7 Scan
 ======
@@ -544,33 +547,31 @@ of which 66.8 mW are the SRAMs and 22.4 mW the four partitions, and
 ----------
 
 The block has full scan with 78 chains on scan_in[77:0] and scan_out[77:0]
-at the west edge, and 39,507 scan flops. Fourteen chains hold the top's own
+at the west edge, and 40,093 scan flops. Fourteen chains hold the top's own
 logic, and the sixteen chains of each partition are passed through the top
 to scan ports of the top. Each chain stays within one functional clock domain
-and holds at most 700 flops. The chains of release 1.3 are given in the
+and holds at most 700 flops. The chains of release 1.4 are given in the
 following table, from the scan reports of both levels (``make scan_sim``,
-scan_sim.rpt) of run 037, which the release runs repeat. P is the
-partition, 0 to 3.
+scan_sim.rpt) of release runs 046 and 047. P is the partition, 0 to 3.
 
 ====================  ================  =====================  ===========================  ===============
 Top chains            Partition chains  Domain                 Length (flops)               Inverting
 ====================  ================  =====================  ===========================  ===============
-0 to 13               none              clk_core, top          649 in chain 0, 650          Chain 0
+0 to 13               none              clk_core, top          691 in chains 0, 4 and 9,    Chains 0, 4
+                                                               692                          and 9
 14 + 16P              0                 rx_clk of port P       612                          No
 15 + 16P              1                 tx_clk of port P       100                          No
 16 + 16P to 29 + 16P  2 to 15           clk_core, partition P  492, 493 in chains 8 and 15  Chains 8 and 15
 ====================  ================  =====================  ===========================  ===============
 
-Chains 0 to 13 hold 9,099 flops and each partition 7,602. Each flop passes
+Chains 0 to 13 hold 9,685 flops and each partition 7,602. Each flop passes
 its inverted output to the next, so a chain of odd length returns the
-complement of the bits shifted in. These are the top's chain 0 and each
-partition's chains 8 and 15. The longest chain, 650 flops, sets the shift
-length. The simulator shifted every chain of both levels with no mismatch
-(SCAN SHIFT PASS, 78 chains in 1,364 shift cycles). The order of the flops
-in each chain is given by the stitched netlist. Releases 1.0 to 1.2 had 76
-chains, with the top's own chains on scan_in[11:0] and the partitions'
-chains from scan_in[12]; release 1.3 adds two chains for the top's 1,472
-new flops, and every partition chain moves up by two ports.
+complement of the bits shifted in. These are the top's chains 0, 4 and 9
+and each partition's chains 8 and 15. The longest chain, 692 flops, sets
+the shift length. The simulator shifted every chain of both levels with no
+mismatch (SCAN SHIFT PASS, 78 chains in 1,448 shift cycles). The order of
+the flops in each chain is given by the stitched netlist, and no chain
+ends on a synchronizer stage that feeds only the next stage.
 
 7.2 Shift timing and the test clock
 -----------------------------------
@@ -649,7 +650,13 @@ Size of the top's own logic            38,892 cells at synthesis in run 015 (sig
                                        check), against the 17,000 first planned
                                        (Ankobra-HAU specification, section 1.1)
 Views                                  The Liberty models leave out exceptions with -through
-                                       or -to (section 2)
+                                       or -to (section 2). A bound with -ignore_clock_latency
+                                       that ends inside a partition reads optimistic on the
+                                       views, and one that starts there pessimistic, by the
+                                       partition's clock insertion (section 9.3).
+clk_core skew at the top               98.9 ps at SS against the 100 ps limit in run 047, set
+                                       by the link table's clock, 51.7 ps before the earliest
+                                       flop (section 3.1)
 SRAM timing                            Typical-only model, estimates (section 8.1)
 SRAM layout                            The kit has no layout of the SRAMs. They are empty
                                        cells in the top's GDS, and sign-off took them by
@@ -663,7 +670,10 @@ Physical checks                        The sign-off DRC ran on 190 of the top's 
 8.3 Sign-off status
 -------------------
 
-In release 1.3 (runs 039 and 040 on commit 4d8de89) both levels gave
+In release 1.4 (runs 046 and 047 on commit cf26271) both levels gave
+SIGNOFF PASS with the sign-off command's release bars and nothing open,
+and its hand-off passed every check of ``make handoff``. In release 1.3
+(runs 039 and 040 on commit 4d8de89) both levels gave
 SIGNOFF PASS with the sign-off command's release bars and nothing open,
 every locked limit and the 1.3 goals included. In release 1.2 (runs 035
 and 036 on commit 63f97e4) the partition gave
@@ -741,8 +751,8 @@ them. ``make sta_compare_bad`` reads the partition's functional constraints
 with the port offsets left out (tests/cases/handoff_compare), and the check
 must fail on them.
 
-``make handoff HANDOFF_RUN="runs 039 and 040"`` was run on the build of
-the release runs of 1.3, in the fresh clone of commit 4d8de89, after
+``make handoff HANDOFF_RUN="runs 046 and 047"`` was run on the build of
+the release runs of 1.4, in the fresh clone of commit cf26271, after
 ``make signoff``. Every comparison passed, with each figure and each
 endpoint within 0.001 ps of the source constraints. The worst setup and hold
 slacks of the flow's final timing, of the sign-off slack check and of the
@@ -751,14 +761,14 @@ hand-off SDC read alone are given in the following table, in ps.
 ========  =====  ======  =====  =======  ========  ========
 Level     Mode   Corner  Check  Flow     Sign-off  Hand-off
 ========  =====  ======  =====  =======  ========  ========
-hau_port  func   SS      setup  68.34    74.16     72.88
-hau_port  func   FF      hold   7.75     7.71      7.45
-hau_port  shift  SS      setup  1826.84  1854.33   1857.52
-hau_port  shift  FF      hold   3.12     5.12      3.25
-hau       func   SS      setup  56.93    63.19     57.03
-hau       func   FF      hold   7.10     6.85      7.12
-hau       shift  SS      setup  1572.66  1653.02   1650.58
-hau       shift  FF      hold   6.92     3.78      8.08
+hau_port  func   SS      setup  82.66    87.94     87.18
+hau_port  func   FF      hold   7.36     6.71      6.49
+hau_port  shift  SS      setup  1820.14  1848.52   1847.46
+hau_port  shift  FF      hold   3.93     4.22      3.77
+hau       func   SS      setup  57.72    59.93     56.58
+hau       func   FF      hold   7.14     4.66      7.11
+hau       shift  SS      setup  1548.11  1629.35   1624.64
+hau       shift  FF      hold   6.11     4.66      8.15
 ========  =====  ======  =====  =======  ========  ========
 
 The hand-off SDC reproduces the open timer's reading of the source
@@ -789,15 +799,15 @@ release 1.2 and -2.34 ps at release 1.1, the output hold of the first item
 above: 38.7 ps of the difference to the sign-off come from the early and
 late readings of the reference register, and the rest from the registers
 that each timer picks and from the two extractions (runs/037_rebuild.rst,
-section 4). In release 1.3 the router reads +6.92 ps as the top's worst
-hold in shift mode at FF, and tx_start_3 is no longer near it. The sign-off
-command reads +3.78 ps there, at the engine input eng_wdp_req_valid, where
-the open timer reads 8.08 ps with the hand-off SDC: the sign-off's own
-extraction and timer read port inputs a few ps lower (run 037). The
-sign-off command reads the top's setup in func mode at SS as 63.19 ps,
-where the open timer reads 57.03 ps with both the source constraints and
-the hand-off SDC. The difference was 4.4 ps at release 1.1 and 16.5 ps at
-release 1.2, and its cause was not traced. The lower figure is positive.
+section 4). In release 1.4 the router reads +6.11 ps as the top's worst
+hold in shift mode at FF. The sign-off command reads +4.66 ps in both
+modes at FF, at the write data register u_wdata_pull.wdp_data[220], where
+the open timer reads 7.11 ps at worst with the hand-off SDC: the sign-off's
+own extraction and timer read a few ps lower (run 037). The sign-off
+command reads the top's setup in func mode at SS as 59.93 ps, where the
+open timer reads 56.58 ps with both the source constraints and the
+hand-off SDC. The difference was 6.2 ps at release 1.3, and its cause was
+not traced. The lower figure is positive.
 
 9.3 Accuracy of the partition's views
 -------------------------------------
@@ -818,7 +828,7 @@ by 34 to 39 ps. ``make view_table_bad`` repeats that failure on the rows
 kept in tests/cases/view_accuracy.
 
 The worst boundary slacks of each side are given in the following table, in
-ps, from hau/view_accuracy.rpt of the hand-off of runs 039 and 040. The
+ps, from hau/view_accuracy.rpt of the hand-off of runs 046 and 047. The
 difference column is the largest amount by which a view reads more slack
 than the flat read for any one instance. A negative figure means that the
 view is pessimistic.
@@ -826,42 +836,53 @@ view is pessimistic.
 =====  ======  =========  =====  =======  =======  ==========  ========
 Mode   Corner  Direction  Check  View     Flat     Difference  Instance
 =====  ======  =========  =====  =======  =======  ==========  ========
-func   FF      into       hold   29.81    29.79    0.02        u_port1
-func   FF      into       setup  426.60   427.45   -0.83       u_port1
-func   FF      out        hold   14.13    14.18    -0.02       u_port1
-func   FF      out        setup  89.34    94.37    -5.03       u_port0
-func   SS      into       hold   84.21    84.21    0.00        u_port1
-func   SS      into       setup  134.75   134.73   0.02        u_port3
-func   SS      out        hold   44.39    44.53    -0.07       u_port1
-func   SS      out        setup  62.48    71.29    -8.81       u_port0
-shift  FF      into       hold   8.00     14.20    -6.20       u_port0
-shift  FF      into       setup  6547.96  6548.45  0.01        u_port3
-shift  FF      out        hold   56.29    56.86    -0.06       u_port3
-shift  FF      out        setup  6592.41  6595.66  -2.80       u_port3
-shift  SS      into       hold   63.27    73.97    -10.70      u_port0
-shift  SS      into       setup  6150.59  6151.14  0.02        u_port3
-shift  SS      out        hold   104.03   104.69   -0.11       u_port3
-shift  SS      out        setup  6345.45  6351.08  -4.84       u_port3
+func   FF      into       hold   46.90    46.94    -0.04       u_port1
+func   FF      into       setup  415.41   416.24   -0.83       u_port0
+func   FF      out        hold   15.93    15.91    0.27        u_port1
+func   FF      out        setup  96.14    101.24   -5.10       u_port0
+func   SS      into       hold   115.45   115.56   -0.10       u_port1
+func   SS      into       setup  146.48   146.41   0.09        u_port3
+func   SS      out        hold   44.81    44.84    0.32        u_port1
+func   SS      out        setup  75.52    84.44    -8.92       u_port0
+shift  FF      into       hold   8.13     9.90     -1.77       u_port0
+shift  FF      into       setup  6561.48  6562.44  0.04        u_port3
+shift  FF      out        hold   56.71    57.80    0.01        u_port3
+shift  FF      out        setup  6587.12  6589.54  -2.42       u_port3
+shift  SS      into       hold   52.97    57.33    -4.36       u_port0
+shift  SS      into       setup  6134.69  6134.62  0.09        u_port3
+shift  SS      out        hold   117.25   119.48   -0.01       u_port3
+shift  SS      out        setup  6331.40  6334.84  -3.40       u_port3
 =====  ======  =========  =====  =======  =======  ==========  ========
 
-For every instance, mode and corner, the views read at most 0.02 ps more
-slack than the flat read on paths into a partition, and none reads more
-slack than the flat read on paths out of a partition in the worst rows of
-the table. On the TX outputs, which count from the forwarded clock, the
-views are pessimistic in func mode, by 5.0 ps on setup at FF and 8.8 ps on
-setup at SS, as at release 1.1. The report's check passed: no view more
+For every instance, mode and corner, the views read at most 0.09 ps more
+slack than the flat read on paths into a partition, and at most 0.32 ps on
+paths out of a partition. On the TX outputs, which count from the
+forwarded clock, the views are pessimistic in func mode, by 5.1 ps on setup
+at FF and 8.9 ps on setup at SS. The report's check passed: no view more
 than 6 ps optimistic at any of the 64 boundary figures. Where the worst
 paths of the two sides end at different pins, the view reads less slack.
+
+The top's functional constraints bound the PHY resets and the scan inputs
+counting the clock latency at the capture flop (section 4.1). A bound with
+-ignore_clock_latency that ends inside a partition is read optimistic by
+the view, by the partition's insertion delay to that flop, because the
+view holds the partition's clock tree in the pin's setup arc. Release
+1.4's first hand-off failed this check on such a bound by 33.00 ps
+(runs/043_release.rst), and a probe of every boundary pin found 72 to
+185 ps on the scan inputs and 83 to 110 ps on the PHY resets
+(runs/045_view_bounds.rst). The scan outputs keep -ignore_clock_latency,
+and the views read them 62 to 216 ps pessimistic, so an integrator who
+times them with the views sees less slack than the layout has.
+
 In shift mode, scan_en holds the SE pin of every scan flop at 1,
 so the flop takes SI and not D. The flat read still times a hold check at
 the D pin, since the timer does not drop that check when SE is held at 1,
 and these ends are listed apart in the report, not judged. Among them are
 the reset synchronizers' first stages, whose D pin rx_rst_n reaches in shift
-mode with flat hold slacks down to -59.7 ps at FF and -75.2 ps at SS in
-release 1.3 (-35.0 and -36.6 ps in release 1.2). Why they fell at 1.3 was
-not traced; they are not hold checks that shift mode uses. The
-partition's view has no such arc, since its functional constraints declare
-rx_rst_n and tx_rst_n asynchronous for hold.
+mode with flat hold slacks down to -56.5 ps at FF and -79.8 ps at SS in
+release 1.4 (-59.7 and -75.2 ps in release 1.3). They are not hold checks
+that shift mode uses. The partition's view has no such arc, since its
+functional constraints declare rx_rst_n and tx_rst_n asynchronous for hold.
 In shift mode the first stage takes SI, so the tester's timing of rx_rst_n
 against test_clk does not reach it.
 
@@ -887,71 +908,65 @@ hand-off folder. It lists each file with its level, size and SHA-256, the
 layout run given as NAME and the commit of the checkout, and notes whether
 tracked files had local changes. It fails, and writes no manifest, when a
 listed file is missing. ``make handoff_manifest_bad`` shows this on
-tests/cases/handoff_manifest. The manifest of the 1.3 hand-off names
-runs 039 and 040 and commit 4d8de89, with no local changes, and lists 28
-files, as those of release 1.2 (runs 035 and 036, commit 63f97e4) and 1.1
-(runs 026 and 027, commit c2fc55d) did.
+tests/cases/handoff_manifest. The manifest of the 1.4 hand-off names
+runs 046 and 047 and commit cf26271, with no local changes, and lists 28
+files, as those of releases 1.1 to 1.3 did.
 
 9.6 Results of the hand-off
 ---------------------------
 
 The RX capture slack and the TX pin spread of each port and lane group, from
-the top's routed layout of release run 040 read flat, are given in the
-following table in ps (hau/lane_groups.rpt of the hand-off of runs 039 and
-040). Group g holds bits 8g to 8g+7, and ctl holds valid and start. The
+the top's routed layout of release run 047 read flat, are given in the
+following table in ps (hau/lane_groups.rpt of the hand-off of runs 046 and
+047). Group g holds bits 8g to 8g+7, and ctl holds valid and start. The
 spread is that of the TX pins' arrival against the tx_fwd_clk rise at its
-pin. Section 3.1 gives the cause of the spread in groups 0 and 2 to 7.
-Port 3's groups 0 to 7 spread 5.8 to 24.3 ps and its ctl group 3.8 ps at
-SS, as at releases 1.1 and 1.2, since the partition and its TX outputs'
-padding are release 1.1's. The RX capture setup slack of ports 0 and 1
-reads up to 82 ps lower at SS than in release 1.2's hand-off, and their
-hold slack up to 54 ps higher, with at least 282.9 ps of setup left; the
-cause was not traced.
+pin. Section 3.1 gives its cause. The worst RX capture setup slack is
+257.1 ps at SS, in port 0, and the worst hold 165.8 ps at FF.
 
 ==========  ==========  ========  ========  ========  ========  =========  =========
 Port        Group       Setup SS  Hold SS   Setup FF  Hold FF   Spread SS  Spread FF
 ==========  ==========  ========  ========  ========  ========  =========  =========
-0           0           286.5     250.1     429.2     180.4     24.2       11.8
-1           0           286.8     253.0     429.3     182.5     24.1       11.8
-2           0           343.3     218.9     454.3     165.1     24.3       11.9
-3           0           325.3     226.5     447.1     168.4     24.3       11.9
-0           1           288.1     260.0     429.7     185.6     5.8        2.5
-1           1           283.7     256.8     428.0     183.7     5.8        2.4
-2           1           346.4     221.6     455.7     166.1     5.9        2.5
-3           1           322.4     222.1     445.5     166.8     5.8        2.5
-0           2           285.9     255.2     428.6     183.2     20.1       10.3
-1           2           282.9     244.9     427.4     178.4     20.1       10.2
-2           2           344.6     212.6     455.1     160.2     20.2       10.3
-3           2           340.4     223.1     452.6     167.7     20.0       10.2
-0           3           288.4     260.2     429.6     185.9     19.8       10.0
-1           3           286.2     254.4     429.0     183.2     19.7       9.9
-2           3           346.6     218.2     455.9     165.1     19.8       10.0
-3           3           326.0     220.1     447.2     166.1     19.8       10.0
-0           4           287.8     249.1     429.5     180.0     21.2       11.0
-1           4           283.3     257.2     427.6     184.6     21.2       11.0
-2           4           345.0     212.3     455.2     160.7     21.3       11.0
-3           4           340.5     222.6     453.0     167.1     21.3       11.0
-0           5           290.5     261.5     430.5     186.0     23.6       11.6
-1           5           287.6     246.0     429.4     176.7     23.5       11.6
-2           5           345.7     223.5     455.3     167.4     23.5       11.6
-3           5           334.8     222.8     449.1     167.1     23.6       11.6
-0           6           286.0     248.5     428.5     180.0     22.6       11.5
-1           6           287.0     247.5     429.2     180.2     22.7       11.6
-2           6           346.2     210.6     455.6     159.7     22.4       11.4
-3           6           343.6     226.4     454.0     169.2     22.7       11.6
-0           7           286.9     249.6     428.8     180.9     23.3       11.8
-1           7           285.7     246.4     428.6     179.6     23.5       11.9
-2           7           346.4     210.7     455.7     160.6     23.4       11.8
-3           7           337.7     226.5     451.8     169.4     23.2       11.7
-0           ctl         312.6     257.1     440.0     185.1     3.8        1.6
-1           ctl         311.8     249.3     440.0     183.2     3.8        1.6
-2           ctl         364.3     211.2     463.9     164.2     3.8        1.6
-3           ctl         341.5     231.9     453.4     172.9     3.8        1.6
+0           0           257.1     266.2     416.2     188.2     5.7        2.3
+1           0           306.5     241.7     437.5     176.5     5.8        2.3
+2           0           333.0     226.7     449.6     168.9     5.9        2.3
+3           0           333.3     226.5     449.8     168.8     6.0        2.4
+0           1           278.3     265.4     424.8     188.4     7.5        3.1
+1           1           306.7     246.1     437.6     178.5     7.6        3.2
+2           1           335.3     229.4     450.4     170.1     7.6        3.2
+3           1           335.4     229.0     450.4     169.9     7.4        3.1
+0           2           258.6     264.9     416.7     188.4     1.6        0.6
+1           2           312.8     241.5     440.3     177.1     1.7        0.7
+2           2           339.8     224.2     452.5     168.4     1.7        0.6
+3           2           343.2     223.4     454.0     168.0     1.8        0.7
+0           3           259.0     264.8     417.1     188.3     5.3        1.8
+1           3           314.7     239.8     441.4     176.0     5.4        1.9
+2           3           341.3     223.0     453.2     167.6     5.4        2.0
+3           3           318.9     222.9     443.7     167.6     5.4        1.9
+0           4           258.1     265.6     416.3     188.9     7.3        2.7
+1           4           313.7     239.2     440.4     175.7     7.4        2.7
+2           4           323.0     225.2     445.4     168.6     7.4        2.7
+3           4           323.4     226.2     445.5     168.9     7.4        2.8
+0           5           258.0     265.9     416.5     188.9     3.8        1.4
+1           5           314.1     242.0     441.1     177.2     3.9        1.5
+2           5           343.1     224.4     454.1     168.4     3.9        1.5
+3           5           319.0     225.1     443.6     168.6     3.9        1.5
+0           6           259.4     264.5     416.5     188.6     2.3        0.9
+1           6           311.8     246.7     440.0     179.5     2.2        0.9
+2           6           341.0     229.9     452.9     171.1     2.2        0.8
+3           6           340.2     230.5     452.5     171.4     2.2        0.9
+0           7           277.4     273.8     423.7     191.2     2.5        1.1
+1           7           308.4     236.5     437.7     171.4     2.5        1.0
+2           7           338.8     233.5     451.3     170.8     2.6        1.1
+3           7           323.0     232.5     443.4     171.0     2.6        1.1
+0           ctl         283.0     273.3     427.0     193.9     0.9        0.4
+1           ctl         341.2     215.5     453.0     165.8     0.8        0.4
+2           ctl         341.6     234.5     453.4     173.8     0.9        0.5
+3           ctl         341.6     234.5     453.4     173.8     0.8        0.4
 ==========  ==========  ========  ========  ========  ========  =========  =========
 
 The testbench's latency and throughput figures on the RTL of release 1.4
-(``make latency_table`` at commit 75bff38's RTL, hau/latency.rpt) are given
-in the following table. The workload run measures five shapes, and its
+(hau/latency.rpt of the hand-off of runs 046 and 047) are given in the
+following table. The workload run measures five shapes, and its
 FIGURE lines give the worst of each kind. Latencies and the read return rate
 are in core cycles, and the port rates in link cycles per line.
 

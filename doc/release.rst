@@ -14,15 +14,22 @@ Ankobra-HAU releases
 
 Release 1.4 mends five faults of release 1.3's RTL, each seen at the
 block's pins, and builds both levels again from synthesis with the flows
-of release 1.3. It is commit 75bff38. It was built from a fresh clone of
+of release 1.3. It is commit cf26271. It was built from a fresh clone of
 that commit, with build/ a link to an empty folder, by one ``make -k
-signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``. Run 043 is the partition
-and run 044 the top, and both gave SIGNOFF PASS with the release bars and
-nothing open (28 and 30 checks passed). Every own check of the make passed.
-``make handoff HANDOFF_RUN="runs 043 and 044"`` then stopped at its view
-accuracy check, on one row (section 1.5). The record of both runs is
-runs/043_release.rst. The figures that they compare were recorded in run
-042 on the project's own build (runs/042_record.rst).
+signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``. Run 046 is the partition
+and run 047 the top, and both gave SIGNOFF PASS with the release bars and
+nothing open (28 and 30 checks passed). Every own check of the make passed,
+and ``make handoff HANDOFF_RUN="runs 046 and 047"`` then passed every check
+and wrote the hand-off. The record of both runs is runs/046_release.rst.
+
+The first build of release 1.4, commit 75bff38 (runs 043 and 044,
+runs/043_release.rst), was signed off, but its hand-off stopped at the
+view accuracy check. Commit cf26271 changes the top's functional
+constraints alone (the last row of the table in section 1.2,
+runs/045_view_bounds.rst). The partition of run 046 equals that of runs
+042 and 043 in every figure. The record check compares both levels with
+the figures of run 042 (runs/042_record.rst), and the top's lie within
+its 2%.
 
 1.2 Changes
 -----------
@@ -80,6 +87,13 @@ Scan chain ends                        No chain ends on a synchronizer stage tha
                                        that ended on the second stage of a reset bridge (run 041).
 Cell area goal of the top              9,410.5 um2: release 1.3's 9,032.8 plus the mends' synthesized
                                        335.0 and 42.7 for their 586 registers as scan flops.
+Bounds on the PHY resets and scan      The top bounded rx_rst_n_P, tx_rst_n_P and scan_in with
+inputs                                 -ignore_clock_latency. The partition's view folds its own clock
+                                       tree into each pin's setup arc, so it read these bounds 72 to
+                                       185 ps optimistic, and the hand-off's view accuracy check
+                                       failed. The bounds now count the clock latency at the capture
+                                       flop, and the views read them within 0.1 ps of flat timing
+                                       (run 045).
 =====================================  ===============================================================
 
 Both levels are built again from synthesis with the flows of release 1.3.
@@ -93,23 +107,23 @@ field rules of the specification, section 7.
 1.3 Results of release 1.4
 --------------------------
 
-The main figures of the release runs 043 and 044, which equal run 042's,
-are given in the following table beside those of release 1.3's runs 039
-and 040. The README gives every target.
+The main figures of the release runs 046 and 047 are given in the
+following table beside those of release 1.3's runs 039 and 040. The README
+gives every target.
 
 ===============================  ==============  ==============  ==============  ==============  ====================
 Figure                           hau_port 1.3    hau_port 1.4    hau 1.3         hau 1.4         Limit or goal
 ===============================  ==============  ==============  ==============  ==============  ====================
 Verdict, release bars            SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
-Setup slack, SS                  +74.2 ps        +87.9 ps        +63.2 ps        +71.0 ps        >= 0
-Hold slack, FF                   +5.1 ps         +4.2 ps         +3.8 ps         +6.0 ps         >= 0
-Flat setup SS / hold FF          top only        top only        +56.9 / +7.1    +44.3 / +6.5    >= 0
-Cell area                        4,062.1 um2     4,054.7 um2     8,601.1 um2     9,284.9 um2     4,250 / 9,410.5 um2
-Power, workload, TT              5.15 mW         5.19 mW         99.45 mW        100.94 mW       5.2 / 102.1 mW
-The top's own power              top only        top only        12.10 mW        13.38 mW        14.5 mW
-Hold repair, share of cells      1.2%            0.6%            2.2%            2.3%            5%
-TX spread, group / port          4.9 / 31.2 ps   2.8 / 11.0 ps   24.3 / 33.1 ps  7.7 / 17.6 ps   40 / 100 ps
-clk_core insertion / skew, SS    218.9 / 11.4    227.3 / 13.0    445.6 / 51.2    454.6 / 63.2    595 / 100 ps
+Setup slack, SS                  +74.2 ps        +87.9 ps        +63.2 ps        +59.9 ps        >= 0
+Hold slack, FF                   +5.1 ps         +4.2 ps         +3.8 ps         +4.7 ps         >= 0
+Flat setup SS / hold FF          top only        top only        +56.9 / +7.1    +59.3 / +7.1    >= 0
+Cell area                        4,062.1 um2     4,054.7 um2     8,601.1 um2     9,255.3 um2     4,250 / 9,410.5 um2
+Power, workload, TT              5.15 mW         5.19 mW         99.45 mW        100.87 mW       5.2 / 102.1 mW
+The top's own power              top only        top only        12.10 mW        13.31 mW        14.5 mW
+Hold repair, share of cells      1.2%            0.6%            2.2%            2.0%            5%
+TX spread, group / port          4.9 / 31.2 ps   2.8 / 11.0 ps   24.3 / 33.1 ps  7.6 / 17.6 ps   40 / 100 ps
+clk_core insertion / skew, SS    218.9 / 11.4    227.3 / 13.0    445.6 / 51.2    450.9 / 98.9    595 / 100 ps
 Cells at synthesis               15,806          15,885          43,027          45,857          32,000 / 80,000
 Mutants, all / control           28/30, 18/20    27/30, 18/20    28/30, 18/20    26/30, 17/20    85% / 70%
 Workload rates, link / return    18.00 / 4.00    18.00 / 4.00    18.00 / 4.00    18.00 / 4.00    18 / 4 cycles
@@ -138,17 +152,18 @@ The limits known at release 1.4 are given in the following table.
 =====================================  =========================================================
 Limit                                  Figure and description
 =====================================  =========================================================
-Hand-off view accuracy                 make handoff fails on one row: at SS in func mode the
-                                       flat worst setup into port 3 is the path from scan_in[69]
-                                       to a scan flop's SI pin, 140.28 ps, which the partition's
-                                       view does not time (view 173.28 ps on wdp_data[69]). The
-                                       hand-off's latency table and manifest were not written by
-                                       that make (runs/043_release.rst, section 2).
 New surviving mutants                  Mutants 3, 10 and 98 of the top and 8 of the partition,
                                        with no better test written (coverage notes, section 11).
-SRAM clock pins                        Five of the 13 SRAM clock pins arrive up to 21.1 ps
-                                       before the earliest flop at SS, against two and 0.9 ps at
-                                       1.3. Hold and the SRAMs' setup are met. Not traced.
+clk_core skew, SRAM clock pins         98.9 ps of skew at SS against the 100 ps limit, since the
+                                       link table's clock arrives 51.7 ps before the earliest flop.
+                                       The tree stage's SRAM balancing moved its feed up one level
+                                       of the tree and then had no weaker buffer (run 045). Two tag
+                                       table pins arrive 0.2 ps early. Hold and the SRAMs' setup
+                                       are met. Not mended.
+Scan output bounds in the views        The partition's views read the functional bound on the
+                                       scan outputs 62 to 216 ps pessimistic, since the bound
+                                       ignores the clock latency and a view holds the partition's
+                                       clock tree in its clock-to-output arc (run 045).
 Core reset judge                       The host model judges the packets sent after the fall of
                                        rst_core_n only on settled links, and accepts a packet
                                        cut short whose header was well formed, so a stale whole
@@ -157,10 +172,10 @@ Retry test timing                      Whether the one-credit retry hang shows d
                                        the credit comes back against the retry loop. The test
                                        runs twelve directed rounds, and the failure on 1.3
                                        showed in round 1.
-Bench time                             The sign-off's bench check reads 41 s for the twelve
-                                       runs at the partition in run 043, over the 40 s that it
-                                       advises. The top's mutant check ended 44 minutes into
-                                       run 044.
+Bench time                             The sign-off's bench check reads 40.3 s for the twelve
+                                       runs at the partition in run 046, over the 40 s that it
+                                       advises. The top's mutant check ended 46 minutes into
+                                       run 047.
 Partition's power                      5.19 mW against its 5.2 mW goal, on the workload run's
                                        heavier traffic.
 Limits of releases 1.0 to 1.3          No SRAM clock gating, typical-only SRAM models, DRC on

@@ -469,3 +469,33 @@ stands beside this file under the run's number.
      - 0
      - 0
      - 9,285 (standard cells)
+   * - 045
+     - hau
+     - 1cf53a2 and cf26271, project build, hand-off only
+     - GDS; hand-off view accuracy FAIL on 1cf53a2 (33.00 ps, as run 044), PASS on cf26271
+     - +57.7 (router)
+     - 0
+     - +7.1 (router)
+     - 0
+     - 0
+     - not read
+   * - 046
+     - hau_port
+     - cf26271, clean checkout, release bars
+     - GDS, SIGNOFF PASS
+     - +87.9
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,055
+   * - 047
+     - hau
+     - cf26271, clean checkout, release bars
+     - GDS, SIGNOFF PASS; hand-off PASS
+     - +59.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 9,255 (standard cells)
