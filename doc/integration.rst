@@ -209,14 +209,12 @@ balancing moved the link table's feed up one level of the tree, from
 455.0 to 382.5 ps at placement, and the weakest buffer of its list left it
 at 376.7 ps, under the window of 435.7 to 474.3 ps that the flops set
 (runs/045_view_bounds.rst). The flops alone arrive from 403.7 to 450.9 ps
-late, 47.2 ps of skew.
-Setup into the link table and the sign-off hold of its inputs are met.
+late, 47.2 ps of skew. Setup into the link table and the sign-off hold of
+its inputs are met.
 
-The TX pin spread comes from the partition's TX launch flops and their
-output padding (run 028, runs/028_tx_spread.rst), and the top adds no cell
-of its own to it. Release 1.4 builds the partition again, which gives it
-2.8 / 11.0 ps at its own pins, and the top's wires bring port 2 to
-17.6 ps.
+Release 1.4 builds the partition again. Its TX pins spread 2.8 / 11.0 ps
+at the partition's own pins in run 046, and up to 7.6 / 17.6 ps at the
+top's pins. What the top adds was not traced in this release.
 
 3.2 Resets
 ----------
