@@ -918,7 +918,7 @@ the top's routed layout of release run 047 read flat, are given in the
 following table in ps (hau/lane_groups.rpt of the hand-off of runs 046 and
 047). Group g holds bits 8g to 8g+7, and ctl holds valid and start. The
 spread is that of the TX pins' arrival against the tx_fwd_clk rise at its
-pin. Section 3.1 gives its cause. The worst RX capture setup slack is
+pin (section 3.1). The worst RX capture setup slack is
 257.1 ps at SS, in port 0, and the worst hold 165.8 ps at FF.
 
 ==========  ==========  ========  ========  ========  ========  =========  =========
