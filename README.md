@@ -228,7 +228,7 @@ bench, coverage and mutant checks at each level, the bench with assertions
 on, and the partition's flow through placement with the placed-design,
 floorplan and equivalence checks and their failing cases, followed by the
 early sign-off runs of both levels. A run of .ci/run on a clean clone of
-commit 472c116, with HOME unset, passed in 15 minutes. The main targets are given below.
+commit cc1283a, with HOME unset, passed in 17 minutes. The main targets are given below.
 `DESIGN` is `hau_port` (default) or `hau`.
 
 | Target | Result |
