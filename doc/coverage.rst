@@ -525,8 +525,8 @@ send limit in port 2's request link, was caught by the run fault_burst.
 ===========================
 
 Release 1.4 mends five faults of release 1.3 and adds their tests to the
-bench. The recording run 042 and the release runs 043 and 044 gave the
-partition 99.46% of its lines and
+bench. The recording run 042 and the release runs 043, 044, 046 and 047
+gave the partition 99.46% of its lines and
 99.49% of its branches, and the top 99.24% and 99.38%, with the points of
 section 2 alone left out. The partition caught 27 of 30 mutants over all
 modules and 18 of 20 in control logic, the top 26 of 30 and 17 of 20. The
